@@ -1,0 +1,20 @@
+// Reset synchronizer
+
+module sge_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Two plain flops, since the scan flops have no asynchronous reset
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
+  end
+
+  assign rst_n_out = stage2;
+
+endmodule
