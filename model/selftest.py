@@ -1,0 +1,225 @@
+# Dammam-SGE reference model self-test
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+from model import make_cases
+from model.sge_model import (
+    BASE_SET, CLOSE, FILL, GATHER, OPEN, Descriptor, Engine, Line, check_session,
+    close_record, data_elements, descriptor_error_record, element, pack_elements, pack_masks,
+    slice_error_record)
+
+results = []
+
+
+def expect(name, condition):
+    results.append((name, bool(condition)))
+    print(f"{'ok  ' if condition else 'FAIL'} {name}")
+
+
+def run(engine, descriptor, lines=()):
+    engine.offer_lines(descriptor.slice, list(lines))
+    return engine.take(descriptor)
+
+
+def data_line(slice_index, index, tag):
+    return Line(tag, pack_elements(data_elements(slice_index, index)))
+
+
+def fill_line(tag, masks):
+    return Line(tag, pack_masks(masks))
+
+
+# Hand-worked batch: five lines of four elements on slice 0
+def hand_worked(wrong):
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=7, base=0x100))
+    run(engine, Descriptor(OPEN, slot=1, batch=7))
+    masks = [0x000F, 0x00F0, 0x0F00, 0xF000, 0x8421] + [0] * 27
+    run(engine, Descriptor(FILL, slice=0, tag=0), [fill_line(0, masks)])
+    run(engine, Descriptor(GATHER, slice=0, slot=1, tag=0, count=4),
+        [data_line(0, index, index) for index in range(5)])
+    run(engine, Descriptor(CLOSE, slot=1))
+    session = engine.sessions[0]
+
+    line = [element(0, 0, p) for p in range(4)] + [element(0, 1, p) for p in range(4, 8)]
+    line += [element(0, 2, p) for p in range(8, 12)] + [element(0, 3, p) for p in range(12, 16)]
+    tail = [element(0, 4, p) for p in (0, 5, 10, 15)]
+    pad = 13 if wrong else 12
+    expect("hand-worked full line", session.full_lines[0] == [tuple(line)])
+    expect("hand-worked residual", session.residual[0] == tail)
+    expect("hand-worked pad and lines", (session.pad, session.line_count) == (pad, 2))
+    expect("hand-worked close record",
+           session.record == (1 << 60) | (1 << 58) | (7 << 50) | (pad << 46) | (2 << 30) | 20)
+    expect("hand-worked next address", engine.batches[7] == [0x102, 20])
+
+    # Reopen continues on the next whole line and keeps counting
+    run(engine, Descriptor(OPEN, slot=0, batch=7))
+    run(engine, Descriptor(GATHER, slice=0, slot=0, tag=4, count=0), [data_line(0, 10, 4)])
+    run(engine, Descriptor(CLOSE, slot=0))
+    second = engine.sessions[1]
+    expect("reopen starts at the next line", second.base == 0x102)
+    expect("reopen record", second.record == close_record(0, 7, 12, 1, 24))
+
+
+def errors():
+    engine = Engine()
+    expectations = [
+        (Descriptor(0), 1),
+        (Descriptor(9, slice=2), 1),
+        (Descriptor(OPEN, slot=3, batch=5), 2),
+        (Descriptor(FILL, slice=1, tag=33), 2),
+        (Descriptor(GATHER, slice=0, slot=1, tag=0, count=1), 4),
+        (Descriptor(CLOSE, slot=0), 4),
+        (Descriptor(OPEN, slot=0, batch=5), 5),
+        (Descriptor(BASE_SET, batch=5, base=0x40), 0),
+        (Descriptor(OPEN, slot=0, batch=5), 0),
+        (Descriptor(OPEN, slot=0, batch=6), 3),
+        (Descriptor(OPEN, slot=1, batch=5), 6),
+        (Descriptor(BASE_SET, batch=5, base=0x80), 6),
+        (Descriptor(OPEN, slot=3, batch=99), 2),
+        (Descriptor(OPEN, slot=0, batch=99), 3),
+    ]
+    codes = []
+    for descriptor, _ in expectations:
+        lines = [Line(tag, 0) for tag in descriptor.line_tags()]
+        codes.append(run(engine, descriptor, lines))
+    expect("error codes and precedence", codes == [code for _, code in expectations])
+    expect("error record fields",
+           engine.error_records[1] == descriptor_error_record(1, Descriptor(9, slice=2)))
+
+
+def discard_and_tags():
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=1, base=0))
+    run(engine, Descriptor(OPEN, slot=0, batch=1))
+    run(engine, Descriptor(FILL, slice=2, tag=0), [fill_line(0, [0xFFFF] * 32)])
+
+    # A discarded gather takes its lines before the good gather
+    run(engine, Descriptor(GATHER, slice=2, slot=2, tag=0, count=1), [data_line(2, 1, 0), data_line(2, 2, 1)])
+    run(engine, Descriptor(GATHER, slice=2, slot=0, tag=5, count=0), [data_line(2, 3, 5)])
+
+    # A wrong tag drops its line and reports once
+    run(engine, Descriptor(GATHER, slice=2, slot=0, tag=6, count=1), [data_line(2, 4, 9), data_line(2, 5, 7)])
+    run(engine, Descriptor(GATHER, slice=2, slot=0, tag=8, count=0), [data_line(2, 6, 1)])
+    run(engine, Descriptor(CLOSE, slot=0))
+    session = engine.sessions[0]
+    got = [line[0] for line in session.full_lines[2]]
+    expect("good gather gets its own line", got == [element(2, 3, 0), element(2, 5, 0)])
+    expect("wrong tag reported once", engine.error_records.count(slice_error_record(1, 2)) == 1)
+
+    # A wrong-tag fill keeps the old masks
+    engine = Engine()
+    run(engine, Descriptor(FILL, slice=1, tag=32), [fill_line(32, [0x0001] * 32)])
+    run(engine, Descriptor(FILL, slice=1, tag=32), [fill_line(33, [0xFFFF] * 32)])
+    expect("wrong-tag fill keeps masks", engine.masks[1][40] == 0x0001)
+
+    # A line without credit changes nothing but its error
+    engine.offer_lines(3, [Line(0, 0, credited=False)])
+    engine.line_without_credit(3)
+    expect("line without credit reported", engine.error_records[-1] == slice_error_record(2, 3))
+
+
+def checker():
+    rng = random.Random(5)
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=3, base=(1 << 34) - 2))
+    run(engine, Descriptor(OPEN, slot=2, batch=3))
+    index = [0] * 4
+    for slice_index in range(4):
+        run(engine, Descriptor(FILL, slice=slice_index, tag=0),
+            [fill_line(0, [rng.getrandbits(16) for _ in range(32)])])
+        count = rng.randrange(5, 12)
+        run(engine, Descriptor(GATHER, slice=slice_index, slot=2, tag=0, count=count - 1),
+            [data_line(slice_index, index[slice_index] + n, n) for n in range(count)])
+    run(engine, Descriptor(CLOSE, slot=2))
+    session = engine.sessions[0]
+    expect("addresses wrap at 34 bits", session.address_range()[2] == 0)
+
+    # Legal orders: any interleaving of the slices' lines, tail groups in any order
+    legal = True
+    for _ in range(50):
+        queues = [list(lines) for lines in session.full_lines]
+        order = []
+        while any(queues):
+            pick = rng.choice([q for q in queues if q])
+            order.append(pick.pop(0))
+        groups = [list(items) for items in session.residual if items]
+        rng.shuffle(groups)
+        tail = [item for group in groups for item in group] + [0] * session.pad
+        order += [tuple(tail[start:start + 16]) for start in range(0, len(tail), 16)]
+        memory = dict(zip(session.address_range(), order))
+        legal = legal and not check_session(session, memory)
+    expect("checker takes legal orders", legal)
+
+    # Illegal images
+    good = session.example_writes()
+    addresses = session.address_range()
+    for name, change in (("swapped lines of one slice", "swap"), ("nonzero pad", "pad"),
+                         ("missing line", "drop"), ("split residual", "split")):
+        memory = dict(good)
+        if change == "swap":
+            first = [n for n, lines in enumerate(session.full_lines) if len(lines) >= 2][0]
+            offset = sum(len(lines) for lines in session.full_lines[:first])
+            memory[addresses[offset]], memory[addresses[offset + 1]] = good[addresses[offset + 1]], good[addresses[offset]]
+        elif change == "pad":
+            last = list(memory[addresses[-1]])
+            last[-1] = 1
+            memory[addresses[-1]] = tuple(last)
+        elif change == "drop":
+            del memory[addresses[0]]
+        else:
+            tail = [item for address in addresses[session.full_count:] for item in memory[address]]
+            held = len(tail) - session.pad
+            tail[0], tail[held - 1] = tail[held - 1], tail[0]
+            for n, address in enumerate(addresses[session.full_count:]):
+                memory[address] = tuple(tail[16 * n:16 * n + 16])
+        expect(f"checker rejects {name}", check_session(session, memory))
+
+
+def descriptors():
+    rng = random.Random(9)
+    same = True
+    for _ in range(200):
+        d = Descriptor(rng.randrange(16), rng.randrange(4), rng.randrange(4), rng.randrange(256),
+                       rng.getrandbits(34), rng.randrange(1024), rng.randrange(1024), rng.getrandbits(58))
+        same = same and Descriptor.decode(d.encode()) == d
+    expect("descriptor fields round trip", same)
+    values = {element(stream, index, p) for stream in range(4) for index in range(256) for p in range(16)}
+    expect("elements are unique", len(values) == 4 * 256 * 16)
+
+
+def committed_cases():
+    directory = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, build in make_cases.RUNS.items():
+            build().write(Path(scratch))
+            for suffix in ("_words.hex", "_lines.hex"):
+                committed = directory / f"{name}{suffix}"
+                fresh = Path(scratch) / f"{name}{suffix}"
+                expect(f"{name}{suffix} is current",
+                       committed.exists() and filecmp.cmp(committed, fresh, shallow=False))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--wrong", action="store_true", help="expect a wrong pad, to see the test fail")
+    arguments = parser.parse_args()
+    hand_worked(arguments.wrong)
+    errors()
+    discard_and_tags()
+    checker()
+    descriptors()
+    committed_cases()
+    passed = sum(1 for _, good in results if good)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
