@@ -224,8 +224,10 @@ the bitmap bank is not cleared by reset.
 Checks, waits and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine takes descriptors in order, at most one a cycle. A descriptor
-first waits (``dsc_ready`` stays low) while a wait rule below applies. After
+The engine takes descriptors in order, at most one a cycle, into a short
+queue. The descriptor at its head first waits while a wait rule below
+applies; the engine then takes at most two more descriptors behind it and
+lowers ``dsc_ready``. After
 that the first error that applies, in the order of the table, discards it,
 and the engine sends an error completion. A discarded fill or gather is still
 passed to its slice as a discard item, whose lines are taken on the stream
@@ -235,7 +237,9 @@ with the slice's work.
 
 A slot is *open* from its open until its close is taken, *closing* from then
 until its close completion has been handed to the completion stream, and
-*free* otherwise. A batch is *open* while a slot holds it open, and
+*free* otherwise. A slot becomes free in the cycle after the batch unit
+reports its close done; the close record is then queued for the completion
+stream. A batch is *open* while a slot holds it open, and
 *closing* while a slot holding it is closing.
 
 .. list-table:: Waits
@@ -282,8 +286,8 @@ is already in the slices' work queues.
 Completions
 -----------
 
-Every completion record is 64 bits. Records from closes keep their order, and
-records of each slice error keep theirs. The order between close records,
+Every completion record is 64 bits. Close records keep the order of their
+closes, and descriptor error records the order of their descriptors. The order between close records,
 descriptor errors and slice errors is free.
 
 .. list-table:: Close completion, kind 1
@@ -303,6 +307,9 @@ descriptor errors and slice errors is free.
      - lines written for the batch since its open, modulo 65,536
    * - 29:0
      - the batch's element count after the close, modulo 2\ :sup:`30`
+
+A descriptor error record copies the descriptor's slice, slot, batch, tag
+and count fields as they stand, whatever its kind.
 
 .. list-table:: Descriptor error, kind 8
    :header-rows: 1
@@ -429,24 +436,32 @@ Reset
 
 ``rst_n`` is asynchronous at the port. It goes through a two-flop
 synchronizer and a distribution register in the top, and a register at each
-partition's edge, so the engine's registers see it three to five cycles after
-the port. Minimum length:
+partition's edge (the top's own registers take one more register, so that
+every level leaves reset in the same cycle). The engine's registers see the
+reset four or five cycles after the port, and the handshake outputs are low
+from then on. Minimum length:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Cycles
-   * - Fall between two edges, first edge missed
+   * - Fall just after an edge, first edge missed
      - 1
    * - Metastable first stage, one more edge
      - 1
-   * - One reset edge at every register, behind open or closed clock gates
+   * - Second synchronizer stage
      - 1
-   * - Margin for the controller's own reset
+   * - Distribution register
+     - 1
+   * - Partition edge register; the ports are quiet from the next cycle
      - 1
    * - Minimum low time of ``rst_n``
-     - 4
+     - 5
+
+With this length the reset has reached every register, behind open or closed
+clock gates, before ``rst_n`` rises, so a descriptor offered in the first
+cycle after the rise is never taken by logic that is about to be reset.
 
 A reset clears every slot, every batch's set bit, every work queue, credit,
 partial line, error bit and completion in flight, and the output FIFOs and
@@ -461,18 +476,20 @@ Throughput and latency
 ----------------------
 
 Throughput
-   Four lines in a cycle while the engine writes at most one line a cycle:
-   that is, while at most a quarter of all elements are selected, and no
-   slice makes more than one full line a cycle. The write port limits the
+   Four lines in a cycle while every stream selects at most a quarter of
+   its elements in every run of 16 lines, so that each slice makes at most
+   one full line every four cycles on average. The write port limits the
    engine to one line a cycle. A slice's output FIFO is bypassed while
    empty; once it holds lines it passes at most one line every two cycles,
-   so a burst of full lines from one slice that the write port cannot take
-   at once lowers that slice's rate until its FIFO drains.
+   because the required single-port SRAM pair moves one line a cycle in
+   either direction. Selection that is clustered in time, or uneven across
+   streams, is absorbed by the FIFOs up to their depth and then runs at the
+   rate that the testbench's clustered and uneven runs measure.
 
 Latency
    From the cycle in which a line is valid at an ``rrN`` port to the cycle
    in which its output line is valid at ``wr_*``, with an empty engine: at
-   most 13 cycles (7 in the slice, 6 in the batch unit). The limit is 15.
+   most 11 cycles (7 in the slice, 4 in the batch unit). The limit is 15.
 
 Parameters
 ----------
@@ -491,7 +508,7 @@ Partition ports
 ---------------
 
 The partitions' ports are internal to the engine. They are given here
-because the testbench watches them.
+because each partition is signed off on its own against them.
 
 Select slice (``sge_slice``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

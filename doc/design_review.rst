@@ -1,0 +1,185 @@
+Dammam-SGE design review
+========================
+
+The plan was reviewed twice before design work by reviewers who had no part in
+it. They worked concrete cases through it and reported the faults they could
+show. The table keeps
+every fault found, its severity, the fix now in the Dammam-SGE design
+specification and the Dammam-SGE interface specification, and the testbench
+run or flow run that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Batch 5 closes in slot 0 while slice 3 still has 190 of its lines
+       queued, and batch 12 opens in slot 0 at once. Lines of both batches
+       carry slot 0 and are written to the wrong addresses. Reopening batch 5
+       in another slot reads its offset entry before the close has stored it.
+     - high
+     - A slot is free only once its close completion has been sent, and an
+       open or base set of a batch waits until an earlier close of that batch
+       has stored its entry. The top holds the descriptor, and the close
+       already queued in every slice ends the wait.
+     - ``+test=slots``
+   * - R2
+     - Three slots close back to back while the next gather's lines arrive
+       every cycle. Each close needs a flush line through Pack and a FIFO
+       entry, but the credits went to the following lines, so a line is lost
+       or a credited stream must stall.
+     - high
+     - A close is an item in the credit order. The slice grants nothing past
+       it until every earlier line has arrived, reserves one FIFO entry, and
+       sends the flush line in the cycle after the last line, which no line
+       can occupy.
+     - ``+test=closes``, with east-port backpressure and assertions that no
+       line is dropped and no FIFO overflows
+   * - R3
+     - Reset arrives while slot 1 holds 9 elements and no line for slot 1
+       comes during reset, so its clock gate stays off and the residual
+       survives into the next batch. At power-up the flops behind the gate
+       stay unknown.
+     - high
+     - The clock-gate wrapper opens the gate while the reset is low.
+     - ``+test=reset``, and the four-state simulation in which no control
+       output is unknown after reset
+   * - R4
+     - The engine is reset alone while the controller holds 24 credits. After
+       reset the engine grants 64 more, the controller holds 88, and old lines
+       are packed into the new gather.
+     - high
+     - The controller's return streams are reset by ``rst_n`` and hold no
+       credits while it is low. A line without a credit is dropped and sets a
+       sticky error. The minimum length of ``rst_n`` is derived from the
+       synchronizer, the distribution registers and the gate enables.
+     - ``+test=reset`` (minimum length, mid-traffic, each cycle of a
+       transfer, an access in the first cycle after reset), ``+test=errors``
+       (line without a credit)
+   * - R5
+     - Batch 7 collects 40 elements and closes, writing 8 elements and 8 pad
+       elements in its third line. On reopen, either the next elements start
+       after the pad while the count disagrees, or the padded line is
+       rewritten and 8 elements are lost.
+     - high
+     - A close pads its last line, stores the address of the next whole line,
+       and its completion gives the elements, lines and pad.
+     - ``+test=slots``, with repeated reopens after partial closes, checked
+       against the reference model
+   * - R6
+     - A gather with tags 0 to 3 leaves bank word 0 in the kept register. A
+       fill rewrites group 0, and the next gather from tag 0 or tag 2 takes
+       the old masks.
+     - high
+     - A fill clears the kept word when it enters the one-line fill buffer,
+       and a data line whose group is in the buffer takes its mask from it.
+     - ``+test=refill``, restarting at tag 0 and at tag 2
+   * - R7
+     - All slots are open and "open D" comes before "close A". If the top
+       waits, the descriptor stream never moves, and if it drops the open,
+       nothing reports it. A fill with a wrong tag, a gather for a closed slot
+       and an open of a batch with no base have no report either.
+     - medium
+     - The top discards a bad descriptor and sends an error completion naming
+       it. Slices keep sticky errors. A set bit for each batch, set by a base
+       set, guards opens.
+     - ``+test=errors``, one case of each kind, with traffic on other slots
+       going on
+   * - R8
+     - Every stream runs 32 fully selected lines and then 96 empty ones, a
+       quarter in total. The single-port FIFOs are busy writing and the batch
+       unit idles, so the input falls to about 3.4 lines a cycle.
+     - medium
+     - Reads go before writes when an output register needs a line, an empty
+       FIFO is passed through, and the throughput rule is stated per stream
+       over every run of 16 lines. The required 64x256 pair moves 512 bits a
+       cycle, so clustered selection beyond the rule runs at the FIFO's rate.
+     - ``+test=workload`` (``in_lines_per_cycle`` at least 4.0),
+       ``+test=clustered`` (rate printed and recorded)
+   * - R9
+     - ``ol_ready`` leaves a register in the batch unit and enters one in the
+       slice, so the loop takes three cycles, and a two-entry skid settles at
+       two lines in three cycles.
+     - medium
+     - The skid became a grant from a register in the batch unit that loads
+       the slice's output register directly. With R12, one slice can deliver
+       a line every cycle.
+     - ``+test=workload``, asserting a grant in every cycle in which a slice
+       is eligible, and ``+test=uneven``
+   * - R10
+     - At 209 x 50 um and 53%, the batch unit has 2,964 um2 for cells, while
+       the skids, stored addresses and output register need 7,075 scan flops
+       (2,579 um2) on their own.
+     - medium
+     - Addresses are given as lines leave the staging buffer and the skids
+       are gone. The outlines are derived from the flop count at the scan-flop
+       area and computed again from the first synthesis.
+     - First synthesis of each level, which reports cells, flops and area
+   * - R11
+     - A slice packs a full line every cycle while its FIFO holds lines.
+       Reads go first whenever an output register needs a line, so the full
+       holding register can still be waiting for a free SRAM cycle when the
+       packer emits the next line, which then has nowhere to go.
+     - high
+     - When the holding register is full and Pack emits a line, the SRAM
+       writes the holding register first and the read waits. Each line in the
+       FIFO holds a credit, so a read waits for at most 64 lines.
+     - ``+test=uneven``, and ``+test=workload`` with east-port backpressure
+   * - R12
+     - Stream 0 selects every element and the other streams none. Slice 0
+       makes a line every cycle, but with one output register it could hand
+       over only one line every two cycles, so four lines in a cycle are
+       missed.
+     - medium
+     - Fixed in part. Each slice has a second output register and shows
+       ``ol_more``, so the batch unit can grant one slice in consecutive
+       cycles, and a slice whose FIFO is empty delivers a line every cycle.
+       The output FIFO stays the required single-port pair of 64x256 SRAMs,
+       which passes one line every two cycles once it holds lines. A burst
+       that the write port cannot take at once therefore still lowers that
+       slice's rate until its FIFO drains. This is a stated limitation.
+     - ``+test=uneven``, which prints its rate
+   * - R13
+     - Batch 4 is opened in slot 0 and again in slot 1 before any close, or
+       gets a base set while it is open. Two slots then write the same
+       addresses, or the base moves under an open batch.
+     - high
+     - Both are error 6 (batch open), and the descriptor is discarded.
+     - ``+test=errors``
+   * - R14
+     - A gather is discarded for an error, but the controller still returns
+       its lines, which the slice takes as the lines of its next item. Every
+       later line of that stream is then out of step.
+     - high
+     - A discarded fill or gather goes to its slice as a discard item whose
+       lines are credited and taken but change nothing.
+     - ``+test=errors``
+   * - R15
+     - One line arrives with a wrong tag and is dropped without using its
+       credit. The slice waits for the expected tag, which never comes, and
+       the stream hangs.
+     - high
+     - A credited line counts as arrived whatever its tag. It uses its credit
+       and advances the expected tag, and only its contents are dropped. A
+       line without a credit changes nothing but its error bit.
+     - ``+test=errors``
+
+The reviewers also named points that they could not show as faults. Each is
+settled in the specifications:
+
+- The 30-bit element count at wrap-around and a close of a batch that holds no
+  element (Dammam-SGE interface specification, Completions and Write port).
+- The SRAM read into the prefix sum at the slow corner (Dammam-SGE design
+  specification, Memories).
+- The top's IR drop, which depends on its feed points (Dammam-SGE design
+  specification, Layers, power and IR drop).
+- The share of each boundary budget that the top's clock branches and their
+  5% OCV take (Dammam-SGE design specification, Timing budgets).
+- The longest credit-to-line delay of the controller that 64 credits can cover
+  (Dammam-SGE design specification, Credits).

@@ -1,0 +1,1019 @@
+Dammam-SGE design specification
+===============================
+
+Dammam-SGE is the gather-compaction engine of the buffer chip on a quad-rank
+DDR5 RDIMM. It takes four streams of 64-byte lines from the DRAM controller,
+keeps the 32-bit elements that a per-line 16-bit mask selects, packs them into
+dense 64-byte lines and writes them back through one write port. It is built
+in ASAP7 at 1.125 GHz (889 ps) as a top level with two hardened partition
+types. What you see at the ports, the descriptor and completion formats, the
+error codes and the ordering rules are given in the Dammam-SGE interface
+specification, and this document does not repeat them.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Select slice
+     - ``sge_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 23,000 each
+     - 1 x ``fakeram_256x64``, 2 x ``fakeram7_64x256``
+   * - Batch unit
+     - ``sge_batch``
+     - ``u_batch``
+     - 18,000
+     - 1 x ``fakeram_256x64``, 8 x ``fakeregfile_64x64``
+   * - Top
+     - ``sge_top``
+     - one
+     - 12,000 of its own
+     - none
+
+The engine holds about 122,000 cells and 21 macros. There is one clock,
+``clk``, and one reset, ``rst_n``. The modes are ``func`` (889 ps) and
+``shift`` (10 ns, ``scan_en`` high). The sizing parameter ``OPEN_BATCHES`` is
+set in ``rtl/sge_pkg.sv`` and is 3 in this release (2 is accepted).
+
+Data flow
+---------
+
+Stream *n* feeds slice *n* and nothing else. A slice filters each line through
+its mask, compacts the selected elements and packs them into the partial line
+of the line's slot. Each full line goes to the batch unit, which queues the
+lines of all four slices and gives each one its destination address as it
+leaves for the write port. The top decodes the descriptor stream, keeps the
+state of the slots and batches, dispatches work items to the slices and batch
+commands to the batch unit, and turns close records and errors into
+completions.
+
+The controller returns each stream's lines in the order of the work items that
+the top has dispatched to that slice, and sends a line only against a credit.
+This contract is what lets a slice run without stalls. A slice turns each
+input line into at most one full line, and a close into one flush line in a
+cycle that it keeps free, so its pipeline never stops once a line has been
+credited.
+
+Select slice
+------------
+
+.. list-table:: Slice pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Ends in cycle
+     - Work
+   * - Input
+     - 1
+     - Registers ``rr_valid``, ``rr_tag`` and ``rr_data`` at the south edge,
+       matches the line against its credit and expected tag, and starts the
+       bank read.
+   * - Mask
+     - 2
+     - The bank word arrives, or the kept word or the fill buffer supplies the
+       mask. The line waits in a register beside the SRAM.
+   * - Prefix
+     - 3
+     - Selects the 16-bit mask (``tag[1:0]`` picks one of the four in the
+       word), forms each element's destination index and the count *k*.
+   * - Compact
+     - 5
+     - Moves the selected elements down through four shift levels of 1, 2, 4
+       and 8 elements, two levels a cycle.
+   * - Pack
+     - 6
+     - Rotates the compacted line by the slot's residual count *r*, merges it
+       into the slot's partial line, and emits a full line when
+       *r* + *k* >= 16.
+   * - Output
+     - 7
+     - Loads the full line into the output registers, or into the holding
+       register of the output FIFO when the FIFO is not empty.
+
+A line valid at the ``rr`` port in cycle 0 is valid at ``ol`` in cycle 7 when
+the FIFO is empty.
+
+Bitmap bank and fill buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bitmap bank is one single-port 256x64 SRAM. Word *w* holds masks 4\ *w* to
+4\ *w* + 3, mask 4\ *w* + *i* in bits 16\ *i* + 15 to 16\ *i*. A data line with
+tag *t* reads word ``t[9:2]``. Consecutive tags share a word, so the slice
+keeps the last word read in a register with its address and reads the bank at
+most once in four data lines while tags run in order.
+
+A fill line goes into a one-line fill buffer, with its group (``tag[9:5]``),
+and is written to the bank as eight words in cycles in which no data line
+needs a read. Reads need at most one cycle in four, so a fill is written
+within about eleven cycles. The credit for the next fill waits until the
+buffer is free. A data line whose group is in the fill buffer takes its mask
+from the buffer.
+
+A fill clears the kept word when it enters the fill buffer, so a refilled
+group is never read from a stale word. The buffer must become visible to data
+lines only from the line after the fill line, because a data line ahead of the
+fill selects its mask in the same cycle in which the fill line enters the
+buffer, and it must see the old masks.
+
+Compaction and packing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Element *i* moves down by the number of unselected elements below it, a 4-bit
+amount that the Prefix stage computes. Pack takes one cycle, so back-to-back
+lines of one slot never bubble. The residual *r* of the line entering Pack is
+prepared a cycle ahead, from the slot's stored residual or, when the line
+before was of the same slot, from the (*r* + *k*) mod 16 that Pack is forming.
+It drives a 512-bit rotate and merge, so it is held in eight copies, each
+steering 64 bits (four bits of every element), and no copy drives more than 64
+mux bits. The copies must be kept
+through synthesis.
+
+Output FIFO and output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds 64 lines in two single-port 64x256 SRAMs side by side,
+used as one 512-bit array, so in each cycle it is either written or read. The
+slot, count and last flag of each entry are kept in flops beside it. Two
+output registers sit behind the FIFO. ``ol_valid`` shows that the first holds a
+line and ``ol_more`` that the second does.
+
+.. list-table:: Output stage rules
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - FIFO empty, an output register free
+     - The packed line goes straight to the output registers.
+   * - FIFO not empty
+     - The packed line goes to the holding register, which is written to the
+       SRAM in a cycle with no read.
+   * - An output register free, FIFO holds lines
+     - The SRAM is read first.
+   * - Holding register full
+     - The SRAM writes the holding register first and a read waits, so a
+       line that Pack emits in the same cycle always finds the holding
+       register free.
+
+Every line in the FIFO holds a credit, so a read can be put off by at most 64
+writes. A line that passes through the SRAMs costs a write and a read, so once
+the FIFO holds lines it passes at most one line every two cycles.
+
+Credits
+~~~~~~~
+
+A slice pulses ``rr_credit`` once for each line it can take, in work-item
+order, one item at a time, and only for dispatched items. A data line's credit
+reserves one FIFO entry. The entry is freed at Pack when the line makes no full
+line, or when its full line is granted from the output registers. At most 64
+credits are outstanding. A fill line's credit waits for the fill buffer. A
+discard item is credited like a gather, and its lines are taken and dropped.
+
+At a close the slice grants nothing further until every line before the close
+has arrived. It then reserves one entry and sends the flush line (the slot's
+partial line with ``ol_last``, empty if the slot holds no element) in the
+cycle after the last line leaves Pack, which no line can occupy. A close costs
+one credit round trip.
+
+A credited line counts as arrived whatever its tag. It uses its credit and
+advances the expected tag, and when the tag is wrong only its contents are
+dropped and ``st_tag_error`` is set. A line that arrives without a credit
+changes nothing but ``st_credit_error``.
+
+Each credit is busy for the controller's credit-to-line delay *D* plus about 7
+cycles in the slice (the trip to Pack and the credit register). One line a
+cycle on a stream therefore needs *D* + 7 + *F* <= 64, where *F* is the number
+of full lines that wait for the batch unit. With an empty FIFO, *D* may be up
+to 57 cycles (51 ns). At the DRAM rate of 51.2 GB/s a stream, 0.71 lines a
+cycle, 64 credits cover a loop of 90 cycles, and *D* may be up to about 80
+cycles (71 ns). These figures are estimates until the slice's pipeline is
+measured in the testbench.
+
+Batch unit
+----------
+
+.. list-table:: Batch unit pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Ends in cycle
+     - Work
+   * - Grant
+     - 8
+     - Round-robin over the eligible slices, one grant a cycle, from a
+       register.
+   * - Input
+     - 9
+     - Captures the granted slice's line through a 4:1 mux into one register.
+   * - Merge
+     - 10
+     - Passes full lines on, and merges a closing slot's partial lines into
+       dense lines.
+   * - Stage
+     - 11
+     - Writes the line, its slot, count and last flag into the staging buffer,
+       or passes it on when the buffer is empty.
+   * - Address
+     - 12
+     - Takes the slot's next address and element count as the line leaves,
+       and advances them.
+   * - Output
+     - 13
+     - Drives ``wr_valid``, ``wr_data`` and ``wr_addr`` from a register and
+       holds them until ``wr_ready``.
+
+The cycle numbers continue from the slice, with the line shown on ``ol`` in
+cycle 7. A slice is eligible in a cycle when in the cycle before it showed
+``ol_valid`` and either was not granted or also showed ``ol_more``. The grant
+loads the slice's output registers directly. One slice can therefore deliver
+a line every cycle while it has two lines ready. The batch unit grants only
+while the staging buffer has room for every line already granted.
+
+The staging buffer holds 64 lines in eight two-port 64x64 register files, one
+per 64-bit lane, with the slot, count and last flag in flops beside them.
+Addresses are given as lines leave, in staging order, so they need no storage.
+A register file word is never read in the cycle it is written. The logic
+forwards the line instead.
+
+The offset table (256x64) holds for each batch ID the next line address (34
+bits) and the element count (30 bits). An open reads the entry into the
+slot's working entry in flops, and each line then updates the working entry in
+one cycle. Consecutive lines of one batch from different slices therefore need
+no read-modify-write of the SRAM. The table has one port, so an open's read
+and a close's write-back take turns.
+
+When a slot closes, every slice sends its partial line for that slot with
+``ol_last``. The batch unit handles one close at a time. It merges the four
+partial lines into dense lines, each slice's elements together and in order,
+pads only the last line with zero elements, writes the entry back with the
+address of the next whole line, and pushes the close record on ``cp_`` once
+the last line has been taken at the write port and the entry is stored. A line
+with ``ol_last`` of a later close waits in its slice. Every slice sends closes
+in the same order, so this cannot deadlock.
+
+Top
+---
+
+The top registers ``dsc_data`` at the north edge, checks the descriptor
+against the slot states and batch set bits, and either holds it (a wait),
+discards it with an error record, or dispatches it. A fill or gather goes to
+its slice's work queue. A discarded fill or gather goes there as a discard
+item, so that the controller's lines stay in step. A close goes to every
+slice's work queue behind that slice's earlier items. Base sets and opens go
+to the batch unit on ``bc_``. The top keeps the slot states, a set bit for each
+of the 256 batches (cleared by reset, set by a base set), and the batch held by
+each closing slot, which the wait rules need.
+
+The completion side merges close records from ``cp_``, descriptor errors and
+the first occurrence of each slice error into one queue that drives
+``cpl_valid`` and ``cpl_data``. A descriptor that needs an error record waits
+until the queue has room.
+
+The top also holds the reset synchronizer, the clock root, the port buffers
+and the scan links, and carries the buses between the partitions. It adds no
+register on the data path from the ``rr`` ports to the write port.
+
+Throughput
+----------
+
+The four input streams carry 4 x 64 B x 1.125 GHz = 288 GB/s, against
+204.8 GB/s from eight DDR5-6400 rank streams. The write port carries one line
+a cycle (72 GB/s). If at most a quarter of the elements are selected, four
+input lines make at most one output line, so the write port keeps up.
+
+Four lines in a cycle hold while every stream selects at most a quarter of its
+elements in every run of 16 consecutive lines. Each slice then makes at most
+one full line in four cycles on average, the batch unit receives at most one
+line a cycle, and a FIFO that holds lines needs at most half of its SRAM
+cycles. Short clusters beyond the rule are absorbed by the two output
+registers and the FIFO. A slice whose FIFO is empty can also deliver one line a
+cycle, so uneven selection (stream 0 fully selected, the others not at all)
+still runs at four lines in as long as the batch unit and the write port take
+every line of that slice as it comes.
+
+Two limits remain and are stated in the Dammam-SGE interface specification,
+Throughput and latency. Above a quarter in total, the write port limits the
+engine to one output line a cycle. A burst from one slice that the write port
+cannot take at once fills that slice's FIFO, which then passes one line every
+two cycles until it drains. Its stream is held to that rate by its credits.
+
+The workload run of the testbench selects four elements of every line at
+random positions and must measure 4.0 lines in a cycle. The uneven and
+clustered runs print their own rates, which are recorded and not held to 4.0.
+
+Latency
+-------
+
+Latency is counted from the cycle in which a line is valid at an ``rr`` port
+to the cycle in which its output line is valid at ``wr_*``, with an empty
+engine. The FIFO and the staging buffer are passed through when empty, so no
+SRAM is read on the way.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Section
+     - Cycles
+   * - Slice: Input, Mask, Prefix, Compact (2), Pack, Output
+     - 7
+   * - Top wiring
+     - 0
+   * - Batch unit: Grant, Input, Merge, Stage, Address, Output
+     - 6
+   * - Total
+     - 13
+   * - Limit
+     - 15
+
+The two cycles of margin allow a register stage to be added on a long route
+if timing closure needs one (see `Timing budgets`_).
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Ports
+     - Wrapper
+   * - Bitmap bank
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 4
+     - one read or write
+     - ``sge_sram_256x64``
+   * - Output FIFO
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 8
+     - one read or write
+     - ``sge_sram_64x256``
+   * - Offset table
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 1
+     - one read or write
+     - ``sge_sram_256x64``
+   * - Staging buffer
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 8
+     - one read and one write
+     - ``sge_regfile_64x64``
+
+Read data is valid in the cycle after the read and holds until the next access.
+The macros' timing views are typical only, so their timing carries a 10% derate
+and their clock to output becomes about 240 ps. Each SRAM output therefore goes
+straight to a register through no more than about 450 ps of logic (240 + 450 +
+30 ps of setup = 720 ps of 862). Their signal pins are on M4 along one vertical
+side, so each macro is placed with that side toward the logic it serves, and is
+never turned by 90 degrees. The shipped models of ``fakeram7_64x256`` and
+``fakeregfile_64x64`` are empty or have other ports, so the project's own
+models in ``sim/`` are used. Each macro counts as 2.0 mW in the IR analysis.
+
+Clock and reset
+---------------
+
+``clk`` enters at the north edge beside the top logic. Each partition builds
+its own tree from its ``clk`` pin on its west edge, and the top balances its
+own registers and the partitions' clock pins against the partitions' insertion
+delay. Clock gates are ICG cells behind ``sge_clock_gate``, with the test
+enable on ``scan_en``. They gate the partial lines, the pipeline registers,
+the output registers and the staging side flops.
+
+``rst_n`` is asynchronous at the port. A two-flop synchronizer and a
+distribution register in the top drive each partition's ``rst_n``, and each
+partition registers it once at its edge and fans out from that register. Every
+register with a reset uses a synchronous reset, because the ASAP7 scan flops
+have no asynchronous one. The clock-gate wrapper opens the gate while the
+reset is low, so registers behind a gate that is off see the reset too. SRAM
+contents are not cleared, so the bitmap banks must be filled again after a
+reset.
+
+The top's own registers take the distribution register directly and leave
+reset one cycle before the partitions. The top must therefore keep
+``dsc_ready`` and ``cpl_valid`` low for one more cycle, so that no port takes a
+transfer while a register behind it is in reset.
+
+.. list-table:: Minimum low time of ``rst_n``
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - The fall comes just after an edge, which misses it
+     - 1
+   * - The next edge may find the first stage metastable
+     - 1
+   * - One clean low sample reaches every register, behind open or closed
+       gates, through the second stage, the distribution register and the
+       partition's edge register
+     - 1
+   * - The controller's own reset of its return streams
+     - 1
+   * - Minimum
+     - 4 (3.56 ns)
+
+Once one clean low sample is in the first stage, it passes the three
+registers behind it whatever ``rst_n`` does next, and the partition's edge
+register drives both the synchronous resets and the gate enables, so a single
+low cycle there resets every register. The pipelines, credits and handshakes
+need nothing more, because every valid bit is cleared on that edge.
+
+Scan
+----
+
+Every level has eight chains, ``scan_in[7:0]`` and ``scan_out[7:0]``, with
+``scan_en``, declared in the RTL. The flops are scan flops (``SDFHx1``), and
+the chains are stitched in placement order. ``SDFHx1`` has only an inverted
+output, so a chain inverts once for each flop. The top links chain *n* of each
+partition into its own chain *n* in the order top segment, ``u_batch``,
+``u_slice2``, ``u_slice0``, ``u_slice1``, ``u_slice3``, following the
+partitions' west edges. No chain ends on the first stage of the reset
+synchronizer, which feeds only the second stage in functional mode.
+
+.. list-table:: Scan chain lengths
+   :header-rows: 1
+
+   * - Segment
+     - Flops in one chain (estimate)
+     - Measured
+   * - Slice
+     - 990
+     - first synthesis
+   * - Batch unit
+     - 560
+     - first synthesis
+   * - Top's own
+     - 190
+     - first synthesis
+   * - Top chain, all segments
+     - 4,710
+     - first synthesis
+
+At 10 ns a chain loads in about 47 us. Links between partitions are short and
+have no lockup latch, so their hold is met with buffers in the channels at the
+fast corner.
+
+Floorplan
+---------
+
+Over a partition the top can route only on M7, which is vertical. The buses
+between partitions therefore run north and south, and the floorplan stacks the
+data flow from the south edge to the north.
+
+.. code-block:: text
+
+    y   north edge: clk, rst_n, dsc_*, cpl_*, scan
+    ^  +------------+------------------------------------------+
+    |  | top logic  |  u_batch                                 |-> east edge: wr_*
+    |  +------------+------------------------------------------+
+    |  |    | u_slice2             |ch| u_slice3               |
+    |  |    |                      |  |                        |
+    |  |    +----------------------+  +------------------------+
+    |  |    | u_slice0             |ch| u_slice1               |
+    |  | KO |                      |  |                        |
+    |  +----+----------------------+--+------------------------+
+        south edge: rr0 and rr2 under u_slice0, rr1 and rr3 under u_slice1
+
+All four slices use one abstract in orientation R0. Its ``rr_*`` pins lie on
+the south edge and its ``ol_*`` pins on the north edge, in x ranges that do
+not overlap, so that in the channel between two slices the stream that ends
+and the bus that starts use different tracks. Its ``wq_*``, ``st_*``, scan,
+reset and clock pins lie on the west edge. Streams 2 and 3 run on M7 over
+``u_slice0`` and ``u_slice1`` to the upper slices. The lines of the lower
+slices run on M7 over the upper slices to the batch unit's south edge. The
+batch unit spans both columns' output ranges and reaches the east edge, where
+its ``wr_*`` pins face the die's. The top logic sits in the north-west corner
+beside the north pins and the batch unit's west edge. The slices stand 2 um
+east of the keep-out, which leaves a 32 um west column under the top logic for
+the wires to the slices' west pins and their repeaters. Strips 5 um deep along
+the south, east and north edges hold the port buffers.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Scan flops (``SDFHx1``, 1.35 x 0.27 um = 0.3645 um2) make up about a third
+of the cells and two thirds of the standard-cell area, which puts an average
+other cell at about 0.091 um2. The outlines therefore follow from the flop
+count. Utilization here is standard cells and macros over the core area.
+
+.. list-table:: Slice registers (estimate, ``OPEN_BATCHES`` = 3)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+   * - Input register and ``rr_credit``
+     - 524
+   * - Mask stage line, tag and slot
+     - 526
+   * - Kept word and its address
+     - 73
+   * - Fill buffer, group and write count
+     - 521
+   * - Prefix stage (line, mask, destination indices, count)
+     - 602
+   * - Two Compact stages
+     - 1,088
+   * - Partial lines (3 x 512)
+     - 1,536
+   * - Residuals, their copies and merge masks
+     - 128
+   * - Pack output
+     - 521
+   * - FIFO holding register
+     - 521
+   * - Two output registers
+     - 1,042
+   * - FIFO slot, count and last flags (64 x 8), pointers
+     - 542
+   * - Work queue, credit and tag control, errors
+     - 292
+   * - Total
+     - about 7,900
+
+.. list-table:: Batch unit registers (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+   * - Grant and round-robin state
+     - 16
+   * - Input register
+     - 523
+   * - Merge (closing line, residual copies, output)
+     - 1,067
+   * - Staging slot, count and last flags (64 x 8), pointers
+     - 532
+   * - Stage register
+     - 523
+   * - Working entries (3 x address, count, lines)
+     - 240
+   * - Address stage register
+     - 547
+   * - Write port register
+     - 547
+   * - Offset table read and write-back
+     - 72
+   * - Command and completion queues
+     - 420
+   * - Close control
+     - 50
+   * - Total
+     - about 4,500
+
+The core area is the standard cells and macros over the starting
+utilization. The slice's core is 1.2 times as wide as it is high, and at least
+tall enough for its two FIFO SRAMs stacked with 2 um halos (2 x 46.8 + 3 x 2 =
+99.6 um). The batch unit's width is set by the top, from the first column's
+output pins to the east strip, and its height by its area, at least the
+offset table's 42 um. Cores are snapped to the site (0.054 um) and row
+(0.27 um) grids, and each partition adds 1.08 um on every side (20 sites and 4
+rows) for pin access.
+
+.. list-table:: Partition outlines
+   :header-rows: 1
+
+   * - Figure
+     - Slice (estimate)
+     - Batch unit (estimate)
+     - Measured
+   * - Flops
+     - 7,900
+     - 4,500
+     - first synthesis
+   * - Other cells
+     - 15,100
+     - 13,500
+     - first synthesis
+   * - Standard-cell area (um2)
+     - 7,900 x 0.3645 + 15,100 x 0.091 = 4,254
+     - 4,500 x 0.3645 + 13,500 x 0.091 = 2,869
+     - first synthesis
+   * - Macro area (um2)
+     - 702 + 2 x 1,556 = 3,814
+     - 702 + 8 x 234 = 2,575
+     - from the LEF
+   * - Core area at 52% and 53% (um2)
+     - 8,068 / 0.52 = 15,515
+     - 5,444 / 0.53 = 10,272
+     - first synthesis
+   * - Core (um)
+     - 136.46 x 113.94 (51.9%)
+     - 203.04 x 50.76 (52.8%)
+     - first synthesis
+   * - Outline (um)
+     - 138.62 x 116.10
+     - 205.20 x 52.92
+     - first synthesis
+
+In the slice, the bitmap bank sits in the south-west corner with its pins
+toward the input stage, and the two FIFO SRAMs are stacked against the east
+edge under the output pins. In the batch unit, the offset table sits at the
+west end near the batch control pins and the eight register files in a row
+toward the east. ``OPEN_BATCHES`` = 2 would save about 550 flops in each
+slice.
+
+No synthesis result is used in this document. The outlines are computed again
+from the first synthesis, with ``OPEN_BATCHES`` chosen to bring the slice
+nearest 23,000 cells, and are fixed at RTL freeze.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Die (estimate, before rounding to the 0.192 um grid)
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size (um)
+   * - Width
+     - keep-out 30 + gap 2 + slice 138.6 + channel 10 + slice 138.6 + strip 5
+     - 324.7
+   * - Height
+     - strip 5 + slice 116.1 + channel 10 + slice 116.1 + channel 10 +
+       batch unit 52.9 + strip 5
+     - 315.5
+
+The die is 324.7 x 315.5 um (0.102 mm2), near-square and wider along the south
+edge. The top logic region is 104 x 58 um in the north-west corner, beside the
+batch unit across a channel. The top's standard cells need about 1,500 um2
+(1,500 flops and 10,500 other cells, estimate), which fits in that region and
+the west column.
+
+.. list-table:: Placement (estimate, lower-left corners in um)
+   :header-rows: 1
+
+   * - Instance
+     - x
+     - y
+   * - ``u_slice0``
+     - 32.064
+     - 5.184
+   * - ``u_slice1``
+     - 180.864
+     - 5.184
+   * - ``u_slice2``
+     - 32.064
+     - 131.328
+   * - ``u_slice3``
+     - 180.864
+     - 131.328
+   * - ``u_batch``
+     - 114.432
+     - 257.472
+
+Each partition's origin lies on a multiple of 0.192 um in x and y, which is a
+multiple of the M4, M5 and M6 pitches, so that its pins fall on the top's
+tracks. The channels are 10 um wide before that rounding, and at most 10.2 um
+after it, against the limit of 12 um.
+
+The horizontal channel between the slice rows carries the 47 west-pin wires of
+``u_slice1`` (``wq_*``, ``st_*``, ``clk``, ``rst_n`` and scan) on M4, which take
+47 x 0.048 = 2.3 um. The streams to the upper slices drop from M7 to their M5
+pins within 2 um of the upper slices' south edge, and the lower slices' lines
+rise from M5 to M7 within 2 um of their north edge, so the middle of the
+channel stays free for the M4 and M6 wires. With a row band for repeaters and
+clock buffers and the channel's own power straps, a channel needs about 8 um,
+and the other 2 um are kept for hold buffers on the scan links. The upper
+channel does the same for ``u_slice3``, and the vertical channel carries at
+most 47 wires on M5 (2.3 um) beside each right-hand slice. Repeaters on the M7
+routes over the slices can stand only in the channels and strips.
+
+Pin plan
+~~~~~~~~
+
+The south edge carries 4 x (512 + 10 + 2) = 2,096 pins (data, tag, valid and
+credit of each stream). It is 324.7 um long, less 30 um of keep-out, which
+leaves 294.7 um. Pins on a horizontal edge use the vertical layers, M5 with
+tracks every 0.048 um and M7 every 0.064 um. The return streams use M5 alone,
+with one pin on every track, which gives the edge 294.7 / 0.048 = 6,139 places,
+of which the pins use 34%. M7 would add 294.7 / 0.064 = 4,604 places if pin
+access on M5 proves too tight.
+
+.. list-table:: Pin groups (positions are estimates, in um)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Layer and pitch
+     - Range
+   * - Slice south
+     - ``rr_*``
+     - 524
+     - M5, 0.096
+     - x 20.8 to 71.1 in the slice
+   * - Slice north
+     - ``ol_*``
+     - 523
+     - M5, 0.096
+     - x 85.4 to 135.5 in the slice
+   * - Slice west
+     - ``wq_*``, ``st_*``, ``clk``, ``rst_n``, scan
+     - 47
+     - M4, 0.192
+     - y 76.7 to 85.5 in the slice
+   * - Die south
+     - ``rr0_*`` and ``rr2_*``
+     - 1,048
+     - M5, 0.048
+     - x 52.9 to 103.2
+   * - Die south
+     - ``rr1_*`` and ``rr3_*``
+     - 1,048
+     - M5, 0.048
+     - x 201.7 to 252.0
+   * - Batch south
+     - ``ol0_*`` and ``ol2_*``, ``ol1_*`` and ``ol3_*``
+     - 2 x 1,046
+     - M5, 0.048
+     - under each column's ``ol`` range
+   * - Batch and die east
+     - ``wr_*``
+     - 548
+     - M4, 0.048
+     - die y 270.8 to 297.1
+   * - Batch west
+     - ``bc_*``, ``cp_*``, ``clk``, ``rst_n``, scan
+     - 128
+     - M4, 0.192
+     - y 14.3 to 38.7 in the batch unit
+   * - Die north
+     - ``clk``, ``rst_n``, ``dsc_*``, ``cpl_*``, scan
+     - 215
+     - M5, 0.192
+     - x 31.7 to 72.8
+
+On the south and north edges each group runs from west to east with the data
+bus first, then the narrower buses and the single pins, each bus from bit 0.
+The slice's south edge has ``rr_data``, ``rr_tag``, ``rr_valid`` and
+``rr_credit`` in that order, and its north edge ``ol_data``, ``ol_slot``,
+``ol_count``, ``ol_last``, ``ol_valid``, ``ol_more`` and ``ol_grant``. The die
+and the batch unit repeat the order of the slice they face. Under each column,
+the lower slice's stream has its die pins on the even M5 tracks at exactly the
+x of the slice's ``rr`` pins and runs straight up through the south strip. The
+upper slice's stream takes the odd tracks between them, rises to the nearest M7
+track in the strip (at most 0.016 um away, two of every three tracks), and runs
+straight up on M7. At the batch unit's south edge, the upper slice's lines
+arrive on M5 on the even tracks and the lower slice's lines drop from M7 to the
+odd tracks. No wire needs a jog wider than one track.
+
+Over a slice, one bus of 524 wires uses 24% of the 2,165 M7 tracks. The
+stacked power vias from M8 to the slices' M6 pins stand outside the bus ranges.
+The east edge of the batch unit takes ``wr_*`` on every M4 track, 26.3 um of
+its 50.8 um core height. The slice's west pins sit more than 25 um above its
+south edge, so that in ``u_slice0`` they clear the keep-out.
+
+Layers, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Use
+     - Partitions
+     - Top
+   * - Signals
+     - M2 to M6
+     - M2 to M7
+   * - Power
+     - M1, M2, M5, M6, pins on M6
+     - M8 and M9 mesh, stacked vias through M7 to the partitions' M6 pins,
+       and M1, M2, M5 and M6 in its own regions
+
+The keep-out (30 x 30 um at the south-west corner) holds no cell, pin or M1 to
+M7 wire. The M8 and M9 mesh may cross it.
+
+The static IR drop limit of 3% per rail is split between the levels, because
+their drops add: 2.2% for the top, from the feed points to the partitions' M6
+pins, and 0.8% inside each partition, from its M6 pins to its cells. At the
+0.7 V of the typical corner these are 15.4 mV and 5.6 mV. The requirements
+give no bump pitch for the buffer chip. The analysis takes each rail's bumps on
+a 50 um grid with 16 um pads, and feeds the top at the M9 straps under each
+pad. The chip team must confirm the grid before the top's figure is final. The
+21 macros count 42 mW, and the workload run gives the rest of the power.
+
+Timing budgets
+--------------
+
+Every signal that crosses a partition edge leaves a register and enters a
+register after little logic. Each boundary gets a budget, so that the
+launching side, the top's share and the capturing side sum to the period less
+the setup uncertainty, 889 - 27 = 862 ps. Port delays count from the mean clock
+arrival at the registers, as at sign-off. ``constraints/budgets.py`` computes
+the budgets from the floorplan script's outline, and the partitions' SDCs take
+their port delays from it, so the budgets follow the outline when it changes.
+
+The top's share is the delay of its wire on the worst instance of the route,
+with the late 5% derate, plus a clock allowance. The allowance is 5% of the
+clock path below the common root on both sides, plus 10 ps left by balancing.
+With a partition tree of 260 ps, a top branch of 120 ps and a tree of 180 ps
+to the top's own registers (estimates), it is 0.05 x (380 + 380) + 10 = 48 ps
+between partitions and 0.05 x (180 + 380) + 10 = 38 ps between the top and a
+partition.
+
+.. list-table:: Routes (longest instance, estimate)
+   :header-rows: 1
+
+   * - Route
+     - Length (um)
+     - Wire delay (ps)
+   * - South edge to an upper slice, on M7 over the lower slice
+     - 131
+     - 103
+   * - Lower slice to the batch unit, on M7 over the upper slice
+     - 136
+     - 88
+   * - Top logic to ``u_slice1``, through the west column and channels
+     - 325
+     - 207
+   * - North edge to ``u_slice1``
+     - 329
+     - 213
+   * - Top logic to the batch unit
+     - 87
+     - 52
+   * - North edge to the batch unit
+     - 47
+     - 71
+   * - Batch unit to the east edge
+     - 5
+     - 33
+
+The wire delays take a port buffer or repeater at the start of each wire and
+M7 at 0.0125 kOhm and 0.147 fF a micron. The routes over the slices have one
+repeater in the channel they cross, and the long routes through the channels
+have as many repeaters as make them fastest.
+
+Each end first gets what it needs: 110 ps to launch (clock to output and an
+output buffer), and 60 ps to capture into a plain register, 110 ps after some
+logic, 150 ps through the batch unit's 4:1 input mux, 200 ps for a scan enable
+and 225 ps for a load enable of about a thousand flops (``ol_grant`` and
+``wr_ready``). At a die port the outside keeps its delay (311 ps in, 356 ps
+out) and the partition gets the rest. Between two ends inside the engine the
+spare time is split equally.
+
+.. list-table:: Boundary budgets (ps, estimate)
+   :header-rows: 1
+
+   * - Partition ports
+     - Launch
+     - Top
+     - Capture
+     - Partition delay
+   * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
+     - outside 311
+     - 142
+     - slice 409
+     - 453
+   * - Slice ``rr_credit`` out
+     - slice 364
+     - 142
+     - outside 356
+     - 498
+   * - Slice ``wq_*`` in
+     - top 308
+     - 245
+     - slice 309
+     - 553
+   * - Slice ``wq_ready``, ``st_*`` out
+     - slice 308
+     - 245
+     - top 309
+     - 554
+   * - Slice ``ol_*`` out, batch ``olN_*`` in
+     - slice 342
+     - 137
+     - batch 383
+     - 520, 479
+   * - Batch ``olN_grant`` out, slice ``ol_grant`` in
+     - batch 305
+     - 137
+     - slice 420
+     - 557, 442
+   * - Slice ``rst_n`` in
+     - top 333
+     - 245
+     - slice 284
+     - 578
+   * - Slice ``scan_en``, ``scan_in`` in
+     - outside 311
+     - 252
+     - slice 299
+     - 563
+   * - Slice ``scan_out`` out
+     - slice 254
+     - 252
+     - outside 356
+     - 608
+   * - Batch ``wr_*`` out
+     - batch 434
+     - 72
+     - outside 356
+     - 428
+   * - Batch ``wr_ready`` in
+     - outside 311
+     - 72
+     - batch 479
+     - 383
+   * - Batch ``bc_*``, ``cp_ready`` in
+     - top 386
+     - 90
+     - batch 386
+     - 476
+   * - Batch ``bc_ready``, ``cp_*`` out
+     - batch 386
+     - 90
+     - top 386
+     - 476
+   * - Batch ``rst_n`` in
+     - top 411
+     - 90
+     - batch 361
+     - 501
+   * - Batch ``scan_en``, ``scan_in`` in
+     - outside 311
+     - 110
+     - batch 441
+     - 421
+   * - Batch ``scan_out`` out
+     - batch 396
+     - 110
+     - outside 356
+     - 466
+
+Every row sums to 862 ps. The partition delay is the port delay in that
+partition's SDC, launch plus top for an input and top plus capture for an
+output, with 27 ps of uncertainty also set. Partition inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs loaded with 4 fF, because the top starts
+each long wire with its own repeater. Minimum delays are 0, and hold is closed
+in the flat run at the slow and fast corners with the real wires. In
+``shift`` every port has 3.0 ns on each side of the 10 ns period.
+
+The descriptor and completion ports end at registers in the top logic beside
+the north pins. ``dsc_valid``, ``dsc_data`` and ``cpl_ready`` leave the top
+862 - 489 = 373 ps, and ``dsc_ready``, ``cpl_valid`` and ``cpl_data``
+862 - 444 = 418 ps.
+
+The paths to watch inside the partitions are the residual fanout in Pack, the
+SRAM read into the Prefix stage, the grant fanout in the slice and the 4:1
+input mux in the batch unit. Cells are LVT by default. SLVT may be used on at
+most 25% of the cells of each level. The flat timing run lists each boundary's
+worst path against its budget, and ``runs/`` keeps that listing.
+
+First synthesis
+---------------
+
+The figures below rest on the estimates above. The first synthesis of each
+level fills the measured column, and the outlines, die and placement are then
+computed again with the same rules.
+
+.. list-table:: Sizes to confirm
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Slice cells
+     - 23,000
+     - first synthesis
+   * - Slice flops
+     - 7,900
+     - first synthesis
+   * - Slice standard-cell area (um2)
+     - 4,254
+     - first synthesis
+   * - Batch unit cells
+     - 18,000
+     - first synthesis
+   * - Batch unit flops
+     - 4,500
+     - first synthesis
+   * - Batch unit standard-cell area (um2)
+     - 2,869
+     - first synthesis
+   * - Top cells of its own
+     - 12,000
+     - first synthesis
+   * - Slice outline (um)
+     - 138.6 x 116.1
+     - first synthesis
+   * - Batch unit outline (um)
+     - 205.2 x 52.9
+     - first synthesis
+   * - Die (um)
+     - 324.7 x 315.5
+     - first synthesis
+   * - Clock tree inside a partition (ps)
+     - 260
+     - first layout
+   * - Top branch to a partition's ``clk`` pin (ps)
+     - 120
+     - first layout
