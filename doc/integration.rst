@@ -61,7 +61,7 @@ Reset
 ``rst_n`` is active low and asynchronous at the pin. Inside, it passes a
 two-flop synchronizer and a register stage to every register, all of which
 use it as a synchronous reset. ``clk`` must therefore run while ``rst_n`` is
-low. Hold ``rst_n`` low for at least 4 cycles of ``clk`` (3.56 ns at
+low. Hold ``rst_n`` low for at least 5 cycles of ``clk`` (4.45 ns at
 1.125 GHz), as the Dammam-SGE interface specification, Reset, gives.
 
 While the engine is in reset, ``rrN_credit``, ``dsc_ready``, ``cpl_valid`` and

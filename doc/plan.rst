@@ -321,14 +321,14 @@ SRAM is read on the way.
      - 7
    * - Top wiring
      - 0
-   * - Batch unit: Grant, Input, Merge, Stage, Address, Output
-     - 6
+   * - Batch unit: Grant, Input, Merge, Output (staging buffer passed through)
+     - 4
    * - Total
-     - 13
+     - 11
    * - Limit
      - 15
 
-The two cycles of margin allow a register stage to be added on a long route
+The latency run of the testbench measures 11 cycles. The four cycles of margin allow a register stage to be added on a long route
 if timing closure needs one (see `Timing budgets`_).
 
 Memories
@@ -397,10 +397,11 @@ reset is low, so registers behind a gate that is off see the reset too. SRAM
 contents are not cleared, so the bitmap banks must be filled again after a
 reset.
 
-The top's own registers take the distribution register directly and leave
-reset one cycle before the partitions. The top must therefore keep
-``dsc_ready`` and ``cpl_valid`` low for one more cycle, so that no port takes a
-transfer while a register behind it is in reset.
+The top's own registers take one more register after the distribution
+register, so that every level enters and leaves reset in the same cycle. Each
+level ANDs its handshake outputs (``rr_credit``, ``dsc_ready``, ``cpl_valid``,
+``wr_valid``) with its edge reset register, so they are low from the first
+cycle in which the reset reaches that level.
 
 .. list-table:: Minimum low time of ``rst_n``
    :header-rows: 1
@@ -411,20 +412,23 @@ transfer while a register behind it is in reset.
      - 1
    * - The next edge may find the first stage metastable
      - 1
-   * - One clean low sample reaches every register, behind open or closed
-       gates, through the second stage, the distribution register and the
-       partition's edge register
+   * - Second synchronizer stage
      - 1
-   * - The controller's own reset of its return streams
+   * - Distribution register
+     - 1
+   * - Partition edge register, after which the ports are quiet
      - 1
    * - Minimum
-     - 4 (3.56 ns)
+     - 5 (4.45 ns)
 
 Once one clean low sample is in the first stage, it passes the three
 registers behind it whatever ``rst_n`` does next, and the partition's edge
 register drives both the synchronous resets and the gate enables, so a single
 low cycle there resets every register. The pipelines, credits and handshakes
-need nothing more, because every valid bit is cleared on that edge.
+need nothing more, because every valid bit is cleared on that edge. The length
+is set by the ports rather than by the registers: with five cycles the reset
+has reached every level before ``rst_n`` rises, so a descriptor offered in the
+first cycle after the rise is never taken by logic that is about to be reset.
 
 Scan
 ----
