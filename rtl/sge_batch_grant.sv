@@ -99,11 +99,27 @@ module sge_batch_grant (
 
   assign grant = grant_q;
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check the grant rules
   // Backpressure is a full staging buffer, the hole kept for a flush line, or a last line that waits for the
   // other slices' last lines or for the close before it.
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert ((grant_q & ~line_valid) == 4'd0);
       assert (!(|waiting && granting) || |grant_next);
       assert (reserved <= 8'(STAGE_DEPTH));

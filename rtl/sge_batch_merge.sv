@@ -244,9 +244,25 @@ module sge_batch_merge (
   assign merge_close = merge_close_q;
   assign suppress = suppress_q;
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check the close sequence
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(input_valid_q && !input_last_q && input_count_q != 5'd16));
       assert (!(take_last && input_count_q > 5'd15));
       assert (!(take_last && arrivals_q != 2'd0 && input_slot_q != close_slot_q));

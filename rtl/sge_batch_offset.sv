@@ -280,9 +280,25 @@ module sge_batch_offset
   assign slot_address = entry_address_q;
   assign close_busy = close_valid_q;
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check the command queue and the close sequence
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(bc_valid && command_count_q == 2'd2 && !command_go));
       assert (!(head_take && head_close && close_valid_q));
       assert (!(open_load_q && open_slot_q >= 2'(OPEN_BATCHES)));

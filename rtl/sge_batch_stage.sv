@@ -169,9 +169,25 @@ module sge_batch_stage
   assign write_held = ~output_free;
   assign stage_count = count_q;
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check for staging overflow
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (count_q <= 7'(STAGE_DEPTH));
       assert (!(stage_write && !stage_take && count_q == 7'(STAGE_DEPTH)));
       assert (!(read_valid_q && stage_empty));

@@ -274,9 +274,25 @@ module sge_slice_credit
     end
   end
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check queue and credit bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!item_valid || write_pointer - arrival_pointer < (INDEX_BITS + 1)'(WORK_ITEMS));
       assert (!line_credited || (arrival_busy && arrival_kind != WQ_CLOSE));
       assert (outstanding <= CREDIT_BITS'(CREDITS));

@@ -50,6 +50,8 @@ module sge_slice_output
   logic                     fifo_read;
   logic                     fifo_write;
   logic                     forced_write;
+  logic                     fifo_ahead;
+  logic                     direct;
   logic                     bypass;
   logic [1:0]               held_lines;
   logic [LINE_BITS-1:0]     fifo_word;
@@ -81,12 +83,17 @@ module sge_slice_output
 
   // Choose the SRAM access.
   // A full holding register forces a write. Otherwise a read goes first when the output registers have room.
+  // A tail line with no FIFO line ahead goes direct to the output registers, and into a full second register
+  // only in a granted cycle. The grant stays off the SRAM pins, so a direct line that is not taken waits in the
+  // holding register.
   assign fifo_empty = fifo_count == '0;
+  assign fifo_ahead = !fifo_empty || read_pending;
   assign held_lines = 2'(ol_valid) + 2'(second_valid) + 2'(read_pending);
-  assign bypass = tail_valid && fifo_empty && !read_pending && !second_valid;
-  assign forced_write = hold_valid && emit_valid && !bypass;
+  assign forced_write = hold_valid && emit_valid && (fifo_ahead || second_valid);
+  assign direct = tail_valid && !fifo_ahead && !forced_write;
+  assign bypass = direct && (!second_valid || pop);
   assign fifo_read = !fifo_empty && !forced_write && held_lines <= 2'd1;
-  assign fifo_write = tail_valid && !bypass && !fifo_read;
+  assign fifo_write = forced_write || (tail_valid && fifo_ahead && !fifo_read);
   assign tail_taken = bypass || fifo_write;
 
   sge_sram_64x256 u_fifo_low (
@@ -167,7 +174,7 @@ module sge_slice_output
   end
 
   // Select the incoming line
-  assign incoming = read_pending || bypass;
+  assign incoming = read_pending || direct;
   assign incoming_data = read_pending ? fifo_word : tail_data;
   assign incoming_slot = read_pending ? pending_side[SIDE_BITS-1:SIDE_BITS-SLOT_BITS] : tail_slot;
   assign incoming_last = read_pending ? pending_side[4] : tail_last;
@@ -182,7 +189,7 @@ module sge_slice_output
   // Load the output registers
   assign pop = ol_grant && ol_valid;
   assign out_load = pop ? (second_valid || incoming) : (!ol_valid && incoming);
-  assign second_load = !pop && ol_valid && incoming;
+  assign second_load = incoming && (pop ? second_valid : ol_valid && !second_valid);
 
   // Release a sent line's reservation a cycle late to keep the grant port off the credit logic
   always_ff @(posedge clk) begin
@@ -201,7 +208,7 @@ module sge_slice_output
     end else begin
       if (pop) begin
         ol_valid <= second_valid || incoming;
-        second_valid <= 1'b0;
+        second_valid <= second_valid && incoming;
       end else begin
         ol_valid <= ol_valid || incoming;
         second_valid <= second_valid || (ol_valid && incoming);
@@ -241,11 +248,27 @@ module sge_slice_output
     second_last <= incoming_last;
   end
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check the output path
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!fifo_write || fifo_count < FILL_BITS'(FIFO_LINES));
-      assert (!incoming || !second_valid);
+      assert (!read_pending || !second_valid);
       assert (!(hold_valid && emit_valid) || tail_taken);
       assert (!ol_grant || ol_valid);
     end

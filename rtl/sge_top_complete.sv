@@ -223,9 +223,25 @@ module sge_top_complete
   assign cpl_valid = cpl_valid_q & reset_n;
   assign cpl_data = cpl_data_q;
 
+  // Judge the checks only after a reset
+  // Registers start at random, the reset registers ahead of this one too, so up to three false reset edges
+  // can come first. The checks wait for four reset edges in a row. Only they read these flags, and synthesis
+  // drops them.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen = 1'b0;
+  end
+
   // Check the queues
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(cp_valid && close_count_q == 2'd2));
       assert (!(error_valid && error_count_q == 2'd2));
     end
