@@ -1,0 +1,78 @@
+# Batch unit timing constraints
+
+# Pick the mode
+# Sign-off names func or shift. Synthesis and the layout flow name none and get func with scan_en
+# left free, so that the flow also repairs hold on the shift paths.
+set sge_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sge_mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+create_clock -name clk -period $sge_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs by 10%, since their views are typical only
+set sge_srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sge_srams
+set_timing_derate -late -cell_delay 1.10 $sge_srams
+
+# Hold scan_en low in functional sign-off, so that only the mission paths are timed
+if {$sge_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Hold scan_en high in shift, so that the chains and open clock gates are timed
+if {$sge_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Count port budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set sge_outside [at_mean_arrival clk]
+
+# Give every port 3 ns in shift, and its floorplan budget otherwise
+proc sge_budget {budget} {
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+    return 3000
+  }
+  return $budget
+}
+
+# Output lines of the slices, south edge
+set_input_delay {*}$sge_outside -max [sge_budget 479] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
+
+# Write port, east edge
+set_output_delay {*}$sge_outside -max [sge_budget 428] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 383] [get_ports wr_ready]
+
+# Batch commands from the top, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 476] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 476] [get_ports bc_ready]
+
+# Completions to the top, west edge
+set_output_delay {*}$sge_outside -max [sge_budget 476] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 476] [get_ports cp_ready]
+
+# Reset from the top's distribution register, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 501] [get_ports rst_n]
+
+# Scan, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 421] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 466] [get_ports {scan_out[*]}]
+
+# Hold budgets, every port from the clock edge
+set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$sge_outside -min 0 $sge_inputs
+set_output_delay {*}$sge_outside -min 0 [all_outputs]

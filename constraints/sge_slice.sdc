@@ -1,0 +1,77 @@
+# Select slice timing constraints
+
+# Pick the mode
+# Sign-off names func or shift. Synthesis and the layout flow name none and get func with scan_en
+# left free, so that the flow also repairs hold on the shift paths.
+set sge_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sge_mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+create_clock -name clk -period $sge_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs by 10%, since their views are typical only
+set sge_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sge_srams
+set_timing_derate -late -cell_delay 1.10 $sge_srams
+
+# Hold scan_en low in functional sign-off, so that only the mission paths are timed
+if {$sge_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Hold scan_en high in shift, so that the chains and open clock gates are timed
+if {$sge_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Count port budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set sge_outside [at_mean_arrival clk]
+
+# Give every port 3 ns in shift, and its floorplan budget otherwise
+proc sge_budget {budget} {
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+    return 3000
+  }
+  return $budget
+}
+
+# Return stream, south edge
+set_input_delay {*}$sge_outside -max [sge_budget 453] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 498] [get_ports rr_credit]
+
+# Work items from the top, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 553] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 554] [get_ports wq_ready]
+
+# Status to the top, west edge
+set_output_delay {*}$sge_outside -max [sge_budget 554] [get_ports {st_tag_error st_credit_error}]
+
+# Output lines and grant, north edge
+set_output_delay {*}$sge_outside -max [sge_budget 520] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
+set_input_delay {*}$sge_outside -max [sge_budget 442] [get_ports ol_grant]
+
+# Reset from the top's distribution register, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 578] [get_ports rst_n]
+
+# Scan, west edge
+set_input_delay {*}$sge_outside -max [sge_budget 563] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 608] [get_ports {scan_out[*]}]
+
+# Hold budgets, every port from the clock edge
+set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$sge_outside -min 0 $sge_inputs
+set_output_delay {*}$sge_outside -min 0 [all_outputs]

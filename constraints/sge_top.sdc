@@ -1,0 +1,71 @@
+# Engine top timing constraints
+
+# Pick the mode
+# Sign-off names func or shift. Synthesis and the layout flow name none and get func with scan_en
+# left free, so that the flow also repairs hold on the shift paths.
+set sge_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sge_mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+create_clock -name clk -period $sge_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan_en low in functional sign-off, so that only the mission paths are timed
+if {$sge_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Hold scan_en high in shift, so that the chains and open clock gates are timed
+if {$sge_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Count port budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set sge_outside [at_mean_arrival clk]
+
+# Give every port 3 ns in shift, and its floorplan budget otherwise
+proc sge_budget {budget} {
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+    return 3000
+  }
+  return $budget
+}
+
+# Descriptor and completion streams, north edge
+set_input_delay {*}$sge_outside -max [sge_budget 489] [get_ports {dsc_valid dsc_data[*] cpl_ready}]
+set_output_delay {*}$sge_outside -max [sge_budget 444] [get_ports {dsc_ready cpl_valid cpl_data[*]}]
+
+# Return streams, south edge
+set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports {rr?_valid rr?_data[*] rr?_tag[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 356] [get_ports {rr?_credit}]
+
+# Write port, east edge
+set_output_delay {*}$sge_outside -max [sge_budget 356] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports wr_ready]
+
+# Scan, north edge
+set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 356] [get_ports {scan_out[*]}]
+
+# Hold budgets, every port from the clock edge
+set sge_inputs [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
+set_input_delay {*}$sge_outside -min 0 $sge_inputs
+set_output_delay {*}$sge_outside -min 0 [all_outputs]
+
+# Bound the asynchronous reset into its synchronizer by one period, and leave its hold
+# unchecked, because the first stage is allowed to resolve in either cycle
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
+set_false_path -hold -from [get_ports rst_n]
