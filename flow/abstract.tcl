@@ -1,0 +1,43 @@
+# Partition views for the top
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stem $::env(ABSTRACT_SOURCE)
+set corner [lindex $::env(CORNERS) 0]
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+read_db $::env(RESULTS_DIR)/$stem.odb
+
+# Read the constraints without their driving cells, which would count into every arc of the model
+set stage [string index $stem 0]
+set ::clock_tree_built [expr { $stage >= 4 }]
+set source [open $::env(LAYOUT_SDC)]
+set copy [open $::env(OBJECTS_DIR)/abstract.sdc w]
+foreach line [split [read $source] \n] {
+  if { ![regexp {^\s*set_driving_cell\M} $line] } {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Time the clock as built, or ideal before the tree
+if { $stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef] } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Write one corner's timing view a session, and the LEF with the slow one
+write_timing_model $out/$::env(DESIGN_NAME)_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+}
+puts "Abstract: $::env(DESIGN_NAME) from $stem, $corner corner, in $out"

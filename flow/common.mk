@@ -1,0 +1,44 @@
+# Settings shared by every level
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
+export SDC_FILE = $(LAYOUT_SDC)
+
+# Floorplan from flow/floorplan.py
+include $(PLAN_DIR)/plan.mk
+export FOOTPRINT_TCL = $(PLAN_DIR)/plan.tcl
+
+# Libraries: slow for repair, fast for hold
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.2
+export TNS_END_PERCENT = 100
+export DONT_BUFFER_PORTS = 1
+
+# Clock tree, with timing repaired after the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Hooks
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/hooks/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_macro_place.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/hooks/post_pdn.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/hooks/post_global_place_skip_io.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_detail_place.tcl
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_final_report.tcl
+export SCAN_CHAINS = 8

@@ -1,0 +1,11 @@
+# After the clock tree
+
+# Read the constraints again, so that the port delays count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold against those budgets
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,4 @@
+# After macro placement
+
+source $::env(PROJECT_FLOW_DIR)/checks.tcl
+check_macros

@@ -1,0 +1,40 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails and straps for the top's own cells, and the M8 and M9 mesh over the whole die
+# Straps that run the die's length need 1 um to their neighbours, by the deck's long-wire rule.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+
+# Put each M9 pair where the floorplan leaves room between the M7 buses
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+foreach center $::env(SUPPLY_STRAPS) {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $core_width \
+    -offset [expr { $center - 2.1 - $core_x }]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach M9 from the top's M6 straps and from the partitions' M6 pins by stacked vias through M7 and M8
+# The stacks keep the deck's spacing on V6 to V8 only at the wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sge_slice sge_batch} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}

@@ -1,0 +1,10 @@
+# Select slice
+
+export DESIGN_NAME = sge_slice
+include $(PROJECT_FLOW_DIR)/partition.mk
+
+# Bitmap bank and output FIFO halves
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
