@@ -1,0 +1,82 @@
+# Dammam-SGE build, layout and sign-off
+
+LEVELS = sge_slice sge_batch sge_top
+MAIN_PARTITION = sge_slice
+BUILD = build
+THREADS = 8
+SIGNOFF = signoff
+CI_CHECKS = lock,design,bench
+
+.PHONY: all synth place flow early eqcheck bench signoff ci clean
+.SECONDEXPANSION:
+
+all: synth
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+# Files of a level, as its design description lists them
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# Hand-over points between the steps
+synth_netlist = $(BUILD)/$(1)/synth/$(1).v
+placed_netlist = $(call layout_results,$(1))/3_3_place_gp.v
+placed_def = $(call layout_results,$(1))/3_3_place_gp.def
+
+# Synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+synth-%: $$(call synth_netlist,$$*)
+	@true
+
+$(foreach level,$(LEVELS),$(call synth_netlist,$(level))): $(BUILD)/%.v: $$(wildcard $$(call design_files,$$(notdir $$*))) constraints/$$(notdir $$*).sdc tools/synth.tcl
+	$(call synthesize,$(notdir $*),$(@D),$(call design_files,$(notdir $*)))
+
+# Layout through global placement, and to GDS
+place: $(addprefix place-,$(LEVELS))
+
+place-%: layout-%-place-global
+	@true
+
+flow: $(addprefix flow-,$(LEVELS))
+
+flow-%: layout-%-final
+	@true
+
+# Equivalence of the placed netlist, or of NETLIST, with the RTL
+eqcheck: eqcheck-$(MAIN_PARTITION)
+
+eqcheck-%: $$(if $$(NETLIST),,place-$$*) $$(call synth_netlist,$$*)
+	$(call prove,$*,$(or $(NETLIST),$(call placed_netlist,$*)),$(BUILD)/$*/synth/stages,$(call design_files,$*),$(realpath $(BUILD))/$*/eqcheck)
+
+# Constraints and taps on the placed design where there is one, else on the synthesized netlist
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $$(call synth_netlist,$$*)
+	input=$(call placed_def,$*); [ -f $$input ] || input=$<; \
+	$(SIGNOFF) run signoff/$*.toml --early $$input -j $(THREADS)
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench -j $(THREADS)
+
+# Sign-off of every level from a clean build, partitions first, then the project's own checks
+signoff: clean
+	$(MAKE) flow
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Continuous integration, every step run and every failure counted
+ci:
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) || status=1; done; \
+	$(MAKE) layout-ci || status=1; \
+	$(MAKE) eqcheck-$(MAIN_PARTITION) || status=1; \
+	$(MAKE) -k early || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff

@@ -1,0 +1,152 @@
+# Project checks beside sign-off
+
+include tools/checks_tools.mk
+
+CHECK_BUILD = $(BUILD)/checks
+CHECK_RUN ?= $(CHECK_BUILD)
+CHECK_PARTITIONS = sge_slice sge_batch
+CHECK_TOP = sge_top
+CHECK_LEVELS = $(CHECK_PARTITIONS) $(CHECK_TOP)
+CHECK_MODES = func shift
+CHECK_CORNERS = SS FF
+
+# Kit views: every threshold flavour at each corner, and the SRAMs' typical views
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+check_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib)
+CHECK_LIBERTY = $(foreach corner,$(CHECK_CORNERS),--liberty $(corner) $(call check_liberty,$(corner)))
+CHECK_CELL_MODELS = $(CHECK_BUILD)/models/cells.v
+CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),sim/$(macro).sv)
+
+# Views of each level, which a run can point elsewhere
+# Parasitics come from sign-off's extraction after a whole run, else from the flow's.
+define check_views
+CHECK_NETLIST_$(1) ?= $(BUILD)/$(1)/final/$(1).v
+CHECK_SYNTH_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+CHECK_SDC_$(1) ?= constraints/$(1).sdc
+CHECK_SPEF_$(1) ?= $(BUILD)/signoff/$(1)/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
+CHECK_LEF_$(1) ?= $(BUILD)/$(1)/final/$(1).lef
+CHECK_DEF_$(1) ?= $(BUILD)/$(1)/final/$(1).def
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
+CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
+
+CHECKS = check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top
+CHECK_CASES = case-scan case-reset case-flat case-clock-slew case-targets
+
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew
+.PHONY: check-targets check-floorplan-top check-cases $(CHECK_CASES)
+
+# Run every check, each to its end
+checks:
+	@status=0; \
+	for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	echo "checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Cell models of every flavour
+$(CHECK_CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(CHECK_KIT)/verilog/stdcell --out $@
+
+# Scan shift through every chain, the top's through the partitions' final netlists
+check-scan:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do $(MAKE) --no-print-directory check-scan-$$level || status=1; done; \
+	exit $$status
+
+check-scan-%: $(CHECK_CELL_MODELS)
+	python3 scripts/scan_shift.py --level $* --netlist $(CHECK_NETLIST_$*) \
+	  $(if $(filter $(CHECK_TOP),$*),$(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition)))) \
+	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --bench tests/scan_shift_tb.sv \
+	  --work $(CHECK_RUN)/scan/$* --simulate '$(CHECK_SIMULATE)'
+
+# Four-state reset of the top, on the RTL and on the synthesized netlists
+check-reset:
+	@status=0; \
+	for run in rtl netlist; do $(MAKE) --no-print-directory check-reset-$$run || status=1; done; \
+	exit $$status
+
+check-reset-rtl:
+	python3 scripts/reset_x.py --label rtl --design designs/$(CHECK_TOP).json \
+	  --files sim/ICGx1_ASAP7_75t_R.sv $(CHECK_MACRO_MODELS) --bench tests/reset_x_tb.sv \
+	  --work $(CHECK_RUN)/reset/rtl --simulate '$(CHECK_SIMULATE)'
+
+check-reset-netlist: $(CHECK_CELL_MODELS)
+	python3 scripts/reset_x.py --label netlist \
+	  --files $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(foreach level,$(CHECK_LEVELS),$(CHECK_SYNTH_$(level))) \
+	  --bench tests/reset_x_tb.sv --work $(CHECK_RUN)/reset/netlist --simulate '$(CHECK_SIMULATE)'
+
+# Flat timing of every mode at both corners, with the boundaries against their budgets
+check-flat:
+	python3 scripts/flat_timing.py --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
+	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
+	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(CHECK_SPEF_$(level))' --sdc $(level)=$(CHECK_SDC_$(level))) \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+
+# Clock slew on the final layout wherever an SDC limits it
+check-clock-slew:
+	python3 scripts/clock_slew.py --top $(CHECK_TOP) --constraints constraints \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_$(level)) --sdc $(level)=$(CHECK_SDC_$(level)) \
+	    --spef '$(level)=$(CHECK_SPEF_$(level))') \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+
+# Threshold share at each level, channels and the keep-out under the partitions
+check-targets:
+	python3 scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_$(level))) \
+	  --def $(CHECK_DEF_$(CHECK_TOP)) $(foreach partition,$(CHECK_PARTITIONS),--lef $(CHECK_LEF_$(partition)))
+
+# The floorplan check on the top's final layout, which holds its own cells, pins and wires out of the keep-out
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_$(CHECK_TOP)) --def $(CHECK_DEF_$(CHECK_TOP)) \
+	  --config flow/$(CHECK_TOP)/config.mk $(foreach partition,$(CHECK_PARTITIONS),--lef $(CHECK_LEF_$(partition)))
+
+# Bad inputs, each built from a good one, which each check must catch for the planted fault
+check-cases:
+	@status=0; \
+	for case in $(CHECK_CASES); do $(MAKE) --no-print-directory $$case || status=1; done; \
+	echo "check-cases: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+CHECK_CASE_BUILD = $(CHECK_BUILD)/cases
+
+# Run a check that must fail with the given words in its log: $(call expect_failure,CASE,WORDS,COMMAND)
+define expect_failure
+@mkdir -p $(CHECK_CASE_BUILD); log=$(CHECK_CASE_BUILD)/$(1).log; \
+echo "$(1): running the check on the bad input, log in $$log"; \
+if $(3) > $$log 2>&1; then echo "$(1): FAIL the check passed the bad input"; exit 1; fi; \
+if ! grep -q -e '$(2)' $$log; then tail -3 $$log; echo "$(1): FAIL the check failed, but not on the planted fault"; exit 1; fi; \
+grep -m 3 -e '$(2)' $$log; \
+echo "$(1): PASS the check failed on the planted fault"
+endef
+
+# Tie the scan enable of the slice's first scan flop low, so that its chain captures functional data
+case-scan: $(CHECK_NETLIST_sge_slice) $(CHECK_CELL_MODELS)
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -e "0,/\.SE([^)]*)/s//.SE(1'b0)/" $< > $(CHECK_CASE_BUILD)/sge_slice_enable_tied.v
+	$(call expect_failure,case-scan,SCAN FAIL,$(MAKE) --no-print-directory check-scan-sge_slice CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_NETLIST_sge_slice=$(CHECK_CASE_BUILD)/sge_slice_enable_tied.v)
+
+# Hold the batch unit's reset input high, so that its registers never leave the unknown state
+case-reset: $(CHECK_SYNTH_sge_top) $(CHECK_CELL_MODELS)
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -e "/sge_batch u_batch (/,/);/ s/\.rst_n([^)]*)/.rst_n(1'b1)/" $< > $(CHECK_CASE_BUILD)/sge_top_batch_unreset.v
+	$(call expect_failure,case-reset,unknown after reset: .*wr_valid,$(MAKE) --no-print-directory check-reset-netlist CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SYNTH_sge_top=$(CHECK_CASE_BUILD)/sge_top_batch_unreset.v)
+
+# Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
+case-flat: $(CHECK_SDC_sge_slice)
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -e '/get_ports ol_grant\]/d' $< > $(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc
+	$(call expect_failure,case-flat,ol_grant has no input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=$(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc)
+
+# Limit the slice's clock slew below what its tree gives
+case-clock-slew: tests/cases/clock_slew_limit.sdc
+	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
+
+# Move the first slice to the die's corner, into the keep-out and away from its neighbour
+case-targets: $(CHECK_DEF_$(CHECK_TOP))
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
+	$(call expect_failure,case-targets,FAIL keep-out under the partitions,$(MAKE) --no-print-directory check-targets CHECK_DEF_$(CHECK_TOP)=$(CHECK_CASE_BUILD)/sge_top_slice_moved.def)
