@@ -24,6 +24,8 @@ module sge_batch_merge (
   logic [1:0]         input_slot_q;
   logic [4:0]         input_count_q;
   logic               input_last_q;
+  logic [511:0]       west_data;
+  logic [511:0]       east_data;
   logic [511:0]       select_data;
   logic [1:0]         select_slot;
   logic [4:0]         select_count;
@@ -65,14 +67,16 @@ module sge_batch_merge (
   logic               merge_close_q;
   logic               merge_clk;
 
-  // Select the granted line
+  // Select the granted line.
+  // Slices 0 and 2 sit in the west column and 1 and 3 in the east, so each column is merged first to keep wires short.
   always_comb begin
-    select_data = '0;
+    west_data = ({512{grant[0]}} & line_data[0]) | ({512{grant[2]}} & line_data[2]);
+    east_data = ({512{grant[1]}} & line_data[1]) | ({512{grant[3]}} & line_data[3]);
+    select_data = west_data | east_data;
     select_slot = '0;
     select_count = '0;
     select_last = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      select_data = select_data | ({512{grant[n]}} & line_data[n]);
       select_slot = select_slot | ({2{grant[n]}} & line_slot[n]);
       select_count = select_count | ({5{grant[n]}} & line_count[n]);
       select_last = select_last | (grant[n] & line_last[n]);
