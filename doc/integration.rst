@@ -12,7 +12,7 @@ floorplan and budgets in the Dammam-SGE design specification.
 Instantiation
 -------------
 
-The block has no parameter to set. ``OPEN_BATCHES`` is fixed at 3 in the
+The block has no parameter to set. ``OPEN_BATCHES`` is fixed at 2 in the
 package, and the abstract, Liberty and netlist are built for that value.
 
 .. code-block:: systemverilog

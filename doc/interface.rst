@@ -33,7 +33,7 @@ Batch
 
 Slot
    One of ``OPEN_BATCHES`` places in which a batch is open, numbered from 0.
-   ``OPEN_BATCHES`` is 3 in this release (see `Parameters`_).
+   ``OPEN_BATCHES`` is 2 in this release (see `Parameters`_).
 
 Slice
    Select slice *n* (0 to 3) serves return stream *n*.
@@ -501,7 +501,7 @@ Parameters
      - Value
      - Range
    * - ``OPEN_BATCHES``
-     - 3
+     - 2
      - 2 to 3
 
 Partition ports

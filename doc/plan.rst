@@ -37,7 +37,9 @@ specification, and this document does not repeat them.
 The engine holds about 122,000 cells and 21 macros. There is one clock,
 ``clk``, and one reset, ``rst_n``. The modes are ``func`` (889 ps) and
 ``shift`` (10 ns, ``scan_en`` high). The sizing parameter ``OPEN_BATCHES`` is
-set in ``rtl/sge_pkg.sv`` and is 3 in this release (2 is accepted).
+set in ``rtl/sge_pkg.sv`` and is 2 in this release (3 is accepted). The
+first synthesis gave 27,399 slice cells with 3 and 24,801 with 2, so 2 comes
+nearest the estimate of 23,000.
 
 Data flow
 ---------

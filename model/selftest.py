@@ -9,9 +9,9 @@ from pathlib import Path
 
 from model import make_cases
 from model.sge_model import (
-    BASE_SET, CLOSE, FILL, GATHER, OPEN, Descriptor, Engine, Line, check_session,
-    close_record, data_elements, descriptor_error_record, element, pack_elements, pack_masks,
-    slice_error_record)
+    BASE_SET, CLOSE, FILL, GATHER, OPEN, OPEN_BATCHES, Descriptor, Engine, Line, ModelError,
+    check_session, close_record, data_elements, descriptor_error_record, element, pack_elements,
+    pack_masks, package_open_batches, slice_error_record)
 
 results = []
 
@@ -83,6 +83,11 @@ def errors():
         (Descriptor(BASE_SET, batch=5, base=0x80), 6),
         (Descriptor(OPEN, slot=3, batch=99), 2),
         (Descriptor(OPEN, slot=0, batch=99), 3),
+        (Descriptor(OPEN, slot=OPEN_BATCHES, batch=99), 2),
+        (Descriptor(GATHER, slice=1, slot=OPEN_BATCHES, tag=0, count=0), 2),
+        (Descriptor(CLOSE, slot=OPEN_BATCHES), 2),
+        (Descriptor(OPEN, slot=OPEN_BATCHES - 1, batch=99), 5),
+        (Descriptor(CLOSE, slot=OPEN_BATCHES - 1), 4),
     ]
     codes = []
     for descriptor, _ in expectations:
@@ -128,15 +133,16 @@ def checker():
     rng = random.Random(5)
     engine = Engine()
     run(engine, Descriptor(BASE_SET, batch=3, base=(1 << 34) - 2))
-    run(engine, Descriptor(OPEN, slot=2, batch=3))
+    last = OPEN_BATCHES - 1
+    run(engine, Descriptor(OPEN, slot=last, batch=3))
     index = [0] * 4
     for slice_index in range(4):
         run(engine, Descriptor(FILL, slice=slice_index, tag=0),
             [fill_line(0, [rng.getrandbits(16) for _ in range(32)])])
         count = rng.randrange(5, 12)
-        run(engine, Descriptor(GATHER, slice=slice_index, slot=2, tag=0, count=count - 1),
+        run(engine, Descriptor(GATHER, slice=slice_index, slot=last, tag=0, count=count - 1),
             [data_line(slice_index, index[slice_index] + n, n) for n in range(count)])
-    run(engine, Descriptor(CLOSE, slot=2))
+    run(engine, Descriptor(CLOSE, slot=last))
     session = engine.sessions[0]
     expect("addresses wrap at 34 bits", session.address_range()[2] == 0)
 
@@ -193,6 +199,23 @@ def descriptors():
     expect("elements are unique", len(values) == 4 * 256 * 16)
 
 
+def package():
+    with tempfile.TemporaryDirectory() as scratch:
+        path = Path(scratch) / "pkg.sv"
+        path.write_text("// localparam int OPEN_BATCHES = 7;\n  localparam int OPEN_BATCHES = 2;  // 2 to 3\n")
+        expect("package value read past comments", package_open_batches(path) == 2)
+        path.write_text("  localparam int OPEN_BATCHES = 4;\n")
+        try:
+            package_open_batches(path)
+            refused = False
+        except ModelError:
+            refused = True
+        expect("package value outside its range refused", refused)
+    expect("model uses the RTL package's OPEN_BATCHES",
+           OPEN_BATCHES == package_open_batches() and Engine().open_batches == OPEN_BATCHES)
+    print(f"note OPEN_BATCHES is {OPEN_BATCHES}")
+
+
 def committed_cases():
     directory = Path(__file__).resolve().parent.parent / "tests" / "cases"
     with tempfile.TemporaryDirectory() as scratch:
@@ -214,6 +237,7 @@ def main():
     discard_and_tags()
     checker()
     descriptors()
+    package()
     committed_cases()
     passed = sum(1 for _, good in results if good)
     failed = len(results) - passed

@@ -1,9 +1,31 @@
 # Dammam-SGE reference model
 
+import re
 from collections import deque
 from dataclasses import dataclass, field
+from pathlib import Path
 
-OPEN_BATCHES = 3
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "sge_pkg.sv"
+OPEN_BATCHES_RANGE = (2, 3)
+
+
+class ModelError(Exception):
+    pass
+
+
+def package_open_batches(path=PACKAGE):
+    """OPEN_BATCHES as the RTL package sets it."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    match = re.search(r"localparam\s+int\s+OPEN_BATCHES\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise ModelError(f"{path} sets no OPEN_BATCHES")
+    value = int(match.group(1))
+    if not OPEN_BATCHES_RANGE[0] <= value <= OPEN_BATCHES_RANGE[1]:
+        raise ModelError(f"OPEN_BATCHES {value} lies outside {OPEN_BATCHES_RANGE[0]} to {OPEN_BATCHES_RANGE[1]}")
+    return value
+
+
+OPEN_BATCHES = package_open_batches()
 SLICES = 4
 ELEMENTS = 16
 MASKS = 1024
@@ -30,10 +52,6 @@ NO_CREDIT = 2
 RECORD_CLOSE = 1
 RECORD_DESCRIPTOR_ERROR = 8
 RECORD_SLICE_ERROR = 9
-
-
-class ModelError(Exception):
-    pass
 
 
 @dataclass(frozen=True)

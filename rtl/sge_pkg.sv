@@ -3,7 +3,7 @@
 package sge_pkg;
 
   // Sizing parameter, accepted range 2 to 3
-  localparam int OPEN_BATCHES = 3;
+  localparam int OPEN_BATCHES = 2;
   localparam int SLOT_BITS = 2;
 
   // Line geometry
