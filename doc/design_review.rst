@@ -28,7 +28,7 @@ argument.
        open or base set of a batch waits until an earlier close of that batch
        has stored its entry. The top holds the descriptor, and the close
        already queued in every slice ends the wait.
-     - ``+test=slots``
+     - ``+test=reuse``
    * - R2
      - Three slots close back to back while the next gather's lines arrive
        every cycle. Each close needs a flush line through Pack and a FIFO
@@ -39,7 +39,7 @@ argument.
        it until every earlier line has arrived, reserves one FIFO entry, and
        sends the flush line in the cycle after the last line, which no line
        can occupy.
-     - ``+test=closes``, with east-port backpressure and assertions that no
+     - ``+test=backpressure``, with east-port backpressure and assertions that no
        line is dropped and no FIFO overflows
    * - R3
      - Reset arrives while slot 1 holds 9 elements and no line for slot 1
@@ -59,8 +59,8 @@ argument.
        credits while it is low. A line without a credit is dropped and sets a
        sticky error. The minimum length of ``rst_n`` is derived from the
        synchronizer, the distribution registers and the gate enables.
-     - ``+test=reset`` (minimum length, mid-traffic, each cycle of a
-       transfer, an access in the first cycle after reset), ``+test=errors``
+     - ``+test=reset`` (minimum length, mid-traffic, an access in the first
+       cycle after reset), ``+test=reset_sweep`` (each cycle of a transfer), ``+test=errors``
        (line without a credit)
    * - R5
      - Batch 7 collects 40 elements and closes, writing 8 elements and 8 pad
@@ -70,7 +70,7 @@ argument.
      - high
      - A close pads its last line, stores the address of the next whole line,
        and its completion gives the elements, lines and pad.
-     - ``+test=slots``, with repeated reopens after partial closes, checked
+     - ``+test=reuse``, with repeated reopens after partial closes, checked
        against the reference model
    * - R6
      - A gather with tags 0 to 3 leaves bank word 0 in the kept register. A
