@@ -37,6 +37,7 @@ ENTRY_DATA = 0
 ENTRY_FILL = 1
 ENTRY_NO_CREDIT = 2
 ENTRY_EPOCH_END = 3
+ENTRY_RUN = 4
 
 KNOB_WRITE_READY = 0
 KNOB_COMPLETION_READY = 1
@@ -48,8 +49,12 @@ KNOB_SPACING = 6
 KNOB_WRITE_STALL = 7
 KNOB_SEND_STREAM = 8
 KNOB_WRITE_HOLD = 12
+KNOB_WRITE_EVERY = 13
+KNOB_CREDIT_GAP = 14
 
 RESET_MINIMUM = 5
+CREDIT_GAP = 64
+DENSE_RUNS = 32
 
 FIGURE_NONE = 0
 FIGURE_THROUGHPUT = 1
@@ -153,6 +158,17 @@ class Case:
                                           noise=self.noise()),
                                wrong=wrong)
 
+    def run(self, slice_index, slot, tag, count):
+        """Gather of dense lines as one stream entry, for batches too long to list line by line."""
+        d = Descriptor(GATHER, slice=slice_index, slot=slot, tag=tag, count=count,
+                       batch=self.rng.randrange(256), base=self.rng.getrandbits(34), noise=self.noise())
+        entry = len(self.streams[slice_index])
+
+        # Put the lines less one where a fill entry keeps its line number
+        self.streams[slice_index].append((ENTRY_RUN, tag, count, self.measured))
+        self.engine.take_run(d, entry)
+        self.program.append((OP_DESCRIPTOR, 0, d.encode()))
+
     def close(self, slot):
         return self.descriptor(Descriptor(CLOSE, slot=slot, slice=self.rng.randrange(4),
                                           batch=self.rng.randrange(256), tag=self.rng.randrange(1024),
@@ -214,6 +230,9 @@ class Case:
             self.sessions.append((self.epoch, session, session in unclosed))
             session.line_index = []
             for index in range(SLICES):
+                if session.dense:
+                    session.line_index.append(session.runs[index][0][0] if session.runs[index] else 0)
+                    continue
                 session.line_index.append(len(self.lines))
                 self.lines.extend(pack_elements(line) for line in session.full_lines[index])
                 residual = session.residual[index]
@@ -242,14 +261,15 @@ class Case:
                         for kind, tag, fill, measured in stream)
         section(11, self.sessions)
         for epoch, session, unclosed in self.sessions:
-            body.append((epoch << 48) | (int(unclosed) << 47) | (session.slot << 40) | (session.batch << 32))
+            body.append((epoch << 48) | (int(unclosed) << 47) | (int(session.dense) << 46)
+                        | (session.slot << 40) | (session.batch << 32))
             body.append(session.base)
             held = sum(len(items) for items in session.residual)
             body.append((held << 56) | (session.pad << 48) | (session.tail_lines << 32) | session.full_count)
             body.append(session.record)
             for index in range(SLICES):
                 body.append((session.line_index[index] << 32)
-                            | (len(session.full_lines[index]) << 16) | len(session.residual[index]))
+                            | (session.slice_full(index) << 8) | len(session.residual[index]))
         section(13, self.errors)
         for epoch, record in self.errors:
             body.extend([epoch << 48, record])
@@ -342,6 +362,19 @@ def uneven():
     for index in range(SLICES):
         case.gather(index, 0 if index == 0 else 1, 0, 511)
     case.measured = False
+
+    # Four dense streams share the write port. The round-robin grant serves every slice that holds a line within
+    # four grants, so a stream that is owed credits never waits long for one, whichever slice was granted last.
+    case.barrier()
+    for group in range(16, 32):
+        for index in range(SLICES):
+            case.fill(index, group * FILL_MASKS, [0xFFFF] * FILL_MASKS)
+    case.knob(KNOB_CREDIT_GAP, CREDIT_GAP)
+    for index in range(SLICES):
+        case.gather(index, index % OPEN_BATCHES, 512, 511)
+    case.barrier()
+    case.knob(KNOB_CREDIT_GAP, 0)
+
     case.close(0)
     case.close(1)
     case.end()
@@ -372,7 +405,7 @@ def clustered():
 
 
 def reuse():
-    case = Case("reuse", seed=15)
+    case = Case("reuse", seed=15, cycle_limit=400000)
     rng = case.rng
     case.knob(KNOB_DELAY_MIN, 1)
     case.knob(KNOB_DELAY_MAX, 5)
@@ -423,6 +456,26 @@ def reuse():
     case.open(0, 7)
     case.gather(1, 0, 30, 17)
     for slot in case.open_slots():
+        case.close(slot)
+
+    # Carry a batch's element count past 2^22 over a reopen with dense lines at the write port's rate.
+    # The first opening writes 2^17 lines, so its record's line count wraps to 0, and the second brings the
+    # count to 2^22 + 64 elements.
+    case.barrier()
+    case.knob(KNOB_WRITE_READY, 100)
+    case.knob(KNOB_COMPLETION_READY, 100)
+    case.knob(KNOB_SEND, 100)
+    for group in range(MASKS // FILL_MASKS):
+        for index in range(SLICES):
+            case.fill(index, group * FILL_MASKS, [0xFFFF] * FILL_MASKS)
+    case.base(90)
+    for slot, last in ((1, 0), (0, 4)):
+        case.open(slot, 90)
+        for _ in range(DENSE_RUNS):
+            for index in range(SLICES):
+                case.run(index, slot, 0, MASKS - 1)
+        if last:
+            case.run(0, slot, 0, last - 1)
         case.close(slot)
     case.end()
     return case
@@ -506,6 +559,41 @@ def backpressure():
     case.knob(KNOB_COMPLETION_READY, 100)
     for slot in range(2, OPEN_BATCHES):
         case.close(slot)
+
+    # Close behind a full staging buffer, so that the four last lines are granted one at a time as writes drain.
+    # Slice 0's dense lines keep the buffer full until its own last line joins the three that wait. Every slice
+    # holds 12 elements, so the second to fourth last lines each complete a merged line that needs an entry.
+    case.barrier()
+    for index in range(SLICES):
+        case.fill(index, 14 * FILL_MASKS, [mask_with(rng, number % ELEMENTS) for number in range(FILL_MASKS)])
+    case.knob(KNOB_WRITE_EVERY, 4)
+    case.base(batch)
+    case.open(0, batch)
+    batch += 1
+    case.gather(0, 0, 256, 159)
+    for index in range(SLICES):
+        case.gather(index, 0, 14 * FILL_MASKS + 12, 0)
+    case.close(0)
+    case.barrier()
+    case.knob(KNOB_WRITE_EVERY, 0)
+
+    # Hold the write port under closes whose only line holds 1, 2, 4, 8 or 16 elements, two slices giving the 16.
+    # Each close record must wait until its line is taken, which the fill on slice 1 releases.
+    case.fill(2, 13 * FILL_MASKS, [mask_with(rng, number % ELEMENTS) for number in range(FILL_MASKS)])
+    for held in (1, 2, 4, 8, 16):
+        case.base(batch)
+        case.open(0, batch)
+        batch += 1
+        case.knob(KNOB_WRITE_HOLD, 1 + 1)
+        if held == 16:
+            case.gather(2, 0, 13 * FILL_MASKS + 8, 0)
+            case.gather(3, 0, 13 * FILL_MASKS + 8, 0)
+        else:
+            case.gather(3, 0, 13 * FILL_MASKS + held, 0)
+        case.close(0)
+        case.wait(80)
+        case.fill(1, 31 * FILL_MASKS, random_masks(rng))
+        case.barrier()
     case.end()
     return case
 

@@ -9,9 +9,9 @@ from pathlib import Path
 
 from model import make_cases
 from model.sge_model import (
-    BASE_SET, CLOSE, FILL, GATHER, OPEN, OPEN_BATCHES, Descriptor, Engine, Line, ModelError,
+    BASE_SET, CLOSE, FILL, GATHER, OPEN, OPEN_BATCHES, RUN_FLAG, Descriptor, Engine, Line, ModelError,
     check_session, close_record, data_elements, descriptor_error_record, element, pack_elements,
-    pack_masks, package_open_batches, slice_error_record)
+    pack_masks, package_open_batches, run_index, slice_error_record)
 
 results = []
 
@@ -187,6 +187,32 @@ def checker():
         expect(f"checker rejects {name}", check_session(session, memory))
 
 
+def runs():
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=4, base=0x200))
+    run(engine, Descriptor(OPEN, slot=0, batch=4))
+    for slice_index in (1, 2):
+        run(engine, Descriptor(FILL, slice=slice_index, tag=0), [fill_line(0, [0xFFFF] * 32)])
+    engine.take_run(Descriptor(GATHER, slice=1, slot=0, tag=28, count=3), 6)
+    engine.take_run(Descriptor(GATHER, slice=2, slot=0, tag=0, count=0), 2)
+    engine.take_run(Descriptor(GATHER, slice=1, slot=0, tag=0, count=1), 7)
+    run(engine, Descriptor(CLOSE, slot=0))
+    session = engine.sessions[0]
+    expect("run lines counted", (session.slice_full(1), session.slice_full(2), session.line_count) == (6, 1, 7))
+    expect("run close record", session.record == close_record(0, 4, 0, 7, 112))
+    expect("run lines apart from single lines", run_index(6, 3) == RUN_FLAG | (6 << 10) | 3)
+    expect("checker takes run lines", not check_session(session, session.example_writes()))
+    refused = []
+    for d, entry in ((Descriptor(GATHER, slice=3, slot=0, tag=0, count=0), 0),
+                     (Descriptor(GATHER, slice=1, slot=1, tag=0, count=0), 9)):
+        try:
+            engine.take_run(d, entry)
+            refused.append(False)
+        except ModelError:
+            refused.append(True)
+    expect("run refused on unfilled masks or a free slot", all(refused))
+
+
 def descriptors():
     rng = random.Random(9)
     same = True
@@ -236,6 +262,7 @@ def main():
     errors()
     discard_and_tags()
     checker()
+    runs()
     descriptors()
     package()
     committed_cases()

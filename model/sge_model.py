@@ -37,6 +37,10 @@ ELEMENT_COUNT_MASK = (1 << 30) - 1
 LINE_COUNT_MASK = (1 << 16) - 1
 WORD_MASK = (1 << 32) - 1
 
+# Lines of a run entry take indices with bit 25 set, single data lines their entry index
+RUN_FLAG = 1 << 25
+RUN_ENTRIES = 1 << 15
+
 BASE_SET, OPEN, FILL, GATHER, CLOSE = 1, 2, 3, 4, 5
 
 ERROR_KIND = 1
@@ -116,6 +120,13 @@ def data_elements(stream, index):
     return tuple(element(stream, index, position) for position in range(ELEMENTS))
 
 
+def run_index(entry, offset):
+    """Line index of line offset of a run entry, apart from every single data line of the stream."""
+    if entry >= RUN_ENTRIES or offset >= MASKS:
+        raise ModelError(f"run entry {entry} line {offset} has no line index")
+    return RUN_FLAG | (entry << 10) | offset
+
+
 def pack_elements(elements):
     value = 0
     for position, item in enumerate(elements):
@@ -177,6 +188,7 @@ class Session:
     base: int
     count_before: int
     elements: list = field(default_factory=lambda: [[] for _ in range(SLICES)])
+    runs: list = field(default_factory=lambda: [[] for _ in range(SLICES)])
     closed: bool = False
     full_lines: list = None
     residual: list = None
@@ -185,7 +197,23 @@ class Session:
     count_after: int = 0
     record: int = 0
 
+    def add_run(self, slice_index, entry, lines):
+        """Dense lines of one run entry; a session holds runs only, each slice's in consecutive entries."""
+        runs = self.runs[slice_index]
+        if any(self.elements) or (runs and runs[-1][0] + 1 != entry):
+            raise ModelError(f"batch {self.batch}: runs must be the only lines and follow each other")
+        runs.append((entry, lines))
+
+    @property
+    def dense(self):
+        return any(self.runs)
+
+    def run_lines(self, slice_index):
+        return sum(lines for _, lines in self.runs[slice_index])
+
     def close(self):
+        if self.dense and any(self.elements):
+            raise ModelError(f"batch {self.batch}: runs must be the only lines")
         self.full_lines = []
         self.residual = []
         for items in self.elements:
@@ -203,11 +231,14 @@ class Session:
 
     @property
     def element_count(self):
-        return sum(len(items) for items in self.elements)
+        return sum(len(items) for items in self.elements) + ELEMENTS * sum(map(self.run_lines, range(SLICES)))
+
+    def slice_full(self, slice_index):
+        return len(self.full_lines[slice_index]) + self.run_lines(slice_index)
 
     @property
     def full_count(self):
-        return sum(len(lines) for lines in self.full_lines)
+        return sum(map(self.slice_full, range(SLICES)))
 
     @property
     def line_count(self):
@@ -220,9 +251,16 @@ class Session:
     def address_range(self):
         return [(self.base + offset) & ADDRESS_MASK for offset in range(self.line_count)]
 
+    def expected_full(self, slice_index):
+        """Full lines of one slice in their order."""
+        lines = list(self.full_lines[slice_index])
+        for entry, count in self.runs[slice_index]:
+            lines += [data_elements(slice_index, run_index(entry, offset)) for offset in range(count)]
+        return lines
+
     def example_writes(self):
         """One legal set of writes: slices in order, tail in slice order."""
-        lines = [line for per_slice in self.full_lines for line in per_slice]
+        lines = [line for index in range(SLICES) for line in self.expected_full(index)]
         tail = [item for per_slice in self.residual for item in per_slice]
         tail += [0] * self.pad
         lines += [tuple(tail[start:start + ELEMENTS]) for start in range(0, len(tail), ELEMENTS)]
@@ -295,6 +333,16 @@ class Engine:
         else:
             self.close(d.slot)
         return 0
+
+    def take_run(self, d, entry):
+        """Good gather of dense lines, given as one run entry of the stream."""
+        if d.kind != GATHER or self.check(d):
+            raise ModelError("a run is a good gather")
+        tags = d.line_tags()
+        if any(self.masks[d.slice][tag] != 0xFFFF for tag in tags):
+            raise ModelError(f"slice {d.slice}: a run needs every mask it reads to select all elements")
+        self.items[d.slice].append(("gather", d.tag, d.count))
+        self.slots[d.slot].add_run(d.slice, entry, len(tags))
 
     def next_line(self, slice_index):
         stream = self.streams[slice_index]
@@ -376,10 +424,11 @@ def check_session(session, memory):
 
     # Match full lines against each slice's next line
     position = [0] * SLICES
+    queues = [session.expected_full(index) for index in range(SLICES)]
     for offset in range(session.full_count):
         line = tuple(memory[addresses[offset]])
         for index in range(SLICES):
-            queue = session.full_lines[index]
+            queue = queues[index]
             if position[index] < len(queue) and queue[position[index]] == line:
                 position[index] += 1
                 break
