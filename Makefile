@@ -2,10 +2,10 @@
 
 LEVELS = sge_slice sge_batch sge_top
 MAIN_PARTITION = sge_slice
-BUILD = build
+BUILD := $(CURDIR)/build
 THREADS = 8
 SIGNOFF = signoff
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 
 .PHONY: all synth place flow early eqcheck bench signoff ci clean
 .SECONDEXPANSION:

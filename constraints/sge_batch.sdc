@@ -70,6 +70,14 @@ set_input_delay {*}$sge_outside -max [sge_budget 501] [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 421] [get_ports {scan_en scan_in[*]}]
+
+# Give scan_en 241 ps in the flow alone, where it is left free for hold repair. Its budget counts
+# from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
+# near the root of the tree, and 421 - 180 keeps the gates their share of the budget. No sign-off
+# mode times it at this clock: func holds it at 0, and shift runs at 10 ns.
+if {$sge_mode eq "flow"} {
+  set_input_delay {*}$sge_outside -max 241 [get_ports scan_en]
+}
 set_output_delay {*}$sge_outside -max [sge_budget 466] [get_ports {scan_out[*]}]
 
 # Hold budgets, every port from the clock edge

@@ -28,6 +28,12 @@ if {$sge_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Leave the setup of scan_en's paths out of the flow, which frees scan_en only so that the shift paths get
+# their hold repair; sign-off holds it at 0 in func and times it at 10 ns in shift
+if {$sge_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -35,6 +35,16 @@ if { $stage >= 4 } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Report the insertion delay that the top balances against
+if { $stage >= 4 } {
+  set insertion [mean_clock_arrival clk]
+  if { $insertion < 1e-6 } {
+    set insertion [expr { $insertion * 1e12 }]
+  }
+  puts [format "Abstract: %s clock insertion at the %s corner, mean %.1f ps" \
+    $::env(DESIGN_NAME) $corner $insertion]
+}
+
 # Write one corner's timing view a session, and the LEF with the slow one
 write_timing_model $out/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {

@@ -17,7 +17,10 @@ SCAN_FLOP_AREA = 0.3645
 
 # Targets and margins
 SLICE_UTILIZATION = 0.52
-BATCH_UTILIZATION = 0.53
+# Take the batch unit at 49%, not the 53% target. At 53% its core is 42 um tall, and the staging
+# files fill 28 um of that at the east end, so the east column's lines, the files' data and the write
+# port share a strip of 14 um and M6, which global routing overflows; 49% is the highest that routes.
+BATCH_UTILIZATION = 0.49
 SLICE_ASPECT = 1.2
 CHANNEL = 10.0
 KEEPOUT = 30.0

@@ -18,9 +18,10 @@ LAYOUT_SDC_sge_slice ?= $(LAYOUT_ROOT)/constraints/sge_slice.sdc
 LAYOUT_SDC_sge_batch ?= $(LAYOUT_ROOT)/constraints/sge_batch.sdc
 LAYOUT_SDC_sge_top ?= $(LAYOUT_ROOT)/constraints/sge_top.sdc
 
-# Partition views for the top come from the placed design with its clock tree until the partitions
-# are routed, so that the top sees a buffered clock pin and the partitions' insertion delay
-LAYOUT_ABSTRACT_SOURCE ?= 4_cts
+# Partition views for the top come from the routed design, whose clock insertion delay the top
+# balances against; LAYOUT_ABSTRACT_SOURCE=4_cts gives early views from the built tree
+LAYOUT_ABSTRACT_SOURCE ?= 6_final
+LAYOUT_VIEW_CORNERS ?= slow typical fast
 LAYOUT_STAGE_3 = place
 LAYOUT_STAGE_4 = cts
 LAYOUT_STAGE_5 = route
@@ -126,9 +127,10 @@ layout-$(1)-final: layout-$(1)-route
 	cp $(call layout_results,$(1))/6_final.def $(LAYOUT_BUILD)/$(1)/final/$(1).def
 	cp $(call layout_results,$(1))/6_final.gds $(LAYOUT_BUILD)/$(1)/final/$(1).gds
 	cp $(call layout_results,$(1))/6_final.v $(LAYOUT_BUILD)/$(1)/final/$(1).v
+	$(if $(filter $(1),$(LAYOUT_PARTITIONS)),cp $(call layout_results,$(1))/6_final.spef $(LAYOUT_BUILD)/$(1)/final/$(1).spef)
 
 layout-$(1)-abstract: layout-$(1)-$(layout_abstract_stage)
-	for corner in slow fast; do \
+	for corner in $(LAYOUT_VIEW_CORNERS); do \
 	  $(call layout_make,$(1)) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner \
 	    ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE) ABSTRACT_DIR=$(LAYOUT_BUILD)/$(1)/final || exit 1; \
@@ -150,7 +152,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # The top reads the partitions' abstracts, made from their placed or routed designs
 LAYOUT_VIEW_FILES := $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix \
-  $(LAYOUT_BUILD)/$(partition)/final/$(partition),.lef _slow.lib _fast.lib))
+  $(LAYOUT_BUILD)/$(partition)/final/$(partition),.lef $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib)))
 $(LAYOUT_VIEW_FILES):
 	$(MAKE) -f $(LAYOUT_FLOW)/flow.mk layout-$(notdir $(patsubst %/final/,%,$(dir $@)))-abstract
 

@@ -1,5 +1,7 @@
 # Top power grid
 
+source $::env(PROJECT_FLOW_DIR)/sge_top/supply.tcl
+
 # Connect supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDPE$}
@@ -17,15 +19,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.02
 
-# Put each M9 pair where the floorplan leaves room between the M7 buses
+# Lay M9 pairs across the die, wide and narrow in turn: the narrow ones reach the M6 straps and pins by stacks
+# that leave M7 tracks to the buses and keep M7 under the deck's widest, and the wide ones carry the current
+# from the bumps. Stripes from separate commands need 2.4 um between them, or the grid generator drops the
+# later one.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
-foreach center $::env(SUPPLY_STRAPS) {
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $core_width \
-    -offset [expr { $center - 2.1 - $core_x }]
+foreach {kind left} [supply_m9_pairs] {
+  if { $kind eq "wide" } {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch $core_width -offset [expr { $left - $core_x }]
+  } else {
+    add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.6 -pitch $core_width -offset [expr { $left - $core_x }]
+  }
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,8 +41,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach M9 from the top's M6 straps and from the partitions' M6 pins by stacked vias through M7 and M8
-# The stacks keep the deck's spacing on V6 to V8 only at the wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# The stacks keep the deck's spacing on V6 to V8 only at the wider cut pitch, and the wide power rule for V6
+# puts its cuts 34 nm apart, under the deck's 45.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {M7_M6widePWR.*}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sge_slice sge_batch} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {M7_M6widePWR.*}

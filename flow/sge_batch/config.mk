@@ -9,3 +9,26 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+
+# Keep cells 2 um from the macros, as the plan does, in place of the platform's 10 um. The offset
+# table fills the core's height and the staging files two thirds of it, so wider halos leave the
+# logic a third of the free area and crowd its wires into the strip below the files.
+export MACRO_PLACE_HALO = 2 2
+
+# Bound the clock tree's skew to 30 ps. Unbounded, the tree spent 138 ps of skew on the long unit and
+# left the input register 60 ps before the mean arrival that the port budgets count from.
+include $(PROJECT_FLOW_DIR)/../tools/partition_layout.mk
+export CTS_ARGS = $(call partition_cts_args,30)
+
+# Hold the nets between the ports and their buffers, which timing repair otherwise hangs loads on
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sge_batch/post_global_place.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+
+# Cross the macros with M5 strap pairs every 1.62 um. The IR analysis draws a staging file's current
+# at one point, and with the core grid's single strap across each file that point dropped 1.8%, against
+# the limit of 0.8%.
+export PDN_MACRO_M5_PITCH = 1.62
+
+# Repair with margins for what routing adds to the long input and file paths
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20

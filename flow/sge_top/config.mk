@@ -8,6 +8,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_top.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_pdn.tcl
+export SUPPLY_RUN_SPREAD = 8.0
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/fastroute_top.tcl
 
 # Partitions by their abstracts, one timing view a corner
@@ -17,9 +19,25 @@ export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
 export ADDITIONAL_GDS = $(addsuffix .gds,$(PARTITION_VIEWS))
+export GDS_ALLOW_EMPTY = fake.*
 
-# Hold the buses that cross the partitions, which take no repeaters
+# Hold the buses that cross the partitions, and give each a cell at both ends of its run over a partition
 export HOLD_PARTITION_NETS = sge_slice sge_batch
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_resize.tcl
+export BUS_LAUNCH_CELL = BUFx6f_ASAP7_75t_L
+export BUS_LAND_CELL = BUFx4_ASAP7_75t_L
+
+# Clock tree on the top's own registers, and a branch to each partition that meets its insertion delay
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_route.tcl
+export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_BRANCH_STRIDE = 160
+export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
+export CLOCK_BALANCE_TOLERANCE = 4
+export CLOCK_VIEW_LATE_DERATE = 1.05
+export ESTIMATE_RULES_TCL = $(PROJECT_FLOW_DIR)/../tools/layout_estimates.tcl
 
 # Keep rows and taps clear of the partitions by the channel halo
 export MACRO_ROWS_HALO_X = 1
