@@ -80,3 +80,17 @@ ci:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff
+
+# Testbench case files from the reference model, and the model's self-test
+.PHONY: cases
+cases:
+	python3 model/make_cases.py
+	python3 -m model.selftest
+
+# Hand-off views: GDS, DEF, netlist and SPEF of every level, LEF and Liberty of each partition, and the SDC
+.PHONY: handoff
+handoff: flow $(addprefix layout-,$(addsuffix -abstract,$(filter-out sge_top,$(LEVELS))))
+	for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  cp $(BUILD)/$$level/final/* constraints/$$level.sdc $(BUILD)/handoff/$$level/; \
+	done

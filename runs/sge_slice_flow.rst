@@ -1,0 +1,61 @@
+Select slice: port buffers and the scan enable budget
+=====================================================
+
+The select slice was synthesized from the current RTL (``OPEN_BATCHES`` = 2,
+24,801 cells, 7,344 flops) and taken to GDS in one run.
+
+Two faults of the earlier layout were fixed first. Sign-off's electrical check
+had failed because ``ol_grant`` reached logic with no port buffer. The flow
+buffers the ports in the global placement hook, but timing-driven global
+placement then removes every buffer, those at the ports included
+(``RSZ-0026 Removed 1101 buffers``). The partitions now set
+``DONT_BUFFER_PORTS = 0``, so that the flow's own step buffers every port
+after that removal.
+
+All setup violators of the earlier layout ran from ``scan_en`` into clock-gate
+and flop ``SE`` pins. In the flow ``scan_en`` is left free, and its 563 ps
+budget counts from the registers' mean clock arrival, while the clock gates
+are clocked about 180 ps earlier, near the root of the tree. The flow now gives
+``scan_en`` 563 - 180 = 383 ps. Sign-off never times it at the core clock,
+because ``func`` holds it at 0 and ``shift`` runs at 10 ns, so the budgets
+that sign-off reads are unchanged.
+
+.. code-block:: text
+
+   [INFO RSZ-0027] Inserted 559 BUFx3_ASAP7_75t_SL input buffers.
+   [INFO RSZ-0026] Removed 1101 buffers.
+   Perform port buffering...
+   [INFO RSZ-0027] Inserted 559 BUFx3_ASAP7_75t_SL input buffers.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Earlier layout
+     - This run
+   * - Utilization
+     - 57%
+     - 53.5%
+   * - Worst setup, flow (ps)
+     - -12.7
+     - +33.2
+   * - Worst setup, sign-off SS (ps)
+     - not run
+     - +36.1
+   * - Worst hold, sign-off FF (ps)
+     - not run
+     - +9.4
+   * - Global route overflow (tracks)
+     - not recorded
+     - 41, none short
+   * - Router violations
+     - 0
+     - 0
+   * - Ports meeting logic unbuffered
+     - 1 (``ol_grant``)
+     - 0
+
+The utilization fell mainly because the current RTL holds two open batches
+and 484 fewer flops. The clock tree spans 263 to 273 ps at the slow corner
+(9.6 ps of skew), and the clock slew at the registers is 26 ps at the
+typical corner.

@@ -1,0 +1,84 @@
+# Dammam-SGE
+
+Dammam-SGE is the sparse-vector gather-compaction engine of a DDR5 RDIMM
+buffer chip. It takes four streams of 64-byte lines from the DRAM
+controller, keeps the 32-bit elements that a per-line 16-bit mask selects,
+packs them into dense 64-byte lines and writes them back through one write
+port. It is built in ASAP7 at 1.125 GHz (889 ps) as a top level, `sge_top`,
+with four select slices (`sge_slice`) and one batch unit (`sge_batch`) as
+hardened partitions, and 21 SRAM macros.
+
+![Top-level layout](runs/sge_top_layout.png)
+
+## Status
+
+The design is **not signed off**. Both partitions pass the whole sign-off
+(`SIGNOFF PASS` for `sge_slice` and `sge_batch`). The top reaches GDS with
+the partitions merged and meets setup, but fails sign-off: hold misses by
+0.8 ps at FF, the M7 buses and the M6-M7 vias leave 3,603 DRC markers, and
+the checks that follow from those, power and IR drop, gate-level simulation
+of the final netlist and the levels check are open. `signoff/pending` lists
+every open item with its figure and cause. The batch unit routes only at 49%
+starting utilization against the 53% target, after three recorded attempts
+at 53% (see `runs/`). The RTL is not frozen yet, so the outlines are not
+fixed and coverage is not in CI.
+
+Figures below come from commit 151a89c; the runs are listed in
+`runs/runs.rst`, with sign-off excerpts in `runs/excerpts/`.
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +36.1 ps, batch +1.0 ps, top +28.8 ps | sign-off, runs 3, 9, 12 |
+| Hold at SS and FF | slack >= 0 | slice +9.4 ps, batch +4.6 ps, top -0.8 ps (miss) | sign-off, runs 3, 9, 12 |
+| Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
+| Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
+| Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
+| Cells, slice (estimate) | ~23,000 | 25,002 (synthesis, `OPEN_BATCHES` = 2) | first synthesis of the current RTL |
+| Cells, batch unit (estimate) | ~18,000 | 11,838 | first synthesis |
+| Cells, top's own (estimate) | ~12,000 | 2,675 | first synthesis |
+| Cells, engine (estimate) | ~122,000 | 114,521 (4 x 25,002 + 11,838 + 2,675) | first synthesis |
+| SRAM macros | 21 | 21 | RTL |
+| Starting utilization | slice 52%, batch 53% | slice 50.4%, batch 49% (miss) | floorplan check, runs 3 and 9 |
+| SLVT share | <= 25% per level | slice 2.8%, batch 2.6%, top 0.3% | synthesis |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.36%, batch 0.58%, top not measured | sign-off |
+| Channels between partitions | <= 12 um | 10.07 to 10.11 um | own target check, placed top |
+| DRC | none | slice 0, batch 0, top 3,603 | sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off mutants, seed 1 |
+
+## Using the repository
+
+You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the
+machine's `signoff` command, which is the project's sign-off, and the four
+tools that `tools/README.rst` lists with their versions and steps. Python 3
+and GNU make run the rest.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level) |
+| `make synth` | Synthesizes every level |
+| `make place` | Runs every level through global placement |
+| `make flow` | Runs every level to GDS and writes the partition views |
+| `make handoff` | Collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
+| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
+| `make checks` | The project's own checks (scan shift, four-state reset, flat timing, clock slew, SLVT share, channels, keep-out) |
+| `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
+
+`build/` holds every result. The flow reads only committed files, so a clean
+checkout rebuilds everything.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `sge_pkg.sv` sets `OPEN_BATCHES` |
+| `sim/` | Simulation models of the SRAM macros and the clock-gate cell |
+| `model/` | Python reference model and the case generator |
+| `tb/`, `tests/` | Self-checking testbench, case files, own-check benches |
+| `constraints/` | SDC by level and mode, and the port budgets |
+| `flow/` | Floorplan, pin plan, power grid, scan, clock-tree and routing scripts |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration and limits by level, and the pending list |
+| `doc/` | Design specification, interface specification, design review, integration notes |
+| `runs/` | Table of runs, run records, layout pictures and report excerpts |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
