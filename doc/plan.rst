@@ -452,16 +452,16 @@ synchronizer, which feeds only the second stage in functional mode.
      - Measured
    * - Slice
      - 990
-     - first synthesis
+     - 918 (7,344 flops over eight chains)
    * - Batch unit
      - 560
-     - first synthesis
+     - 372 (2,975 flops over eight chains)
    * - Top's own
      - 190
-     - first synthesis
+     - 118 (947 flops over eight chains)
    * - Top chain, all segments
      - 4,710
-     - first synthesis
+     - 4,162
 
 At 10 ns a chain loads in about 47 us. Links between partitions are short and
 have no lockup latch, so their hold is met with buffers in the channels at the
@@ -593,15 +593,15 @@ rows) for pin access.
    * - Flops
      - 7,900
      - 4,500
-     - first synthesis
+     - slice 7,344, batch unit 2,975
    * - Other cells
      - 15,100
      - 13,500
-     - first synthesis
+     - slice 17,658, batch unit 8,863
    * - Standard-cell area (um2)
      - 7,900 x 0.3645 + 15,100 x 0.091 = 4,254
      - 4,500 x 0.3645 + 13,500 x 0.091 = 2,869
-     - first synthesis
+     - slice 3,695, batch unit 1,760
    * - Macro area (um2)
      - 702 + 2 x 1,556 = 3,814
      - 702 + 8 x 234 = 2,575
@@ -609,15 +609,15 @@ rows) for pin access.
    * - Core area at 52% and 53% (um2)
      - 8,068 / 0.52 = 15,515
      - 5,444 / 0.53 = 10,272
-     - first synthesis
+     - slice 16,250 (sign-off), batch unit about 9,460
    * - Core (um)
      - 136.46 x 113.94 (51.9%)
      - 203.04 x 50.76 (52.8%)
-     - first synthesis
+     - slice 139.6 x 116.4 (sign-off)
    * - Outline (um)
      - 138.62 x 116.10
      - 205.20 x 52.92
-     - first synthesis
+     - slice 141.8 x 118.5, batch unit 208.3 x 48.1
 
 In the slice, the bitmap bank sits in the south-west corner with its pins
 toward the input stage, and the two FIFO SRAMs are stacked against the east
@@ -977,9 +977,10 @@ worst path against its budget, and ``runs/`` keeps that listing.
 First synthesis
 ---------------
 
-The figures below rest on the estimates above. The first synthesis of each
-level fills the measured column, and the outlines, die and placement are then
-computed again with the same rules.
+The figures below rest on the estimates above. The measured column gives the
+synthesis of the current RTL with ``OPEN_BATCHES`` = 2 and the layouts listed
+in the table of runs. The outlines are computed again from these figures with
+the same rules and are fixed at RTL freeze.
 
 .. list-table:: Sizes to confirm
    :header-rows: 1
@@ -989,37 +990,37 @@ computed again with the same rules.
      - Measured
    * - Slice cells
      - 23,000
-     - first synthesis
+     - 25,002
    * - Slice flops
      - 7,900
-     - first synthesis
+     - 7,344
    * - Slice standard-cell area (um2)
      - 4,254
-     - first synthesis
+     - 3,695
    * - Batch unit cells
      - 18,000
-     - first synthesis
+     - 11,838
    * - Batch unit flops
      - 4,500
-     - first synthesis
+     - 2,975
    * - Batch unit standard-cell area (um2)
      - 2,869
-     - first synthesis
+     - 1,760
    * - Top cells of its own
      - 12,000
-     - first synthesis
+     - 2,675
    * - Slice outline (um)
      - 138.6 x 116.1
-     - first synthesis
+     - 141.8 x 118.5
    * - Batch unit outline (um)
      - 205.2 x 52.9
-     - first synthesis
+     - 208.3 x 48.1, 49% at the start
    * - Die (um)
      - 324.7 x 315.5
-     - first synthesis
+     - 333.9 x 325.4
    * - Clock tree inside a partition (ps)
      - 260
-     - first layout
+     - slice 238 (sign-off, SS), batch unit 274 to 291 (tree builder)
    * - Top branch to a partition's ``clk`` pin (ps)
      - 120
-     - first layout
+     - not measured yet
