@@ -164,4 +164,5 @@ layout-ci: layout-sge_slice-place-global
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py \
 	  --plan $(call layout_work,sge_slice)/plan/plan.json \
 	  --def $(call layout_results,sge_slice)/3_3_place_gp.def \
-	  --config $(LAYOUT_FLOW)/sge_slice/config.mk
+	  --config $(LAYOUT_FLOW)/sge_slice/config.mk \
+	  --pending $(LAYOUT_ROOT)/signoff/pending

@@ -28,13 +28,35 @@ SKIP_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, level="", listed=()):
         self.failures = 0
+        self.listed_misses = 0
+        self.level = level
+        self.listed = listed
 
     def result(self, name, passed, detail):
+        # A miss that the pending list names, by level and check, is reported but does not fail the run
+        if not passed and any(self.level in row and name in row for row in self.listed):
+            print(f"check_floorplan: MISS {name}: {detail} (listed as pending)", flush=True)
+            self.listed_misses += 1
+            return
         print(f"check_floorplan: {'ok  ' if passed else 'FAIL'} {name}: {detail}", flush=True)
         if not passed:
             self.failures += 1
+
+
+def pending_rows(path):
+    if not path:
+        return []
+    if not os.path.exists(path):
+        print(f"check_floorplan: FAIL input: {path} is missing")
+        sys.exit(1)
+    rows = []
+    for line in open(path):
+        fields = line.split(None, 1)
+        if len(fields) == 2 and fields[0] == "check_floorplan":
+            rows.append(fields[1].strip())
+    return rows
 
 
 def metal(layer):
@@ -427,6 +449,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's")
+    parser.add_argument("--pending", help="pending list whose check_floorplan rows name accepted misses")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -446,7 +469,7 @@ def main():
                                              "class": "BLOCK"})
     settings = read_settings(args.config, root)
 
-    check = Check()
+    check = Check(plan["level"], pending_rows(args.pending))
     check.result("outline", all(abs(a - b) < 0.001 for a, b in zip(design["die"], plan["die"])),
                  f"die {design['die']}, plan {plan['die']}")
     check_settings(check, plan, settings)
@@ -463,6 +486,9 @@ def main():
     if check.failures:
         print(f"check_floorplan: {plan['level']} FAILED {check.failures} checks")
         sys.exit(1)
+    if check.listed_misses:
+        print(f"check_floorplan: {plan['level']} passed, with {check.listed_misses} listed misses")
+        return
     print(f"check_floorplan: {plan['level']} passed")
 
 
