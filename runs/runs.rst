@@ -103,7 +103,7 @@ Overflow is global-route overflow in tracks. Area is the die.
      - +1.0 sign-off
      - 0
      - +4.6 sign-off
-     - none
+     - 13,825, no edge short
      - 0, 208.3 x 48.1
    * - 10
      - top

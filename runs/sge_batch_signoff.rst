@@ -1,7 +1,7 @@
 Batch unit sign-off
 ===================
 
-Three whole runs were made on the batch unit at 49%, in both modes and at
+Four whole runs were made on the batch unit at 49%, in both modes and at
 every corner.
 
 The first run, on the layout of closure run 6, failed the static IR drop by
@@ -17,7 +17,9 @@ failed.
 
 The second run, on closure run 8 with the denser M5 straps over the macros,
 failed only on pending rows. Those rows were removed, and the third run, with
-``--record``, passed.
+``--record``, passed. The unit was then rebuilt from its scripts once more,
+which gave the same DEF and a newly written GDS, and the fourth run, again
+with ``--record``, passed on that build with the same figures.
 
 .. code-block:: text
 

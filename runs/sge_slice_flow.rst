@@ -59,3 +59,11 @@ The utilization fell mainly because the current RTL holds two open batches
 and 484 fewer flops. The clock tree spans 263 to 273 ps at the slow corner
 (9.6 ps of skew), and the clock slew at the registers is 26 ps at the
 typical corner.
+
+The outline is still the one sized from the synthesis with three open batches
+(7,828 flops), so the legal placement stands at 50.4%, just under the
+floorplan check's lower bound of 50.5%. A second run on an outline sized from
+the current synthesis (138.5 x 115.8 um) reached GDS with +29.4 ps of setup,
++8.1 ps of hold and 56.2% utilization in the flow. It was not kept, because
+the narrower slice also narrows the batch unit and the die, and the batch unit
+missed timing on that outline (see its closure record).
