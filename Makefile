@@ -71,12 +71,14 @@ signoff: clean
 
 # Continuous integration, every step run and every failure counted
 ci:
-	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) || status=1; done; \
-	$(MAKE) layout-ci || status=1; \
-	$(MAKE) eqcheck-$(MAIN_PARTITION) || status=1; \
-	$(MAKE) -k early || status=1; \
-	exit $$status
+	passed=0; failed=0; \
+	step() { echo "ci: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$*"; fi; }; \
+	for level in $(LEVELS); do step $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); done; \
+	step $(MAKE) layout-ci; \
+	step $(MAKE) eqcheck-$(MAIN_PARTITION); \
+	for level in $(LEVELS); do step $(MAKE) early-$$level; done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff
