@@ -134,6 +134,10 @@ Overflow is global-route overflow in tracks. Area is the die.
      - none
      - 3,603 DRC markers (M7.W.2, V6.S.1-2-3), 333.9 x 325.4
 
+Run 12 is not functional: the buffers that land the held bus wires at the
+partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
+every testbench run and both equivalence checks (see ``signoff/pending``).
+
 The sign-off excerpts of runs 3 and 9 are in ``excerpts/``. The pictures
 ``sge_slice_layout.png``, ``sge_batch_layout.png`` and
 ``sge_top_layout.png`` show the layouts of runs 3, 9 and 12.

@@ -14,10 +14,15 @@ hardened partitions, and 21 SRAM macros.
 
 The design is **not signed off**. Both partitions pass the whole sign-off
 (`SIGNOFF PASS` for `sge_slice` and `sge_batch`). The top reaches GDS with
-the partitions merged and meets setup, but fails sign-off: hold misses by
-0.8 ps at FF, the M7 buses and the M6-M7 vias leave 3,603 DRC markers, and
-the checks that follow from those, power and IR drop, gate-level simulation
-of the final netlist and the levels check are open. `signoff/pending` lists
+the partitions merged and meets setup at SS (+28.8 ps), but it fails
+sign-off and its layout is not yet functional: the buffers that land the
+held bus wires at the partitions' pins leave 1,046 slice inputs undriven, so
+the final netlist fails every testbench run and the equivalence checks. Hold
+misses by 0.8 ps at FF, the M7 straps and M6-M7 vias leave 3,603 DRC
+markers, ten port buffers on `wr_addr` exceed the slew limit, and power, IR
+drop and the levels check are open behind those. The project's own flat
+timing, scan shift and target checks have not been run on this round's
+final layouts. `signoff/pending` lists
 every open item with its figure and cause. The batch unit routes only at 49%
 starting utilization against the 53% target, after three recorded attempts
 at 53% (see `runs/`). The RTL is not frozen yet, so the outlines are not
