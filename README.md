@@ -26,7 +26,9 @@ final layouts. `signoff/pending` lists
 every open item with its figure and cause. The batch unit routes only at 49%
 starting utilization against the 53% target, after three recorded attempts
 at 53% (see `runs/`). The RTL is not frozen yet, so the outlines are not
-fixed and coverage is not in CI.
+fixed and coverage is not in CI. The layout flow decides which stages to redo from
+file dates, not from their contents, so a checkout that touches a script
+redoes the stages behind it.
 
 Figures below come from commit 151a89c; the runs are listed in
 `runs/runs.rst`, with sign-off excerpts in `runs/excerpts/`.
