@@ -83,191 +83,183 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# The partitions' power from their own whole runs (runs/signoff.csv, power_mw), which the top's grid carries
+# to their M6 pins
+macro_mw.sge_slice = 32.2
+macro_mw.sge_batch = 87.5
+
 # Feed points on the M9 straps under each pad of the bump grid that the design specification assumes (each
 # rail's bumps 50 um apart with 16 um pads, VDD from 25 um and VSS from 50 um in x and y), three along each
 # strap; flow/sge_top/bump_sources.py writes them from the final DEF
 sources.VDD = [
-  ["M9", 30.040, 20.000], ["M9", 30.040, 25.000], ["M9", 30.040, 30.000], ["M9", 25.960, 20.000],
-  ["M9", 25.960, 25.000], ["M9", 25.960, 30.000], ["M9", 19.800, 20.000], ["M9", 19.800, 25.000],
-  ["M9", 19.800, 30.000], ["M9", 81.240, 20.000], ["M9", 81.240, 25.000], ["M9", 81.240, 30.000],
-  ["M9", 77.160, 20.000], ["M9", 77.160, 25.000], ["M9", 77.160, 30.000], ["M9", 71.000, 20.000],
-  ["M9", 71.000, 25.000], ["M9", 71.000, 30.000], ["M9", 132.440, 20.000], ["M9", 132.440, 25.000],
-  ["M9", 132.440, 30.000], ["M9", 128.360, 20.000], ["M9", 128.360, 25.000], ["M9", 128.360, 30.000],
-  ["M9", 122.200, 20.000], ["M9", 122.200, 25.000], ["M9", 122.200, 30.000], ["M9", 118.120, 20.000],
-  ["M9", 118.120, 25.000], ["M9", 118.120, 30.000], ["M9", 179.560, 20.000], ["M9", 179.560, 25.000],
-  ["M9", 179.560, 30.000], ["M9", 173.400, 20.000], ["M9", 173.400, 25.000], ["M9", 173.400, 30.000],
-  ["M9", 169.320, 20.000], ["M9", 169.320, 25.000], ["M9", 169.320, 30.000], ["M9", 230.760, 20.000],
-  ["M9", 230.760, 25.000], ["M9", 230.760, 30.000], ["M9", 224.600, 20.000], ["M9", 224.600, 25.000],
-  ["M9", 224.600, 30.000], ["M9", 220.520, 20.000], ["M9", 220.520, 25.000], ["M9", 220.520, 30.000],
-  ["M9", 281.960, 20.000], ["M9", 281.960, 25.000], ["M9", 281.960, 30.000], ["M9", 275.800, 20.000],
-  ["M9", 275.800, 25.000], ["M9", 275.800, 30.000], ["M9", 271.720, 20.000], ["M9", 271.720, 25.000],
-  ["M9", 271.720, 30.000], ["M9", 327.000, 20.000], ["M9", 327.000, 25.000], ["M9", 327.000, 30.000],
-  ["M9", 322.920, 20.000], ["M9", 322.920, 25.000], ["M9", 322.920, 30.000], ["M9", 30.040, 70.000],
-  ["M9", 30.040, 75.000], ["M9", 30.040, 80.000], ["M9", 25.960, 70.000], ["M9", 25.960, 75.000],
-  ["M9", 25.960, 80.000], ["M9", 19.800, 70.000], ["M9", 19.800, 75.000], ["M9", 19.800, 80.000],
-  ["M9", 81.240, 70.000], ["M9", 81.240, 75.000], ["M9", 81.240, 80.000], ["M9", 77.160, 70.000],
-  ["M9", 77.160, 75.000], ["M9", 77.160, 80.000], ["M9", 71.000, 70.000], ["M9", 71.000, 75.000],
-  ["M9", 71.000, 80.000], ["M9", 132.440, 70.000], ["M9", 132.440, 75.000], ["M9", 132.440, 80.000],
-  ["M9", 128.360, 70.000], ["M9", 128.360, 75.000], ["M9", 128.360, 80.000], ["M9", 122.200, 70.000],
-  ["M9", 122.200, 75.000], ["M9", 122.200, 80.000], ["M9", 118.120, 70.000], ["M9", 118.120, 75.000],
-  ["M9", 118.120, 80.000], ["M9", 179.560, 70.000], ["M9", 179.560, 75.000], ["M9", 179.560, 80.000],
-  ["M9", 173.400, 70.000], ["M9", 173.400, 75.000], ["M9", 173.400, 80.000], ["M9", 169.320, 70.000],
-  ["M9", 169.320, 75.000], ["M9", 169.320, 80.000], ["M9", 230.760, 70.000], ["M9", 230.760, 75.000],
-  ["M9", 230.760, 80.000], ["M9", 224.600, 70.000], ["M9", 224.600, 75.000], ["M9", 224.600, 80.000],
-  ["M9", 220.520, 70.000], ["M9", 220.520, 75.000], ["M9", 220.520, 80.000], ["M9", 281.960, 70.000],
-  ["M9", 281.960, 75.000], ["M9", 281.960, 80.000], ["M9", 275.800, 70.000], ["M9", 275.800, 75.000],
-  ["M9", 275.800, 80.000], ["M9", 271.720, 70.000], ["M9", 271.720, 75.000], ["M9", 271.720, 80.000],
-  ["M9", 327.000, 70.000], ["M9", 327.000, 75.000], ["M9", 327.000, 80.000], ["M9", 322.920, 70.000],
-  ["M9", 322.920, 75.000], ["M9", 322.920, 80.000], ["M9", 30.040, 120.000], ["M9", 30.040, 125.000],
-  ["M9", 30.040, 130.000], ["M9", 25.960, 120.000], ["M9", 25.960, 125.000], ["M9", 25.960, 130.000],
-  ["M9", 19.800, 120.000], ["M9", 19.800, 125.000], ["M9", 19.800, 130.000], ["M9", 81.240, 120.000],
-  ["M9", 81.240, 125.000], ["M9", 81.240, 130.000], ["M9", 77.160, 120.000], ["M9", 77.160, 125.000],
-  ["M9", 77.160, 130.000], ["M9", 71.000, 120.000], ["M9", 71.000, 125.000], ["M9", 71.000, 130.000],
-  ["M9", 132.440, 120.000], ["M9", 132.440, 125.000], ["M9", 132.440, 130.000], ["M9", 128.360, 120.000],
-  ["M9", 128.360, 125.000], ["M9", 128.360, 130.000], ["M9", 122.200, 120.000], ["M9", 122.200, 125.000],
-  ["M9", 122.200, 130.000], ["M9", 118.120, 120.000], ["M9", 118.120, 125.000], ["M9", 118.120, 130.000],
-  ["M9", 179.560, 120.000], ["M9", 179.560, 125.000], ["M9", 179.560, 130.000], ["M9", 173.400, 120.000],
-  ["M9", 173.400, 125.000], ["M9", 173.400, 130.000], ["M9", 169.320, 120.000], ["M9", 169.320, 125.000],
-  ["M9", 169.320, 130.000], ["M9", 230.760, 120.000], ["M9", 230.760, 125.000], ["M9", 230.760, 130.000],
-  ["M9", 224.600, 120.000], ["M9", 224.600, 125.000], ["M9", 224.600, 130.000], ["M9", 220.520, 120.000],
-  ["M9", 220.520, 125.000], ["M9", 220.520, 130.000], ["M9", 281.960, 120.000], ["M9", 281.960, 125.000],
-  ["M9", 281.960, 130.000], ["M9", 275.800, 120.000], ["M9", 275.800, 125.000], ["M9", 275.800, 130.000],
-  ["M9", 271.720, 120.000], ["M9", 271.720, 125.000], ["M9", 271.720, 130.000], ["M9", 327.000, 120.000],
-  ["M9", 327.000, 125.000], ["M9", 327.000, 130.000], ["M9", 322.920, 120.000], ["M9", 322.920, 125.000],
-  ["M9", 322.920, 130.000], ["M9", 30.040, 170.000], ["M9", 30.040, 175.000], ["M9", 30.040, 180.000],
-  ["M9", 25.960, 170.000], ["M9", 25.960, 175.000], ["M9", 25.960, 180.000], ["M9", 19.800, 170.000],
-  ["M9", 19.800, 175.000], ["M9", 19.800, 180.000], ["M9", 81.240, 170.000], ["M9", 81.240, 175.000],
-  ["M9", 81.240, 180.000], ["M9", 77.160, 170.000], ["M9", 77.160, 175.000], ["M9", 77.160, 180.000],
-  ["M9", 71.000, 170.000], ["M9", 71.000, 175.000], ["M9", 71.000, 180.000], ["M9", 132.440, 170.000],
-  ["M9", 132.440, 175.000], ["M9", 132.440, 180.000], ["M9", 128.360, 170.000], ["M9", 128.360, 175.000],
-  ["M9", 128.360, 180.000], ["M9", 122.200, 170.000], ["M9", 122.200, 175.000], ["M9", 122.200, 180.000],
-  ["M9", 118.120, 170.000], ["M9", 118.120, 175.000], ["M9", 118.120, 180.000], ["M9", 179.560, 170.000],
-  ["M9", 179.560, 175.000], ["M9", 179.560, 180.000], ["M9", 173.400, 170.000], ["M9", 173.400, 175.000],
-  ["M9", 173.400, 180.000], ["M9", 169.320, 170.000], ["M9", 169.320, 175.000], ["M9", 169.320, 180.000],
-  ["M9", 230.760, 170.000], ["M9", 230.760, 175.000], ["M9", 230.760, 180.000], ["M9", 224.600, 170.000],
-  ["M9", 224.600, 175.000], ["M9", 224.600, 180.000], ["M9", 220.520, 170.000], ["M9", 220.520, 175.000],
-  ["M9", 220.520, 180.000], ["M9", 281.960, 170.000], ["M9", 281.960, 175.000], ["M9", 281.960, 180.000],
-  ["M9", 275.800, 170.000], ["M9", 275.800, 175.000], ["M9", 275.800, 180.000], ["M9", 271.720, 170.000],
-  ["M9", 271.720, 175.000], ["M9", 271.720, 180.000], ["M9", 327.000, 170.000], ["M9", 327.000, 175.000],
-  ["M9", 327.000, 180.000], ["M9", 322.920, 170.000], ["M9", 322.920, 175.000], ["M9", 322.920, 180.000],
-  ["M9", 30.040, 220.000], ["M9", 30.040, 225.000], ["M9", 30.040, 230.000], ["M9", 25.960, 220.000],
-  ["M9", 25.960, 225.000], ["M9", 25.960, 230.000], ["M9", 19.800, 220.000], ["M9", 19.800, 225.000],
-  ["M9", 19.800, 230.000], ["M9", 81.240, 220.000], ["M9", 81.240, 225.000], ["M9", 81.240, 230.000],
-  ["M9", 77.160, 220.000], ["M9", 77.160, 225.000], ["M9", 77.160, 230.000], ["M9", 71.000, 220.000],
-  ["M9", 71.000, 225.000], ["M9", 71.000, 230.000], ["M9", 132.440, 220.000], ["M9", 132.440, 225.000],
-  ["M9", 132.440, 230.000], ["M9", 128.360, 220.000], ["M9", 128.360, 225.000], ["M9", 128.360, 230.000],
-  ["M9", 122.200, 220.000], ["M9", 122.200, 225.000], ["M9", 122.200, 230.000], ["M9", 118.120, 220.000],
-  ["M9", 118.120, 225.000], ["M9", 118.120, 230.000], ["M9", 179.560, 220.000], ["M9", 179.560, 225.000],
-  ["M9", 179.560, 230.000], ["M9", 173.400, 220.000], ["M9", 173.400, 225.000], ["M9", 173.400, 230.000],
-  ["M9", 169.320, 220.000], ["M9", 169.320, 225.000], ["M9", 169.320, 230.000], ["M9", 230.760, 220.000],
-  ["M9", 230.760, 225.000], ["M9", 230.760, 230.000], ["M9", 224.600, 220.000], ["M9", 224.600, 225.000],
-  ["M9", 224.600, 230.000], ["M9", 220.520, 220.000], ["M9", 220.520, 225.000], ["M9", 220.520, 230.000],
-  ["M9", 281.960, 220.000], ["M9", 281.960, 225.000], ["M9", 281.960, 230.000], ["M9", 275.800, 220.000],
-  ["M9", 275.800, 225.000], ["M9", 275.800, 230.000], ["M9", 271.720, 220.000], ["M9", 271.720, 225.000],
-  ["M9", 271.720, 230.000], ["M9", 327.000, 220.000], ["M9", 327.000, 225.000], ["M9", 327.000, 230.000],
-  ["M9", 322.920, 220.000], ["M9", 322.920, 225.000], ["M9", 322.920, 230.000], ["M9", 30.040, 270.000],
-  ["M9", 30.040, 275.000], ["M9", 30.040, 280.000], ["M9", 25.960, 270.000], ["M9", 25.960, 275.000],
-  ["M9", 25.960, 280.000], ["M9", 19.800, 270.000], ["M9", 19.800, 275.000], ["M9", 19.800, 280.000],
-  ["M9", 81.240, 270.000], ["M9", 81.240, 275.000], ["M9", 81.240, 280.000], ["M9", 77.160, 270.000],
-  ["M9", 77.160, 275.000], ["M9", 77.160, 280.000], ["M9", 71.000, 270.000], ["M9", 71.000, 275.000],
-  ["M9", 71.000, 280.000], ["M9", 132.440, 270.000], ["M9", 132.440, 275.000], ["M9", 132.440, 280.000],
-  ["M9", 128.360, 270.000], ["M9", 128.360, 275.000], ["M9", 128.360, 280.000], ["M9", 122.200, 270.000],
-  ["M9", 122.200, 275.000], ["M9", 122.200, 280.000], ["M9", 118.120, 270.000], ["M9", 118.120, 275.000],
-  ["M9", 118.120, 280.000], ["M9", 179.560, 270.000], ["M9", 179.560, 275.000], ["M9", 179.560, 280.000],
-  ["M9", 173.400, 270.000], ["M9", 173.400, 275.000], ["M9", 173.400, 280.000], ["M9", 169.320, 270.000],
-  ["M9", 169.320, 275.000], ["M9", 169.320, 280.000], ["M9", 230.760, 270.000], ["M9", 230.760, 275.000],
-  ["M9", 230.760, 280.000], ["M9", 224.600, 270.000], ["M9", 224.600, 275.000], ["M9", 224.600, 280.000],
-  ["M9", 220.520, 270.000], ["M9", 220.520, 275.000], ["M9", 220.520, 280.000], ["M9", 281.960, 270.000],
-  ["M9", 281.960, 275.000], ["M9", 281.960, 280.000], ["M9", 275.800, 270.000], ["M9", 275.800, 275.000],
-  ["M9", 275.800, 280.000], ["M9", 271.720, 270.000], ["M9", 271.720, 275.000], ["M9", 271.720, 280.000],
-  ["M9", 327.000, 270.000], ["M9", 327.000, 275.000], ["M9", 327.000, 280.000], ["M9", 322.920, 270.000],
-  ["M9", 322.920, 275.000], ["M9", 322.920, 280.000], ["M9", 30.040, 320.000], ["M9", 25.960, 320.000],
-  ["M9", 19.800, 320.000], ["M9", 81.240, 320.000], ["M9", 77.160, 320.000], ["M9", 71.000, 320.000],
-  ["M9", 132.440, 320.000], ["M9", 128.360, 320.000], ["M9", 122.200, 320.000], ["M9", 118.120, 320.000],
-  ["M9", 179.560, 320.000], ["M9", 173.400, 320.000], ["M9", 169.320, 320.000], ["M9", 230.760, 320.000],
-  ["M9", 224.600, 320.000], ["M9", 220.520, 320.000], ["M9", 281.960, 320.000], ["M9", 275.800, 320.000],
-  ["M9", 271.720, 320.000], ["M9", 327.000, 320.000], ["M9", 322.920, 320.000],
+  ["M9", 30.116, 20.000], ["M9", 30.116, 25.000], ["M9", 30.116, 30.000], ["M9", 32.180, 20.000],
+  ["M9", 32.180, 25.000], ["M9", 32.180, 30.000], ["M9", 27.480, 20.000], ["M9", 27.480, 25.000],
+  ["M9", 27.480, 30.000], ["M9", 21.180, 20.000], ["M9", 21.180, 25.000], ["M9", 21.180, 30.000],
+  ["M9", 76.180, 20.000], ["M9", 76.180, 25.000], ["M9", 76.180, 30.000], ["M9", 71.480, 20.000],
+  ["M9", 71.480, 25.000], ["M9", 71.480, 30.000], ["M9", 131.180, 20.000], ["M9", 131.180, 25.000],
+  ["M9", 131.180, 30.000], ["M9", 126.480, 20.000], ["M9", 126.480, 25.000], ["M9", 126.480, 30.000],
+  ["M9", 120.180, 20.000], ["M9", 120.180, 25.000], ["M9", 120.180, 30.000], ["M9", 181.480, 20.000],
+  ["M9", 181.480, 25.000], ["M9", 181.480, 30.000], ["M9", 175.180, 20.000], ["M9", 175.180, 25.000],
+  ["M9", 175.180, 30.000], ["M9", 170.480, 20.000], ["M9", 170.480, 25.000], ["M9", 170.480, 30.000],
+  ["M9", 230.180, 20.000], ["M9", 230.180, 25.000], ["M9", 230.180, 30.000], ["M9", 225.480, 20.000],
+  ["M9", 225.480, 25.000], ["M9", 225.480, 30.000], ["M9", 219.180, 20.000], ["M9", 219.180, 25.000],
+  ["M9", 219.180, 30.000], ["M9", 280.480, 20.000], ["M9", 280.480, 25.000], ["M9", 280.480, 30.000],
+  ["M9", 274.180, 20.000], ["M9", 274.180, 25.000], ["M9", 274.180, 30.000], ["M9", 269.480, 20.000],
+  ["M9", 269.480, 25.000], ["M9", 269.480, 30.000], ["M9", 329.180, 20.000], ["M9", 329.180, 25.000],
+  ["M9", 329.180, 30.000], ["M9", 324.480, 20.000], ["M9", 324.480, 25.000], ["M9", 324.480, 30.000],
+  ["M9", 318.180, 20.000], ["M9", 318.180, 25.000], ["M9", 318.180, 30.000], ["M9", 32.180, 70.000],
+  ["M9", 32.180, 75.000], ["M9", 32.180, 80.000], ["M9", 27.480, 70.000], ["M9", 27.480, 75.000],
+  ["M9", 27.480, 80.000], ["M9", 21.180, 70.000], ["M9", 21.180, 75.000], ["M9", 21.180, 80.000],
+  ["M9", 76.180, 70.000], ["M9", 76.180, 75.000], ["M9", 76.180, 80.000], ["M9", 71.480, 70.000],
+  ["M9", 71.480, 75.000], ["M9", 71.480, 80.000], ["M9", 131.180, 70.000], ["M9", 131.180, 75.000],
+  ["M9", 131.180, 80.000], ["M9", 126.480, 70.000], ["M9", 126.480, 75.000], ["M9", 126.480, 80.000],
+  ["M9", 120.180, 70.000], ["M9", 120.180, 75.000], ["M9", 120.180, 80.000], ["M9", 181.480, 70.000],
+  ["M9", 181.480, 75.000], ["M9", 181.480, 80.000], ["M9", 175.180, 70.000], ["M9", 175.180, 75.000],
+  ["M9", 175.180, 80.000], ["M9", 170.480, 70.000], ["M9", 170.480, 75.000], ["M9", 170.480, 80.000],
+  ["M9", 230.180, 70.000], ["M9", 230.180, 75.000], ["M9", 230.180, 80.000], ["M9", 225.480, 70.000],
+  ["M9", 225.480, 75.000], ["M9", 225.480, 80.000], ["M9", 219.180, 70.000], ["M9", 219.180, 75.000],
+  ["M9", 219.180, 80.000], ["M9", 280.480, 70.000], ["M9", 280.480, 75.000], ["M9", 280.480, 80.000],
+  ["M9", 274.180, 70.000], ["M9", 274.180, 75.000], ["M9", 274.180, 80.000], ["M9", 269.480, 70.000],
+  ["M9", 269.480, 75.000], ["M9", 269.480, 80.000], ["M9", 329.180, 70.000], ["M9", 329.180, 75.000],
+  ["M9", 329.180, 80.000], ["M9", 324.480, 70.000], ["M9", 324.480, 75.000], ["M9", 324.480, 80.000],
+  ["M9", 318.180, 70.000], ["M9", 318.180, 75.000], ["M9", 318.180, 80.000], ["M9", 32.180, 120.000],
+  ["M9", 32.180, 125.000], ["M9", 32.180, 130.000], ["M9", 27.480, 120.000], ["M9", 27.480, 125.000],
+  ["M9", 27.480, 130.000], ["M9", 21.180, 120.000], ["M9", 21.180, 125.000], ["M9", 21.180, 130.000],
+  ["M9", 76.180, 120.000], ["M9", 76.180, 125.000], ["M9", 76.180, 130.000], ["M9", 71.480, 120.000],
+  ["M9", 71.480, 125.000], ["M9", 71.480, 130.000], ["M9", 131.180, 120.000], ["M9", 131.180, 125.000],
+  ["M9", 131.180, 130.000], ["M9", 126.480, 120.000], ["M9", 126.480, 125.000], ["M9", 126.480, 130.000],
+  ["M9", 120.180, 120.000], ["M9", 120.180, 125.000], ["M9", 120.180, 130.000], ["M9", 181.480, 120.000],
+  ["M9", 181.480, 125.000], ["M9", 181.480, 130.000], ["M9", 175.180, 120.000], ["M9", 175.180, 125.000],
+  ["M9", 175.180, 130.000], ["M9", 170.480, 120.000], ["M9", 170.480, 125.000], ["M9", 170.480, 130.000],
+  ["M9", 230.180, 120.000], ["M9", 230.180, 125.000], ["M9", 230.180, 130.000], ["M9", 225.480, 120.000],
+  ["M9", 225.480, 125.000], ["M9", 225.480, 130.000], ["M9", 219.180, 120.000], ["M9", 219.180, 125.000],
+  ["M9", 219.180, 130.000], ["M9", 280.480, 120.000], ["M9", 280.480, 125.000], ["M9", 280.480, 130.000],
+  ["M9", 274.180, 120.000], ["M9", 274.180, 125.000], ["M9", 274.180, 130.000], ["M9", 269.480, 120.000],
+  ["M9", 269.480, 125.000], ["M9", 269.480, 130.000], ["M9", 329.180, 120.000], ["M9", 329.180, 125.000],
+  ["M9", 329.180, 130.000], ["M9", 324.480, 120.000], ["M9", 324.480, 125.000], ["M9", 324.480, 130.000],
+  ["M9", 318.180, 120.000], ["M9", 318.180, 125.000], ["M9", 318.180, 130.000], ["M9", 32.180, 170.000],
+  ["M9", 32.180, 175.000], ["M9", 32.180, 180.000], ["M9", 27.480, 170.000], ["M9", 27.480, 175.000],
+  ["M9", 27.480, 180.000], ["M9", 21.180, 170.000], ["M9", 21.180, 175.000], ["M9", 21.180, 180.000],
+  ["M9", 76.180, 170.000], ["M9", 76.180, 175.000], ["M9", 76.180, 180.000], ["M9", 71.480, 170.000],
+  ["M9", 71.480, 175.000], ["M9", 71.480, 180.000], ["M9", 131.180, 170.000], ["M9", 131.180, 175.000],
+  ["M9", 131.180, 180.000], ["M9", 126.480, 170.000], ["M9", 126.480, 175.000], ["M9", 126.480, 180.000],
+  ["M9", 120.180, 170.000], ["M9", 120.180, 175.000], ["M9", 120.180, 180.000], ["M9", 181.480, 170.000],
+  ["M9", 181.480, 175.000], ["M9", 181.480, 180.000], ["M9", 175.180, 170.000], ["M9", 175.180, 175.000],
+  ["M9", 175.180, 180.000], ["M9", 170.480, 170.000], ["M9", 170.480, 175.000], ["M9", 170.480, 180.000],
+  ["M9", 230.180, 170.000], ["M9", 230.180, 175.000], ["M9", 230.180, 180.000], ["M9", 225.480, 170.000],
+  ["M9", 225.480, 175.000], ["M9", 225.480, 180.000], ["M9", 219.180, 170.000], ["M9", 219.180, 175.000],
+  ["M9", 219.180, 180.000], ["M9", 280.480, 170.000], ["M9", 280.480, 175.000], ["M9", 280.480, 180.000],
+  ["M9", 274.180, 170.000], ["M9", 274.180, 175.000], ["M9", 274.180, 180.000], ["M9", 269.480, 170.000],
+  ["M9", 269.480, 175.000], ["M9", 269.480, 180.000], ["M9", 329.180, 170.000], ["M9", 329.180, 175.000],
+  ["M9", 329.180, 180.000], ["M9", 324.480, 170.000], ["M9", 324.480, 175.000], ["M9", 324.480, 180.000],
+  ["M9", 318.180, 170.000], ["M9", 318.180, 175.000], ["M9", 318.180, 180.000], ["M9", 32.180, 220.000],
+  ["M9", 32.180, 225.000], ["M9", 32.180, 230.000], ["M9", 27.480, 220.000], ["M9", 27.480, 225.000],
+  ["M9", 27.480, 230.000], ["M9", 21.180, 220.000], ["M9", 21.180, 225.000], ["M9", 21.180, 230.000],
+  ["M9", 76.180, 220.000], ["M9", 76.180, 225.000], ["M9", 76.180, 230.000], ["M9", 71.480, 220.000],
+  ["M9", 71.480, 225.000], ["M9", 71.480, 230.000], ["M9", 131.180, 220.000], ["M9", 131.180, 225.000],
+  ["M9", 131.180, 230.000], ["M9", 126.480, 220.000], ["M9", 126.480, 225.000], ["M9", 126.480, 230.000],
+  ["M9", 120.180, 220.000], ["M9", 120.180, 225.000], ["M9", 120.180, 230.000], ["M9", 181.480, 220.000],
+  ["M9", 181.480, 225.000], ["M9", 181.480, 230.000], ["M9", 175.180, 220.000], ["M9", 175.180, 225.000],
+  ["M9", 175.180, 230.000], ["M9", 170.480, 220.000], ["M9", 170.480, 225.000], ["M9", 170.480, 230.000],
+  ["M9", 230.180, 220.000], ["M9", 230.180, 225.000], ["M9", 230.180, 230.000], ["M9", 225.480, 220.000],
+  ["M9", 225.480, 225.000], ["M9", 225.480, 230.000], ["M9", 219.180, 220.000], ["M9", 219.180, 225.000],
+  ["M9", 219.180, 230.000], ["M9", 280.480, 220.000], ["M9", 280.480, 225.000], ["M9", 280.480, 230.000],
+  ["M9", 274.180, 220.000], ["M9", 274.180, 225.000], ["M9", 274.180, 230.000], ["M9", 269.480, 220.000],
+  ["M9", 269.480, 225.000], ["M9", 269.480, 230.000], ["M9", 329.180, 220.000], ["M9", 329.180, 225.000],
+  ["M9", 329.180, 230.000], ["M9", 324.480, 220.000], ["M9", 324.480, 225.000], ["M9", 324.480, 230.000],
+  ["M9", 318.180, 220.000], ["M9", 318.180, 225.000], ["M9", 318.180, 230.000], ["M9", 32.180, 270.000],
+  ["M9", 32.180, 275.000], ["M9", 32.180, 280.000], ["M9", 27.480, 270.000], ["M9", 27.480, 275.000],
+  ["M9", 27.480, 280.000], ["M9", 21.180, 270.000], ["M9", 21.180, 275.000], ["M9", 21.180, 280.000],
+  ["M9", 76.180, 270.000], ["M9", 76.180, 275.000], ["M9", 76.180, 280.000], ["M9", 71.480, 270.000],
+  ["M9", 71.480, 275.000], ["M9", 71.480, 280.000], ["M9", 131.180, 270.000], ["M9", 131.180, 275.000],
+  ["M9", 131.180, 280.000], ["M9", 126.480, 270.000], ["M9", 126.480, 275.000], ["M9", 126.480, 280.000],
+  ["M9", 120.180, 270.000], ["M9", 120.180, 275.000], ["M9", 120.180, 280.000], ["M9", 181.480, 270.000],
+  ["M9", 181.480, 275.000], ["M9", 181.480, 280.000], ["M9", 175.180, 270.000], ["M9", 175.180, 275.000],
+  ["M9", 175.180, 280.000], ["M9", 170.480, 270.000], ["M9", 170.480, 275.000], ["M9", 170.480, 280.000],
+  ["M9", 230.180, 270.000], ["M9", 230.180, 275.000], ["M9", 230.180, 280.000], ["M9", 225.480, 270.000],
+  ["M9", 225.480, 275.000], ["M9", 225.480, 280.000], ["M9", 219.180, 270.000], ["M9", 219.180, 275.000],
+  ["M9", 219.180, 280.000], ["M9", 280.480, 270.000], ["M9", 280.480, 275.000], ["M9", 280.480, 280.000],
+  ["M9", 274.180, 270.000], ["M9", 274.180, 275.000], ["M9", 274.180, 280.000], ["M9", 269.480, 270.000],
+  ["M9", 269.480, 275.000], ["M9", 269.480, 280.000], ["M9", 329.180, 270.000], ["M9", 329.180, 275.000],
+  ["M9", 329.180, 280.000], ["M9", 324.480, 270.000], ["M9", 324.480, 275.000], ["M9", 324.480, 280.000],
+  ["M9", 318.180, 270.000], ["M9", 318.180, 275.000], ["M9", 318.180, 280.000], ["M9", 32.180, 320.000],
+  ["M9", 27.480, 320.000], ["M9", 21.180, 320.000], ["M9", 76.180, 320.000], ["M9", 71.480, 320.000],
+  ["M9", 131.180, 320.000], ["M9", 126.480, 320.000], ["M9", 120.180, 320.000], ["M9", 181.480, 320.000],
+  ["M9", 175.180, 320.000], ["M9", 170.480, 320.000], ["M9", 230.180, 320.000], ["M9", 225.480, 320.000],
+  ["M9", 219.180, 320.000], ["M9", 280.480, 320.000], ["M9", 274.180, 320.000], ["M9", 269.480, 320.000],
+  ["M9", 329.180, 320.000], ["M9", 324.480, 320.000], ["M9", 318.180, 320.000],
 ]
 sources.VSS = [
-  ["M9", 53.880, 45.000], ["M9", 53.880, 50.000], ["M9", 53.880, 55.000], ["M9", 49.800, 45.000],
-  ["M9", 49.800, 50.000], ["M9", 49.800, 55.000], ["M9", 43.640, 45.000], ["M9", 43.640, 50.000],
-  ["M9", 43.640, 55.000], ["M9", 105.080, 45.000], ["M9", 105.080, 50.000], ["M9", 105.080, 55.000],
-  ["M9", 101.000, 45.000], ["M9", 101.000, 50.000], ["M9", 101.000, 55.000], ["M9", 94.840, 45.000],
-  ["M9", 94.840, 50.000], ["M9", 94.840, 55.000], ["M9", 156.280, 45.000], ["M9", 156.280, 50.000],
-  ["M9", 156.280, 55.000], ["M9", 152.200, 45.000], ["M9", 152.200, 50.000], ["M9", 152.200, 55.000],
-  ["M9", 146.040, 45.000], ["M9", 146.040, 50.000], ["M9", 146.040, 55.000], ["M9", 203.400, 45.000],
-  ["M9", 203.400, 50.000], ["M9", 203.400, 55.000], ["M9", 197.240, 45.000], ["M9", 197.240, 50.000],
-  ["M9", 197.240, 55.000], ["M9", 193.160, 45.000], ["M9", 193.160, 50.000], ["M9", 193.160, 55.000],
-  ["M9", 254.600, 45.000], ["M9", 254.600, 50.000], ["M9", 254.600, 55.000], ["M9", 248.440, 45.000],
-  ["M9", 248.440, 50.000], ["M9", 248.440, 55.000], ["M9", 244.360, 45.000], ["M9", 244.360, 50.000],
-  ["M9", 244.360, 55.000], ["M9", 305.800, 45.000], ["M9", 305.800, 50.000], ["M9", 305.800, 55.000],
-  ["M9", 299.640, 45.000], ["M9", 299.640, 50.000], ["M9", 299.640, 55.000], ["M9", 295.560, 45.000],
-  ["M9", 295.560, 50.000], ["M9", 295.560, 55.000], ["M9", 53.880, 95.000], ["M9", 53.880, 100.000],
-  ["M9", 53.880, 105.000], ["M9", 49.800, 95.000], ["M9", 49.800, 100.000], ["M9", 49.800, 105.000],
-  ["M9", 43.640, 95.000], ["M9", 43.640, 100.000], ["M9", 43.640, 105.000], ["M9", 105.080, 95.000],
-  ["M9", 105.080, 100.000], ["M9", 105.080, 105.000], ["M9", 101.000, 95.000], ["M9", 101.000, 100.000],
-  ["M9", 101.000, 105.000], ["M9", 94.840, 95.000], ["M9", 94.840, 100.000], ["M9", 94.840, 105.000],
-  ["M9", 156.280, 95.000], ["M9", 156.280, 100.000], ["M9", 156.280, 105.000], ["M9", 152.200, 95.000],
-  ["M9", 152.200, 100.000], ["M9", 152.200, 105.000], ["M9", 146.040, 95.000], ["M9", 146.040, 100.000],
-  ["M9", 146.040, 105.000], ["M9", 203.400, 95.000], ["M9", 203.400, 100.000], ["M9", 203.400, 105.000],
-  ["M9", 197.240, 95.000], ["M9", 197.240, 100.000], ["M9", 197.240, 105.000], ["M9", 193.160, 95.000],
-  ["M9", 193.160, 100.000], ["M9", 193.160, 105.000], ["M9", 254.600, 95.000], ["M9", 254.600, 100.000],
-  ["M9", 254.600, 105.000], ["M9", 248.440, 95.000], ["M9", 248.440, 100.000], ["M9", 248.440, 105.000],
-  ["M9", 244.360, 95.000], ["M9", 244.360, 100.000], ["M9", 244.360, 105.000], ["M9", 305.800, 95.000],
-  ["M9", 305.800, 100.000], ["M9", 305.800, 105.000], ["M9", 299.640, 95.000], ["M9", 299.640, 100.000],
-  ["M9", 299.640, 105.000], ["M9", 295.560, 95.000], ["M9", 295.560, 100.000], ["M9", 295.560, 105.000],
-  ["M9", 53.880, 145.000], ["M9", 53.880, 150.000], ["M9", 53.880, 155.000], ["M9", 49.800, 145.000],
-  ["M9", 49.800, 150.000], ["M9", 49.800, 155.000], ["M9", 43.640, 145.000], ["M9", 43.640, 150.000],
-  ["M9", 43.640, 155.000], ["M9", 105.080, 145.000], ["M9", 105.080, 150.000], ["M9", 105.080, 155.000],
-  ["M9", 101.000, 145.000], ["M9", 101.000, 150.000], ["M9", 101.000, 155.000], ["M9", 94.840, 145.000],
-  ["M9", 94.840, 150.000], ["M9", 94.840, 155.000], ["M9", 156.280, 145.000], ["M9", 156.280, 150.000],
-  ["M9", 156.280, 155.000], ["M9", 152.200, 145.000], ["M9", 152.200, 150.000], ["M9", 152.200, 155.000],
-  ["M9", 146.040, 145.000], ["M9", 146.040, 150.000], ["M9", 146.040, 155.000], ["M9", 203.400, 145.000],
-  ["M9", 203.400, 150.000], ["M9", 203.400, 155.000], ["M9", 197.240, 145.000], ["M9", 197.240, 150.000],
-  ["M9", 197.240, 155.000], ["M9", 193.160, 145.000], ["M9", 193.160, 150.000], ["M9", 193.160, 155.000],
-  ["M9", 254.600, 145.000], ["M9", 254.600, 150.000], ["M9", 254.600, 155.000], ["M9", 248.440, 145.000],
-  ["M9", 248.440, 150.000], ["M9", 248.440, 155.000], ["M9", 244.360, 145.000], ["M9", 244.360, 150.000],
-  ["M9", 244.360, 155.000], ["M9", 305.800, 145.000], ["M9", 305.800, 150.000], ["M9", 305.800, 155.000],
-  ["M9", 299.640, 145.000], ["M9", 299.640, 150.000], ["M9", 299.640, 155.000], ["M9", 295.560, 145.000],
-  ["M9", 295.560, 150.000], ["M9", 295.560, 155.000], ["M9", 53.880, 195.000], ["M9", 53.880, 200.000],
-  ["M9", 53.880, 205.000], ["M9", 49.800, 195.000], ["M9", 49.800, 200.000], ["M9", 49.800, 205.000],
-  ["M9", 43.640, 195.000], ["M9", 43.640, 200.000], ["M9", 43.640, 205.000], ["M9", 105.080, 195.000],
-  ["M9", 105.080, 200.000], ["M9", 105.080, 205.000], ["M9", 101.000, 195.000], ["M9", 101.000, 200.000],
-  ["M9", 101.000, 205.000], ["M9", 94.840, 195.000], ["M9", 94.840, 200.000], ["M9", 94.840, 205.000],
-  ["M9", 156.280, 195.000], ["M9", 156.280, 200.000], ["M9", 156.280, 205.000], ["M9", 152.200, 195.000],
-  ["M9", 152.200, 200.000], ["M9", 152.200, 205.000], ["M9", 146.040, 195.000], ["M9", 146.040, 200.000],
-  ["M9", 146.040, 205.000], ["M9", 203.400, 195.000], ["M9", 203.400, 200.000], ["M9", 203.400, 205.000],
-  ["M9", 197.240, 195.000], ["M9", 197.240, 200.000], ["M9", 197.240, 205.000], ["M9", 193.160, 195.000],
-  ["M9", 193.160, 200.000], ["M9", 193.160, 205.000], ["M9", 254.600, 195.000], ["M9", 254.600, 200.000],
-  ["M9", 254.600, 205.000], ["M9", 248.440, 195.000], ["M9", 248.440, 200.000], ["M9", 248.440, 205.000],
-  ["M9", 244.360, 195.000], ["M9", 244.360, 200.000], ["M9", 244.360, 205.000], ["M9", 305.800, 195.000],
-  ["M9", 305.800, 200.000], ["M9", 305.800, 205.000], ["M9", 299.640, 195.000], ["M9", 299.640, 200.000],
-  ["M9", 299.640, 205.000], ["M9", 295.560, 195.000], ["M9", 295.560, 200.000], ["M9", 295.560, 205.000],
-  ["M9", 53.880, 245.000], ["M9", 53.880, 250.000], ["M9", 53.880, 255.000], ["M9", 49.800, 245.000],
-  ["M9", 49.800, 250.000], ["M9", 49.800, 255.000], ["M9", 43.640, 245.000], ["M9", 43.640, 250.000],
-  ["M9", 43.640, 255.000], ["M9", 105.080, 245.000], ["M9", 105.080, 250.000], ["M9", 105.080, 255.000],
-  ["M9", 101.000, 245.000], ["M9", 101.000, 250.000], ["M9", 101.000, 255.000], ["M9", 94.840, 245.000],
-  ["M9", 94.840, 250.000], ["M9", 94.840, 255.000], ["M9", 156.280, 245.000], ["M9", 156.280, 250.000],
-  ["M9", 156.280, 255.000], ["M9", 152.200, 245.000], ["M9", 152.200, 250.000], ["M9", 152.200, 255.000],
-  ["M9", 146.040, 245.000], ["M9", 146.040, 250.000], ["M9", 146.040, 255.000], ["M9", 203.400, 245.000],
-  ["M9", 203.400, 250.000], ["M9", 203.400, 255.000], ["M9", 197.240, 245.000], ["M9", 197.240, 250.000],
-  ["M9", 197.240, 255.000], ["M9", 193.160, 245.000], ["M9", 193.160, 250.000], ["M9", 193.160, 255.000],
-  ["M9", 254.600, 245.000], ["M9", 254.600, 250.000], ["M9", 254.600, 255.000], ["M9", 248.440, 245.000],
-  ["M9", 248.440, 250.000], ["M9", 248.440, 255.000], ["M9", 244.360, 245.000], ["M9", 244.360, 250.000],
-  ["M9", 244.360, 255.000], ["M9", 305.800, 245.000], ["M9", 305.800, 250.000], ["M9", 305.800, 255.000],
-  ["M9", 299.640, 245.000], ["M9", 299.640, 250.000], ["M9", 299.640, 255.000], ["M9", 295.560, 245.000],
-  ["M9", 295.560, 250.000], ["M9", 295.560, 255.000], ["M9", 53.880, 295.000], ["M9", 53.880, 300.000],
-  ["M9", 53.880, 305.000], ["M9", 49.800, 295.000], ["M9", 49.800, 300.000], ["M9", 49.800, 305.000],
-  ["M9", 43.640, 295.000], ["M9", 43.640, 300.000], ["M9", 43.640, 305.000], ["M9", 105.080, 295.000],
-  ["M9", 105.080, 300.000], ["M9", 105.080, 305.000], ["M9", 101.000, 295.000], ["M9", 101.000, 300.000],
-  ["M9", 101.000, 305.000], ["M9", 94.840, 295.000], ["M9", 94.840, 300.000], ["M9", 94.840, 305.000],
-  ["M9", 156.280, 295.000], ["M9", 156.280, 300.000], ["M9", 156.280, 305.000], ["M9", 152.200, 295.000],
-  ["M9", 152.200, 300.000], ["M9", 152.200, 305.000], ["M9", 146.040, 295.000], ["M9", 146.040, 300.000],
-  ["M9", 146.040, 305.000], ["M9", 203.400, 295.000], ["M9", 203.400, 300.000], ["M9", 203.400, 305.000],
-  ["M9", 197.240, 295.000], ["M9", 197.240, 300.000], ["M9", 197.240, 305.000], ["M9", 193.160, 295.000],
-  ["M9", 193.160, 300.000], ["M9", 193.160, 305.000], ["M9", 254.600, 295.000], ["M9", 254.600, 300.000],
-  ["M9", 254.600, 305.000], ["M9", 248.440, 295.000], ["M9", 248.440, 300.000], ["M9", 248.440, 305.000],
-  ["M9", 244.360, 295.000], ["M9", 244.360, 300.000], ["M9", 244.360, 305.000], ["M9", 305.800, 295.000],
-  ["M9", 305.800, 300.000], ["M9", 305.800, 305.000], ["M9", 299.640, 295.000], ["M9", 299.640, 300.000],
-  ["M9", 299.640, 305.000], ["M9", 295.560, 295.000], ["M9", 295.560, 300.000], ["M9", 295.560, 305.000],
+  ["M9", 52.980, 45.000], ["M9", 52.980, 50.000], ["M9", 52.980, 55.000], ["M9", 46.680, 45.000],
+  ["M9", 46.680, 50.000], ["M9", 46.680, 55.000], ["M9", 101.680, 45.000], ["M9", 101.680, 50.000],
+  ["M9", 101.680, 55.000], ["M9", 96.980, 45.000], ["M9", 96.980, 50.000], ["M9", 96.980, 55.000],
+  ["M9", 156.680, 45.000], ["M9", 156.680, 50.000], ["M9", 156.680, 55.000], ["M9", 151.980, 45.000],
+  ["M9", 151.980, 50.000], ["M9", 151.980, 55.000], ["M9", 145.680, 45.000], ["M9", 145.680, 50.000],
+  ["M9", 145.680, 55.000], ["M9", 206.980, 45.000], ["M9", 206.980, 50.000], ["M9", 206.980, 55.000],
+  ["M9", 200.680, 45.000], ["M9", 200.680, 50.000], ["M9", 200.680, 55.000], ["M9", 195.980, 45.000],
+  ["M9", 195.980, 50.000], ["M9", 195.980, 55.000], ["M9", 255.680, 45.000], ["M9", 255.680, 50.000],
+  ["M9", 255.680, 55.000], ["M9", 250.980, 45.000], ["M9", 250.980, 50.000], ["M9", 250.980, 55.000],
+  ["M9", 244.680, 45.000], ["M9", 244.680, 50.000], ["M9", 244.680, 55.000], ["M9", 305.980, 45.000],
+  ["M9", 305.980, 50.000], ["M9", 305.980, 55.000], ["M9", 299.680, 45.000], ["M9", 299.680, 50.000],
+  ["M9", 299.680, 55.000], ["M9", 294.980, 45.000], ["M9", 294.980, 50.000], ["M9", 294.980, 55.000],
+  ["M9", 52.980, 95.000], ["M9", 52.980, 100.000], ["M9", 52.980, 105.000], ["M9", 46.680, 95.000],
+  ["M9", 46.680, 100.000], ["M9", 46.680, 105.000], ["M9", 101.680, 95.000], ["M9", 101.680, 100.000],
+  ["M9", 101.680, 105.000], ["M9", 96.980, 95.000], ["M9", 96.980, 100.000], ["M9", 96.980, 105.000],
+  ["M9", 156.680, 95.000], ["M9", 156.680, 100.000], ["M9", 156.680, 105.000], ["M9", 151.980, 95.000],
+  ["M9", 151.980, 100.000], ["M9", 151.980, 105.000], ["M9", 145.680, 95.000], ["M9", 145.680, 100.000],
+  ["M9", 145.680, 105.000], ["M9", 206.980, 95.000], ["M9", 206.980, 100.000], ["M9", 206.980, 105.000],
+  ["M9", 200.680, 95.000], ["M9", 200.680, 100.000], ["M9", 200.680, 105.000], ["M9", 195.980, 95.000],
+  ["M9", 195.980, 100.000], ["M9", 195.980, 105.000], ["M9", 255.680, 95.000], ["M9", 255.680, 100.000],
+  ["M9", 255.680, 105.000], ["M9", 250.980, 95.000], ["M9", 250.980, 100.000], ["M9", 250.980, 105.000],
+  ["M9", 244.680, 95.000], ["M9", 244.680, 100.000], ["M9", 244.680, 105.000], ["M9", 305.980, 95.000],
+  ["M9", 305.980, 100.000], ["M9", 305.980, 105.000], ["M9", 299.680, 95.000], ["M9", 299.680, 100.000],
+  ["M9", 299.680, 105.000], ["M9", 294.980, 95.000], ["M9", 294.980, 100.000], ["M9", 294.980, 105.000],
+  ["M9", 52.980, 145.000], ["M9", 52.980, 150.000], ["M9", 52.980, 155.000], ["M9", 46.680, 145.000],
+  ["M9", 46.680, 150.000], ["M9", 46.680, 155.000], ["M9", 101.680, 145.000], ["M9", 101.680, 150.000],
+  ["M9", 101.680, 155.000], ["M9", 96.980, 145.000], ["M9", 96.980, 150.000], ["M9", 96.980, 155.000],
+  ["M9", 156.680, 145.000], ["M9", 156.680, 150.000], ["M9", 156.680, 155.000], ["M9", 151.980, 145.000],
+  ["M9", 151.980, 150.000], ["M9", 151.980, 155.000], ["M9", 145.680, 145.000], ["M9", 145.680, 150.000],
+  ["M9", 145.680, 155.000], ["M9", 206.980, 145.000], ["M9", 206.980, 150.000], ["M9", 206.980, 155.000],
+  ["M9", 200.680, 145.000], ["M9", 200.680, 150.000], ["M9", 200.680, 155.000], ["M9", 195.980, 145.000],
+  ["M9", 195.980, 150.000], ["M9", 195.980, 155.000], ["M9", 255.680, 145.000], ["M9", 255.680, 150.000],
+  ["M9", 255.680, 155.000], ["M9", 250.980, 145.000], ["M9", 250.980, 150.000], ["M9", 250.980, 155.000],
+  ["M9", 244.680, 145.000], ["M9", 244.680, 150.000], ["M9", 244.680, 155.000], ["M9", 305.980, 145.000],
+  ["M9", 305.980, 150.000], ["M9", 305.980, 155.000], ["M9", 299.680, 145.000], ["M9", 299.680, 150.000],
+  ["M9", 299.680, 155.000], ["M9", 294.980, 145.000], ["M9", 294.980, 150.000], ["M9", 294.980, 155.000],
+  ["M9", 52.980, 195.000], ["M9", 52.980, 200.000], ["M9", 52.980, 205.000], ["M9", 46.680, 195.000],
+  ["M9", 46.680, 200.000], ["M9", 46.680, 205.000], ["M9", 101.680, 195.000], ["M9", 101.680, 200.000],
+  ["M9", 101.680, 205.000], ["M9", 96.980, 195.000], ["M9", 96.980, 200.000], ["M9", 96.980, 205.000],
+  ["M9", 156.680, 195.000], ["M9", 156.680, 200.000], ["M9", 156.680, 205.000], ["M9", 151.980, 195.000],
+  ["M9", 151.980, 200.000], ["M9", 151.980, 205.000], ["M9", 145.680, 195.000], ["M9", 145.680, 200.000],
+  ["M9", 145.680, 205.000], ["M9", 206.980, 195.000], ["M9", 206.980, 200.000], ["M9", 206.980, 205.000],
+  ["M9", 200.680, 195.000], ["M9", 200.680, 200.000], ["M9", 200.680, 205.000], ["M9", 195.980, 195.000],
+  ["M9", 195.980, 200.000], ["M9", 195.980, 205.000], ["M9", 255.680, 195.000], ["M9", 255.680, 200.000],
+  ["M9", 255.680, 205.000], ["M9", 250.980, 195.000], ["M9", 250.980, 200.000], ["M9", 250.980, 205.000],
+  ["M9", 244.680, 195.000], ["M9", 244.680, 200.000], ["M9", 244.680, 205.000], ["M9", 305.980, 195.000],
+  ["M9", 305.980, 200.000], ["M9", 305.980, 205.000], ["M9", 299.680, 195.000], ["M9", 299.680, 200.000],
+  ["M9", 299.680, 205.000], ["M9", 294.980, 195.000], ["M9", 294.980, 200.000], ["M9", 294.980, 205.000],
+  ["M9", 52.980, 245.000], ["M9", 52.980, 250.000], ["M9", 52.980, 255.000], ["M9", 46.680, 245.000],
+  ["M9", 46.680, 250.000], ["M9", 46.680, 255.000], ["M9", 101.680, 245.000], ["M9", 101.680, 250.000],
+  ["M9", 101.680, 255.000], ["M9", 96.980, 245.000], ["M9", 96.980, 250.000], ["M9", 96.980, 255.000],
+  ["M9", 156.680, 245.000], ["M9", 156.680, 250.000], ["M9", 156.680, 255.000], ["M9", 151.980, 245.000],
+  ["M9", 151.980, 250.000], ["M9", 151.980, 255.000], ["M9", 145.680, 245.000], ["M9", 145.680, 250.000],
+  ["M9", 145.680, 255.000], ["M9", 206.980, 245.000], ["M9", 206.980, 250.000], ["M9", 206.980, 255.000],
+  ["M9", 200.680, 245.000], ["M9", 200.680, 250.000], ["M9", 200.680, 255.000], ["M9", 195.980, 245.000],
+  ["M9", 195.980, 250.000], ["M9", 195.980, 255.000], ["M9", 255.680, 245.000], ["M9", 255.680, 250.000],
+  ["M9", 255.680, 255.000], ["M9", 250.980, 245.000], ["M9", 250.980, 250.000], ["M9", 250.980, 255.000],
+  ["M9", 244.680, 245.000], ["M9", 244.680, 250.000], ["M9", 244.680, 255.000], ["M9", 305.980, 245.000],
+  ["M9", 305.980, 250.000], ["M9", 305.980, 255.000], ["M9", 299.680, 245.000], ["M9", 299.680, 250.000],
+  ["M9", 299.680, 255.000], ["M9", 294.980, 245.000], ["M9", 294.980, 250.000], ["M9", 294.980, 255.000],
+  ["M9", 52.980, 295.000], ["M9", 52.980, 300.000], ["M9", 52.980, 305.000], ["M9", 46.680, 295.000],
+  ["M9", 46.680, 300.000], ["M9", 46.680, 305.000], ["M9", 101.680, 295.000], ["M9", 101.680, 300.000],
+  ["M9", 101.680, 305.000], ["M9", 96.980, 295.000], ["M9", 96.980, 300.000], ["M9", 96.980, 305.000],
+  ["M9", 156.680, 295.000], ["M9", 156.680, 300.000], ["M9", 156.680, 305.000], ["M9", 151.980, 295.000],
+  ["M9", 151.980, 300.000], ["M9", 151.980, 305.000], ["M9", 145.680, 295.000], ["M9", 145.680, 300.000],
+  ["M9", 145.680, 305.000], ["M9", 206.980, 295.000], ["M9", 206.980, 300.000], ["M9", 206.980, 305.000],
+  ["M9", 200.680, 295.000], ["M9", 200.680, 300.000], ["M9", 200.680, 305.000], ["M9", 195.980, 295.000],
+  ["M9", 195.980, 300.000], ["M9", 195.980, 305.000], ["M9", 255.680, 295.000], ["M9", 255.680, 300.000],
+  ["M9", 255.680, 305.000], ["M9", 250.980, 295.000], ["M9", 250.980, 300.000], ["M9", 250.980, 305.000],
+  ["M9", 244.680, 295.000], ["M9", 244.680, 300.000], ["M9", 244.680, 305.000], ["M9", 305.980, 295.000],
+  ["M9", 305.980, 300.000], ["M9", 305.980, 305.000], ["M9", 299.680, 295.000], ["M9", 299.680, 300.000],
+  ["M9", 299.680, 305.000], ["M9", 294.980, 295.000], ["M9", 294.980, 300.000], ["M9", 294.980, 305.000],
 ]

@@ -9,7 +9,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_top.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_pdn.tcl
-export SUPPLY_RUN_SPREAD = 8.0
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/fastroute_top.tcl
 
 # Partitions by their abstracts, one timing view a corner
@@ -27,6 +26,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_resize.tcl
 export BUS_LAUNCH_CELL = BUFx6f_ASAP7_75t_L
 export BUS_LAND_CELL = BUFx4_ASAP7_75t_L
+
+# Scan: the partitions' chains stay on the scan inputs as synthesis linked them, and the top's flops follow
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_place_skip_io.tcl
 
 # Clock tree on the top's own registers, and a branch to each partition that meets its insertion delay
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_cts.tcl
