@@ -14,15 +14,12 @@ hardened partitions, and 21 SRAM macros.
 
 The design is **not signed off**. Both partitions pass the whole sign-off
 (`SIGNOFF PASS` for `sge_slice` and `sge_batch`). The top reaches GDS with
-the partitions merged and meets setup at SS (+28.8 ps), but it fails
-sign-off and its layout is not yet functional: the buffers that land the
-held bus wires at the partitions' pins leave 1,046 slice inputs undriven, so
-the final netlist fails every testbench run and the equivalence checks. Hold
-misses by 0.8 ps at FF, the M7 straps and M6-M7 vias leave 3,603 DRC
-markers, ten port buffers on `wr_addr` exceed the slew limit, and power, IR
-drop and the levels check are open behind those. The project's own flat
-timing, scan shift and target checks have not been run on this round's
-final layouts. `signoff/pending` lists
+the partitions merged and its whole sign-off is OPEN: 26 checks pass (setup
++42.6 ps, hold +8.3 ps, 0 DRC), and four are open. Static IR drop reads
+8.1% on VDD and 9.6% on VSS against 2.2%, at the batch unit. Ten port buffers
+on `wr_addr` exceed the slew limit. The levels and record checks are open
+too. Flat timing meets setup and hold in every mode, but 31 boundary paths
+miss their budgets (`runs/sge_top_flat_timing.txt`). `signoff/pending` lists
 every open item with its figure and cause. The batch unit routes only at 49%
 starting utilization against the 53% target, after three recorded attempts
 at 53% (see `runs/`). The RTL is not frozen yet, so the outlines are not
@@ -30,15 +27,16 @@ fixed and coverage is not in CI. The layout flow decides which stages to redo fr
 file dates, not from their contents, so a checkout that touches a script
 redoes the stages behind it.
 
-Figures below come from commit 151a89c; the runs are listed in
+Partition figures come from commit 151a89c and top figures from the commit
+that follows it with the top's sign-off; the runs are listed in
 `runs/runs.rst`, with sign-off excerpts in `runs/excerpts/`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +36.1 ps, batch +1.0 ps, top +28.8 ps | sign-off, runs 3, 9, 12 |
-| Hold at SS and FF | slack >= 0 | slice +9.4 ps, batch +4.6 ps, top -0.8 ps (miss) | sign-off, runs 3, 9, 12 |
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +36.1 ps, batch +1.0 ps, top +42.6 ps | sign-off, runs 3, 9, 12 |
+| Hold at SS and FF | slack >= 0 | slice +9.4 ps, batch +4.6 ps, top +8.3 ps | sign-off, runs 3, 9, 12 |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
 | Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
@@ -49,9 +47,9 @@ Figures below come from commit 151a89c; the runs are listed in
 | SRAM macros | 21 | 21 | RTL |
 | Starting utilization | slice 52%, batch 53% | slice 50.4%, batch 49% (miss) | floorplan check, runs 3 and 9 |
 | SLVT share | <= 25% per level | slice 2.8%, batch 2.6%, top 0.3% | synthesis |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.36%, batch 0.58%, top not measured | sign-off |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.36%, batch 0.58%, top 8.1% VDD, 9.6% VSS (miss) | sign-off |
 | Channels between partitions | <= 12 um | 10.07 to 10.11 um | own target check, placed top |
-| DRC | none | slice 0, batch 0, top 3,603 | sign-off |
+| DRC | none | slice 0, batch 0, top 0 | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off mutants, seed 1 |
 
