@@ -46,6 +46,7 @@ module sge_batch_stage
   logic              output_load;
   logic              stage_take;
   logic              stage_write;
+  logic              file_write;
   logic [6:0]        remaining;
   logic [5:0]        read_pointer_next;
   logic              read_enable;
@@ -84,6 +85,11 @@ module sge_batch_stage
   assign stage_take = head_take & ~stage_empty;
   assign stage_write = merge_valid & ~(stage_empty & head_take);
 
+  // Write every merged line into the files and its side entry, even one that passes straight on
+  // A line that passes an empty buffer lands in a free entry that the pointers skip. This keeps wr_ready
+  // out of the write enables, which are clock-gate enables clocked well ahead of the registers.
+  assign file_write = merge_valid;
+
   // Read the next head
   // The read data lasts one cycle, so a head that cannot leave is read again in every cycle until it does.
   assign remaining = count_q - {6'd0, stage_take};
@@ -109,7 +115,7 @@ module sge_batch_stage
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     sge_regfile_64x64 u_regfile (
       .clk   (clk),
-      .we    (stage_write & (merge_count != 5'd0)),
+      .we    (file_write & (merge_count != 5'd0)),
       .waddr (write_pointer_q),
       .wdata (merge_data[64*lane +: 64]),
       .re    (read_enable),
@@ -125,7 +131,7 @@ module sge_batch_stage
 
     sge_clock_gate u_side_gate (
       .clk     (clk),
-      .en      (stage_write & (write_pointer_q == 6'(entry))),
+      .en      (file_write & (write_pointer_q == 6'(entry))),
       .rst_n   (reset_n),
       .scan_en (scan_en),
       .gclk    (side_clk)
