@@ -8,11 +8,11 @@ import os
 import re
 import sys
 
-# Synthesis figures that size the outlines
-SLICE_FLOPS = 7828
-SLICE_OTHER_CELL_AREA = 1777.0
-BATCH_FLOPS = 3064
-BATCH_OTHER_CELL_AREA = 922.0
+# Synthesis figures that size the outlines, from the frozen RTL with two open batches
+SLICE_FLOPS = 7344
+SLICE_OTHER_CELL_AREA = 1553.7
+BATCH_FLOPS = 2975
+BATCH_OTHER_CELL_AREA = 892.7
 SCAN_FLOP_AREA = 0.3645
 
 # Targets and margins

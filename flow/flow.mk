@@ -70,7 +70,8 @@ $(call layout_results,$(1))/1_2_yosys.sdc: $(LAYOUT_SDC_$(1))
 
 # Drop a stage's database when its own scripts change, so that the flow redoes it and what follows
 $(call layout_results,$(1))/2_1_floorplan.odb: $(LAYOUT_FLOW)/plan.tcl $(LAYOUT_FLOW)/scan.tcl \
-  $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/common.mk $(LAYOUT_FLOW)/$(1)/config.mk
+  $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/common.mk $(LAYOUT_FLOW)/$(1)/config.mk \
+  $(call layout_work,$(1))/plan/plan.json
 	rm -f $$@
 
 $(call layout_results,$(1))/2_2_floorplan_macro.odb: $(LAYOUT_FLOW)/checks.tcl \
@@ -86,7 +87,8 @@ $(call layout_results,$(1))/3_1_place_gp_skip_io.odb: $(LAYOUT_FLOW)/scan.tcl \
 	rm -f $$@
 
 $(call layout_results,$(1))/3_3_place_gp.odb: $(LAYOUT_FLOW)/checks.tcl \
-  $(LAYOUT_FLOW)/hooks/pre_global_place.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
+  $(LAYOUT_FLOW)/hooks/pre_global_place.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl \
+  $(wildcard $(LAYOUT_FLOW)/$(1)/*_global_place.tcl)
 	rm -f $$@
 
 $(call layout_results,$(1))/3_5_place_dp.odb: $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
