@@ -74,6 +74,7 @@ ci:
 	passed=0; failed=0; \
 	step() { echo "ci: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$*"; fi; }; \
 	for level in $(LEVELS); do step $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); done; \
+	step $(MAKE) --no-print-directory check-budgets; \
 	step $(MAKE) layout-ci; \
 	step $(MAKE) eqcheck-$(MAIN_PARTITION); \
 	for level in $(LEVELS); do step $(MAKE) early-$$level; done; \

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Partition port budgets
 
+import argparse
 import json
 import math
+import re
 import subprocess
 import sys
 import tempfile
@@ -31,13 +33,24 @@ TOP_BRANCH = 120
 TOP_TREE = 180
 BALANCE = 10
 
+# Measured corrections to the wire estimates, in ps. The first flat timing of the routed top (runs table,
+# top run 13) put the top's share of the return streams at up to 191 ps, against 145 estimated, because the
+# port buffers' slew into the parallel M7 wires and the jog in the channel are left out above, and that of
+# the batch unit's scan inputs 11 ps over.
+ROUTE_EXTRA = {"south edge to upper slice": 50, "north edge to batch": 15}
+
 # Needs of each end, in ps
 LAUNCH = 110
 CAPTURE_PLAIN = 60
 CAPTURE_LOGIC = 110
-CAPTURE_MUX = 150
+# The batch unit's 4:1 input mux, whose four inputs enter on the south edge up to 100 um apart
+CAPTURE_MUX = 200
 CAPTURE_FANOUT = 225
 CAPTURE_SCAN_ENABLE = 200
+# A clock-gate enable in the top, whose gate is clocked about 110 ps ahead of the registers
+CAPTURE_GATE = 220
+# An SRAM input: the offset table's setup, and about 50 ps of hold buffering that its pins need at every corner
+CAPTURE_SRAM = 300
 
 # Budgets at the engine's ports
 PORT_INPUT = 311
@@ -111,6 +124,8 @@ def routes(plans):
     east_length = top["die"][2] - batch[2]
     east = (east_length, stage(PORT_BUFFER, east_length, CHANNEL_LAYERS, PORT_BUFFER[2]))
 
+    south = (south[0], south[1] + ROUTE_EXTRA["south edge to upper slice"])
+    north_batch = (north_batch[0], north_batch[1] + ROUTE_EXTRA["north edge to batch"])
     return {"south edge to upper slice": south, "lower slice to batch": lines, "top logic to far slice": west,
             "north edge to far slice": north, "top logic to batch": beside, "north edge to batch": north_batch,
             "batch to east edge": east}
@@ -124,7 +139,7 @@ BOUNDARIES = [
     ("sge_slice", "rr_valid rr_data rr_tag", "input", ("port", PORT_INPUT), "south edge to upper slice", TOP_TO_BLOCK, ("slice", CAPTURE_PLAIN)),
     ("sge_slice", "rr_credit", "output", ("slice", LAUNCH), "south edge to upper slice", TOP_TO_BLOCK, ("port", PORT_OUTPUT)),
     ("sge_slice", "wq_valid wq_kind wq_slot wq_tag wq_count", "input", ("top", LAUNCH), "top logic to far slice", TOP_TO_BLOCK, ("slice", CAPTURE_LOGIC)),
-    ("sge_slice", "wq_ready", "output", ("slice", LAUNCH), "top logic to far slice", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
+    ("sge_slice", "wq_ready", "output", ("slice", LAUNCH), "top logic to far slice", TOP_TO_BLOCK, ("top", CAPTURE_GATE)),
     ("sge_slice", "st_tag_error st_credit_error", "output", ("slice", LAUNCH), "top logic to far slice", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
     ("sge_slice", "ol_valid ol_more ol_data ol_slot ol_count ol_last", "output", ("slice", LAUNCH), "lower slice to batch", BLOCK_TO_BLOCK, ("batch", CAPTURE_MUX)),
     ("sge_slice", "ol_grant", "input", ("batch", LAUNCH), "lower slice to batch", BLOCK_TO_BLOCK, ("slice", CAPTURE_FANOUT)),
@@ -139,7 +154,7 @@ BOUNDARIES = [
     ("sge_batch", "bc_valid bc_kind bc_batch bc_slot bc_base", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_LOGIC)),
     ("sge_batch", "bc_ready", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
     ("sge_batch", "cp_valid cp_slot cp_batch cp_pad cp_lines cp_elements", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
-    ("sge_batch", "cp_ready", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_LOGIC)),
+    ("sge_batch", "cp_ready", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_SRAM)),
     ("sge_batch", "rst_n", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_PLAIN)),
     ("sge_batch", "scan_en", "input", ("port", PORT_INPUT), "north edge to batch", TOP_TO_BLOCK, ("batch", CAPTURE_SCAN_ENABLE)),
     ("sge_batch", "scan_in", "input", ("port", PORT_INPUT), "north edge to batch", TOP_TO_BLOCK, ("batch", CAPTURE_PLAIN)),
@@ -160,14 +175,74 @@ def split(launch, top, capture):
     return first, AVAILABLE - top - first
 
 
+def shift_delay(launch, top, capture):
+    """Shift-mode port delay: a die port's 3 ns plus the top's share where the boundary faces one, else 3 ns."""
+    if launch[0] == "port" or capture[0] == "port":
+        return SHIFT_PORT_DELAY + top
+    return SHIFT_PORT_DELAY
+
+
+SDC_LINE = re.compile(r"^(set_(input|output)_delay .*-max \[sge_budget )(\d+)(?: (\d+))?(\] \[get_ports \{?([^}\]]+)\}?\].*)$")
+
+
+def sdc_rows(folder, level, table):
+    """Rewrite a partition SDC's budget lines from the table; return its text and the lines that changed."""
+    path = Path(folder) / f"{level}.sdc"
+    lines = path.read_text().splitlines()
+    changed = []
+    for index, line in enumerate(lines):
+        match = SDC_LINE.match(line)
+        if not match:
+            continue
+        way = match.group(2)
+        first = match.group(6).split()[0].split("[")[0].replace("?", "N")
+        found = [row for row in table if row[0] == level and row[2] == way and first in row[1].split()]
+        if len(found) != 1:
+            raise SystemExit(f"budgets: {path.name} line {index + 1} matches {len(found)} budget rows")
+        delay, shift = found[0][11], found[0][12]
+        numbers = delay if shift == str(SHIFT_PORT_DELAY) else f"{delay} {shift}"
+        text = f"{match.group(1)}{numbers}{match.group(5)}"
+        if text != line:
+            changed.append(f"{path.name}:{index + 1}: {line.strip()} -> {numbers}")
+            lines[index] = text
+    return path, "\n".join(lines) + "\n", changed
+
+
+def print_rst(wires, rows):
+    """The routes and budgets as reStructuredText list tables."""
+    print("\n.. list-table:: Routes (longest instance, estimate)\n   :header-rows: 1\n")
+    print("   * - Route\n     - Length (um)\n     - Wire delay (ps)")
+    for route, (length, wire) in wires.items():
+        extra = f", with {ROUTE_EXTRA[route]} ps measured flat" if route in ROUTE_EXTRA else ""
+        print(f"   * - {route[0].upper()}{route[1:]}{extra}\n     - {length:.0f}\n     - {wire:.0f}")
+    print("\n.. list-table:: Boundary budgets (ps, estimate)\n   :header-rows: 1\n")
+    print("   * - Partition ports\n     - Launch\n     - Top\n     - Capture\n     - Partition delay\n     - Shift")
+    for row in rows:
+        level, ports, way, launch, _, _, _, _, capture, first, last, delay, shift = row
+        names = ", ".join(f"``{name.replace('N_', '*_') if 'N_' in name else name}``" for name in ports.split())
+        owner = "Slice" if level == "sge_slice" else "Batch"
+        print(f"   * - {owner} {names} {'in' if way == 'input' else 'out'}")
+        print(f"     - {'outside' if launch == 'port' else launch} {first}")
+        print(f"     - {int(delay) - int(first) if way == 'input' else int(delay) - int(last)}")
+        print(f"     - {'outside' if capture == 'port' else capture} {last}")
+        print(f"     - {delay}\n     - {shift}")
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Partition port budgets from the floorplan")
+    parser.add_argument("--check", action="store_true", help="fail if a partition SDC holds other budgets")
+    parser.add_argument("--update", action="store_true", help="write the budgets into the partition SDCs")
+    parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the partition SDCs")
+    parser.add_argument("--rst", action="store_true", help="print the routes and budgets as the specification's tables")
+    args = parser.parse_args()
     print(f"budgets: reading the floorplan from {FLOORPLAN.relative_to(ROOT)}", flush=True)
     plans = read_floorplan()
     wires = routes(plans)
     die = plans["sge_top"]["die"]
     print(f"die {die[2]:.1f} x {die[3]:.1f} um, {AVAILABLE} ps for launch, top and capture")
     print(f"clock allowance {BLOCK_TO_BLOCK:.0f} ps block to block, {TOP_TO_BLOCK:.0f} ps top to block")
-    header = ("level", "ports", "dir", "from", "route", "um", "wire", "clock", "to", "launch", "capture", "delay")
+    header = ("level", "ports", "dir", "from", "route", "um", "wire", "clock", "to", "launch", "capture", "delay",
+              "shift")
     rows = []
     for level, ports, way, launch, route, clock, capture in BOUNDARIES:
         length, wire = wires[route]
@@ -175,11 +250,28 @@ def main():
         first, last = split(launch, top, capture)
         delay = first + top if way == "input" else top + last
         rows.append((level, ports, way, launch[0], route, f"{length:.0f}", f"{wire:.0f}", f"{clock:.0f}",
-                     capture[0], str(first), str(last), str(delay)))
+                     capture[0], str(first), str(last), str(delay), str(shift_delay(launch, top, capture))))
     widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
     for row in [header, *rows]:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(f"shift: every partition port {SHIFT_PORT_DELAY} ps in and out")
+    print(f"shift: {SHIFT_PORT_DELAY} ps at a die port, plus the top's share where a partition port faces one")
+
+    if args.rst:
+        print_rst(wires, rows)
+
+    # Hold the partition SDCs to the table
+    stale = []
+    for level in ("sge_slice", "sge_batch"):
+        path, text, changed = sdc_rows(args.constraints, level, rows)
+        stale += changed
+        if args.update and changed:
+            path.write_text(text)
+            print(f"budgets: wrote {len(changed)} budgets into {path}")
+    if args.check:
+        for line in stale:
+            print(f"budgets: stale {line}")
+        print(f"budgets: {'FAIL' if stale else 'PASS'} {len(stale)} SDC budgets differ from the floorplan's")
+        sys.exit(1 if stale else 0)
 
 
 if __name__ == "__main__":

@@ -41,44 +41,44 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
-# Give every port 3 ns in shift, and its floorplan budget otherwise
-proc sge_budget {budget} {
+# Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+proc sge_budget {budget {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
-    return 3000
+    return $shift
   }
   return $budget
 }
 
 # Output lines of the slices, south edge
-set_input_delay {*}$sge_outside -max [sge_budget 479] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -max [sge_budget 454] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
 
 # Write port, east edge
-set_output_delay {*}$sge_outside -max [sge_budget 428] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget 383] [get_ports wr_ready]
+set_output_delay {*}$sge_outside -max [sge_budget 429 3073] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 384 3073] [get_ports wr_ready]
 
 # Batch commands from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 476] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 476] [get_ports bc_ready]
+set_input_delay {*}$sge_outside -max [sge_budget 477] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports bc_ready]
 
 # Completions to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget 476] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget 476] [get_ports cp_ready]
+set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 382] [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 501] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget 502] [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 421] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 436 3125] [get_ports {scan_en scan_in[*]}]
 
-# Give scan_en 241 ps in the flow alone, where it is left free for hold repair. Its budget counts
+# Give scan_en 257 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
-# near the root of the tree, and 421 - 180 keeps the gates their share of the budget. No sign-off
+# near the root of the tree, and 437 - 180 keeps the gates their share of the budget. No sign-off
 # mode times it at this clock: func holds it at 0, and shift runs at 10 ns.
 if {$sge_mode eq "flow"} {
-  set_input_delay {*}$sge_outside -max 241 [get_ports scan_en]
+  set_input_delay {*}$sge_outside -max 257 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget 466] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 481 3125] [get_ports {scan_out[*]}]
 
 # Hold budgets, every port from the clock edge
 set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]

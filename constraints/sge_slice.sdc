@@ -41,43 +41,43 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
-# Give every port 3 ns in shift, and its floorplan budget otherwise
-proc sge_budget {budget} {
+# Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+proc sge_budget {budget {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
-    return 3000
+    return $shift
   }
   return $budget
 }
 
 # Return stream, south edge
-set_input_delay {*}$sge_outside -max [sge_budget 453] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 498] [get_ports rr_credit]
+set_input_delay {*}$sge_outside -max [sge_budget 506 3195] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 551 3195] [get_ports rr_credit]
 
 # Work items from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 553] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 554] [get_ports wq_ready]
+set_input_delay {*}$sge_outside -max [sge_budget 554] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 610] [get_ports wq_ready]
 
 # Status to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget 554] [get_ports {st_tag_error st_credit_error}]
+set_output_delay {*}$sge_outside -max [sge_budget 555] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
-set_output_delay {*}$sge_outside -max [sge_budget 520] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
+set_output_delay {*}$sge_outside -max [sge_budget 545] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
 set_input_delay {*}$sge_outside -max [sge_budget 442] [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 578] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget 579] [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 563] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 566 3255] [get_ports {scan_en scan_in[*]}]
 
-# Give scan_en 383 ps in the flow alone, where it is left free for hold repair. Its budget counts
+# Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
-# near the root of the tree, and 563 - 180 keeps the gates their share of the budget. No sign-off
+# near the root of the tree, and 570 - 180 keeps the gates their share of the budget. No sign-off
 # mode times it at this clock: func holds it at 0, and shift runs at 10 ns.
 if {$sge_mode eq "flow"} {
-  set_input_delay {*}$sge_outside -max 383 [get_ports scan_en]
+  set_input_delay {*}$sge_outside -max 390 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget 608] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 611 3255] [get_ports {scan_out[*]}]
 
 # Hold budgets, every port from the clock edge
 set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]

@@ -33,11 +33,11 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 
-CHECKS = check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top
-CHECK_CASES = case-scan case-reset case-flat case-clock-slew case-targets
+CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top
+CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-targets
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew
-.PHONY: check-targets check-floorplan-top check-cases $(CHECK_CASES)
+.PHONY: check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
 
 # Run every check, each to its end
 checks:
@@ -45,6 +45,10 @@ checks:
 	for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo "checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Partition SDCs against the floorplan budgets
+check-budgets:
+	python3 constraints/budgets.py --check $(if $(CHECK_CONSTRAINTS),--constraints $(CHECK_CONSTRAINTS))
 
 # Cell models of every flavour
 $(CHECK_CELL_MODELS): scripts/cell_models.py
@@ -146,6 +150,12 @@ case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
 # Move the first slice to the die's corner, into the keep-out and away from its neighbour
+case-budgets:
+	mkdir -p $(CHECK_CASE_BUILD)/constraints
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
+	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
+	$(call expect_failure,case-budgets,FAIL 1 SDC budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
+
 case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
