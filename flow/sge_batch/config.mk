@@ -30,5 +30,5 @@ export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export PDN_MACRO_M5_PITCH = 1.62
 
 # Repair with margins for what routing adds to the long input and file paths
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 20
