@@ -245,8 +245,10 @@ Power
 ``VDD`` and ``VSS`` are fed on the M9 straps of the engine's M8 and M9 mesh.
 The static IR drop inside the engine is held to 3% of the supply, 2.2% from the
 feed points to the partitions and 0.8% inside them. The analysis takes each
-rail's bumps on a 50 um grid with 16 um pads, because the requirements give no
-bump pitch, so you must confirm the grid or give the real one. Drop in the
+rail's bumps 50 um apart, in columns 50 um apart in which VDD and VSS alternate
+every 25 um, with 16 um pads and one column through the batch unit's middle.
+The requirements give no bump map, so you must confirm this one or give the
+real one. Drop in the
 package and bumps above M9 is outside the engine's 3%. The engine uses every
 layer up to M9, so no chip wire crosses it.
 

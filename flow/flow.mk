@@ -79,7 +79,9 @@ $(call layout_results,$(1))/2_2_floorplan_macro.odb: $(LAYOUT_FLOW)/checks.tcl \
 	rm -f $$@
 
 $(call layout_results,$(1))/2_4_floorplan_pdn.odb: $(LAYOUT_FLOW)/checks.tcl \
-  $(LAYOUT_FLOW)/hooks/post_pdn.tcl $(call layout_work,$(1))/plan/plan.json
+  $(LAYOUT_FLOW)/hooks/post_pdn.tcl $(call layout_work,$(1))/plan/plan.json \
+  $(LAYOUT_FLOW)/$(if $(filter $(LAYOUT_PARTITIONS),$(1)),pdn_partition.tcl,pdn_top.tcl) \
+  $(wildcard $(LAYOUT_FLOW)/$(1)/post_pdn.tcl $(LAYOUT_FLOW)/$(1)/supply.tcl)
 	rm -f $$@
 
 $(call layout_results,$(1))/3_1_place_gp_skip_io.odb: $(LAYOUT_FLOW)/scan.tcl \

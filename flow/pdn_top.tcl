@@ -25,11 +25,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Lay M9 pairs across the die, wide and narrow in turn: both reach the M6 straps and pins by stacks of five
 # columns, which keep M7 under the deck's widest, and the wide ones carry most of the current from the bumps.
 # Stripes from separate commands need 2.4 um between them, or the grid generator drops the later one.
+# The IR analysis draws a partition's current at its middle on each M6 pin row, so the batch unit, which
+# draws the most, gets a run of narrow pairs there, whose stacks take that current within a few microns.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
-foreach {kind left} [supply_m9_pairs] {
-  if { $kind eq "wide" } {
+foreach {kind left count} [supply_m9_pairs] {
+  if { $kind eq "run" } {
+    add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.6 -pitch 2.4 -offset [expr { $left - $core_x }] \
+      -number_of_straps $count
+  } elseif { $kind eq "wide" } {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch $core_width -offset [expr { $left - $core_x }]
   } else {
     add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.6 -pitch $core_width -offset [expr { $left - $core_x }]

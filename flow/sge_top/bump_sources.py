@@ -21,6 +21,21 @@ def straps(path, layer):
     return found
 
 
+def aligned(args):
+    """First bump of each rail, with one column through the block's middle."""
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    place = re.search(rf"^\s*- {re.escape(args.instance)} \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(args.lef).read())
+    if not place or not size:
+        sys.exit(f"bump_sources: no placement of {args.instance} in {args.def_file}, or no size in {args.lef}")
+    x = int(place.group(1)) / units + float(size.group(1)) / 2
+    y = int(place.group(2)) / units + float(size.group(2)) / 2
+    print(f"bump_sources: columns through {args.instance} at {x:.3f}, {y:.3f}", file=sys.stderr)
+    x0 = x % args.pitch
+    return {"VDD": f"{x0},{(y - args.pitch / 4) % args.pitch}", "VSS": f"{x0},{(y + args.pitch / 4) % args.pitch}"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
@@ -28,11 +43,14 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad size, um")
     parser.add_argument("--first", action="append", default=[], metavar="NET=X,Y",
-                        help="first bump of a rail; default VDD=25,25 and VSS=50,50")
+                        help="first bump of a rail, in place of the alignment below")
+    parser.add_argument("--instance", default="u_batch",
+                        help="block whose middle a bump column passes, a VDD bump a quarter pitch below and a VSS one above")
+    parser.add_argument("--lef", default="build/sge_batch/final/sge_batch.lef", help="that block's abstract")
     parser.add_argument("--rows", type=float, nargs="+", default=[-5.0, 0.0, 5.0],
                         help="offsets in y from the bump centre of the points on each strap, um")
     args = parser.parse_args()
-    firsts = dict(item.split("=") for item in args.first) or {"VDD": "25,25", "VSS": "50,50"}
+    firsts = dict(item.split("=") for item in args.first) or aligned(args)
 
     print(f"bump_sources: reading the {args.layer} straps of {args.def_file}", file=sys.stderr)
     stripes = straps(args.def_file, args.layer)

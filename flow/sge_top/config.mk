@@ -8,6 +8,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_top.tcl
+export SUPPLY_CENTRE_INSTANCE = u_batch
+export SUPPLY_CENTRE_PAIRS = 7
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_pdn.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/fastroute_top.tcl
 

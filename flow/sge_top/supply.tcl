@@ -91,18 +91,43 @@ proc supply_gather { ends full } {
   return $result
 }
 
-# M9 pairs across the die as {kind center} in microns, the center being that of the pair's first strap: a wide
-# pair and a stacking one in turn, each 2.4 um clear of the next
+# M9 straps across the die as {kind left count}, left being the centre of the first strap in microns: a
+# wide pair and a stacking pair in turn, each 2.4 um clear of the next, and one run of stacking pairs 2.4 um
+# apart centred on the instance that SUPPLY_CENTRE_INSTANCE names
 proc supply_m9_pairs { } {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr { [ord::dbu_to_microns [$core xMin]] + 0.8 }]
   set right [expr { [ord::dbu_to_microns [$core xMax]] - 0.8 }]
   set pairs {}
+
+  # Centre a run of stacking pairs on the instance, a VSS and a VDD strap 0.6 um either side of its middle
+  set low 1e9
+  set high -1e9
+  if { [info exists ::env(SUPPLY_CENTRE_INSTANCE)] } {
+    set box [[[ord::get_db_block] findInst $::env(SUPPLY_CENTRE_INSTANCE)] getBBox]
+    set centre [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set count $::env(SUPPLY_CENTRE_PAIRS)
+    set first [expr { $centre - 0.6 - 2.4 * (($count - 1) / 2) }]
+    lappend pairs run [format %.3f $first] $count
+    set low [expr { $first - 0.3 - 2.4 }]
+    set high [expr { $first + 2.4 * ($count - 1) + 1.5 + 2.4 }]
+  }
+
+  # Fill the rest of the die with wide and stacking pairs
   while { $x + 4.4 <= $right } {
-    lappend pairs wide [format %.3f [expr { $x + 0.8 }]]
+    if { $x + 4.4 > $low && $x < $high } {
+      set x $high
+    }
+    if { $x + 4.4 > $right } {
+      break
+    }
+    lappend pairs wide [format %.3f [expr { $x + 0.8 }]] 1
     set x [expr { $x + 4.4 + 2.4 }]
+    if { $x + 1.8 > $low && $x < $high } {
+      set x $high
+    }
     if { $x + 1.8 <= $right } {
-      lappend pairs stack [format %.3f [expr { $x + 0.3 }]]
+      lappend pairs stack [format %.3f [expr { $x + 0.3 }]] 1
     }
     set x [expr { $x + 1.8 + 2.4 }]
   }
@@ -147,4 +172,44 @@ proc supply_clear_bus_runs { } {
     }
   }
   puts "Supply: [llength $runs] bus runs over partitions, $removed stacked vias taken out"
+}
+
+# Take the stacked vias of the centred run out where it crosses anything but its instance. Over the
+# slices the run's stacks would take the M7 tracks of the buses, and global routing overflowed there.
+proc supply_clear_run_outside { } {
+  if { ![info exists ::env(SUPPLY_CENTRE_INSTANCE)] } {
+    return
+  }
+  set block [ord::get_db_block]
+  set box [[$block findInst $::env(SUPPLY_CENTRE_INSTANCE)] getBBox]
+  foreach {kind left count} [supply_m9_pairs] {
+    if { $kind eq "run" } {
+      set x1 [ord::microns_to_dbu [expr { $left - 0.3 }]]
+      set x2 [ord::microns_to_dbu [expr { $left + 2.4 * ($count - 1) + 1.5 }]]
+    }
+  }
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        if { [[$via getBottomLayer] getName] ni {M6 M7} } {
+          continue
+        }
+        set x [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
+        set y [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]
+        if { $x >= $x1 && $x <= $x2 && ($y < [$box yMin] || $y > [$box yMax]) } {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+    }
+  }
+  puts "Supply: $removed stacked vias of the run taken out beside $::env(SUPPLY_CENTRE_INSTANCE)"
 }
