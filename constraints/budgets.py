@@ -2,6 +2,7 @@
 # Partition port budgets
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -33,11 +34,12 @@ TOP_BRANCH = 120
 TOP_TREE = 180
 BALANCE = 10
 
-# Measured corrections to the wire estimates, in ps. The first flat timing of the routed top (runs table,
-# top run 13) put the top's share of the return streams at up to 191 ps, against 145 estimated, because the
-# port buffers' slew into the parallel M7 wires and the jog in the channel are left out above, and that of
-# the batch unit's scan inputs 11 ps over.
-ROUTE_EXTRA = {"south edge to upper slice": 50, "north edge to batch": 15}
+# Measured corrections to the wire estimates, in ps. Flat timing of the routed top (runs table, top runs
+# 13 and 21) put the top's share of the return streams at up to 191 ps, against 145 estimated, because the
+# port buffers' slew into the parallel M7 wires and the jog in the channel are left out above. The batch
+# unit's scan inputs took up to 152 ps against 110, with the hold buffers that the top adds on them, and its
+# write port up to 101 ps against 72, from the port buffers and the top's reference clock.
+ROUTE_EXTRA = {"south edge to upper slice": 50, "north edge to batch": 50, "write port to east edge": 35}
 
 # Needs of each end, in ps
 LAUNCH = 110
@@ -126,9 +128,10 @@ def routes(plans):
 
     south = (south[0], south[1] + ROUTE_EXTRA["south edge to upper slice"])
     north_batch = (north_batch[0], north_batch[1] + ROUTE_EXTRA["north edge to batch"])
+    write_port = (east[0], east[1] + ROUTE_EXTRA["write port to east edge"])
     return {"south edge to upper slice": south, "lower slice to batch": lines, "top logic to far slice": west,
             "north edge to far slice": north, "top logic to batch": beside, "north edge to batch": north_batch,
-            "batch to east edge": east}
+            "batch to east edge": east, "write port to east edge": write_port}
 
 
 BLOCK_TO_BLOCK = ocv(TOP_BRANCH + BLOCK_TREE, TOP_BRANCH + BLOCK_TREE)
@@ -149,7 +152,7 @@ BOUNDARIES = [
     ("sge_slice", "scan_out", "output", ("slice", LAUNCH), "north edge to far slice", TOP_TO_BLOCK, ("port", PORT_OUTPUT)),
     ("sge_batch", "olN_valid olN_more olN_data olN_slot olN_count olN_last", "input", ("slice", LAUNCH), "lower slice to batch", BLOCK_TO_BLOCK, ("batch", CAPTURE_MUX)),
     ("sge_batch", "olN_grant", "output", ("batch", LAUNCH), "lower slice to batch", BLOCK_TO_BLOCK, ("slice", CAPTURE_FANOUT)),
-    ("sge_batch", "wr_valid wr_data wr_addr", "output", ("batch", LAUNCH), "batch to east edge", TOP_TO_BLOCK, ("port", PORT_OUTPUT)),
+    ("sge_batch", "wr_valid wr_data wr_addr", "output", ("batch", LAUNCH), "write port to east edge", TOP_TO_BLOCK, ("port", PORT_OUTPUT)),
     ("sge_batch", "wr_ready", "input", ("port", PORT_INPUT), "batch to east edge", TOP_TO_BLOCK, ("batch", CAPTURE_FANOUT)),
     ("sge_batch", "bc_valid bc_kind bc_batch bc_slot bc_base", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_LOGIC)),
     ("sge_batch", "bc_ready", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
@@ -208,6 +211,33 @@ def sdc_rows(folder, level, table):
     return path, "\n".join(lines) + "\n", changed
 
 
+TOML_BLOCK = re.compile(r'(\[\[timing\.port\]\]\nname = "([^"]+)"\nmodes = \["func"\]\n)((?:(?:input|output)_ns = \[0\.0, [0-9.]+\]\n)+)')
+
+
+def toml_rows(folder, level, table):
+    """Rewrite a partition's sign-off port budgets from the table; return its text and the entries that changed."""
+    path = Path(folder) / f"{level}.toml"
+    text = path.read_text()
+    changed = []
+
+    def replace(match):
+        pattern = match.group(2)
+        lines = []
+        for line in match.group(3).splitlines():
+            way = "input" if line.startswith("input") else "output"
+            found = [int(row[11]) for row in table if row[0] == level and row[2] == way
+                     and any(fnmatch.fnmatch(port.replace("N_", "0_"), pattern) for port in row[1].split())]
+            if not found:
+                raise SystemExit(f"budgets: {path.name} {pattern} {way} matches no budget row")
+            value = f"{way}_ns = [0.0, {min(found) / 1000:.3f}]"
+            if value != line:
+                changed.append(f"{path.name}: {pattern} {line} -> {value}")
+            lines.append(value)
+        return match.group(1) + "\n".join(lines) + "\n"
+
+    return path, TOML_BLOCK.sub(replace, text), changed
+
+
 def print_rst(wires, rows):
     """The routes and budgets as reStructuredText list tables."""
     print("\n.. list-table:: Routes (longest instance, estimate)\n   :header-rows: 1\n")
@@ -230,9 +260,10 @@ def print_rst(wires, rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Partition port budgets from the floorplan")
-    parser.add_argument("--check", action="store_true", help="fail if a partition SDC holds other budgets")
-    parser.add_argument("--update", action="store_true", help="write the budgets into the partition SDCs")
+    parser.add_argument("--check", action="store_true", help="fail if a partition SDC or sign-off setting holds other budgets")
+    parser.add_argument("--update", action="store_true", help="write the budgets into the partition SDCs and sign-off settings")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the partition SDCs")
+    parser.add_argument("--signoff", default=str(ROOT / "signoff"), help="folder of the partitions' sign-off settings")
     parser.add_argument("--rst", action="store_true", help="print the routes and budgets as the specification's tables")
     args = parser.parse_args()
     print(f"budgets: reading the floorplan from {FLOORPLAN.relative_to(ROOT)}", flush=True)
@@ -262,15 +293,16 @@ def main():
     # Hold the partition SDCs to the table
     stale = []
     for level in ("sge_slice", "sge_batch"):
-        path, text, changed = sdc_rows(args.constraints, level, rows)
-        stale += changed
-        if args.update and changed:
-            path.write_text(text)
-            print(f"budgets: wrote {len(changed)} budgets into {path}")
+        for path, text, changed in (sdc_rows(args.constraints, level, rows),
+                                    toml_rows(args.signoff, level, rows)):
+            stale += changed
+            if args.update and changed:
+                path.write_text(text)
+                print(f"budgets: wrote {len(changed)} budgets into {path}")
     if args.check:
         for line in stale:
             print(f"budgets: stale {line}")
-        print(f"budgets: {'FAIL' if stale else 'PASS'} {len(stale)} SDC budgets differ from the floorplan's")
+        print(f"budgets: {'FAIL' if stale else 'PASS'} {len(stale)} SDC and sign-off budgets differ from the floorplan's")
         sys.exit(1 if stale else 0)
 
 

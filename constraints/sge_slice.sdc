@@ -72,7 +72,7 @@ set_input_delay {*}$sge_outside -max [sge_budget 566 3255] [get_ports {scan_en s
 
 # Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
-# near the root of the tree, and 570 - 180 keeps the gates their share of the budget. No sign-off
+# near the root of the tree, and 390 keeps the gates about their share of the 566 ps budget. No sign-off
 # mode times it at this clock: func holds it at 0, and shift runs at 10 ns.
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 390 [get_ports scan_en]

@@ -154,7 +154,7 @@ case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
-	$(call expect_failure,case-budgets,FAIL 1 SDC budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
+	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)

@@ -44,37 +44,37 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.479]
+input_ns = [0.0, 0.454]
 output_ns = [0.0, 0.557]
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.383]
-output_ns = [0.0, 0.428]
+input_ns = [0.0, 0.384]
+output_ns = [0.0, 0.464]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.477]
+output_ns = [0.0, 0.477]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.382]
+output_ns = [0.0, 0.477]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.501]
+input_ns = [0.0, 0.502]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.421]
-output_ns = [0.0, 0.466]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.516]
 
 [[timing.port]]
 name = "*"
@@ -86,6 +86,17 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Outline fixed at RTL freeze (design specification, RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 204.875
+max = 204.877
+
+[[goal]]
+figure = "die_height_um"
+min = 48.059
+max = 48.061
 
 # Workload run and its steady-state window
 [power]

@@ -44,36 +44,36 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [0.0, 0.453]
-output_ns = [0.0, 0.498]
+input_ns = [0.0, 0.506]
+output_ns = [0.0, 0.551]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.553]
-output_ns = [0.0, 0.554]
+input_ns = [0.0, 0.554]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.554]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "ol_*"
 modes = ["func"]
 input_ns = [0.0, 0.442]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.578]
+input_ns = [0.0, 0.579]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.608]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.611]
 
 [[timing.port]]
 name = "*"
@@ -85,6 +85,17 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Outline fixed at RTL freeze (design specification, RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 138.455
+max = 138.457
+
+[[goal]]
+figure = "die_height_um"
+min = 115.829
+max = 115.831
 
 # Workload run and its steady-state window
 [power]
