@@ -105,6 +105,8 @@ def read_results(path):
             summary[fields[1]] = (fields[2], float(fields[3]), int(fields[4]))
         elif fields[0] == "reference":
             reference[fields[1]] = float(fields[2])
+        elif fields[0] == "clock":
+            reference[("clock", fields[1])] = (float(fields[2]), float(fields[3]))
         elif fields[0] == "pin":
             values = []
             for text in fields[4:8]:
@@ -216,6 +218,22 @@ def main():
             failures.append(f"{mode} {corner}: incomplete results in {path}")
             continue
         results[(mode, corner)] = (summary, reference, pins)
+
+        # Report the clock tree of each level and across the hierarchy
+        levels = [("", top_level)] + list(instances)
+        if any(("clock", name) not in reference for name, _ in levels):
+            failures.append(f"{mode} {corner}: no clock arrivals for every level in {path}")
+        else:
+            for name, master in levels:
+                early, late = reference[("clock", name)]
+                say(f"{mode} {corner} clock: {name or top_level} ({master}) registers from {early:.1f} to "
+                    f"{late:.1f} ps, mean {reference[name]:.1f} ps, skew {late - early:.1f} ps")
+            early = min(reference[("clock", name)][0] for name, _ in levels)
+            late = max(reference[("clock", name)][1] for name, _ in levels)
+            means = [reference[name] for name, _ in levels]
+            say(f"{mode} {corner} clock: across the hierarchy from {early:.1f} to {late:.1f} ps, skew "
+                f"{late - early:.1f} ps, levels' means {min(means):.1f} to {max(means):.1f} ps apart by "
+                f"{max(means) - min(means):.1f} ps")
         for side in ("setup", "hold"):
             worst, total, count = summary[side]
             if worst == "none":

@@ -23,6 +23,8 @@ foreach {side name} {max setup min hold} {
 
 # Find each partition's mean clock arrival at its registers, as its own port budgets count from it
 set sums {}
+set earliest {}
+set latest {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_property $pin instance]
   if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
@@ -38,9 +40,12 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     continue
   }
   dict lappend sums $owner [expr {($early + $late) / 2.0}]
+  dict lappend earliest $owner $early
+  dict lappend latest $owner $late
 }
 dict for {owner times} $sums {
   puts $out "reference\t$owner\t[expr {[tcl::mathop::+ {*}$times] / [llength $times]}]\t[llength $times]"
+  puts $out "clock\t$owner\t[tcl::mathfunc::min {*}[dict get $earliest $owner]]\t[tcl::mathfunc::max {*}[dict get $latest $owner]]"
 }
 
 # Read the timing at every pin of each partition
