@@ -49,8 +49,9 @@ CAPTURE_LOGIC = 110
 CAPTURE_MUX = 200
 CAPTURE_FANOUT = 225
 CAPTURE_SCAN_ENABLE = 200
-# A clock-gate enable in the top, whose gate is clocked about 110 ps ahead of the registers
-CAPTURE_GATE = 220
+# A clock-gate enable in the top, whose gate is clocked about 110 ps ahead of the registers and is reached
+# after about a dozen logic levels; flat timing of runs 21 and 23 put the top's side at up to 628 ps
+CAPTURE_GATE = 300
 # An SRAM input: the offset table's setup, and about 50 ps of hold buffering that its pins need at every corner
 CAPTURE_SRAM = 300
 

@@ -55,7 +55,7 @@ set_output_delay {*}$sge_outside -max [sge_budget 551 3195] [get_ports rr_credit
 
 # Work items from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 554] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 610] [get_ports wq_ready]
+set_output_delay {*}$sge_outside -max [sge_budget 650] [get_ports wq_ready]
 
 # Status to the top, west edge
 set_output_delay {*}$sge_outside -max [sge_budget 555] [get_ports {st_tag_error st_credit_error}]

@@ -51,7 +51,7 @@ output_ns = [0.0, 0.551]
 name = "wq_*"
 modes = ["func"]
 input_ns = [0.0, 0.554]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "st_*"
