@@ -5,7 +5,7 @@ MAIN_PARTITION = sge_slice
 BUILD := $(CURDIR)/build
 THREADS = 8
 SIGNOFF = signoff
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: all synth place flow early eqcheck bench signoff ci clean
 .SECONDEXPANSION:
