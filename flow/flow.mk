@@ -90,7 +90,7 @@ $(call layout_results,$(1))/3_1_place_gp_skip_io.odb: $(LAYOUT_FLOW)/scan.tcl \
 
 $(call layout_results,$(1))/3_3_place_gp.odb: $(LAYOUT_FLOW)/checks.tcl \
   $(LAYOUT_FLOW)/hooks/pre_global_place.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl \
-  $(wildcard $(LAYOUT_FLOW)/$(1)/*_global_place.tcl)
+  $(LAYOUT_FLOW)/port_buffers.tcl $(wildcard $(LAYOUT_FLOW)/$(1)/*_global_place.tcl $(LAYOUT_FLOW)/$(1)/buses.tcl)
 	rm -f $$@
 
 $(call layout_results,$(1))/3_5_place_dp.odb: $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
