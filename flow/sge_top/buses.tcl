@@ -202,6 +202,7 @@ proc place_bus_cells { launch_name land_name } {
 
   # Find the held nets that cross a partition, and free the links between west pins
   set crossing {}
+  set facing {}
   set freed 0
   foreach net [lsort -command bus_by_name [$block getNets]] {
     if { ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" } {
@@ -225,6 +226,10 @@ proc place_bus_cells { launch_name land_name } {
       # Links between west pins run in the west column and channels, where hold buffers may stand
       $net setDoNotTouch 0
       incr freed
+    } elseif { [llength [$net getBTerms]] == 0 && [lsearch -index 0 $ends cell] < 0 } {
+      # A line between facing partition pins across a channel gets a cell beside its load, so that
+      # the load's slew limit holds whatever the driving partition's buffer stands from its pin
+      lappend facing [list $net $ends]
     } elseif { [lsearch -index 0 $ends cell] >= 0 } {
       # Let hold repair pad a port's wire to the buffer beside it, which only runs across the strip
       lassign [lindex $ends [lsearch -index 0 $ends cell]] kind cell driver
@@ -268,8 +273,19 @@ proc place_bus_cells { launch_name land_name } {
       }
     }
   }
-  puts "Buses: [llength $crossing] nets over partitions, $added cells added beside partition pins,\
-    $removed port buffers taken off, $freed links between west pins and port wires left to repair"
+  foreach item $facing {
+    lassign $item net ends
+    foreach end $ends {
+      lassign $end kind iterm driver point
+      if { !$driver } {
+        set inst [bus_split $net $iterm $land "bus_land_[incr added]"]
+        bus_place $inst {*}$point
+      }
+    }
+  }
+  puts "Buses: [llength $crossing] nets over partitions and [llength $facing] between facing pins,\
+    $added cells added beside partition pins, $removed port buffers taken off, $freed links between west\
+    pins and port wires left to repair"
 }
 
 # Join a port straight to a net that its buffer drove or loaded, and remove the buffer

@@ -19,5 +19,10 @@ gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
+if { [info exists ::env(PICTURE_HIDDEN_LAYERS)] } {
+  foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
 save_image -area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]] -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 exit
