@@ -8,7 +8,7 @@ LAYOUT_BUILD := $(LAYOUT_ROOT)/build
 LAYOUT_PARTITIONS := sge_slice sge_batch
 LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) sge_top
 LAYOUT_CORES ?= 8
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # Netlists and constraints as synthesis leaves them
 LAYOUT_NETLIST_sge_slice ?= $(LAYOUT_BUILD)/sge_slice/synth/sge_slice.v
