@@ -133,11 +133,154 @@ Overflow is global-route overflow in tracks. Area is the die.
      - -0.8 sign-off
      - none
      - 3,603 DRC markers (M7.W.2, V6.S.1-2-3), 333.9 x 325.4
+   * - 13
+     - top
+     - Bus landing buffers driving the partitions' pins, functional netlist
+     - GDS, SIGNOFF OPEN
+     - +42.6 sign-off
+     - 0
+     - +8.3 sign-off
+     - none
+     - 0, 333.9 x 325.4; IR 8.1% VDD, 9.6% VSS (`record <sge_top_ir.rst>`_)
+   * - 14
+     - batch
+     - Output buffers on their pins, 208.3 um wide
+     - GDS
+     - +9.6 flow
+     - 0
+     - not read
+     - 12,253
+     - 0, 208.3 x 48.1
+   * - 15
+     - slice
+     - Outline from the two-open-batch synthesis, budgets from run 13's flat
+       timing
+     - GDS, SIGNOFF PASS
+     - +26.3 sign-off
+     - 0
+     - +6.0 sign-off
+     - none
+     - 0, 138.5 x 115.8
+   * - 16
+     - batch
+     - Narrower outline (204.9 um)
+     - GDS
+     - -31.3 flow
+     - -621
+     - not read
+     - not read
+     - 0, 204.9 x 48.1
+   * - 17
+     - batch
+     - ``cp_ready`` captured at the offset table with 300 ps
+     - GDS
+     - -20.4 flow
+     - -121
+     - not read
+     - not read
+     - 0
+   * - 18
+     - batch
+     - Setup repair margin 30 ps
+     - GDS
+     - -8.7 flow
+     - -10
+     - not read
+     - not read
+     - 0
+   * - 19
+     - batch
+     - RTL: staging-file writes without ``wr_ready``
+     - GDS
+     - +6.4 flow
+     - 0
+     - not read
+     - not read
+     - 0
+   * - 20
+     - slice, batch
+     - Input mux budget 200 ps
+     - GDS, slice SIGNOFF PASS
+     - slice +20.1 sign-off, batch +8.3 flow (+17.5 sign-off timing)
+     - 0
+     - slice +8.7, batch +8.1 sign-off
+     - none
+     - 0, 138.5 x 115.8 and 204.9 x 48.1
+   * - 21
+     - top
+     - Run of M9 pairs on the batch unit, runs 20's partitions
+     - GDS
+     - +30.6 flow, +40.4 flat
+     - 0
+     - +8.7 flat
+     - none
+     - 0 router, 327.2 x 320.1; IR 2.01% VDD, 1.86% VSS (own trial)
+   * - 22
+     - batch
+     - Write port and scan budgets from run 21's flat timing
+     - GDS, SIGNOFF PASS
+     - +5.6 sign-off
+     - 0
+     - +17.2 sign-off
+     - none
+     - 0, 204.9 x 48.1
+   * - 23
+     - top
+     - Run 21 with the run's stacks only over the batch unit, run 22's batch
+       unit
+     - GDS
+     - +32.3 flow, +40.4 flat
+     - 0
+     - +8.7 flat
+     - none
+     - 0 router; ``wq_ready`` 18 ps over its budget flat
+   * - 24
+     - slice
+     - ``wq_ready`` output delay 650 ps
+     - GDS, SIGNOFF PASS
+     - +36.2 sign-off
+     - 0
+     - +3.7 sign-off
+     - none
+     - 0, 138.5 x 115.8
+   * - 25
+     - top
+     - Runs 24 and 22
+     - GDS, sign-off stopped at DRC
+     - +27.2 flow, +40.0 flat
+     - 0
+     - +4.1 flat
+     - none
+     - IR 2.02% VDD, 1.87% VSS; slew 392 ps at ``u_batch/ol3_count[3]``
+       against 229 ps
+   * - 26
+     - slice
+     - Output buffers on their pins (rejected)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - none
+     - 294 router violations under the output pins, over the FIFO
+   * - 27
+     - top
+     - A landing cell beside the load pin of each line between facing
+       partitions
+     - GDS
+     - +32.2 flow
+     - 0
+     - see the sign-off row
+     - none
+     - 0 router, 327.2 x 320.1
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
 every testbench run and both equivalence checks (see ``signoff/pending``).
 
-The sign-off excerpts of runs 3 and 9 are in ``excerpts/``. The pictures
-``sge_slice_layout.png``, ``sge_batch_layout.png`` and
-``sge_top_layout.png`` show the layouts of runs 3, 9 and 12.
+The sign-off excerpts of runs 22, 24 and 27 are in ``excerpts/``. The
+pictures ``sge_slice_layout.png``, ``sge_batch_layout.png`` and
+``sge_top_layout.png`` show the layouts of runs 24, 22 and 27. Records:
+`IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
+at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
+from flat timing <budgets_flat.rst>`_ (runs 13, 21 and 23), with `the top's
+electrical check <sge_top_electrical.rst>`_ (runs 25 to 27).

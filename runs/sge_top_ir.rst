@@ -108,6 +108,28 @@ with the run failed global routing with 1,796 tracks of M7 overflow at
 the batch unit (1,292 vias), and the same solver read 2.02% on VDD and 1.87% on
 VSS on the routed top that followed, run 23.
 
+The sign-off of run 27 passed the check with the same figures:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 453 s
+         note: static, with ideal supplies: VDD at the 432 points of power.sources;
+               VSS at the 418 points of power.sources
+   ir_drop_pct=2.018 ir_drop_mv=14.125
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD drop
+     - VSS drop
+   * - 13, partitions at their Liberty SRAM power
+     - 8.08%
+     - 9.56%
+   * - 27, sign-off
+     - 2.02%
+     - 1.87%
+
 The margin under 2.2% is about 0.25% on each rail, so the figure depends on
 the bump map. The specification and the integration notes state the map, and
 the chip team must confirm it.
