@@ -238,7 +238,11 @@ The staging buffer holds 64 lines in eight two-port 64x64 register files, one
 per 64-bit lane, with the slot, count and last flag in flops beside them.
 Addresses are given as lines leave, in staging order, so they need no storage.
 A register file word is never read in the cycle it is written. The logic
-forwards the line instead.
+forwards the line instead. Every merged line is written into the files and
+its side entry, even one that passes an empty buffer straight on. It then
+lands in the free entry at the write pointer, which does not advance, so the
+next line overwrites it. This keeps ``wr_ready`` out of the write enables,
+which are clock-gate enables clocked about 130 ps ahead of the registers.
 
 The offset table (256x64) holds for each batch ID the next line address (34
 bits) and the element count (30 bits). An open reads the entry into the
@@ -597,11 +601,11 @@ rows) for pin access.
    * - Other cells
      - 15,100
      - 13,500
-     - slice 17,658, batch unit 8,863
+     - slice 17,658, batch unit 8,830
    * - Standard-cell area (um2)
      - 7,900 x 0.3645 + 15,100 x 0.091 = 4,254
      - 4,500 x 0.3645 + 13,500 x 0.091 = 2,869
-     - slice 3,695, batch unit 1,760
+     - slice 3,695, batch unit 1,758
    * - Macro area (um2)
      - 702 + 2 x 1,556 = 3,814
      - 702 + 8 x 234 = 2,575
@@ -609,15 +613,15 @@ rows) for pin access.
    * - Core area at 52% and 53% (um2)
      - 8,068 / 0.52 = 15,515
      - 5,444 / 0.53 = 10,272
-     - slice 16,250 (sign-off), batch unit about 9,460
+     - slice 15,493, batch unit 9,305 (sign-off)
    * - Core (um)
      - 136.46 x 113.94 (51.9%)
      - 203.04 x 50.76 (52.8%)
-     - slice 139.6 x 116.4 (sign-off)
+     - slice 136.3 x 113.7, batch unit 202.7 x 45.9
    * - Outline (um)
      - 138.62 x 116.10
      - 205.20 x 52.92
-     - slice 141.8 x 118.5, batch unit 208.3 x 48.1
+     - slice 138.5 x 115.8, batch unit 204.9 x 48.1
 
 In the slice, the bitmap bank sits in the south-west corner with its pins
 toward the input stage, and the two FIFO SRAMs are stacked against the east
@@ -801,10 +805,26 @@ The static IR drop limit of 3% per rail is split between the levels, because
 their drops add: 2.2% for the top, from the feed points to the partitions' M6
 pins, and 0.8% inside each partition, from its M6 pins to its cells. At the
 0.7 V of the typical corner these are 15.4 mV and 5.6 mV. The requirements
-give no bump pitch for the buffer chip. The analysis takes each rail's bumps on
-a 50 um grid with 16 um pads, and feeds the top at the M9 straps under each
-pad. The chip team must confirm the grid before the top's figure is final. The
-21 macros count 42 mW, and the workload run gives the rest of the power.
+give no bump map for the buffer chip, so the analysis assumes one. The bumps
+stand in columns 50 um apart, and along a column VDD and VSS alternate every
+25 um, so each rail's bumps are 50 um apart in both directions. One column
+runs through the batch unit's middle, with a VDD bump 12.5 um below it and a
+VSS bump 12.5 um above it. Each bump is a 16 um pad, and the top is fed at the
+M9 straps under each pad. The chip team must confirm the map before the top's
+figure is final.
+
+The 21 macros count 2.0 mW each, 42 mW in all, and the workload run gives the
+rest of the power. A partition's own IR analysis takes its SRAMs at their
+Liberty figures, which are higher (5.2 mW for a 256x64 and 8.2 mW for a
+staging file in the workload). The top counts each partition at its own run's
+power with the SRAMs at 2.0 mW: 34.9 mW for the batch unit and 22.7 mW for a
+slice, from runs 22 and 24.
+
+The analysis draws a partition's current at the middle of each of its M6 pin
+rows. The batch unit draws the most, so the top's grid centres a run of seven
+narrow M9 pairs, 2.4 um apart, on its middle, and their stacks take each row's
+current within a few microns. The run's stacks stand only over the batch unit,
+because over the slices they would take the buses' M7 tracks.
 
 Timing budgets
 --------------
@@ -831,40 +851,54 @@ partition.
    * - Route
      - Length (um)
      - Wire delay (ps)
-   * - South edge to an upper slice, on M7 over the lower slice
-     - 131
-     - 103
-   * - Lower slice to the batch unit, on M7 over the upper slice
+   * - South edge to upper slice, with 50 ps measured flat
+     - 138
+     - 156
+   * - Lower slice to batch
      - 136
      - 88
-   * - Top logic to ``u_slice1``, through the west column and channels
-     - 325
-     - 207
-   * - North edge to ``u_slice1``
-     - 329
-     - 213
-   * - Top logic to the batch unit
-     - 87
-     - 52
-   * - North edge to the batch unit
-     - 47
-     - 71
-   * - Batch unit to the east edge
-     - 5
-     - 33
+   * - Top logic to far slice
+     - 328
+     - 208
+   * - North edge to far slice
+     - 335
+     - 217
+   * - Top logic to batch
+     - 90
+     - 53
+   * - North edge to batch, with 50 ps measured flat
+     - 50
+     - 122
+   * - Batch to east edge
+     - 8
+     - 34
+   * - Write port to east edge, with 35 ps measured flat
+     - 8
+     - 69
 
 The wire delays take a port buffer or repeater at the start of each wire and
 M7 at 0.0125 kOhm and 0.147 fF a micron. The routes over the slices have one
 repeater in the channel they cross, and the long routes through the channels
-have as many repeaters as make them fastest.
+have as many repeaters as make them fastest. Flat timing of the routed top
+(runs 13 and 21) put the return streams' share at up to 191 ps, because the
+port buffers' slew into the parallel M7 wires and the jog in the channel are
+not in the estimate, the batch unit's scan inputs at up to 152 ps, with the
+hold buffers that the top adds on them, and its write port at up to 101 ps.
+Those three routes carry the measured difference (``ROUTE_EXTRA``).
 
 Each end first gets what it needs: 110 ps to launch (clock to output and an
 output buffer), and 60 ps to capture into a plain register, 110 ps after some
-logic, 150 ps through the batch unit's 4:1 input mux, 200 ps for a scan enable
-and 225 ps for a load enable of about a thousand flops (``ol_grant`` and
-``wr_ready``). At a die port the outside keeps its delay (311 ps in, 356 ps
-out) and the partition gets the rest. Between two ends inside the engine the
-spare time is split equally.
+logic, 200 ps through the batch unit's 4:1 input mux, whose inputs enter up to
+100 um apart, 200 ps for a scan enable, 220 ps for a clock-gate enable in the
+top (``wq_ready``), whose gate is clocked about 110 ps ahead of the registers,
+225 ps for a load enable of about a thousand flops (``ol_grant`` and
+``wr_ready``) and 300 ps for the offset table's write port (``cp_ready``),
+whose pins need about 50 ps of hold buffering. At a die port the outside
+keeps its delay (311 ps in, 356 ps out) and the partition gets the rest.
+Between two ends inside the engine the spare time is split equally.
+``python3 constraints/budgets.py --update`` writes the partition delays into
+the partitions' SDCs and sign-off settings, ``--check`` fails where one
+differs, and ``--rst`` prints the two tables above.
 
 .. list-table:: Boundary budgets (ps, estimate)
    :header-rows: 1
@@ -874,86 +908,145 @@ spare time is split equally.
      - Top
      - Capture
      - Partition delay
+     - Shift
    * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
      - outside 311
-     - 142
-     - slice 409
-     - 453
+     - 195
+     - slice 356
+     - 506
+     - 3195
    * - Slice ``rr_credit`` out
-     - slice 364
-     - 142
+     - slice 311
+     - 195
      - outside 356
-     - 498
-   * - Slice ``wq_*`` in
-     - top 308
-     - 245
-     - slice 309
-     - 553
-   * - Slice ``wq_ready``, ``st_*`` out
+     - 551
+     - 3195
+   * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
+     - top 307
+     - 247
      - slice 308
-     - 245
-     - top 309
      - 554
-   * - Slice ``ol_*`` out, batch ``olN_*`` in
-     - slice 342
+     - 3000
+   * - Slice ``wq_ready`` out
+     - slice 252
+     - 247
+     - top 363
+     - 610
+     - 3000
+   * - Slice ``st_tag_error``, ``st_credit_error`` out
+     - slice 307
+     - 247
+     - top 308
+     - 555
+     - 3000
+   * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
+     - slice 317
      - 137
-     - batch 383
-     - 520, 479
-   * - Batch ``olN_grant`` out, slice ``ol_grant`` in
+     - batch 408
+     - 545
+     - 3000
+   * - Slice ``ol_grant`` in
      - batch 305
      - 137
      - slice 420
-     - 557, 442
+     - 442
+     - 3000
    * - Slice ``rst_n`` in
-     - top 333
-     - 245
-     - slice 284
-     - 578
-   * - Slice ``scan_en``, ``scan_in`` in
+     - top 332
+     - 247
+     - slice 283
+     - 579
+     - 3000
+   * - Slice ``scan_en`` in
      - outside 311
-     - 252
-     - slice 299
-     - 563
+     - 255
+     - slice 296
+     - 566
+     - 3255
+   * - Slice ``scan_in`` in
+     - outside 311
+     - 255
+     - slice 296
+     - 566
+     - 3255
    * - Slice ``scan_out`` out
-     - slice 254
-     - 252
+     - slice 251
+     - 255
      - outside 356
-     - 608
-   * - Batch ``wr_*`` out
-     - batch 434
-     - 72
+     - 611
+     - 3255
+   * - Batch ``ol*_valid``, ``ol*_more``, ``ol*_data``, ``ol*_slot``, ``ol*_count``, ``ol*_last`` in
+     - slice 317
+     - 137
+     - batch 408
+     - 454
+     - 3000
+   * - Batch ``ol*_grant`` out
+     - batch 305
+     - 137
+     - slice 420
+     - 557
+     - 3000
+   * - Batch ``wr_valid``, ``wr_data``, ``wr_addr`` out
+     - batch 398
+     - 108
      - outside 356
-     - 428
+     - 464
+     - 3108
    * - Batch ``wr_ready`` in
      - outside 311
-     - 72
-     - batch 479
-     - 383
-   * - Batch ``bc_*``, ``cp_ready`` in
-     - top 386
-     - 90
-     - batch 386
-     - 476
-   * - Batch ``bc_ready``, ``cp_*`` out
-     - batch 386
-     - 90
-     - top 386
-     - 476
+     - 73
+     - batch 478
+     - 384
+     - 3073
+   * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
+     - top 385
+     - 92
+     - batch 385
+     - 477
+     - 3000
+   * - Batch ``bc_ready`` out
+     - batch 385
+     - 92
+     - top 385
+     - 477
+     - 3000
+   * - Batch ``cp_valid``, ``cp_slot``, ``cp_batch``, ``cp_pad``, ``cp_lines``, ``cp_elements`` out
+     - batch 385
+     - 92
+     - top 385
+     - 477
+     - 3000
+   * - Batch ``cp_ready`` in
+     - top 290
+     - 92
+     - batch 480
+     - 382
+     - 3000
    * - Batch ``rst_n`` in
-     - top 411
-     - 90
-     - batch 361
-     - 501
-   * - Batch ``scan_en``, ``scan_in`` in
+     - top 410
+     - 92
+     - batch 360
+     - 502
+     - 3000
+   * - Batch ``scan_en`` in
      - outside 311
-     - 110
-     - batch 441
-     - 421
+     - 160
+     - batch 391
+     - 471
+     - 3160
+   * - Batch ``scan_in`` in
+     - outside 311
+     - 160
+     - batch 391
+     - 471
+     - 3160
    * - Batch ``scan_out`` out
-     - batch 396
-     - 110
+     - batch 346
+     - 160
      - outside 356
-     - 466
+     - 516
+     - 3160
 
 Every row sums to 862 ps. The partition delay is the port delay in that
 partition's SDC, launch plus top for an input and top plus capture for an
@@ -961,7 +1054,8 @@ output, with 27 ps of uncertainty also set. Partition inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs loaded with 4 fF, because the top starts
 each long wire with its own repeater. Minimum delays are 0, and hold is closed
 in the flat run at the slow and fast corners with the real wires. In
-``shift`` every port has 3.0 ns on each side of the 10 ns period.
+``shift`` a die port has 3.0 ns outside, so a partition port that faces one
+takes 3.0 ns plus the top's share, and every other partition port 3.0 ns.
 
 The descriptor and completion ports end at registers in the top logic beside
 the north pins. ``dsc_valid``, ``dsc_data`` and ``cpl_ready`` leave the top
@@ -999,28 +1093,58 @@ the same rules and are fixed at RTL freeze.
      - 3,695
    * - Batch unit cells
      - 18,000
-     - 11,838
+     - 11,805
    * - Batch unit flops
      - 4,500
      - 2,975
    * - Batch unit standard-cell area (um2)
      - 2,869
-     - 1,760
+     - 1,758
    * - Top cells of its own
      - 12,000
      - 2,675
    * - Slice outline (um)
      - 138.6 x 116.1
-     - 141.8 x 118.5
+     - 138.5 x 115.8
    * - Batch unit outline (um)
      - 205.2 x 52.9
-     - 208.3 x 48.1, 49% at the start
+     - 204.9 x 48.1, 49% at the start
    * - Die (um)
      - 324.7 x 315.5
-     - 333.9 x 325.4
+     - 327.2 x 320.1
    * - Clock tree inside a partition (ps)
      - 260
      - slice 238 (sign-off, SS), batch unit 274 to 291 (tree builder)
    * - Top branch to a partition's ``clk`` pin (ps)
      - 120
      - not measured yet
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b7da950, the last that changes ``rtl/``. Its
+synthesis gives the outlines below, computed by the floorplan script from the
+flop count and the other cells' area with the rules above, and fixed from this
+commit on. The batch unit starts at 49%, not 53%, for the reason that the
+table of runs records.
+
+.. list-table:: Frozen outlines (um)
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Starting utilization
+   * - ``sge_slice``
+     - 138.456
+     - 115.830
+     - 51.9% planned, 52.8% placed
+   * - ``sge_batch``
+     - 204.876
+     - 48.060
+     - 48.9% planned, 52.8% placed
+   * - ``sge_top`` (die)
+     - 327.168
+     - 320.064
+     - partitions at fixed origins
+
