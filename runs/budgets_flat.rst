@@ -52,3 +52,31 @@ carries 35 ps and the scan route 50 ps of measured difference (run 22).
    scan_in              u_batch   in   436     463      -27        190
    flat_timing: func SS setup: worst slack 40.4 ps, total negative 0.0 ps
    flat_timing: func FF hold: worst slack 8.7 ps, total negative 0.0 ps
+
+Run 27 and after
+----------------
+
+With those changes flat timing of run 27 (each level's sign-off parasitics)
+met every budget but the return streams to the upper slices, which the top
+reached in 198 ps against the 195 ps that the budgets carry: 3 ps over at
+``u_slice2`` and 2 ps at ``u_slice3``, with 80 ps of flat setup slack on those
+paths. Runs 28 and 29 gave that route 10 ps more. Its misses closed, but the
+rebuilt top missed ``wq_ready`` at ``u_slice1`` by 12 ps and the batch unit's
+``scan_in`` by 3 ps, so those scripts were not kept.
+
+.. code-block:: text
+
+   run 27  rr_valid and 2 more  u_slice2  in  506  509  -3
+   run 29  wq_ready             u_slice1  out 650  662  -12
+   run 29  scan_in              u_batch   in  471  474  -3
+   run 29  flat_timing: func SS clock: levels' means 449.3 to 462.4 ps apart by 13.1 ps
+
+The cause is the clock balance between the levels. Flat timing puts the top's
+own registers 13 to 18 ps after the partitions' mean arrival, and the budgets
+allow 10 ps for it. Every boundary with the top on one side then moves by that
+much from one top run to the next, and the boundaries with the least margin
+(``wq_ready``, ``scan_in``, ``wr_ready`` and the return streams, 7 to 30 ps)
+take turns to miss. Not done: an allowance of 20 ps in the budgets, which
+moves every partition port and needs both partitions rebuilt and signed off
+again, or a top tree balanced to the partitions' flat arrivals.
+

@@ -272,6 +272,29 @@ Overflow is global-route overflow in tracks. Area is the die.
      - +10.5 sign-off, +8.9 flat
      - none
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS
+   * - 28
+     - slice
+     - Return-stream budget 516 ps (rejected with run 29)
+     - GDS, SIGNOFF PASS
+     - +32.4 sign-off
+     - 0
+     - +3.5 sign-off
+     - none
+     - 0, 138.5 x 115.8
+   * - 29
+     - top
+     - Runs 28 and 22 (rejected)
+     - GDS, SIGNOFF PASS
+     - +29.9 sign-off, +32.1 flat
+     - 0
+     - +14.3 sign-off, +8.9 flat
+     - none
+     - flat budget misses: ``u_slice1`` ``wq_ready`` -12 ps, ``u_batch``
+       ``scan_in`` -3 ps
+
+Runs 28 and 29 are not the hand-off: they traded run 27's two flat budget
+misses of 2 and 3 ps for misses of 12 and 3 ps elsewhere, and the project keeps
+the scripts of runs 22, 24 and 27.
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
@@ -282,5 +305,5 @@ pictures ``sge_slice_layout.png``, ``sge_batch_layout.png`` and
 ``sge_top_layout.png`` show the layouts of runs 24, 22 and 27. Records:
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
-from flat timing <budgets_flat.rst>`_ (runs 13, 21 and 23), with `the top's
+from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's
 electrical check <sge_top_electrical.rst>`_ (runs 25 to 27).

@@ -108,7 +108,7 @@ proc set_load {args} {}
 proc set_max_fanout {args} {}
 proc set_max_capacitance {args} {}
 
-# The sign-off helper measures the clock tree, which is not built here
+# The sign-off's SDC procedures measure the clock tree, which is not built here
 proc at_mean_arrival {clock} { list -clock $clock }
 proc mean_clock_arrival {args} { return 0.0 }
 rename source tcl_source

@@ -35,7 +35,11 @@ Open or not done:
 - Flat timing: the return streams to the upper slices take 198 ps of the
   top's share against the 195 ps that the budgets carry, so `u_slice2` and
   `u_slice3` miss their `rr_*` budgets by 3 and 2 ps at SS, in both modes.
-  The flat paths themselves have 80 ps of setup slack.
+  The flat paths themselves have 80 ps of setup slack. The cause is the clock
+  balance: flat timing puts the top's registers 13 to 18 ps after the
+  partitions', against the 10 ps that the budgets allow, so the boundaries
+  with the least margin take turns to miss between top runs (runs 28 and 29
+  tried and were not kept; see `runs/budgets_flat.rst`).
 - The top's DRC ran on 218 of the die's 1,089 windows, as the sign-off
   command samples them at this size; the other windows were not checked.
 - `make signoff` from a clean checkout was not run end to end. Each level
