@@ -5,6 +5,7 @@ MAIN_PARTITION = sge_slice
 BUILD := $(CURDIR)/build
 THREADS = 8
 SIGNOFF = signoff
+SIGNOFF_FLAGS =
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: all synth place flow early eqcheck bench signoff ci clean
@@ -65,7 +66,7 @@ bench:
 signoff: clean
 	$(MAKE) flow
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

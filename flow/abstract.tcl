@@ -43,6 +43,17 @@ if { $stage >= 4 } {
   }
   puts [format "Abstract: %s clock insertion at the %s corner, mean %.1f ps" \
     $::env(DESIGN_NAME) $corner $insertion]
+
+  # Record the mean beside the view, because the view's clock tree path is not the registers' mean arrival
+  # and the top balances its own registers against this figure
+  with_output_to_variable text [list report_slews -digits 3 [get_ports clk]]
+  if { ![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> least most] } {
+    utl::error FLW 571 "No rising slew at the clock port."
+  }
+  set record [open $out/$::env(DESIGN_NAME)_$corner.insertion w]
+  puts $record "# Mean clock arrival at the registers, in ps, for a clock edge of the given slew at the clk pin"
+  puts $record [format "mean %.2f slew %.3f" $insertion $most]
+  close $record
 }
 
 # Write one corner's timing view a session, and the LEF with the slow one

@@ -156,7 +156,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # The top reads the partitions' abstracts, made from their placed or routed designs
 LAYOUT_VIEW_FILES := $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix \
-  $(LAYOUT_BUILD)/$(partition)/final/$(partition),.lef $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib)))
+  $(LAYOUT_BUILD)/$(partition)/final/$(partition),.lef $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib _$(corner).insertion)))
 $(LAYOUT_VIEW_FILES):
 	$(MAKE) -f $(LAYOUT_FLOW)/flow.mk layout-$(notdir $(patsubst %/final/,%,$(dir $@)))-abstract
 

@@ -58,8 +58,9 @@ proc clock_top_mean { corner { sample 1 } } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
-# Clock insertion delay of a partition from its view at a corner: the clock tree path to its registers at a
-# slew, taken back from the late derate that the view was written with to the mean arrival
+# Clock insertion delay of a partition at a corner: the registers' mean arrival that the partition recorded
+# beside its view, moved by the change in the view's clock tree path from the recorded slew to this one. The
+# path alone overstates the mean by 5 to 12 ps, which left the top's registers late on the partitions'.
 proc clock_insertion { master corner slew } {
   global clock_tables
   if { ![info exists clock_tables($master,$corner)] } {
@@ -84,16 +85,33 @@ proc clock_insertion { master corner slew } {
     if { ![regexp $pattern $text -> index] } {
       utl::error FLW 564 "The view of $master has no template $template."
     }
-    set clock_tables($master,$corner) [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+    set record [file rootname $view].insertion
+    if { ![file exists $record] } {
+      utl::error FLW 569 "No recorded clock insertion of $master beside its view ($record)."
+    }
+    set handle [open $record]
+    set recorded [read $handle]
+    close $handle
+    if { ![regexp -line {^mean ([-0-9.]+) slew ([-0-9.]+)$} $recorded -> mean mean_slew] } {
+      utl::error FLW 570 "Unreadable clock insertion record $record."
+    }
+    set clock_tables($master,$corner) [list [split [string map {" " ""} $index] ,] \
+      [split [string map {" " ""} $values] ,] $mean $mean_slew]
   }
-  lassign $clock_tables($master,$corner) slews delays
+  lassign $clock_tables($master,$corner) slews delays mean mean_slew
+  set shift [expr { [clock_table_at $slews $delays $slew] - [clock_table_at $slews $delays $mean_slew] }]
+  return [expr { $mean + $shift / $::env(CLOCK_VIEW_LATE_DERATE) }]
+}
+
+# Look up a one-dimensional table, straight on between and beyond its points
+proc clock_table_at { slews delays slew } {
   set last [expr { [llength $slews] - 2 }]
   for { set i 0 } { $i < $last && $slew > [lindex $slews [expr { $i + 1 }]] } { incr i } {}
   set s0 [lindex $slews $i]
   set s1 [lindex $slews [expr { $i + 1 }]]
   set d0 [lindex $delays $i]
   set d1 [lindex $delays [expr { $i + 1 }]]
-  return [expr { ($d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)) / $::env(CLOCK_VIEW_LATE_DERATE) }]
+  return [expr { $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0) }]
 }
 
 # Route on a grid of free ground from one point to another, with few turns; gives the corners in dbu
