@@ -31,7 +31,11 @@ synth: $(addprefix synth-,$(LEVELS))
 synth-%: $$(call synth_netlist,$$*)
 	@true
 
-$(foreach level,$(LEVELS),$(call synth_netlist,$(level))): $(BUILD)/%.v: $$(wildcard $$(call design_files,$$(notdir $$*))) constraints/$$(notdir $$*).sdc tools/synth.tcl
+# Synthesize again only when the content of the design files, constraints or script changes
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $$(wildcard $$(call design_files,$$*)) designs/%.json constraints/%.sdc tools/synth.tcl layout-always
+	$(layout_stamp_recipe)
+
+$(foreach level,$(LEVELS),$(call synth_netlist,$(level))): $(BUILD)/%.v: $$(dir $$@)inputs.sum
 	$(call synthesize,$(notdir $*),$(@D),$(call design_files,$(notdir $*)))
 
 # Layout through global placement, and to GDS

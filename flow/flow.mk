@@ -57,53 +57,72 @@ $(LAYOUT_PLANS) &: $(LAYOUT_FLOW)/floorplan.py
 .PHONY: layout-plan
 layout-plan: $(LAYOUT_PLANS)
 
+# Partition views that the top reads
+layout_views = $(addprefix $(LAYOUT_BUILD)/$(1)/final/$(1),.lef .gds \
+  $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib _$(corner).insertion))
+LAYOUT_VIEW_FILES := $(foreach partition,$(LAYOUT_PARTITIONS),$(call layout_views,$(partition)))
+
+# Redo a stage when the content of its own inputs changes. A stage's stamp holds the checksums of its
+# inputs and is rewritten only when they differ, so a file that is rewritten unchanged redoes nothing.
+LAYOUT_REDO_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp \
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 6_1_fill
+
+layout_own = $(wildcard $(addprefix $(LAYOUT_FLOW)/$(1)/,$(2)))
+layout_inputs_2_1_floorplan = $(LAYOUT_FLOW)/plan.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl \
+  $(LAYOUT_FLOW)/common.mk $(LAYOUT_FLOW)/$(1)/config.mk $(LAYOUT_ROOT)/tools/flow_tools.mk \
+  $(call layout_work,$(1))/plan/plan.json $(if $(filter sge_top,$(1)),$(LAYOUT_VIEW_FILES))
+layout_inputs_2_2_floorplan_macro = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/post_macro_place.tcl
+layout_inputs_2_4_floorplan_pdn = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl \
+  $(call layout_work,$(1))/plan/plan.json \
+  $(LAYOUT_FLOW)/$(if $(filter $(LAYOUT_PARTITIONS),$(1)),pdn_partition.tcl,pdn_top.tcl) \
+  $(call layout_own,$(1),post_pdn.tcl supply.tcl)
+layout_inputs_3_1_place_gp_skip_io = $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_global_place_skip_io.tcl \
+  $(call layout_own,$(1),post_global_place_skip_io.tcl scan_order.tcl)
+layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/pre_global_place.tcl \
+  $(LAYOUT_FLOW)/hooks/post_global_place.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
+  $(call layout_own,$(1),pre_global_place.tcl post_global_place.tcl buses.tcl)
+layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
+layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
+layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl \
+  $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
+layout_inputs_5_1_grt = $(call layout_own,$(1),post_global_route.tcl) \
+  $(if $(filter sge_top,$(1)),$(LAYOUT_FLOW)/fastroute_top.tcl)
+layout_inputs_6_1_fill = $(LAYOUT_FLOW)/hooks/pre_final_report.tcl
+
+# Write the checksums of a target's prerequisites, touching the file only when they differ
+define layout_stamp_recipe
+@mkdir -p $(@D)
+@sha256sum $(filter-out layout-always,$^) /dev/null > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Stamp of a stage's inputs, and the rule that drops the stage's database when the stamp changes
+layout_stamp = $(call layout_work,$(1))/stamps/$(2).sum
+define layout_redo
+$(call layout_stamp,$(1),$(2)): $(call layout_inputs_$(2),$(1)) layout-always
+	$$(layout_stamp_recipe)
+
+$(call layout_results,$(1))/$(2).odb: $(call layout_stamp,$(1),$(2))
+	rm -f $$@
+
+endef
+
+.PHONY: layout-always
+layout-always:
+
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(LAYOUT_NETLIST_$(1))
 	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.odb
+	cmp -s $$< $$@ || { cp $$< $$@ && rm -f $$(@D)/1_synth.odb; }
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $(LAYOUT_SDC_$(1))
 	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.odb
+	cmp -s $$< $$@ || { cp $$< $$@ && rm -f $$(@D)/1_synth.odb; }
 
-# Drop a stage's database when its own scripts change, so that the flow redoes it and what follows
-$(call layout_results,$(1))/2_1_floorplan.odb: $(LAYOUT_FLOW)/plan.tcl $(LAYOUT_FLOW)/scan.tcl \
-  $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/common.mk $(LAYOUT_FLOW)/$(1)/config.mk \
-  $(call layout_work,$(1))/plan/plan.json
-	rm -f $$@
-
-$(call layout_results,$(1))/2_2_floorplan_macro.odb: $(LAYOUT_FLOW)/checks.tcl \
-  $(LAYOUT_FLOW)/hooks/post_macro_place.tcl
-	rm -f $$@
-
-$(call layout_results,$(1))/2_4_floorplan_pdn.odb: $(LAYOUT_FLOW)/checks.tcl \
-  $(LAYOUT_FLOW)/hooks/post_pdn.tcl $(call layout_work,$(1))/plan/plan.json \
-  $(LAYOUT_FLOW)/$(if $(filter $(LAYOUT_PARTITIONS),$(1)),pdn_partition.tcl,pdn_top.tcl) \
-  $(wildcard $(LAYOUT_FLOW)/$(1)/post_pdn.tcl $(LAYOUT_FLOW)/$(1)/supply.tcl)
-	rm -f $$@
-
-$(call layout_results,$(1))/3_1_place_gp_skip_io.odb: $(LAYOUT_FLOW)/scan.tcl \
-  $(LAYOUT_FLOW)/hooks/post_global_place_skip_io.tcl
-	rm -f $$@
-
-$(call layout_results,$(1))/3_3_place_gp.odb: $(LAYOUT_FLOW)/checks.tcl \
-  $(LAYOUT_FLOW)/hooks/pre_global_place.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl \
-  $(LAYOUT_FLOW)/port_buffers.tcl $(wildcard $(LAYOUT_FLOW)/$(1)/*_global_place.tcl $(LAYOUT_FLOW)/$(1)/buses.tcl)
-	rm -f $$@
-
-$(call layout_results,$(1))/3_5_place_dp.odb: $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
-	rm -f $$@
-
-$(call layout_results,$(1))/4_1_cts.odb: $(LAYOUT_FLOW)/hooks/pre_cts.tcl \
-  $(LAYOUT_FLOW)/hooks/post_cts.tcl
-	rm -f $$@
-
+$(foreach stage,$(LAYOUT_REDO_STAGES),$(call layout_redo,$(1),$(stage)))
 LAYOUT_INPUTS_$(1) := $(call layout_results,$(1))/1_2_yosys.v \
   $(call layout_results,$(1))/1_2_yosys.sdc $(LAYOUT_PLANS) \
-  $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io \
-    3_3_place_gp 3_5_place_dp 4_1_cts,$(call layout_results,$(1))/$(stage).odb)
+  $(foreach stage,$(LAYOUT_REDO_STAGES),$(call layout_results,$(1))/$(stage).odb)
 
 .PHONY: layout-$(1)-floorplan layout-$(1)-place-global layout-$(1)-place
 .PHONY: layout-$(1)-cts layout-$(1)-route layout-$(1)-final layout-$(1)-abstract layout-$(1)-check
@@ -154,11 +173,10 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# The top reads the partitions' abstracts, made from their placed or routed designs
-LAYOUT_VIEW_FILES := $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix \
-  $(LAYOUT_BUILD)/$(partition)/final/$(partition),.lef $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib _$(corner).insertion)))
-$(LAYOUT_VIEW_FILES):
-	$(MAKE) -f $(LAYOUT_FLOW)/flow.mk layout-$(notdir $(patsubst %/final/,%,$(dir $@)))-abstract
+# The top reads the partitions' abstracts and GDS, made again whenever a partition's final database changes
+$(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(partition)) &: \
+  $(wildcard $(call layout_results,$(partition))/6_final.odb) ; \
+  $$(MAKE) -f $(LAYOUT_FLOW)/flow.mk layout-$(partition)-abstract))
 
 layout-sge_top-floorplan: $(LAYOUT_VIEW_FILES)
 
