@@ -390,7 +390,12 @@ Clock and reset
 ``clk`` enters at the north edge beside the top logic. Each partition builds
 its own tree from its ``clk`` pin on its west edge, and the top balances its
 own registers and the partitions' clock pins against the partitions' insertion
-delay. Clock gates are ICG cells behind ``sge_clock_gate``, with the test
+delay. The session that writes a partition's timing view at a corner also
+writes the mean clock arrival at its registers beside it (a file
+``NAME_CORNER.insertion``), and the top aims at that mean. The view's clock
+tree path alone lies 5 to 12 ps above the mean, which would clock the top's
+registers that much after the partitions', against the 10 ps that the port
+budgets allow. Clock gates are ICG cells behind ``sge_clock_gate``, with the test
 enable on ``scan_en``. They gate the partial lines, the pipeline registers,
 the output registers and the staging side flops.
 
