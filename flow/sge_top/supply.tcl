@@ -134,13 +134,10 @@ proc supply_m9_pairs { } {
   return $pairs
 }
 
-# Keep M7 for the buses and to the deck's width: take the stacked vias out from under the wide straps, where
-# their M7 would be too wide, and every stacked via out of the full runs, so that only the stacking pairs reach
-# the M6 straps and pins, and none where a bus takes every M7 track
+# Keep M7 for the buses: take every stacked via out of the full runs, where a bus takes every M7 track
 proc supply_clear_bus_runs { } {
   set block [ord::get_db_block]
   set runs [supply_bus_runs]
-  set wide [ord::microns_to_dbu 1.0]
   set removed 0
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -155,7 +152,7 @@ proc supply_clear_bus_runs { } {
         if { [[$via getBottomLayer] getName] ni {M6 M7} } {
           continue
         }
-        set remove [expr { [$sbox getDX] > $wide }]
+        set remove 0
         set x [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
         set y [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]
         foreach run $runs {
@@ -212,4 +209,37 @@ proc supply_clear_run_outside { } {
     }
   }
   puts "Supply: $removed stacked vias of the run taken out beside $::env(SUPPLY_CENTRE_INSTANCE)"
+}
+
+# Take the stacks under the wide straps out of the other bus runs, and keep those of the stacking pairs. Global
+# routing counts every stack as an M7 blockage over the partition, which the wires cannot step round there,
+# and it overflowed on the return streams and the lines to the batch unit with all of them in place. The
+# stacking pairs still feed each partition's M6 straps inside the runs.
+proc supply_thin_bus_runs { } {
+  set block [ord::get_db_block]
+  set runs [supply_bus_runs]
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if { $via eq "NULL" || ![string match "via\[678\]_\[789\]_1600_288_*" [$via getName]] } {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        foreach run $runs {
+          lassign $run x1 y1 x2 y2 full
+          if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+            odb::dbSBox_destroy $sbox
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "Supply: $removed stacked vias under wide straps taken out of the bus runs"
 }
