@@ -71,7 +71,7 @@ signoff: clean
 	$(MAKE) flow
 	status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Continuous integration, every step run and every failure counted

@@ -38,8 +38,13 @@ BALANCE = 10
 # 13 and 21) put the top's share of the return streams at up to 191 ps, against 145 estimated, because the
 # port buffers' slew into the parallel M7 wires and the jog in the channel are left out above. The batch
 # unit's scan inputs took up to 152 ps against 110, with the hold buffers that the top adds on them, and its
-# write port up to 101 ps against 72, from the port buffers and the top's reference clock.
-ROUTE_EXTRA = {"south edge to upper slice": 50, "north edge to batch": 50, "write port to east edge": 35}
+# write port up to 101 ps against 72, from the port buffers and the top's reference clock. Flat timing of top
+# run 32 with sign-off parasitics left the return streams 10 ps over their budget, and wq_ready, wr_ready and
+# the batch unit's scan inputs 1 to 2 ps inside theirs. Sign-off's extraction put up to 24 ps more on the
+# return streams' M7 runs than the layout flow's, and the top's share moves by about 10 ps from one top run to
+# the next, so those routes carry 25, 30 (split with the slice), 15 and 15 ps more.
+ROUTE_EXTRA = {"south edge to upper slice": 75, "north edge to batch": 65, "write port to east edge": 35,
+               "batch to east edge": 15, "top logic to far slice": 30}
 
 # Needs of each end, in ps
 LAUNCH = 110
@@ -127,12 +132,11 @@ def routes(plans):
     east_length = top["die"][2] - batch[2]
     east = (east_length, stage(PORT_BUFFER, east_length, CHANNEL_LAYERS, PORT_BUFFER[2]))
 
-    south = (south[0], south[1] + ROUTE_EXTRA["south edge to upper slice"])
-    north_batch = (north_batch[0], north_batch[1] + ROUTE_EXTRA["north edge to batch"])
-    write_port = (east[0], east[1] + ROUTE_EXTRA["write port to east edge"])
-    return {"south edge to upper slice": south, "lower slice to batch": lines, "top logic to far slice": west,
-            "north edge to far slice": north, "top logic to batch": beside, "north edge to batch": north_batch,
-            "batch to east edge": east, "write port to east edge": write_port}
+    write_port = east
+    found = {"south edge to upper slice": south, "lower slice to batch": lines, "top logic to far slice": west,
+             "north edge to far slice": north, "top logic to batch": beside, "north edge to batch": north_batch,
+             "batch to east edge": east, "write port to east edge": write_port}
+    return {name: (length, delay + ROUTE_EXTRA.get(name, 0)) for name, (length, delay) in found.items()}
 
 
 BLOCK_TO_BLOCK = ocv(TOP_BRANCH + BLOCK_TREE, TOP_BRANCH + BLOCK_TREE)

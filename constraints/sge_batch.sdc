@@ -55,7 +55,7 @@ set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
 
 # Write port, east edge
 set_output_delay {*}$sge_outside -max [sge_budget 464 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget 384 3073] [get_ports wr_ready]
+set_input_delay {*}$sge_outside -max [sge_budget 399 3088] [get_ports wr_ready]
 
 # Batch commands from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 477] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
@@ -69,7 +69,7 @@ set_input_delay {*}$sge_outside -max [sge_budget 382] [get_ports cp_ready]
 set_input_delay {*}$sge_outside -max [sge_budget 502] [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 471 3160] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget 486 3175] [get_ports {scan_en scan_in[*]}]
 
 # Give scan_en 291 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
@@ -78,7 +78,7 @@ set_input_delay {*}$sge_outside -max [sge_budget 471 3160] [get_ports {scan_en s
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 291 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget 516 3160] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 531 3175] [get_ports {scan_out[*]}]
 
 # Hold budgets, every port from the clock edge
 set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]

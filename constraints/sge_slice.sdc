@@ -50,22 +50,22 @@ proc sge_budget {budget {shift 3000}} {
 }
 
 # Return stream, south edge
-set_input_delay {*}$sge_outside -max [sge_budget 506 3195] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 551 3195] [get_ports rr_credit]
+set_input_delay {*}$sge_outside -max [sge_budget 531 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 576 3220] [get_ports rr_credit]
 
 # Work items from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 554] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 650] [get_ports wq_ready]
+set_input_delay {*}$sge_outside -max [sge_budget 569] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget 665] [get_ports wq_ready]
 
 # Status to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget 555] [get_ports {st_tag_error st_credit_error}]
+set_output_delay {*}$sge_outside -max [sge_budget 570] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
 set_output_delay {*}$sge_outside -max [sge_budget 545] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
 set_input_delay {*}$sge_outside -max [sge_budget 442] [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 579] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget 594] [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 566 3255] [get_ports {scan_en scan_in[*]}]

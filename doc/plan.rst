@@ -856,27 +856,27 @@ partition.
    * - Route
      - Length (um)
      - Wire delay (ps)
-   * - South edge to upper slice, with 50 ps measured flat
+   * - South edge to upper slice, with 75 ps measured flat
      - 138
-     - 156
+     - 181
    * - Lower slice to batch
      - 136
      - 88
-   * - Top logic to far slice
+   * - Top logic to far slice, with 30 ps measured flat
      - 328
-     - 208
+     - 238
    * - North edge to far slice
      - 335
      - 217
    * - Top logic to batch
      - 90
      - 53
-   * - North edge to batch, with 50 ps measured flat
+   * - North edge to batch, with 65 ps measured flat
      - 50
-     - 122
-   * - Batch to east edge
+     - 137
+   * - Batch to east edge, with 15 ps measured flat
      - 8
-     - 34
+     - 49
    * - Write port to east edge, with 35 ps measured flat
      - 8
      - 69
@@ -889,13 +889,19 @@ have as many repeaters as make them fastest. Flat timing of the routed top
 port buffers' slew into the parallel M7 wires and the jog in the channel are
 not in the estimate, the batch unit's scan inputs at up to 152 ps, with the
 hold buffers that the top adds on them, and its write port at up to 101 ps.
-Those three routes carry the measured difference (``ROUTE_EXTRA``).
+Flat timing of top run 32 with the sign-off command's parasitics then left the
+return streams 10 ps over their budget and ``wq_ready``, ``wr_ready`` and the
+batch unit's scan inputs 1 to 2 ps inside theirs. That extraction puts up to
+24 ps more on the return streams' M7 runs than the layout flow's, and the top's
+share moves by about 10 ps from one top run to the next. The routes carry
+these measured differences (``ROUTE_EXTRA``).
 
 Each end first gets what it needs: 110 ps to launch (clock to output and an
 output buffer), and 60 ps to capture into a plain register, 110 ps after some
 logic, 200 ps through the batch unit's 4:1 input mux, whose inputs enter up to
-100 um apart, 200 ps for a scan enable, 220 ps for a clock-gate enable in the
-top (``wq_ready``), whose gate is clocked about 110 ps ahead of the registers,
+100 um apart, 200 ps for a scan enable, 300 ps for a clock-gate enable in the
+top (``wq_ready``), whose gate is clocked about 110 ps ahead of the registers
+and is reached after about a dozen logic levels,
 225 ps for a load enable of about a thousand flops (``ol_grant`` and
 ``wr_ready``) and 300 ps for the offset table's write port (``cp_ready``),
 whose pins need about 50 ps of hold buffering. At a die port the outside
@@ -916,33 +922,33 @@ differs, and ``--rst`` prints the two tables above.
      - Shift
    * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
      - outside 311
-     - 195
-     - slice 356
-     - 506
-     - 3195
+     - 220
+     - slice 331
+     - 531
+     - 3220
    * - Slice ``rr_credit`` out
-     - slice 311
-     - 195
+     - slice 286
+     - 220
      - outside 356
-     - 551
-     - 3195
+     - 576
+     - 3220
    * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
-     - top 307
-     - 247
-     - slice 308
-     - 554
+     - top 292
+     - 277
+     - slice 293
+     - 569
      - 3000
    * - Slice ``wq_ready`` out
-     - slice 252
-     - 247
-     - top 363
-     - 610
+     - slice 197
+     - 277
+     - top 388
+     - 665
      - 3000
    * - Slice ``st_tag_error``, ``st_credit_error`` out
-     - slice 307
-     - 247
-     - top 308
-     - 555
+     - slice 292
+     - 277
+     - top 293
+     - 570
      - 3000
    * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
      - slice 317
@@ -957,10 +963,10 @@ differs, and ``--rst`` prints the two tables above.
      - 442
      - 3000
    * - Slice ``rst_n`` in
-     - top 332
-     - 247
-     - slice 283
-     - 579
+     - top 317
+     - 277
+     - slice 268
+     - 594
      - 3000
    * - Slice ``scan_en`` in
      - outside 311
@@ -1000,10 +1006,10 @@ differs, and ``--rst`` prints the two tables above.
      - 3108
    * - Batch ``wr_ready`` in
      - outside 311
-     - 73
-     - batch 478
-     - 384
-     - 3073
+     - 88
+     - batch 463
+     - 399
+     - 3088
    * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
      - top 385
      - 92
@@ -1036,22 +1042,22 @@ differs, and ``--rst`` prints the two tables above.
      - 3000
    * - Batch ``scan_en`` in
      - outside 311
-     - 160
-     - batch 391
-     - 471
-     - 3160
+     - 175
+     - batch 376
+     - 486
+     - 3175
    * - Batch ``scan_in`` in
      - outside 311
-     - 160
-     - batch 391
-     - 471
-     - 3160
+     - 175
+     - batch 376
+     - 486
+     - 3175
    * - Batch ``scan_out`` out
-     - batch 346
-     - 160
+     - batch 331
+     - 175
      - outside 356
-     - 516
-     - 3160
+     - 531
+     - 3175
 
 Every row sums to 862 ps. The partition delay is the port delay in that
 partition's SDC, launch plus top for an input and top plus capture for an

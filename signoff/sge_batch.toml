@@ -50,7 +50,7 @@ output_ns = [0.0, 0.557]
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.384]
+input_ns = [0.0, 0.399]
 output_ns = [0.0, 0.464]
 
 [[timing.port]]
@@ -73,8 +73,8 @@ input_ns = [0.0, 0.502]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.471]
-output_ns = [0.0, 0.516]
+input_ns = [0.0, 0.486]
+output_ns = [0.0, 0.531]
 
 [[timing.port]]
 name = "*"

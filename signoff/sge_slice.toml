@@ -44,19 +44,19 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [0.0, 0.506]
-output_ns = [0.0, 0.551]
+input_ns = [0.0, 0.531]
+output_ns = [0.0, 0.576]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.554]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.569]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.570]
 
 [[timing.port]]
 name = "ol_*"
@@ -67,7 +67,7 @@ output_ns = [0.0, 0.545]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.579]
+input_ns = [0.0, 0.594]
 
 [[timing.port]]
 name = "scan_*"
