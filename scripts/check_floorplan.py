@@ -19,6 +19,8 @@ EDGES = {
                + [("wr_", "east"), ("dsc_", "north"), ("cpl_", "north"), ("clk", "north"),
                   ("rst_n", "north"), ("scan_", "north")],
 }
+# Starting utilization that the requirements set for each partition, in percent
+REQUIRED_UTILIZATION = {"sge_slice": 52, "sge_batch": 53}
 UTILIZATION_BELOW = 1.5
 UTILIZATION_ABOVE = 6.0
 CHAINS = 8
@@ -252,7 +254,11 @@ def check_utilization(check, plan, design, masters):
     planned = 100 * (plan["cell_area"] + plan["macro_area"]) / core_area
     target = 100 * plan["utilization"]
     check.result("planned utilization", abs(planned - target) <= 0.5,
-                 f"{planned:.1f}% against the target {target:.0f}%")
+                 f"{planned:.1f}% against the floorplan's {target:.0f}%")
+    required = REQUIRED_UTILIZATION.get(plan["level"])
+    if required is not None:
+        check.result("required utilization", abs(planned - required) <= 0.5,
+                     f"{planned:.1f}% planned against the required {required}%")
 
     cells = macros = 0.0
     for name, component in design["components"].items():

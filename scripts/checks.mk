@@ -33,10 +33,11 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 
-CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top
-CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-targets
+CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top \
+  check-floorplan-partitions
+CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-targets case-floorplan
 
-.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
 .PHONY: check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
 
 # Run every check, each to its end
@@ -108,6 +109,17 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_$(CHECK_TOP)) --def $(CHECK_DEF_$(CHECK_TOP)) \
 	  --config flow/$(CHECK_TOP)/config.mk $(foreach partition,$(CHECK_PARTITIONS),--lef $(CHECK_LEF_$(partition)))
 
+# The floorplan check on each partition's legal placement: utilization against the floorplan and the
+# requirements, macros, pins and layers; a miss that signoff/pending lists is reported and does not fail
+check-floorplan-partitions:
+	status=0; \
+	for partition in $(CHECK_PARTITIONS); do \
+	  python3 scripts/check_floorplan.py --plan $(BUILD)/$$partition/flow/plan/plan.json \
+	    --def $(BUILD)/$$partition/flow/results/asap7/$$partition/base/3_5_place_dp.def \
+	    --config flow/$$partition/config.mk --pending signoff/pending || status=1; \
+	done; \
+	exit $$status
+
 # Bad inputs, each built from a good one, which each check must catch for the planted fault
 check-cases:
 	@status=0; \
@@ -140,6 +152,10 @@ case-reset: $(CHECK_SYNTH_sge_top) $(CHECK_CELL_MODELS)
 	$(call expect_failure,case-reset,unknown after reset: .*wr_valid,$(MAKE) --no-print-directory check-reset-netlist CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SYNTH_sge_top=$(CHECK_CASE_BUILD)/sge_top_batch_unreset.v)
 
 # Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
+# The batch unit's check without the pending list, which must fail on its listed utilization miss
+case-floorplan:
+	$(call expect_failure,case-floorplan,FAIL required utilization,python3 scripts/check_floorplan.py --plan $(BUILD)/sge_batch/flow/plan/plan.json --def $(BUILD)/sge_batch/flow/results/asap7/sge_batch/base/3_5_place_dp.def --config flow/sge_batch/config.mk)
+
 case-flat: $(CHECK_SDC_sge_slice)
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -e '/get_ports ol_grant\]/d' $< > $(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc
