@@ -188,3 +188,30 @@ layout-ci: layout-sge_slice-place-global
 	  --def $(call layout_results,sge_slice)/3_3_place_gp.def \
 	  --config $(LAYOUT_FLOW)/sge_slice/config.mk \
 	  --pending $(LAYOUT_ROOT)/signoff/pending
+
+# Layout pictures of the finished levels for the run records, drawn by OpenROAD's viewer without a display
+LAYOUT_PICTURE_TOOL ?= openroad
+LAYOUT_PICTURE_OUT ?= $(LAYOUT_ROOT)/runs
+LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+layout_picture_lefs_sge_slice = $(LAYOUT_KIT_LEF)/fakeram_256x64.lef $(LAYOUT_KIT_LEF)/fakeram7_64x256.lef
+layout_picture_lefs_sge_batch = $(LAYOUT_KIT_LEF)/fakeram_256x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_64x64.lef
+layout_picture_lefs_sge_top = $(foreach partition,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).lef)
+layout_picture_scale_sge_slice = 0.25
+layout_picture_scale_sge_batch = 0.25
+layout_picture_scale_sge_top = 0.5
+
+.PHONY: layout-pictures
+layout-pictures:
+	for level in $(LAYOUT_LEVELS); do \
+	  case $$level in \
+	    sge_slice) lefs="$(layout_picture_lefs_sge_slice)"; scale=$(layout_picture_scale_sge_slice) ;; \
+	    sge_batch) lefs="$(layout_picture_lefs_sge_batch)"; scale=$(layout_picture_scale_sge_batch) ;; \
+	    sge_top) lefs="$(layout_picture_lefs_sge_top)"; scale=$(layout_picture_scale_sge_top) ;; \
+	  esac; \
+	  QT_QPA_PLATFORM=offscreen PLATFORM_LEF_DIR=$(LAYOUT_KIT_LEF) PICTURE_LEFS="$$lefs" \
+	    PICTURE_DEF=$(LAYOUT_BUILD)/$$level/final/$$level.def PICTURE_RESOLUTION=$$scale \
+	    PICTURE_PNG=$(LAYOUT_PICTURE_OUT)/$${level}_layout.png \
+	    $(LAYOUT_PICTURE_TOOL) -gui -no_splash -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/$$level/picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT_BUILD)/$$level/picture.log; exit 1; }; \
+	  echo "picture: $(LAYOUT_PICTURE_OUT)/$${level}_layout.png"; \
+	done

@@ -1,4 +1,4 @@
-# Layout picture of the top
+# Layout picture of a level
 
 # Read the views and the final layout
 set platform $::env(PLATFORM_LEF_DIR)
