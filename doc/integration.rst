@@ -45,9 +45,10 @@ Clock
 
 ``clk`` is the single core clock, 1.125 GHz (889 ps) in functional mode and
 at most 100 MHz (10 ns) in scan shift. It enters on the north edge. The engine
-builds its own tree, and its Liberty view gives the insertion delay from the
-``clk`` pin to its registers (about 380 ps at the slow corner for the
-partitions' registers, an estimate until the first layout).
+builds its own tree. Flat timing of the routed engine (run 38, with extracted
+parasitics) puts the mean clock arrival at its registers 441 to 450 ps after
+the ``clk`` pin at SS and 252 to 262 ps at FF, depending on the level, with
+392 to 496 ps and 228 to 290 ps between the earliest and the latest register.
 
 The engine's port delays count from the mean clock arrival at its port
 registers, not from the ``clk`` pin (see `Constraints by mode`_). Balance your

@@ -781,7 +781,11 @@ arrive on M5 on the even tracks and the lower slice's lines drop from M7 to the
 odd tracks. No wire needs a jog wider than one track.
 
 Over a slice, one bus of 524 wires uses 24% of the 2,165 M7 tracks. The
-stacked power vias from M8 to the slices' M6 pins stand outside the bus ranges.
+stacked power vias from M9 to the partitions' M6 pins take M7 tracks that the
+bus wires cannot step round over a partition, so inside a bus range only the
+narrow stacking pairs keep their stacks, and the wide pairs' stacks are taken
+out (run 36). Between the die edge and the first partition, where a bus takes
+every M7 track, no stack is left.
 The east edge of the batch unit takes ``wr_*`` on every M4 track, 26.3 um of
 its 50.8 um core height. The slice's west pins sit more than 25 um above its
 south edge, so that in ``u_slice0`` they clear the keep-out.

@@ -76,7 +76,16 @@ own registers 13 to 18 ps after the partitions' mean arrival, and the budgets
 allow 10 ps for it. Every boundary with the top on one side then moves by that
 much from one top run to the next, and the boundaries with the least margin
 (``wq_ready``, ``scan_in``, ``wr_ready`` and the return streams, 7 to 30 ps)
-take turns to miss. Not done: an allowance of 20 ps in the budgets, which
-moves every partition port and needs both partitions rebuilt and signed off
-again, or a top tree balanced to the partitions' flat arrivals.
+take turns to miss.
+
+Runs 30 to 38
+-------------
+
+Two causes were found and fixed (see `the bus runs record
+<sge_top_bus_runs.rst>`_). The top's tree aimed at the partitions' views'
+clock tree path, 5 to 12 ps above their registers' mean arrival, and now aims
+at the mean that each view session records. The sign-off command's extraction
+puts up to 24 ps more on the top's M7 runs than the layout flow's, which the
+top's own runs do not see, so four routes now carry the measured difference.
+Flat timing of run 38 with the sign-off parasitics meets every budget.
 

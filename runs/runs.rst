@@ -291,19 +291,109 @@ Overflow is global-route overflow in tracks. Area is the die.
      - none
      - flat budget misses: ``u_slice1`` ``wq_ready`` -12 ps, ``u_batch``
        ``scan_in`` -3 ps
+   * - 30
+     - slice
+     - First clean ``make signoff`` (commit 65a7e84)
+     - GDS, SIGNOFF PASS
+     - +33.8 sign-off
+     - 0
+     - +5.5 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.40%
+   * - 31
+     - batch
+     - As run 30
+     - GDS, SIGNOFF PASS
+     - +10.6 sign-off
+     - 0
+     - +17.0 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.58%
+   * - 32
+     - top
+     - As run 30, the tree aimed at the partitions' recorded mean insertion
+     - GDS, SIGNOFF PASS
+     - +42.7 sign-off, +36.9 flat
+     - 0
+     - +8.2 sign-off, +8.9 flat
+     - 1 edge
+     - flat budget misses: ``u_slice3`` ``rr_*`` -10 ps, ``u_slice2``
+       ``rr_*`` -1 ps
+   * - 33
+     - slice
+     - Budgets with the measured route shares (commit dc9b98e)
+     - GDS, SIGNOFF PASS
+     - +40.6 sign-off
+     - 0
+     - +7.6 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.37%
+   * - 34
+     - batch
+     - As run 33
+     - GDS, SIGNOFF PASS
+     - +20.9 sign-off
+     - 0
+     - +18.1 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.66%
+   * - 35
+     - top
+     - Runs 33 and 34, grid of run 32 (trial)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 3,342 (failed)
+     - on ``rr2_data`` and ``rr3_data`` at the M9 straps
+   * - 36
+     - top
+     - No stacked vias in the bus runs (trial)
+     - GDS
+     - +50.0 sign-off timing only
+     - 0
+     - +12.0 sign-off timing only
+     - none
+     - IR 2.68% VDD, 2.64% VSS (over 2.2%)
+   * - 37
+     - top
+     - Narrow stacks under the wide straps in the bus runs (trial)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 3,342 (failed)
+     - same overflow as run 35
+   * - 38
+     - top
+     - Wide straps' stacks out of the bus runs (commit dc9b98e)
+     - GDS, SIGNOFF PASS
+     - +24.0 sign-off, +22.4 flat
+     - 0
+     - +11.9 sign-off, +9.9 flat
+     - 2 edges
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
+       every flat budget met
 
-Runs 28 and 29 are not the hand-off: they traded run 27's two flat budget
-misses of 2 and 3 ps for misses of 12 and 3 ps elsewhere, and the project keeps
-the scripts of runs 22, 24 and 27.
+Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
+and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 are the
+hand-off. They were built by ``make signoff`` from a clean build of commit
+dc9b98e, which gave ``SIGNOFF PASS`` at every level, and every own check passed
+(see `the bus runs record <sge_top_bus_runs.rst>`_ for runs 30 to 38). Runs 35
+to 37 and the trial build of runs 33, 34 and 38 ran in a scratch checkout, and
+the clean build reproduced the trial's layouts exactly (the same DEF files).
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
-every testbench run and both equivalence checks (see ``signoff/pending``).
+every testbench run and both equivalence checks.
 
-The sign-off excerpts of runs 22, 24 and 27 are in ``excerpts/``. The
-pictures ``sge_slice_layout.png``, ``sge_batch_layout.png`` and
-``sge_top_layout.png`` show the layouts of runs 24, 22 and 27. Records:
+The sign-off excerpts of runs 33, 34 and 38 are in ``excerpts/``, and flat
+timing of run 38 is in ``sge_top_flat_timing.txt``. The pictures
+``sge_slice_layout.png``, ``sge_batch_layout.png`` and ``sge_top_layout.png``
+show the layouts of runs 33, 34 and 38 (``make layout-pictures``). Records:
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's
-electrical check <sge_top_electrical.rst>`_ (runs 25 to 27).
+electrical check <sge_top_electrical.rst>`_ (runs 25 to 27) and `the clock aim,
+the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
+(runs 30 to 38).

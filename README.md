@@ -12,65 +12,70 @@ hardened partitions, and 21 SRAM macros.
 
 ## Status
 
-Every level passes the whole sign-off: `SIGNOFF PASS` for `sge_slice`
-(run 24), `sge_batch` (run 22) and `sge_top` (run 27), the top with the
-partitions' GDS merged and its levels check passed. Of the project's own
-checks (`make checks`), the scan shift, four-state reset, clock slew, SLVT,
-channel, keep-out and budget checks pass. Flat timing meets setup and hold in
-every mode at SS and FF, but two boundary budgets are missed by 2 and 3 ps, so
-the design is **not signed off** yet (see below and `signoff/pending`).
+`make signoff` from a clean build of commit dc9b98e rebuilt every level to
+GDS and gave `SIGNOFF PASS` for `sge_slice` (run 33), `sge_batch` (run 34)
+and `sge_top` (run 38), the top with the partitions' GDS merged and its levels
+check passed. Every project check of that run passed (`make checks`: port
+budgets, scan shift, four-state reset, flat timing with every boundary in its
+budget, clock slew, SLVT, channels, keep-out and the top's floorplan). The
+partitions' floorplan check, added to `make checks` after that run, was run on
+the same build and passes with one listed miss.
+
+One target of the requirements is missed and listed in `signoff/pending`, so
+the design is **not signed off** against every target: the batch unit starts
+at 48.9% utilization against 53%, after three recorded attempts at 53% failed
+global routing. Everything else in the table below is met.
 
 The RTL is frozen at commit b7da950, and the outlines are fixed from its
 synthesis: slice 138.456 x 115.830 um, batch unit 204.876 x 48.060 um, die
 327.168 x 320.064 um (design specification, RTL freeze). The figures below
-come from runs of the layout scripts and RTL of commit 97f082c, listed in
-`runs/runs.rst` with sign-off excerpts in `runs/excerpts/`. The commits after
-it set the top's sign-off settings to those runs' figures and change only
-documents and CI.
+come from the `make signoff` run of commit dc9b98e, listed in
+`runs/runs.rst` with sign-off excerpts in `runs/excerpts/` and flat timing in
+`runs/sge_top_flat_timing.txt`. The commits after it change only documents,
+the picture target and the partitions' floorplan check.
 
-Open or not done:
+Open, unchecked or weak:
 
-- The batch unit starts at 49% utilization against the 53% target, after
-  three recorded attempts at 53% failed global routing (`runs/`).
-- Flat timing: the return streams to the upper slices take 198 ps of the
-  top's share against the 195 ps that the budgets carry, so `u_slice2` and
-  `u_slice3` miss their `rr_*` budgets by 3 and 2 ps at SS, in both modes.
-  The flat paths themselves have 80 ps of setup slack. The cause is the clock
-  balance: flat timing puts the top's registers 13 to 18 ps after the
-  partitions', against the 10 ps that the budgets allow, so the boundaries
-  with the least margin take turns to miss between top runs (runs 28 and 29
-  tried and were not kept; see `runs/budgets_flat.rst`).
+- The batch unit's starting utilization, as above.
 - The top's DRC ran on 218 of the die's 1,089 windows, as the sign-off
   command samples them at this size; the other windows were not checked.
-- `make signoff` from a clean checkout was not run end to end. Each level
-  was rebuilt by the flow from the committed scripts and signed off in turn,
-  and CI ran in a clean clone with an empty HOME.
-- The layout flow decides which stages to redo from file dates, not from
-  their contents. A partition's rebuilt GDS differs from the signed-off one
-  in its time stamp alone, which the sign-off's levels check sees as a new
-  file.
 - The IR figure of the top rests on the bump map that the specification
-  assumes, and the SRAM power on typical-only views (estimates).
+  assumes, and the SRAM power on typical-only views (estimates). The top's
+  IR margin is 0.18%.
+- Flat timing leaves 4 ps on the slices' `wq_ready` budget and 9 ps on the
+  batch unit's `wr_ready`; the top's share of a boundary moves by about 10 ps
+  between top runs.
+- The partitions record their clock insertion with the layout flow's
+  parasitics. With the sign-off parasitics the slices' registers sit up to
+  4 ps after the top's at SS and up to 9 ps at FF, inside the 10 ps that the
+  budgets allow.
+- The top's global routing ends with two edges over capacity on the M7 buses,
+  which detailed routing clears; it failed outright before the supply grid was
+  thinned in the bus runs (`runs/sge_top_bus_runs.rst`).
+- A partition rebuilt from scratch gives a GDS that differs from the
+  signed-off one in its time stamp, so the top's levels check needs the
+  partition signed off again. The flow redoes a stage only when the content
+  of its inputs changes, so this happens only after a clean build.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +36.2 ps, batch +5.6 ps, top +37.6 ps, flat +46.4 ps | sign-off, runs 24, 22, 27; flat timing |
-| Hold at SS and FF | slack >= 0 | slice +3.7 ps, batch +17.2 ps, top +10.5 ps, flat +8.9 ps | sign-off, runs 24, 22, 27; flat timing |
-| Boundary budgets, flat | each path within its budget | every boundary but the upper slices' `rr_*` (-3 and -2 ps); listing in `runs/sge_top_flat_timing.txt` | `make checks`, flat timing |
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.6 ps, batch +20.9 ps, top +24.0 ps, flat +22.4 ps | sign-off, runs 33, 34, 38; flat timing |
+| Hold at SS and FF | slack >= 0 | slice +7.6 ps, batch +18.1 ps, top +11.9 ps, flat +9.9 ps | sign-off, runs 33, 34, 38; flat timing |
+| Boundary budgets, flat | each path within its budget | every boundary met, least margin 4 ps (`u_slice1` `wq_ready`); listing in `runs/sge_top_flat_timing.txt` | `make checks`, flat timing |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
 | Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
-| Cells, slice (estimate) | ~23,000 | 25,002 (synthesis, `OPEN_BATCHES` = 2) | synthesis of the frozen RTL |
-| Cells, batch unit (estimate) | ~18,000 | 11,805 | synthesis |
-| Cells, top's own (estimate) | ~12,000 | 2,675 | synthesis |
-| Cells, engine (estimate) | ~122,000 | 114,488 (4 x 25,002 + 11,805 + 2,675) | synthesis |
+| Cells, slice (estimate) | ~23,000 | 24,969 (synthesis, `OPEN_BATCHES` = 2) | synthesis of the frozen RTL |
+| Cells, batch unit (estimate) | ~18,000 | 11,775 | synthesis |
+| Cells, top's own (estimate) | ~12,000 | 2,673 | synthesis |
+| Cells, engine (estimate) | ~122,000 | 114,324 (4 x 24,969 + 11,775 + 2,673) | synthesis |
 | SRAM macros | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 24 and 22 |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 27 |
-| SLVT share | <= 25% per level | slice 1.2%, batch 13.5%, top 1.6% | own target check, final netlists |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.37%, batch 0.59%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 33 and 34 |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 38 |
+| SLVT share | <= 25% per level | slice 0.8%, batch 17.3%, top 1.3% | own target check, final netlists |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.37%, batch 0.66%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off |
 | Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check |
 | DRC | none | slice 0, batch 0, top 0 (218 of 1,089 windows) | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% at every level | sign-off coverage |
@@ -91,7 +96,8 @@ and GNU make run the rest.
 | `make flow` | Runs every level to GDS and writes the partition views |
 | `make handoff` | Collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
-| `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out) |
+| `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
+| `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
 | `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
 
 `build/` holds every result. The flow reads only committed files, so a clean
