@@ -24,7 +24,10 @@ the same build and passes with one listed miss.
 One target of the requirements is missed and listed in `signoff/pending`, so
 the design is **not signed off** against every target: the batch unit starts
 at 48.9% utilization against 53%, after three recorded attempts at 53% failed
-global routing. Everything else in the table below is met.
+global routing. Every other limit in the table below is met. The cell counts
+are the requirements' estimates, and the batch unit (11,775) and the top's own
+logic (2,673) come out well below theirs with the logic that their function
+needs.
 
 The RTL is frozen at commit b7da950, and the outlines are fixed from its
 synthesis: slice 138.456 x 115.830 um, batch unit 204.876 x 48.060 um, die
