@@ -382,8 +382,8 @@ dc9b98e, which gave ``SIGNOFF PASS`` at every level, and every own check passed
 (see `the bus runs record <sge_top_bus_runs.rst>`_ for runs 30 to 38). Runs 35
 to 37 and the trial build of runs 33, 34 and 38 ran in a scratch checkout, and
 the clean build reproduced the trial's layouts exactly (the same DEF files).
-Two more DRC draws of run 38 (``--only drc --seed 2`` and ``--seed 3``, 218
-windows each) passed.
+Two more DRC draws of each level (``--only drc --seed 2`` and ``--seed 3``: 36
+windows each of runs 33 and 34, 218 of run 38) passed.
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails

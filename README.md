@@ -40,10 +40,11 @@ the picture target and the partitions' floorplan check.
 Open, unchecked or weak:
 
 - The batch unit's starting utilization, as above.
-- The top's DRC ran on 218 of the die's 1,089 windows, as the sign-off
-  command samples them at this size. Two more draws of 218 windows on the same
-  layout (`--only drc --seed 2` and `--seed 3`) passed too; how far the draws
-  overlap was not counted, and the windows outside them were not checked.
+- DRC ran on a sample of windows, as the sign-off command draws them: 36 of
+  168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top.
+  Two more draws on each layout (`--only drc --seed 2` and `--seed 3`) passed
+  too; how far the draws overlap was not counted, and the windows outside them
+  were not checked.
 - The IR figure of the top rests on the bump map that the specification
   assumes, and the SRAM power on typical-only views (estimates). The top's
   IR margin is 0.18%.
