@@ -149,6 +149,7 @@ layout-$(1)-final: layout-$(1)-route
 	mkdir -p $(LAYOUT_BUILD)/$(1)/final
 	cp $(call layout_results,$(1))/6_final.def $(LAYOUT_BUILD)/$(1)/final/$(1).def
 	cp $(call layout_results,$(1))/6_final.gds $(LAYOUT_BUILD)/$(1)/final/$(1).gds
+	python3 $(LAYOUT_FLOW)/gds_dates.py $(LAYOUT_BUILD)/$(1)/final/$(1).gds
 	cp $(call layout_results,$(1))/6_final.v $(LAYOUT_BUILD)/$(1)/final/$(1).v
 	$(if $(filter $(1),$(LAYOUT_PARTITIONS)),cp $(call layout_results,$(1))/6_final.spef $(LAYOUT_BUILD)/$(1)/final/$(1).spef)
 
