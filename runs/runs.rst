@@ -374,6 +374,15 @@ Overflow is global-route overflow in tracks. Area is the die.
      - 2 edges
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
        every flat budget met
+   * - 39
+     - batch
+     - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`_)
+     - global route
+     - -22.3 flow (placed)
+     - -59
+     - not read
+     - 41,817 (failed)
+     - none, 204.9 x 44.6
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 are the
