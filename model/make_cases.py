@@ -55,6 +55,7 @@ KNOB_CREDIT_GAP = 14
 RESET_MINIMUM = 5
 CREDIT_GAP = 64
 DENSE_RUNS = 32
+STAGING_LINES = 64
 
 FIGURE_NONE = 0
 FIGURE_THROUGHPUT = 1
@@ -594,6 +595,38 @@ def backpressure():
         case.wait(80)
         case.fill(1, 31 * FILL_MASKS, random_masks(rng))
         case.barrier()
+
+    # Fill every entry of the staging buffer behind a stalled write port, once with each entry at the head.
+    # Slice 0 sends 62 dense lines of slot 1, the first of which waits in the write register. Every slice then
+    # holds 10 elements for the close of slot 0, whose last merged line and flush line take the last two entries.
+    # The head is a line of slot 1 and the newest line one of slot 0, so a head entry that changes while the
+    # buffer is full sends its line to the wrong batch. A round stages 65 lines, which moves the head on by one.
+    case.barrier()
+    for index in range(SLICES):
+        case.fill(index, 15 * FILL_MASKS, [mask_with(rng, 10) for _ in range(FILL_MASKS)])
+    case.base(batch)
+    case.open(1, batch)
+    batch += 1
+    case.base(batch)
+    for round_index in range(STAGING_LINES):
+        case.open(0, batch)
+        for index in range(SLICES):
+            case.gather(index, 0, 15 * FILL_MASKS + round_index % FILL_MASKS, 0)
+        case.barrier()
+        case.knob(KNOB_WRITE_STALL, 1000)
+        case.gather(0, 1, 256, STAGING_LINES - 3)
+        case.close(0)
+        case.wait(300)
+        case.knob(KNOB_WRITE_STALL, 0)
+        case.barrier(idle=10)
+
+        # Stage one line behind a line in the write register
+        case.knob(KNOB_WRITE_STALL, 1000)
+        case.gather(0, 1, 256, 1)
+        case.wait(40)
+        case.knob(KNOB_WRITE_STALL, 0)
+        case.barrier(idle=10)
+    case.close(1)
     case.end()
     return case
 
