@@ -1,0 +1,205 @@
+Dammam-SGE testbench guide
+==========================
+
+The testbench (``tb/sge_tb.sv``) drives ``sge_top`` at its ports only. It
+models the DRAM controller's four return streams, the descriptor source, and
+the write and completion sinks, each with its own backpressure. What it sends
+and what it expects come from case files in ``tests/cases/``, which the
+Python reference model writes (``model/make_cases.py``). Every run is
+self-checking and ends with ``BENCH PASS`` or a ``BENCH FAIL`` line that gives
+the cycle, the program step and the state of every stream.
+
+The same bench signs off all three levels. The sign-off command builds it
+once for each level and runs it with the partition under test in place
+(``u_slice0`` to ``u_slice3`` or ``u_batch``), so every level is judged at
+the engine's ports.
+
+Checks
+------
+
+The bench holds the engine to the Dammam-SGE interface specification with
+the order freedom that it grants. Every run applies these checks:
+
+- Each write falls in the area of a batch opened in the current reset epoch,
+  no line address is written twice, and none is written after its batch's
+  close completion.
+- At each close completion the record equals the model's. Each full line of
+  the batch is the next full line of some slice, the slices in any order.
+  The tail holds each slice's remaining elements together and in order, the
+  slices in any order, then zero elements up to the recorded pad.
+- Descriptor error and slice error records match the expected ones, in any
+  order against close records.
+- A stream gets no credit beyond the lines dispatched to it and never holds
+  more than 64, and no credit is left unused at the end.
+- ``wr_valid``, ``wr_addr``, ``wr_data``, ``cpl_valid`` and ``cpl_data`` hold
+  while the sink is not ready.
+- From 4 cycles after ``rst_n`` falls until 4 cycles after it rises,
+  ``rr_credit``, ``wr_valid``, ``cpl_valid`` and ``dsc_ready`` are low, and
+  none of them is unknown once the first reset has acted. A descriptor offered
+  as ``rst_n`` rises is taken exactly 5 cycles later.
+- No write, completion or credit follows the last expected completion in a
+  64-cycle drain.
+
+A run also fails at its case's cycle limit and after 4,000 cycles without a
+line, credit, write or completion.
+
+Running the bench
+-----------------
+
+Run the bench through the sign-off command, one level at a time, for example:
+
+.. code-block:: shell
+
+   signoff run signoff/sge_top.toml --only bench
+   signoff run signoff/sge_slice.toml --only bench,coverage,mutants
+
+``make bench`` runs the first of these with the lock and design checks.
+The twelve runs take about 3.3 s of simulation together, 2.8 s of it in the
+reuse run, and the build takes about 15 s. The sign-off command accepts at
+most twelve runs and the bench uses all of them, so a new test must go into
+an existing run's case.
+
+After you change ``model/make_cases.py`` or the model, regenerate the case
+files and run the model's self-test with ``make cases``. The self-test fails if
+a committed case file differs from the one the generator writes.
+
+Runs
+----
+
+A run is named by its plusargs. The ``+seed`` argument changes only the
+bench's own random choices (credit delays, ready and send decisions, and
+descriptor gaps), not the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - Sustained throughput with both slots open and four of sixteen
+       elements selected in every line, with refills of groups that the
+       gathers two steps later read. It must measure 4.0 lines in a cycle,
+       and its window gives the activity for power.
+   * - ``test=latency``
+     - One fully selected line at a time on each slice, through an empty
+       engine. The latency must stay within 15 cycles (11 expected).
+   * - ``test=uneven``
+     - Stream 0 fully selected and the others not at all, with the rate
+       recorded. Four dense streams then share the write port, and a stream
+       that is owed credits must get one within 64 cycles.
+   * - ``test=clustered``
+     - Every element of the first 32 lines in each 128 selected, with the
+       rate recorded.
+   * - ``test=reuse``
+     - Closes while a slice still has most of its lines queued, a slot
+       reused at once, a batch reopened in another slot, repeated closes
+       with partial lines, and one batch carried past 2\ :sup:`22` elements
+       across a reopen, with its record's line count wrapping.
+   * - ``test=backpressure``
+     - Back-to-back closes under a write port ready 30% of the time, a slice
+       FIFO filled behind a stalled port, a full work queue, closes with the
+       completion port held, closes whose only line holds 1 to 16 elements,
+       and 64 rounds that fill every entry of the staging buffer, each entry
+       once at the head.
+   * - ``test=errors``
+     - Every descriptor error code and their precedence, discarded fills
+       and gathers, wrong tags in gathers and fills, and lines without a
+       credit, with traffic going on around them.
+   * - ``test=refill``
+     - Refills of a group that the kept mask word or a running gather
+       reads, restarts at tags 0 and 2, and tags that wrap past 1023.
+   * - ``test=reset``
+     - Resets of 5 and 6 cycles with lines in every pipeline stage, in
+       mid-traffic with elements held in every slot, while idle with work
+       offered at once, and while completions or writes wait at their ports.
+   * - ``test=reset_sweep``
+     - 28 resets of 5 to 7 cycles, started 0 to 7 cycles after a descriptor,
+       a line or a write and 0 to 3 after a completion, then an epoch that
+       must complete.
+   * - ``test=random,seed=1``
+     - A random mix of every descriptor kind, errors, wrong tags, lines
+       without a credit and one reset in mid-traffic, under random
+       backpressure.
+   * - ``test=random,seed=2``
+     - The same case with other credit delays, ready levels and gaps.
+
+Mutant survivors
+----------------
+
+The mutants check of the sign-off command (default draw) left the survivors
+below before the staging buffer rounds were added to the backpressure run.
+Each is answered with the run that now catches it, or with the reason that
+no legal input sequence can show it at the engine's ports. The minimum reset
+length is the one in the Dammam-SGE interface specification, Reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level
+     - Mutant
+     - Answer
+   * - ``sge_slice``
+     - 14 (all): rtl/sge_slice_pack.sv:174: u_pack.pack_valid stuck at 1 in
+       'pack_valid && pack_slot == SLOT_BITS'(s)', in the logic of
+       u_pack.slot_residual
+     - No test. The pack registers load without a valid line only while the
+       reset is low, and after four reset cycles they hold a residual of 0,
+       which the mutant then writes. It shows only after a reset of 3 cycles
+       or less, below the minimum of 5.
+   * - ``sge_slice``
+     - 24 (all): rtl/sge_slice_output.sv:191: u_output.second_valid stuck at
+       1 in 'second_valid || incoming', in the logic of u_output.out_load
+     - No test. The output registers reload when a grant takes the last line,
+       so ``ol_data``, ``ol_slot``, ``ol_count`` and ``ol_last`` change while
+       ``ol_valid`` is low. The specification leaves them free then, and the
+       batch unit reads them only with ``ol_valid`` or in a granted cycle.
+   * - ``sge_slice``
+     - 92 (control): rtl/sge_slice_mask.sv:113:
+       u_pack.g_slot[0].u_partial_gate.rst_n stuck at 1 in 'if (!rst_n)
+       begin', in the logic of u_mask.kept_valid
+     - No test. The kept mask word stays valid across a reset, but every fill
+       clears it, so it can only supply masks that have not been filled since
+       the reset. The Dammam-SGE interface specification, Descriptors, gives
+       those no defined value.
+   * - ``sge_batch``
+     - 107 (control): rtl/sge_batch_stage.sv:134: u_stage.file_write stuck at
+       1 in 'file_write & (write_pointer_q == 6'(entry))', in the logic of
+       u_stage.g_side[57].u_side_gate.en
+     - Caught by ``test=backpressure``. While the buffer is full the entry at
+       the write pointer is the head, and its rewritten slot sends a line to
+       the other batch, which fails the close record.
+   * - ``sge_top``
+     - 8 (all): rtl/sge_slice_pack.sv:88: u_slice1.reset_n stuck at 1 in
+       'pack_valid <= 1'b0;', in the logic of u_slice1.u_pack.pack_valid
+     - No test. The second reset cycle clears the bit from the stage before
+       it, and every register it feeds is in reset too. It shows only after a
+       reset of a single cycle.
+   * - ``sge_top``
+     - 25 (all): rtl/sge_slice_credit.sv:187: u_slice0.u_credit.credit_load
+       stuck at 1 as the condition of 'if (credit_load) begin', in the logic
+       of u_slice0.u_credit.credit_kind
+     - No test. While an item is being credited the kind is read again from
+       its own queue entry, which the ``wq_ready`` handshake never lets the
+       top overwrite. While no item is being credited the kind is not used.
+   * - ``sge_top``
+     - 29 (all): rtl/sge_slice_pack.sv:211: u_slice2.u_pack.u_emit_gate.en
+       stuck at 1
+     - No test. Slice 2's emit registers then load in every cycle, but the
+       output stage reads them only while their valid bit is high.
+   * - ``sge_top``
+     - 31 (all): rtl/sge_slice_output.sv:169: u_slice0.u_output.hold_slot[1]
+       stuck at 0 (Yosys's $dff, pin Q, bit 1 of 2)
+     - No test. With ``OPEN_BATCHES`` at 2, every line that a slice emits
+       belongs to slot 0 or 1, because a gather or close that names slot 2 or
+       3 is discarded with error 2. The bit can only be 1 with
+       ``OPEN_BATCHES`` at 3.
+
+To repeat one mutant's run, give the level's mutants check its own output
+folder and run the ``.cmd`` file beside the mutant's log:
+
+.. code-block:: shell
+
+   signoff run signoff/sge_batch.toml --only bench,mutants --out build/signoff/batch-mutants
+   sh build/signoff/batch-mutants/mutants/runs/107.log.cmd

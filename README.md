@@ -119,6 +119,6 @@ checkout rebuilds everything.
 | `flow/` | Floorplan, pin plan, power grid, scan, clock-tree and routing scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and limits by level, and the pending list |
-| `doc/` | Design specification, interface specification, design review, integration notes |
+| `doc/` | Design specification, interface specification, design review, integration notes, testbench guide |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
