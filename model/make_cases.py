@@ -561,9 +561,10 @@ def backpressure():
     for slot in range(2, OPEN_BATCHES):
         case.close(slot)
 
-    # Close behind a full staging buffer, so that the four last lines are granted one at a time as writes drain.
-    # Slice 0's dense lines keep the buffer full until its own last line joins the three that wait. Every slice
-    # holds 12 elements, so the second to fourth last lines each complete a merged line that needs an entry.
+    # Close behind a staging buffer at its grant limit, so that the four last lines are granted one at a time as
+    # writes drain. Slice 0's dense lines hold the buffer at 63 lines until its own last line joins the three that
+    # wait. Every slice holds 12 elements, so the second to fourth last lines each complete a merged line that needs
+    # an entry.
     case.barrier()
     for index in range(SLICES):
         case.fill(index, 14 * FILL_MASKS, [mask_with(rng, number % ELEMENTS) for number in range(FILL_MASKS)])
