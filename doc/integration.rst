@@ -45,7 +45,7 @@ Clock
 
 ``clk`` is the single core clock, 1.125 GHz (889 ps) in functional mode and
 at most 100 MHz (10 ns) in scan shift. It enters on the north edge. The engine
-builds its own tree. Flat timing of the routed engine (run 38, with extracted
+builds its own tree. Flat timing of the routed engine (run 42, with extracted
 parasitics) puts the mean clock arrival at its registers 441 to 450 ps after
 the ``clk`` pin at SS and 252 to 262 ps at FF, depending on the level, with
 392 to 496 ps and 228 to 290 ps between the earliest and the latest register.

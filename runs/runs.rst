@@ -5,7 +5,9 @@ Each row is a layout run that decided something, failed ones included. Slack
 is the worst setup slack at SS and hold at FF. Figures marked *flow* are the
 layout flow's own report with typical-only SRAM views; figures marked
 *sign-off* come from the ``signoff`` command's whole run on that layout.
-Overflow is global-route overflow in tracks. Area is the die.
+Overflow is what global routing leaves beyond the free tracks, in tracks or
+gcell edges. Edges over the router's derated capacity that still have free
+tracks are not counted. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -383,25 +385,68 @@ Overflow is global-route overflow in tracks. Area is the die.
      - not read
      - 41,817 (failed)
      - none, 204.9 x 44.6
+   * - 40
+     - slice
+     - ``make signoff`` of commit c0817a1: final GDS without dates, longer
+       backpressure run
+     - GDS, SIGNOFF PASS
+     - +40.6 sign-off
+     - 0
+     - +7.6 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.37%
+   * - 41
+     - batch
+     - As run 40
+     - GDS, SIGNOFF PASS
+     - +20.9 sign-off
+     - 0
+     - +18.1 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.66%
+   * - 42
+     - top
+     - As run 40
+     - GDS, SIGNOFF PASS
+     - +24.0 sign-off, +22.4 flat
+     - 0
+     - +11.9 sign-off, +9.9 flat
+     - 2 edges
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
+       every flat budget met
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
-and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 are the
-hand-off. They were built by ``make signoff`` from a clean build of commit
-dc9b98e, which gave ``SIGNOFF PASS`` at every level, and every own check passed
-(see `the bus runs record <sge_top_bus_runs.rst>`_ for runs 30 to 38). Runs 35
-to 37 and the trial build of runs 33, 34 and 38 ran in a scratch checkout, and
-the clean build reproduced the trial's layouts exactly (the same DEF files).
-Two more DRC draws of each level (``--only drc --seed 2`` and ``--seed 3``: 36
-windows each of runs 33 and 34, 218 of run 38) passed.
+and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
+``make signoff`` from a clean build of commit dc9b98e, which gave ``SIGNOFF
+PASS`` at every level, and every own check passed (see `the bus runs record
+<sge_top_bus_runs.rst>`_ for runs 30 to 38). Runs 35 to 37 and the trial build
+of runs 33, 34 and 38 ran in a scratch checkout, and the clean build
+reproduced the trial's layouts exactly (the same DEF files). Two more DRC
+draws of each level (``--only drc --seed 2`` and ``--seed 3``: 36 windows
+each of runs 33 and 34, 218 of run 38) passed.
+
+Runs 40 to 42 are the hand-off. They were built by ``make signoff`` from a
+clean build of commit c0817a1, which adds two changes to run 38's: the final
+GDS of every level is written without dates, and the testbench's
+backpressure run fills every staging entry (it now catches batch mutant 107,
+see the testbench guide, Mutant survivors). Every level gave ``SIGNOFF PASS``
+with the same figures as runs 33, 34 and 38, down to wire length and power,
+and the record check compared them with ``signoff.csv`` and passed. The
+layout pictures drawn from them are the same files byte for byte. Every own
+check passed, with the batch unit's utilization as the listed miss, and flat
+timing gave the same listing. The batch unit rebuilt alone in a scratch
+checkout from the same netlist gave the same GDS, DEF, netlist and SPEF
+(SHA-256), so a rebuilt partition no longer differs from the signed-off one.
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
 every testbench run and both equivalence checks.
 
-The sign-off excerpts of runs 33, 34 and 38 are in ``excerpts/``, and flat
-timing of run 38 is in ``sge_top_flat_timing.txt``. The pictures
+The sign-off excerpts of runs 40, 41 and 42 are in ``excerpts/``, and flat
+timing of run 42 is in ``sge_top_flat_timing.txt``. The pictures
 ``sge_slice_layout.png``, ``sge_batch_layout.png`` and ``sge_top_layout.png``
-show the layouts of runs 33, 34 and 38 (``make layout-pictures``). Records:
+show the layouts of runs 40, 41 and 42, which are those of runs 33, 34 and 38
+(``make layout-pictures``). Records:
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's

@@ -46,6 +46,10 @@ and the write port cross on M6:
      - -5.6
      - -22.3
 
+The overflow figures are the router's last pass before its repair of single
+nets. In run 34 that repair then cleared the two short edges, and every edge
+left above the derated capacity had free tracks. Run 39 stopped before it.
+
 The cause is the one that the third attempt's record gives: the horizontal
 layers left beside and over the files cannot carry the nets that cross the
 east half of the unit, and the frozen netlist crosses there with as many.

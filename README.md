@@ -12,39 +12,42 @@ hardened partitions, and 21 SRAM macros.
 
 ## Status
 
-`make signoff` from a clean build of commit dc9b98e rebuilt every level to
-GDS and gave `SIGNOFF PASS` for `sge_slice` (run 33), `sge_batch` (run 34)
-and `sge_top` (run 38), the top with the partitions' GDS merged and its levels
+`make signoff` from a clean build of commit c0817a1 rebuilt every level to
+GDS and gave `SIGNOFF PASS` for `sge_slice` (run 40), `sge_batch` (run 41)
+and `sge_top` (run 42), the top with the partitions' GDS merged and its levels
 check passed. Every project check of that run passed (`make checks`: port
 budgets, scan shift, four-state reset, flat timing with every boundary in its
-budget, clock slew, SLVT, channels, keep-out and the top's floorplan). The
-partitions' floorplan check, added to `make checks` after that run, was run on
-the same build and passes with one listed miss.
+budget, clock slew, SLVT, channels, keep-out and the floorplan of every
+level), with the one listed miss below. The run repeated the figures of the
+earlier clean build of commit dc9b98e (runs 33, 34 and 38) exactly. The
+batch unit rebuilt alone in a scratch checkout gave the same GDS, DEF,
+netlist and SPEF as the signed-off one, so the top's levels check accepts a
+rebuilt partition.
 
 One target of the requirements is missed and listed in `signoff/pending`, so
 the design is **not signed off** against every target: the batch unit starts
-at 48.9% utilization against 53%, after three recorded attempts at 53% failed
-global routing. Every other limit in the table below is met. The cell counts
-are the requirements' estimates, and the batch unit (11,775) and the top's own
-logic (2,673) come out well below theirs with the logic that their function
-needs.
+at 48.9% utilization against 53%. Three recorded attempts at 53% failed
+global routing, and so did the frozen netlist at 53% (run 39, 41,817 tracks
+over). Every other limit in the table below is met. The cell counts are the
+requirements' estimates, and the batch unit (11,775) and the top's own logic
+(2,673) come out well below theirs with the logic that their function needs.
 
 The RTL is frozen at commit b7da950, and the outlines are fixed from its
 synthesis: slice 138.456 x 115.830 um, batch unit 204.876 x 48.060 um, die
 327.168 x 320.064 um (design specification, RTL freeze). The figures below
-come from the `make signoff` run of commit dc9b98e, listed in
+come from the `make signoff` run of commit c0817a1, listed in
 `runs/runs.rst` with sign-off excerpts in `runs/excerpts/` and flat timing in
-`runs/sge_top_flat_timing.txt`. The commits after it change only documents,
-the picture target and the partitions' floorplan check.
+`runs/sge_top_flat_timing.txt`.
 
 Open, unchecked or weak:
 
 - The batch unit's starting utilization, as above.
 - DRC ran on a sample of windows, as the sign-off command draws them: 36 of
   168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top.
-  Two more draws on each layout (`--only drc --seed 2` and `--seed 3`) passed
-  too; how far the draws overlap was not counted, and the windows outside them
-  were not checked.
+  Two more draws on each layout (`--only drc --seed 2` and `--seed 3`, on
+  runs 33, 34 and 38, whose figures runs 40 to 42 repeat) passed too. How far
+  the draws overlap was not counted, and the windows outside them were not
+  checked.
 - The IR figure of the top rests on the bump map that the specification
   assumes, and the SRAM power on typical-only views (estimates). The top's
   IR margin is 0.18%.
@@ -58,17 +61,20 @@ Open, unchecked or weak:
 - The top's global routing ends with two edges over capacity on the M7 buses,
   which detailed routing clears; it failed outright before the supply grid was
   thinned in the bus runs (`runs/sge_top_bus_runs.rst`).
-- A partition rebuilt from scratch gives a GDS that differs from the
-  signed-off one in its time stamp, so the top's levels check needs the
-  partition signed off again. The flow redoes a stage only when the content
-  of its inputs changes, so this happens only after a clean build.
+- Seven mutants survive the sign-off command's default draws (slice 3, top
+  4). None can be shown at the engine's ports by inputs that the
+  specification allows: two need a reset shorter than its minimum, and the
+  rest change only values that no output uses or that the specification
+  leaves free (testbench guide, Mutant survivors). One of them exists
+  because the slot fields keep two bits with two open batches, so bit 1 of
+  every slot is always 0.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.6 ps, batch +20.9 ps, top +24.0 ps, flat +22.4 ps | sign-off, runs 33, 34, 38; flat timing |
-| Hold at SS and FF | slack >= 0 | slice +7.6 ps, batch +18.1 ps, top +11.9 ps, flat +9.9 ps | sign-off, runs 33, 34, 38; flat timing |
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.6 ps, batch +20.9 ps, top +24.0 ps, flat +22.4 ps | sign-off, runs 40, 41, 42; flat timing |
+| Hold at SS and FF | slack >= 0 | slice +7.6 ps, batch +18.1 ps, top +11.9 ps, flat +9.9 ps | sign-off, runs 40, 41, 42; flat timing |
 | Boundary budgets, flat | each path within its budget | every boundary met, least margin 4 ps (`u_slice1` `wq_ready`); listing in `runs/sge_top_flat_timing.txt` | `make checks`, flat timing |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
@@ -78,14 +84,14 @@ Open, unchecked or weak:
 | Cells, top's own (estimate) | ~12,000 | 2,673 | synthesis |
 | Cells, engine (estimate) | ~122,000 | 114,324 (4 x 24,969 + 11,775 + 2,673) | synthesis |
 | SRAM macros | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 33 and 34 |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 38 |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 40 and 41 |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 42 |
 | SLVT share | <= 25% per level | slice 0.8%, batch 17.3%, top 1.3% | own target check, final netlists |
 | Static IR drop | 0.8% per partition, 2.2% top | slice 0.37%, batch 0.66%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off |
 | Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check |
 | DRC | none | slice 0, batch 0, top 0 (218 of 1,089 windows) | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% at every level | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 95% | sign-off mutants |
+| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off mutants |
 
 ## Using the repository
 
