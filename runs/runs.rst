@@ -437,6 +437,8 @@ check passed, with the batch unit's utilization as the listed miss, and flat
 timing gave the same listing. The batch unit rebuilt alone in a scratch
 checkout from the same netlist gave the same GDS, DEF, netlist and SPEF
 (SHA-256), so a rebuilt partition no longer differs from the signed-off one.
+Two more DRC draws of each level (``--only drc --seed 4`` and ``--seed 5``:
+36 windows each of runs 40 and 41, 218 of run 42) passed.
 
 Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails

@@ -44,10 +44,10 @@ Open, unchecked or weak:
 - The batch unit's starting utilization, as above.
 - DRC ran on a sample of windows, as the sign-off command draws them: 36 of
   168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top.
-  Two more draws on each layout (`--only drc --seed 2` and `--seed 3`, on
-  runs 33, 34 and 38, whose figures runs 40 to 42 repeat) passed too. How far
-  the draws overlap was not counted, and the windows outside them were not
-  checked.
+  Four more draws on each layout passed too (`--only drc --seed 2` and
+  `--seed 3` on runs 33, 34 and 38, whose figures runs 40 to 42 repeat, and
+  `--seed 4` and `--seed 5` on runs 40 to 42). How far the draws overlap was
+  not counted, and the windows outside them were not checked.
 - The IR figure of the top rests on the bump map that the specification
   assumes, and the SRAM power on typical-only views (estimates). The top's
   IR margin is 0.18%.
