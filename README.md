@@ -37,7 +37,8 @@ synthesis: slice 138.456 x 115.830 um, batch unit 204.876 x 48.060 um, die
 327.168 x 320.064 um (design specification, RTL freeze). The figures below
 come from the `make signoff` run of commit c0817a1, listed in
 `runs/runs.rst` with sign-off excerpts in `runs/excerpts/` and flat timing in
-`runs/sge_top_flat_timing.txt`.
+`runs/sge_top_flat_timing.txt`. The commits after it change only the README
+and the run records.
 
 Open, unchecked or weak:
 
