@@ -8,7 +8,7 @@ SIGNOFF = signoff
 SIGNOFF_FLAGS =
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth place flow early eqcheck bench signoff ci clean
+.PHONY: all synth place flow early equivalence bench signoff ci clean
 .SECONDEXPANSION:
 
 all: synth
@@ -50,10 +50,10 @@ flow-%: layout-%-final
 	@true
 
 # Equivalence of the placed netlist, or of NETLIST, with the RTL
-eqcheck: eqcheck-$(MAIN_PARTITION)
+equivalence: equivalence-$(MAIN_PARTITION)
 
-eqcheck-%: $$(if $$(NETLIST),,place-$$*) $$(call synth_netlist,$$*)
-	$(call prove,$*,$(or $(NETLIST),$(call placed_netlist,$*)),$(BUILD)/$*/synth/stages,$(call design_files,$*),$(realpath $(BUILD))/$*/eqcheck)
+equivalence-%: $$(if $$(NETLIST),,place-$$*) $$(call synth_netlist,$$*)
+	$(call prove,$*,$(or $(NETLIST),$(call placed_netlist,$*)),$(BUILD)/$*/synth/stages,$(call design_files,$*),$(realpath $(BUILD))/$*/equivalence)
 
 # Constraints and taps on the placed design where there is one, else on the synthesized netlist
 early: $(addprefix early-,$(LEVELS))
@@ -81,7 +81,7 @@ ci:
 	for level in $(LEVELS); do step $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); done; \
 	step $(MAKE) --no-print-directory check-budgets; \
 	step $(MAKE) layout-ci; \
-	step $(MAKE) eqcheck-$(MAIN_PARTITION); \
+	step $(MAKE) equivalence-$(MAIN_PARTITION); \
 	for level in $(LEVELS); do step $(MAKE) early-$$level; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
