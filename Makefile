@@ -68,10 +68,12 @@ bench:
 
 # Sign-off of every level from a clean build, partitions first, then the project's own checks
 signoff: clean
+	$(record_commit)
 	$(MAKE) flow
 	status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) --no-print-directory cell-counts || status=1; \
 	exit $$status
 
 # Continuous integration, every step run and every failure counted
@@ -95,10 +97,53 @@ cases:
 	python3 model/make_cases.py
 	python3 -m model.selftest
 
-# Hand-off views: GDS, DEF, netlist and SPEF of every level, LEF and Liberty of each partition, and the SDC
-.PHONY: handoff
-handoff: flow $(addprefix layout-,$(addsuffix -abstract,$(filter-out sge_top,$(LEVELS))))
+# Commit of the checkout that a build comes from, marked when tracked files differ from it
+define record_commit
+mkdir -p $(BUILD)/signoff; \
+commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
+[ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ] || commit=$$commit-modified; \
+echo $$commit > $(BUILD)/signoff/commit
+endef
+
+# Cell counts of every level, synthesized, placed and routed
+.PHONY: cell-counts
+cell-counts:
+	python3 scripts/cell_counts.py --instances sge_slice 4 --out $(BUILD)/checks/cell_counts.txt \
+	  $(foreach level,$(LEVELS),--level $(level) $(call synth_netlist,$(level)) \
+	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
+
+# Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest.
+# Sign-off reports and flat timing come from make signoff; a level without a report gets a run here.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_RUNS ?=
+
+.PHONY: handoff handoff-inputs case-handoff
+handoff: handoff-inputs
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF)
+	python3 constraints/budgets.py --csv $(HANDOFF)/budgets.csv
+	python3 scripts/pin_plan.py --lef $(BUILD)/sge_slice/final/sge_slice.lef --def $(BUILD)/sge_top/final/sge_top.def \
+	  --plan $(BUILD)/sge_top/flow/plan/plan.json \
+	  --slice-out $(HANDOFF)/slice_pin_plan.csv --die-out $(HANDOFF)/die_pin_plan.csv
+	mkdir -p $(HANDOFF)/flat
+	cp $(BUILD)/checks/flat/listing.txt $(HANDOFF)/flat/listing.txt
+	cp $(BUILD)/checks/cell_counts.txt $(HANDOFF)/cell_counts.txt
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
+	python3 scripts/handoff.py check $(HANDOFF)
+
+handoff-inputs: flow $(addprefix layout-,$(addsuffix -abstract,$(LEVELS)))
+	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
 	for level in $(LEVELS); do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/final/* constraints/$$level.sdc $(BUILD)/handoff/$$level/; \
+	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
+	[ -f $(BUILD)/checks/flat/listing.txt ] || $(MAKE) --no-print-directory check-flat
+	$(MAKE) --no-print-directory cell-counts
+
+# A package with one view removed, which the manifest check must refuse
+case-handoff:
+	rm -rf $(CHECK_CASE_BUILD)/handoff
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -r $(HANDOFF) $(CHECK_CASE_BUILD)/handoff
+	rm $(CHECK_CASE_BUILD)/handoff/sge_batch/sge_batch_fast.lib
+	$(call expect_failure,case-handoff,sge_batch_fast.lib is listed but missing,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff)

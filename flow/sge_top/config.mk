@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(PARTITION_VIEWS))
 export ADDITIONAL_GDS = $(addsuffix .gds,$(PARTITION_VIEWS))
 export GDS_ALLOW_EMPTY = fake.*
 
