@@ -1,262 +1,238 @@
-Dammam-SGE integration notes
+Dammam-SGE integration guide
 ============================
 
-Dammam-SGE is delivered as one hard block, ``sge_top``, that contains its four
-select slices and its batch unit. You place it once on the buffer chip, with
-its south edge toward the DRAM controller's read-return streams beside the
-PHY, its east edge toward the controller's write port, and its north edge
-toward the descriptor source and the completion sink. Its ports and their
-behaviour are given in the Dammam-SGE interface specification, and its
-floorplan and budgets in the Dammam-SGE design specification.
+Dammam-SGE is delivered as one hard block, ``sge_top``, of 327.168 x
+320.064 um in ASAP7, which runs at 1.125 GHz (889 ps). It contains four select
+slices (``u_slice0`` to ``u_slice3``) and one batch unit (``u_batch``) as
+hardened partitions, the 21 SRAM macros inside them, and the top's own logic.
+You place it once on the buffer chip, with its south edge toward the DRAM
+controller's read-return streams, its east edge toward the controller's write
+port and its north edge toward the descriptor source and the completion sink.
+The block has no parameter to set, because ``OPEN_BATCHES`` is fixed at 2 and
+every view is built for that value.
 
-Instantiation
--------------
+What the ports do, and the contract that the controller must keep, are given
+in the Dammam-SGE interface specification. The floorplan and the budgets are
+derived in the Dammam-SGE design specification. This guide gives what you need
+beside the views to place, clock, reset, feed and test the block.
 
-The block has no parameter to set. ``OPEN_BATCHES`` is fixed at 2 in the
-package, and the abstract, Liberty and netlist are built for that value.
+The figures come from runs 40, 41 and 42 (slice, batch unit and top), the
+``make signoff`` of commit c0817a1 in the table of runs, and the layout
+figures from the top's final DEF of run 42. A later sign-off replaces them run
+by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
+power views (their timing carries a 10% derate at every corner), on a
+partition's abstract, or on the assumed bump map.
 
-.. code-block:: systemverilog
+Floorplan
+---------
 
-   sge_top u_sge (
-     .clk        (core_clk),
-     .rst_n      (sge_rst_n),
-     .rr0_valid  (rr0_valid),  .rr0_data (rr0_data),  .rr0_tag (rr0_tag),
-     .rr0_credit (rr0_credit),
-     .rr1_valid  (rr1_valid),  .rr1_data (rr1_data),  .rr1_tag (rr1_tag),
-     .rr1_credit (rr1_credit),
-     .rr2_valid  (rr2_valid),  .rr2_data (rr2_data),  .rr2_tag (rr2_tag),
-     .rr2_credit (rr2_credit),
-     .rr3_valid  (rr3_valid),  .rr3_data (rr3_data),  .rr3_tag (rr3_tag),
-     .rr3_credit (rr3_credit),
-     .wr_valid   (wr_valid),   .wr_ready (wr_ready),
-     .wr_data    (wr_data),    .wr_addr  (wr_addr),
-     .dsc_valid  (dsc_valid),  .dsc_ready (dsc_ready), .dsc_data (dsc_data),
-     .cpl_valid  (cpl_valid),  .cpl_ready (cpl_ready), .cpl_data (cpl_data),
-     .scan_en    (scan_en),    .scan_in  (scan_in),   .scan_out (scan_out)
-   );
+Place the engine in orientation R0 (N). The pin plan, the keep-out and the
+bump map below are given for that orientation, with positions from the
+lower-left corner of the outline.
 
-Each slice serves one rank pair. Connect stream *N* to the controller's
-return stream for the rank pair whose gathers software sends to slice *N*.
-The streams are not interchangeable after layout, because each has its own
-pins under its own slice.
+The slices stand in two columns of two, the batch unit across the top of both
+columns, and the top's own logic in the north-west corner beside the north
+pins. All four slices are instances of one abstract in R0, and none is
+mirrored, so the two columns are identical. Each slice has its return-stream
+pins on its south edge, its output lines on its north edge and its clock,
+reset, scan and work-queue pins on its west edge. The west pins of the east
+column therefore face the vertical channel.
+
+.. list-table:: Partition placement (run 42)
+   :header-rows: 1
+
+   * - Instance
+     - Abstract
+     - Origin x, y (um)
+     - Size (um)
+     - Orientation
+   * - ``u_slice0``
+     - ``sge_slice``
+     - 32.064, 12.096
+     - 138.456 x 115.830
+     - R0
+   * - ``u_slice1``
+     - ``sge_slice``
+     - 180.672, 12.096
+     - 138.456 x 115.830
+     - R0
+   * - ``u_slice2``
+     - ``sge_slice``
+     - 32.064, 138.048
+     - 138.456 x 115.830
+     - R0
+   * - ``u_slice3``
+     - ``sge_slice``
+     - 180.672, 138.048
+     - 138.456 x 115.830
+     - R0
+   * - ``u_batch``
+     - ``sge_batch``
+     - 114.240, 264.000
+     - 204.876 x 48.060
+     - R0
+
+The vertical channel between the columns is 10.152 um wide (x 170.520 to
+180.672), and the channels above each slice row are 10.122 um high (y 127.926
+to 138.048 and 253.878 to 264.000). The top's own logic takes x 0 to 104.240
+and y 264.000 to 320.064. Port buffers stand in a 12.1 um strip along the
+south edge and in strips of about 8 um along the east and north edges.
+
+Signals use M2 to M7 at the top and M2 to M6 inside the partitions. M8 carries
+supply over the partitions, and M9 is the supply mesh of the whole die. The
+engine uses every layer up to M9 inside its outline, so route no chip wire
+across it.
+
+Pins
+----
+
+The die has 2,859 signal pins, and its supply pins ``VDD`` and ``VSS`` are its
+M9 straps (see `Supply`_). The west edge has no pin. Each group runs from west
+to east on the south and north edges and from south to north on the east edge,
+in the order of the ports given, each bus from bit 0.
+
+.. list-table:: Die pins by edge (run 42)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Range (um)
+   * - South
+     - ``rr0_data``, ``rr0_tag``, ``rr0_valid``, ``rr0_credit``
+     - 524
+     - M5
+     - 0.096
+     - x 52.908 to 103.116
+   * - South
+     - ``rr2_data``, ``rr2_tag``, ``rr2_valid``, ``rr2_credit``
+     - 524
+     - M7
+     - 0.064
+     - x 61.328 to 94.800
+   * - South
+     - ``rr1_data``, ``rr1_tag``, ``rr1_valid``, ``rr1_credit``
+     - 524
+     - M5
+     - 0.096
+     - x 201.516 to 251.724
+   * - South
+     - ``rr3_data``, ``rr3_tag``, ``rr3_valid``, ``rr3_credit``
+     - 524
+     - M7
+     - 0.064
+     - x 209.936 to 243.408
+   * - East
+     - ``wr_data``, ``wr_addr``, ``wr_valid``, ``wr_ready``
+     - 548
+     - M4
+     - 0.048
+     - y 274.908 to 301.164
+   * - North
+     - ``dsc_valid``, ``dsc_ready``, ``dsc_data``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``cpl_valid``, ``cpl_ready``,
+       ``cpl_data``
+     - 215
+     - M5
+     - 0.192
+     - x 31.596 to 72.684
+
+Every pin touches the die edge. The shapes are 0.024 x 0.084 um on M5,
+0.032 x 0.070 um on M7 and 0.084 x 0.024 um on M4. On the north edge ``clk``
+is at x 56.556 um and ``rst_n`` at x 56.748 um.
+
+Each return stream has its pins under its own slice column. The lower slice's
+stream (0 or 1) is on M5 and runs straight up to its slice, and the upper
+slice's stream (2 or 3) is on M7 in the same x range and crosses the lower
+slice on M7. Bring each stream to the edge on its own layer at these
+positions, so that no bus needs to be reordered at the edge. Connect stream
+*N* to the controller's return stream whose gathers software sends to slice
+*N*, because the streams are not interchangeable after layout.
 
 Clock
 -----
 
-``clk`` is the single core clock, 1.125 GHz (889 ps) in functional mode and
-at most 100 MHz (10 ns) in scan shift. It enters on the north edge. The engine
-builds its own tree. Flat timing of the routed engine (run 42, with extracted
-parasitics) puts the mean clock arrival at its registers 441 to 450 ps after
-the ``clk`` pin at SS and 252 to 262 ps at FF, depending on the level, with
-392 to 496 ps and 228 to 290 ps between the earliest and the latest register.
+``clk`` is the single clock, 889 ps in ``func`` and 10 ns (at most 100 MHz) in
+``shift``. It drives one ``BUFx16f_ASAP7_75t_R`` beside the pin
+(``clock_root``), from which the tree of the top's own registers and a branch
+to each partition start. The top balances its registers against the
+partitions' insertion delay, so every level sees the clock at about the same
+mean time. The constraints drive ``clk``, like every input, from a
+``BUFx4_ASAP7_75t_L``.
 
-The engine's port delays count from the mean clock arrival at its port
-registers, not from the ``clk`` pin (see `Constraints by mode`_). Balance your
-tree so that the controller's registers on these paths are clocked together
-with the engine's port registers, which means the controller's clock must be
-delayed by the engine's insertion delay.
+The port delays count from the mean clock arrival at the top's registers, not
+from the ``clk`` pin (see `Port budgets`_). Clock the registers of yours that
+face the engine's ports at that mean arrival. Your clock must therefore reach
+``clk`` earlier than those registers by the insertion delay in the table
+below, and any difference comes out of your side of the budget. The spread
+inside the engine is closed by its own timing and needs nothing from you. Your
+clock's jitter must fit in the uncertainty that the constraints set, 27 ps for
+setup and 8 ps for hold.
 
-Reset
------
-
-``rst_n`` is active low and asynchronous at the pin. Inside, it passes a
-two-flop synchronizer and a register stage to every register, all of which
-use it as a synchronous reset. ``clk`` must therefore run while ``rst_n`` is
-low. Hold ``rst_n`` low for at least 5 cycles of ``clk`` (4.45 ns at
-1.125 GHz), as the Dammam-SGE interface specification, Reset, gives.
-
-While the engine is in reset, ``rrN_credit``, ``dsc_ready``, ``cpl_valid`` and
-``wr_valid`` are low. They stay low until the reset has left every register,
-a few cycles after ``rst_n`` rises, and the first descriptor can be taken in
-the cycle after that (Dammam-SGE interface specification, Reset).
-
-The controller's return-stream logic must be reset by the same ``rst_n``, and
-must drop every credit that it holds while ``rst_n`` is low. Engine and
-controller then leave reset in step. If you reset the engine without the
-controller, lines in flight are packed into the wrong work.
-
-A reset clears every slot, batch set bit, work queue, credit, partial line,
-error bit and completion in flight. It does not clear the bitmap banks or the
-offset table, so after every reset you must set the base of each batch again
-and fill the bitmap banks before any gather.
-
-Controller contract
--------------------
-
-The engine relies on the rules below. Breaking one loses or corrupts data,
-and most breaks are reported only as a slice error record.
-
-- Send a line on stream *N* only against a credit from ``rrN_credit`` that
-  has not been used. Each credit pulse is worth one line.
-- Return the lines of stream *N* in the order of the fills and gathers that
-  the descriptor stream sent to slice *N*, including descriptors that the
-  engine discards for an error. A fill returns one line, and a gather returns
-  ``count + 1`` lines with tags counting up from its first tag, modulo 1,024.
-- Put the line's mask index on ``rrN_tag``. A credited line with a wrong tag
-  is taken and dropped, and sets the slice's wrong-tag error.
-- Hold no credit across a reset, as described above.
-- On the write port, ``wr_ready`` may be low in any cycle. The engine holds
-  ``wr_valid``, ``wr_data`` and ``wr_addr`` until it is high. Lines of one
-  batch from different slices come in any order, to consecutive addresses.
-
-.. list-table:: Return-stream figures
+.. list-table:: Clock arrival after the clk pin, flat timing of run 42 (ps)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Credits outstanding on a stream
-     - at most 64
-   * - Credit-to-line delay for one line a cycle on a stream
-     - at most 57 cycles, less the full lines waiting in the slice (estimate)
-   * - Credit-to-line delay at the DRAM rate (0.71 lines a cycle a stream)
-     - at most about 80 cycles (estimate)
-   * - Cost of a close
-     - one credit round trip on each stream, because a slice grants nothing
-       past a close until every earlier line has arrived
+     - SS
+     - FF
+   * - Mean arrival at the top's own registers, from which the port delays
+       count
+     - 445.8
+     - 253.5
+   * - Mean arrival of each level (top, batch unit, four slices)
+     - 441.3 to 449.7
+     - 252.4 to 262.4
+   * - Earliest and latest register
+     - 392.1 and 496.2
+     - 227.8 and 289.6
+   * - Spread across the engine
+     - 104.1
+     - 61.8
 
-Throughput is four lines in a cycle (288 GB/s) while every stream selects at
-most a quarter of its elements in every run of 16 lines, and the write port
-takes a line every cycle. A stall on the write port lowers the rate of a slice
-that has lines waiting to one line every two cycles until its FIFO drains.
+The flat timing takes every level's sign-off parasitics. SS is 0.63 V and
+100 C, FF 0.77 V and 0 C. The SRAMs' clock pins load the partitions' trees
+with the capacitance of their typical views. The typical corner (0.70 V,
+25 C) was not timed flat.
 
-Filling the bitmap banks
-------------------------
+Each partition's timing model carries its own insertion delay, which the
+package keeps beside it. It matters only if you time the engine from the
+partitions' views.
 
-Each slice filters its stream with the 1,024 masks in its own bitmap bank.
-The bank is not cleared by reset, and a mask that has not been filled has no
-defined value. Before a gather, fill every group of 32 masks that it will read
-on that slice.
-
-A fill is a descriptor of kind 3 that names the slice and a first mask index
-that is a multiple of 32. The controller returns one line for it on that
-slice's stream, tagged with that index, and bits ``16*j+15 : 16*j`` of the
-line become mask ``tag + j``. Thirty-two fills load a whole bank. A fill takes
-effect for every data line that arrives after the fill line, so send the fill
-descriptor ahead of the gathers that need it. For example, a gather of 100
-lines from mask index 64 on slice 2 reads masks 64 to 163, so it needs fills
-of groups 64, 96, 128 and 160 on slice 2 first.
-
-Scan
-----
-
-The engine has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, on
-the north edge. Set ``scan_en`` high to shift, at most 100 MHz, and keep it
-low in functional operation. Each chain runs through the top's own flops, the
-batch unit and the four slices, about 4,710 flops (an estimate until the first
-synthesis), so a load takes about 47 us at 10 ns.
-
-Every scan flop has an inverted output only, so each chain inverts once for
-every flop. The test program must count the inversions from the netlist. The
-clock gates are open while ``scan_en`` is high. After scan, reset the engine
-for at least the minimum length before functional use.
-
-Hand-off views
---------------
-
-The repository's Makefile builds every view from a clean checkout (see the
-README).
-
-.. list-table:: Views of ``sge_top``
+.. list-table:: Mean clock arrival inside a partition, from its clk pin (ps, estimate)
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout of the top with both partition types merged in. The PDK gives
-       the 21 SRAM macros as abstracts only, so they have no layout inside.
-   * - LEF
-     - Abstract with the outline, the pins and the obstructions, and the
-       power pins on M9
-   * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF)
-   * - Netlist
-     - Gate-level Verilog of the top and both partitions, with scan
-   * - SPEF
-     - Extracted parasitics for each corner
-   * - SDC
-     - Constraints for ``func`` and ``shift``, as listed below
+   * - Partition
+     - Run
+     - Slow
+     - Typical
+     - Fast
+   * - ``sge_slice``
+     - 40
+     - 219.59
+     - 156.74
+     - 121.43
+   * - ``sge_batch``
+     - 41
+     - 238.20
+     - 173.66
+     - 136.33
 
-The SRAM views are typical only, and their timing carries a 10% derate in
-every view.
+These figures are for a clock edge of zero slew at the partition's pin, with
+the layout flow's parasitics. With the sign-off parasitics of run 42 the
+slices' registers sit up to 4 ps after the top's at SS and up to 9 ps at FF.
 
-Keep-out
---------
+Port budgets
+------------
 
-A 30 x 30 um region at the south-west corner of the engine's outline is kept
-for the chip's process and thermal monitor beside the PHY. The engine puts no
-cell, pin or M1 to M7 wire there. Its M8 and M9 power mesh crosses the region.
-The LEF outline is the full rectangle, with no obstruction on M1 to M7 inside
-the region, so you place the monitor there as an instance that overlaps the
-engine's outline and route to it from the south or west, below M8. The
-nearest engine pins are about 23 um east of the region on the south edge, and
-the west edge has no pins.
+Each port delay is counted from the reference edge, the mean clock arrival at
+the top's registers. An input delay is what your side may take from that edge
+to the pin, and an output delay what your side needs from the pin to the setup
+of your register. Setup is checked at SS, and hold at SS and FF, with extracted
+parasitics.
 
-Pin plan
---------
-
-The figures below come from the floorplan estimate (a die of 324.7 x 315.5 um)
-and are fixed at RTL freeze. Positions are from the lower-left corner of the
-outline.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layer and pitch
-     - Position (estimate)
-   * - South
-     - ``rr0_*`` and ``rr2_*``
-     - 1,048
-     - M5, 0.048 um
-     - x 52.9 to 103.2 um
-   * - South
-     - ``rr1_*`` and ``rr3_*``
-     - 1,048
-     - M5, 0.048 um
-     - x 201.7 to 252.0 um
-   * - East
-     - ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_addr``
-     - 548
-     - M4, 0.048 um
-     - y 270.8 to 297.1 um
-   * - North
-     - ``clk``, ``rst_n``, ``dsc_*``, ``cpl_*``, ``scan_*``
-     - 215
-     - M5, 0.192 um
-     - x 31.7 to 72.8 um
-   * - West
-     - none
-     - 0
-     -
-     -
-
-On the south edge the two streams under each slice column share one x range.
-The lower slice's stream (0 or 1) takes the even M5 tracks and the upper
-slice's stream (2 or 3) the odd tracks between them. Within a stream the pins
-run from west to east in the order data, tag, valid and credit, each bus from
-bit 0. The controller's return wires should reach the edge on M5 at these
-positions, so that no bus needs to be reordered at the edge.
-
-Power
------
-
-``VDD`` and ``VSS`` are fed on the M9 straps of the engine's M8 and M9 mesh.
-The static IR drop inside the engine is held to 3% of the supply, 2.2% from the
-feed points to the partitions and 0.8% inside them. The analysis takes each
-rail's bumps 50 um apart, in columns 50 um apart in which VDD and VSS alternate
-every 25 um, with 16 um pads and one column through the batch unit's middle.
-The requirements give no bump map, so you must confirm this one or give the
-real one. Drop in the
-package and bumps above M9 is outside the engine's 3%. The engine uses every
-layer up to M9, so no chip wire crosses it.
-
-Constraints by mode
--------------------
-
-.. list-table::
+.. list-table:: Constraints by mode
    :header-rows: 1
 
    * - Item
@@ -269,9 +245,9 @@ Constraints by mode
      - 0
      - 1
    * - Setup and hold uncertainty
-     - 27 ps, 8 ps
-     - 27 ps, 8 ps
-   * - Derates on cells and nets, early and late
+     - 27 ps and 8 ps
+     - 27 ps and 8 ps
+   * - Derate on cells and nets, early and late
      - 5%, and 10% on the SRAM macros
      - 5%, and 10% on the SRAM macros
    * - Input delay of ``rrN_valid``, ``rrN_data``, ``rrN_tag``, ``wr_ready``,
@@ -297,9 +273,380 @@ Constraints by mode
    * - Output load
      - 4 fF
      - 4 fF
+   * - ``rst_n`` to the first synchronizer stage
+     - at most 889 ps, no hold check
+     - at most 889 ps, no hold check
 
-Delays count from the mean clock arrival at the port registers. ``rst_n`` is
-asynchronous and reaches only the reset synchronizer, so it has no input delay.
-Its path into the first stage is held to one period and has no hold check.
-Setup is checked at the slow corner, and hold at the slow and fast corners,
-with extracted parasitics.
+The minimum delays of 0 mean that the engine's hold checks take your side to
+change nothing before the reference edge. ``scan_en`` is held constant in each
+mode and its path from the pin is not timed, so treat it as a static signal.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It passes two
+synchronizer flops and a distribution register in the top, then one register at
+each partition's edge (the top's own registers take one more register to
+match), and every register uses it as a synchronous reset. ``clk`` must
+therefore run while ``rst_n`` is low. Hold ``rst_n`` low for at least 5 cycles
+of ``clk`` (4.45 ns at 889 ps), the minimum that the Dammam-SGE interface
+specification, Reset, derives. Because the pin reaches only the synchronizer,
+you can drive it from any clock domain.
+
+The handshake outputs go low from the fourth rising edge of ``clk`` after
+``rst_n`` falls, and ``dsc_ready`` rises after the fifth rising edge after
+``rst_n`` rises. Each count grows by one edge when the first synchronizer stage
+goes metastable. These counts come from an RTL simulation of the reset path.
+Before the first reset the outputs are unknown, as the four-state reset check
+of the netlist shows.
+
+.. list-table:: Ports during and after reset
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - While the reset holds the engine
+     - After the release
+   * - ``rrN_credit``
+     - out
+     - low
+     - pulses once the slice holds a dispatched fill, gather or discard item
+   * - ``dsc_ready``
+     - out
+     - low
+     - high after the fifth edge, and a descriptor is taken from then on
+   * - ``cpl_valid``
+     - out
+     - low
+     - low until the first completion
+   * - ``wr_valid``
+     - out
+     - low
+     - low until the first packed line
+   * - ``wr_data``, ``wr_addr``, ``cpl_data``
+     - out
+     - no meaning while their valid is low
+     - no meaning while their valid is low
+   * - ``scan_out``
+     - out
+     - the last flop of each chain, with no meaning outside ``shift``
+     - as before
+   * - ``rrN_valid``, ``rrN_data``, ``rrN_tag``
+     - in
+     - no line, because the controller holds no credit
+     - lines only against credits
+   * - ``dsc_valid``, ``dsc_data``
+     - in
+     - ignored, because ``dsc_ready`` is low
+     - taken while ``dsc_ready`` is high
+   * - ``wr_ready``, ``cpl_ready``
+     - in
+     - any value
+     - any value
+   * - ``scan_en``
+     - in
+     - low
+     - low in functional operation
+
+Reset the controller's return-stream logic with the same ``rst_n``, and make it
+drop every credit that it holds while ``rst_n`` is low, so that engine and
+controller leave reset in step. A reset clears every slot, batch set bit, work
+queue, credit, partial line, error bit and completion in flight, and lines in
+flight are lost. It does not clear the bitmap banks or the offset table, so
+after every reset software must set the base of each batch again and fill the
+bitmap banks before any gather.
+
+Supply
+------
+
+The engine is fed on M9 only. Its ``VDD`` and ``VSS`` pins are its M9 straps,
+which run north and south from y 1.071 to 318.879 um. Wide straps (1.6 um)
+carry most of the current from the bumps, and narrow straps (0.6 um) reach the
+partitions' M6 pins by stacked vias. A run of narrow pairs stands over the
+batch unit's middle, which draws the most current.
+
+.. list-table:: M9 supply straps (run 42, x of the strap centres in um)
+   :header-rows: 1
+
+   * - x range
+     - Straps
+     - Pattern
+   * - 2.680 to 203.480
+     - 19 wide and 18 narrow pairs
+     - Every 11.0 um from x = 2.680, ``VSS`` 1.6 um wide at x, ``VDD``
+       1.6 um at x + 2.8, ``VSS`` 0.6 um at x + 6.3 and ``VDD`` 0.6 um at
+       x + 7.5. The last period has its wide pair only.
+   * - 208.878 to 224.478
+     - 7 narrow pairs
+     - ``VSS`` at 208.878 + 2.4\ *k* and ``VDD`` at 210.078 + 2.4\ *k* for
+       *k* = 0 to 6, over ``u_batch``
+   * - 227.478 to 322.978
+     - 9 wide and 9 narrow pairs
+     - A narrow pair at 227.478 (``VSS``) and 228.678 (``VDD``), then the
+       pattern of the first row every 11.0 um from x = 232.178. The last
+       period has its wide pair only.
+
+That makes 62 straps of each rail, 28 wide and 34 narrow. The engine's own M8
+runs east and west over the partitions only, 1.6 um wide at a pitch of 10.8 um
+for each rail, and spreads their current across the M9 straps. It has no pin.
+
+Connect your supply to the M9 straps only. Put your bumps on them, or continue
+your M9 straps onto their ends at the north and south edges at the same x and
+width, and keep your M8 outside the outline. The IR figures below hold only
+for a feed through the bump map that follows. A feed from the strap ends alone
+was not analysed.
+
+.. list-table:: Bump map assumed by the IR analysis (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Columns
+     - 7, at x = 16.678 + 50\ *k* um for *k* = 0 to 6, one through the
+       middle of ``u_batch`` (x 216.678)
+   * - ``VDD`` bumps
+     - 42, at y = 25.53 + 50\ *k* um for *k* = 0 to 5 in every column
+   * - ``VSS`` bumps
+     - 49, at y = 0.53 + 50\ *k* um for *k* = 0 to 6 in every column
+   * - Spacing
+     - 50 um between bumps of one rail in x and y, ``VDD`` and ``VSS``
+       alternating every 25 um along a column
+   * - Pad
+     - 16 um
+   * - Feed points
+     - every M9 strap of the pad's rail that lies under the pad, at the
+       bump's y and 5 um either side, as ideal supplies (432 ``VDD`` and 418
+       ``VSS`` points)
+
+The middle of ``u_batch`` (216.678, 288.030) lies between a ``VDD`` bump
+12.5 um below and a ``VSS`` bump 12.5 um above. The bottom row of ``VSS``
+bumps is centred 0.53 um above the south edge, so nearly half of each of those
+pads lies outside the outline, and the bumps at (16.678, 0.53) and (16.678,
+25.53) lie over the keep-out. The requirements give no bump map. The chip team
+must confirm this one or give the real one, and the IR figures stay estimates
+until then.
+
+The static IR drop limit of 3% of each rail is split between the levels,
+because their drops add. Drop in the bumps, the package and anything above M9
+is outside it.
+
+.. list-table:: Static IR drop (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Worst drop
+     - Limit
+     - Basis
+   * - Top, from the feed points to the partitions' M6 pins
+     - 42
+     - 2.02% on ``VDD``, 1.87% on ``VSS``
+     - 2.2% (15.4 mV at 0.7 V)
+     - assumed bump map, each partition at its own run's power with every
+       SRAM at 2.0 mW (slice 22.7 mW, batch unit 34.9 mW), drawn at the
+       middle of each of its M6 pin rows
+   * - Slice, from its M6 pins to its cells
+     - 40
+     - 0.37%
+     - 0.8% (5.6 mV)
+     - SRAMs at their typical Liberty power
+   * - Batch unit, from its M6 pins to its cells
+     - 41
+     - 0.66%
+     - 0.8% (5.6 mV)
+     - SRAMs at their typical Liberty power
+
+Keep-out
+--------
+
+A 30 x 30 um region at the south-west corner (x 0 to 30, y 0 to 30 um) is kept
+for the chip's process and thermal monitor beside the PHY. The engine puts no
+cell, pin or M1 to M8 shape there, and its DEF marks the region with a
+placement blockage. Only M9 straps cross it, ``VSS`` at x 2.68, 13.68 and
+24.68 um (1.6 um) and 8.98 and 19.98 um (0.6 um), and ``VDD`` at x 5.48, 16.48
+and 27.48 um (1.6 um) and 10.18 and 21.18 um (0.6 um).
+
+Place the monitor as an instance that overlaps the engine's outline in the
+region, and route to it from the south or the west below M9. Its supply can
+come from the straps above it. If the abstract that you place the engine by
+blocks its whole outline, cut the region out of it below M9. The nearest pins
+are about 22.9 um east of the region on the south edge
+(``rr0_data[0]`` at x 52.908 um), and the top's M6 straps stop at x 30.089 um.
+
+Scan
+----
+
+The engine has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``
+on the north edge. Set ``scan_en`` high to shift, at most 100 MHz, and keep it
+low in functional operation. The clock gates are open while ``scan_en`` is
+high. Each chain runs from its ``scan_in`` pin through ``u_batch``,
+``u_slice3``, ``u_slice1``, ``u_slice0`` and ``u_slice2``, then through the
+top's own flops to its ``scan_out`` pin. The links between partitions have no
+lockup latch.
+
+Every scan flop (``SDFHx1``) has an inverted output only, so a chain inverts
+once for each flop, and a chain of odd length returns every bit inverted. A
+full load takes 4,163 cycles, 41.6 us at 10 ns.
+
+.. list-table:: Scan chains (final netlists of runs 40 to 42, scan shift check)
+   :header-rows: 1
+
+   * - Chain
+     - ``u_batch``
+     - Each slice
+     - Top
+     - Length
+     - Output inverted
+   * - 0
+     - 371
+     - 918
+     - 118
+     - 4,161
+     - yes
+   * - 1
+     - 372
+     - 918
+     - 118
+     - 4,162
+     - no
+   * - 2
+     - 372
+     - 918
+     - 119
+     - 4,163
+     - yes
+   * - 3
+     - 372
+     - 918
+     - 118
+     - 4,162
+     - no
+   * - 4
+     - 372
+     - 918
+     - 118
+     - 4,162
+     - no
+   * - 5
+     - 372
+     - 918
+     - 119
+     - 4,163
+     - yes
+   * - 6
+     - 372
+     - 918
+     - 118
+     - 4,162
+     - no
+   * - 7
+     - 372
+     - 918
+     - 119
+     - 4,163
+     - yes
+
+You can take each chain to the chip's scan ports on its own, or link it in
+series with one of your chains. The first and last flops of a chain are clocked
+at the insertion delay given in `Clock`_, and the ``shift`` constraints give
+your side 3.0 ns for setup at each scan port and count hold from the reference
+edge with a minimum delay of 0. The flop of yours that drives ``scan_in[n]``
+or takes ``scan_out[n]`` must therefore be clocked with the engine's
+registers, as for the functional ports, or you must put a lockup latch at that
+junction. After scan, reset the engine for at least the minimum length before
+functional use.
+
+Sign-off figures
+----------------
+
+.. list-table:: Figures of runs 40 to 42
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Basis
+   * - Die
+     - 327.168 x 320.064 um (104,715 um2)
+     - 42
+     - layout
+   * - Setup slack, ``func`` at SS, top
+     - +24.0 ps
+     - 42
+     - partitions as their abstracts, SRAMs from typical views (estimate)
+   * - Hold slack at SS and FF, top
+     - +11.9 ps
+     - 42
+     - as above (estimate)
+   * - Setup slack, ``func`` at SS, flat
+     - +22.4 ps
+     - flat timing of 42
+     - every level's netlist and sign-off parasitics, SRAMs from typical
+       views (estimate)
+   * - Hold slack at FF, flat
+     - +9.9 ps
+     - flat timing of 42
+     - as above (estimate)
+   * - Least margin on a partition boundary that faces a die port, flat at SS
+     - 9 ps (``u_batch`` ``wr_ready``), 27 ps (``u_slice2`` ``rr_*``), 28 ps
+       (``u_batch`` ``wr_*``)
+     - flat timing of 42
+     - as above (estimate)
+   * - Power in the testbench's workload run, engine
+     - 131.4 mW
+     - 42
+     - each partition at its own run's power with every SRAM at 2.0 mW
+       (estimate)
+   * - Power in the workload run, one slice and the batch unit
+     - 32.4 mW and 88.0 mW
+     - 40 and 41
+     - SRAMs at their typical Liberty power (estimate)
+   * - Static IR drop
+     - see `Supply`_
+     - 40 to 42
+     - estimate
+   * - DRC
+     - 0 on 218 of the 1,089 windows, and 0 on two more draws
+     - 42
+     - sampled windows, and the SRAMs have no layout inside
+   * - Channels between partitions
+     - 10.122 to 10.152 um (limit 12 um)
+     - 42
+     - layout
+
+The PDK gives the 21 SRAM macros as abstracts only, so the GDS has no layout
+inside them, and neither DRC nor LVS sees inside them. Their timing views are
+typical only, and every timing view of the engine carries their 10% derate.
+
+Hand-off package
+----------------
+
+``make handoff`` collects the views of every level in ``build/handoff/``, one
+folder for each level. Check every file against the manifest before use.
+
+.. list-table:: What the package holds
+   :header-rows: 1
+
+   * - Item
+     - Use
+   * - Layout (GDS) of each level
+     - The top's has both partition types merged in, with the SRAMs empty.
+   * - Abstract (LEF) of each level
+     - Outline, pins and obstructions for placement.
+   * - Timing models (Liberty) at slow, typical and fast, with the mean clock
+       insertion beside each
+     - Timing of a level from its boundary.
+   * - Final netlist of each level
+     - Gate-level simulation, equivalence and flat timing, with scan.
+   * - Parasitics (SPEF) of each level at each corner
+     - Flat timing with the final layout.
+   * - Constraints for ``func`` and ``shift``, resolved
+     - They read without the project's environment.
+   * - Port budgets
+     - Each partition's share of every boundary.
+   * - Slice pin plan and die pin plan
+     - Pin positions, as in `Pins`_.
+   * - Flat timing listings
+     - Each boundary's worst path against its budget, by mode and corner.
+   * - Manifest
+     - SHA-256 sum of every file.
