@@ -30,6 +30,9 @@ MACRO_HALO = 2.0
 FILE_CHANNEL = 6.0
 FILE_PAIRS_WEST = 0
 WRITE_PORT_MARGIN = 8.0
+# Staging files stand in facing pairs ("pairs") or lie turned in two rows of four ("turned")
+FILE_ARRANGEMENT = "pairs"
+FILE_ROW_GAP = 0.48
 
 # Kit grid
 SITE_WIDTH = 0.054
@@ -209,6 +212,48 @@ def plan_top(slice_plan, sizes, batch_height_hint):
             "die_w": die_w, "batch_w": batch_w}
 
 
+def paired_files(file_w, file_h, core, table):
+    """Staging files in facing pairs that share a pin channel, clear of the write port's pins."""
+    pair_width = 2 * file_w + FILE_CHANNEL
+    file_y = macro_y(core[3] - file_h, file_h, "R0", up=False)
+    east = snap_down(core[2] - WRITE_PORT_MARGIN, SITE_WIDTH)
+    west = snap_up(table["box"][2] + 2 * MACRO_HALO, SITE_WIDTH)
+    lefts = [west + pair * (pair_width + 2 * MACRO_HALO) for pair in range(FILE_PAIRS_WEST)]
+    lefts += [east - (4 - pair) * pair_width - (3 - pair) * 2 * MACRO_HALO
+              for pair in range(FILE_PAIRS_WEST, 4)]
+    files = []
+    soft = []
+    for pair, left in enumerate(lefts):
+        left = snap_down(left, SITE_WIDTH)
+        right = snap_down(left + pair_width, SITE_WIDTH)
+        files.append({"master": "fakeregfile_64x64", "index": 2 * pair, "orient": "MY",
+                      "box": [left, file_y, left + file_w, file_y + file_h]})
+        files.append({"master": "fakeregfile_64x64", "index": 2 * pair + 1, "orient": "R0",
+                      "box": [right - file_w, file_y, right, file_y + file_h]})
+        soft.append([left + file_w, file_y, right - file_w, file_y + file_h])
+    return files, soft
+
+
+def turned_files(file_w, file_h, core):
+    """Staging files turned to R90, pins south, in two abutted rows of four at the east end."""
+    # Turned, a file blocks M2 to M4 over 8.4 um of height in place of 28 um. Note that the router
+    # reaches only the end pins of each group, since all pins share one M4 track along the edge.
+    width, height = file_h, file_w
+    east = core[2] - WRITE_PORT_MARGIN
+    # Snap the origin so that the pins, on M4 tracks in the unturned file, land on M5 tracks
+    phase = (2 * TRACK_OFFSET - width) % TRACK_PITCH
+    west = round(phase + snap_down(east - 4 * width - phase, TRACK_PITCH), 4)
+    upper_y = snap_down(core[3] - height, TRACK_PITCH)
+    lower_y = snap_down(upper_y - FILE_ROW_GAP - height, TRACK_PITCH)
+    files = []
+    for row, y in enumerate((lower_y, upper_y)):
+        for column in range(4):
+            x = round(west + column * width, 4)
+            files.append({"master": "fakeregfile_64x64", "index": 4 * row + column, "orient": "R90",
+                          "box": [x, y, x + width, y + height]})
+    return files, []
+
+
 def plan_batch(sizes, top):
     table_w, table_h = sizes["fakeram_256x64"]
     file_w, file_h = sizes["fakeregfile_64x64"]
@@ -229,25 +274,11 @@ def plan_batch(sizes, top):
     table = {"master": "fakeram_256x64", "index": 0, "orient": "R0",
              "box": [table_x, table_y, table_x + table_w, table_y + table_h]}
 
-    # Staging files in facing pairs that share a pin channel, east of the offset table and clear of
-    # the write port's pins
-    pair_width = 2 * file_w + FILE_CHANNEL
-    file_y = macro_y(core[3] - file_h, file_h, "R0", up=False)
-    east = snap_down(core[2] - WRITE_PORT_MARGIN, SITE_WIDTH)
-    west = snap_up(table["box"][2] + 2 * MACRO_HALO, SITE_WIDTH)
-    lefts = [west + pair * (pair_width + 2 * MACRO_HALO) for pair in range(FILE_PAIRS_WEST)]
-    lefts += [east - (4 - pair) * pair_width - (3 - pair) * 2 * MACRO_HALO
-              for pair in range(FILE_PAIRS_WEST, 4)]
-    files = []
-    soft = []
-    for pair, left in enumerate(lefts):
-        left = snap_down(left, SITE_WIDTH)
-        right = snap_down(left + pair_width, SITE_WIDTH)
-        files.append({"master": "fakeregfile_64x64", "index": 2 * pair, "orient": "MY",
-                      "box": [left, file_y, left + file_w, file_y + file_h]})
-        files.append({"master": "fakeregfile_64x64", "index": 2 * pair + 1, "orient": "R0",
-                      "box": [right - file_w, file_y, right, file_y + file_h]})
-        soft.append([left + file_w, file_y, right - file_w, file_y + file_h])
+    # Staging files east of the offset table
+    if FILE_ARRANGEMENT == "turned":
+        files, soft = turned_files(file_w, file_h, core)
+    else:
+        files, soft = paired_files(file_w, file_h, core, table)
 
     # Output lines of each column under the slices' output pins, upper slice straight, lower one track over
     slice_north = top["slice_north"]

@@ -33,3 +33,17 @@ if { [info exists ::env(PDN_MACRO_M5_PITCH)] } {
   add_pdn_connect -grid srams -layers {M5 M6}
 }
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# Join the M4 supply bars of turned SRAMs, which then run north-south beside the M5 straps, to the
+# M6 straps that cross them
+set turned 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270 MXR90 MYR90} } {
+    set turned 1
+  }
+}
+if { $turned } {
+  define_pdn_grid -name turned_srams -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
+    -halo {2.0 2.0 2.0 2.0} -default
+  add_pdn_connect -grid turned_srams -layers {M4 M6}
+}
