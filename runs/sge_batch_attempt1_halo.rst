@@ -21,8 +21,9 @@ already keeps around its macros.
 
    - PLACEMENT + SOFT + COMPONENT u_offset.u_table.u_macro RECT ( 3122 -8560 ) ( 39842 53440 ) ;
    - PLACEMENT + SOFT + COMPONENT u_stage.g_lane\[0\].u_regfile.u_macro RECT ( 86282 5456 ) ( 114642 53456 ) ;
-   [INFO GRT-9038] Overflow: 40355 tracks on 20511 gcell edges, 945 edges short of tracks.
-   [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing with 2 um halos still ended with 40,355 tracks of overflow on
+20,511 gcell edges, 945 of them short of tracks, and stopped on congestion.
 
 .. list-table:: Global routing at 53%
    :header-rows: 1

@@ -28,14 +28,8 @@ Result
 ------
 
 Floorplan, placement and clock tree ran. Global routing stopped in its pin
-access step, before any route:
-
-.. code-block:: text
-
-   #access points         = 28350
-   #stdCellPinNoAp        = 784
-   [ERROR DRT-0073] No access point for u_stage.g_lane\[1\].u_regfile.u_macro/rdata_out[1]
-   (fakeregfile_64x64). 784 pins have none (fakeregfile_64x64/raddr_in[1] W: 4, ...
+access step, before any route. It found 28,350 access points and none for
+784 macro pins, the first of them ``rdata_out[1]`` of the second file.
 
 The list names 196 of a file's 208 signal pins. The 12 that were reached are
 the first and last pin of each group (``rdata_out[0]`` and ``[63]``,
@@ -49,15 +43,11 @@ so the grid is not the cause.
 To see whether the turned files would relieve the congestion, the clock
 tree's database was routed globally by hand without the pin access step, with
 the flow's layer adjustments of 25% and 30 extra iterations. The router then
-reached the pins' shapes directly:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 20235 tracks on 17741 gcell edges, 13 edges short of tracks.
-   M4              170698        145040           84.97%             3 /  0 / 5348
-   M6              143269        135372           94.49%             3 /  0 / 10106
-   [INFO GRT-9011] Tightest area (25.1, 1.1) (27.4, 3.4) um: 141% of what detailed routing
-   can fill; 49.2% of the die is above 100%.
+reached the pins' shapes directly. It ended with 20,235 tracks of overflow
+on 17,741 gcell edges, 13 of them short of tracks, with M4 at 85.0% and M6 at
+94.5% of their resources. The tightest area, (25.1, 1.1) to (27.4, 3.4) um,
+asked for 141% of what detailed routing can fill, and 49.2% of the unit was
+above 100%.
 
 .. list-table:: The batch unit at 48.9% and at 53%
    :header-rows: 1

@@ -76,10 +76,12 @@ The last run sets ``SETUP_SLACK_MARGIN = 10`` and ``HOLD_SLACK_MARGIN = 20``
 for the unit, because the flow's estimate of the east column's long input
 paths stood 8 ps above sign-off's.
 
+The tree builder gave latencies of 210.4 to 348.0 ps (137.7 ps of skew)
+before the bound and 274.2 to 290.9 ps (16.6 ps) with it, with at most 45 ps
+of slew at a register.
+
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 210.4 - 348.0 ps, skew 137.7 ps, largest slew at a register 45.5 ps
-   [INFO CTS-0901]  Latency 274.2 - 290.9 ps, skew 16.6 ps, largest slew at a register 45.0 ps
    Buffered 9 more input ports
    Held 2767 port nets to their buffers
    fail drop/VDD: 1.8406 % (at most 0.8), 12.9 mV at u_stage.g_lane[4].u_regfile.u_macro

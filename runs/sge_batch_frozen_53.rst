@@ -11,15 +11,10 @@ core 42.39 um high. The staging files keep their 28 um at the north edge.
 
 Global routing failed as before. The router put the worst demand over the
 third pair of staging files, where the east column's lines, the files' data
-and the write port cross on M6:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 41817 tracks on 32957 gcell edges, 9549 edges short of tracks.
-   [ERROR GRT-0116] Global routing finished with congestion.
-   [WARNING GRT-9012] 53% of the die asks for more than detailed routing can fill, up to 196%
-   near (147.1, 38.8) um. ... it is unlikely to close: the wires need a larger die, other
-   places for blocks or more layers.
+and the write port cross on M6. It ended with 41,817 tracks of overflow on
+32,957 gcell edges, 9,549 of them short of tracks, and stopped on congestion.
+In 53% of the unit the demand exceeded what detailed routing can fill, up to
+196% near (147.1, 38.8) um.
 
 .. list-table:: Global routing of the frozen netlist
    :header-rows: 1

@@ -8,7 +8,7 @@ Two faults of the earlier layout were fixed first. Sign-off's electrical check
 had failed because ``ol_grant`` reached logic with no port buffer. The flow
 buffers the ports in the global placement hook, but timing-driven global
 placement then removes every buffer, those at the ports included
-(``RSZ-0026 Removed 1101 buffers``). The partitions now set
+(1,101 buffers removed in its log). The partitions now set
 ``DONT_BUFFER_PORTS = 0``, so that the flow's own step buffers every port
 after that removal.
 
@@ -20,12 +20,9 @@ are clocked about 180 ps earlier, near the root of the tree. The flow now gives
 because ``func`` holds it at 0 and ``shift`` runs at 10 ns, so the budgets
 that sign-off reads are unchanged.
 
-.. code-block:: text
-
-   [INFO RSZ-0027] Inserted 559 BUFx3_ASAP7_75t_SL input buffers.
-   [INFO RSZ-0026] Removed 1101 buffers.
-   Perform port buffering...
-   [INFO RSZ-0027] Inserted 559 BUFx3_ASAP7_75t_SL input buffers.
+The log of this run shows 559 input buffers inserted by the hook, 1,101
+buffers removed by timing-driven placement, and the 559 input buffers inserted
+again by the flow's port buffering step.
 
 .. list-table:: Before and after
    :header-rows: 1

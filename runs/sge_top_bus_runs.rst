@@ -45,7 +45,7 @@ Bus runs over the partitions (runs 35 to 38)
 --------------------------------------------
 
 Run 35, the top on runs 33 and 34, stopped in global routing with 3,342 tracks
-of overflow (``GRT-0116``). Nearly every marker lay on ``rr2_data`` and
+of overflow and stopped on congestion. Nearly every marker lay on ``rr2_data`` and
 ``rr3_data`` over the lower slices, in columns at the M9 straps. Run 32 had
 ended the same global routing with one edge over, so the top had been on the
 edge all along.
