@@ -414,6 +414,15 @@ tracks are not counted. Area is the die.
      - 2 edges
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
        every flat budget met
+   * - 43
+     - batch
+     - Frozen netlist at 53%, staging files turned in two rows of four (`record <sge_batch_attempt4_turned.rst>`_)
+     - global route (pin access failed for 784 file pins)
+     - -17.3 flow (placed)
+     - -33
+     - not read
+     - not reached (20,235 tracks, 13 edges by hand without pin access)
+     - none, 204.9 x 44.6
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
