@@ -193,26 +193,28 @@ layout-ci: layout-sge_slice-place-global
 # Layout pictures of the finished levels for the run records, drawn by OpenROAD's viewer without a display
 LAYOUT_PICTURE_TOOL ?= openroad
 LAYOUT_PICTURE_OUT ?= $(LAYOUT_ROOT)/runs
+LAYOUT_PICTURE_LOG ?= $(LAYOUT_BUILD)/pictures
+LAYOUT_PICTURE_WIDTH ?= 1500
+LAYOUT_PICTURE_SMALL_WIDTH ?= 700
 LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 layout_picture_lefs_sge_slice = $(LAYOUT_KIT_LEF)/fakeram_256x64.lef $(LAYOUT_KIT_LEF)/fakeram7_64x256.lef
 layout_picture_lefs_sge_batch = $(LAYOUT_KIT_LEF)/fakeram_256x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_64x64.lef
 layout_picture_lefs_sge_top = $(foreach partition,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).lef)
-layout_picture_scale_sge_slice = 0.25
-layout_picture_scale_sge_batch = 0.25
-layout_picture_scale_sge_top = 0.5
+layout_picture_wires_sge_top = M7
+layout_picture_channels_sge_top = 12
+
+# $(1) level, $(2) picture name, $(3) width in pixels, $(4) signal layers drawn faintly
+layout_picture = mkdir -p $(LAYOUT_PICTURE_LOG) && \
+  QT_QPA_PLATFORM=offscreen PLATFORM_LEF_DIR=$(LAYOUT_KIT_LEF) PICTURE_LEFS="$(layout_picture_lefs_$(1))" \
+  PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def PICTURE_WIDTH=$(3) PICTURE_WIRE_LAYERS="$(4)" \
+  PICTURE_CHANNELS="$(layout_picture_channels_$(1))" PICTURE_PNG=$(LAYOUT_PICTURE_OUT)/$(2).png \
+  $(LAYOUT_PICTURE_TOOL) -gui -no_splash -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_PICTURE_LOG)/$(2).log 2>&1 \
+  || { tail -5 $(LAYOUT_PICTURE_LOG)/$(2).log; exit 1; }; \
+  grep "^picture:" $(LAYOUT_PICTURE_LOG)/$(2).log
 
 .PHONY: layout-pictures
 layout-pictures:
-	for level in $(LAYOUT_LEVELS); do \
-	  case $$level in \
-	    sge_slice) lefs="$(layout_picture_lefs_sge_slice)"; scale=$(layout_picture_scale_sge_slice) ;; \
-	    sge_batch) lefs="$(layout_picture_lefs_sge_batch)"; scale=$(layout_picture_scale_sge_batch) ;; \
-	    sge_top) lefs="$(layout_picture_lefs_sge_top)"; scale=$(layout_picture_scale_sge_top) ;; \
-	  esac; \
-	  QT_QPA_PLATFORM=offscreen PLATFORM_LEF_DIR=$(LAYOUT_KIT_LEF) PICTURE_LEFS="$$lefs" \
-	    PICTURE_DEF=$(LAYOUT_BUILD)/$$level/final/$$level.def PICTURE_RESOLUTION=$$scale \
-	    PICTURE_PNG=$(LAYOUT_PICTURE_OUT)/$${level}_layout.png \
-	    $(LAYOUT_PICTURE_TOOL) -gui -no_splash -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/$$level/picture.log 2>&1 \
-	    || { tail -5 $(LAYOUT_BUILD)/$$level/picture.log; exit 1; }; \
-	  echo "picture: $(LAYOUT_PICTURE_OUT)/$${level}_layout.png"; \
-	done
+	$(call layout_picture,sge_slice,sge_slice_layout,$(LAYOUT_PICTURE_WIDTH))
+	$(call layout_picture,sge_batch,sge_batch_layout,$(LAYOUT_PICTURE_WIDTH))
+	$(call layout_picture,sge_top,sge_top_layout,$(LAYOUT_PICTURE_WIDTH),$(layout_picture_wires_sge_top))
+	$(call layout_picture,sge_top,sge_top_layout_small,$(LAYOUT_PICTURE_SMALL_WIDTH))
