@@ -448,10 +448,14 @@ Every level has eight chains, ``scan_in[7:0]`` and ``scan_out[7:0]``, with
 ``scan_en``, declared in the RTL. The flops are scan flops (``SDFHx1``), and
 the chains are stitched in placement order. ``SDFHx1`` has only an inverted
 output, so a chain inverts once for each flop. The top links chain *n* of each
-partition into its own chain *n* in the order top segment, ``u_batch``,
-``u_slice2``, ``u_slice0``, ``u_slice1``, ``u_slice3``, following the
-partitions' west edges. No chain ends on the first stage of the reset
-synchronizer, which feeds only the second stage in functional mode.
+partition into its own chain *n*, which runs from ``scan_in[n]`` through
+``u_batch``, ``u_slice3``, ``u_slice1``, ``u_slice0`` and ``u_slice2``, then
+through the top's own flops to ``scan_out[n]``. The RTL links the partitions
+in that order. The layout flow stitches the top's flops behind the last
+partition, because stitching them ahead would move the first partition's
+``scan_in`` from the port to a top flop, and sign-off compares the partitions'
+connections with the synthesized netlist. No chain ends on the first stage of
+the reset synchronizer, which feeds only the second stage in functional mode.
 
 .. list-table:: Scan chain lengths
    :header-rows: 1
@@ -506,10 +510,12 @@ reset and clock pins lie on the west edge. Streams 2 and 3 run on M7 over
 slices run on M7 over the upper slices to the batch unit's south edge. The
 batch unit spans both columns' output ranges and reaches the east edge, where
 its ``wr_*`` pins face the die's. The top logic sits in the north-west corner
-beside the north pins and the batch unit's west edge. The slices stand 2 um
-east of the keep-out, which leaves a 32 um west column under the top logic for
-the wires to the slices' west pins and their repeaters. Strips 5 um deep along
-the south, east and north edges hold the port buffers.
+beside the north pins and the batch unit's west edge. The slices stand
+2.064 um east of the keep-out, which leaves a 32.064 um west column under the
+top logic for the wires to the slices' west pins and their repeaters. The port
+buffers stand in strips along the south edge (12.096 um deep), the east edge
+(8.040 um beside the slices, 8.052 um beside the batch unit) and the north
+edge (8.004 um). The estimate in `Die and channels`_ takes 5 um strips.
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
@@ -642,59 +648,90 @@ nearest 23,000 cells, and are fixed at RTL freeze.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Die (estimate, before rounding to the 0.192 um grid)
+.. list-table:: Die (estimate before rounding to the 0.192 um grid, and as built)
    :header-rows: 1
 
    * - Direction
-     - Sum
+     - Sum, estimate
+     - Size (um)
+     - Sum, as built
      - Size (um)
    * - Width
      - keep-out 30 + gap 2 + slice 138.6 + channel 10 + slice 138.6 + strip 5
      - 324.7
+     - keep-out 30 + gap 2.064 + slice 138.456 + channel 10.152 + slice
+       138.456 + strip 8.040
+     - 327.168
    * - Height
      - strip 5 + slice 116.1 + channel 10 + slice 116.1 + channel 10 +
        batch unit 52.9 + strip 5
      - 315.5
+     - strip 12.096 + slice 115.830 + channel 10.122 + slice 115.830 +
+       channel 10.122 + batch unit 48.060 + strip 8.004
+     - 320.064
 
-The die is 324.7 x 315.5 um (0.102 mm2), near-square and wider along the south
-edge. The top logic region is 104 x 58 um in the north-west corner, beside the
-batch unit across a channel. The top's standard cells need about 1,500 um2
-(1,500 flops and 10,500 other cells, estimate), which fits in that region and
-the west column.
+The estimate gives a die of 324.7 x 315.5 um (0.102 mm2). As built the die is
+327.168 x 320.064 um (0.105 mm2), near-square and wider along the south edge.
+The top logic region is 104 x 58 um by the estimate and 104.240 x 56.064 um as
+built (x 0 to 104.240, y 264.000 to the north edge), in the north-west corner
+beside the batch unit across a 10 um channel. The top's standard cells need
+about 1,500 um2 (1,500 flops and 10,500 other cells, estimate), which fits in
+that region and the west column. As built, 844 of the top's 947 flops stand in
+that region, and the rest in the west column and the channels.
 
-.. list-table:: Placement (estimate, lower-left corners in um)
+.. list-table:: Placement (lower-left corners in um, every partition in R0)
    :header-rows: 1
 
    * - Instance
-     - x
-     - y
+     - x, estimate
+     - y, estimate
+     - x, as built
+     - y, as built
    * - ``u_slice0``
      - 32.064
      - 5.184
+     - 32.064
+     - 12.096
    * - ``u_slice1``
      - 180.864
      - 5.184
+     - 180.672
+     - 12.096
    * - ``u_slice2``
      - 32.064
      - 131.328
+     - 32.064
+     - 138.048
    * - ``u_slice3``
      - 180.864
      - 131.328
+     - 180.672
+     - 138.048
    * - ``u_batch``
      - 114.432
      - 257.472
+     - 114.240
+     - 264.000
 
 Each partition's origin lies on a multiple of 0.192 um in x and y, which is a
 multiple of the M4, M5 and M6 pitches, so that its pins fall on the top's
-tracks. The channels are 10 um wide before that rounding, and at most 10.2 um
-after it, against the limit of 12 um.
+tracks. The channels are 10 um wide before that rounding, and after it the
+vertical channel is 10.152 um wide (x 170.520 to 180.672) and the two
+horizontal channels are 10.122 um high (y 127.926 to 138.048 and 253.878 to
+264.000), against the limit of 12 um.
 
 The horizontal channel between the slice rows carries the 47 west-pin wires of
 ``u_slice1`` (``wq_*``, ``st_*``, ``clk``, ``rst_n`` and scan) on M4, which take
-47 x 0.048 = 2.3 um. The streams to the upper slices drop from M7 to their M5
-pins within 2 um of the upper slices' south edge, and the lower slices' lines
-rise from M5 to M7 within 2 um of their north edge, so the middle of the
-channel stays free for the M4 and M6 wires. With a row band for repeaters and
+47 x 0.048 = 2.3 um. The plan had the streams to the upper slices drop from M7
+to their M5 pins within 2 um of the upper slices' south edge, and the lower
+slices' lines rise from M5 to M7 within 2 um of their north edge, so that the
+middle of the channel stays free for the M4 and M6 wires. As built, each of
+these wires is buffered in the channels. A stream to an upper slice ends on a
+landing buffer within 3 um of that slice's south edge, and a line of a lower
+slice starts at a launch buffer within 3 um of its slice's north edge and ends
+on a landing buffer within 3 um of the batch unit's south edge. The router
+changes their layers at any height in the channel (the streams to the upper
+slices leave M7 between y 128.1 and 137.6 um). With a row band for repeaters and
 clock buffers and the channel's own power straps, a channel needs about 8 um,
 and the other 2 um are kept for hold buffers on the scan links. The upper
 channel does the same for ``u_slice3``, and the vertical channel carries at
@@ -705,90 +742,129 @@ Pin plan
 ~~~~~~~~
 
 The south edge carries 4 x (512 + 10 + 2) = 2,096 pins (data, tag, valid and
-credit of each stream). It is 324.7 um long, less 30 um of keep-out, which
-leaves 294.7 um. Pins on a horizontal edge use the vertical layers, M5 with
-tracks every 0.048 um and M7 every 0.064 um. The return streams use M5 alone,
-with one pin on every track, which gives the edge 294.7 / 0.048 = 6,139 places,
-of which the pins use 34%. M7 would add 294.7 / 0.064 = 4,604 places if pin
-access on M5 proves too tight.
+credit of each stream). By the estimate it is 324.7 um long, less 30 um of
+keep-out, which leaves 294.7 um. Pins on a horizontal edge use the vertical
+layers, M5 with tracks every 0.048 um and M7 every 0.064 um. The plan put the
+return streams on M5 alone, with one pin on every track, which gives the edge
+294.7 / 0.048 = 6,139 places, of which the pins use 34%, and kept M7's
+294.7 / 0.064 = 4,604 places in reserve. As built, the edge is 327.168 um long
+(297.168 um past the keep-out), and its 2,096 pins are split between M5 and M7,
+1,048 on each.
 
-.. list-table:: Pin groups (positions are estimates, in um)
+.. list-table:: Pin groups (in um, as built and as estimated)
    :header-rows: 1
 
    * - Edge
      - Group
      - Pins
      - Layer and pitch
-     - Range
+     - Range as built
+     - Estimate
    * - Slice south
      - ``rr_*``
      - 524
      - M5, 0.096
-     - x 20.8 to 71.1 in the slice
+     - x 20.844 to 71.052 in the slice
+     - x 20.8 to 71.1
    * - Slice north
      - ``ol_*``
      - 523
      - M5, 0.096
-     - x 85.4 to 135.5 in the slice
+     - x 85.260 to 135.372 in the slice
+     - x 85.4 to 135.5
    * - Slice west
      - ``wq_*``, ``st_*``, ``clk``, ``rst_n``, scan
      - 47
      - M4, 0.192
-     - y 76.7 to 85.5 in the slice
+     - y 76.524 to 85.356 in the slice
+     - y 76.7 to 85.5
    * - Die south
-     - ``rr0_*`` and ``rr2_*``
-     - 1,048
-     - M5, 0.048
-     - x 52.9 to 103.2
+     - ``rr0_*``
+     - 524
+     - M5, 0.096
+     - x 52.908 to 103.116
+     - x 52.9 to 103.2 on M5 at 0.048, shared with ``rr2_*``
    * - Die south
-     - ``rr1_*`` and ``rr3_*``
-     - 1,048
-     - M5, 0.048
-     - x 201.7 to 252.0
+     - ``rr2_*``
+     - 524
+     - M7, 0.064
+     - x 61.328 to 94.800
+     - as ``rr0_*``
+   * - Die south
+     - ``rr1_*``
+     - 524
+     - M5, 0.096
+     - x 201.516 to 251.724
+     - x 201.7 to 252.0 on M5 at 0.048, shared with ``rr3_*``
+   * - Die south
+     - ``rr3_*``
+     - 524
+     - M7, 0.064
+     - x 209.936 to 243.408
+     - as ``rr1_*``
    * - Batch south
-     - ``ol0_*`` and ``ol2_*``, ``ol1_*`` and ``ol3_*``
-     - 2 x 1,046
-     - M5, 0.048
-     - under each column's ``ol`` range
+     - ``ol2_*`` and ``ol0_*``
+     - 2 x 523
+     - M5, 0.096 each, interleaved at 0.048
+     - x 3.084 to 53.244 in the batch unit
+     - under the column's ``ol`` range
+   * - Batch south
+     - ``ol3_*`` and ``ol1_*``
+     - 2 x 523
+     - M5, 0.096 each, interleaved at 0.048
+     - x 151.692 to 201.852 in the batch unit
+     - under the column's ``ol`` range
    * - Batch and die east
      - ``wr_*``
      - 548
      - M4, 0.048
+     - y 10.908 to 37.164 in the batch unit, die y 274.908 to 301.164
      - die y 270.8 to 297.1
    * - Batch west
      - ``bc_*``, ``cp_*``, ``clk``, ``rst_n``, scan
      - 128
      - M4, 0.192
-     - y 14.3 to 38.7 in the batch unit
+     - y 11.868 to 36.252 in the batch unit
+     - y 14.3 to 38.7
    * - Die north
      - ``clk``, ``rst_n``, ``dsc_*``, ``cpl_*``, scan
      - 215
      - M5, 0.192
+     - x 31.596 to 72.684
      - x 31.7 to 72.8
 
-On the south and north edges each group runs from west to east with the data
+The return streams and the output lines run from west to east with the data
 bus first, then the narrower buses and the single pins, each bus from bit 0.
 The slice's south edge has ``rr_data``, ``rr_tag``, ``rr_valid`` and
 ``rr_credit`` in that order, and its north edge ``ol_data``, ``ol_slot``,
 ``ol_count``, ``ol_last``, ``ol_valid``, ``ol_more`` and ``ol_grant``. The die
-and the batch unit repeat the order of the slice they face. Under each column,
-the lower slice's stream has its die pins on the even M5 tracks at exactly the
-x of the slice's ``rr`` pins and runs straight up through the south strip. The
-upper slice's stream takes the odd tracks between them, rises to the nearest M7
-track in the strip (at most 0.016 um away, two of every three tracks), and runs
-straight up on M7. At the batch unit's south edge, the upper slice's lines
-arrive on M5 on the even tracks and the lower slice's lines drop from M7 to the
-odd tracks. No wire needs a jog wider than one track.
+and the batch unit repeat the order of the slice they face, and ``wr_*`` runs
+from south to north in the same way. The die's north pins run ``dsc_valid``,
+``dsc_ready``, ``dsc_data``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+``scan_out``, ``cpl_valid``, ``cpl_ready`` and ``cpl_data`` from west to east.
 
-Over a slice, one bus of 524 wires uses 24% of the 2,165 M7 tracks. The
+Under each column, the lower slice's stream has its die pins on M5 at exactly
+the x of the slice's ``rr`` pins, and its port and hold buffers stand in the
+south strip. The upper slice's stream has its die pins on M7, one on every
+track in a 33.472 um run centred under the same range, because it crosses the
+lower slice on M7, the only layer that the top can route over a partition. Its
+wires run from the pins on M7, with no buffer in the south strip, to the
+landing buffers under the upper slice. The plan had this stream on the odd M5
+tracks between the lower stream's pins, rising to M7 in the strip. At the
+batch unit's south edge, the upper slice's lines have their pins at exactly
+the x of that slice's ``ol`` pins and the lower slice's lines one M5 track
+(0.048 um) east of them.
+
+Over a slice, one bus of 524 wires uses 24% of the 2,163 M7 tracks. The
 stacked power vias from M9 to the partitions' M6 pins take M7 tracks that the
 bus wires cannot step round over a partition, so inside a bus range only the
 narrow stacking pairs keep their stacks, and the wide pairs' stacks are taken
-out (run 36). Between the die edge and the first partition, where a bus takes
+out (run 38). Between the die edge and the first partition, where a bus takes
 every M7 track, no stack is left.
 The east edge of the batch unit takes ``wr_*`` on every M4 track, 26.3 um of
-its 50.8 um core height. The slice's west pins sit more than 25 um above its
-south edge, so that in ``u_slice0`` they clear the keep-out.
+its 45.9 um core height (50.8 um by the estimate). The slice's west pins sit
+more than 25 um above its south edge, so that in ``u_slice0`` they clear the
+keep-out.
 
 Layers, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
