@@ -476,7 +476,8 @@ the reset synchronizer, which feeds only the second stage in functional mode.
      - 4,710
      - 4,162
 
-At 10 ns a chain loads in about 47 us. Links between partitions are short and
+At 10 ns a chain of 4,710 flops (the estimate) loads in about 47 us, and the
+4,162 flops of the built chain in about 41.6 us. Links between partitions are short and
 have no lockup latch, so their hold is met with buffers in the channels at the
 fast corner.
 
@@ -641,9 +642,9 @@ west end near the batch control pins and the eight register files in a row
 toward the east. ``OPEN_BATCHES`` = 2 would save about 550 flops in each
 slice.
 
-No synthesis result is used in this document. The outlines are computed again
+The estimate columns use no synthesis result. The outlines were computed again
 from the first synthesis, with ``OPEN_BATCHES`` chosen to bring the slice
-nearest 23,000 cells, and are fixed at RTL freeze.
+nearest 23,000 cells, and fixed at RTL freeze; the measured column gives them.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
