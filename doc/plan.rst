@@ -644,7 +644,7 @@ slice.
 
 The estimate columns use no synthesis result. The outlines were computed again
 from the first synthesis, with ``OPEN_BATCHES`` chosen to bring the slice
-nearest 23,000 cells, and fixed at RTL freeze; the measured column gives them.
+nearest 23,000 cells, and fixed at RTL freeze. The measured column gives them.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
