@@ -8,6 +8,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from paths import shown  # noqa: E402
+
 # Port prefixes and their edges, from the interface specification
 EDGES = {
     "sge_slice": [("rr_", "south"), ("ol_", "north"), ("wq_", "west"), ("st_", "west"),
@@ -51,7 +54,7 @@ def pending_rows(path):
     if not path:
         return []
     if not os.path.exists(path):
-        print(f"check_floorplan: FAIL input: {path} is missing")
+        print(f"check_floorplan: FAIL input: {shown(path)} is missing")
         sys.exit(1)
     rows = []
     for line in open(path):
@@ -462,11 +465,11 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     for path in (args.plan, args.def_file, args.config):
         if not os.path.exists(path):
-            print(f"check_floorplan: FAIL input: {path} is missing")
+            print(f"check_floorplan: FAIL input: {shown(path)} is missing")
             sys.exit(1)
 
     plan = json.load(open(args.plan))
-    print(f"check_floorplan: reading {args.def_file}", flush=True)
+    print(f"check_floorplan: reading {shown(args.def_file)}", flush=True)
     design = parse_def(args.def_file)
     masters = read_lef_masters(glob.glob(os.path.join(platform, "lef", "*.lef")) + args.lef)
     for block in plan.get("blocks", []):

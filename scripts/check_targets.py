@@ -9,6 +9,7 @@ from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+from paths import shown  # noqa: E402
 
 NAME = "check_targets"
 
@@ -43,7 +44,7 @@ def slvt_share(check, level, path):
         check.result(f"{level} SLVT share", False, str(error))
         return
     if level not in modules:
-        check.result(f"{level} SLVT share", False, f"{path} has no module {level}")
+        check.result(f"{level} SLVT share", False, f"{shown(path)} has no module {level}")
         return
     flavours = Counter()
     for instance in modules[level].instances:
@@ -52,7 +53,7 @@ def slvt_share(check, level, path):
             flavours[match.group(1)] += 1
     cells = sum(flavours.values())
     if cells == 0:
-        check.result(f"{level} SLVT share", False, f"no standard cell in {path}")
+        check.result(f"{level} SLVT share", False, f"no standard cell in {shown(path)}")
         return
     share = 100.0 * flavours["SL"] / cells
     mix = ", ".join(f"{name} {count}" for name, count in sorted(flavours.items()))
@@ -66,7 +67,7 @@ def read_def(path):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not (units and die and section):
-        raise ValueError(f"{path} has no units, die area or components")
+        raise ValueError(f"{shown(path)} has no units, die area or components")
     scale = int(units.group(1))
     components = []
     for statement in section.group(1).split(";"):
@@ -87,7 +88,7 @@ def read_abstract(path):
     for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1\b", text, re.S | re.M):
         size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
         if not size:
-            raise ValueError(f"{path}: {name} has no size")
+            raise ValueError(f"{shown(path)}: {name} has no size")
         shapes = []
         layer = None
         for line in body.splitlines():
@@ -102,7 +103,7 @@ def read_abstract(path):
                     xs, ys = numbers[0::2], numbers[1::2]
                     shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
                 else:
-                    raise ValueError(f"{path}: cannot read '{line.strip()}' in {name}")
+                    raise ValueError(f"{shown(path)}: cannot read '{line.strip()}' in {name}")
         macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "shapes": shapes}
     return macros
 
@@ -167,18 +168,18 @@ def main():
     for entry in args.netlist:
         level, _, path = entry.partition("=")
         if not os.path.isfile(path):
-            check.result(f"{level} SLVT share", False, f"missing {path}")
+            check.result(f"{level} SLVT share", False, f"missing {shown(path)}")
             continue
-        say(f"reading {path}")
+        say(f"reading {shown(path)}")
         slvt_share(check, level, path)
 
     # Place the partitions' abstracts in the top
     missing = [path for path in [args.def_file, *args.lef] if not os.path.isfile(path)]
     if missing:
-        check.result("top layout", False, f"missing {' '.join(missing)}")
+        check.result("top layout", False, f"missing {' '.join(map(shown, missing))}")
     else:
         try:
-            say(f"reading {args.def_file}")
+            say(f"reading {shown(args.def_file)}")
             die, components = read_def(args.def_file)
             abstracts = {}
             for path in args.lef:

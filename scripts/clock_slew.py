@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import timer_session  # noqa: E402
+from paths import shown  # noqa: E402
 from timer_session import pattern, read_sdc  # noqa: E402
 
 NAME = "clock_slew"
@@ -60,13 +61,13 @@ def main():
     limited = {}
     for path in files:
         if not os.path.isfile(path):
-            finish(False, f"missing {path}")
+            finish(False, f"missing {shown(path)}")
         for mode in args.modes:
             try:
                 limits = clock_limits(read_sdc(path, mode))
             except ValueError as error:
-                finish(False, f"cannot read {path} in {mode}: {error}")
-            say(f"{path} in {mode}: {len(limits)} clock slew limits")
+                finish(False, f"cannot read {shown(path)} in {mode}: {error}")
+            say(f"{shown(path)} in {mode}: {len(limits)} clock slew limits")
             if limits:
                 limited[(path, mode)] = limits
     if not limited:
@@ -80,19 +81,20 @@ def main():
     for (path, mode), limits in limited.items():
         level = level_of.get(os.path.abspath(path))
         if level is None:
-            failures.append(f"{path} limits clock slew but belongs to no level given")
+            failures.append(f"{shown(path)} limits clock slew but belongs to no level given")
             continue
         if level not in netlists or not os.path.isfile(netlists[level]):
-            failures.append(f"missing the final netlist of {level} ({netlists.get(level, 'none given')})")
+            given = shown(netlists[level]) if level in netlists else "none given"
+            failures.append(f"missing the final netlist of {level} ({given})")
             continue
         try:
             top = netlist.read(netlists[level])[level]
         except (netlist.NetlistError, KeyError) as error:
-            failures.append(f"cannot read {netlists[level]}: {error}")
+            failures.append(f"cannot read {shown(netlists[level])}: {error}")
             continue
         inner = sorted((instance.name, instance.master) for instance in top.instances if instance.master in netlists)
         levels = [level, *sorted({master for _, master in inner})]
-        missing = [netlists[name] for name in levels if not os.path.isfile(netlists[name])]
+        missing = [shown(netlists[name]) for name in levels if not os.path.isfile(netlists[name])]
         parasitics, absent = timer_session.find_parasitics(timer_session.pairs(args.spef), levels, list(libraries))
         if missing or absent or not libraries:
             failures.append(f"{level}: missing {'; '.join(missing + absent) or 'libraries'}")
@@ -111,7 +113,7 @@ def main():
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = []
         for level, mode, corner, limits, work, settings in jobs:
-            say(f"timing {level} {mode} at {corner}, log in {work}/timer.log")
+            say(f"timing {level} {mode} at {corner}, log in {shown(os.path.join(work, 'timer.log'))}")
             futures.append(pool.submit(timer_session.run, args.time, work, settings, "clock_slew.tcl"))
         outcomes = [future.result() for future in futures]
 

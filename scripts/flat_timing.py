@@ -11,6 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import timer_session  # noqa: E402
+from paths import shown  # noqa: E402
 from timer_session import pattern, read_sdc  # noqa: E402
 
 NAME = "flat_timing"
@@ -146,7 +147,7 @@ def main():
     corners = list(libraries)
 
     # Check the inputs
-    missing = [path for path in [*netlists.values(), *sdcs.values(), *sum(libraries.values(), [])]
+    missing = [shown(path) for path in [*netlists.values(), *sdcs.values(), *sum(libraries.values(), [])]
                if not os.path.isfile(path)]
     for level in netlists:
         if level not in sdcs:
@@ -156,7 +157,7 @@ def main():
     if missing or not corners:
         finish(False, f"missing {'; '.join(missing) or 'libraries'}")
     for (level, corner), path in sorted(parasitics.items()):
-        say(f"{level} at {corner}: parasitics from {path}")
+        say(f"{level} at {corner}: parasitics from {shown(path)}")
 
     # Find the partitions in the top
     try:
@@ -202,7 +203,7 @@ def main():
                 settings["flat_instances"] = " ".join(name for name, _ in instances)
                 settings["flat_results"] = os.path.abspath(os.path.join(work, "results.tsv"))
                 settings["flat_reports"] = os.path.abspath(work)
-                say(f"timing {mode} at {corner}, log in {work}/timer.log")
+                say(f"timing {mode} at {corner}, log in {shown(os.path.join(work, 'timer.log'))}")
                 sessions[(mode, corner)] = (pool.submit(timer_session.run, args.time, work, settings, "flat_timing.tcl"), work)
         outcomes = {key: (future.result(), work) for key, (future, work) in sessions.items()}
 
@@ -215,14 +216,14 @@ def main():
             continue
         summary, reference, pins = read_results(path)
         if {"setup", "hold"} - set(summary) or any(name not in reference for name, _ in instances):
-            failures.append(f"{mode} {corner}: incomplete results in {path}")
+            failures.append(f"{mode} {corner}: incomplete results in {shown(path)}")
             continue
         results[(mode, corner)] = (summary, reference, pins)
 
         # Report the clock tree of each level and across the hierarchy
         levels = [("", top_level)] + list(instances)
         if any(("clock", name) not in reference for name, _ in levels):
-            failures.append(f"{mode} {corner}: no clock arrivals for every level in {path}")
+            failures.append(f"{mode} {corner}: no clock arrivals for every level in {shown(path)}")
         else:
             for name, master in levels:
                 early, late = reference[("clock", name)]
@@ -352,7 +353,7 @@ def main():
         for miss in misses[:40]:
             say(f"miss: {miss}")
         if len(misses) > 40:
-            say(f"miss: {len(misses) - 40} more in {os.path.join(args.work, 'misses.txt')}")
+            say(f"miss: {len(misses) - 40} more in {shown(os.path.join(args.work, 'misses.txt'))}")
         finish(False, f"{len(failures)} faults of the inputs, {len(misses)} timing misses")
     finish(True, f"every mode at {', '.join(corners)} meets setup and hold flat, and every boundary its budget")
 

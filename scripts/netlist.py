@@ -2,6 +2,8 @@
 
 import re
 
+from paths import shown
+
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|(\d+)|(.)", re.S)
 
 
@@ -189,10 +191,10 @@ def read(path):
     try:
         text = open(path).read()
     except OSError as error:
-        raise NetlistError(f"{path}: {error.strerror}")
+        raise NetlistError(f"{shown(path)}: {error.strerror}")
     # Drop compiler directives, which only a few writers put in
     text = re.sub(r"^\s*`.*$", "", text, flags=re.M)
-    parser = Parser(text, path)
+    parser = Parser(text, shown(path))
     modules = {}
     while parser.peek()[0] != "end":
         kind, value = parser.take()

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+from paths import shown  # noqa: E402
 
 NAME = "scan_shift"
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -146,11 +147,11 @@ class Chains:
 def load_module(path, name):
     modules = netlist.read(path)
     if name not in modules:
-        raise netlist.NetlistError(f"{path} has no module {name}")
+        raise netlist.NetlistError(f"{shown(path)} has no module {name}")
     module = modules[name]
     for port in ("clk", "scan_en", "scan_in", "scan_out"):
         if port not in module.ports:
-            raise netlist.NetlistError(f"{path}: {name} has no port {port}")
+            raise netlist.NetlistError(f"{shown(path)}: {name} has no port {port}")
     return module
 
 
@@ -194,20 +195,20 @@ def main():
         files.append(path)
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
-        finish(False, f"{args.level}: missing {' '.join(missing)}")
+        finish(False, f"{args.level}: missing {' '.join(map(shown, missing))}")
 
     # Trace the partitions' chains, then the level's
     try:
         partitions = {}
         for name, path in partition_paths.items():
-            say(f"reading {path}")
+            say(f"reading {shown(path)}")
             module = load_module(path, name)
             tracer = Chains(module, {})
             partitions[name] = {"module": module, "chains": [tracer.trace(n) for n in range(args.chains)]}
             for number, chain in enumerate(partitions[name]["chains"]):
                 say(f"{name} chain {number}: {chain['length']} flops, {chain['inverters']} inverters, "
                     f"{'inverting' if chain['invert'] else 'not inverting'}")
-        say(f"reading {args.netlist}")
+        say(f"reading {shown(args.netlist)}")
         module = load_module(args.netlist, args.level)
         tracer = Chains(module, partitions)
         chains = [tracer.trace(n) for n in range(args.chains)]
@@ -236,7 +237,7 @@ def main():
     log = os.path.join(args.work, "simulation.log")
     command = args.simulate.format(files=shlex.quote(file_list), top="scan_shift_tb", log=shlex.quote(log))
     longest = max(chain["length"] for chain in chains)
-    say(f"simulating {args.level} for {longest} cycles and a window, log in {log}")
+    say(f"simulating {args.level} for {longest} cycles and a window, log in {shown(log)}")
     with open(log, "w") as out:
         process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -256,7 +257,7 @@ def main():
             verdict = "PASS" in line
     if verdict is None or len(results) != args.chains:
         finish(False, f"{args.level}: the simulation reported {len(results)} of {args.chains} chains "
-                      f"(exit {status}); see {log}")
+                      f"(exit {status}); see {shown(log)}")
     failures = []
     for number, chain in enumerate(chains):
         length, invert, first, right, window = results[number]

@@ -4,6 +4,8 @@ import os
 import re
 import subprocess
 
+from paths import shown
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 
@@ -33,7 +35,7 @@ def find_parasitics(spefs, levels, corners):
             choices = [choice.format(corner=corner) for choice in spefs.get(level, "").split(",") if choice]
             path = next((choice for choice in choices if os.path.isfile(choice)), None)
             if path is None:
-                missing.append(f"parasitics of {level} at {corner} ({' or '.join(choices) or 'none given'})")
+                missing.append(f"parasitics of {level} at {corner} ({' or '.join(map(shown, choices)) or 'none given'})")
             found[(level, corner)] = path
     return found, missing
 
