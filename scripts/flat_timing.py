@@ -107,7 +107,7 @@ def read_results(path):
         elif fields[0] == "reference":
             reference[fields[1]] = float(fields[2])
         elif fields[0] == "clock":
-            reference[("clock", fields[1])] = (float(fields[2]), float(fields[3]))
+            reference[("clock", fields[1])] = (float(fields[2]), float(fields[3]), float(fields[4]))
         elif fields[0] == "pin":
             values = []
             for text in fields[4:8]:
@@ -226,15 +226,17 @@ def main():
             failures.append(f"{mode} {corner}: no clock arrivals for every level in {shown(path)}")
         else:
             for name, master in levels:
-                early, late = reference[("clock", name)]
+                early, late, first = reference[("clock", name)]
                 say(f"{mode} {corner} clock: {name or top_level} ({master}) registers from {early:.1f} to "
-                    f"{late:.1f} ps, mean {reference[name]:.1f} ps, skew {late - early:.1f} ps")
+                    f"{late:.1f} ps, mean {reference[name]:.1f} ps, early to late {late - early:.1f} ps, "
+                    f"late arrivals from {first:.1f} ps, skew {late - first:.1f} ps")
             early = min(reference[("clock", name)][0] for name, _ in levels)
             late = max(reference[("clock", name)][1] for name, _ in levels)
+            first = min(reference[("clock", name)][2] for name, _ in levels)
             means = [reference[name] for name, _ in levels]
-            say(f"{mode} {corner} clock: across the hierarchy from {early:.1f} to {late:.1f} ps, skew "
-                f"{late - early:.1f} ps, levels' means {min(means):.1f} to {max(means):.1f} ps apart by "
-                f"{max(means) - min(means):.1f} ps")
+            say(f"{mode} {corner} clock: across the hierarchy from {early:.1f} to {late:.1f} ps, early to late "
+                f"{late - early:.1f} ps, late arrivals from {first:.1f} ps, skew {late - first:.1f} ps, "
+                f"levels' means {min(means):.1f} to {max(means):.1f} ps apart by {max(means) - min(means):.1f} ps")
         for side in ("setup", "hold"):
             worst, total, count = summary[side]
             if worst == "none":

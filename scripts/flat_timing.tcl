@@ -22,6 +22,8 @@ foreach {side name} {max setup min hold} {
 }
 
 # Find each partition's mean clock arrival at its registers, as its own port budgets count from it
+# The earliest early and latest late arrivals differ by the derates and the libraries' early and late pin
+# capacitances as well as by skew, so the late arrivals' own range is kept apart.
 set sums {}
 set earliest {}
 set latest {}
@@ -45,7 +47,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 dict for {owner times} $sums {
   puts $out "reference\t$owner\t[expr {[tcl::mathop::+ {*}$times] / [llength $times]}]\t[llength $times]"
-  puts $out "clock\t$owner\t[tcl::mathfunc::min {*}[dict get $earliest $owner]]\t[tcl::mathfunc::max {*}[dict get $latest $owner]]"
+  set arrivals [dict get $latest $owner]
+  puts $out "clock\t$owner\t[tcl::mathfunc::min {*}[dict get $earliest $owner]]\t[tcl::mathfunc::max {*}$arrivals]\t[tcl::mathfunc::min {*}$arrivals]"
 }
 
 # Read the timing at every pin of each partition
