@@ -461,6 +461,7 @@ show the layouts of runs 40, 41 and 42, which are those of runs 33, 34 and 38
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's
-electrical check <sge_top_electrical.rst>`_ (runs 25 to 27) and `the clock aim,
+electrical check <sge_top_electrical.rst>`_ (runs 25 to 27), `the clock aim,
 the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
-(runs 30 to 38).
+(runs 30 to 38) and `the clock spread inside the partitions
+<sge_top_clock_spread.rst>`_ (runs 40 to 42).
