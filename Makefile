@@ -16,6 +16,7 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff_sdc.mk
 
 # Files of a level, as its design description lists them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
