@@ -130,8 +130,11 @@ handoff: handoff-inputs
 	mkdir -p $(HANDOFF)/flat
 	cp $(BUILD)/checks/flat/listing.txt $(HANDOFF)/flat/listing.txt
 	cp $(BUILD)/checks/cell_counts.txt $(HANDOFF)/cell_counts.txt
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF)
+	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
+	$(MAKE) --no-print-directory case-handoff case-handoff-sdc
 
 handoff-inputs: flow $(addprefix layout-,$(addsuffix -abstract,$(LEVELS)))
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
@@ -145,6 +148,6 @@ handoff-inputs: flow $(addprefix layout-,$(addsuffix -abstract,$(LEVELS)))
 case-handoff:
 	rm -rf $(CHECK_CASE_BUILD)/handoff
 	mkdir -p $(CHECK_CASE_BUILD)
-	cp -r $(HANDOFF) $(CHECK_CASE_BUILD)/handoff
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff
 	rm $(CHECK_CASE_BUILD)/handoff/sge_batch/sge_batch_fast.lib
 	$(call expect_failure,case-handoff,sge_batch_fast.lib is listed but missing,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff)

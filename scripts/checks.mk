@@ -127,7 +127,7 @@ check-cases:
 	echo "check-cases: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-CHECK_CASE_BUILD = $(CHECK_BUILD)/cases
+CHECK_CASE_BUILD = $(CHECK_RUN)/cases
 
 # Run a check that must fail with the given words in its log: $(call expect_failure,CASE,WORDS,COMMAND)
 define expect_failure

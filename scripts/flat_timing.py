@@ -27,6 +27,22 @@ def finish(passed, text):
     sys.exit(0 if passed else 1)
 
 
+class Listing:
+    """Standard output, copied line by line into a file."""
+
+    def __init__(self, stream, path):
+        self.stream = stream
+        self.copy = open(path, "w")
+
+    def write(self, text):
+        self.stream.write(text)
+        self.copy.write(text)
+
+    def flush(self):
+        self.stream.flush()
+        self.copy.flush()
+
+
 class Contract:
     """A partition's clock, uncertainty, port delays and case analysis in one mode."""
 
@@ -138,6 +154,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
+
+    # Keep the listing beside the reports, as the hand-off package takes it
+    os.makedirs(args.work, exist_ok=True)
+    sys.stdout = Listing(sys.stdout, os.path.join(args.work, "listing.txt"))
 
     top_level, top_netlist = args.top.split("=", 1)
     netlists = {top_level: top_netlist, **timer_session.pairs(args.partition)}

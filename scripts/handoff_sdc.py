@@ -356,8 +356,8 @@ def header(level, mode, corners, design, references, split):
     for corner in corners:
         lines += ["#",
                   f"# Corner {corner}, reference pin {references[corner]}",
-                  f"#   netlist: {project_name(design.netlists[level])}",
-                  f"#   parasitics: {project_name(design.spef(level, corner))}",
+                  f"#   netlist: {level}.v in the package, from {project_name(design.netlists[level])}",
+                  f"#   parasitics: {level}_{corner}.spef in the package, from {project_name(design.spef(level, corner))}",
                   "#   Liberty, in this order:"]
         lines += [f"#     {os.path.basename(path)}{' (gates)' if design.is_mended(path) else ''}"
                   for path in design.liberty(level, corner)]
