@@ -136,7 +136,11 @@ handoff: handoff-inputs
 	python3 scripts/handoff.py check $(HANDOFF)
 	$(MAKE) --no-print-directory case-handoff case-handoff-sdc
 
-handoff-inputs: flow $(addprefix layout-,$(addsuffix -abstract,$(LEVELS)))
+# The top's own views, written once from its final layout like the partitions'
+$(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
+	$(MAKE) -f flow/flow.mk layout-sge_top-abstract
+
+handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top)
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
 	for level in $(LEVELS); do \
 	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \

@@ -166,15 +166,20 @@ def check(args):
     for name in sorted(set(package_files(args.package)) - set(listed)):
         faults.append(f"{name} is in the package but not in the manifest")
 
-    # Each level's sign-off report read the layout that the package holds
+    # Each level's sign-off report read the layout that the package holds, and the top read these partition views
     for level in LEVELS:
         report_path = os.path.join(args.package, level, f"{level}_signoff.json")
-        gds = f"{level}/{level}.gds"
-        if not os.path.isfile(report_path) or gds not in listed:
+        if not os.path.isfile(report_path):
             continue
-        signed = json.load(open(report_path)).get("inputs", {}).get(f"build/{level}/final/{level}.gds")
-        if signed != listed[gds]:
-            faults.append(f"{level}: the sign-off report read another GDS than the package's")
+        inputs = json.load(open(report_path)).get("inputs", {})
+        if f"build/{level}/final/{level}.gds" not in inputs:
+            faults.append(f"{level}: the sign-off report names no GDS of the level")
+        for source, signed in sorted(inputs.items()):
+            found = re.fullmatch(r"build/(\w+)/final/([^/]+)", source)
+            if not found or f"{found.group(1)}/{found.group(2)}" not in listed:
+                continue
+            if signed != listed[f"{found.group(1)}/{found.group(2)}"]:
+                faults.append(f"{level}: sign-off read another {source} than the package's")
 
     for fault in faults:
         say(f"FAIL {fault}")
