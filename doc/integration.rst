@@ -184,14 +184,23 @@ setup and 8 ps for hold.
    * - Mean arrival of each level (top, batch unit, four slices)
      - 441.3 to 449.7
      - 252.4 to 262.4
-   * - Earliest and latest register
+   * - Earliest early arrival and latest late arrival of a register
      - 392.1 and 496.2
      - 227.8 and 289.6
-   * - Spread across the engine
+   * - Spread across the engine, early against late
      - 104.1
      - 61.8
+   * - Skew across the engine, late arrivals alone
+     - 36.1
+     - 24.2
+   * - Skew inside a level, late arrivals alone (top, batch unit, slice)
+     - 15.5, 27.6, 14.5
+     - 11.8, 18.3, 12.7
 
-The flat timing takes every level's sign-off parasitics. SS is 0.63 V and
+The spread of early against late arrivals is mostly the 5% derates and the
+cells' input capacitance ranges, which the timer applies in opposite directions
+to the two arrivals, and not skew (run record "Clock spread inside the
+partitions"). The flat timing takes every level's sign-off parasitics. SS is 0.63 V and
 100 C, FF 0.77 V and 0 C. The SRAMs' clock pins load the partitions' trees
 with the capacitance of their typical views. The typical corner (0.70 V,
 25 C) was not timed flat.
@@ -621,32 +630,64 @@ typical only, and every timing view of the engine carries their 10% derate.
 Hand-off package
 ----------------
 
-``make handoff`` collects the views of every level in ``build/handoff/``, one
-folder for each level. Check every file against the manifest before use.
+``make handoff`` collects the views of every level in ``build/handoff/``,
+one folder for each level (``LEVEL`` stands for ``sge_slice``, ``sge_batch``
+or ``sge_top``). It builds the layouts and runs sign-off first where the
+build has none, and it fails when the package misses an item or differs from
+its manifest. Check every file against ``MANIFEST.txt`` before use. The
+manifest gives the SHA-256 sum of each file, the commit that the layouts were
+built from, and each level's sign-off verdict and run.
 
 .. list-table:: What the package holds
    :header-rows: 1
 
-   * - Item
+   * - File
+     - Item
      - Use
-   * - Layout (GDS) of each level
+   * - ``LEVEL/LEVEL.gds``
+     - Layout of each level
      - The top's has both partition types merged in, with the SRAMs empty.
-   * - Abstract (LEF) of each level
-     - Outline, pins and obstructions for placement.
-   * - Timing models (Liberty) at slow, typical and fast, with the mean clock
-       insertion beside each
-     - Timing of a level from its boundary.
-   * - Final netlist of each level
+   * - ``LEVEL/LEVEL.lef``
+     - Abstract of each level
+     - Outline, pins and obstructions for placement. The partitions' are the
+       ones that the top was built with.
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib`` and
+       ``LEVEL/LEVEL_CORNER.insertion``
+     - Timing models at three corners, each written in a session of its own,
+       with the mean clock insertion beside each
+     - Timing of a level from its boundary (estimate).
+   * - ``LEVEL/LEVEL.v``
+     - Final netlist
      - Gate-level simulation, equivalence and flat timing, with scan.
-   * - Parasitics (SPEF) of each level at each corner
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics that sign-off extracted from the final layout
      - Flat timing with the final layout.
-   * - Constraints for ``func`` and ``shift``, resolved
-     - They read without the project's environment.
-   * - Port budgets
+   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - Constraints for ``func`` and ``shift`` at SS and FF, resolved
+     - They read in a plain timer without the project's environment. Each
+       names the netlist, parasitics and Liberty that it pairs with.
+   * - ``sdc_check.txt``
+     - Worst setup and hold with each resolved SDC and with the project's own
+     - Shows that the resolved SDCs give the same slack, within 1 ps.
+   * - ``LEVEL/LEVEL_signoff.json``
+     - Sign-off report of the level
+     - Verdict, figures and the checksums of what it read.
+   * - ``budgets.csv``
+     - Port budgets of every boundary, launching side, top and capturing
+       side, and their sum against 862 ps
      - Each partition's share of every boundary.
-   * - Slice pin plan and die pin plan
+   * - ``slice_pin_plan.csv``, ``die_pin_plan.csv``
+     - Every pin of the slice abstract with its edge, layer and position, in
+       the abstract and in each of the four slices, and every die pin with its
+       edge, layer and position and the keep-out
      - Pin positions, as in `Pins`_.
-   * - Flat timing listings
-     - Each boundary's worst path against its budget, by mode and corner.
-   * - Manifest
-     - SHA-256 sum of every file.
+   * - ``flat/listing.txt`` and ``flat/MODE_CORNER_setup.rpt``,
+       ``_hold.rpt``
+     - Flat timing of every mode and corner
+     - Each boundary's worst path against its budget, and the worst paths.
+   * - ``cell_counts.txt``
+     - Cells of each level after synthesis, placement and routing
+     - Area and power planning.
+   * - ``MANIFEST.txt``
+     - Manifest
+     - SHA-256 sum of every file, the commit and the sign-off runs.
