@@ -143,7 +143,7 @@ tracks are not counted. Area is the die.
      - 0
      - +8.3 sign-off
      - none
-     - 0, 333.9 x 325.4; IR 8.1% VDD, 9.6% VSS (`record <sge_top_ir.rst>`_)
+     - 0, 333.9 x 325.4; IR 8.1% VDD, 9.6% VSS (`record <sge_top_ir.rst>`__)
    * - 14
      - batch
      - Output buffers on their pins, 208.3 um wide
@@ -378,7 +378,7 @@ tracks are not counted. Area is the die.
        every flat budget met
    * - 39
      - batch
-     - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`_)
+     - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`__)
      - global route
      - -22.3 flow (placed)
      - -59
@@ -416,13 +416,69 @@ tracks are not counted. Area is the die.
        every flat budget met
    * - 43
      - batch
-     - Frozen netlist at 53%, staging files turned in two rows of four (`record <sge_batch_attempt4_turned.rst>`_)
+     - Frozen netlist at 53%, staging files turned in two rows of four (`record <sge_batch_attempt4_turned.rst>`__)
      - global route (pin access failed for 784 file pins)
      - -17.3 flow (placed)
      - -33
      - not read
      - not reached (20,235 tracks, 13 edges by hand without pin access)
      - none, 204.9 x 44.6
+   * - 44
+     - slice
+     - ``make signoff`` of commit e638f4a, with the locked outline goals
+     - GDS, SIGNOFF PASS
+     - +40.6 sign-off
+     - 0
+     - +7.6 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.37%
+   * - 45
+     - batch
+     - As run 44
+     - GDS, SIGNOFF OPEN on the outline goal (9,846 um2 against 9,130)
+     - +20.9 sign-off
+     - 0
+     - +18.1 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.66%
+   * - 46
+     - top
+     - As run 44
+     - GDS, SIGNOFF OPEN on levels (the batch unit's run is OPEN)
+     - +24.0 sign-off, +22.4 flat
+     - 0
+     - +11.9 sign-off, +9.9 flat
+     - 2 edges
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
+       every flat budget met
+   * - 47
+     - slice
+     - ``make signoff`` of commit 7ca79f3, the release 1.0 build (`record <release_1.0.rst>`__)
+     - GDS, SIGNOFF PASS
+     - +40.6 sign-off
+     - 0
+     - +7.6 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.37%
+   * - 48
+     - batch
+     - As run 47
+     - GDS, SIGNOFF OPEN on the outline goal (9,846 um2 against 9,130)
+     - +20.9 sign-off
+     - 0
+     - +18.1 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.66%
+   * - 49
+     - top
+     - As run 47
+     - GDS, SIGNOFF OPEN on levels (the batch unit's run is OPEN)
+     - +24.0 sign-off, +22.4 flat
+     - 0
+     - +11.9 sign-off, +9.9 flat
+     - 2 edges
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
+       every flat budget met
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -453,11 +509,25 @@ Run 12 is not functional: the buffers that land the held bus wires at the
 partitions' pins leave 1,046 slice inputs undriven, so the final netlist fails
 every testbench run and both equivalence checks.
 
-The sign-off excerpts of runs 40, 41 and 42 are in ``excerpts/``, and flat
-timing of run 42 is in ``sge_top_flat_timing.txt``. The pictures
-``sge_slice_layout.png``, ``sge_batch_layout.png`` and ``sge_top_layout.png``
-show the layouts of runs 40, 41 and 42, which are those of runs 33, 34 and 38
-(``make layout-pictures``). Records:
+Runs 44 to 46 are ``make signoff`` of commit e638f4a, the first with the
+locked outline goals. Runs 47 to 49 are the release 1.0 build, ``make
+signoff`` of commit 7ca79f3, and runs 50 to 52 the release runs of the
+sign-off command on its layouts (`record <release_1.0.rst>`__). Both builds
+gave the layouts of runs 40 to 42 (the same GDS by SHA-256) and the same
+figures. The slice passed, the batch unit was OPEN on its outline goal only,
+and the top OPEN on its levels item only, both listed in
+``signoff/pending``. Run 43 is the fourth attempt at the batch unit's 53%
+(`record <sge_batch_attempt4_turned.rst>`__).
+
+The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
+timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off
+package's manifest and resolved SDC check of that build are in
+``handoff_manifest.txt`` and ``handoff_sdc_check.txt``. The pictures
+``sge_slice_layout.png``, ``sge_batch_layout.png``, ``sge_top_layout.png``
+and the small ``sge_top_layout_small.png`` show the layouts of runs 47 to
+49, which are those of runs 33, 34, 38 and 40 to 42 (``make
+layout-pictures``). They draw the placement first: partitions and macros
+named, the top's own cells, the keep-out and the channels. Records:
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's

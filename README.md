@@ -8,91 +8,94 @@ port. It is built in ASAP7 at 1.125 GHz (889 ps) as a top level, `sge_top`,
 with four select slices (`sge_slice`) and one batch unit (`sge_batch`) as
 hardened partitions, and 21 SRAM macros.
 
-![Top-level layout](runs/sge_top_layout.png)
+![Top-level floorplan: the four slices, the batch unit, the top's own cells in green and the keep-out](runs/sge_top_layout_small.png)
 
-## Status
+## Release 1.0
 
-`make signoff` from a clean build of commit c0817a1 rebuilt every level to
-GDS and gave `SIGNOFF PASS` for `sge_slice` (run 40), `sge_batch` (run 41)
-and `sge_top` (run 42), the top with the partitions' GDS merged and its levels
-check passed. Every project check of that run passed (`make checks`: port
-budgets, scan shift, four-state reset, flat timing with every boundary in its
-budget, clock slew, SLVT, channels, keep-out and the floorplan of every
-level), with the one listed miss below. The run repeated the figures of the
-earlier clean build of commit dc9b98e (runs 33, 34 and 38) exactly. The
-batch unit rebuilt alone in a scratch checkout gave the same GDS, DEF,
-netlist and SPEF as the signed-off one, so the top's levels check accepts a
-rebuilt partition.
+Release 1.0 is the build of commit 7ca79f3 by `make signoff` from a clean
+checkout (runs 47 to 49 in `runs/runs.rst`), with the release runs of the
+sign-off command on the same layouts (runs 50 to 52). Every figure below
+comes from those runs. `doc/release.rst` lists what is closed, what is open,
+what was not run and the known weaknesses, each with its run, and
+`make handoff` builds the package for chip integration that
+`doc/integration.rst` describes.
 
-One target of the requirements is missed and listed in `signoff/pending`, so
-the design is **not signed off** against every target: the batch unit starts
-at 48.9% utilization against 53%. Three recorded attempts at 53% failed
-global routing, and so did the frozen netlist at 53% (run 39, 41,817 tracks
-over). Every other limit in the table below is met. The cell counts are the
-requirements' estimates, and the batch unit (11,775) and the top's own logic
-(2,673) come out well below theirs with the logic that their function needs.
+| Level | Verdict | Open item |
+|---|---|---|
+| `sge_slice` | `SIGNOFF PASS` (run 47): signed off | none |
+| `sge_batch` | `SIGNOFF OPEN` (run 48): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
+| `sge_top` | `SIGNOFF OPEN` (run 49): not signed off | its levels check reads the batch unit's OPEN run |
 
-The RTL is frozen at commit b7da950, and the outlines are fixed from its
-synthesis: slice 138.456 x 115.830 um, batch unit 204.876 x 48.060 um, die
-327.168 x 320.064 um (design specification, RTL freeze). The figures below
-come from the `make signoff` run of commit c0817a1, listed in
-`runs/runs.rst` with sign-off excerpts in `runs/excerpts/` and flat timing in
-`runs/sge_top_flat_timing.txt`. The commits after it change only the README
-and the run records.
+The design is therefore **not signed off**. Its one missed target is the
+batch unit's starting utilization, 48.9% against 53%, which sets the
+outline goal that the locked limits now hold. Four attempts at 53% failed in
+global routing (three before the RTL freeze, run 39 with the frozen
+netlist) and in pin access (run 43, staging files turned). Every other check
+of all three levels passed, and so did every project check (port budgets,
+scan shift, four-state reset, flat timing with every boundary in its budget,
+clock slew, SLVT, channels, keep-out and the floorplan of every level).
+The release runs (`signoff run ... --release`, on which an open item fails)
+gave `SIGNOFF PASS` for the slice (run 50) and `SIGNOFF FAIL` for the batch
+unit (run 51, its outline goal) and the top (run 52, its levels item), with
+the same figures and nothing else failed.
 
-Open, unchecked or weak:
+Open, unchecked or weak, with the details in `doc/release.rst`:
 
-- The batch unit's starting utilization, as above.
-- DRC ran on a sample of windows, as the sign-off command draws them: 36 of
-  168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top.
-  Four more draws on each layout passed too (`--only drc --seed 2` and
-  `--seed 3` on runs 33, 34 and 38, whose figures runs 40 to 42 repeat, and
-  `--seed 4` and `--seed 5` on runs 40 to 42). How far the draws overlap was
-  not counted, and the windows outside them were not checked.
-- The IR figure of the top rests on the bump map that the specification
-  assumes, and the SRAM power on typical-only views (estimates). The top's
+- The batch unit's starting utilization and outline, as above.
+- DRC ran on a sample of windows, as the sign-off command draws them (36 of
+  168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top),
+  with four more draws of each level on the same layouts passed. The windows
+  outside the draws were not checked.
+- The top's IR figure rests on the bump map that the specification assumes,
+  and the SRAM power and timing on typical-only views (estimates). The top's
   IR margin is 0.18%.
 - Flat timing leaves 4 ps on the slices' `wq_ready` budget and 9 ps on the
-  batch unit's `wr_ready`; the top's share of a boundary moves by about 10 ps
-  between top runs.
-- The partitions record their clock insertion with the layout flow's
-  parasitics. With the sign-off parasitics the slices' registers sit up to
-  4 ps after the top's at SS and up to 9 ps at FF, inside the 10 ps that the
-  budgets allow.
+  batch unit's `wr_ready`.
 - The top's global routing ends with two edges over capacity on the M7 buses,
-  which detailed routing clears; it failed outright before the supply grid was
-  thinned in the bus runs (`runs/sge_top_bus_runs.rst`).
-- Seven mutants survive the sign-off command's default draws (slice 3, top
-  4). None can be shown at the engine's ports by inputs that the
-  specification allows: two need a reset shorter than its minimum, and the
-  rest change only values that no output uses or that the specification
-  leaves free (testbench guide, Mutant survivors). One of them exists
-  because the slot fields keep two bits with two open batches, so bit 1 of
-  every slot is always 0.
+  which detailed routing clears.
+- Seven mutants survive the sign-off command's default draws; none can be
+  shown at the engine's ports by inputs that the specification allows
+  (testbench guide, Mutant survivors).
+- Hold buffers are 17% of the routed cells (26,582 of 160,552). In the slice,
+  most chains of them end at scan inputs (run record on the clock spread
+  inside the partitions).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.6 ps, batch +20.9 ps, top +24.0 ps, flat +22.4 ps | sign-off, runs 40, 41, 42; flat timing |
-| Hold at SS and FF | slack >= 0 | slice +7.6 ps, batch +18.1 ps, top +11.9 ps, flat +9.9 ps | sign-off, runs 40, 41, 42; flat timing |
-| Boundary budgets, flat | each path within its budget | every boundary met, least margin 4 ps (`u_slice1` `wq_ready`); listing in `runs/sge_top_flat_timing.txt` | `make checks`, flat timing |
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.6 ps, batch +20.9 ps, top +24.0 ps, flat +22.4 ps | sign-off, runs 47, 48, 49; flat timing of run 49 |
+| Hold at SS and FF | slack >= 0 | slice +7.6 ps, batch +18.1 ps, top +11.9 ps, flat +9.9 ps | sign-off, runs 47, 48, 49; flat timing of run 49 |
+| Boundary budgets, flat | each path within its budget | every boundary met, least margin 4 ps (`u_slice1` `wq_ready`); listing in `runs/sge_top_flat_timing.txt` | flat timing of run 49 |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
 | Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
-| Cells, slice (estimate) | ~23,000 | 24,969 (synthesis, `OPEN_BATCHES` = 2) | synthesis of the frozen RTL |
-| Cells, batch unit (estimate) | ~18,000 | 11,775 | synthesis |
-| Cells, top's own (estimate) | ~12,000 | 2,673 | synthesis |
-| Cells, engine (estimate) | ~122,000 | 114,324 (4 x 24,969 + 11,775 + 2,673) | synthesis |
+| Cells as placed, slice (estimate) | ~23,000 | 24,969 synthesized (`OPEN_BATCHES` = 2), 26,248 placed, 31,774 routed with 329 clock-tree cells | cell counts, run 47 |
+| Cells as placed, batch unit (estimate) | ~18,000 | 11,775 synthesized, 16,783 placed, 21,651 routed with 205 clock-tree cells | cell counts, run 48 |
+| Cells as placed, top's own (estimate) | ~12,000 | 2,673 synthesized, 9,091 placed, 11,805 routed with 125 clock-tree cells | cell counts, run 49 |
+| Cells as placed, engine (estimate) | ~122,000 | 114,324 synthesized, 130,866 placed, 160,552 routed with the clock tree | cell counts, runs 47 to 49 |
 | SRAM macros | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 40 and 41 |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 42 |
-| SLVT share | <= 25% per level | slice 0.8%, batch 17.3%, top 1.3% | own target check, final netlists |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.37%, batch 0.66%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off |
-| Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check |
-| DRC | none | slice 0, batch 0, top 0 (218 of 1,089 windows) | sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 100% at every level | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off mutants |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 47 and 48 |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 49 |
+| SLVT share | <= 25% per level | slice 0.8%, batch 17.3%, top 1.3% | own target check, runs 47 to 49 |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.37%, batch 0.66%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off, runs 47 to 49 |
+| Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check, run 49 |
+| DRC | none | slice 0, batch 0, top 0 (218 of 1,089 windows) | sign-off, runs 47 to 49 |
+| Coverage, lines and branches | >= 90% | 100%, 100% at every level | sign-off, runs 47 to 49 |
+| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off, runs 47 to 49 |
+
+Cell counts leave out taps (16,399 in the engine) and fill and decap
+(288,424). *Placed* is the legal placement before the clock tree, with the
+port and repair buffers. *Routed* adds the clock tree and the hold buffers
+(5,217 in each slice, 3,662 in the batch unit, 2,052 in the top), and equals
+the sign-off command's `placed_cells`. Synthesis leaves the batch unit and the
+top's own logic below their estimates with the function complete: the batch
+unit keeps its staging data in the eight register files and its addresses are
+made as lines leave, so it holds 2,975 flops where the estimate assumed about
+4,500, and the top decodes descriptors and builds completions in 947 flops.
+Placement adds the port buffers of the wide buses (2,751 in the batch unit),
+and the top's bus repeaters (4,186) and port buffers, which bring the placed
+top to 9,091. `make cell-counts` writes the table.
 
 ## Using the repository
 
@@ -107,7 +110,9 @@ and GNU make run the rest.
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
-| `make handoff` | Collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
+| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
+| `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
+| `make cell-counts` | Counts each level's cells after synthesis, placement and routing |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
@@ -126,6 +131,6 @@ checkout rebuilds everything.
 | `flow/` | Floorplan, pin plan, power grid, scan, clock-tree and routing scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and limits by level, and the pending list |
-| `doc/` | Design specification, interface specification, design review, integration notes, testbench guide |
+| `doc/` | Design specification, interface specification, design review, integration guide, testbench guide, release notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
