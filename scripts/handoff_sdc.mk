@@ -6,7 +6,7 @@ HANDOFF_MODES ?= $(CHECK_MODES)
 HANDOFF_VIEWS = SS=slow FF=fast
 HANDOFF_JOBS ?= 3
 
-# The project's SDC is read as sign-off reads it, in openroad with the layout's LEF, where the helper leaves
+# The project's SDC is read as sign-off reads it, in openroad with the layout's LEF, where sign-off's mean-arrival procedure leaves
 # the macros and partitions out of the mean clock arrival; the resolved SDC in a bare sta
 HANDOFF_TIME = openroad -no_splash -no_init -threads 1 -exit {script}
 HANDOFF_PLAIN_TIME = sta -no_init -threads 1 -exit {script}

@@ -123,7 +123,7 @@ class Design:
 
 # The kit's clock gates carry a condition on their first CLK to GCLK fall arc. With scan_en at 1 that condition
 # holds, and OpenSTA then leaves every gated register without a rising clock, so shift mode loses the gated
-# registers and the helper measures the tree without them. Sign-off's timing reads the gates without that
+# registers and the mean-arrival procedure measures the tree without them. Sign-off's timing reads the gates without that
 # condition, and so do these sessions.
 GATE_CONDITION = re.compile(r'(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
@@ -431,7 +431,7 @@ def main():
             f"{len(sdc.derates)} derates, {len(sdc.cases)} case values, {len(sdc.drivers)} driving cells, "
             f"{len(sdc.loads)} loads, {len(sdc.exceptions)} exceptions")
         if len(pins) != 1:
-            misses.append(f"{len(pins)} reference pins, where the helper gives one")
+            misses.append(f"{len(pins)} reference pins, where the mean-arrival procedure gives one")
 
         # Hold the reference pin to the one that sign-off's timing read, where its constraints are at hand
         theirs = args.signoff_sdc.format(level=level, mode=mode, corner=corner) if args.signoff_sdc else ""
