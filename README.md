@@ -15,10 +15,11 @@ hardened partitions, and 21 SRAM macros.
 Release 1.0 is the build of commit 7ca79f3 by `make signoff` from a clean
 checkout (runs 47 to 49 in `runs/runs.rst`), with the release runs of the
 sign-off command on the same layouts (runs 50 to 52). Every figure below
-comes from those runs. `doc/release.rst` lists what is closed, what is open,
-what was not run and the known weaknesses, each with its run, and
-`make handoff` builds the package for chip integration that
-`doc/integration.rst` describes.
+comes from those runs. The commits after 7ca79f3 change only documents, run
+records and the comments of the hand-off scripts. `doc/release.rst` lists
+what is closed, what is open, what was not run and the known weaknesses, each
+with its run, and `make handoff` builds the package for chip integration
+that `doc/integration.rst` describes.
 
 | Level | Verdict | Open item |
 |---|---|---|
