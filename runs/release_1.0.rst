@@ -48,6 +48,15 @@ timer session as the project's SDC, to 0.000 ps (``handoff_sdc_check.txt``).
    case-handoff: PASS the check failed on the planted fault
    case-handoff-sdc: PASS the check failed on the planted fault
 
+``make handoff`` was also run alone in a clean clone of commit da199d2 (the
+release commit with its records), where it built every level, ran the
+sign-off command on each (no lock there, since the clone has no locked
+limits beside it) and wrote the package, in 55 min 42 s. Its manifest check
+and both cases passed. Its 65 items equal this build's, except the sign-off
+reports, the SPEF files, whose header carries the extraction date, and two
+resolved SDCs of the batch unit, in which two derate lines of the register
+files come in another order.
+
 Release runs
 ------------
 

@@ -19,7 +19,9 @@ comes from those runs. The commits after 7ca79f3 change only documents, run
 records and the comments of the hand-off scripts. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
-that `doc/integration.rst` describes.
+that `doc/integration.rst` describes. From a clean checkout it builds and
+signs off every level first (56 minutes here), and the package came out the
+same as the release build's but for dates and the order of two lines.
 
 | Level | Verdict | Open item |
 |---|---|---|
