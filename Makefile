@@ -113,6 +113,20 @@ cell-counts:
 	  $(foreach level,$(LEVELS),--level $(level) $(call synth_netlist,$(level)) \
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
 
+# Nets across the staging files' span of the batch unit, by class, on its legal placement
+CUT_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def
+CUT_OUT ?= $(BUILD)/checks/sge_batch_cuts.txt
+CUT_POSITIONS ?= 97 123.7 150.5 177.2
+CUT_LEFS = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(layout_picture_lefs_sge_batch)
+
+.PHONY: cut-classes
+cut-classes:
+	mkdir -p $(dir $(CUT_OUT))
+	python3 scripts/cut_classes.py --def $(CUT_DEF) $(addprefix --lef ,$(CUT_LEFS)) \
+	  $(addprefix --cut ,$(CUT_POSITIONS)) --classes scripts/batch_cut_classes.txt \
+	  --flows scripts/batch_cut_flows.txt --out $(CUT_OUT)
+
 # Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest.
 # Sign-off reports and flat timing come from make signoff; a level without a report gets a run here.
 HANDOFF = $(BUILD)/handoff
