@@ -20,6 +20,8 @@ SLICE_UTILIZATION = 0.52
 # Take the batch unit at 49%, not the 53% target. At 53% its core is 42 um tall, and the staging
 # files fill 28 um of that at the east end, so the east column's lines, the files' data and the write
 # port share a strip of 14 um and M6, which global routing overflows; 49% is the highest that routes.
+# One column's lines and the line itself cross the files in any arrangement, about 1,085 nets on a
+# cut where the router counts 866 tracks at 53%.
 BATCH_UTILIZATION = 0.49
 SLICE_ASPECT = 1.2
 CHANNEL = 10.0
@@ -33,6 +35,10 @@ WRITE_PORT_MARGIN = 8.0
 # Staging files stand in facing pairs ("pairs") or lie turned in two rows of four ("turned")
 FILE_ARRANGEMENT = "pairs"
 FILE_ROW_GAP = 0.48
+# Hold the merge registers west of the files and each lane's write register under its pair of files
+DATAPATH_REGIONS = 0
+MERGE_BAND = 8.64
+WRITE_BAND = 4.32
 
 # Kit grid
 SITE_WIDTH = 0.054
@@ -303,9 +309,27 @@ def plan_batch(sizes, top):
     west = pin_row("west", "M4", track(core[1] + (core[3] - core[1] - west_span) / 2),
                    west_pitch, BATCH_WEST, BATCH_WIDTHS)
 
+    # Each line bit then crosses the files' span once, as merge output to its lane, and leaves its lane
+    # for the write port on the east edge. Regions are fences, which no other cell enters, so each is
+    # sized for its registers alone at about half density.
+    regions = []
+    if DATAPATH_REGIONS and FILE_ARRANGEMENT == "pairs":
+        merge_east = files[0]["box"][0] - 2 * MACRO_HALO
+        regions.append({"name": "merge_output", "box": [merge_east - MERGE_BAND, core[1], merge_east, core[3]],
+                        "pattern": r"^u_merge\.merge_data_q\W+(\d+)", "bits": [0, 511]})
+        band_top = files[0]["box"][1] - MACRO_HALO
+        for pair in range(4):
+            left = files[2 * pair]["box"][0]
+            right = files[2 * pair + 1]["box"][2]
+            regions.append({"name": f"write_pair{pair}", "box": [left, band_top - WRITE_BAND, right, band_top],
+                            "pattern": r"^u_stage\.wr_data_q\W+(\d+)", "bits": [128 * pair, 128 * pair + 127]})
+
     macros = [table] + files
     for macro in macros:
         macro["box"] = round_box(macro["box"])
+    for region in regions:
+        region["box"] = round_box(region["box"])
+    plan_regions = {"regions": regions} if regions else {}
     return {
         "level": "sge_batch",
         "die": [0.0, 0.0, width, height],
@@ -316,6 +340,7 @@ def plan_batch(sizes, top):
         "macros": macros,
         "pins": south + [east, west],
         "soft_blockages": [round_box(box) for box in soft],
+        **plan_regions,
         "routing_layers": ["M2", "M6"],
         "pin_layers": ["M4", "M5"],
         "supply_pin_layer": "M6",
@@ -436,6 +461,12 @@ def write_tcl(plan, path, generator):
         lines.append("# Keep logic out of macro channels")
         for box in plan["soft_blockages"]:
             lines.append(f"create_blockage -soft -region {tcl_list(box)}")
+    if plan.get("regions"):
+        lines.append("")
+        lines.append("# Hold register groups to regions")
+        for region in plan["regions"]:
+            lines.append(f"place_region {region['name']} {tcl_list(region['box'])} "
+                         f"{{{region['pattern']}}} {tcl_list(region['bits'])}")
     if plan.get("keepout"):
         lines.append("")
         lines.append("# Keep the monitor corner free")

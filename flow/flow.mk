@@ -218,3 +218,21 @@ layout-pictures:
 	$(call layout_picture,sge_batch,sge_batch_layout,$(LAYOUT_PICTURE_WIDTH))
 	$(call layout_picture,sge_top,sge_top_layout,$(LAYOUT_PICTURE_WIDTH),$(layout_picture_wires_sge_top))
 	$(call layout_picture,sge_top,sge_top_layout_small,$(LAYOUT_PICTURE_SMALL_WIDTH))
+
+# Picture of the batch unit's legal placement for a run record, with the merge output and write
+# registers marked, which the floorplan's register regions hold
+PLACEMENT_PICTURE_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def
+PLACEMENT_PICTURE_NAME ?= sge_batch_placement
+PLACEMENT_PICTURE_MARK ?= ^u_merge\.merge_data_q|^u_stage\.wr_data_q
+
+.PHONY: layout-placement-picture
+layout-placement-picture:
+	mkdir -p $(LAYOUT_PICTURE_LOG)
+	QT_QPA_PLATFORM=offscreen PLATFORM_LEF_DIR=$(LAYOUT_KIT_LEF) PICTURE_LEFS="$(layout_picture_lefs_sge_batch)" \
+	  PICTURE_DEF=$(PLACEMENT_PICTURE_DEF) PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) PICTURE_WIRE_LAYERS="" \
+	  PICTURE_CHANNELS="" PICTURE_MARK='$(PLACEMENT_PICTURE_MARK)' \
+	  PICTURE_PNG=$(LAYOUT_PICTURE_OUT)/$(PLACEMENT_PICTURE_NAME).png \
+	  $(LAYOUT_PICTURE_TOOL) -gui -no_splash -exit $(LAYOUT_FLOW)/picture.tcl \
+	  > $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log 2>&1 \
+	  || { tail -5 $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log; exit 1; }
+	grep "^picture:" $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log

@@ -42,15 +42,25 @@ set label_size 20
 set character_width 0.78
 set cells 0
 set blocks {}
+set marked 0
+set mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : ""}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     gui::highlight_inst [$inst getName] 7
     lappend blocks $inst
   } elseif { [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} } {
-    gui::highlight_inst [$inst getName] 0
+    if { $mark ne "" && [regexp $mark [$inst getName]] } {
+      gui::highlight_inst [$inst getName] 3
+      incr marked
+    } else {
+      gui::highlight_inst [$inst getName] 0
+    }
     incr cells
   }
+}
+if { $mark ne "" } {
+  puts "picture: $marked cells of $mark drawn apart"
 }
 foreach inst $blocks {
   set box [$inst getBBox]

@@ -186,3 +186,26 @@ proc clear_keepout_supplies { box } {
   }
   puts "Cleared $cleared supply shapes on M1 to M7 from $box"
 }
+
+proc place_region { name box pattern bits } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set held 0
+  foreach inst [$block getInsts] {
+    if { ![regexp $pattern [$inst getName] -> bit] } {
+      continue
+    }
+    if { [llength $bits] == 2 && ($bit < [lindex $bits 0] || $bit > [lindex $bits 1]) } {
+      continue
+    }
+    $group addInst $inst
+    incr held
+  }
+  if { $held == 0 } {
+    utl::error FLW 507 "Region $name holds no instance of $pattern."
+  }
+  puts "Held $held instances to region $name, $box"
+}

@@ -36,6 +36,7 @@ proc swap_scan_flops { } {
     set name [$inst getName]
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     set connections {}
     foreach pin {CLK D QN} {
       set iterm [$inst findITerm $pin]
@@ -53,6 +54,9 @@ proc swap_scan_flops { } {
     [$inst findITerm SE] connect $enable
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
+    if { $group ne "NULL" } {
+      $group addInst $inst
+    }
     incr swapped
   }
 
