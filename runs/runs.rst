@@ -376,6 +376,24 @@ tracks are not counted. Area is the die.
      - 2 edges
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
        every flat budget met
+   * - 53
+     - batch
+     - Run 39's 53% floorplan again, nets across the staging files counted by class (`record <sge_batch_cut_count.rst>`__)
+     - global route (failed, as run 39)
+     - -22.3 flow (placed)
+     - -59
+     - not read
+     - 41,817 tracks, 9,549 edges
+     - none, 204.9 x 44.6
+   * - 54
+     - batch
+     - 53%, merge output and write registers held in regions along the data flow (`record <sge_batch_attempt5_regions.rst>`__)
+     - global route (failed)
+     - -80.2 flow (placed)
+     - -177
+     - not read
+     - 44,505 tracks, 1,554 edges
+     - none, 204.9 x 44.6
    * - 39
      - batch
      - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`__)
@@ -518,6 +536,17 @@ figures. The slice passed, the batch unit was OPEN on its outline goal only,
 and the top OPEN on its levels item only, both listed in
 ``signoff/pending``. Run 43 is the fourth attempt at the batch unit's 53%
 (`record <sge_batch_attempt4_turned.rst>`__).
+
+Runs 53 and 54 followed release 1.0. Run 53 counted the nets across the
+staging files at 53% by what drives them and what they reach, and found that
+any arrangement of standing files puts about 1,085 nets on a cut that the
+router gives 866 tracks. Run 54, the fifth attempt, held the merge output and
+write registers to the arrangement with that least load and failed global
+routing with 1,261 nets on 834 tracks. The counts are in
+``sge_batch_cuts_run48.txt``, ``sge_batch_cuts_run53.txt`` and
+``sge_batch_cuts_run54.txt`` (``make cut-classes``), and their placements in
+``sge_batch_53_placement.png`` and ``sge_batch_attempt5_placement.png``, with
+the held registers in magenta. Release 1.0 stands.
 
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off

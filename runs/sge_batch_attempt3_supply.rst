@@ -47,3 +47,9 @@ lines must cross that region wherever the two columns meet, because their
 pins lie under the files. Moving the row of files west or to the middle of
 the unit made it worse (85,264 and 109,438 tracks), and so did a placement
 region that pulled the input register toward the files (77,475).
+
+A later count by class on run 39's outline (run 53, `record
+<sge_batch_cut_count.rst>`__) traced each net to the registers and ports at
+its ends. It found 1,141 to 1,208 nets across the middles of files 0, 2 and
+4, and showed that any arrangement of standing files carries at least about
+1,085 nets across them, against the router's 866 tracks.

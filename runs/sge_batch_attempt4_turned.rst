@@ -36,9 +36,18 @@ the first and last pin of each group (``rdata_out[0]`` and ``[63]``,
 ``wdata_in[0]`` and ``[63]``, and so on). A turned file has all its pins on
 one M4 track along its south edge, 0.096 um apart, with the file's M4
 blockage 0.1 um inside the edge. An end pin can leave sideways along that
-track, and the others cannot, so the router evidently found no via from M5
-onto these pins. It found no more access points with the supply grid removed,
-so the grid is not the cause.
+track, and the others cannot. It found no more access points with the supply
+grid removed, so the grid is not the cause.
+
+The kit's M4 rules explain the rest. A via from M5 leaves an M4 pad of 0.046
+x 0.024 um (0.0011 um2), under the layer's least area of 0.002 um2, and M4
+takes only rectangles in its own, horizontal direction. A pad that meets the
+area is at least 0.084 um long along the edge, so two neighbours 0.096 um
+apart come 0.012 um apart, under the 0.024 um spacing. Only the end pins have
+room to grow outward. No placement or orientation of a turned file changes
+this, since the pin pitch along the edge is the file's own. (This paragraph
+was added after the count of the nets across the standing files, `record
+<sge_batch_cut_count.rst>`__.)
 
 To see whether the turned files would relieve the congestion, the clock
 tree's database was routed globally by hand without the pin access step, with

@@ -50,3 +50,8 @@ layers left beside and over the files cannot carry the nets that cross the
 east half of the unit, and the frozen netlist crosses there with as many.
 Nothing was changed, and the miss stays listed at 48.9%. Not run: detailed
 routing and any sign-off check of this outline, since global routing failed.
+
+Run 53 repeated this floorplan with the current flow and gave the same global
+route. Its count of the nets across the files by class, and the least load
+that any arrangement of standing files carries (about 1,085 nets against the
+router's 866 tracks), are in the `record <sge_batch_cut_count.rst>`__.
