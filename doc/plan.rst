@@ -1218,7 +1218,11 @@ The RTL is frozen at commit b7da950, the last that changes ``rtl/``. Its
 synthesis gives the outlines below, computed by the floorplan script from the
 flop count and the other cells' area with the rules above, and fixed from this
 commit on. The batch unit starts at 49%, not 53%, for the reason that the
-table of runs records.
+table of runs records. One slice column's lines must reach the other's in the
+input register, and every line bit must then pass its staging file on the way
+to the write port on the east edge. Any arrangement of the standing files
+therefore puts about 1,085 nets on a cut through them, and at 53% the router
+counts 866 tracks there.
 
 .. list-table:: Frozen outlines (um)
    :header-rows: 1

@@ -104,10 +104,23 @@ supply straps) and run 39 with the frozen netlist failed in global routing,
 with 35,000 to 47,000 tracks of overflow over the staging files. Run 43
 turned the staging files on their side, which would relieve the routing
 (13 edges short in a global route by hand), but the router then reached only
-12 of each file's 208 pins. The miss is listed in ``signoff/pending`` under
+12 of each file's 208 pins, because the kit's M4 area and spacing rules
+leave room for a via only at the ends of a row of pins 0.096 um apart.
+
+After the release, the nets across the standing files were counted by class
+on the 53% outline (run 53). One column's lines must reach the other's in the
+input register, and every line bit must then pass its file on the way to the
+write port on the east edge, so any arrangement puts about 1,085 nets on a
+cut through the files, where the router counts 866 tracks. A fifth attempt
+(run 54) held the merge output and write registers to that arrangement. It
+brought those flows down to the count's least, and global routing still
+failed with 1,261 nets on 834 tracks. The records are in ``runs/``
+(``sge_batch_cut_count.rst`` and ``sge_batch_attempt5_regions.rst``).
+
+Release 1.0 therefore stands. The miss is listed in ``signoff/pending`` under
 the requirements' rule for a target that three well-founded attempts have
-missed, and the top's levels item is listed with it, since the top's run
-reads the batch unit's verdict.
+missed, with the count as its cause, and the top's levels item is listed with
+it, since the top's run reads the batch unit's verdict.
 
 Not run
 -------
@@ -120,7 +133,10 @@ Not run
 - Timing at the typical corner in flat timing, and the typical corner of the
   partitions' views beyond their writing.
 - Detailed routing and sign-off of the batch unit at 53%, since no floorplan
-  at 53% routed globally.
+  at 53% routed globally (runs 6 to 8, 39, 43, 53 and 54).
+- A narrower, taller batch unit, which the slice's output pin span (198.8 um
+  of the unit's 204.876 um) leaves no room for, and fewer hold buffers, which
+  would free area but cross no cut (both counted in the record of run 53).
 
 Known weaknesses
 ----------------

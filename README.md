@@ -15,8 +15,12 @@ hardened partitions, and 21 SRAM macros.
 Release 1.0 is the build of commit 7ca79f3 by `make signoff` from a clean
 checkout (runs 47 to 49 in `runs/runs.rst`), with the release runs of the
 sign-off command on the same layouts (runs 50 to 52). Every figure below
-comes from those runs. The commits after 7ca79f3 change only documents, run
-records and the comments of the hand-off scripts. `doc/release.rst` lists
+comes from those runs. The commits after 7ca79f3 change documents, run
+records and the comments of the hand-off scripts, and add a count of the nets
+across the batch unit's staging files (`make cut-classes`) and a floorplan
+option for the fifth attempt at its 53% utilization. The option is off by
+default, and with it off the plans and the batch unit's placement are the
+same as the release build's, byte for byte. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
 that `doc/integration.rst` describes. From a clean checkout it builds and
@@ -33,10 +37,15 @@ The design is therefore **not signed off**. Its one missed target is the
 batch unit's starting utilization, 48.9% against 53%, which sets the
 outline goal that the locked limits now hold. Four attempts at 53% failed in
 global routing (three before the RTL freeze, run 39 with the frozen
-netlist) and in pin access (run 43, staging files turned). Every other check
-of all three levels passed, and so did every project check (port budgets,
-scan shift, four-state reset, flat timing with every boundary in its budget,
-clock slew, SLVT, channels, keep-out and the floorplan of every level).
+netlist) and in pin access (run 43, staging files turned). A count of the
+nets across the staging files then showed why (run 53): one slice column's
+lines and the line itself cross the standing files in any arrangement, about
+1,085 nets where the router counts 866 tracks at 53%, and a fifth attempt
+that held the registers to that arrangement failed as well (run 54).
+Release 1.0 stands. Every other check of all three levels passed, and so did
+every project check (port budgets, scan shift, four-state reset, flat timing
+with every boundary in its budget, clock slew, SLVT, channels, keep-out and
+the floorplan of every level).
 The release runs (`signoff run ... --release`, on which an open item fails)
 gave `SIGNOFF PASS` for the slice (run 50) and `SIGNOFF FAIL` for the batch
 unit (run 51, its outline goal) and the top (run 52, its levels item), with
@@ -116,6 +125,7 @@ and GNU make run the rest.
 | `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
 | `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
 | `make cell-counts` | Counts each level's cells after synthesis, placement and routing |
+| `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
