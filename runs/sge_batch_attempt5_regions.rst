@@ -63,14 +63,9 @@ write register's outputs now cross every cut east of their lane (436 at x =
 Global routing failed again. It ended with fewer edges short of tracks but
 more overflow, and it moved the tightest area to the offset table's
 south-west corner, where 348 pins of the west column's lines enter under the
-table (at 53% the table stands 0.36 um above the core's lower edge):
-
-.. code-block:: text
-
-   Overflow: 44505 tracks on 22958 gcell edges, 1554 edges short of tracks.
-   Tightest area (27.4, 1.1) (29.6, 3.4) um: 183% of what detailed routing can fill
-   1261 nets must cross the edge of the area from (0.0, 0.0) to (152.8, 44.5) um,
-   but at these settings the router counts 834 tracks across it
+table (at 53% the table stands 0.36 um above the core's lower edge). There
+the demand reached 183% of what detailed routing can fill, and across x =
+152.8 um the router counted 1,261 nets on 834 tracks.
 
 .. list-table:: Global routing at 53%
    :header-rows: 1

@@ -9,12 +9,8 @@ drives them and what they reach, to find out which arrangement could route.
 Run 53 is run 39 again with the current flow (``floorplan.py --set
 BATCH_UTILIZATION=0.53``). Its global route is the same as run 39's: 41,817
 tracks of overflow on 32,957 gcell edges, 9,549 of them short of tracks, M6
-at 100.4% of its resource. The router reports the cut itself:
-
-.. code-block:: text
-
-   1214 nets must cross the edge of the area from (0.0, 0.0) to (152.8, 44.5) um,
-   but at these settings the router counts 866 tracks across it
+at 100.4% of its resource. The router names the cut itself: 1,214 nets must
+cross x = 152.8 um, where it counts 866 tracks at its settings.
 
 How the count is made
 ---------------------
