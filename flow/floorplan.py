@@ -35,10 +35,16 @@ WRITE_PORT_MARGIN = 8.0
 # Staging files stand in facing pairs ("pairs") or lie turned in two rows of four ("turned")
 FILE_ARRANGEMENT = "pairs"
 FILE_ROW_GAP = 0.48
-# Hold the merge registers west of the files and each lane's write register under its pair of files
+# Hold the merge registers west of the files and each lane's write register under its pair of files;
+# a write band of 0 holds the merge registers alone
 DATAPATH_REGIONS = 0
 MERGE_BAND = 8.64
 WRITE_BAND = 4.32
+# Narrow the batch unit by this much from its east side, the top jogging the east column's lines west
+BATCH_NARROW = 0.0
+# Highest cell density, in percent, where the strip under the files opens into the logic and in the
+# strip under the offset table, during global placement; 0 sets no limit
+MOUTH_DENSITY = 0
 
 # Kit grid
 SITE_WIDTH = 0.054
@@ -267,7 +273,7 @@ def plan_batch(sizes, top):
     cell_area = BATCH_FLOPS * SCAN_FLOP_AREA + BATCH_OTHER_CELL_AREA
     min_height = table_h
     core_w, core_h = partition_outline(cell_area, macro_area, BATCH_UTILIZATION,
-                                       width=top["batch_w"], min_height=min_height)
+                                       width=top["batch_w"] - BATCH_NARROW, min_height=min_height)
     width = round(core_w + 2 * CORE_INSET_X, 4)
     height = round(core_h + 2 * CORE_INSET_Y, 4)
     core = [CORE_INSET_X, CORE_INSET_Y, width - CORE_INSET_X, height - CORE_INSET_Y]
@@ -290,7 +296,7 @@ def plan_batch(sizes, top):
     slice_north = top["slice_north"]
     south = []
     for column, x_column in ((0, top["x0"]), (1, top["x1"])):
-        base = x_column - top["xb"] + slice_north["start"]
+        base = x_column - top["xb"] + slice_north["start"] - (BATCH_NARROW if column else 0.0)
         for stream, offset in ((column + 2, 0), (column, 1)):
             names = [name.replace("ol_", f"ol{stream}_") for name in SLICE_PINS["north"]]
             widths = {name.replace("ol_", f"ol{stream}_"): w for name, w in SLICE_WIDTHS.items()}
@@ -318,18 +324,32 @@ def plan_batch(sizes, top):
         regions.append({"name": "merge_output", "box": [merge_east - MERGE_BAND, core[1], merge_east, core[3]],
                         "pattern": r"^u_merge\.merge_data_q\W+(\d+)", "bits": [0, 511]})
         band_top = files[0]["box"][1] - MACRO_HALO
-        for pair in range(4):
+        for pair in range(4 if WRITE_BAND > 0 else 0):
             left = files[2 * pair]["box"][0]
             right = files[2 * pair + 1]["box"][2]
             regions.append({"name": f"write_pair{pair}", "box": [left, band_top - WRITE_BAND, right, band_top],
                             "pattern": r"^u_stage\.wr_data_q\W+(\d+)", "bits": [128 * pair, 128 * pair + 127]})
 
+    plan_regions = {"regions": regions} if regions else {}
+
+    # Leave room for the wires that turn out of the strip under the files and under the table
+    partial = []
+    if MOUTH_DENSITY and FILE_ARRANGEMENT == "pairs":
+        strip_top = files[0]["box"][1] - MACRO_HALO
+        partial.append({"box": [files[0]["box"][0] - 4 * MACRO_HALO, core[1], files[1]["box"][2], strip_top],
+                        "density": MOUTH_DENSITY})
+        partial.append({"box": [table["box"][0], core[1], table["box"][2] + 4 * MACRO_HALO,
+                                table["box"][1] - MACRO_HALO], "density": MOUTH_DENSITY})
+
     macros = [table] + files
     for macro in macros:
         macro["box"] = round_box(macro["box"])
+    for blockage in partial:
+        blockage["box"] = round_box(blockage["box"])
+    if partial:
+        plan_regions["partial_blockages"] = partial
     for region in regions:
         region["box"] = round_box(region["box"])
-    plan_regions = {"regions": regions} if regions else {}
     return {
         "level": "sge_batch",
         "die": [0.0, 0.0, width, height],
@@ -461,6 +481,11 @@ def write_tcl(plan, path, generator):
         lines.append("# Keep logic out of macro channels")
         for box in plan["soft_blockages"]:
             lines.append(f"create_blockage -soft -region {tcl_list(box)}")
+    if plan.get("partial_blockages"):
+        lines.append("")
+        lines.append("# Leave room for wires where the strips open into the logic")
+        for blockage in plan["partial_blockages"]:
+            lines.append(f"create_blockage -region {tcl_list(blockage['box'])} -max_density {blockage['density']}")
     if plan.get("regions"):
         lines.append("")
         lines.append("# Hold register groups to regions")

@@ -2,8 +2,21 @@
 
 source $::env(PROJECT_FLOW_DIR)/hooks/post_global_place.tcl
 
-# Put a buffer between each input port and any logic that timing-driven placement hung on its net
+# Drop the density limits once global placement has spread the cells, since legalization refuses the
+# fixed taps that stand under them
 set block [ord::get_db_block]
+set dropped 0
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+    incr dropped
+  }
+}
+if { $dropped > 0 } {
+  puts "Dropped $dropped density limits after global placement"
+}
+
+# Put a buffer between each input port and any logic that timing-driven placement hung on its net
 set inserted 0
 foreach port [get_ports * -filter "direction == input"] {
   set name [get_full_name $port]
