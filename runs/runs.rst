@@ -394,6 +394,24 @@ tracks are not counted. Area is the die.
      - not read
      - 44,505 tracks, 1,554 edges
      - none, 204.9 x 44.6
+   * - 55
+     - batch
+     - 53% on a narrower outline at the released height, east column's pins 15.5 um west (`record <sge_batch_attempt6_narrow.rst>`__)
+     - detailed route (stopped with 1,476 violations)
+     - -1.3 flow (placed)
+     - -1
+     - not read
+     - 20,382 tracks, 35 edges, none after repair
+     - 1,476 (router), 189.3 x 48.1
+   * - 56
+     - batch
+     - As run 55 with four changes one at a time: density limits, a lower density target, the merge output register held, both register groups held
+     - global route (failed in each)
+     - -2.1 to -97.3 flow (placed)
+     - not read
+     - not read
+     - 117 to 3,352 edges short at the end
+     - none, 189.3 x 48.1
    * - 39
      - batch
      - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`__)
@@ -546,7 +564,14 @@ routing with 1,261 nets on 834 tracks. The counts are in
 ``sge_batch_cuts_run48.txt``, ``sge_batch_cuts_run53.txt`` and
 ``sge_batch_cuts_run54.txt`` (``make cut-classes``), and their placements in
 ``sge_batch_53_placement.png`` and ``sge_batch_attempt5_placement.png``, with
-the held registers in magenta. Release 1.0 stands.
+the held registers in magenta. Run 55, the sixth attempt, kept the released
+height and took the 53% in width, so that the top would jog the east
+column's lines into a narrower unit. It routed globally and stopped in
+detailed routing where the strip under the files opens into the logic, which
+fills 60% of the narrower region west of the files against 50% at 48.9%. The
+changes of run 56 each moved the crowding without clearing it
+(``sge_batch_cuts_run55.txt``, ``sge_batch_attempt6_placement.png``).
+Release 1.0 stands.
 
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off

@@ -121,7 +121,8 @@ neither was run.
 A taller, narrower unit needs a shorter span of slice output pins. With the
 four slices in R0, the span is the column pitch (slice width 138.456 um plus
 the 10 um channel) plus one column's pin range (523 pins at 0.096 um, 50.1
-um): 198.8 um of the unit's 204.876 um. A unit as narrow as the span would
-be 45.9 um high at 53%, with a strip 1.4 um higher, about 60 tracks more
-against a shortfall of more than 200. Neither the slice's outline nor its
-pin pitch can change without changing the slice, so it was not run.
+um): 198.8 um of the unit's 204.876 um. Neither can change without changing
+the slice, and the die's height leaves the unit no more than its released
+48.060 um. A unit narrower than the span at that height needs the top to jog
+one column's lines in the channel below it, which the sixth attempt (`record
+<sge_batch_attempt6_narrow.rst>`__) tried.
