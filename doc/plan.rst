@@ -1222,7 +1222,9 @@ table of runs records. One slice column's lines must reach the other's in the
 input register, and every line bit must then pass its staging file on the way
 to the write port on the east edge. Any arrangement of the standing files
 therefore puts about 1,085 nets on a cut through them, and at 53% the router
-counts 866 tracks there.
+counts 866 tracks there. A 53% outline of the released height, 15.5 um
+narrower, keeps those tracks but leaves the logic west of the files too
+little room to route.
 
 .. list-table:: Frozen outlines (um)
    :header-rows: 1

@@ -114,8 +114,14 @@ write port on the east edge, so any arrangement puts about 1,085 nets on a
 cut through the files, where the router counts 866 tracks. A fifth attempt
 (run 54) held the merge output and write registers to that arrangement. It
 brought those flows down to the count's least, and global routing still
-failed with 1,261 nets on 834 tracks. The records are in ``runs/``
-(``sge_batch_cut_count.rst`` and ``sge_batch_attempt5_regions.rst``).
+failed with 1,261 nets on 834 tracks. A sixth attempt (runs 55 and 56) kept
+the released height of 48.060 um, where the files' cut routes, and took the
+53% in width (189.324 um), with the top to jog the east column's lines into
+the narrower unit. Global routing passed, and detailed routing stopped at
+1,476 violations where the strip under the files opens into the logic,
+whose region west of the files is 15.5 um narrower and 60% full against 50%.
+The records are in ``runs/`` (``sge_batch_cut_count.rst``,
+``sge_batch_attempt5_regions.rst`` and ``sge_batch_attempt6_narrow.rst``).
 
 Release 1.0 therefore stands. The miss is listed in ``signoff/pending`` under
 the requirements' rule for a target that three well-founded attempts have
@@ -132,11 +138,14 @@ Not run
 - DRC and LVS inside the SRAM macros, which the kit gives as abstracts only.
 - Timing at the typical corner in flat timing, and the typical corner of the
   partitions' views beyond their writing.
-- Detailed routing and sign-off of the batch unit at 53%, since no floorplan
-  at 53% routed globally (runs 6 to 8, 39, 43, 53 and 54).
-- A narrower, taller batch unit, which the slice's output pin span (198.8 um
-  of the unit's 204.876 um) leaves no room for, and fewer hold buffers, which
-  would free area but cross no cut (both counted in the record of run 53).
+- Sign-off of the batch unit at 53%, since no floorplan at 53% routed
+  (runs 6 to 8, 39, 43 and 53 to 56), and the top's jog of the east column's
+  lines that the sixth attempt would need.
+- Fewer hold buffers. They cross no cut, but in run 55 about 4,360 of them
+  (2,930 at the clock tree, 1,430 more at global routing) stand mostly in the
+  region west of the files that crowds. Port delays from the top's minimum
+  arrivals and a scan order along the clock tree's leaves would remove many
+  of them; neither was tried.
 
 Known weaknesses
 ----------------

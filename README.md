@@ -17,10 +17,10 @@ checkout (runs 47 to 49 in `runs/runs.rst`), with the release runs of the
 sign-off command on the same layouts (runs 50 to 52). Every figure below
 comes from those runs. The commits after 7ca79f3 change documents, run
 records and the comments of the hand-off scripts, and add a count of the nets
-across the batch unit's staging files (`make cut-classes`) and a floorplan
-option for the fifth attempt at its 53% utilization. The option is off by
-default, and with it off the plans and the batch unit's placement are the
-same as the release build's, byte for byte. `doc/release.rst` lists
+across the batch unit's staging files (`make cut-classes`) and floorplan
+options for the fifth and sixth attempts at its 53% utilization. The options
+are off by default, and with them off the plans and the batch unit's
+placement are the same as the release build's, byte for byte. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
 that `doc/integration.rst` describes. From a clean checkout it builds and
@@ -41,7 +41,10 @@ netlist) and in pin access (run 43, staging files turned). A count of the
 nets across the staging files then showed why (run 53): one slice column's
 lines and the line itself cross the standing files in any arrangement, about
 1,085 nets where the router counts 866 tracks at 53%, and a fifth attempt
-that held the registers to that arrangement failed as well (run 54).
+that held the registers to that arrangement failed as well (run 54). A sixth
+attempt kept the released height and took the 53% in width (runs 55 and 56).
+It routed globally, but detailed routing stopped at 1,476 violations where
+the logic west of the files, now 15.5 um narrower, fills 60% of its region.
 Release 1.0 stands. Every other check of all three levels passed, and so did
 every project check (port budgets, scan shift, four-state reset, flat timing
 with every boundary in its budget, clock slew, SLVT, channels, keep-out and
