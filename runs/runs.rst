@@ -412,6 +412,15 @@ tracks are not counted. Area is the die.
      - not read
      - 117 to 3,352 edges short at the end
      - none, 189.3 x 48.1
+   * - 57
+     - batch
+     - As run 55 without hold repair, a probe of the hold buffers' share (no usable layout)
+     - detailed route (stopped with 1,880 violations)
+     - not read
+     - not read
+     - not repaired
+     - none short at the end of global routing
+     - 1,880 (router), 189.3 x 48.1
    * - 39
      - batch
      - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`__)
@@ -569,7 +578,8 @@ height and took the 53% in width, so that the top would jog the east
 column's lines into a narrower unit. It routed globally and stopped in
 detailed routing where the strip under the files opens into the logic, which
 fills 60% of the narrower region west of the files against 50% at 48.9%. The
-changes of run 56 each moved the crowding without clearing it
+changes of run 56 each moved the crowding without clearing it, and run 57,
+without any hold buffer, stopped under the same file
 (``sge_batch_cuts_run55.txt``, ``sge_batch_attempt6_placement.png``).
 Release 1.0 stands.
 

@@ -116,6 +116,15 @@ Every change that moved cells away from the mouth moved them beside file 0's
 west side, higher up, and the crowding followed. The router's option to let
 wires leave the tracks gave the same 1,476 violations.
 
+To learn whether the hold buffers cause the crowding, one run left out hold
+repair altogether (``HOLD_SLACK_MARGIN = -1000``, a probe and no usable
+layout). It had no hold buffer, routed globally with no edge short, and
+detailed routing stopped at 1,880 violations, 1,650 of them at x = 70 to 92
+um: under file 0 on M2 and M4 across the whole strip, and over it on M6. The
+table's corner was clear. The blocker is therefore the traffic through the
+strip under the first file, which carries the most nets of any cut (1,330),
+and not the hold buffers.
+
 Not run: the top's jog, the final stage, the partition views and every
 sign-off check of this outline. The options stay in the floorplan script, off
 by default. The density limits are dropped after global placement, since
