@@ -114,7 +114,7 @@ write port on the east edge, so any arrangement puts about 1,085 nets on a
 cut through the files, where the router counts 866 tracks. A fifth attempt
 (run 54) held the merge output and write registers to that arrangement. It
 brought those flows down to the count's least, and global routing still
-failed with 1,261 nets on 834 tracks. A sixth attempt (runs 55 and 56) kept
+failed with 1,261 nets on 834 tracks. A sixth attempt (runs 55 to 57) kept
 the released height of 48.060 um, where the files' cut routes, and took the
 53% in width (189.324 um), with the top to jog the east column's lines into
 the narrower unit. Global routing passed, and detailed routing stopped at
@@ -141,11 +141,10 @@ Not run
 - Sign-off of the batch unit at 53%, since no floorplan at 53% routed
   (runs 6 to 8, 39, 43 and 53 to 56), and the top's jog of the east column's
   lines that the sixth attempt would need.
-- Fewer hold buffers. They cross no cut, but in run 55 about 4,360 of them
-  (2,930 at the clock tree, 1,430 more at global routing) stand mostly in the
-  region west of the files that crowds. Port delays from the top's minimum
-  arrivals and a scan order along the clock tree's leaves would remove many
-  of them; neither was tried.
+- Fewer hold buffers by port delays from the top's minimum arrivals or a scan
+  order along the clock tree's leaves. A probe without any hold repair (run
+  57) stopped in detailed routing under the first staging file as run 55
+  did, so they would not make the 53% outline route.
 
 Known weaknesses
 ----------------

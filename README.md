@@ -42,9 +42,10 @@ nets across the staging files then showed why (run 53): one slice column's
 lines and the line itself cross the standing files in any arrangement, about
 1,085 nets where the router counts 866 tracks at 53%, and a fifth attempt
 that held the registers to that arrangement failed as well (run 54). A sixth
-attempt kept the released height and took the 53% in width (runs 55 and 56).
-It routed globally, but detailed routing stopped at 1,476 violations where
-the logic west of the files, now 15.5 um narrower, fills 60% of its region.
+attempt kept the released height and took the 53% in width (runs 55 to 57).
+It routed globally, but detailed routing stopped at 1,476 violations under
+the first staging file, where the traffic through the files turns into a
+logic region 15.5 um narrower, with or without hold buffers.
 Release 1.0 stands. Every other check of all three levels passed, and so did
 every project check (port budgets, scan shift, four-state reset, flat timing
 with every boundary in its budget, clock slew, SLVT, channels, keep-out and
