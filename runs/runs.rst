@@ -421,6 +421,34 @@ tracks are not counted. Area is the die.
      - not repaired
      - none short at the end of global routing
      - 1,880 (router), 189.3 x 48.1
+   * - 58
+     - slice
+     - ``make signoff`` of commit 1e125a3, with the options of runs 54 to 57 off
+     - GDS, SIGNOFF PASS
+     - +40.6 sign-off
+     - 0
+     - +7.6 sign-off
+     - none
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.37%
+   * - 59
+     - batch
+     - As run 58
+     - GDS, SIGNOFF OPEN on the outline goal (9,846 um2 against 9,130)
+     - +20.9 sign-off
+     - 0
+     - +18.1 sign-off
+     - none
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.66%
+   * - 60
+     - top
+     - As run 58
+     - GDS, SIGNOFF OPEN on levels (the batch unit's run is OPEN)
+     - +24.0 sign-off, +22.4 flat
+     - 0
+     - +11.9 sign-off, +9.9 flat
+     - 2 edges
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
+       every flat budget met
    * - 39
      - batch
      - Frozen netlist at 53% (`record <sge_batch_frozen_53.rst>`__)
@@ -572,8 +600,9 @@ write registers to the arrangement with that least load and failed global
 routing with 1,261 nets on 834 tracks. The counts are in
 ``sge_batch_cuts_run48.txt``, ``sge_batch_cuts_run53.txt`` and
 ``sge_batch_cuts_run54.txt`` (``make cut-classes``), and their placements in
-``sge_batch_53_placement.png`` and ``sge_batch_attempt5_placement.png``, with
-the held registers in magenta. Run 55, the sixth attempt, kept the released
+``sge_batch_53_placement.png`` and ``sge_batch_attempt5_placement.png`` (``make
+layout-placement-picture``), with the merge output and write registers in
+magenta. Run 55, the sixth attempt, kept the released
 height and took the 53% in width, so that the top would jog the east
 column's lines into a narrower unit. It routed globally and stopped in
 detailed routing where the strip under the files opens into the logic, which
@@ -582,6 +611,13 @@ changes of run 56 each moved the crowding without clearing it, and run 57,
 without any hold buffer, stopped under the same file
 (``sge_batch_cuts_run55.txt``, ``sge_batch_attempt6_placement.png``).
 Release 1.0 stands.
+
+Runs 58 to 60 are ``make signoff`` of commit 1e125a3 from a clean build,
+after the count and the options of the fifth and sixth attempts were added
+to the scripts. They gave the verdicts of runs 47 to 49, the same GDS of
+every level by SHA-256, the same flat timing listing and cell counts, and
+every project check passed. The lock check now compares the locked testbench
+and its 22 case files as well (26 files).
 
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off

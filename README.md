@@ -19,8 +19,9 @@ comes from those runs. The commits after 7ca79f3 change documents, run
 records and the comments of the hand-off scripts, and add a count of the nets
 across the batch unit's staging files (`make cut-classes`) and floorplan
 options for the fifth and sixth attempts at its 53% utilization. The options
-are off by default, and with them off the plans and the batch unit's
-placement are the same as the release build's, byte for byte. `doc/release.rst` lists
+are off by default: `make signoff` of commit 1e125a3 from a clean build
+(runs 58 to 60) gave the same verdicts, figures and GDS of every level as
+the release build. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
 that `doc/integration.rst` describes. From a clean checkout it builds and
@@ -133,6 +134,7 @@ and GNU make run the rest.
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
+| `make layout-placement-picture` | Draws the batch unit's legal placement with its merge output and write registers marked (`PLACEMENT_PICTURE_DEF`, `PLACEMENT_PICTURE_NAME`) |
 | `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
 
 `build/` holds every result. The flow reads only committed files, so a clean
