@@ -106,10 +106,12 @@ commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
 echo $$commit > $(BUILD)/signoff/commit
 endef
 
-# Cell counts of every level, synthesized, placed and routed
+# Cell counts of every level, synthesized, placed and routed, with the hold cells by the end of their chains
+COUNT_LEFS = $(foreach vt,R L SL,$(LAYOUT_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 .PHONY: cell-counts
 cell-counts:
-	python3 scripts/cell_counts.py --instances sge_slice 4 --out $(BUILD)/checks/cell_counts.txt \
+	python3 scripts/cell_counts.py --instances sge_slice 4 --out $(BUILD)/checks/cell_counts.txt $(addprefix --lef ,$(COUNT_LEFS)) \
 	  $(foreach level,$(LEVELS),--level $(level) $(call synth_netlist,$(level)) \
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
 
