@@ -115,6 +115,16 @@ cell-counts:
 	  $(foreach level,$(LEVELS),--level $(level) $(call synth_netlist,$(level)) \
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
 
+# Give the batch unit's first hold cell a master that no LEF has, which the counts must refuse
+.PHONY: case-cell-counts
+CHECK_CASES += case-cell-counts
+case-cell-counts:
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -E '0,/^( *- hold[^ ]+ [^ ]+)/s//\1_UNKNOWN/' $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def
+	$(call expect_failure,case-cell-counts,master [^ ]*_UNKNOWN is in no LEF,python3 scripts/cell_counts.py $(addprefix --lef ,$(COUNT_LEFS)) \
+	  --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
+	  $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
+
 # Nets across the staging files' span of the batch unit, by class, on its legal placement
 CUT_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def
 CUT_OUT ?= $(BUILD)/checks/sge_batch_cuts.txt
