@@ -687,7 +687,8 @@ built from, and each level's sign-off verdict and run.
      - Flat timing of every mode and corner
      - Each boundary's worst path against its budget, and the worst paths.
    * - ``cell_counts.txt``
-     - Cells of each level after synthesis, placement and routing
+     - Cells of each level after synthesis, placement and routing, and the
+       hold buffers by the pins that their chains end at, with area and masters
      - Area and power planning.
    * - ``MANIFEST.txt``
      - Manifest

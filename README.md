@@ -114,6 +114,15 @@ Placement adds the port buffers of the wide buses (2,751 in the batch unit),
 and the top's bus repeaters (4,186) and port buffers, which bring the placed
 top to 9,091. `make cell-counts` writes the table.
 
+The same file gives the hold buffers by the pins that their chains end at. A
+chain starts at a hold buffer that no other hold buffer drives, and takes the
+class of the first pins past it: scan input, register D, port, SRAM pin,
+partition pin or other logic, or mixed where these differ. In each slice 2,329
+of the 3,496 chains end at scan inputs, and in the batch unit 910 end at scan
+inputs and 565 at register D pins. In the top, most chains run from a port to
+the port buffer in front of a slice pin, and that buffer counts as other logic.
+The engine's 26,582 hold buffers cover 2,133 um2.
+
 ## Using the repository
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the
@@ -129,7 +138,7 @@ and GNU make run the rest.
 | `make flow` | Runs every level to GDS and writes the partition views |
 | `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
 | `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
-| `make cell-counts` | Counts each level's cells after synthesis, placement and routing |
+| `make cell-counts` | Counts each level's cells after synthesis, placement and routing, and its hold buffers by the end of their chains |
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
