@@ -106,12 +106,24 @@ commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
 echo $$commit > $(BUILD)/signoff/commit
 endef
 
-# Cell counts of every level, synthesized, placed and routed
+# Cell counts of every level, synthesized, placed and routed, with the hold cells by the end of their chains
+COUNT_LEFS = $(foreach vt,R L SL,$(LAYOUT_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 .PHONY: cell-counts
 cell-counts:
-	python3 scripts/cell_counts.py --instances sge_slice 4 --out $(BUILD)/checks/cell_counts.txt \
+	python3 scripts/cell_counts.py --instances sge_slice 4 --out $(BUILD)/checks/cell_counts.txt $(addprefix --lef ,$(COUNT_LEFS)) \
 	  $(foreach level,$(LEVELS),--level $(level) $(call synth_netlist,$(level)) \
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
+
+# Give the batch unit's first hold cell a master that no LEF has, which the counts must refuse
+.PHONY: case-cell-counts
+CHECK_CASES += case-cell-counts
+case-cell-counts:
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -E '0,/^( *- hold[^ ]+ [^ ]+)/s//\1_UNKNOWN/' $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def
+	$(call expect_failure,case-cell-counts,master [^ ]*_UNKNOWN is in no LEF,python3 scripts/cell_counts.py $(addprefix --lef ,$(COUNT_LEFS)) \
+	  --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
+	  $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
 
 # Nets across the staging files' span of the batch unit, by class, on its legal placement
 CUT_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def
