@@ -14,6 +14,7 @@ PARTITIONS = ("sge_slice", "sge_batch")
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 PHYSICAL = (("tap", ("TAPCELL",)), ("fill", ("FILLER", "DECAP")))
 HOLD_PREFIX = "hold"
+PORT_BUFFER = re.compile(r"(input|output)\d+$")
 HOLD_CLASSES = ("scan input", "register D", "port", "SRAM pin", "partition pin", "other logic", "mixed")
 
 
@@ -174,6 +175,28 @@ def end_class(instance, pin, masters, ports, directions):
     return "other logic"
 
 
+def past_port_buffer(buffer, masters, ports, nets, on_pin, holds, directions):
+    """Classes of the pins that a port buffer drives, so that a chain into a port buffer counts by its far end."""
+    master = masters.get(buffer)
+    if master not in directions:
+        raise ValueError(f"port buffer {buffer}: master {master} is in no LEF")
+    outputs = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
+    if len(outputs) != 1 or (buffer, outputs[0]) not in on_pin:
+        raise ValueError(f"port buffer {buffer}: output of {master} cannot be followed")
+    net = on_pin[buffer, outputs[0]]
+    classes = set()
+    for instance, pin in nets[net]:
+        if (instance, pin) == (buffer, outputs[0]):
+            continue
+        if instance in holds:
+            classes.add("other logic")
+        else:
+            classes.add(end_class(instance, pin, masters, ports, directions))
+    if not classes:
+        raise ValueError(f"port buffer {buffer}: net {net} has no load")
+    return classes
+
+
 def hold_chains(masters, ports, nets, areas, directions):
     """Chains, cells and area of the hold cells by the class of the pins past their chains, and their masters.
 
@@ -185,6 +208,11 @@ def hold_chains(masters, ports, nets, areas, directions):
         for instance, pin in pins:
             if instance in holds:
                 on_net[instance, pin] = net
+
+    on_pin = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            on_pin[instance, pin] = net
 
     # Check the masters first, so that a missing one is named as such
     for cell in sorted(holds):
@@ -212,6 +240,8 @@ def hold_chains(masters, ports, nets, areas, directions):
                 if directions[masters[instance]].get(pin) != "INPUT":
                     raise ValueError(f"hold cell {cell}: {pin} is not an input of {instance}")
                 children[cell].append(instance)
+            elif PORT_BUFFER.match(instance):
+                ends[cell] |= past_port_buffer(instance, masters, ports, nets, on_pin, holds, directions)
             else:
                 ends[cell].add(end_class(instance, pin, masters, ports, directions))
 
