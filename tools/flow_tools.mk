@@ -2,4 +2,10 @@
 
 # Place and route with laypnr, which runs the flow's OpenROAD scripts
 LAYOUT_TOOL := $(shell command -v laypnr)
-LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# Hold repair pads only the ends that miss the margin, and aims at the margin itself. By default the
+# repair also pads ends that meet the margin narrowly and aims past it, which put about 1,400 of the
+# top's 1,509 hold cells on paths that kept 15 ps or more beyond the margin after global routing.
+LAYOUT_HOLD_REPAIR_ARGS = -hold_missed_only -hold_beyond 0
+
+LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) HOLD_REPAIR_ARGS="$(LAYOUT_HOLD_REPAIR_ARGS)"
