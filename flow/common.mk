@@ -27,8 +27,13 @@ export DONT_BUFFER_PORTS = 1
 
 # Clock tree, with timing repaired after the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+
+# Hold repair alone may use the kit's hold cells, of the slowest threshold, which the don't-use list bars
+export HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 export SETUP_SLACK_MARGIN = 0
+
+# Wire estimates from the extraction rules, for the repairs after the tree and after global routing
+export ESTIMATE_RULES_TCL = $(PROJECT_FLOW_DIR)/../tools/layout_estimates.tcl
 
 # Hooks
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/hooks/post_floorplan.tcl
@@ -40,5 +45,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_detail_place.tcl
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_final_report.tcl
 export SCAN_CHAINS = 8

@@ -6,6 +6,8 @@ read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold against those budgets
+set ::repair_estimate placement
+source $::env(PROJECT_FLOW_DIR)/repair_passes.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -29,6 +29,9 @@ export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 # the limit of 0.8%.
 export PDN_MACRO_M5_PITCH = 1.62
 
-# Repair with margins for what routing adds to the long input and file paths
+# Repair setup with a margin for what routing adds to the long input and file paths
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 20
+
+# Repair hold to 11 ps. On the release layout, sign-off's hold slack at FF fell at most 7.3 ps below the
+# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
+export HOLD_SLACK_MARGIN = 11

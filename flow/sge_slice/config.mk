@@ -8,3 +8,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Repair hold to 9 ps. On the release layout, sign-off's hold slack at FF fell at most 5.6 ps below the
+# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
+export HOLD_SLACK_MARGIN = 9

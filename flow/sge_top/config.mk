@@ -3,6 +3,10 @@
 export DESIGN_NAME = sge_top
 include $(PROJECT_FLOW_DIR)/common.mk
 
+# Repair hold to 8 ps. On the release layout, sign-off's hold slack at FF fell at most 4.8 ps below the
+# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
+export HOLD_SLACK_MARGIN = 8
+
 # Signals on M2 to M7, the supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -42,7 +46,6 @@ export CLOCK_BRANCH_STRIDE = 160
 export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
 export CLOCK_BALANCE_TOLERANCE = 4
 export CLOCK_VIEW_LATE_DERATE = 1.05
-export ESTIMATE_RULES_TCL = $(PROJECT_FLOW_DIR)/../tools/layout_estimates.tcl
 
 # Keep rows and taps clear of the partitions by the channel halo
 export MACRO_ROWS_HALO_X = 1

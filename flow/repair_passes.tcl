@@ -1,0 +1,22 @@
+# Timing repair in two passes
+
+# Repair setup with the hold cells barred, then hold with them free. The platform's don't-use list bars
+# every *xp* cell, the hold cells among them, and a single repair call would also let setup repair and
+# sizing use them once they were free. The hold pass takes the layout tool's own options as well.
+#
+# Setup repair keeps the platform's wire estimates, on which the released setup slack rests. Hold repair
+# estimates wires as sign-off extracts them: the platform's heavier wires delay the data paths, and on the
+# release layouts they put the flow's hold slack after global routing up to 10.9 ps above sign-off's, against
+# 5.6 ps with the extraction rules (run 61).
+if { [info commands ::repair_timing_both] eq "" } {
+  rename ::repair_timing_helper ::repair_timing_both
+  proc ::repair_timing_helper { args } {
+    ::repair_timing_both -setup {*}$args
+
+    source $::env(ESTIMATE_RULES_TCL)
+    estimate_parasitics -$::repair_estimate
+    unset_dont_use $::env(HOLD_CELLS)
+    ::repair_timing_both -hold {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    set_dont_use $::env(HOLD_CELLS)
+  }
+}
