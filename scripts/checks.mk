@@ -13,8 +13,10 @@ CHECK_CORNERS = SS FF
 # Kit views: every threshold flavour at each corner, and the SRAMs' typical views
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+# The kit also holds a later issue of one fast view (SIMPLE_RVT_FF of 250407), which neither the flow nor sign-off
+# reads, so it is left out.
 check_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-  $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(filter-out %_250407.lib.gz,$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib)
 CHECK_LIBERTY = $(foreach corner,$(CHECK_CORNERS),--liberty $(corner) $(call check_liberty,$(corner)))
 CHECK_CELL_MODELS = $(CHECK_BUILD)/models/cells.v
@@ -33,12 +35,12 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 
-CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top \
+CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
   check-floorplan-partitions
-CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-targets case-floorplan
+CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-hold-cells case-targets case-floorplan
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
-.PHONY: check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
+.PHONY: check-hold-cells case-hold-cells check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
 
 # Run every check, each to its end
 checks:
@@ -98,6 +100,16 @@ check-clock-slew:
 	    --spef '$(level)=$(CHECK_SPEF_$(level))') \
 	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+
+# Setup slack through the kit's hold cells, which hold repair alone may use, at the slow corner. A path
+# with less slack than the 27 ps setup uncertainty counts as setup-critical, and no hold cell may lie on one.
+CHECK_HOLD_CELLS = ^HB[1-4]xp67_ASAP7_75t_
+CHECK_HOLD_SETUP_PS ?= 27
+check-hold-cells:
+	python3 scripts/hold_cells_setup.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(CHECK_NETLIST_$(level)) \
+	    --sdc $(level)=$(CHECK_SDC_$(level)) --spef '$(level)=$(CHECK_SPEF_$(level))') \
+	  --liberty SS $(call check_liberty,SS) --cells '$(CHECK_HOLD_CELLS)' --least-ps $(CHECK_HOLD_SETUP_PS) \
+	  --work $(CHECK_RUN)/hold_cells --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Threshold share at each level, channels and the keep-out under the partitions
 check-targets:
@@ -162,6 +174,10 @@ case-flat: $(CHECK_SDC_sge_slice)
 	$(call expect_failure,case-flat,ol_grant has no input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=$(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc)
 
 # Limit the slice's clock slew below what its tree gives
+# Ask for more setup slack through every hold cell than any path of a level has
+case-hold-cells:
+	$(call expect_failure,case-hold-cells,hold cells on paths with less than 1000 ps,$(MAKE) --no-print-directory check-hold-cells CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_HOLD_SETUP_PS=1000)
+
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
