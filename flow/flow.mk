@@ -181,6 +181,23 @@ $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(partition)
 
 layout-sge_top-floorplan: $(LAYOUT_VIEW_FILES)
 
+# The clock tree stage once more on a level's placement, in a folder of its own, saving the database and
+# wire estimates that its timing repair starts from
+LAYOUT_SNAPSHOT_CORES ?= 4
+layout_snapshot_work = $(LAYOUT_BUILD)/checks/hold_measure/cts/$(1)
+layout_snapshot = $(call layout_snapshot_work,$(1))/results/asap7/$(1)/base/4_pre_repair.odb
+layout_post_cts_hook = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
+
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),layout-$(level)-snapshot)
+$(foreach level,$(LAYOUT_LEVELS),layout-$(level)-snapshot): layout-%-snapshot:
+	rm -rf $(call layout_snapshot_work,$*)
+	mkdir -p $(dir $(call layout_snapshot,$*))
+	cp $(call layout_results,$*)/3_place.odb $(call layout_results,$*)/3_place.sdc $(dir $(call layout_snapshot,$*))
+	$(call layout_make,$*) do-4_1_cts WORK_HOME=$(call layout_snapshot_work,$*) NUM_CORES=$(LAYOUT_SNAPSHOT_CORES) \
+	  POST_CTS_TCL=$(LAYOUT_FLOW)/hooks/post_cts_snapshot.tcl SNAPSHOT_POST_CTS_TCL=$(call layout_post_cts_hook,$*) \
+	  > $(call layout_snapshot_work,$*)/cts.log 2>&1 || { tail -20 $(call layout_snapshot_work,$*)/cts.log; exit 1; }
+	grep -h -e '^Snapshot:' -e 'hold buffers' -e 'hold violations' $(call layout_snapshot_work,$*)/cts.log
+
 # Run the main partition to global placement and hold it to the floorplan
 .PHONY: layout-ci
 layout-ci: layout-sge_slice-place-global
