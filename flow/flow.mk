@@ -181,22 +181,40 @@ $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(partition)
 
 layout-sge_top-floorplan: $(LAYOUT_VIEW_FILES)
 
-# The clock tree stage once more on a level's placement, in a folder of its own, saving the database and
-# wire estimates that its timing repair starts from
+# The clock tree or global route stage once more on a level's layout, in a folder of its own, saving the
+# database and wire estimates that the stage's timing repair starts from
 LAYOUT_SNAPSHOT_CORES ?= 4
-layout_snapshot_work = $(LAYOUT_BUILD)/checks/hold_measure/cts/$(1)
-layout_snapshot = $(call layout_snapshot_work,$(1))/results/asap7/$(1)/base/4_pre_repair.odb
-layout_post_cts_hook = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
+LAYOUT_SNAPSHOT_STAGES = cts grt
+layout_snapshot_work = $(LAYOUT_BUILD)/checks/hold_measure/$(2)/$(1)
+layout_snapshot = $(call layout_snapshot_work,$(1),$(2))/results/asap7/$(1)/base/pre_repair.odb
+layout_snapshot_inputs_cts = 3_place.odb 3_place.sdc
+layout_snapshot_inputs_grt = 4_cts.odb 4_cts.sdc
+layout_snapshot_step_cts = 4_1_cts
+layout_snapshot_step_grt = 5_1_grt
+layout_snapshot_estimate_cts = placement
+layout_snapshot_estimate_grt = global_routing
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),layout-$(level)-snapshot)
-$(foreach level,$(LAYOUT_LEVELS),layout-$(level)-snapshot): layout-%-snapshot:
-	rm -rf $(call layout_snapshot_work,$*)
-	mkdir -p $(dir $(call layout_snapshot,$*))
-	cp $(call layout_results,$*)/3_place.odb $(call layout_results,$*)/3_place.sdc $(dir $(call layout_snapshot,$*))
-	$(call layout_make,$*) do-4_1_cts WORK_HOME=$(call layout_snapshot_work,$*) NUM_CORES=$(LAYOUT_SNAPSHOT_CORES) \
-	  POST_CTS_TCL=$(LAYOUT_FLOW)/hooks/post_cts_snapshot.tcl SNAPSHOT_POST_CTS_TCL=$(call layout_post_cts_hook,$*) \
-	  > $(call layout_snapshot_work,$*)/cts.log 2>&1 || { tail -20 $(call layout_snapshot_work,$*)/cts.log; exit 1; }
-	grep -h -e '^Snapshot:' -e 'hold buffers' -e 'hold violations' $(call layout_snapshot_work,$*)/cts.log
+# The hook that the snapshot takes the place of: the level's own after the tree, none before global routing
+layout_snapshot_variable_cts = POST_CTS_TCL
+layout_snapshot_variable_grt = PRE_GLOBAL_ROUTE_TCL
+layout_snapshot_hook_cts = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
+layout_snapshot_hook_grt =
+
+define layout_snapshot_rule
+.PHONY: layout-$(1)-snapshot-$(2)
+layout-$(1)-snapshot-$(2):
+	rm -rf $(call layout_snapshot_work,$(1),$(2))
+	mkdir -p $(dir $(call layout_snapshot,$(1),$(2)))
+	cp $(addprefix $(call layout_results,$(1))/,$(layout_snapshot_inputs_$(2))) $(dir $(call layout_snapshot,$(1),$(2)))
+	$(call layout_make,$(1)) do-$(layout_snapshot_step_$(2)) WORK_HOME=$(call layout_snapshot_work,$(1),$(2)) \
+	  NUM_CORES=$(LAYOUT_SNAPSHOT_CORES) $(layout_snapshot_variable_$(2))=$(LAYOUT_FLOW)/hooks/repair_snapshot.tcl \
+	  SNAPSHOT_HOOK=$(call layout_snapshot_hook_$(2),$(1)) SNAPSHOT_NAME=pre_repair \
+	  SNAPSHOT_ESTIMATE=$(layout_snapshot_estimate_$(2)) > $(call layout_snapshot_work,$(1),$(2))/stage.log 2>&1 \
+	  || { tail -20 $(call layout_snapshot_work,$(1),$(2))/stage.log; exit 1; }
+	grep -h -e '^Snapshot:' -e 'hold buffers' -e 'hold violations' $(call layout_snapshot_work,$(1),$(2))/stage.log
+
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),$(eval $(call layout_snapshot_rule,$(level),$(stage)))))
 
 # Run the main partition to global placement and hold it to the floorplan
 .PHONY: layout-ci
