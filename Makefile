@@ -152,6 +152,19 @@ hold-measure: $(foreach level,$(LEVELS),$(call hold_snapshots,$(level)))
 	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(HOLD_MEASURE_OUT) --time '$(CHECK_TIME)' \
 	  --jobs $(CHECK_TIMER_JOBS)
 
+# Sign-off's slice folder with one hold slack line cut short, which the measurement must refuse
+.PHONY: case-hold-measure
+case-hold-measure:
+	rm -rf $(CHECK_CASE_BUILD)/hold_signoff
+	mkdir -p $(CHECK_CASE_BUILD)/hold_signoff/timing/func
+	for item in activity power report.json; do ln -s $(HOLD_SIGNOFF_sge_slice)/$$item $(CHECK_CASE_BUILD)/hold_signoff/$$item; done
+	ln -s $(HOLD_SIGNOFF_sge_slice)/timing/shift $(CHECK_CASE_BUILD)/hold_signoff/timing/shift
+	cp -r $(HOLD_SIGNOFF_sge_slice)/timing/func/FF $(CHECK_CASE_BUILD)/hold_signoff/timing/func/FF
+	sed -i -e '0,/^slack\tmin\t/s/^\(slack\tmin\t[^\t]*\t[^\t]*\t\)[^\t]*/\1cut/' \
+	  $(CHECK_CASE_BUILD)/hold_signoff/timing/func/FF/sta.tsv
+	$(call expect_failure,case-hold-measure,unparsed slack line,$(MAKE) --no-print-directory hold-measure \
+	  HOLD_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/hold_signoff HOLD_MEASURE_OUT=$(CHECK_CASE_BUILD)/hold_measure)
+
 # Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest.
 # Sign-off reports and flat timing come from make signoff; a level without a report gets a run here.
 HANDOFF = $(BUILD)/handoff
