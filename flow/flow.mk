@@ -202,7 +202,10 @@ layout_snapshot_hook_grt =
 
 define layout_snapshot_rule
 .PHONY: layout-$(1)-snapshot-$(2)
-layout-$(1)-snapshot-$(2):
+layout-$(1)-snapshot-$(2): $(call layout_snapshot,$(1),$(2))
+
+$(call layout_snapshot,$(1),$(2)): $(addprefix $(call layout_results,$(1))/,$(layout_snapshot_inputs_$(2))) \
+  $(LAYOUT_FLOW)/hooks/repair_snapshot.tcl
 	rm -rf $(call layout_snapshot_work,$(1),$(2))
 	mkdir -p $(dir $(call layout_snapshot,$(1),$(2)))
 	cp $(addprefix $(call layout_results,$(1))/,$(layout_snapshot_inputs_$(2))) $(dir $(call layout_snapshot,$(1),$(2)))
