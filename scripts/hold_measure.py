@@ -500,7 +500,7 @@ def measure(args):
                 ["level", "stage", "corner", "mode", "endpoint", "start", "class", "slack", "violation", *PARTS,
                  "data", "launch_latency", "capture_latency", "launch_leaf", "capture_leaf"])
     with open(os.path.join(args.work, "before_repair_counts.tsv"), "w") as out:
-        out.write("level\tstage\tbelow the margin in func or shift at any corner\tbelow it as the stage sees it\n")
+        out.write("level\tstage\tbelow the margin in func or shift at any corner\tbelow it as the stage's repair times it\n")
         out.write("\n".join(union_lines) + "\n")
 
     # The flow's hold slack against sign-off's on sign-off's worst endpoints
