@@ -214,7 +214,7 @@ $(call layout_snapshot,$(1),$(2)): $(addprefix $(call layout_results,$(1))/,$(la
 	  SNAPSHOT_HOOK=$(call layout_snapshot_hook_$(2),$(1)) SNAPSHOT_NAME=pre_repair \
 	  SNAPSHOT_ESTIMATE=$(layout_snapshot_estimate_$(2)) > $(call layout_snapshot_work,$(1),$(2))/stage.log 2>&1 \
 	  || { tail -20 $(call layout_snapshot_work,$(1),$(2))/stage.log; exit 1; }
-	grep -h -e '^Snapshot:' -e 'hold buffers' -e 'hold violations' $(call layout_snapshot_work,$(1),$(2))/stage.log
+	grep -h '^Snapshot:' $(call layout_snapshot_work,$(1),$(2))/stage.log
 
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),$(eval $(call layout_snapshot_rule,$(level),$(stage)))))
