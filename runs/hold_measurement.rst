@@ -264,19 +264,22 @@ average in the slice and 20 ps at the top.
 Scan inputs are the most endpoints, 1,761 in the slice and 860 in the batch
 unit, but each falls short by only 3.9 and 7.8 ps on average. Only 78 and 9 of
 them are below 0 ps, so the flow's margin alone puts the rest in the repair.
-The same holds for SRAM pins, 104 of the slice's 445 and 75 of the batch
-unit's 320 below 0 ps. Across the slice, 2,030 of the 2,764 endpoints after
-the tree fail only by the margin.
+Most SRAM pins are the same, with only 104 of the slice's 445 and 75 of the
+batch unit's 320 below 0 ps. Across the slice, 2,030 of the 2,764 endpoints
+after the tree fail only by the margin.
 
-After global routing no partition endpoint is below 0 ps. The top's 773
-endpoints are the slices' return-stream inputs from the die's ports
-(``rr0_data`` to ``rr3_data``), whose registers stood 23 ps after the ports'
-reference register on average. The stage repairs before its post-route hook
+After global routing neither partition has an endpoint below 0 ps, so every
+one of their endpoints there is in the repair for the margin alone. The top's
+773 endpoints are the slices' return-stream inputs from the die's ports
+(``rr0_data`` to ``rr3_data``), 250 of them below 0 ps. At nominal the slices'
+registers stood 23 ps later than the ports' reference register on average.
+The stage repairs before its post-route hook
 evens out the partitions' branches (which then found the slices up to 10 ps
 off), and it estimates the wires with the platform's values, where the
 branches were balanced with the extraction rules. The same snapshot, estimated
 again from its routes and timed in func at FF, gave these endpoints below the
-margin:
+margin. Estimated again with the platform's values, the top gives 795 where
+the stage's own estimates gave 777.
 
 .. list-table:: Global route snapshot, estimated again
    :header-rows: 1
@@ -298,7 +301,8 @@ The repair itself times both corners at once in the flow's own mode, with
 ``scan_en`` free, and after global routing it reads the SDC that the tree
 stage wrote, whose port budgets count from the reference registers chosen
 then. Timed that way the snapshots give 2,764, 1,857 and 156 endpoints after
-the tree and 355, 431 and 883 after global routing. The repair reported
+the tree and 355, 431 and 883 after global routing, where FF alone with the
+SDC read afresh gave 221, 346 and 810 in that mode. The repair reported
 2,765, 1,725 and 154, then 355, 619 and 884. The batch unit's differ because
 its repair first mends setup in the same command, and at global routing its
 5,960 resized cells raised the count from 431 to 619.
