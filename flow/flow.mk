@@ -183,6 +183,44 @@ $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(partition)
 
 layout-sge_top-floorplan: $(LAYOUT_VIEW_FILES)
 
+# The clock tree or global route stage once more on a level's layout, in a folder of its own, saving the
+# database and wire estimates that the stage's timing repair starts from
+LAYOUT_SNAPSHOT_CORES ?= 4
+LAYOUT_SNAPSHOT_STAGES = cts grt
+layout_snapshot_work = $(LAYOUT_BUILD)/checks/hold_measure/$(2)/$(1)
+layout_snapshot = $(call layout_snapshot_work,$(1),$(2))/results/asap7/$(1)/base/pre_repair.odb
+layout_snapshot_inputs_cts = 3_place.odb 3_place.sdc
+layout_snapshot_inputs_grt = 4_cts.odb 4_cts.sdc
+layout_snapshot_step_cts = 4_1_cts
+layout_snapshot_step_grt = 5_1_grt
+layout_snapshot_estimate_cts = placement
+layout_snapshot_estimate_grt = global_routing
+
+# The hook that the snapshot takes the place of: the level's own after the tree, none before global routing
+layout_snapshot_variable_cts = POST_CTS_TCL
+layout_snapshot_variable_grt = PRE_GLOBAL_ROUTE_TCL
+layout_snapshot_hook_cts = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
+layout_snapshot_hook_grt =
+
+define layout_snapshot_rule
+.PHONY: layout-$(1)-snapshot-$(2)
+layout-$(1)-snapshot-$(2): $(call layout_snapshot,$(1),$(2))
+
+$(call layout_snapshot,$(1),$(2)): $(addprefix $(call layout_results,$(1))/,$(layout_snapshot_inputs_$(2))) \
+  $(LAYOUT_FLOW)/hooks/repair_snapshot.tcl
+	rm -rf $(call layout_snapshot_work,$(1),$(2))
+	mkdir -p $(dir $(call layout_snapshot,$(1),$(2)))
+	cp $(addprefix $(call layout_results,$(1))/,$(layout_snapshot_inputs_$(2))) $(dir $(call layout_snapshot,$(1),$(2)))
+	$(call layout_make,$(1)) do-$(layout_snapshot_step_$(2)) WORK_HOME=$(call layout_snapshot_work,$(1),$(2)) \
+	  NUM_CORES=$(LAYOUT_SNAPSHOT_CORES) $(layout_snapshot_variable_$(2))=$(LAYOUT_FLOW)/hooks/repair_snapshot.tcl \
+	  SNAPSHOT_HOOK=$(call layout_snapshot_hook_$(2),$(1)) SNAPSHOT_NAME=pre_repair \
+	  SNAPSHOT_ESTIMATE=$(layout_snapshot_estimate_$(2)) > $(call layout_snapshot_work,$(1),$(2))/stage.log 2>&1 \
+	  || { tail -20 $(call layout_snapshot_work,$(1),$(2))/stage.log; exit 1; }
+	grep -h '^Snapshot:' $(call layout_snapshot_work,$(1),$(2))/stage.log
+
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),$(eval $(call layout_snapshot_rule,$(level),$(stage)))))
+
 # Run the main partition to global placement and hold it to the floorplan
 .PHONY: layout-ci
 layout-ci: layout-sge_slice-place-global
