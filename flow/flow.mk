@@ -196,11 +196,11 @@ layout_snapshot_step_grt = 5_1_grt
 layout_snapshot_estimate_cts = placement
 layout_snapshot_estimate_grt = global_routing
 
-# The hook that the snapshot takes the place of: the level's own after the tree, none before global routing
+# The hook that the snapshot takes the place of: the level's own after the tree, the shared one before global routing
 layout_snapshot_variable_cts = POST_CTS_TCL
 layout_snapshot_variable_grt = PRE_GLOBAL_ROUTE_TCL
 layout_snapshot_hook_cts = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
-layout_snapshot_hook_grt =
+layout_snapshot_hook_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl
 
 define layout_snapshot_rule
 .PHONY: layout-$(1)-snapshot-$(2)
