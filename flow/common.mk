@@ -30,6 +30,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold repair alone may use the kit's hold cells, of the slowest threshold, which the don't-use list bars
 export HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+
+# Hold repair may not take a path's setup slack below the 27 ps setup uncertainty, under which the path counts
+# as setup-critical. Left at the setup margin of 0, it put a 77 ps hold cell on the slice's worst path.
+export HOLD_SETUP_KEEP = 27
 export SETUP_SLACK_MARGIN = 0
 
 # Wire estimates from the extraction rules, for the repairs after the tree and after global routing

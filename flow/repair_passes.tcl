@@ -7,7 +7,7 @@
 # Setup repair keeps the platform's wire estimates, on which the released setup slack rests. Hold repair
 # estimates wires as sign-off extracts them: the platform's heavier wires delay the data paths, and on the
 # release layouts they put the flow's hold slack after global routing up to 10.9 ps above sign-off's, against
-# 5.6 ps with the extraction rules (run 61).
+# 5.6 ps with the extraction rules (run 61). Hold repair pads no path below HOLD_SETUP_KEEP of setup slack.
 if { [info commands ::repair_timing_both] eq "" } {
   rename ::repair_timing_helper ::repair_timing_both
   proc ::repair_timing_helper { args } {
@@ -16,7 +16,8 @@ if { [info commands ::repair_timing_both] eq "" } {
     source $::env(ESTIMATE_RULES_TCL)
     estimate_parasitics -$::repair_estimate
     unset_dont_use $::env(HOLD_CELLS)
-    ::repair_timing_both -hold {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    set keep [expr { max($::env(SETUP_SLACK_MARGIN), $::env(HOLD_SETUP_KEEP)) }]
+    ::repair_timing_both -hold {*}$args -setup_margin $keep {*}$::env(HOLD_REPAIR_ARGS)
     set_dont_use $::env(HOLD_CELLS)
   }
 }
