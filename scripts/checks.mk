@@ -151,11 +151,11 @@ case-reset: $(CHECK_SYNTH_sge_top) $(CHECK_CELL_MODELS)
 	sed -e "/sge_batch u_batch (/,/);/ s/\.rst_n([^)]*)/.rst_n(1'b1)/" $< > $(CHECK_CASE_BUILD)/sge_top_batch_unreset.v
 	$(call expect_failure,case-reset,unknown after reset: .*wr_valid,$(MAKE) --no-print-directory check-reset-netlist CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SYNTH_sge_top=$(CHECK_CASE_BUILD)/sge_top_batch_unreset.v)
 
-# Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
 # The batch unit's check without the pending list, which must fail on its listed utilization miss
 case-floorplan:
 	$(call expect_failure,case-floorplan,FAIL required utilization,python3 scripts/check_floorplan.py --plan $(BUILD)/sge_batch/flow/plan/plan.json --def $(BUILD)/sge_batch/flow/results/asap7/sge_batch/base/3_5_place_dp.def --config flow/sge_batch/config.mk)
 
+# Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
 case-flat: $(CHECK_SDC_sge_slice)
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -e '/get_ports ol_grant\]/d' $< > $(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc
@@ -165,13 +165,14 @@ case-flat: $(CHECK_SDC_sge_slice)
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
-# Move the first slice to the die's corner, into the keep-out and away from its neighbour
+# Cut the slice's return-stream budget to 400 ps, away from the floorplan's
 case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
+# Move the first slice to the die's corner, into the keep-out and away from its neighbour
 case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
