@@ -47,7 +47,7 @@ class Contract:
     """A partition's clock, uncertainty, port delays and case analysis in one mode."""
 
     def __init__(self, records):
-        self.period = self.setup = None
+        self.period = self.setup = self.hold = None
         self.delays = []
         self.constant = []
         self.derates = []
@@ -57,19 +57,24 @@ class Contract:
                 self.period = float(record[2])
             elif kind == "uncertainty" and record[1] == "setup":
                 self.setup = float(record[2])
-            elif kind == "delay" and record[2] == "max":
-                self.delays.append((record[1], pattern(record[4]), float(record[3])))
+            elif kind == "uncertainty" and record[1] == "hold":
+                self.hold = float(record[2])
+            elif kind == "delay":
+                # The reader gives all_inputs and all_outputs as *input* and *output*, less the ports after them
+                match = pattern("*") if record[4] == f"*{record[1]}*" else pattern(record[4])
+                excluded = record[5].split() if len(record) > 5 else []
+                self.delays.append((record[1], record[2], match, excluded, float(record[3])))
             elif kind == "case":
                 self.constant.extend(pattern(name) for name in record[2:])
             elif kind == "derate" and record[2] == "cell_delay" and len(record) > 4:
                 self.derates.append((record[1], record[3], record[4:]))
-        if self.period is None or self.setup is None:
-            raise ValueError("no clock period or setup uncertainty")
+        if self.period is None or self.setup is None or self.hold is None:
+            raise ValueError("no clock period, setup or hold uncertainty")
 
-    def delay(self, direction, port):
+    def delay(self, direction, port, side="max"):
         found = None
-        for way, match, value in self.delays:
-            if way == direction and match.fullmatch(port):
+        for way, bound, match, excluded, value in self.delays:
+            if way == direction and bound == side and match.fullmatch(port) and port.split("[")[0] not in excluded:
                 found = value
         return found
 
@@ -104,7 +109,7 @@ def boundary_groups(rows, instances):
             numbers = range(4) if any("N_" in port for port in row["ports"]) else [None]
             for number in numbers:
                 ports = [port.replace("N_", f"{number}_") if number is not None else port for port in row["ports"]]
-                groups.append(dict(row, instance=instance, master=master, ports=ports,
+                groups.append(dict(row, instance=instance, master=master, ports=ports, row=row["ports"][0],
                                    label=" ".join(ports) if len(ports) < 3 else f"{ports[0]} and {len(ports) - 1} more"))
     return groups
 
@@ -114,8 +119,17 @@ def expand(port):
     return [port.replace("N_", f"{number}_") for number in range(4)] if "N_" in port else [port]
 
 
+def number(text):
+    """A timer's figure, or nan where it gave none."""
+    try:
+        value = float(text)
+    except ValueError:
+        return math.nan
+    return value if math.isfinite(value) else math.nan
+
+
 def read_results(path):
-    summary, reference, pins = {}, {}, {}
+    summary, reference, pins, bare = {}, {}, {}, {}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "summary":
@@ -125,19 +139,111 @@ def read_results(path):
         elif fields[0] == "clock":
             reference[("clock", fields[1])] = (float(fields[2]), float(fields[3]), float(fields[4]))
         elif fields[0] == "pin":
-            values = []
-            for text in fields[4:8]:
-                try:
-                    value = float(text)
-                except ValueError:
-                    value = math.nan
-                values.append(value if math.isfinite(value) else math.nan)
-            pins[(fields[1], fields[2])] = (fields[3], *values)
-    return summary, reference, pins
+            if len(fields) != 10:
+                raise ValueError(f"{shown(path)}: pin record with {len(fields) - 4} figures, 6 expected")
+            pins[(fields[1], fields[2])] = (fields[3], *map(number, fields[4:10]))
+        elif fields[0] == "bare":
+            bare[(fields[1], fields[2])] = tuple(map(number, fields[3:5]))
+        elif fields[0] == "buffers":
+            reference[("buffers", fields[1])] = int(fields[2])
+    return summary, reference, pins, bare
 
 
 def figure(value):
     return "-" if value is None or math.isnan(value) else f"{value:.0f}"
+
+
+def print_table(table):
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    for row in table:
+        print("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip(), flush=True)
+
+
+def early_tables(mode, timed, groups, contracts, modules, results, failures, misses):
+    """Each boundary's earliest arrival against the partition's minimum delay, and each output's own earliest arrival.
+
+    An input's earliest arrival counts from the partition's mean clock arrival. An output's counts the other way:
+    it is the minimum output delay that the outside's hold checks amount to, the mean clock arrival plus the hold
+    uncertainty less the earliest time that the pin's data may change."""
+    header = ["boundary", "instance", "dir", "minimum"]
+    for corner in timed:
+        header += [f"early {corner}", f"bare {corner}", f"margin {corner}"]
+    table = [header]
+    own = [["boundary", "instance"] + [f"{name} {corner}" for corner in timed for name in ("early", "bare")]]
+    least = {}
+    for group in groups:
+        contract = contracts[(group["master"], mode)]
+        module = modules[group["master"]]
+        ports = [bit for port in group["ports"] if port in module.ports for bit in module.bits(port)]
+        if not ports:
+            continue
+        way = group["direction"]
+        limits = {contract.delay(way, port, "min") for port in ports}
+        if None in limits:
+            failures.append(f"{mode}: {group['instance']} {group['label']} has no minimum {way} delay")
+            continue
+        row = [group["label"], group["instance"], "in" if way == "input" else "out",
+               figure(max(limits) if way == "input" else min(limits))]
+        launch = [group["label"], group["instance"]]
+        for corner in timed:
+            _, reference, pins, bare = results[(mode, corner)]
+            origin = reference[group["instance"]]
+            worst = {"early": math.inf, "bare": math.inf, "margin": math.inf, "own": math.inf, "own bare": math.inf}
+            untimed = []
+            for port in ports:
+                key = (group["instance"], port)
+                if key not in pins or key not in bare:
+                    failures.append(f"{mode} {corner}: no early timing read at {group['instance']}/{port}")
+                    continue
+                arrival, required = pins[key][5:7]
+                bare_arrival, bare_required = bare[key]
+                if way == "input":
+                    early, stripped = arrival - origin, bare_arrival - origin
+                else:
+                    early, stripped = origin + contract.hold - required, origin + contract.hold - bare_required
+                    worst["own"] = min(worst["own"], arrival - origin)
+                    worst["own bare"] = min(worst["own bare"], bare_arrival - origin)
+                if math.isnan(early):
+                    untimed.append(port)
+                    continue
+                worst["early"] = min(worst["early"], early)
+                worst["bare"] = min(worst["bare"], stripped)
+                worst["margin"] = min(worst["margin"], early - contract.delay(way, port, "min"))
+            if untimed and not all(contract.held(port) for port in untimed):
+                failures.append(f"{mode} {corner}: {group['instance']}/{untimed[0]} and {len(untimed) - 1} more "
+                                f"pins of {group['label']} have no early timing")
+            values = {name: (None if math.isinf(value) else value) for name, value in worst.items()}
+            row += [figure(values["early"]), figure(values["bare"]), figure(values["margin"])]
+            if values["bare"] is not None:
+                key = (group["master"], group["row"], row[2])
+                first, first_bare, where = least.get(key, (math.inf, math.inf, ""))
+                if values["bare"] < first_bare:
+                    first_bare, where = values["bare"], f"{group['instance']} {corner}"
+                least[key] = (min(first, values["early"]), first_bare, where)
+            launch += [figure(values["own"]), figure(values["own bare"])]
+            if values["margin"] is None or values["margin"] >= 0:
+                continue
+            if way == "input":
+                misses.append(f"{mode} {corner}: {group['instance']} {group['label']} earliest arrival "
+                              f"{-values['margin']:.0f} ps under its minimum input delay")
+            else:
+                say(f"note: {mode} {corner}: {group['instance']} {group['label']} outside's minimum delay "
+                    f"{-values['margin']:.0f} ps under its minimum output delay, so the outside's hold checks rest "
+                    f"on the partition's own earliest arrival, {values['own']:.0f} ps")
+        table.append(row)
+        if way == "output":
+            own.append(launch)
+    say(f"{mode}: boundaries' earliest arrivals in ps (minimum from the partition's SDC; early as timed and bare "
+        f"without hold buffers, from the partition's mean clock arrival, an output's as the minimum delay of the outside)")
+    print_table(table)
+    say(f"{mode}: partition outputs' own earliest arrivals in ps from the partition's mean clock arrival, "
+        f"as timed and without hold buffers")
+    print_table(own)
+    summary = [["level", "boundary", "dir", "early", "bare", "bare at"]]
+    for (level, port, direction), (first, first_bare, where) in least.items():
+        summary.append([level, port, direction, f"{first:.1f}", f"{first_bare:.1f}", where])
+    say(f"{mode}: least of each budget row over the instances and corners, in ps")
+    print_table(summary)
 
 
 def main():
@@ -234,11 +340,18 @@ def main():
         if status != 0 or not os.path.isfile(path):
             failures.append(f"{mode} {corner}: the timer stopped (exit {status}) {timer_session.tail(log)}")
             continue
-        summary, reference, pins = read_results(path)
-        if {"setup", "hold"} - set(summary) or any(name not in reference for name, _ in instances):
+        try:
+            summary, reference, pins, bare = read_results(path)
+        except ValueError as error:
+            failures.append(f"{mode} {corner}: {error}")
+            continue
+        if {"setup", "hold"} - set(summary) or any(name not in reference for name, _ in instances) \
+                or ("buffers", "hold") not in reference or not bare:
             failures.append(f"{mode} {corner}: incomplete results in {shown(path)}")
             continue
-        results[(mode, corner)] = (summary, reference, pins)
+        results[(mode, corner)] = (summary, reference, pins, bare)
+        say(f"{mode} {corner}: {reference[('buffers', 'hold')]} hold buffers taken out of early timing "
+            f"for the arrivals without them")
 
         # Report the clock tree of each level and across the hierarchy
         levels = [("", top_level)] + list(instances)
@@ -291,7 +404,7 @@ def main():
             plan = group["delay"] if mode == "func" else None
             row = [group["label"], group["instance"], "in" if group["direction"] == "input" else "out", figure(budget), figure(plan)]
             for corner in timed:
-                summary, reference, pins = results[(mode, corner)]
+                summary, reference, pins, _ = results[(mode, corner)]
                 origin = reference[group["instance"]]
                 worst = {"used": -math.inf, "margin": math.inf, "setup": math.inf, "hold": math.inf}
                 untimed = []
@@ -300,7 +413,7 @@ def main():
                     if key not in pins:
                         failures.append(f"{mode} {corner}: no timing read at {group['instance']}/{port}")
                         continue
-                    _, arrival, required, setup, hold = pins[key]
+                    _, arrival, required, setup, hold, _, _ = pins[key]
                     if group["direction"] == "input":
                         used = arrival - origin
                     else:
@@ -324,11 +437,10 @@ def main():
                         misses.append(f"{mode} {corner}: {group['instance']} {group['label']} {text} "
                                         f"{values[name]:.0f} ps")
             table.append(row)
-        widths = [max(len(row[column]) for row in table) for column in range(len(header))]
         say(f"{mode}: boundaries in ps (budget from the partition's SDC, plan from the floorplan budgets, "
             f"used from the partition's mean clock arrival)")
-        for row in table:
-            print("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip(), flush=True)
+        print_table(table)
+        early_tables(mode, timed, groups, contracts, partition_modules, results, failures, misses)
 
     # Compare the constraints with the floorplan budgets, and add up both partitions' shares
     for row in rows:

@@ -55,10 +55,32 @@ dict for {owner times} $sums {
 foreach instance $flat_instances {
   foreach pin [get_pins $instance/*] {
     set values {}
-    foreach property {arrival_max required_max slack_max slack_min} {
+    foreach property {arrival_max required_max slack_max slack_min arrival_min required_min} {
       lappend values [get_property $pin $property]
     }
     puts $out "pin\t$instance\t[get_property $pin name]\t[get_property $pin direction]\t[join $values \t]"
+  }
+}
+
+# Take the hold buffers' own delay out of early timing, and read the earliest arrivals again
+# The next layout of a level may put its hold buffers elsewhere, so the hold budgets count without them.
+set buffers 0
+foreach cell [get_cells -hierarchical hold*] {
+  set name [get_full_name $cell]
+  if {![regexp {(^|/)hold[0-9]+$} $name]} {
+    continue
+  }
+  set_assigned_delay -cell -min -from [get_pins $name/A] -to [get_pins $name/Y] 0
+  incr buffers
+}
+puts $out "buffers\thold\t$buffers"
+foreach instance $flat_instances {
+  foreach pin [get_pins $instance/*] {
+    set values {}
+    foreach property {arrival_min required_min} {
+      lappend values [get_property $pin $property]
+    }
+    puts $out "bare\t$instance\t[get_property $pin name]\t[join $values \t]"
   }
 }
 close $out
