@@ -32,6 +32,7 @@ CHECK_DEF_$(1) ?= $(BUILD)/$(1)/final/$(1).def
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
+CHECK_PENDING ?= signoff/pending
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top \
   check-floorplan-partitions
@@ -83,13 +84,14 @@ check-reset-netlist: $(CHECK_CELL_MODELS)
 	  --files $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(foreach level,$(CHECK_LEVELS),$(CHECK_SYNTH_$(level))) \
 	  --bench tests/reset_x_tb.sv --work $(CHECK_RUN)/reset/netlist --simulate '$(CHECK_SIMULATE)'
 
-# Flat timing of every mode at both corners, with the boundaries against their budgets
+# Flat timing of every mode at both corners, with the boundaries against their budgets; a boundary's
+# minimum-delay miss that signoff/pending lists is reported and does not fail
 check-flat:
 	python3 scripts/flat_timing.py --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
 	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
 	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(CHECK_SPEF_$(level))' --sdc $(level)=$(CHECK_SDC_$(level))) \
 	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat \
-	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING)
 
 # Clock slew on the final layout wherever an SDC limits it
 check-clock-slew:

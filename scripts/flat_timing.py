@@ -159,7 +159,19 @@ def print_table(table):
         print("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip(), flush=True)
 
 
-def early_tables(mode, timed, groups, contracts, modules, results, failures, misses):
+def pending_rows(path):
+    """Keys of the accepted misses that the pending list names in rows beginning with this check's name."""
+    if not path:
+        return {}
+    rows = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if len(fields) == 2 and fields[0] == NAME:
+            rows[fields[1].partition(":")[0].strip()] = []
+    return rows
+
+
+def early_tables(mode, timed, groups, contracts, modules, results, failures, misses, pending):
     """Each boundary's earliest arrival against the partition's minimum delay, and each output's own earliest arrival.
 
     An input's earliest arrival counts from the partition's mean clock arrival. An output's counts the other way:
@@ -223,9 +235,14 @@ def early_tables(mode, timed, groups, contracts, modules, results, failures, mis
             launch += [figure(values["own"]), figure(values["own bare"])]
             if values["margin"] is None or values["margin"] >= 0:
                 continue
-            if way == "input":
-                misses.append(f"{mode} {corner}: {group['instance']} {group['label']} earliest arrival "
-                              f"{-values['margin']:.0f} ps under its minimum input delay")
+            text = f"{mode} {corner}: {group['instance']} {group['label']} earliest arrival " \
+                   f"{-values['margin']:.0f} ps under its minimum input delay"
+            key = f"{group['master']} {group['row']} minimum"
+            if way == "input" and key in pending:
+                say(f"listed: {text} ({key} is pending)")
+                pending[key].append(text)
+            elif way == "input":
+                misses.append(text)
             else:
                 say(f"note: {mode} {corner}: {group['instance']} {group['label']} outside's minimum delay "
                     f"{-values['margin']:.0f} ps under its minimum output delay, so the outside's hold checks rest "
@@ -258,6 +275,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--time", required=True, help="timer command, with {script}")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--pending", help="pending list, whose flat_timing rows name accepted minimum-delay misses")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
 
@@ -273,8 +291,8 @@ def main():
     corners = list(libraries)
 
     # Check the inputs
-    missing = [shown(path) for path in [*netlists.values(), *sdcs.values(), *sum(libraries.values(), [])]
-               if not os.path.isfile(path)]
+    missing = [shown(path) for path in [*netlists.values(), *sdcs.values(), *sum(libraries.values(), []),
+                                        *([args.pending] if args.pending else [])] if not os.path.isfile(path)]
     for level in netlists:
         if level not in sdcs:
             missing.append(f"the SDC of {level}")
@@ -304,6 +322,7 @@ def main():
     except (ValueError, KeyError, OSError, SystemExit) as error:
         finish(False, f"cannot read the budgets: {error}")
     groups = boundary_groups(rows, instances)
+    pending = pending_rows(args.pending)
     failures = []
     misses = []
     for level, module in partition_modules.items():
@@ -440,7 +459,7 @@ def main():
         say(f"{mode}: boundaries in ps (budget from the partition's SDC, plan from the floorplan budgets, "
             f"used from the partition's mean clock arrival)")
         print_table(table)
-        early_tables(mode, timed, groups, contracts, partition_modules, results, failures, misses)
+        early_tables(mode, timed, groups, contracts, partition_modules, results, failures, misses, pending)
 
     # Compare the constraints with the floorplan budgets, and add up both partitions' shares
     for row in rows:
@@ -478,6 +497,11 @@ def main():
         elif available - total < entry["top"]:
             say(f"note: the SDCs leave the top {entry['top'] - (available - total):.0f} ps less than the floorplan budgets")
 
+    # Hold the pending list to what still misses
+    for key, found in pending.items():
+        if not found:
+            failures.append(f"the pending list names {key}, under which nothing misses")
+
     # Give every fault of the inputs, and the first timing misses
     if failures or misses:
         with open(os.path.join(args.work, "misses.txt"), "w") as out:
@@ -489,7 +513,9 @@ def main():
         if len(misses) > 40:
             say(f"miss: {len(misses) - 40} more in {shown(os.path.join(args.work, 'misses.txt'))}")
         finish(False, f"{len(failures)} faults of the inputs, {len(misses)} timing misses")
-    finish(True, f"every mode at {', '.join(corners)} meets setup and hold flat, and every boundary its budget")
+    listed = sum(len(found) for found in pending.values())
+    finish(True, f"every mode at {', '.join(corners)} meets setup and hold flat, and every boundary its budget"
+           + (f" but {listed} listed as pending" if listed else ""))
 
 
 if __name__ == "__main__":
