@@ -66,6 +66,28 @@ PORT_OUTPUT = 356
 
 SHIFT_PORT_DELAY = 3000
 
+# Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
+# instances, SS and FF, and both modes, from flat timing of release 1.0 (runs 47 to 49) with the hold buffers' own
+# delay taken out, because the next layouts need not put theirs on the same paths. FF gives every least figure but
+# those of rr_* and wr_ready, which the die's ports reach from the top's minimum port delay of 0; that delay counts
+# from the top's mean clock arrival with the early derate. The slices' scan inputs come from the other partitions'
+# scan outputs in the present chain order. Both sign-off modes hold scan_en constant, so it has no arrival.
+EARLIEST = {("sge_slice", "rr_valid"): -15.7, ("sge_slice", "wq_valid"): 30.9, ("sge_slice", "ol_grant"): 95.6,
+            ("sge_slice", "rst_n"): 45.3, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 77.2,
+            ("sge_batch", "olN_valid"): 53.5, ("sge_batch", "wr_ready"): -3.0, ("sge_batch", "bc_valid"): 31.1,
+            ("sge_batch", "cp_ready"): 57.8, ("sge_batch", "rst_n"): 54.0, ("sge_batch", "scan_en"): None,
+            ("sge_batch", "scan_in"): 12.2}
+
+# Hold margin under the earliest arrivals, in ps. Flat timing put the levels' mean clock arrivals 8 to 13 ps apart
+# from run 29 to run 49, so a level's mean can move by about 10 ps against another's from one top run to the next,
+# and the top's wires and buffers on a route move by about 10 ps more. The hold buffers that the top and the
+# launching partition now carry are out of the figures above, so the margin need not cover them.
+HOLD_MARGIN = 20
+
+# No partition output has a hold buffer on its earliest path in flat timing of release 1.0, so a minimum output
+# delay above 0 would remove none, and every output keeps 0.
+OUTPUT_MINIMUM = 0
+
 
 def stage(cell, length, layer, load):
     """Delay of one cell driving a wire into one pin, with the late derate."""
@@ -183,6 +205,16 @@ def split(launch, top, capture):
     return first, AVAILABLE - top - first
 
 
+def minimum_delay(level, ports, way):
+    """Minimum port delay: the earliest arrival less the margin, rounded down and never below 0."""
+    if way == "output":
+        return OUTPUT_MINIMUM
+    earliest = EARLIEST[(level, ports.split()[0])]
+    if earliest is None:
+        return 0
+    return max(0, math.floor(earliest - HOLD_MARGIN))
+
+
 def shift_delay(launch, top, capture):
     """Shift-mode port delay: a die port's 3 ns plus the top's share where the boundary faces one, else 3 ns."""
     if launch[0] == "port" or capture[0] == "port":
@@ -193,12 +225,35 @@ def shift_delay(launch, top, capture):
 SDC_LINE = re.compile(r"^(set_(input|output)_delay .*-max \[sge_budget )(\d+)(?: (\d+))?(\] \[get_ports \{?([^}\]]+)\}?\].*)$")
 
 
+MIN_LINE = re.compile(r"^(set_(input|output)_delay \{\*\}\$sge_outside -min )(\d+)"
+                      r"( (?:\[get_ports \{?([^{}]+?)\}?\]|\[all_outputs\]))$")
+
+
 def sdc_rows(folder, level, table):
     """Rewrite a partition SDC's budget lines from the table; return its text and the lines that changed."""
     path = Path(folder) / f"{level}.sdc"
     lines = path.read_text().splitlines()
     changed = []
+    covered = []
     for index, line in enumerate(lines):
+        match = MIN_LINE.match(line)
+        if match:
+            way = match.group(2)
+            if match.group(5):
+                first = match.group(5).split()[0].split("[")[0].replace("?", "N")
+                found = [row for row in table if row[0] == level and row[2] == way and first in row[1].split()]
+            else:
+                found = [row for row in table if row[0] == level and row[2] == way]
+            values = {row[13] for row in found}
+            if not found or len(values) != 1 or any(row[1] in covered for row in found):
+                raise SystemExit(f"budgets: {path.name} line {index + 1} matches {len(found)} budget rows "
+                                 f"with {len(values)} minimum delays, or a row that an earlier line sets")
+            covered += [row[1] for row in found]
+            text = f"{match.group(1)}{values.pop()}{match.group(4)}"
+            if text != line:
+                changed.append(f"{path.name}:{index + 1}: {line.strip()} -> -min {text.split('-min ')[1].split()[0]}")
+                lines[index] = text
+            continue
         match = SDC_LINE.match(line)
         if not match:
             continue
@@ -213,10 +268,18 @@ def sdc_rows(folder, level, table):
         if text != line:
             changed.append(f"{path.name}:{index + 1}: {line.strip()} -> {numbers}")
             lines[index] = text
+    for row in table:
+        if row[0] == level and row[1] not in covered:
+            changed.append(f"{path.name}: no minimum {row[2]} delay line for {row[1]}, which needs {row[13]}")
     return path, "\n".join(lines) + "\n", changed
 
 
-TOML_BLOCK = re.compile(r'(\[\[timing\.port\]\]\nname = "([^"]+)"\nmodes = \["func"\]\n)((?:(?:input|output)_ns = \[0\.0, [0-9.]+\]\n)+)')
+TOML_BLOCK = re.compile(r'(\[\[timing\.port\]\]\nname = "([^"]+)"\nmodes = \["(func|shift)"\]\n)'
+                        r'((?:(?:input|output)_ns = \[[0-9.]+, [0-9.]+\]\n)+)')
+
+
+def nanoseconds(value):
+    return "0.0" if value == 0 else f"{value / 1000:.3f}"
 
 
 def toml_rows(folder, level, table):
@@ -226,15 +289,20 @@ def toml_rows(folder, level, table):
     changed = []
 
     def replace(match):
-        pattern = match.group(2)
+        pattern, mode = match.group(2), match.group(3)
         lines = []
-        for line in match.group(3).splitlines():
+        for line in match.group(4).splitlines():
             way = "input" if line.startswith("input") else "output"
-            found = [int(row[11]) for row in table if row[0] == level and row[2] == way
+            found = [row for row in table if row[0] == level and row[2] == way
                      and any(fnmatch.fnmatch(port.replace("N_", "0_"), pattern) for port in row[1].split())]
             if not found:
                 raise SystemExit(f"budgets: {path.name} {pattern} {way} matches no budget row")
-            value = f"{way}_ns = [0.0, {min(found) / 1000:.3f}]"
+            # The SDC's -min may be at most the first figure and its -max no less than the second
+            least = nanoseconds(max(int(row[13]) for row in found))
+            if mode == "func":
+                value = f"{way}_ns = [{least}, {min(int(row[11]) for row in found) / 1000:.3f}]"
+            else:
+                value = re.sub(r"\[[0-9.]+,", f"[{least},", line)
             if value != line:
                 changed.append(f"{path.name}: {pattern} {line} -> {value}")
             lines.append(value)
@@ -251,31 +319,33 @@ def print_rst(wires, rows):
         extra = f", with {ROUTE_EXTRA[route]} ps measured flat" if route in ROUTE_EXTRA else ""
         print(f"   * - {route[0].upper()}{route[1:]}{extra}\n     - {length:.0f}\n     - {wire:.0f}")
     print("\n.. list-table:: Boundary budgets (ps, estimate)\n   :header-rows: 1\n")
-    print("   * - Partition ports\n     - Launch\n     - Top\n     - Capture\n     - Partition delay\n     - Shift")
+    print("   * - Partition ports\n     - Launch\n     - Top\n     - Capture\n     - Partition delay\n     - Shift"
+          "\n     - Minimum")
     for row in rows:
-        level, ports, way, launch, _, _, _, _, capture, first, last, delay, shift = row
+        level, ports, way, launch, _, _, _, _, capture, first, last, delay, shift, least = row
         names = ", ".join(f"``{name.replace('N_', '*_') if 'N_' in name else name}``" for name in ports.split())
         owner = "Slice" if level == "sge_slice" else "Batch"
         print(f"   * - {owner} {names} {'in' if way == 'input' else 'out'}")
         print(f"     - {'outside' if launch == 'port' else launch} {first}")
         print(f"     - {int(delay) - int(first) if way == 'input' else int(delay) - int(last)}")
         print(f"     - {'outside' if capture == 'port' else capture} {last}")
-        print(f"     - {delay}\n     - {shift}")
+        print(f"     - {delay}\n     - {shift}\n     - {least}")
 
 
 def write_csv(path, rows):
     """Each boundary's launching side, top share and capturing side, and their sum against the period."""
     lines = ["# Generated by constraints/budgets.py from the floorplan; times in ps at the slow corner",
              "# port_delay is the partition SDC's input or output delay: the part of the boundary outside the partition",
+             "# min_port_delay is its minimum delay, from the earliest arrivals in flat timing of release 1.0",
              "level,ports,direction,launch_from,route,route_um,capture_in,launch_ps,top_ps,capture_ps,sum_ps,"
-             "available_ps,port_delay_ps,shift_port_delay_ps"]
-    for level, ports, way, launch, route, length, wire, clock, capture, first, last, delay, shift in rows:
+             "available_ps,port_delay_ps,shift_port_delay_ps,min_port_delay_ps"]
+    for level, ports, way, launch, route, length, wire, clock, capture, first, last, delay, shift, least in rows:
         top = int(delay) - int(first) if way == "input" else int(delay) - int(last)
         total = int(first) + top + int(last)
         if total > AVAILABLE:
             raise SystemExit(f"budgets: {level} {ports} sums to {total} ps, over {AVAILABLE}")
         lines.append(",".join((level, ports, way, launch, route, length, capture, first, str(top), last, str(total),
-                               str(AVAILABLE), delay, shift)))
+                               str(AVAILABLE), delay, shift, least)))
     Path(path).write_text("\n".join(lines) + "\n")
     print(f"budgets: wrote {len(rows)} boundaries to {path}")
 
@@ -296,7 +366,7 @@ def main():
     print(f"die {die[2]:.1f} x {die[3]:.1f} um, {AVAILABLE} ps for launch, top and capture")
     print(f"clock allowance {BLOCK_TO_BLOCK:.0f} ps block to block, {TOP_TO_BLOCK:.0f} ps top to block")
     header = ("level", "ports", "dir", "from", "route", "um", "wire", "clock", "to", "launch", "capture", "delay",
-              "shift")
+              "shift", "min")
     rows = []
     for level, ports, way, launch, route, clock, capture in BOUNDARIES:
         length, wire = wires[route]
@@ -304,11 +374,14 @@ def main():
         first, last = split(launch, top, capture)
         delay = first + top if way == "input" else top + last
         rows.append((level, ports, way, launch[0], route, f"{length:.0f}", f"{wire:.0f}", f"{clock:.0f}",
-                     capture[0], str(first), str(last), str(delay), str(shift_delay(launch, top, capture))))
+                     capture[0], str(first), str(last), str(delay), str(shift_delay(launch, top, capture)),
+                     str(minimum_delay(level, ports, way))))
     widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
     for row in [header, *rows]:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(f"shift: {SHIFT_PORT_DELAY} ps at a die port, plus the top's share where a partition port faces one")
+    print(f"min: the earliest arrival in flat timing less {HOLD_MARGIN} ps, rounded down and never below 0, "
+          f"and {OUTPUT_MINIMUM} ps at every output")
 
     if args.rst:
         print_rst(wires, rows)

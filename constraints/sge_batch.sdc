@@ -42,6 +42,7 @@ source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
 # Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+# Minimum delays, the same in every mode, are the top's earliest arrivals in flat timing less a margin
 proc sge_budget {budget {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
     return $shift
@@ -51,25 +52,32 @@ proc sge_budget {budget {shift 3000}} {
 
 # Output lines of the slices, south edge
 set_input_delay {*}$sge_outside -max [sge_budget 454] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -min 33 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
 
 # Write port, east edge
 set_output_delay {*}$sge_outside -max [sge_budget 464 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget 399 3088] [get_ports wr_ready]
+set_input_delay {*}$sge_outside -min 0 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 477] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_input_delay {*}$sge_outside -min 11 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports bc_ready]
 
 # Completions to the top, west edge
 set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget 382] [get_ports cp_ready]
+set_input_delay {*}$sge_outside -min 37 [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 502] [get_ports rst_n]
+set_input_delay {*}$sge_outside -min 34 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 486 3175] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 
 # Give scan_en 291 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
@@ -80,7 +88,5 @@ if {$sge_mode eq "flow"} {
 }
 set_output_delay {*}$sge_outside -max [sge_budget 531 3175] [get_ports {scan_out[*]}]
 
-# Hold budgets, every port from the clock edge
-set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$sge_outside -min 0 $sge_inputs
+# Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

@@ -42,6 +42,7 @@ source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
 # Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+# Minimum delays, the same in every mode, are the top's earliest arrivals in flat timing less a margin
 proc sge_budget {budget {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
     return $shift
@@ -51,10 +52,12 @@ proc sge_budget {budget {shift 3000}} {
 
 # Return stream, south edge
 set_input_delay {*}$sge_outside -max [sge_budget 531 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -min 0 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget 576 3220] [get_ports rr_credit]
 
 # Work items from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 569] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_input_delay {*}$sge_outside -min 10 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget 665] [get_ports wq_ready]
 
 # Status to the top, west edge
@@ -63,12 +66,16 @@ set_output_delay {*}$sge_outside -max [sge_budget 570] [get_ports {st_tag_error 
 # Output lines and grant, north edge
 set_output_delay {*}$sge_outside -max [sge_budget 545] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
 set_input_delay {*}$sge_outside -max [sge_budget 442] [get_ports ol_grant]
+set_input_delay {*}$sge_outside -min 75 [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 594] [get_ports rst_n]
+set_input_delay {*}$sge_outside -min 25 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 566 3255] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$sge_outside -min 57 [get_ports {scan_in[*]}]
 
 # Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
@@ -79,7 +86,5 @@ if {$sge_mode eq "flow"} {
 }
 set_output_delay {*}$sge_outside -max [sge_budget 611 3255] [get_ports {scan_out[*]}]
 
-# Hold budgets, every port from the clock edge
-set sge_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$sge_outside -min 0 $sge_inputs
+# Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]
