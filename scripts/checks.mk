@@ -36,7 +36,8 @@ CHECK_PENDING ?= signoff/pending
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-targets check-floorplan-top \
   check-floorplan-partitions
-CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-targets case-floorplan
+CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending \
+  case-clock-slew case-targets case-floorplan
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
 .PHONY: check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
@@ -163,6 +164,19 @@ case-flat: $(CHECK_SDC_sge_slice)
 	sed -e '/get_ports ol_grant\]/d' $< > $(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc
 	$(call expect_failure,case-flat,ol_grant has no input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=$(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc)
 
+# Raise the batch unit's minimum input delay on the slices' lines to 80 ps, above their earliest arrival
+case-flat-minimum: $(CHECK_SDC_sge_batch)
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -E 's/(-min )[0-9]+( \[get_ports \{ol\?_valid)/\180\2/' $< > $(CHECK_CASE_BUILD)/sge_batch_raised_minimum.sdc
+	$(call expect_failure,case-flat-minimum,ol[0-3]_valid and 5 more earliest arrival [0-9]* ps under its minimum input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_batch=$(CHECK_CASE_BUILD)/sge_batch_raised_minimum.sdc)
+
+# List a boundary that meets its minimum as pending, which the pending list must not keep
+case-flat-pending:
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp $(CHECK_PENDING) $(CHECK_CASE_BUILD)/pending_stale
+	echo 'flat_timing  sge_slice wq_valid minimum: a row under which nothing misses' >> $(CHECK_CASE_BUILD)/pending_stale
+	$(call expect_failure,case-flat-pending,names sge_slice wq_valid minimum. under which nothing misses,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_PENDING=$(CHECK_CASE_BUILD)/pending_stale)
+
 # Limit the slice's clock slew below what its tree gives
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
@@ -173,6 +187,13 @@ case-budgets:
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
+
+# Raise the slice's minimum input delay on ol_grant above the one derived from flat timing
+case-budgets-minimum:
+	mkdir -p $(CHECK_CASE_BUILD)/constraints
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
+	sed -E 's/(-min )[0-9]+( \[get_ports ol_grant\])/\190\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
+	$(call expect_failure,case-budgets-minimum,stale sge_slice.sdc:[0-9]*: .*ol_grant.* -> -min,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 # Move the first slice to the die's corner, into the keep-out and away from its neighbour
 case-targets: $(CHECK_DEF_$(CHECK_TOP))
