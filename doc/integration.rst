@@ -675,7 +675,7 @@ built from, and each level's sign-off verdict and run.
      - Verdict, figures and the checksums of what it read.
    * - ``budgets.csv``
      - Port budgets of every boundary, launching side, top and capturing
-       side, and their sum against 862 ps
+       side, and their sum against 862 ps, with the partition's minimum delay
      - Each partition's share of every boundary.
    * - ``slice_pin_plan.csv``, ``die_pin_plan.csv``
      - Every pin of the slice abstract with its edge, layer and position, in
@@ -685,7 +685,8 @@ built from, and each level's sign-off verdict and run.
    * - ``flat/listing.txt`` and ``flat/MODE_CORNER_setup.rpt``,
        ``_hold.rpt``
      - Flat timing of every mode and corner
-     - Each boundary's worst path against its budget, and the worst paths.
+     - Each boundary's worst path against its budget, its earliest arrival
+       against its minimum delay, and the worst paths.
    * - ``cell_counts.txt``
      - Cells of each level after synthesis, placement and routing
      - Area and power planning.

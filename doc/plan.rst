@@ -988,9 +988,9 @@ and is reached after about a dozen logic levels,
 whose pins need about 50 ps of hold buffering. At a die port the outside
 keeps its delay (311 ps in, 356 ps out) and the partition gets the rest.
 Between two ends inside the engine the spare time is split equally.
-``python3 constraints/budgets.py --update`` writes the partition delays into
-the partitions' SDCs and sign-off settings, ``--check`` fails where one
-differs, and ``--rst`` prints the two tables above.
+``python3 constraints/budgets.py --update`` writes the partition delays and
+the minimum delays into the partitions' SDCs and sign-off settings, ``--check``
+fails where one differs, and ``--rst`` prints the two tables above.
 
 .. list-table:: Boundary budgets (ps, estimate)
    :header-rows: 1
@@ -1001,153 +1001,176 @@ differs, and ``--rst`` prints the two tables above.
      - Capture
      - Partition delay
      - Shift
+     - Minimum
    * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
      - outside 311
      - 220
      - slice 331
      - 531
      - 3220
+     - 0
    * - Slice ``rr_credit`` out
      - slice 286
      - 220
      - outside 356
      - 576
      - 3220
+     - 0
    * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
      - top 292
      - 277
      - slice 293
      - 569
      - 3000
+     - 10
    * - Slice ``wq_ready`` out
      - slice 197
      - 277
      - top 388
      - 665
      - 3000
+     - 0
    * - Slice ``st_tag_error``, ``st_credit_error`` out
      - slice 292
      - 277
      - top 293
      - 570
      - 3000
+     - 0
    * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
      - slice 317
      - 137
      - batch 408
      - 545
      - 3000
+     - 0
    * - Slice ``ol_grant`` in
      - batch 305
      - 137
      - slice 420
      - 442
      - 3000
+     - 75
    * - Slice ``rst_n`` in
      - top 317
      - 277
      - slice 268
      - 594
      - 3000
+     - 25
    * - Slice ``scan_en`` in
      - outside 311
      - 255
      - slice 296
      - 566
      - 3255
+     - 0
    * - Slice ``scan_in`` in
      - outside 311
      - 255
      - slice 296
      - 566
      - 3255
+     - 57
    * - Slice ``scan_out`` out
      - slice 251
      - 255
      - outside 356
      - 611
      - 3255
+     - 0
    * - Batch ``ol*_valid``, ``ol*_more``, ``ol*_data``, ``ol*_slot``, ``ol*_count``, ``ol*_last`` in
      - slice 317
      - 137
      - batch 408
      - 454
      - 3000
+     - 33
    * - Batch ``ol*_grant`` out
      - batch 305
      - 137
      - slice 420
      - 557
      - 3000
+     - 0
    * - Batch ``wr_valid``, ``wr_data``, ``wr_addr`` out
      - batch 398
      - 108
      - outside 356
      - 464
      - 3108
+     - 0
    * - Batch ``wr_ready`` in
      - outside 311
      - 88
      - batch 463
      - 399
      - 3088
+     - 0
    * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
      - top 385
      - 92
      - batch 385
      - 477
      - 3000
+     - 11
    * - Batch ``bc_ready`` out
      - batch 385
      - 92
      - top 385
      - 477
      - 3000
+     - 0
    * - Batch ``cp_valid``, ``cp_slot``, ``cp_batch``, ``cp_pad``, ``cp_lines``, ``cp_elements`` out
      - batch 385
      - 92
      - top 385
      - 477
      - 3000
+     - 0
    * - Batch ``cp_ready`` in
      - top 290
      - 92
      - batch 480
      - 382
      - 3000
+     - 37
    * - Batch ``rst_n`` in
      - top 410
      - 92
      - batch 360
      - 502
      - 3000
+     - 34
    * - Batch ``scan_en`` in
      - outside 311
      - 175
      - batch 376
      - 486
      - 3175
+     - 0
    * - Batch ``scan_in`` in
      - outside 311
      - 175
      - batch 376
      - 486
      - 3175
+     - 0
    * - Batch ``scan_out`` out
      - batch 331
      - 175
      - outside 356
      - 531
      - 3175
+     - 0
 
 Every row sums to 862 ps. The partition delay is the port delay in that
 partition's SDC, launch plus top for an input and top plus capture for an
 output, with 27 ps of uncertainty also set. Partition inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs loaded with 4 fF, because the top starts
-each long wire with its own repeater. Minimum delays are 0, and hold is closed
-in the flat run at the slow and fast corners with the real wires. In
-``shift`` a die port has 3.0 ns outside, so a partition port that faces one
-takes 3.0 ns plus the top's share, and every other partition port 3.0 ns.
+each long wire with its own repeater. In ``shift`` a die port has 3.0 ns
+outside, so a partition port that faces one takes 3.0 ns plus the top's share,
+and every other partition port 3.0 ns.
 
 The descriptor and completion ports end at registers in the top logic beside
 the north pins. ``dsc_valid``, ``dsc_data`` and ``cpl_ready`` leave the top
@@ -1159,6 +1182,122 @@ SRAM read into the Prefix stage, the grant fanout in the slice and the 4:1
 input mux in the batch unit. Cells are LVT by default. SLVT may be used on at
 most 25% of the cells of each level. The flat timing run lists each boundary's
 worst path against its budget, and ``runs/`` keeps that listing.
+
+Minimum delays
+~~~~~~~~~~~~~~
+
+The Minimum column above is the partition's minimum port delay, the same in
+every mode. It tells the partition how soon after its mean clock arrival the
+data at an input can change, so that its hold repair pads only what the top
+does not already delay. For an input it is the earliest arrival at the
+partition pin in flat timing of release 1.0 (runs 47 to 49), counted from the
+partition's mean clock arrival with the early derate, less 20 ps, rounded down
+and never below 0. The earliest arrival is the least over the instances, SS and
+FF and both modes, with the delay of every hold buffer set to 0, because the
+next layouts need not put their hold buffers on the same paths. One abstract
+serves all four slices, so a slice input takes the least over the four
+positions.
+
+The 20 ps cover two changes from one top run to the next. Flat timing put the
+levels' mean clock arrivals 8 to 13 ps apart from run 29 to run 49, so one
+level's mean can move by about 10 ps against another's, and the top's share of
+a route moves by about 10 ps as its wires and buffers change.
+
+.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, release 1.0)
+   :header-rows: 1
+
+   * - Partition ports
+     - As timed
+     - Without hold buffers
+     - Where
+     - Minimum
+   * - Slice ``rr_*`` in
+     - 3.3
+     - -15.7
+     - ``u_slice0`` at SS
+     - 0
+   * - Slice ``wq_*`` in
+     - 30.9
+     - 30.9
+     - ``u_slice3`` at FF
+     - 10
+   * - Slice ``ol_grant`` in
+     - 95.6
+     - 95.6
+     - ``u_slice2`` at FF
+     - 75
+   * - Slice ``rst_n`` in
+     - 45.3
+     - 45.3
+     - ``u_slice2`` at FF
+     - 25
+   * - Slice ``scan_en`` in
+     - not timed
+     - not timed
+     - held constant
+     - 0
+   * - Slice ``scan_in`` in
+     - 77.2
+     - 77.2
+     - ``u_slice1`` at FF
+     - 57
+   * - Batch ``ol*_valid`` and the rest of the slices' lines in
+     - 53.5
+     - 53.5
+     - ``ol2_*`` at FF
+     - 33
+   * - Batch ``wr_ready`` in
+     - -3.0
+     - -3.0
+     - SS
+     - 0
+   * - Batch ``bc_*`` in
+     - 31.1
+     - 31.1
+     - FF
+     - 11
+   * - Batch ``cp_ready`` in
+     - 57.8
+     - 57.8
+     - FF
+     - 37
+   * - Batch ``rst_n`` in
+     - 54.0
+     - 54.0
+     - FF
+     - 34
+   * - Batch ``scan_en`` in
+     - not timed
+     - not timed
+     - held constant
+     - 0
+   * - Batch ``scan_in`` in
+     - 12.2
+     - 12.2
+     - FF
+     - 0
+
+The die's ports reach ``rr_*`` and ``wr_ready`` from the top's own minimum
+port delay of 0, which counts from the top's mean clock arrival with the early
+derate on the top's clock path, so these arrive at about the partition's mean
+and keep 0. ``scan_en`` is held constant in both sign-off modes and has no
+arrival to measure, so it keeps 0 as well. The slices' ``scan_in`` come from
+the other partitions' ``scan_out`` in the present chain order. A new chain
+order that feeds a slice from a die port would need that minimum lowered.
+
+Every output keeps a minimum of 0. No partition output has a hold buffer on
+its earliest path, so a larger minimum would remove none. Note that the
+outside's hold checks at the batch unit's ``cp_*`` amount to a minimum output
+delay of -35 ps at SS and -13 ps at FF, and at its ``wr_*`` to -5 ps at FF.
+They are met by the unit's own earliest arrival there (90 ps at SS, 41 ps and
+48 ps at FF), not by its budget.
+
+The flat timing run lists each boundary's earliest arrival, as timed and
+without hold buffers, against the partition's minimum delay, and fails where an
+input's falls below it. The batch unit's ``wr_ready`` arrives 3 ps before its
+mean clock arrival at SS in release 1.0, under its minimum of 0, and the
+pending list names it, since no partition minimum can go lower. Its flat hold
+slack is 70 ps at SS and 38 ps at FF.
 
 First synthesis
 ---------------

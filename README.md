@@ -21,7 +21,11 @@ across the batch unit's staging files (`make cut-classes`) and floorplan
 options for the fifth and sixth attempts at its 53% utilization. The options
 are off by default: `make signoff` of commit 1e125a3 from a clean build
 (runs 58 to 60) gave the same verdicts, figures and GDS of every level as
-the release build. `doc/release.rst` lists
+the release build. The commits after 06a448b give the partitions' inputs
+minimum delays from the earliest arrivals in flat timing of the release
+layouts (design specification, Timing budgets), so that the partitions stop
+padding what the top already delays. No level has been laid out with them
+yet. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
 that `doc/integration.rst` describes. From a clean checkout it builds and
@@ -67,7 +71,9 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
   and the SRAM power and timing on typical-only views (estimates). The top's
   IR margin is 0.18%.
 - Flat timing leaves 4 ps on the slices' `wq_ready` budget and 9 ps on the
-  batch unit's `wr_ready`.
+  batch unit's `wr_ready`. At SS `wr_ready` also arrives 3 ps before the batch
+  unit's mean clock arrival, under its minimum delay of 0, which the pending
+  list names (flat hold slack 70 ps at SS and 38 ps at FF).
 - The top's global routing ends with two edges over capacity on the M7 buses,
   which detailed routing clears.
 - Seven mutants survive the sign-off command's default draws; none can be
@@ -132,7 +138,7 @@ and GNU make run the rest.
 | `make cell-counts` | Counts each level's cells after synthesis, placement and routing |
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
-| `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
+| `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay and each input's earliest arrival against its minimum delay, clock slew, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
 | `make layout-placement-picture` | Draws the batch unit's legal placement with its merge output and write registers marked (`PLACEMENT_PICTURE_DEF`, `PLACEMENT_PICTURE_NAME`) |
 | `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
