@@ -633,5 +633,6 @@ at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's
 electrical check <sge_top_electrical.rst>`_ (runs 25 to 27), `the clock aim,
 the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
-(runs 30 to 38) and `the clock spread inside the partitions
-<sge_top_clock_spread.rst>`_ (runs 40 to 42).
+(runs 30 to 38), `the clock spread inside the partitions
+<sge_top_clock_spread.rst>`_ (runs 40 to 42) and `the partitions' minimum
+delays from flat timing <minimum_delays_flat.rst>`_ (runs 47 to 49).
