@@ -34,10 +34,12 @@ CHECK_DEF_$(1) ?= $(BUILD)/$(1)/final/$(1).def
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
+CHECK_PENDING ?= signoff/pending
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
   check-floorplan-partitions
-CHECK_CASES = case-budgets case-scan case-reset case-flat case-clock-slew case-hold-cells case-targets case-floorplan
+CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending \
+  case-clock-slew case-hold-cells case-targets case-floorplan
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
 .PHONY: check-hold-cells case-hold-cells check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
@@ -85,13 +87,14 @@ check-reset-netlist: $(CHECK_CELL_MODELS)
 	  --files $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(foreach level,$(CHECK_LEVELS),$(CHECK_SYNTH_$(level))) \
 	  --bench tests/reset_x_tb.sv --work $(CHECK_RUN)/reset/netlist --simulate '$(CHECK_SIMULATE)'
 
-# Flat timing of every mode at both corners, with the boundaries against their budgets
+# Flat timing of every mode at both corners, with the boundaries against their budgets; a boundary's
+# minimum-delay miss that signoff/pending lists is reported and does not fail
 check-flat:
 	python3 scripts/flat_timing.py --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
 	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
 	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(CHECK_SPEF_$(level))' --sdc $(level)=$(CHECK_SDC_$(level))) \
 	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat \
-	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING)
 
 # Clock slew on the final layout wherever an SDC limits it
 check-clock-slew:
@@ -163,31 +166,52 @@ case-reset: $(CHECK_SYNTH_sge_top) $(CHECK_CELL_MODELS)
 	sed -e "/sge_batch u_batch (/,/);/ s/\.rst_n([^)]*)/.rst_n(1'b1)/" $< > $(CHECK_CASE_BUILD)/sge_top_batch_unreset.v
 	$(call expect_failure,case-reset,unknown after reset: .*wr_valid,$(MAKE) --no-print-directory check-reset-netlist CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SYNTH_sge_top=$(CHECK_CASE_BUILD)/sge_top_batch_unreset.v)
 
-# Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
 # The batch unit's check without the pending list, which must fail on its listed utilization miss
 case-floorplan:
 	$(call expect_failure,case-floorplan,FAIL required utilization,python3 scripts/check_floorplan.py --plan $(BUILD)/sge_batch/flow/plan/plan.json --def $(BUILD)/sge_batch/flow/results/asap7/sge_batch/base/3_5_place_dp.def --config flow/sge_batch/config.mk)
 
+# Drop the slice's budget for ol_grant, so that a boundary has no budget to be held to
 case-flat: $(CHECK_SDC_sge_slice)
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -e '/get_ports ol_grant\]/d' $< > $(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc
 	$(call expect_failure,case-flat,ol_grant has no input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=$(CHECK_CASE_BUILD)/sge_slice_no_grant_budget.sdc)
 
-# Limit the slice's clock slew below what its tree gives
+# Raise the batch unit's minimum input delay on the slices' lines to 80 ps, above their earliest arrival
+case-flat-minimum: $(CHECK_SDC_sge_batch)
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed -E 's/(-min )[0-9]+( \[get_ports \{ol\?_valid)/\180\2/' $< > $(CHECK_CASE_BUILD)/sge_batch_raised_minimum.sdc
+	$(call expect_failure,case-flat-minimum,ol[0-3]_valid and 5 more earliest arrival [0-9]* ps under its minimum input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_batch=$(CHECK_CASE_BUILD)/sge_batch_raised_minimum.sdc)
+
+# List a boundary that meets its minimum as pending, which the pending list must not keep
+case-flat-pending:
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp $(CHECK_PENDING) $(CHECK_CASE_BUILD)/pending_stale
+	echo 'flat_timing  sge_slice wq_valid minimum: a row under which nothing misses' >> $(CHECK_CASE_BUILD)/pending_stale
+	$(call expect_failure,case-flat-pending,names sge_slice wq_valid minimum. under which nothing misses,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_PENDING=$(CHECK_CASE_BUILD)/pending_stale)
+
 # Ask for more setup slack through every hold cell than any path of a level has
 case-hold-cells:
 	$(call expect_failure,case-hold-cells,hold cells on paths with less than 1000 ps,$(MAKE) --no-print-directory check-hold-cells CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_HOLD_SETUP_PS=1000)
 
+# Limit the slice's clock slew below what its tree gives
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
-# Move the first slice to the die's corner, into the keep-out and away from its neighbour
+# Cut the slice's return-stream budget to 400 ps, away from the floorplan's
 case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
+# Raise the slice's minimum input delay on ol_grant above the one derived from flat timing
+case-budgets-minimum:
+	mkdir -p $(CHECK_CASE_BUILD)/constraints
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
+	sed -E 's/(-min )[0-9]+( \[get_ports ol_grant\])/\190\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
+	$(call expect_failure,case-budgets-minimum,stale sge_slice.sdc:[0-9]*: .*ol_grant.* -> -min,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
+
+# Move the first slice to the die's corner, into the keep-out and away from its neighbour
 case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
