@@ -87,7 +87,7 @@ layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/po
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
 layout_inputs_5_1_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl \
-  $(call layout_own,$(1),post_global_route.tcl) \
+  $(call layout_own,$(1),pre_global_route.tcl post_global_route.tcl) \
   $(if $(filter sge_top,$(1)),$(LAYOUT_FLOW)/fastroute_top.tcl)
 layout_inputs_6_1_fill = $(LAYOUT_FLOW)/hooks/pre_final_report.tcl
 
@@ -196,11 +196,11 @@ layout_snapshot_step_grt = 5_1_grt
 layout_snapshot_estimate_cts = placement
 layout_snapshot_estimate_grt = global_routing
 
-# The hook that the snapshot takes the place of: the level's own after the tree, the shared one before global routing
+# The hook that the snapshot takes the place of: the level's own after the tree and before global routing, else the shared one
 layout_snapshot_variable_cts = POST_CTS_TCL
 layout_snapshot_variable_grt = PRE_GLOBAL_ROUTE_TCL
 layout_snapshot_hook_cts = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/post_cts.tcl),$(1),hooks)/post_cts.tcl
-layout_snapshot_hook_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl
+layout_snapshot_hook_grt = $(LAYOUT_FLOW)/$(if $(wildcard $(LAYOUT_FLOW)/$(1)/pre_global_route.tcl),$(1),hooks)/pre_global_route.tcl
 
 define layout_snapshot_rule
 .PHONY: layout-$(1)-snapshot-$(2)

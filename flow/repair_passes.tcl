@@ -13,6 +13,9 @@ if { [info commands ::repair_timing_both] eq "" } {
   proc ::repair_timing_helper { args } {
     ::repair_timing_both -setup {*}$args
 
+    if { [info exists ::repair_before_hold] } {
+      uplevel #0 $::repair_before_hold
+    }
     source $::env(ESTIMATE_RULES_TCL)
     estimate_parasitics -$::repair_estimate
     unset_dont_use $::env(HOLD_CELLS)

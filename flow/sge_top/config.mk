@@ -40,6 +40,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_p
 # Clock tree on the top's own registers, and a branch to each partition that meets its insertion delay
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_route.tcl
 export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_BRANCH_STRIDE = 160
