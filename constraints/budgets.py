@@ -84,6 +84,12 @@ EARLIEST = {("sge_slice", "rr_valid"): -15.7, ("sge_slice", "wq_valid"): 30.9, (
 # launching partition now carry are out of the figures above, so the margin need not cover them.
 HOLD_MARGIN = 20
 
+# The batch unit's inputs keep a minimum of 0. With the minimums above, its timing-driven placement and clock tree
+# came out otherwise (run 67): the grant registers were clocked 42 ps before the mean arrival, and the slices'
+# lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
+# though the minimums took its hold cells from 1,120 to 548.
+ZERO_MINIMUM_LEVELS = ("sge_batch",)
+
 # No partition output has a hold buffer on its earliest path in flat timing of release 1.0, so a minimum output
 # delay above 0 would remove none, and every output keeps 0.
 OUTPUT_MINIMUM = 0
@@ -209,6 +215,8 @@ def minimum_delay(level, ports, way):
     """Minimum port delay: the earliest arrival less the margin, rounded down and never below 0."""
     if way == "output":
         return OUTPUT_MINIMUM
+    if level in ZERO_MINIMUM_LEVELS:
+        return 0
     earliest = EARLIEST[(level, ports.split()[0])]
     if earliest is None:
         return 0

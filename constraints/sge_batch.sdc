@@ -52,7 +52,7 @@ proc sge_budget {budget {shift 3000}} {
 
 # Output lines of the slices, south edge
 set_input_delay {*}$sge_outside -max [sge_budget 454] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
-set_input_delay {*}$sge_outside -min 33 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -min 0 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
 
 # Write port, east edge
@@ -62,17 +62,17 @@ set_input_delay {*}$sge_outside -min 0 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 477] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
-set_input_delay {*}$sge_outside -min 11 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_input_delay {*}$sge_outside -min 0 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports bc_ready]
 
 # Completions to the top, west edge
 set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget 382] [get_ports cp_ready]
-set_input_delay {*}$sge_outside -min 37 [get_ports cp_ready]
+set_input_delay {*}$sge_outside -min 0 [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 502] [get_ports rst_n]
-set_input_delay {*}$sge_outside -min 34 [get_ports rst_n]
+set_input_delay {*}$sge_outside -min 0 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget 486 3175] [get_ports {scan_en scan_in[*]}]

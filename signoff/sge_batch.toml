@@ -44,7 +44,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.033, 0.454]
+input_ns = [0.0, 0.454]
 output_ns = [0.0, 0.557]
 
 [[timing.port]]
@@ -56,19 +56,19 @@ output_ns = [0.0, 0.464]
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.011, 0.477]
+input_ns = [0.0, 0.477]
 output_ns = [0.0, 0.477]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [0.037, 0.382]
+input_ns = [0.0, 0.382]
 output_ns = [0.0, 0.477]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.034, 0.502]
+input_ns = [0.0, 0.502]
 
 [[timing.port]]
 name = "scan_*"
@@ -79,7 +79,7 @@ output_ns = [0.0, 0.531]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.037, 3.0]
+input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
