@@ -83,7 +83,7 @@ layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/pre_
   $(call layout_own,$(1),pre_global_place.tcl post_global_place.tcl buses.tcl)
 layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
 layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
-layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl \
+layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/scan.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
 layout_inputs_5_1_grt = $(call layout_own,$(1),post_global_route.tcl) \
   $(if $(filter sge_top,$(1)),$(LAYOUT_FLOW)/fastroute_top.tcl)
