@@ -132,7 +132,7 @@ cut-classes:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-.PHONY: handoff handoff-inputs case-handoff
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -148,13 +148,14 @@ handoff: handoff-inputs
 	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
 	$(MAKE) -f flow/flow.mk layout-sge_top-abstract
 
-handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top)
+handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
+  $(foreach level,$(LEVELS),$(call layout_reports,$(level))/scan_order.txt)
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
 	for level in $(LEVELS); do \
 	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
@@ -169,3 +170,16 @@ case-handoff:
 	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff
 	rm $(CHECK_CASE_BUILD)/handoff/sge_batch/sge_batch_fast.lib
 	$(call expect_failure,case-handoff,sge_batch_fast.lib is listed but missing,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff)
+
+# A package whose batch unit order has two flops swapped and its checksum made good, which the order check must refuse
+case-handoff-order:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_order
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff_order
+	cd $(CHECK_CASE_BUILD)/handoff_order && \
+	  awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' \
+	    sge_batch/sge_batch_scan_order.txt > swapped.txt && \
+	  mv swapped.txt sge_batch/sge_batch_scan_order.txt && \
+	  sum=$$(sha256sum sge_batch/sge_batch_scan_order.txt | cut -d ' ' -f 1) && \
+	  sed -i "s|^item\t[0-9a-f]*\tsge_batch/sge_batch_scan_order.txt\t|item\t$$sum\tsge_batch/sge_batch_scan_order.txt\t|" MANIFEST.txt
+	$(call expect_failure,case-handoff-order,scan order differs from the netlist in chain 0,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_order)

@@ -33,6 +33,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 layout_work = $(LAYOUT_BUILD)/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
+layout_reports = $(call layout_work,$(1))/reports/asap7/$(1)/base
 
 # The netlist is copied in by the rules below, so the flow must not rebuild it from RTL
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -9,6 +9,10 @@ import re
 import shutil
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+import scan_shift  # noqa: E402
+
 NAME = "handoff"
 LEVELS = ("sge_slice", "sge_batch", "sge_top")
 VIEW_CORNERS = ("slow", "typical", "fast")
@@ -16,6 +20,7 @@ EXTRACTION_CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 FLAT_RUNS = tuple(f"{mode}_{corner}" for mode in MODES for corner in ("SS", "FF"))
 MANIFEST = "MANIFEST.txt"
+CHAINS = 8
 
 
 def say(text):
@@ -44,6 +49,8 @@ def copied_items(build):
             items.append((f"{level}/{level}_{corner}.insertion", f"clock insertion at the {corner} corner",
                           f"{final}/{level}_{corner}.insertion"))
         items.append((f"{level}/{level}.v", "final netlist", f"{final}/{level}.v"))
+        items.append((f"{level}/{level}_scan_order.txt", "scan chain order, each flop or partition with its clock net",
+                      f"{build}/{level}/flow/reports/asap7/{level}/base/scan_order.txt"))
         for corner in EXTRACTION_CORNERS:
             items.append((f"{level}/{level}_{corner}.spef", f"parasitics extracted by sign-off for {corner}",
                           f"{build}/signoff/{level}/parasitics/{corner}.spef"))
@@ -121,6 +128,68 @@ def package_files(folder):
                 yield path
 
 
+def read_order(path):
+    """Rows of a scan order file by chain, as (instance, clock net), with any line that is not understood."""
+    chains = {}
+    faults = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split() != ["chain", "position", "instance", "clock"]:
+        return chains, ["its first line is not the header 'chain position instance clock'"]
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            faults.append(f"line {number} is not understood")
+            continue
+        rows = chains.setdefault(int(fields[0]), [])
+        if int(fields[1]) != len(rows):
+            faults.append(f"line {number} gives position {fields[1]} where {len(rows)} is next")
+        rows.append((fields[2], fields[3]))
+    return chains, faults
+
+
+def order_faults(package):
+    """Each level's scan order against the chains that its final netlist in the package holds."""
+    faults = []
+    traced = {}
+    for level in LEVELS:
+        order_path = os.path.join(package, level, f"{level}_scan_order.txt")
+        netlist_path = os.path.join(package, level, f"{level}.v")
+        if not os.path.isfile(order_path) or not os.path.isfile(netlist_path):
+            continue
+        try:
+            module = scan_shift.load_module(netlist_path, level)
+            partitions = {name: traced[name] for name in traced} if level == "sge_top" else {}
+            chains = [scan_shift.Chains(module, partitions).trace(chain) for chain in range(CHAINS)]
+        except (netlist.NetlistError, scan_shift.ChainError) as error:
+            faults.append(f"{level}: the netlist's scan chains cannot be traced: {error}")
+            continue
+        traced[level] = {"module": module, "chains": chains}
+
+        listed, problems = read_order(order_path)
+        faults.extend(f"{level}: scan order {problem}" for problem in problems)
+        clocks = {instance.name: (instance.pins.get("CLK") or instance.pins.get("clk") or [None])[0]
+                  for instance in module.instances}
+        for number, chain in enumerate(chains):
+            rows = listed.get(number, [])
+            names = [name for name, _ in rows]
+            if names != chain["order"]:
+                at = next((index for index, (left, right) in enumerate(zip(names, chain["order"])) if left != right),
+                          min(len(names), len(chain["order"])))
+                faults.append(f"{level}: scan order differs from the netlist in chain {number} at position {at}")
+                continue
+            wrong = [name for name, clock in rows if clocks.get(name) != clock]
+            if wrong:
+                faults.append(f"{level}: scan order gives another clock net than the netlist for {len(wrong)} "
+                              f"instances of chain {number}, first {wrong[0]}")
+        extra = sorted(set(listed) - set(range(CHAINS)))
+        if extra:
+            faults.append(f"{level}: scan order lists chains {extra} beyond the {CHAINS} of the netlist")
+        say(f"{level}: scan order of {sum(len(rows) for rows in listed.values())} entries read against "
+            f"{sum(len(chain['order']) for chain in chains)} in the netlist's chains")
+    return faults
+
+
 def check(args):
     """Every expected item is listed and present with its checksum, and each level's run signed this layout."""
     path = os.path.join(args.package, MANIFEST)
@@ -180,6 +249,9 @@ def check(args):
                 continue
             if signed != listed[f"{found.group(1)}/{found.group(2)}"]:
                 faults.append(f"{level}: sign-off read another {source} than the package's")
+
+    # Each level's scan order follows the chains of its netlist
+    faults.extend(order_faults(args.package))
 
     for fault in faults:
         say(f"FAIL {fault}")

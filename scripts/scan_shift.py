@@ -101,6 +101,7 @@ class Chains:
         length = flops = inverters = 0
         parity = 0
         crossed = []
+        order = []
         visited = set()
         while True:
             links = self.next_links(net, end)
@@ -113,11 +114,13 @@ class Chains:
             inverters += inverted
             parity ^= inverted
             if kind == "end":
-                return {"length": length, "invert": parity, "flops": flops, "inverters": inverters, "crossed": crossed}
+                return {"length": length, "invert": parity, "flops": flops, "inverters": inverters, "crossed": crossed,
+                        "order": order}
             if kind == "flop":
                 if target.name in visited:
                     raise ChainError(f"chain {chain} loops at {target.name}")
                 visited.add(target.name)
+                order.append(target.name)
                 length += 1
                 flops += 1
                 parity ^= 1
@@ -137,6 +140,7 @@ class Chains:
             length += inner["length"]
             parity ^= inner["invert"]
             crossed.append(instance.name)
+            order.append(instance.name)
             bits = self.partitions[instance.master]["module"].bits("scan_out")
             outputs = instance.pins.get("scan_out", [])
             if len(outputs) != len(bits):
