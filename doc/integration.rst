@@ -660,6 +660,12 @@ built from, and each level's sign-off verdict and run.
    * - ``LEVEL/LEVEL.v``
      - Final netlist
      - Gate-level simulation, equivalence and flat timing, with scan.
+   * - ``LEVEL/LEVEL_scan_order.txt``
+     - Order of each scan chain: chain, position, instance and the net on its
+       clock pin
+     - Pattern generation and diagnosis. The top's lists the partitions of each
+       chain ahead of its own flops. The package check holds it to the final
+       netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics that sign-off extracted from the final layout
      - Flat timing with the final layout.

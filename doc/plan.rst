@@ -445,17 +445,31 @@ Scan
 ----
 
 Every level has eight chains, ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en``, declared in the RTL. The flops are scan flops (``SDFHx1``), and
-the chains are stitched in placement order. ``SDFHx1`` has only an inverted
-output, so a chain inverts once for each flop. The top links chain *n* of each
-partition into its own chain *n*, which runs from ``scan_in[n]`` through
-``u_batch``, ``u_slice3``, ``u_slice1``, ``u_slice0`` and ``u_slice2``, then
-through the top's own flops to ``scan_out[n]``. The RTL links the partitions
-in that order. The layout flow stitches the top's flops behind the last
-partition, because stitching them ahead would move the first partition's
-``scan_in`` from the port to a top flop, and sign-off compares the partitions'
-connections with the synthesized netlist. No chain ends on the first stage of
-the reset synchronizer, which feeds only the second stage in functional mode.
+``scan_en``, declared in the RTL. The flops are scan flops (``SDFHx1``).
+``SDFHx1`` has only an inverted output, so a chain inverts once for each flop.
+
+The top links chain *n* of each partition into its own chain *n*, which runs
+from ``scan_in[n]`` through ``u_batch``, ``u_slice3``, ``u_slice1``,
+``u_slice0`` and ``u_slice2``, then through the top's own flops to
+``scan_out[n]``. The RTL links the partitions in that order. The layout flow
+stitches the top's flops behind the last partition, because stitching them
+ahead would move the first partition's ``scan_in`` from the port to a top
+flop, and sign-off compares the partitions' connections with the synthesized
+netlist. No chain ends on the first stage of the reset synchronizer, which
+feeds only the second stage in functional mode.
+
+The layout flow stitches the chains twice. After the first global placement it
+stitches them by position, so that placement and the clock tree see the scan
+nets. Once the clock tree is built, it stitches each level's flops again,
+grouped by the leaf net that clocks them, because neighbours on different
+leaves see the skew between the leaves and needed hold buffers on about half
+of the scan inputs. The groups are taken out from the scan ports and back, two
+bands to a chain, the flops of a group follow one another by position, and the
+one order is cut into eight chains whose lengths differ by at most one flop.
+Each chain therefore starts and ends near the scan ports and changes leaf
+about once for each group that it passes. The flow writes the order, with each
+flop's clock net, to ``scan_order.txt`` among the clock tree stage's reports,
+and the hand-off package carries it.
 
 .. list-table:: Scan chain lengths
    :header-rows: 1
