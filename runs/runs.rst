@@ -552,6 +552,44 @@ tracks are not counted. Area is the die.
      - 2 edges
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
        every flat budget met
+   * - 61
+     - batch
+     - Scan chains stitched again after the clock tree by clock leaf, along a
+       serpentine over the whole unit (`record <scan_leaf_order.rst>`__)
+     - GDS, not kept
+     - +11.5 flow, to ``scan_out[2]``
+     - 0
+     - +8.8 flow
+     - not read
+     - 0 in the router, 204.9 x 48.1
+   * - 62
+     - slice
+     - Chains stitched by clock leaf in two bands a chain out from the scan
+       ports and back (commit ee95edb)
+     - GDS; slack, clocks and electrical of sign-off passed
+     - +28.8 sign-off
+     - 0
+     - +10.6 sign-off
+     - not read
+     - 0 in the router, 138.5 x 115.8
+   * - 63
+     - batch
+     - As run 62
+     - GDS; slack, clocks and electrical of sign-off passed
+     - +23.2 sign-off
+     - 0
+     - +14.9 sign-off
+     - not read
+     - 0 in the router, 204.9 x 48.1
+   * - 64
+     - top
+     - As run 62, with the views of runs 62 and 63
+     - GDS; slack, clocks and electrical of sign-off passed
+     - +33.1 sign-off, +26.5 flat
+     - 0
+     - +6.1 sign-off, +8.4 flat
+     - not read
+     - 0 in the router, 327.2 x 320.1; every flat budget met
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -619,6 +657,15 @@ every level by SHA-256, the same flat timing listing and cell counts, and
 every project check passed. The lock check now compares the locked testbench
 and its 22 case files as well (26 files).
 
+Runs 61 to 64 stitch the scan chains a second time, after the clock tree,
+with the flops of one clock leaf together (`record <scan_leaf_order.rst>`__).
+They ran the layout flow alone and three checks of the sign-off command, so
+they are not signed off. The routed hold buffers of the engine fall from
+26,582 to 16,124, those at scan inputs from 2,357 to 152 in each slice and
+from 1,150 to 144 in the batch unit. Run 61 let the chains end far from the
+batch unit's scan ports, and runs 62 to 64 keep both ends of every chain at
+the port edge.
+
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off
 package's manifest and resolved SDC check of that build are in
@@ -633,5 +680,6 @@ at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
 from flat timing <budgets_flat.rst>`_ (runs 13, 21, 23, 27 and 29), with `the top's
 electrical check <sge_top_electrical.rst>`_ (runs 25 to 27), `the clock aim,
 the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
-(runs 30 to 38) and `the clock spread inside the partitions
-<sge_top_clock_spread.rst>`_ (runs 40 to 42).
+(runs 30 to 38), `the clock spread inside the partitions
+<sge_top_clock_spread.rst>`_ (runs 40 to 42) and `the scan chains by clock
+leaf <scan_leaf_order.rst>`_ (runs 61 to 64).
