@@ -146,14 +146,33 @@ proc follow_synchronizers { order } {
       if { ![string match $pattern [$inst getName]] } {
         continue
       }
-      set follower [lindex [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {
-        if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" } {
-          $iterm getInst
-        } else { continue }
-      }] 0]
+
+      # Find the flop whose D the first stage reaches, through the inverter that a flop with QN alone needs
+      set follower ""
+      set nets [list [[$inst findITerm QN] getNet]]
+      while { $follower eq "" && [llength $nets] > 0 } {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if { ![$iterm isInputSignal] || $load eq $inst } {
+            continue
+          }
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            set follower $load
+            break
+          }
+          if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
+            lappend nets [[$load findITerm Y] getNet]
+          }
+        }
+      }
       set at [lsearch -exact -index 0 $order $follower]
       if { $follower eq "" || $at < 0 } {
-        continue
+        utl::error FLW 525 "Synchronizer stage [$inst getName] feeds no scan flop's D, so its second stage is unknown."
       }
       set moved [lindex $order $at]
       set order [lreplace $order $at $at]
