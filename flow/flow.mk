@@ -33,6 +33,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 layout_work = $(LAYOUT_BUILD)/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
+layout_reports = $(call layout_work,$(1))/reports/asap7/$(1)/base
 
 # The netlist is copied in by the rules below, so the flow must not rebuild it from RTL
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -84,6 +85,7 @@ layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/pre_
 layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
 layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
 layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
+  $(LAYOUT_FLOW)/scan.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
 layout_inputs_5_1_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl \

@@ -21,11 +21,9 @@ across the batch unit's staging files (`make cut-classes`) and floorplan
 options for the fifth and sixth attempts at its 53% utilization. The options
 are off by default: `make signoff` of commit 1e125a3 from a clean build
 (runs 58 to 60) gave the same verdicts, figures and GDS of every level as
-the release build. The commits after 06a448b give the partitions' inputs
-minimum delays from the earliest arrivals in flat timing of the release
-layouts (design specification, Timing budgets), so that the partitions stop
-padding what the top already delays. No level has been laid out with them
-yet. `doc/release.rst` lists
+the release build. The commits after 06a448b change the layout flow for
+release 1.1 and are not yet signed off, so the figures below remain those of
+the release build. `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
 that `doc/integration.rst` describes. From a clean checkout it builds and
@@ -81,7 +79,8 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
   (testbench guide, Mutant survivors).
 - Hold buffers are 17% of the routed cells (26,582 of 160,552). In the slice,
   most chains of them end at scan inputs (run record on the clock spread
-  inside the partitions).
+  inside the partitions). The scan order by clock leaf of commit ee95edb
+  removes most of those, and is not yet signed off.
 
 ## Targets and results
 
