@@ -7,7 +7,7 @@ batch unit and 2,052 in the top. They are chains of BUFx2 and BUFx4, because
 the flow's don't-use list also drops the kit's hold cells. The flow repairs
 hold twice, after the clock tree and after global routing, to a margin of
 10 ps (20 ps in the batch unit) on top of the constraints' 8 ps hold
-uncertainty. This record measures what each repair faces and why. You can
+uncertainty. This record, run 61 of the runs table, measures what each repair faces and why. You can
 repeat every figure below with ``make hold-measure``, which writes its tables
 to ``build/checks/hold_measure/``.
 

@@ -552,6 +552,78 @@ tracks are not counted. Area is the die.
      - 2 edges
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS;
        every flat budget met
+   * - 61
+     - every level
+     - Hold measurement: the clock tree and global route stages of runs 47 to 49 again, to just before their repair (`record <hold_measurement.rst>`__); 4,420, 2,566, 340 and 797, 1,217, 1,712 hold buffers, as the release
+     - tree and global route, not kept
+     - as runs 47 to 49
+     - 0
+     - flow above sign-off at FF by up to 2.0, 3.1, 2.6 ps on the final layouts, 10.9, 8.1, 10.4 after global routing
+     - as runs 47 to 49
+     - not read, as runs 47 to 49
+   * - 62
+     - every level
+     - Hold repair in a pass of its own with the kit's hold cells HB1xp67 to HB4xp67 (`record <hold_recovery.rst>`__); hold cells 3,909, 2,878, 1,509
+     - GDS; the top first stopped at fill on an overlap after its clock retuning
+     - slice +39.5, batch +30.0 sign-off; top +23.1 flow
+     - 0
+     - slice +4.6, batch +18.5 sign-off
+     - not read
+     - not read, as runs 47 to 49
+   * - 63
+     - slice, batch
+     - As run 62, hold repair pads only ends that miss the margin and aims at it; hold cells 2,981, 2,340
+     - GDS
+     - slice +43.2, batch +21.6 flow
+     - 0
+     - not read
+     - not read
+     - not read, as runs 47 to 49
+   * - 64
+     - slice, batch
+     - As run 63, both repair passes on extraction-rule estimates, hold margins 9 and 11 ps; setup lost: the rules kept for the hold pass alone
+     - GDS
+     - slice +29.9 sign-off
+     - 0
+     - slice +6.2 sign-off
+     - not read
+     - not read, as runs 47 to 49
+   * - 65
+     - slice, batch
+     - Extraction-rule estimates for the hold pass alone; a 77 ps hold cell on the slice's worst path, from ``wq_valid``
+     - GDS, top stopped
+     - slice +14.9 flow
+     - 0
+     - not read
+     - not read
+     - not read, as runs 47 to 49
+   * - 66
+     - every level
+     - Hold repair keeps 27 ps of setup slack; hold cells 2,722, 1,120, 207 (engine 12,215)
+     - GDS; slack of sign-off
+     - slice +37.4, batch +37.0, top +29.2 sign-off
+     - 0
+     - slice +5.8, batch +4.4, top -0.4 sign-off
+     - not read
+     - not read, as runs 47 to 49
+   * - 67
+     - every level
+     - Minimum input delays of the partitions; the top retunes its branches before its hold repair; hold cells 2,678, 548, 177 (engine 11,437)
+     - GDS; slack of sign-off
+     - slice +32.8, batch +2.3, top +31.2 sign-off
+     - 0
+     - slice +5.7, batch +5.4, top +5.8 sign-off
+     - not read
+     - not read, as runs 47 to 49
+   * - 68
+     - every level
+     - The batch unit's minimums back at 0, the slice's hold repair keeps 36 ps; hold cells 2,702, 1,120, 178 (engine 12,106)
+     - GDS; slack of sign-off, flat timing
+     - slice +38.9, batch +37.0, top +52.3 sign-off, +38.4 flat
+     - 0
+     - slice +5.6, batch +4.4, top +5.5 sign-off, +4.4 flat
+     - not read
+     - not read, as runs 47 to 49
    * - 69
      - batch
      - Scan chains stitched again after the clock tree by clock leaf, along a
