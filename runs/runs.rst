@@ -584,10 +584,21 @@ tracks are not counted. Area is the die.
    * - 64
      - top
      - As run 62, with the views of runs 62 and 63
-     - GDS; slack, clocks and electrical of sign-off passed
-     - +33.1 sign-off, +26.5 flat
+     - GDS, not kept: the reset synchronizer's first stage also fed
+       ``reset_distribution_q[5]``
+     - +32.1 flow
      - 0
-     - +6.1 sign-off, +8.4 flat
+     - +11.5 flow
+     - not read
+     - 0 in the router, 327.2 x 320.1
+   * - 65
+     - top
+     - As run 64, with the synchronizer's second stage found through its
+       inverter (commit a243cfb); the partitions again gave runs 62 and 63
+     - GDS; slack, clocks and electrical of sign-off passed
+     - +33.0 sign-off, +28.4 flat
+     - 0
+     - +5.5 sign-off, +8.3 flat
      - not read
      - 0 in the router, 327.2 x 320.1; every flat budget met
 
@@ -657,14 +668,15 @@ every level by SHA-256, the same flat timing listing and cell counts, and
 every project check passed. The lock check now compares the locked testbench
 and its 22 case files as well (26 files).
 
-Runs 61 to 64 stitch the scan chains a second time, after the clock tree,
+Runs 61 to 65 stitch the scan chains a second time, after the clock tree,
 with the flops of one clock leaf together (`record <scan_leaf_order.rst>`__).
 They ran the layout flow alone and three checks of the sign-off command, so
 they are not signed off. The routed hold buffers of the engine fall from
 26,582 to 16,124, those at scan inputs from 2,357 to 152 in each slice and
 from 1,150 to 144 in the batch unit. Run 61 let the chains end far from the
-batch unit's scan ports, and runs 62 to 64 keep both ends of every chain at
-the port edge.
+batch unit's scan ports, and runs 62 to 65 keep both ends of every chain at
+the port edge. Run 64 split the top's reset synchronizer, which run 65 keeps
+together.
 
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off
@@ -682,4 +694,4 @@ electrical check <sge_top_electrical.rst>`_ (runs 25 to 27), `the clock aim,
 the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
 (runs 30 to 38), `the clock spread inside the partitions
 <sge_top_clock_spread.rst>`_ (runs 40 to 42) and `the scan chains by clock
-leaf <scan_leaf_order.rst>`_ (runs 61 to 64).
+leaf <scan_leaf_order.rst>`_ (runs 61 to 65).

@@ -1,11 +1,11 @@
 Scan chains stitched by clock leaf
 ==================================
 
-Runs 61 to 64 took every level through the layout flow with the scan chains
-stitched a second time after the clock tree (commit ee95edb), on four cores
-in a build of their own. A rebuild of the release scripts on four cores first
-gave the same final netlists as release 1.0, so the release figures below are
-the baseline.
+Runs 61 to 65 took every level through the layout flow with the scan chains
+stitched a second time after the clock tree (commits ee95edb and a243cfb), on
+four cores in a build of their own. A rebuild of the release scripts on four
+cores first gave the same final netlists as release 1.0, so the release
+figures below are the baseline.
 
 Cause
 -----
@@ -33,15 +33,26 @@ at the two stages. In the batch unit, whose scan ports stand on the west edge
 of a 204.9 um wide outline, setup slack after global routing fell to
 -47.2 ps (-8.4 in the release), and the final worst setup path ran from
 ``u_merge.merge_data_q[479]`` to ``scan_out[2]``, at +11.5 ps against
-+23.2. Runs 62 to 64 therefore deal the groups by flop count into two bands
++23.2. Runs 62 to 65 therefore deal the groups by flop count into two bands
 a chain along the port edge, out on one and back on the next, so that every
-chain starts and ends near its ports. The hook printed:
+chain starts and ends near its ports.
+
+Run 64, the first top, put ``reset_distribution_q[5]`` behind the reset
+synchronizer's first stage, which must feed its second stage alone. The
+second stage takes its D through an inverter, since a scan flop has an
+inverted output only, and the search for the second stage looked for a D on
+the first stage's own net and found none. The placement stitch had kept the
+two stages together by position alone. The search now follows buffers and
+inverters, and stops the flow where it finds no second stage. With that fix
+the three levels ran again (run 65). The slice's and the batch unit's final
+netlists came out the same as in runs 62 and 63, and the top's placement the
+same as in run 64. The hook printed:
 
 .. code-block:: text
 
    Scan restitch: 7344 flops on 255 clock leaves, ports on the west edge, 254 leaf changes (3898 before), 12716 um of scan wire between flops (12542 um before)
    Scan restitch: 2975 flops on 141 clock leaves, ports on the west edge, 140 leaf changes (1280 before), 7095 um of scan wire between flops (9129 um before)
-   Scan restitch: 947 flops on 52 clock leaves, ports on the north edge, 50 leaf changes (180 before), 2741 um of scan wire between flops (4387 um before)
+   Scan restitch: 947 flops on 52 clock leaves, ports on the north edge, 50 leaf changes (180 before), 2742 um of scan wire between flops (4387 um before)
 
 A chain changes leaf 29 to 35 times in the slice, 10 to 32 times in the batch
 unit and 5 to 11 times at the top.
@@ -53,10 +64,10 @@ Hold buffers are the instances named ``hold`` and a number. The clock tree
 figures come from the stage's database with placement parasitics, those after
 global routing from the flow's metrics, and the final ones from the flow's
 report on the routed layout. Sign-off figures come from ``signoff run ...
---only slack,clocks,electrical`` on runs 62 to 64, which passed all three
-checks at every level.
+--only slack,clocks,electrical`` on runs 62, 63 and 65, which passed all
+three checks at every level.
 
-.. list-table:: Release 1.0 (runs 47 to 49) against runs 62 to 64
+.. list-table:: Release 1.0 (runs 47 to 49) against runs 62, 63 and 65
    :header-rows: 1
 
    * - Figure
@@ -98,7 +109,7 @@ checks at every level.
    * - Setup slack, routed, flow (ps)
      - +40.9 to +28.4
      - +23.2 to +21.9
-     - +21.0 to +32.1
+     - +21.0 to +32.0
    * - Hold slack, routed, flow (ps)
      - +5.0 to +11.0
      - +19.2 to +14.1
@@ -106,11 +117,11 @@ checks at every level.
    * - Setup slack at SS, sign-off (ps)
      - +40.6 to +28.8
      - +20.9 to +23.2
-     - +24.0 to +33.1
+     - +24.0 to +33.0
    * - Hold slack, sign-off (ps)
      - +7.6 to +10.6
      - +18.1 to +14.9
-     - +11.9 to +6.1
+     - +11.9 to +5.5
    * - Cell area, routed (um2)
      - 8,723 to 8,589
      - 5,446 to 5,369
@@ -118,10 +129,10 @@ checks at every level.
 
 The engine's routed hold buffers fall from 26,582 to 16,124. Detailed routing
 ended with no violation at every level. Flat timing with the parasitics of
-these sign-off runs passed in both modes at SS and FF, with +26.5 ps of setup
-at SS and +8.4 ps of hold at FF (release +22.4 and +9.9), and every boundary
-within its budget, the least margin 12 ps on the batch unit's ``wr_ready``
-(release 9 ps) and 13 ps on ``u_slice1``'s ``wq_ready`` (release 4 ps).
+these sign-off runs passed in both modes at SS and FF, with +28.4 ps of setup
+at SS and +8.3 ps of hold at FF (release +22.4 and +9.9), and every boundary
+within its budget, the least margin 13 ps on ``u_slice1``'s ``wq_ready``
+(release 4 ps) and 14 ps on the batch unit's ``wr_ready`` (release 9 ps).
 
 The scan shift check passed at every level on the final netlists, with the
 release's chain lengths (top chains of 4,161 to 4,163 flops) and
@@ -136,12 +147,15 @@ Open points
 -----------
 
 - The top's fall in hold buffers comes mostly from the slices' return data
-  inputs, not from its own chains: 1,494 hold buffers end at ``rr_data``
-  pins in the release and 196 here. The largest hold requirement of each
+  inputs, not from its own chains. In the release 1,494 of its hold buffers
+  end at ``rr_data`` pins, and here 196. The largest hold requirement of each
   ``rr_data`` pin in the new slice view at FF is on average 1.3 ps lower
   (97.7 against 99.0 ps). That so small a shift removed so many buffers shows
   that these paths sit near the margin, so the count can swing back with the
   next slice layout.
+- The top's hold slack at sign-off fell from +11.9 to +5.5 ps, and the
+  batch unit's from +18.1 to +14.9 ps. Both are met, and their paths were
+  not analysed.
 - About half of the leaf changes still get a hold buffer (132 of the slice's
   254). Taking the groups from later to earlier clock arrivals was not tried.
 - The slice's setup slack fell by about 12 ps at sign-off. The flow's worst

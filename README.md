@@ -21,12 +21,13 @@ across the batch unit's staging files (`make cut-classes`) and floorplan
 options for the fifth and sixth attempts at its 53% utilization. The options
 are off by default: `make signoff` of commit 1e125a3 from a clean build
 (runs 58 to 60) gave the same verdicts, figures and GDS of every level as
-the release build. Commit ee95edb changes the layout flow: it stitches the
-scan chains again after the clock tree, with the flops of one clock leaf
-together, which takes the routed hold buffers from 26,582 to 16,124 (runs 61
-to 64 in `runs/runs.rst`). Its layouts passed the sign-off command's slack,
-clocks and electrical checks, flat timing and the scan shift check, but no
-whole sign-off run, so the figures below remain those of the release build.
+the release build. Commits ee95edb and a243cfb change the layout flow, which
+now stitches the scan chains again after the clock tree, with the flops of
+one clock leaf together. That takes the routed hold buffers from 26,582 to
+16,124 (runs 61 to 65 in `runs/runs.rst`). The new layouts passed the
+sign-off command's slack, clocks and electrical checks, flat timing and the
+scan shift check, but no whole sign-off run, so the figures below remain
+those of the release build.
 `doc/release.rst` lists
 what is closed, what is open, what was not run and the known weaknesses, each
 with its run, and `make handoff` builds the package for chip integration
@@ -81,8 +82,8 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
   (testbench guide, Mutant survivors).
 - Hold buffers are 17% of the routed cells (26,582 of 160,552). In the slice,
   most chains of them end at scan inputs (run record on the clock spread
-  inside the partitions). The scan order by clock leaf of commit ee95edb
-  removes most of those, and is not yet signed off.
+  inside the partitions). The scan order by clock leaf of commits ee95edb and
+  a243cfb removes most of those, and is not yet signed off.
 
 ## Targets and results
 
