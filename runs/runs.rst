@@ -656,10 +656,21 @@ tracks are not counted. Area is the die.
    * - 72
      - top
      - As run 70, with the views of runs 70 and 71
-     - GDS; slack, clocks and electrical of sign-off passed
-     - +33.1 sign-off, +26.5 flat
+     - GDS, not kept: the reset synchronizer's first stage also fed
+       ``reset_distribution_q[5]``
+     - +32.1 flow
      - 0
-     - +6.1 sign-off, +8.4 flat
+     - +11.5 flow
+     - not read
+     - 0 in the router, 327.2 x 320.1
+   * - 73
+     - top
+     - As run 72, with the synchronizer's second stage found through its
+       inverter (commit a243cfb); the partitions again gave runs 70 and 71
+     - GDS; slack, clocks and electrical of sign-off passed
+     - +33.0 sign-off, +28.4 flat
+     - 0
+     - +5.5 sign-off, +8.3 flat
      - not read
      - 0 in the router, 327.2 x 320.1; every flat budget met
 
@@ -729,14 +740,15 @@ every level by SHA-256, the same flat timing listing and cell counts, and
 every project check passed. The lock check now compares the locked testbench
 and its 22 case files as well (26 files).
 
-Runs 69 to 72 stitch the scan chains a second time, after the clock tree,
+Runs 69 to 73 stitch the scan chains a second time, after the clock tree,
 with the flops of one clock leaf together (`record <scan_leaf_order.rst>`__).
 They ran the layout flow alone and three checks of the sign-off command, so
 they are not signed off. The routed hold buffers of the engine fall from
 26,582 to 16,124, those at scan inputs from 2,357 to 152 in each slice and
 from 1,150 to 144 in the batch unit. Run 69 let the chains end far from the
-batch unit's scan ports, and runs 70 to 72 keep both ends of every chain at
-the port edge.
+batch unit's scan ports, and runs 70 to 73 keep both ends of every chain at
+the port edge. Run 72 split the top's reset synchronizer, which run 73 keeps
+together.
 
 The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
 timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off
@@ -755,4 +767,4 @@ the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
 (runs 30 to 38), `the clock spread inside the partitions
 <sge_top_clock_spread.rst>`_ (runs 40 to 42), `the partitions' minimum
 delays from flat timing <minimum_delays_flat.rst>`_ (runs 47 to 49) and `the
-scan chains by clock leaf <scan_leaf_order.rst>`_ (runs 69 to 72).
+scan chains by clock leaf <scan_leaf_order.rst>`_ (runs 69 to 73).
