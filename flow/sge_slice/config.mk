@@ -16,3 +16,8 @@ export HOLD_SLACK_MARGIN = 9
 # Keep hold repair off paths with less than 36 ps of setup slack, the release's 40.6 ps less 5 ps. At the 27 ps
 # of the other levels, two hold cells on the work-queue inputs left 32.8 ps at sign-off (run 67).
 export HOLD_SETUP_KEEP = 36
+
+# Repair setup to 30 ps, as in the batch unit. The flow's estimate after global routing put the worst path near
+# +20 ps in runs 47, 68 and 74, and sign-off then read +40.6, +38.9 and +31.7 ps, against the 35.6 ps that
+# the release's figure less 5 ps asks for.
+export SETUP_SLACK_MARGIN = 30
