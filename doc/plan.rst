@@ -1099,7 +1099,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 408
      - 454
      - 3000
-     - 33
+     - 0
    * - Batch ``ol*_grant`` out
      - batch 305
      - 137
@@ -1127,7 +1127,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 385
      - 477
      - 3000
-     - 11
+     - 0
    * - Batch ``bc_ready`` out
      - batch 385
      - 92
@@ -1148,14 +1148,14 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 480
      - 382
      - 3000
-     - 37
+     - 0
    * - Batch ``rst_n`` in
      - top 410
      - 92
      - batch 360
      - 502
      - 3000
-     - 34
+     - 0
    * - Batch ``scan_en`` in
      - outside 311
      - 175
@@ -1259,7 +1259,7 @@ a route moves by about 10 ps as its wires and buffers change.
      - 53.5
      - 53.5
      - ``ol2_*`` at FF
-     - 33
+     - 0
    * - Batch ``wr_ready`` in
      - -3.0
      - -3.0
@@ -1269,17 +1269,17 @@ a route moves by about 10 ps as its wires and buffers change.
      - 31.1
      - 31.1
      - FF
-     - 11
+     - 0
    * - Batch ``cp_ready`` in
      - 57.8
      - 57.8
      - FF
-     - 37
+     - 0
    * - Batch ``rst_n`` in
      - 54.0
      - 54.0
      - FF
-     - 34
+     - 0
    * - Batch ``scan_en`` in
      - not timed
      - not timed
@@ -1290,6 +1290,12 @@ a route moves by about 10 ps as its wires and buffers change.
      - 12.2
      - FF
      - 0
+
+The batch unit keeps 0 at every input. With the minimums that the rule gives
+(33, 11, 37 and 34 ps), its hold cells fell from 1,120 to 548, but its
+timing-driven placement and clock tree came out otherwise: the grant registers
+were clocked 42 ps before the mean arrival, and the slices' lines into them
+kept 2.3 ps of setup slack at sign-off (run 67).
 
 The die's ports reach ``rr_*`` and ``wr_ready`` from the top's own minimum
 port delay of 0, which counts from the top's mean clock arrival with the early
