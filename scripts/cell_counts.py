@@ -14,6 +14,7 @@ PARTITIONS = ("sge_slice", "sge_batch")
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 PHYSICAL = (("tap", ("TAPCELL",)), ("fill", ("FILLER", "DECAP")))
 HOLD_PREFIX = "hold"
+HOLD_MASTER = re.compile(r"HB[1-4]xp67_")
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
 HOLD_CLASSES = ("scan input", "register D", "port", "SRAM pin", "partition pin", "other logic", "mixed")
 
@@ -309,6 +310,7 @@ def main():
     copies = {level: int(count) for level, count in args.instances}
     rows = []
     hold_rows = []
+    resized_rows = []
     hold_totals = {name: [0, 0, 0.0] for name in HOLD_CLASSES}
     master_totals = collections.Counter()
     totals = dict.fromkeys(("synth", "placed", "routed", "clock", "tap", "fill"), 0)
@@ -322,6 +324,8 @@ def main():
             masters, clock_drivers, ports, nets = read_def(final)
             final_counts = classify(masters, clock_drivers)
             summary, hold_masters = hold_chains(masters, ports, nets, areas, directions)
+            resized = collections.Counter(master for instance, master in masters.items()
+                                          if HOLD_MASTER.match(master) and not instance.startswith(HOLD_PREFIX))
         except (OSError, ValueError, NetlistError) as error:
             fail(f"{level}: {error}")
         if placed_counts["clock"]:
@@ -347,6 +351,7 @@ def main():
         say(f"{level}: {hold_cells} hold cells in {chains} chains, {hold_area:.2f} um2, ending at "
             + ", ".join(f"{name} {row[1]}" for name, row in summary.items() if row[1]))
         hold_rows.append((level, summary, hold_masters))
+        resized_rows.append((level, resized))
         for name, row in summary.items():
             for index in range(3):
                 hold_totals[name][index] += count * row[index]
@@ -382,6 +387,14 @@ def main():
     for level, _, hold_masters in hold_rows:
         for master, cells in sorted(hold_masters.items()):
             lines.append(f"{level}\t{master}\t{cells}\t{cells * areas[master]:.2f}")
+    lines += ["", "# Other cells that hold repair sized to one of the kit's hold cells, such as port buffers; not among the",
+              "# hold cells above, since the repair inserted none of them",
+              "\t".join(("level", "master", "cells", "area"))]
+    for level, resized in resized_rows:
+        for master, cells in sorted(resized.items()):
+            lines.append(f"{level}\t{master}\t{cells}\t{cells * areas[master]:.2f}")
+        if not resized:
+            lines.append(f"{level}\tnone\t0\t0.00")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
