@@ -673,6 +673,24 @@ tracks are not counted. Area is the die.
      - +5.5 sign-off, +8.3 flat
      - not read
      - 0 in the router, 327.2 x 320.1; every flat budget met
+   * - 74
+     - every level
+     - Runs 68 and 73 together: scan chains by clock leaf with every hold repair fix (`record <hold_recovery.rst>`__); hold cells 1,131, 763, 216 (engine 5,503)
+     - GDS; slack of sign-off
+     - slice +31.7, batch +41.0, top +44.8 sign-off
+     - 0
+     - slice +7.2, batch +5.8, top +5.7 sign-off
+     - not read
+     - not read, as runs 47 to 49
+   * - 75
+     - every level
+     - As run 74, the slice's setup repair aims at 30 ps; hold cells 1,126, 763, 757 (engine 6,024)
+     - GDS; slack of sign-off, every project check
+     - slice +40.5, batch +41.0, top +43.1 sign-off, +37.3 flat
+     - 0
+     - slice +6.7, batch +5.8, top +5.5 sign-off, +6.5 flat
+     - not read
+     - not read, as runs 47 to 49
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
