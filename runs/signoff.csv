@@ -6,18 +6,18 @@ sge_batch,bench_latency_cycles,11
 sge_batch,bench_uneven_lines_per_cycle,4
 sge_batch,bench_window_end_ns,1554
 sge_batch,bench_window_start_ns,442.7
-sge_batch,cell_area_um2,2810.27
+sge_batch,cell_area_um2,2539.78
 sge_batch,core_area_um2,9304.66
 sge_batch,die_area_um2,9846.34
 sge_batch,excepted_endpoints,0
 sge_batch,exceptions,2
-sge_batch,hold_slack_ns,0.018054
+sge_batch,hold_slack_ns,0.005766
 sge_batch,period_ns,0.889
-sge_batch,power_mw,88.0305
-sge_batch,setup_slack_ns,0.020947
+sge_batch,power_mw,87.0543
+sge_batch,setup_slack_ns,0.040954
 sge_batch,synth_cells,11775
 sge_batch,timed_endpoints,14684
-sge_batch,wire_length_um,367900
+sge_batch,wire_length_um,365161
 sge_slice,bench_clustered_lines_per_cycle,4
 sge_slice,bench_cycles,1838
 sge_slice,bench_in_lines_per_cycle,4
@@ -25,18 +25,18 @@ sge_slice,bench_latency_cycles,11
 sge_slice,bench_uneven_lines_per_cycle,4
 sge_slice,bench_window_end_ns,1554
 sge_slice,bench_window_start_ns,442.7
-sge_slice,cell_area_um2,4860.55
+sge_slice,cell_area_um2,4547.02
 sge_slice,core_area_um2,15492.8
 sge_slice,die_area_um2,16037.4
 sge_slice,excepted_endpoints,0
 sge_slice,exceptions,2
-sge_slice,hold_slack_ns,0.007629
+sge_slice,hold_slack_ns,0.006669
 sge_slice,period_ns,0.889
-sge_slice,power_mw,32.4428
-sge_slice,setup_slack_ns,0.0406
+sge_slice,power_mw,31.4741
+sge_slice,setup_slack_ns,0.040537
 sge_slice,synth_cells,24969
 sge_slice,timed_endpoints,31656
-sge_slice,wire_length_um,212501
+sge_slice,wire_length_um,214395
 sge_top,bench_clustered_lines_per_cycle,4
 sge_top,bench_cycles,1838
 sge_top,bench_in_lines_per_cycle,4
@@ -44,16 +44,16 @@ sge_top,bench_latency_cycles,11
 sge_top,bench_uneven_lines_per_cycle,4
 sge_top,bench_window_end_ns,1554
 sge_top,bench_window_start_ns,442.7
-sge_top,cell_area_um2,1404.1
+sge_top,cell_area_um2,1259.29
 sge_top,core_area_um2,103273
 sge_top,die_area_um2,104715
 sge_top,excepted_endpoints,4
 sge_top,exceptions,4
-sge_top,hold_slack_ns,0.011893
+sge_top,hold_slack_ns,0.005468
 sge_top,max_delays_ns,0.889
 sge_top,period_ns,0.889
-sge_top,power_mw,131.398
-sge_top,setup_slack_ns,0.024043
+sge_top,power_mw,130.644
+sge_top,setup_slack_ns,0.043122
 sge_top,synth_cells,2673
 sge_top,timed_endpoints,13810
-sge_top,wire_length_um,408298
+sge_top,wire_length_um,407132
