@@ -16,9 +16,9 @@ in the Dammam-SGE interface specification. The floorplan and the budgets are
 derived in the Dammam-SGE design specification. This guide gives what you need
 beside the views to place, clock, reset, feed and test the block.
 
-The figures come from runs 47, 48 and 49 (slice, batch unit and top), the
-``make signoff`` of commit 7ca79f3 in the table of runs, and the layout
-figures from the top's final DEF of run 49. A later sign-off replaces them run
+The figures come from runs 76, 77 and 78 (slice, batch unit and top), the
+``make signoff`` of commit ec6beca in the table of runs, and the layout
+figures from the top's final DEF of run 78. A later sign-off replaces them run
 by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
 power views (their timing carries a 10% derate at every corner), on a
 partition's abstract, or on the assumed bump map.
@@ -38,7 +38,7 @@ pins on its south edge, its output lines on its north edge and its clock,
 reset, scan and work-queue pins on its west edge. The west pins of the east
 column therefore face the vertical channel.
 
-.. list-table:: Partition placement (run 49)
+.. list-table:: Partition placement (run 78)
    :header-rows: 1
 
    * - Instance
@@ -91,7 +91,7 @@ M9 straps (see `Supply`_). The west edge has no pin. Each group runs from west
 to east on the south and north edges and from south to north on the east edge,
 in the order of the ports given, each bus from bit 0.
 
-.. list-table:: Die pins by edge (run 49)
+.. list-table:: Die pins by edge (run 78)
    :header-rows: 1
 
    * - Edge
@@ -171,7 +171,7 @@ inside the engine is closed by its own timing and needs nothing from you. Your
 clock's jitter must fit in the uncertainty that the constraints set, 27 ps for
 setup and 8 ps for hold.
 
-.. list-table:: Clock arrival after the clk pin, flat timing of run 49 (ps)
+.. list-table:: Clock arrival after the clk pin, flat timing of run 78 (ps)
    :header-rows: 1
 
    * - Figure
@@ -179,23 +179,23 @@ setup and 8 ps for hold.
      - FF
    * - Mean arrival at the top's own registers, from which the port delays
        count
-     - 445.8
-     - 253.5
+     - 447.0
+     - 252.6
    * - Mean arrival of each level (top, batch unit, four slices)
-     - 441.3 to 449.7
-     - 252.4 to 262.4
+     - 444.5 to 452.3
+     - 252.6 to 265.7
    * - Earliest early arrival and latest late arrival of a register
-     - 392.1 and 496.2
-     - 227.8 and 289.6
+     - 393.9 and 498.5
+     - 228.3 and 293.6
    * - Spread across the engine, early against late
-     - 104.1
-     - 61.8
+     - 104.6
+     - 65.3
    * - Skew across the engine, late arrivals alone
-     - 36.1
-     - 24.2
+     - 36.4
+     - 31.4
    * - Skew inside a level, late arrivals alone (top, batch unit, slice)
-     - 15.5, 27.6, 14.5
-     - 11.8, 18.3, 12.7
+     - 28.5, 28.3, 14.4
+     - 21.3, 18.0, 13.3
 
 The spread of early against late arrivals is mostly the 5% derates and the
 cells' input capacitance ranges, which the timer applies in opposite directions
@@ -218,19 +218,19 @@ partitions' views.
      - Typical
      - Fast
    * - ``sge_slice``
-     - 47
-     - 219.59
-     - 156.74
-     - 121.43
+     - 76
+     - 219.46
+     - 156.66
+     - 121.37
    * - ``sge_batch``
-     - 48
-     - 238.20
-     - 173.66
-     - 136.33
+     - 77
+     - 238.81
+     - 174.02
+     - 136.55
 
 These figures are for a clock edge of zero slew at the partition's pin, with
-the layout flow's parasitics. With the sign-off parasitics of run 49 the
-slices' registers sit up to 4 ps after the top's at SS and up to 9 ps at FF.
+the layout flow's parasitics. With the sign-off parasitics of run 78 the
+slices' registers sit up to 5 ps after the top's at SS and up to 13 ps at FF.
 
 Port budgets
 ------------
@@ -374,7 +374,7 @@ carry most of the current from the bumps, and narrow straps (0.6 um) reach the
 partitions' M6 pins by stacked vias. A run of narrow pairs stands over the
 batch unit's middle, which draws the most current.
 
-.. list-table:: M9 supply straps (run 49, x of the strap centres in um)
+.. list-table:: M9 supply straps (run 78, x of the strap centres in um)
    :header-rows: 1
 
    * - x range
@@ -448,20 +448,20 @@ is outside it.
      - Limit
      - Basis
    * - Top, from the feed points to the partitions' M6 pins
-     - 49
+     - 78
      - 2.02% on ``VDD``, 1.87% on ``VSS``
      - 2.2% (15.4 mV at 0.7 V)
-     - assumed bump map, each partition at its own run's power with every
-       SRAM at 2.0 mW (slice 22.7 mW, batch unit 34.9 mW), drawn at the
-       middle of each of its M6 pin rows
+     - assumed bump map, each partition at the fixed power of its earlier
+       runs with every SRAM at 2.0 mW (slice 22.7 mW, batch unit 34.9 mW),
+       drawn at the middle of each of its M6 pin rows
    * - Slice, from its M6 pins to its cells
-     - 47
-     - 0.37%
+     - 76
+     - 0.32%
      - 0.8% (5.6 mV)
      - SRAMs at their typical Liberty power
    * - Batch unit, from its M6 pins to its cells
-     - 48
-     - 0.66%
+     - 77
+     - 0.77%
      - 0.8% (5.6 mV)
      - SRAMs at their typical Liberty power
 
@@ -495,9 +495,11 @@ lockup latch.
 
 Every scan flop (``SDFHx1``) has an inverted output only, so a chain inverts
 once for each flop, and a chain of odd length returns every bit inverted. A
-full load takes 4,163 cycles, 41.6 us at 10 ns.
+full load takes 4,163 cycles, 41.6 us at 10 ns. Each level's scan order file
+in the hand-off package lists every chain flop by flop from its ``scan_in``,
+with the clock net of each flop.
 
-.. list-table:: Scan chains (final netlists of runs 47 to 49, scan shift check)
+.. list-table:: Scan chains (final netlists of runs 76 to 78, scan shift check)
    :header-rows: 1
 
    * - Chain
@@ -568,7 +570,7 @@ functional use.
 Sign-off figures
 ----------------
 
-.. list-table:: Figures of runs 47 to 49
+.. list-table:: Figures of runs 76 to 78
    :header-rows: 1
 
    * - Figure
@@ -577,51 +579,50 @@ Sign-off figures
      - Basis
    * - Die
      - 327.168 x 320.064 um (104,715 um2)
-     - 49
+     - 78
      - layout
    * - Setup slack, ``func`` at SS, top
-     - +24.0 ps
-     - 49
+     - +43.1 ps
+     - 78
      - partitions as their abstracts, SRAMs from typical views (estimate)
    * - Hold slack at SS and FF, top
-     - +11.9 ps
-     - 49
+     - +5.5 ps
+     - 78
      - as above (estimate)
    * - Setup slack, ``func`` at SS, flat
-     - +22.4 ps
-     - flat timing of 49
+     - +37.3 ps
+     - flat timing of 78
      - every level's netlist and sign-off parasitics, SRAMs from typical
        views (estimate)
    * - Hold slack at FF, flat
-     - +9.9 ps
-     - flat timing of 49
+     - +6.5 ps
+     - flat timing of 78
      - as above (estimate)
    * - Least margin on a partition boundary that faces a die port, flat at SS
-     - 9 ps (``u_batch`` ``wr_ready``), 27 ps (``u_slice2`` ``rr_*``), 28 ps
-       (``u_batch`` ``wr_*``)
-     - flat timing of 49
+     - 9 ps (``u_batch`` ``wr_ready``), 25 ps (``u_slice2`` ``rr_*``), 26 ps
+       (``u_slice3`` ``rr_*`` and ``u_batch`` ``scan_in``)
+     - flat timing of 78
      - as above (estimate)
    * - Power in the testbench's workload run, engine
-     - 131.4 mW
-     - 49
-     - each partition at its own run's power with every SRAM at 2.0 mW
-       (estimate)
+     - 130.6 mW
+     - 78
+     - each partition at the fixed power of its earlier runs with every SRAM
+       at 2.0 mW (estimate)
    * - Power in the workload run, one slice and the batch unit
-     - 32.4 mW and 88.0 mW
-     - 47 and 48
+     - 31.5 mW and 87.1 mW
+     - 76 and 77
      - SRAMs at their typical Liberty power (estimate)
    * - Static IR drop
      - see `Supply`_
-     - 47 to 49
+     - 76 to 78
      - estimate
    * - DRC
-     - 0 on 218 of the 1,089 windows, and 0 on four more draws of the same
-       layout
-     - 49, and 38 and 42 for the other draws
+     - 0 on 218 of the 1,089 windows
+     - 78
      - sampled windows, and the SRAMs have no layout inside
    * - Channels between partitions
      - 10.122 to 10.152 um (limit 12 um)
-     - 49
+     - 78
      - layout
 
 The PDK gives the 21 SRAM macros as abstracts only, so the GDS has no layout
@@ -694,8 +695,9 @@ built from, and each level's sign-off verdict and run.
      - Each boundary's worst path against its budget, its earliest arrival
        against its minimum delay, and the worst paths.
    * - ``cell_counts.txt``
-     - Cells of each level after synthesis, placement and routing, and the
-       hold buffers by the pins that their chains end at, with area and masters
+     - Cells of each level after synthesis, placement and routing, the hold
+       cells by the pins that their chains end at, with area and masters, and
+       the other cells that hold repair sized to hold cells
      - Area and power planning.
    * - ``MANIFEST.txt``
      - Manifest
