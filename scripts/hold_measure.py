@@ -219,7 +219,7 @@ def power_config(config_path):
 
 def power_groups(instances_path, def_path, added, partitions):
     """Sign-off's power of each instance summed by group, in mW, with the power added to macros."""
-    masters, clock_drivers = read_def(need(def_path))
+    masters, clock_drivers = read_def(need(def_path))[:2]
     groups = {}
     with open(need(instances_path)) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
