@@ -119,6 +119,71 @@ Results
      - +31.7 / +41.0 / +44.8
      - +7.2 / +5.8 / +5.7
 
+   * - 75 and 76 to 78 (1.1)
+     - 1,126 / 763 / 757
+     - 6,024 (490 um2)
+     - +40.5 / +41.0 / +43.1
+     - +6.7 / +5.8 / +5.5
+
 Runs 62 to 75 ran the layout flow and the sign-off command's slack check
-(``--only slack``), and run 68 flat timing as well. None of them is a
-whole sign-off run.
+(``--only slack``), and runs 68 and 75 flat timing and the project checks as
+well. Runs 76 to 78, ``make signoff`` of commit ec6beca, rebuilt the layouts
+of run 75 from a clean build and are release 1.1 (`record
+<release_1.1.rst>`__).
+
+Power and the gap to sign-off after the changes
+-----------------------------------------------
+
+``make hold-measure`` on the build of runs 76 to 78 grouped sign-off's power
+as run 61 did on release 1.0. Hold cells draw 1.36 mW in the engine against
+6.76 mW, and the other groups are within 0.3 mW of their 1.0 figures. The
+activity is sign-off's simulation of the workload test on each final
+netlist, 442.7 to 1,554.0 ns at the typical corner in func mode. The top's
+macros are the partitions at the fixed figures of its sign-off settings
+(22.7 mW a slice, 34.9 mW for the batch unit) with no SRAM of its own.
+
+.. list-table:: Power by group in the workload run, release 1.0 and 1.1 (mW, estimate)
+   :header-rows: 1
+
+   * - Group
+     - Slice
+     - Batch unit
+     - Top
+   * - Registers
+     - 8.95 and 8.99
+     - 4.27 and 4.27
+     - 0.48 and 0.48
+   * - Combinational logic
+     - 3.13 and 3.15
+     - 9.52 and 9.26
+     - 0.03 and 0.03
+   * - Clock network
+     - 3.13 and 3.13
+     - 1.89 and 1.88
+     - 0.61 and 0.56
+   * - Macros
+     - 15.48 and 15.48
+     - 70.62 and 70.62
+     - 125.70 and 125.70
+   * - Hold cells
+     - 1.27 and 0.23
+     - 0.89 and 0.17
+     - 0.79 and 0.27
+   * - Port buffers, and the top's bus buffers
+     - 0.48 and 0.49
+     - 0.85 and 0.86
+     - 3.78 and 3.60
+   * - ``power_mw``
+     - 32.44 and 31.47
+     - 88.03 and 87.05
+     - 131.40 and 130.64
+
+On the new layouts the flow's hold slack after global routing, estimated
+from the extraction rules, came within 4.0 ps of sign-off's in the slice,
+13.8 ps in the batch unit (at the staging files' write data) and 8.7 ps in
+the top (at ``u_slice0``'s return streams), on sign-off's 200 worst endpoints
+at FF. The batch unit's and the top's gaps are wider than those of release
+1.0 from which their margins were set (7.3 and 4.8 ps). Sign-off's hold
+slack stays positive at every level (+5.8 and +5.5 ps), because the ends
+with the widest gap are not the flow's worst, but the margins rest on one
+measurement and leave little beyond it.

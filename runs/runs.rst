@@ -691,6 +691,33 @@ tracks are not counted. Area is the die.
      - slice +6.7, batch +5.8, top +5.5 sign-off, +6.5 flat
      - not read
      - not read, as runs 47 to 49
+   * - 76
+     - slice
+     - ``make signoff`` of commit ec6beca from a clean build, release 1.1 (`record <release_1.1.rst>`__); 1,126 hold cells
+     - GDS, ``SIGNOFF PASS``
+     - +40.5 sign-off
+     - 0
+     - +6.7 sign-off
+     - 0 in the router
+     - 0 on 36 of 168 windows, 138.5 x 115.8; IR 0.32%
+   * - 77
+     - batch
+     - As run 76; 763 hold cells
+     - GDS, ``SIGNOFF OPEN`` (goals)
+     - +41.0 sign-off
+     - 0
+     - +5.8 sign-off
+     - 0 in the router
+     - 0 on 36 of 105 windows, 204.9 x 48.1; IR 0.77%
+   * - 78
+     - top
+     - As run 76, with the views of runs 76 and 77; 757 hold cells (engine 6,024)
+     - GDS, ``SIGNOFF OPEN`` (levels)
+     - +43.1 sign-off, +37.3 flat
+     - 0
+     - +5.5 sign-off, +6.5 flat
+     - not read
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS; every flat budget met, two minimums pending
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -768,14 +795,21 @@ batch unit's scan ports, and runs 70 to 73 keep both ends of every chain at
 the port edge. Run 72 split the top's reset synchronizer, which run 73 keeps
 together.
 
-The sign-off excerpts of runs 47, 48 and 49 are in ``excerpts/``, flat
-timing of run 49 is in ``sge_top_flat_timing.txt``, and the hand-off
+Runs 61 to 68 and 74 to 75 measured what the hold repair of release 1.0
+costs and took each cause in turn (`record <hold_recovery.rst>`__), and runs
+76 to 78 are ``make signoff`` of commit ec6beca from a clean build, release
+1.1 (`record <release_1.1.rst>`__). Its layouts are those of run 75. The
+routed engine holds 6,024 hold cells where release 1.0 held 26,582, with the
+verdicts of runs 47 to 49.
+
+The sign-off excerpts of runs 76, 77 and 78 are in ``excerpts/``, flat
+timing of run 78 is in ``sge_top_flat_timing.txt``, and the hand-off
 package's manifest and resolved SDC check of that build are in
 ``handoff_manifest.txt`` and ``handoff_sdc_check.txt``. The pictures
 ``sge_slice_layout.png``, ``sge_batch_layout.png``, ``sge_top_layout.png``
-and the small ``sge_top_layout_small.png`` show the layouts of runs 47 to
-49, which are those of runs 33, 34, 38 and 40 to 42 (``make
-layout-pictures``). They draw the placement first: partitions and macros
+and the small ``sge_top_layout_small.png`` show the layouts of runs 76 to
+78 (``make layout-pictures``). Those of release 1.0 are in the history at
+commit 7ca79f3. They draw the placement first: partitions and macros
 named, the top's own cells, the keep-out and the channels. Records:
 `IR drop at the top <sge_top_ir.rst>`_ (runs 13, 21, 23 and 25), `batch unit
 at the frozen outline <sge_batch_outline.rst>`_ (runs 16 to 20) and `budgets
