@@ -187,3 +187,10 @@ at FF. The batch unit's and the top's gaps are wider than those of release
 slack stays positive at every level (+5.8 and +5.5 ps), because the ends
 with the widest gap are not the flow's worst, but the margins rest on one
 measurement and leave little beyond it.
+
+The setup pass also repairs the hold misses that it finds itself, with
+``BUFx2`` and ``BUFx4`` and without the hold pass's options, before the hold
+pass runs. In the top after global routing it inserted 532 cells, most of
+the 581 buffers among the top's 757 hold cells, at the lower slices'
+return-stream pins before the branches were retuned. Keeping the setup pass
+from that, or retuning ahead of it, was not tried.
