@@ -13,7 +13,7 @@ CHECK_CORNERS = SS FF
 # Kit views: every threshold flavour at each corner, and the SRAMs' typical views
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
-# The kit also holds a later issue of one fast view (SIMPLE_RVT_FF of 250407), which neither the flow nor sign-off
+# The kit also holds a second, later fast view of one group (SIMPLE_RVT_FF of 250407), which neither the flow nor sign-off
 # reads, so it is left out.
 check_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(filter-out %_250407.lib.gz,$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
