@@ -1,15 +1,41 @@
-Dammam-SGE release 1.0
+Dammam-SGE release 1.1
 ======================
 
-Release 1.0 is Dammam-SGE as built by ``make signoff`` from a clean checkout
-of commit 7ca79f3: the top level ``sge_top`` with four select slices
+Release 1.1 is Dammam-SGE as built by ``make signoff`` from a clean checkout
+of commit ec6beca: the top level ``sge_top`` with four select slices
 (``sge_slice``) and one batch unit (``sge_batch``) as hardened partitions and
 21 SRAM macros, in ASAP7 at 1.125 GHz. The sign-off runs of that build are
-runs 47 (``sge_slice``), 48 (``sge_batch``) and 49 (``sge_top``) in the table
-of runs. Runs 50 to 52 are ``signoff run signoff/NAME.toml --release`` on the
-same layouts, which applies the release bars and fails on any open item. You
-build the hand-off package with ``make handoff``, and the integration guide
-tells you how to use it.
+runs 76 (``sge_slice``), 77 (``sge_batch``) and 78 (``sge_top``) in the table
+of runs, and runs 79 to 81 are ``signoff run signoff/NAME.toml --release`` on
+the same layouts. You build the hand-off package with ``make handoff``, and
+the integration guide tells you how to use it.
+
+Release 1.1 spends far less on hold repair than release 1.0 (commit 7ca79f3,
+runs 47 to 49), which stays buildable from its commit. The RTL, the
+testbench, the die outline, every partition outline, the floorplans, the pins
+and the power grid are those of 1.0. What changed is the layout flow and the
+slice's constraints:
+
+* Hold repair runs as a pass of its own after the setup pass and may use the
+  kit's hold cells ``HB1xp67`` to ``HB4xp67`` (RVT), which setup repair and
+  sizing may not. It pads only the ends that miss its margin, estimates wires
+  from the extraction rules, and keeps off paths with less setup slack than
+  the setup uncertainty (36 ps in the slice).
+* Each level's hold margin is the largest gap between the flow's hold slack
+  after global routing and sign-off's, measured on the 1.0 layouts (run 61),
+  plus 3 ps: 9 ps in the slice, 11 ps in the batch unit and 8 ps in the top.
+* The scan chains are stitched again after the clock tree, with the flops of
+  one clock leaf together, still eight chains per level of the 1.0 lengths.
+  The hand-off package carries each level's chain order.
+* The slice's inputs from the other partitions and the top have minimum
+  delays from their earliest arrivals in flat timing, and flat timing checks
+  them. The batch unit keeps 0 (run 67).
+* The top retunes its partition clock branches before its hold repair after
+  global routing, and the slice's setup repair aims at 30 ps.
+
+The records ``runs/hold_measurement.rst``, ``runs/hold_recovery.rst``,
+``runs/scan_leaf_order.rst`` and ``runs/minimum_delays_flat.rst`` give the
+measurement and each change with its runs.
 
 Verdicts
 --------
@@ -22,129 +48,127 @@ Verdicts
      - Release run
      - Open items
    * - ``sge_slice``
-     - ``SIGNOFF PASS`` (run 47)
-     - ``SIGNOFF PASS`` (run 50)
+     - ``SIGNOFF PASS`` (run 76)
+     - ``SIGNOFF PASS`` (run 79)
      - none
    * - ``sge_batch``
-     - ``SIGNOFF OPEN`` (run 48)
-     - ``SIGNOFF FAIL`` (run 51)
+     - ``SIGNOFF OPEN`` (run 77)
+     - ``SIGNOFF FAIL`` (run 80)
      - ``goals:die_area_um2``, 9,846 um2 against 9,130
    * - ``sge_top``
-     - ``SIGNOFF OPEN`` (run 49)
-     - ``SIGNOFF FAIL`` (run 52)
+     - ``SIGNOFF OPEN`` (run 78)
+     - ``SIGNOFF FAIL`` (run 81)
      - ``levels:sge_batch``, the batch unit's run is OPEN
 
-The release runs apply the release bars, under which a listed item fails
-instead of leaving the run open. The slice passed them. The batch unit failed
-on its outline goal alone and the top on its levels item alone, since the
-batch unit's release run is not PASS. Every other check passed in all three,
-with the figures of runs 47 to 49. The report lines are in the run record of
-the release build.
+The verdicts are those of release 1.0. The release runs apply the release
+bars, under which a listed item fails instead of leaving the run open: the
+batch unit failed on its outline goal alone and the top on its levels item
+alone, and every other check passed in all three, with the figures of runs 76
+to 78. The slice is signed off. The batch
+unit and the top are not, and the design is not signed off against every
+target, because of the batch unit's starting utilization (see Open).
 
-The slice is signed off. The batch unit and the top are not, and the design
-is not signed off against every target, because of the one miss below.
-
-Closed
-------
-
-Every check of the sign-off command passed at every level in runs 47 to 49,
-apart from the two open items above, and every project check of ``make
-signoff`` passed.
+Targets of release 1.1
+----------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure
-     - Run
-   * - Setup at SS, 5% OCV, every mode
-     - slice +40.6 ps, batch unit +20.9 ps, top +24.0 ps, flat +22.4 ps
-     - 47, 48, 49, flat timing of 49
-   * - Hold at SS and FF
-     - slice +7.6 ps, batch unit +18.1 ps, top +11.9 ps, flat +9.9 ps
-     - 47, 48, 49, flat timing of 49
+   * - Target
+     - Release 1.0 (runs 47 to 49)
+     - Release 1.1 (runs 76 to 78)
+   * - Hold cells in the routed engine, at most half of 1.0's
+     - 26,582 (2,133 um2)
+     - 6,024 (490 um2): slice 1,126, batch unit 763, top 757
+   * - Routed cells with the clock tree (``placed_cells``), lower at every
+       level
+     - slice 31,774, batch unit 21,651, top 11,805, engine 160,552
+     - slice 27,727, batch unit 18,745, top 10,511, engine 140,164
+   * - Cell area (``cell_area_um2``), lower at every level
+     - slice 4,860.5, batch unit 2,810.3, top 1,404.1 um2
+     - slice 4,547.0, batch unit 2,539.8, top 1,259.3 um2
+   * - Power in the workload run (``power_mw``), no higher at any level, lower
+       for the engine (estimate)
+     - slice 32.44, batch unit 88.03, top 131.40 mW; engine 223.50 mW
+     - slice 31.47, batch unit 87.05, top 130.64 mW; engine 217.89 mW
+   * - Setup at SS, 5% OCV, 27 ps uncertainty, within 5 ps of 1.0's or better
+     - slice +40.6, batch unit +20.9, top +24.0, flat +22.4 ps
+     - slice +40.5, batch unit +41.0, top +43.1, flat +37.3 ps
+   * - Hold at SS and FF, both modes
+     - slice +7.6, batch unit +18.1, top +11.9, flat +9.9 ps
+     - slice +6.7, batch unit +5.8, top +5.5, flat +6.5 ps
    * - Boundary budgets, flat
-     - every boundary within its budget, least margin 4 ps (``u_slice1``
-       ``wq_ready``)
-     - flat timing of 49
-   * - Static IR drop (estimate)
-     - slice 0.37%, batch unit 0.66%, top 2.02% VDD and 1.87% VSS, within
-       0.8% and 2.2%
-     - 47, 48, 49
-   * - DRC and LVS
-     - no DRC marker in the sampled windows (beyond the rules that stock
-       blocks break too), and every pin and port on its net when the GDS's
-       metal and vias are traced to the cells' pins (the kit has no device
-       extraction)
-     - 47, 48, 49
-   * - Throughput and latency
-     - 4.000 lines a cycle, 11 cycles against 15
-     - testbench in 47 to 49
-   * - Coverage and mutants
-     - 100% lines and branches, mutants 93.3% / 95% (slice), 100% / 100%
-       (batch unit), 86.7% / 100% (top)
-     - 47, 48, 49
-   * - SLVT share, channels, keep-out, floorplan, scan shift, four-state
-       reset, clock slew
-     - all within their targets
-     - project checks of the build
-   * - Hand-off package
-     - every item present and equal to its manifest, resolved SDCs within
-       0.000 ps of the project's
-     - ``make handoff`` of the build
+     - every boundary within its budget
+     - every boundary within its budget, but the minimum delays of the lower
+       slices' ``rr_*`` and the batch unit's ``wr_ready`` (pending)
+   * - SLVT share, at most 25% per level
+     - slice 0.8%, batch unit 17.3%, top 1.3%
+     - slice 1.6%, batch unit 21.8%, top 1.4%
+   * - Static IR drop, 0.8% per partition and 2.2% at the top (estimate)
+     - slice 0.37%, batch unit 0.66%, top 2.02% VDD and 1.87% VSS
+     - slice 0.32%, batch unit 0.77%, top 2.02% VDD and 1.87% VSS
+   * - DRC, channels, keep-out, coverage, mutants
+     - all met
+     - all met, with the figures of 1.0
+
+The engine's power counts four slices, the batch unit and the top's own
+cells. The top's ``power_mw`` holds the partitions as fixed figures of earlier
+runs (22.7 mW a slice and 34.9 mW for the batch unit) and its own cells at
+this run's activity, 4.94 mW against 5.70 mW in 1.0. The workload run's
+activity drives every figure (the testbench's sustained workload, 442.7 to
+1,554.0 ns, at the typical corner). The power split by group before and after
+is in ``runs/hold_recovery.rst``.
+
+Hold cells are every cell that the hold repair inserted, in chains of the
+kit's hold cells and a few buffers. The repair also sized 458 of the batch
+unit's input port buffers and 5 of each slice's to hold cells instead of
+adding cells. ``make cell-counts`` gives these apart, and every count by level
+and class. ``make check-hold-cells`` found no hold cell on a path with less
+than 27 ps of setup slack at SS.
+
+Closed
+------
+
+Every check of the sign-off command passed at every level in runs 76 to 78,
+apart from the two open items above, and every project check of ``make
+signoff`` passed (budgets, scan shift through every chain at 100 MHz,
+four-state reset, flat timing, clock slew, hold cells against setup, SLVT
+share, channels, keep-out and the floorplan of every level). Equivalence of
+every level's final netlist with the RTL, the testbench on RTL and netlists,
+coverage and mutants are sign-off checks and passed. Throughput is 4.000 lines
+a cycle and latency 11 cycles, as in 1.0.
 
 Open
 ----
 
 The batch unit starts at 48.9% utilization against the requirements' 53%,
 so its outline (204.876 x 48.060 um, 9,846 um2) misses the 9,130 um2 goal of
-the locked limits. At 53% the outline is 204.876 x 44.550 um. Three attempts
-before the RTL freeze (macro halos, a pin channel for each staging file, M6
-supply straps) and run 39 with the frozen netlist failed in global routing,
-with 35,000 to 47,000 tracks of overflow over the staging files. Run 43
-turned the staging files on their side, which would relieve the routing
-(13 edges short in a global route by hand), but the router then reached only
-12 of each file's 208 pins, because the kit's M4 area and spacing rules
-leave room for a via only at the ends of a row of pins 0.096 um apart.
+the locked limits, and the top's levels item reads the batch unit's OPEN run.
+Six attempts at 53% failed (runs 6 to 8, 39, 43 and 53 to 57), in global
+routing over the staging files, in pin access with the files turned, and in
+detailed routing at the released height. A count of the nets across the
+files (run 53) put about 1,085 nets on a cut where the router counts 866
+tracks. The records are in ``runs/``, and ``signoff/pending`` lists the miss
+with its cause. Release 1.1 did not take the item up again.
 
-After the release, the nets across the standing files were counted by class
-on the 53% outline (run 53). One column's lines must reach the other's in the
-input register, and every line bit must then pass its file on the way to the
-write port on the east edge, so any arrangement puts about 1,085 nets on a
-cut through the files, where the router counts 866 tracks. A fifth attempt
-(run 54) held the merge output and write registers to that arrangement. It
-brought those flows down to the count's least, and global routing still
-failed with 1,261 nets on 834 tracks. A sixth attempt (runs 55 to 57) kept
-the released height of 48.060 um, where the files' cut routes, and took the
-53% in width (189.324 um), with the top to jog the east column's lines into
-the narrower unit. Global routing passed, and detailed routing stopped at
-1,476 violations where the strip under the files opens into the logic,
-whose region west of the files is 15.5 um narrower and 60% full against 50%.
-The records are in ``runs/`` (``sge_batch_cut_count.rst``,
-``sge_batch_attempt5_regions.rst`` and ``sge_batch_attempt6_narrow.rst``).
-
-Release 1.0 therefore stands. The miss is listed in ``signoff/pending`` under
-the requirements' rule for a target that three well-founded attempts have
-missed, with the count as its cause, and the top's levels item is listed with
-it, since the top's run reads the batch unit's verdict.
+Flat timing lists two minimum delays as pending, both at inputs that the
+die's ports reach through the top. The lower slices' return streams reach the
+slice up to 15 ps before its mean clock arrival at SS (14 ps at FF), and the
+batch unit's ``wr_ready`` 1.3 ps before, where both minimums are 0. The die
+ports' minimum delay of 0 counts from the top's mean arrival, and the top now
+pads these paths only as far as the partitions' views ask. Their flat hold
+slack is 11 ps or more at FF.
 
 Not run
 -------
 
 - DRC outside the windows that the sign-off command draws (36 of 168 in the
-  slice, 36 of 105 in the batch unit, 218 of 1,089 in the top). Four more
-  draws of each level (seeds 2 to 5) passed on layouts identical to these,
-  runs 33, 34, 38 and 40 to 42. How far the draws overlap was not counted.
+  slice, 36 of 105 in the batch unit, 218 of 1,089 in the top). Unlike 1.0,
+  no further draws were run on these layouts.
 - DRC and LVS inside the SRAM macros, which the kit gives as abstracts only.
-- Timing at the typical corner in flat timing, and the typical corner of the
-  partitions' views beyond their writing.
-- Sign-off of the batch unit at 53%, since no floorplan at 53% routed
-  (runs 6 to 8, 39, 43 and 53 to 56), and the top's jog of the east column's
-  lines that the sixth attempt would need.
-- Fewer hold buffers by port delays from the top's minimum arrivals or a scan
-  order along the clock tree's leaves. A probe without any hold repair (run
-  57) stopped in detailed routing under the first staging file as run 55
-  did, so they would not make the 53% outline route.
+- Timing at the typical corner in flat timing.
+- A scan order that puts leaves in order of their clock arrival, and hold
+  repair after the routed layout.
 
 Known weaknesses
 ----------------
@@ -154,34 +178,34 @@ Known weaknesses
 
    * - Weakness
      - Run
-   * - The top's IR drop rests on the bump map that the specification assumes
-       (7 columns at 50 um, 16 um pads) and leaves 0.18% of margin. The chip
-       team must confirm the map.
-     - 49
+   * - The batch unit's IR drop is 0.77% against its 0.8% share (0.66% in
+       1.0), and the top's leaves 0.18% of margin on the assumed bump map.
+       The batch unit's SLVT share rose from 17.3% to 21.8% of its cells
+       against the 25% limit, with its setup slack from +20.9 to +41.0 ps.
+     - 77, 78
+   * - Hold slack is smaller than in 1.0 at every level (+5.5 to +6.7 ps at
+       FF), since the margins now follow the measured gap to sign-off.
+     - 76 to 78
+   * - The top's own registers see 28.5 ps of skew at SS (15.5 ps in 1.0),
+       and the slices' registers sit up to 13 ps after the top's at FF, more
+       than the 10 ps that the port budgets allow for the levels' means.
+       Flat timing meets every budget.
+     - flat timing of 78
+   * - The setup slack of a level moves by up to 9 ps between layouts with
+       the same flow estimate (slice runs 47, 68, 74 and 75). The slice's
+       setup repair aims at 30 ps for that reason.
+     - 68 to 75
    * - Every timing and power figure uses the SRAMs' typical-only views with
-       a 10% derate (estimates).
-     - 47 to 49
-   * - Flat timing leaves 4 ps on the slices' ``wq_ready`` budget and 9 ps on
-       the batch unit's ``wr_ready``. The top's share of a boundary moves by
-       about 10 ps from one top layout to the next.
-     - flat timing of 49
-   * - The partitions record their clock insertion with the layout flow's
-       parasitics. With the sign-off parasitics the slices' registers sit up
-       to 4 ps after the top's at SS and 9 ps at FF, inside the 10 ps that
-       the budgets allow.
-     - flat timing of 49
-   * - The top's global routing ends with two edges over capacity on the M7
-       buses, which detailed routing clears.
-     - 49
-   * - Hold buffers make up 17% of the routed cells (26,582 of 160,552).
-     - 47 to 49
-   * - Seven mutants survive the default draws (slice 3, top 4). Two need a
-       reset shorter than the specification's minimum, and the rest change
-       only values that no output reads or that the specification leaves
-       free (testbench guide, Mutant survivors).
-     - 47, 49
+       a 10% derate (estimates), and the top's power and IR hold the
+       partitions at fixed figures of earlier runs.
+     - 76 to 78
+   * - The setup pass of the timing repair inserts hold buffers of its own
+       (532 of the top's 757 hold cells, after global routing), without the
+       kit's hold cells or the hold pass's options.
+     - 78
+   * - Seven mutants survive the default draws (slice 3, top 4), as in 1.0
+       (testbench guide, Mutant survivors).
+     - 76, 78
    * - The resolved SDCs are checked in a plain timer with the kit's
-       sequential Liberty mended at the clock gates (the file headers say
-       how), because the stock view leaves gated registers unclocked in
-       ``shift`` there.
+       sequential Liberty mended at the clock gates, as in 1.0.
      - ``make handoff``

@@ -718,6 +718,33 @@ tracks are not counted. Area is the die.
      - +5.5 sign-off, +6.5 flat
      - not read
      - 0 on 218 of 1,089 windows, 327.2 x 320.1; IR 2.02% VDD, 1.87% VSS; every flat budget met, two minimums pending
+   * - 79
+     - slice
+     - ``signoff run --release`` on the layout of run 76
+     - ``SIGNOFF PASS``
+     - +40.5 sign-off
+     - 0
+     - +6.7 sign-off
+     - as run 76
+     - as run 76
+   * - 80
+     - batch
+     - ``signoff run --release`` on the layout of run 77
+     - ``SIGNOFF FAIL`` (goals)
+     - +41.0 sign-off
+     - 0
+     - +5.8 sign-off
+     - as run 77
+     - as run 77
+   * - 81
+     - top
+     - ``signoff run --release`` on the layout of run 78
+     - ``SIGNOFF FAIL`` (levels)
+     - +43.1 sign-off
+     - 0
+     - +5.5 sign-off
+     - as run 78
+     - as run 78
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -796,11 +823,11 @@ the port edge. Run 72 split the top's reset synchronizer, which run 73 keeps
 together.
 
 Runs 61 to 68 and 74 to 75 measured what the hold repair of release 1.0
-costs and took each cause in turn (`record <hold_recovery.rst>`__), and runs
-76 to 78 are ``make signoff`` of commit ec6beca from a clean build, release
-1.1 (`record <release_1.1.rst>`__). Its layouts are those of run 75. The
-routed engine holds 6,024 hold cells where release 1.0 held 26,582, with the
-verdicts of runs 47 to 49.
+costs and took each cause in turn (`record <hold_recovery.rst>`__). Runs 76
+to 78 are ``make signoff`` of commit ec6beca from a clean build, release 1.1,
+and runs 79 to 81 its release runs (`record <release_1.1.rst>`__). Its
+layouts are those of run 75. The routed engine holds 6,024 hold cells where
+release 1.0 held 26,582, with the verdicts of runs 47 to 49.
 
 The sign-off excerpts of runs 76, 77 and 78 are in ``excerpts/``, flat
 timing of run 78 is in ``sge_top_flat_timing.txt``, and the hand-off
