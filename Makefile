@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff_sdc.mk
+include eco/eco.mk
 
 # Files of a level, as its design description lists them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
