@@ -20,3 +20,23 @@ eco-tree:
 # Design and bench checks of the patched copy
 eco-bench: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run signoff/sge_top.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/bench
+
+# Synthesize the patched top, as the reference of the ECO'd layout's equivalence
+# The recipes run in the patched copy, by a make of its own, since each line of a recipe has its own shell.
+ECO_SYNTH = $(BUILD)/sge_top_eco/synth
+.PHONY: eco-synth eco-synth-here
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) eco-synth-here ECO_SYNTH=$(ECO_SYNTH) THREADS=$(THREADS)
+
+eco-synth-here:
+	$(call synthesize,sge_top,$(ECO_SYNTH),$(call design_files,sge_top))
+
+# Prove the ECO'd netlist, or ECO_NETLIST, equal to the patched RTL, with scan held off
+ECO_NETLIST ?= $(BUILD)/sge_top_eco/final/sge_top.v
+.PHONY: eco-prove eco-prove-here
+eco-prove:
+	$(MAKE) --no-print-directory -C $(ECO_TREE) eco-prove-here ECO_SYNTH=$(ECO_SYNTH) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	  ECO_PROOF=$(realpath $(BUILD))/sge_top_eco/equivalence THREADS=$(THREADS)
+
+eco-prove-here:
+	$(call prove,sge_top,$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(call design_files,sge_top),$(ECO_PROOF))
