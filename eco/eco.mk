@@ -19,7 +19,7 @@ eco-tree:
 
 # Design and bench checks of the patched copy
 eco-bench: eco-tree
-	cd $(ECO_TREE) && $(SIGNOFF) run signoff/sge_top.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/bench
+	cd $(ECO_TREE) && $(SIGNOFF) run signoff/sge_top_eco.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/bench
 
 # Synthesize the patched top, as the reference of the ECO'd layout's equivalence
 # The recipes run in the patched copy, by a make of its own, since each line of a recipe has its own shell.
