@@ -170,6 +170,7 @@ argument.
        line without a credit changes nothing but its error bit.
      - ``+test=errors``
 
+
 The reviewers also named points that they could not show as faults. Each is
 settled in the specifications:
 
@@ -183,3 +184,66 @@ settled in the specifications:
   5% OCV take (Dammam-SGE design specification, Timing budgets).
 - The longest credit-to-line delay of the controller that 64 credits can cover
   (Dammam-SGE design specification, Credits).
+
+Late change of release 1.2
+--------------------------
+
+The plan of the late change (descriptor error 7 as a metal-only ECO on a base
+with spare cells) was reviewed in the same way before the work began, by one
+reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The partitions' sign-off runs read the top's RTL and testbench as bench
+       files. Signing off only the ECO'd top on the patched copy fails its
+       levels check, because the partitions' passing runs were made on the
+       unpatched files.
+     - high
+     - The slice and the batch unit are signed off again on the patched copy,
+       with their layouts unchanged, before the ECO'd top.
+     - The ECO's sign-off of all three levels (``make eco-signoff``)
+   * - E2
+     - A gather sent right after a fill with a wrong tag always sees the slice
+       error in the reference model, which takes a descriptor's lines at once,
+       while in the RTL it depends on queueing and credits.
+     - medium
+     - The rule is stated at the ports: a fill or gather taken after the
+       slice's kind 9 record is refused with code 7, and one taken before it
+       may be refused or not. The cases send follow-ups after the record or
+       accept either outcome.
+     - Patched ``+test=errors`` and ``+test=reset``
+   * - E3
+     - Re-implementing the changed registers' fan-in cones takes most of the
+       decoder, since the error flag feeds the accept logic and through it the
+       queue pointers, the ready, the clock-gate enables and the work-queue
+       pushes. That is far more than 1% of spare cells, and sweeping the dead
+       gates would count as removed cells.
+     - high
+     - The patch builds only the difference: the new term is ORed into the
+       error flag and the code bits, whose loads move to the new nets, and
+       gates left without loads stay in place.
+     - The ECO's frozen check and its goals of no added, moved, removed or
+       resized cell
+   * - E4
+     - Padding the lower slices' early return-stream bits in the top adds on
+       the order of a thousand hold cells.
+     - medium
+     - The slice's minimum input delay on ``rr_*`` comes from the earliest
+       flat arrival over the four positions, without hold cells, less a
+       margin, so that the slice's own layout meets it.
+     - Flat timing's minimum-delay check
+   * - E5
+     - The top's testbench already has the twelve runs that sign-off allows,
+       so a new run for code 7 fails the design check.
+     - medium
+     - The cases go into the existing errors and reset runs, within their
+       40 s.
+     - The ECO's design and bench checks in CI (``make eco-bench``)

@@ -40,3 +40,19 @@ eco-prove:
 
 eco-prove-here:
 	$(call prove,sge_top,$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(call design_files,sge_top),$(ECO_PROOF))
+
+# Database edits from the base top's routed netlist and its spares
+ECO_EDITS = $(BUILD)/sge_top_eco/edits.tcl
+.PHONY: eco-edits
+eco-edits:
+	mkdir -p $(dir $(ECO_EDITS))
+	python3 eco/descriptor_error_7.py --netlist $(BUILD)/sge_top/final/sge_top.v --def $(BUILD)/sge_top/final/sge_top.def \
+	  --kit-lib $(KIT_LIB) --out $(ECO_EDITS)
+
+# Sign-off of the ECO in the patched copy: the partitions again on the patched RTL and bench, then the ECO'd top
+ECO_LEVELS = sge_slice sge_batch sge_top_eco
+.PHONY: eco-signoff
+eco-signoff:
+	status=0; \
+	for level in $(ECO_LEVELS); do (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS)) || status=1; done; \
+	exit $$status
