@@ -56,3 +56,11 @@ eco-signoff:
 	status=0; \
 	for level in $(ECO_LEVELS); do (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS)) || status=1; done; \
 	exit $$status
+
+# The project's own checks on the ECO'd top, with the partitions' final views, in the patched copy
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -C $(ECO_TREE) checks CHECK_RUN=$(ECO_BUILD)/checks \
+	  CHECK_NETLIST_sge_top=$(BUILD)/sge_top_eco/final/sge_top.v CHECK_SYNTH_sge_top=$(ECO_SYNTH)/sge_top.v \
+	  CHECK_DEF_sge_top=$(BUILD)/sge_top_eco/final/sge_top.def \
+	  'CHECK_SPEF_sge_top=$(ECO_BUILD)/signoff/sge_top_eco/parasitics/{corner}.spef'
