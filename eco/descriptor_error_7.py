@@ -126,18 +126,25 @@ def plan(args):
     gates.append(("low_n", "aoi22", ["failed0", slice_inverted[0], "failed1", slice_true[0]]))
     gates.append(("high_n", "aoi22", ["failed2", slice_inverted[0], "failed3", slice_true[0]]))
     gates.append(("selected", "oai22", [slice_true[1], "low_n", slice_inverted[1], "high_n"]))
-    error_root = [net for net, polarity in error_roots if polarity]
-    if len(error_roots) != 1 or not error_root:
-        fail("the patch expects one error flag root in true polarity")
-    error_root = error_root[0]
-    gates.append(("error_n", "aoi21", [fill_or_gather_net, "selected", error_root]))
-    gates.append(("error", "inv", ["error_n"]))
-    gates.append(("term", "nor2", [error_root, "error_n"]))
+    if len(error_roots) != 1:
+        fail(f"the patch expects one error flag root, found {len(error_roots)}")
+    error_root, root_true = error_roots[0]
+
+    # Raise the error flag for the new term: a true root's loads take the new flag, an inverted root's its complement
+    if root_true:
+        error_true = error_root
+    else:
+        gates.append(("error_old", "inv", [error_root]))
+        error_true = "error_old"
+    gates.append(("error_n", "aoi21", [fill_or_gather_net, "selected", error_true]))
+    if root_true:
+        gates.append(("error", "inv", ["error_n"]))
+    gates.append(("term", "nor2", [error_true, "error_n"]))
     for bit in range(CODE_BITS):
         gates.append((f"code{bit}", "xor2", [code_nets[bit], "term"]))
 
     # Loads that move: every load of the error root and of each code bit
-    moves = {error_root: "error"}
+    moves = {error_root: "error" if root_true else "error_n"}
     for bit in range(CODE_BITS):
         moves[code_nets[bit]] = f"code{bit}"
 
@@ -150,7 +157,7 @@ def plan(args):
         operands = [values[item] if item in values else design.value(item) for item in inputs]
         values[name] = functions[kind_name](*operands) & mask
     checks = [("selected slice failed", values["selected"], selected), ("term", values["term"], term),
-              ("error flag", values["error"], error | term)]
+              ("error flag", ~values["error_n"] & mask, error | term)]
     checks += [(f"code bit {bit}", values[f"code{bit}"], code[bit] | term) for bit in range(CODE_BITS)]
     for label, got, expected in checks:
         if got != expected:
