@@ -279,6 +279,21 @@ stream. A batch is *open* while a slot holds it open, and
    * - 6
      - batch open
      - open or base set of a batch that is open
+   * - 7
+     - slice failed
+     - fill or gather for a slice whose slice error is set (wrong tag or
+       line without a credit)
+
+Code 7 holds from the metal-only ECO of release 1.2 on. Earlier engines
+never send it. Once a slice has seen a wrong tag or a line without a credit,
+its stream is out of step with its work and nothing that it packs after that
+can be trusted, so the controller sees every later fill or gather for it
+refused. The slice error and the descriptor meet inside the engine, at a time
+that the ports do not show. A fill or gather that is taken after the slice's
+error record (kind 9) has been taken at the completion port is discarded with
+code 7, unless an earlier code applies. One taken before that may be
+discarded with code 7 or carried out. The state is cleared by reset, together
+with the slice error.
 
 Both waits end without further descriptors, because the close that ends each
 is already in the slices' work queues.
@@ -428,6 +443,9 @@ Ordering cases
      - In the order of their closes
    * - Close record and error record
      - Order free
+   * - Slice error, then a fill or gather for that slice
+     - Error 7 once the slice error record has been taken; either outcome
+       before that
    * - Reset during traffic
      - See `Reset`_
 
