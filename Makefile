@@ -87,6 +87,7 @@ ci:
 	step $(MAKE) layout-ci; \
 	step $(MAKE) equivalence-$(MAIN_PARTITION); \
 	for level in $(LEVELS); do step $(MAKE) early-$$level; done; \
+	step $(MAKE) --no-print-directory eco-bench; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -128,7 +128,7 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level); 8 minutes in a clean clone |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, the early sign-off of every level, and the design and bench checks of the descriptor error 7 ECO on its patched copy); 8 minutes in a clean clone |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
