@@ -203,3 +203,150 @@ folder and run the ``.cmd`` file beside the mutant's log:
 
    signoff run signoff/sge_batch.toml --only bench,mutants --out build/signoff/batch-mutants
    sh build/signoff/batch-mutants/mutants/runs/107.log.cmd
+
+Descriptor error 7 (release 1.2 ECO)
+------------------------------------
+
+Release 1.2 adds error code 7 (slice failed) by a metal-only ECO of the top.
+The frozen design's RTL, model, case files and bench stay as they are in the
+repository. The RTL change and the model, case generator, self-test, case
+files and bench that test it are kept together as one patch,
+``eco/descriptor_error_7.patch``. ``make eco-bench`` copies the tracked files
+to ``build/eco/tree``, applies the patch there and runs the design and bench
+checks of the top on that copy, and CI runs it as one of its steps. To change
+the ECO's cases, you work in a copy with the patch applied, run ``make cases``
+there, and write the patch again with ``git diff`` from that copy.
+
+The model refuses a fill or gather as soon as an earlier line of its slice has
+failed, because it takes a descriptor's lines at once. The engine must refuse
+only those taken after the slice's error record, as the Dammam-SGE interface
+specification states under Checks, waits and errors. The case generator
+therefore puts a barrier (every record so far received) in front of the first
+fill or gather on a slice that has failed since the last barrier. One gather
+in the errors run is kept before the record on purpose: slice 3's gather right
+after its wrong-tag fill. Its code 7 record may or may not be sent, and the
+bench passes over it when a later descriptor error record arrives first. The
+masks that the gather reads were filled empty beforehand, so the writes are
+the same either way, and a gather that used the failed fill's masks would add
+elements and fail the close record. In every run so far the record was not
+sent, because the engine took the gather before the fill's line arrived.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Code 7 cases
+   * - ``test=errors``
+     - A wrong tag on every slice (slice 1 in a gather, slice 3 in a fill,
+       slices 0 and 2 in gathers whose every line is wrong). Then, on every
+       slice, a fill and a gather refused with code 7, a fill tag off its
+       group (code 2), a gather to a slot past the last (code 2) and a gather
+       to a free slot (code 4). A reset then clears the failures, and the
+       closing traffic in slot 0 and the last slot is taken and written.
+   * - ``test=reset``
+     - A line without a credit on every slice in the third epoch, with a base
+       set, open and close that name failed slices and pass, then the same
+       refusals as in the errors run. After the next reset the same fills and
+       gathers are taken and their elements written.
+
+A change of the code 7 logic shows in these runs. When the bench was run
+against hand-made changes of it, the errors run alone caught one that ignores
+wrong tags, and the reset, reset_sweep and random runs caught one that
+ignores lines without a credit. Each slice's failure bit held at 0, code 7 on
+fills only or on gathers only, code 7 on every kind, code 7 for any failed
+slice, and code 7 ahead of code 2 or code 4 were each caught by the errors and
+reset runs.
+
+Changed case words
+~~~~~~~~~~~~~~~~~~
+
+Four runs expect other words than in release 1.1. Every fill or gather on a
+failed slice is a code 7 discard now, and barriers are added in front of the
+first of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What changed
+   * - ``test=errors``
+     - Slice 1's gather after its wrong tag, and the gathers on slices 1
+       and 3 whose every line is wrong, are refused. Slice 3's group 2 is
+       filled empty before its wrong-tag fill. The refusals above are added,
+       and batch 1 is closed before the reset that precedes the closing
+       traffic.
+   * - ``test=reset``
+     - In the third epoch slice 3's fill and gathers after its line without a
+       credit are refused, and in the last epoch slice 0's. The refusals above
+       and the epoch after them are added.
+   * - ``test=reset_sweep``
+     - Slice 2's fill and gather in the last epoch, after its line without a
+       credit, are refused.
+   * - ``test=random``
+     - Fills and gathers now go to a slice that has not failed nine times in
+       ten, and the engine is reset once all four slices have failed, because
+       only a reset clears a slice error. Without this, code 7 halved the
+       gathers taken.
+
+The case generator's own figures for the four runs, in release 1.1 and with
+the patch applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Epochs, 1.1
+     - Epochs, ECO
+     - Error records, 1.1
+     - Error records, ECO
+     - Code 7 records
+     - Gathers taken, 1.1
+     - Gathers taken, ECO
+   * - ``test=errors``
+     - 1
+     - 2
+     - 27
+     - 51
+     - 12
+     - 20
+     - 16
+   * - ``test=reset``
+     - 6
+     - 7
+     - 8
+     - 35
+     - 13
+     - 33
+     - 34
+   * - ``test=reset_sweep``
+     - 29
+     - 29
+     - 1
+     - 3
+     - 2
+     - 60
+     - 59
+   * - ``test=random``
+     - 2
+     - 4
+     - 34
+     - 79
+     - 19
+     - 172
+     - 195
+
+The code 7 count of the errors run includes the record that may or may not be
+sent. The four gathers that the errors run no longer takes are those on slices
+1 and 3 after their wrong tags. The twelve runs of the patched bench still take
+about 3.3 s of simulation together. The random run grew most, from 1,577 to
+3,419 cycles (seed 1).
+
+On the patched copy the top's mutants check caught 26 of 30 (86.7%), and 20 of
+20 in control logic. Coverage reached 100% of the lines (795) and branches
+(350). These are the percentages of release 1.1. No mutant of the default draw
+falls in the code 7 logic, which is why the hand-made changes above were run.
