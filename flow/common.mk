@@ -39,6 +39,14 @@ export SETUP_SLACK_MARGIN = 0
 # Wire estimates from the extraction rules, for the repairs after the tree and after global routing
 export ESTIMATE_RULES_TCL = $(PROJECT_FLOW_DIR)/../tools/layout_estimates.tcl
 
+# Spare cells: the cells of one cluster by name stem and count, at regular threshold
+export SPARE_MIX = NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 \
+  BUFx2 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1
+export SPARE_VT = R
+export SPARE_CLOCK_PORT = clk
+export SPARE_NEAR_PITCH = 8
+export SPARE_MARGIN = 1
+
 # Hooks
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/hooks/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_macro_place.tcl

@@ -79,11 +79,11 @@ layout_inputs_2_4_floorplan_pdn = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks
   $(call layout_own,$(1),post_pdn.tcl supply.tcl)
 layout_inputs_3_1_place_gp_skip_io = $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_global_place_skip_io.tcl \
   $(call layout_own,$(1),post_global_place_skip_io.tcl scan_order.tcl)
-layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/hooks/pre_global_place.tcl \
+layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/hooks/pre_global_place.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_place.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
   $(call layout_own,$(1),pre_global_place.tcl post_global_place.tcl buses.tcl)
 layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
-layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl
+layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl $(LAYOUT_FLOW)/spares.tcl
 layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
   $(LAYOUT_FLOW)/scan.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)

@@ -1,5 +1,9 @@
 # After global placement
 
+# Add the spare clusters at their grid points, for detailed placement to legalize
+source $::env(PROJECT_FLOW_DIR)/spares.tcl
+place_spare_clusters
+
 source $::env(PROJECT_FLOW_DIR)/checks.tcl
 check_macros
 check_unconstrained

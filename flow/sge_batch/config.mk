@@ -24,6 +24,10 @@ export CTS_ARGS = $(call partition_cts_args,30)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sge_batch/post_global_place.tcl
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 
+# Spare clusters on a 34 x 23 um grid, and two more each around the grant and offset table registers
+export SPARE_GRID = 34 23
+export SPARE_NEAR = u_grant.* 2 u_offset.* 2
+
 # Cross the macros with M5 strap pairs every 1.62 um. The IR analysis draws a staging file's current
 # at one point, and with the core grid's single strap across each file that point dropped 1.8%, against
 # the limit of 0.8%.

@@ -9,6 +9,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# Spare clusters on a 30 um grid, and five more around the work queue and credit registers
+export SPARE_GRID = 30 30
+export SPARE_NEAR = u_credit.* 5
+
 # Repair hold to 9 ps. On the release layout, sign-off's hold slack at FF fell at most 5.6 ps below the
 # flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
 export HOLD_SLACK_MARGIN = 9

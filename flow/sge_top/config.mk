@@ -52,5 +52,10 @@ export CLOCK_VIEW_LATE_DERATE = 1.05
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
+# Spare clusters on an 80 um grid, which falls on free rows once in the top logic, four more around the
+# descriptor decode registers for a patch of up to 20 gates there, and one around the completion registers
+export SPARE_GRID = 80 80
+export SPARE_NEAR = u_decode.* 4 u_complete.* 1
+
 # Scan: the reset synchronizer's first stage may feed only its second
 export SCAN_SYNC_FIRST = u_reset_sync.stage1*
