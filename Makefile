@@ -116,14 +116,24 @@ cell-counts:
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
 
 # Give the batch unit's first hold cell a master that no LEF has, which the counts must refuse
-.PHONY: case-cell-counts
-CHECK_CASES += case-cell-counts
+.PHONY: case-cell-counts case-cell-counts-spares
+CHECK_CASES += case-cell-counts case-cell-counts-spares
 case-cell-counts:
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E '0,/^( *- hold[^ ]+ [^ ]+)/s//\1_UNKNOWN/' $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def
 	$(call expect_failure,case-cell-counts,master [^ ]*_UNKNOWN is in no LEF,python3 scripts/cell_counts.py $(addprefix --lef ,$(COUNT_LEFS)) \
 	  --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
 	  $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
+
+# Move the batch unit's first spare cell one site after legal placement, which the counts must refuse
+case-cell-counts-spares:
+	mkdir -p $(CHECK_CASE_BUILD)
+	awk '!moved && $$2 ~ /^spare_/ && match($$0, /\( [0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
+	  $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_spare_moved.def
+	$(call expect_failure,case-cell-counts-spares,spare cells changed after legal placement.* moved from,python3 scripts/cell_counts.py \
+	  $(addprefix --lef ,$(COUNT_LEFS)) --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
+	  $(CHECK_CASE_BUILD)/sge_batch_spare_moved.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
 
 # Nets across the staging files' span of the batch unit, by class, on its legal placement
 CUT_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell counts of each level, synthesized and as placed, and hold chains by their ends"""
+"""Cell counts of each level, synthesized and as placed, hold chains by their ends, and spare cells by type"""
 
 import argparse
 import collections
@@ -17,6 +17,7 @@ HOLD_PREFIX = "hold"
 HOLD_MASTER = re.compile(r"HB[1-4]xp67_")
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
 HOLD_CLASSES = ("scan input", "register D", "port", "SRAM pin", "partition pin", "other logic", "mixed")
+SPARE = re.compile(r"spare_\d+_([a-z0-9]+)_\d+$")
 
 
 def say(text):
@@ -98,6 +99,34 @@ def connections(path, words):
     return pins
 
 
+def read_spares(path):
+    """Spare instances of a DEF as name to (master, x, y, orientation), with the place in database units."""
+    spares = {}
+    for words in def_statements(path, "COMPONENTS"):
+        if len(words) < 3 or words[0] != "-":
+            raise ValueError(f"{path}: unparsed component {' '.join(words[:4])}")
+        if not SPARE.match(words[1]):
+            continue
+        at = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED")), None)
+        if at is None or len(words) < at + 6 or words[at + 1] != "(" or words[at + 4] != ")":
+            raise ValueError(f"{path}: spare cell {words[1]} is not placed")
+        spares[words[1]] = (words[2], int(words[at + 2]), int(words[at + 3]), words[at + 5])
+    return spares
+
+
+def spare_changes(placed, final):
+    """Spare cells that the stages after legal placement removed, added, resized or moved."""
+    changes = [f"{name} is gone after placement" for name in sorted(set(placed) - set(final))]
+    changes += [f"{name} was added after placement" for name in sorted(set(final) - set(placed))]
+    for name in sorted(set(placed) & set(final)):
+        (master, x, y, orient), (now, now_x, now_y, now_orient) = placed[name], final[name]
+        if master != now:
+            changes.append(f"{name} was resized from {master} to {now}")
+        elif (x, y, orient) != (now_x, now_y, now_orient):
+            changes.append(f"{name} moved from ({x} {y}) {orient} to ({now_x} {now_y}) {now_orient}")
+    return changes
+
+
 def read_def(path):
     """Instances as name to master, the clock tree's buffers and inverters, ports, and every net's pins."""
     masters = {}
@@ -126,9 +155,12 @@ def read_def(path):
 
 
 def classify(masters, clock_drivers):
-    """Counts by kind: standard cells, clock tree, hold and port buffers inside them, taps, fill, macros."""
-    counts = dict.fromkeys(("standard", "clock", "hold", "ports", "tap", "fill", "macros", "partitions"), 0)
+    """Counts by kind: standard cells, clock tree, hold and port buffers inside them, spares, taps, fill, macros."""
+    counts = dict.fromkeys(("standard", "clock", "hold", "ports", "spares", "tap", "fill", "macros", "partitions"), 0)
     for instance, master in masters.items():
+        if SPARE.match(instance):
+            counts["spares"] += 1
+            continue
         if master in PARTITIONS:
             counts["partitions"] += 1
             continue
@@ -311,9 +343,10 @@ def main():
     rows = []
     hold_rows = []
     resized_rows = []
+    spare_rows = []
     hold_totals = {name: [0, 0, 0.0] for name in HOLD_CLASSES}
     master_totals = collections.Counter()
-    totals = dict.fromkeys(("synth", "placed", "routed", "clock", "tap", "fill"), 0)
+    totals = dict.fromkeys(("synth", "placed", "routed", "clock", "spares", "tap", "fill"), 0)
     for level, synth, placed, final in args.level:
         for path in (synth, placed, final):
             if not os.path.isfile(path):
@@ -326,8 +359,15 @@ def main():
             summary, hold_masters = hold_chains(masters, ports, nets, areas, directions)
             resized = collections.Counter(master for instance, master in masters.items()
                                           if HOLD_MASTER.match(master) and not instance.startswith(HOLD_PREFIX))
+            placed_spares = read_spares(placed)
+            final_spares = read_spares(final)
         except (OSError, ValueError, NetlistError) as error:
             fail(f"{level}: {error}")
+        if not final_spares:
+            fail(f"{level}: no spare cells in {shown(final)}")
+        changes = spare_changes(placed_spares, final_spares)
+        if changes:
+            fail(f"{level}: {len(changes)} spare cells changed after legal placement, first: {changes[0]}")
         if placed_counts["clock"]:
             fail(f"{level}: {placed_counts['clock']} clock buffers before the tree in {shown(placed)}")
         if not final_counts["clock"]:
@@ -344,6 +384,7 @@ def main():
         totals["placed"] += count * placed_counts["standard"]
         totals["routed"] += count * (final_counts["standard"] + final_counts["clock"])
         totals["clock"] += count * final_counts["clock"]
+        totals["spares"] += count * final_counts["spares"]
         totals["tap"] += count * final_counts["tap"]
         totals["fill"] += count * final_counts["fill"]
 
@@ -352,6 +393,10 @@ def main():
             + ", ".join(f"{name} {row[1]}" for name, row in summary.items() if row[1]))
         hold_rows.append((level, summary, hold_masters))
         resized_rows.append((level, resized))
+        spare_types = collections.Counter((SPARE.match(name).group(1), master) for name, (master, *_) in final_spares.items())
+        spare_rows.append((level, count, placed_counts["standard"], spare_types))
+        say(f"{level}: {len(final_spares)} spare cells, {100 * len(final_spares) / placed_counts['standard']:.2f}% of the "
+            f"placed cells, each with the master and place of the legal placement")
         for name, row in summary.items():
             for index in range(3):
                 hold_totals[name][index] += count * row[index]
@@ -359,19 +404,19 @@ def main():
             master_totals[master] += count * cells
 
     header = ("level", "copies", "synthesis", "placed", "routed", "of which hold", "of which port",
-              "clock tree", "routed with tree", "taps", "fill and decap", "macros")
+              "clock tree", "routed with tree", "spares", "taps", "fill and decap", "macros")
     lines = ["# Generated by scripts/cell_counts.py: standard cells of each level",
              "# placed: legal placement before the clock tree; routed: final layout",
-             "# routed counts logic with repair, port and hold buffers; the clock tree, taps and fill apart",
+             "# routed counts logic with repair, port and hold buffers; the clock tree, spares, taps and fill apart",
              "\t".join(header)]
     for level, count, synth_count, placed_counts, final_counts in rows:
         lines.append("\t".join(str(value) for value in (
             level, count, synth_count, placed_counts["standard"], final_counts["standard"], final_counts["hold"],
             final_counts["ports"], final_counts["clock"], final_counts["standard"] + final_counts["clock"],
-            final_counts["tap"], final_counts["fill"], final_counts["macros"])))
+            final_counts["spares"], final_counts["tap"], final_counts["fill"], final_counts["macros"])))
     lines.append("\t".join(str(value) for value in (
         "engine", "", totals["synth"], totals["placed"], totals["routed"] - totals["clock"], "", "",
-        totals["clock"], totals["routed"], totals["tap"], totals["fill"], "")))
+        totals["clock"], totals["routed"], totals["spares"], totals["tap"], totals["fill"], "")))
 
     # List hold chains by class, then their masters
     hold_rows.append(("engine", hold_totals, master_totals))
@@ -396,11 +441,25 @@ def main():
         if not resized:
             lines.append(f"{level}\tnone\t0\t0.00")
 
+    # List the spare cells by type, and their share of the placed cells
+    lines += ["", "# Spare cells of the final layout by type, as in one instance of the level; share: of the placed cells",
+              "\t".join(("level", "type", "master", "cells", "share"))]
+    engine_spares = collections.Counter()
+    for level, count, placed_cells, spare_types in spare_rows:
+        for (kind, master), cells in sorted(spare_types.items()):
+            lines.append(f"{level}\t{kind}\t{master}\t{cells}\t")
+            engine_spares[kind, master] += count * cells
+        total = sum(spare_types.values())
+        lines.append(f"{level}\tall\t\t{total}\t{100 * total / placed_cells:.2f}%")
+    for (kind, master), cells in sorted(engine_spares.items()):
+        lines.append(f"engine\t{kind}\t{master}\t{cells}\t")
+    lines.append(f"engine\tall\t\t{sum(engine_spares.values())}\t{100 * sum(engine_spares.values()) / totals['placed']:.2f}%")
+
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     say(f"engine: synthesis {totals['synth']}, placed {totals['placed']}, routed with the clock tree "
-        f"{totals['routed']}, taps {totals['tap']} and fill {totals['fill']} left out")
+        f"{totals['routed']}, spares {totals['spares']}, taps {totals['tap']} and fill {totals['fill']} left out")
     chains, hold_cells, hold_area = overall(hold_totals)
     say(f"engine: {hold_cells} hold cells in {chains} chains, {hold_area:.2f} um2, "
         + ", ".join(f"{master} {cells}" for master, cells in sorted(master_totals.items())))
