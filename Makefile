@@ -192,7 +192,7 @@ case-hold-measure:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-.PHONY: handoff handoff-inputs case-handoff case-handoff-order
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -208,7 +208,7 @@ handoff: handoff-inputs
 	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
@@ -243,3 +243,14 @@ case-handoff-order:
 	  sum=$$(sha256sum sge_batch/sge_batch_scan_order.txt | cut -d ' ' -f 1) && \
 	  sed -i "s|^item\t[0-9a-f]*\tsge_batch/sge_batch_scan_order.txt\t|item\t$$sum\tsge_batch/sge_batch_scan_order.txt\t|" MANIFEST.txt
 	$(call expect_failure,case-handoff-order,scan order differs from the netlist in chain 0,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_order)
+
+# A package whose top spare list has lost its first cell and whose checksum was made good, which the spare check must refuse
+case-handoff-spares:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_spares
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff_spares
+	cd $(CHECK_CASE_BUILD)/handoff_spares && \
+	  sed 2d sge_top/sge_top_spares.txt > shortened.txt && mv shortened.txt sge_top/sge_top_spares.txt && \
+	  sum=$$(sha256sum sge_top/sge_top_spares.txt | cut -d ' ' -f 1) && \
+	  sed -i "s|^item\t[0-9a-f]*\tsge_top/sge_top_spares.txt\t|item\t$$sum\tsge_top/sge_top_spares.txt\t|" MANIFEST.txt
+	$(call expect_failure,case-handoff-spares,spare list lacks spare_,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_spares)

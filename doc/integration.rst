@@ -667,6 +667,11 @@ built from, and each level's sign-off verdict and run.
      - Pattern generation and diagnosis. The top's lists the partitions of each
        chain ahead of its own flops. The package check holds it to the final
        netlists.
+   * - ``LEVEL/LEVEL_spares.txt``
+     - Spare cells of the final layout: instance, cell, place of the cell's
+       origin in um and orientation, as the final DEF gives them
+     - Metal-only changes. The package check holds the names and cells to the
+       final netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics that sign-off extracted from the final layout
      - Flat timing with the final layout.

@@ -21,6 +21,8 @@ MODES = ("func", "shift")
 FLAT_RUNS = tuple(f"{mode}_{corner}" for mode in MODES for corner in ("SS", "FF"))
 MANIFEST = "MANIFEST.txt"
 CHAINS = 8
+SPARE = re.compile(r"spare_\d+_[a-z0-9]+_\d+$")
+SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orientation"]
 
 
 def say(text):
@@ -73,7 +75,39 @@ def generated_items():
     for level in LEVELS:
         for mode in MODES:
             items.append((f"{level}/{level}_{mode}*.sdc", f"constraints for {mode}, resolved"))
+        items.append((f"{level}/{level}_spares.txt", "spare cells of the final layout with cell, place and orientation"))
     return items
+
+
+def def_components(path):
+    """Components of a DEF as word lists, with the distance units."""
+    text = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise ValueError(f"{path} has no units or no COMPONENTS section")
+    return int(units.group(1)), [statement.split() for statement in section.group(1).split(";") if statement.strip()]
+
+
+def write_spares(def_path, target):
+    """List the spare cells of a final DEF, each with its cell, place in um and orientation."""
+    units, components = def_components(def_path)
+    rows = []
+    for words in components:
+        if len(words) < 3 or not SPARE.match(words[1]):
+            continue
+        at = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED")), None)
+        if at is None or len(words) < at + 6 or words[at + 1] != "(" or words[at + 4] != ")":
+            raise ValueError(f"{def_path}: spare cell {words[1]} is not placed")
+        rows.append([words[1], words[2], f"{int(words[at + 2]) / units:.3f}", f"{int(words[at + 3]) / units:.3f}",
+                     words[at + 5]])
+    if not rows:
+        raise ValueError(f"{def_path} holds no spare cells")
+    with open(target, "w") as handle:
+        handle.write("\t".join(SPARE_HEADER) + "\n")
+        for row in sorted(rows):
+            handle.write("\t".join(row) + "\n")
+    return len(rows)
 
 
 def level_of(path):
@@ -94,6 +128,15 @@ def assemble(args):
         say(f"FAIL missing {source}")
     if missing:
         sys.exit(1)
+
+    # List each level's spare cells from its final layout
+    for level in LEVELS:
+        try:
+            count = write_spares(f"{args.build}/{level}/final/{level}.def", os.path.join(args.out, level, f"{level}_spares.txt"))
+        except (OSError, ValueError) as error:
+            say(f"FAIL {error}")
+            sys.exit(1)
+        say(f"{level}: {count} spare cells listed")
 
     commit_file = os.path.join(args.build, "signoff", "commit")
     commit = open(commit_file).read().strip() if os.path.isfile(commit_file) else "unknown"
@@ -190,6 +233,52 @@ def order_faults(package):
     return faults
 
 
+def spare_faults(package):
+    """Each level's spare list against the spare instances of its final netlist in the package."""
+    faults = []
+    for level in LEVELS:
+        list_path = os.path.join(package, level, f"{level}_spares.txt")
+        netlist_path = os.path.join(package, level, f"{level}.v")
+        if not os.path.isfile(list_path) or not os.path.isfile(netlist_path):
+            continue
+        with open(list_path) as handle:
+            lines = handle.read().splitlines()
+        if not lines or lines[0].split("\t") != SPARE_HEADER:
+            faults.append(f"{level}: spare list has no header '{' '.join(SPARE_HEADER)}'")
+            continue
+        listed = {}
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split("\t")
+            try:
+                [float(value) for value in fields[2:4]]
+            except ValueError:
+                fields = []
+            if len(fields) != len(SPARE_HEADER) or not SPARE.match(fields[0]):
+                faults.append(f"{level}: spare list line {number} is not understood")
+                continue
+            listed[fields[0]] = fields[1]
+        try:
+            modules = netlist.read(netlist_path)
+        except netlist.NetlistError as error:
+            faults.append(f"{level}: the netlist cannot be read: {error}")
+            continue
+        if level not in modules:
+            faults.append(f"{level}: the netlist has no module {level}")
+            continue
+        found = {instance.name: instance.master for instance in modules[level].instances if SPARE.match(instance.name)}
+        if not found:
+            faults.append(f"{level}: the netlist holds no spare cells")
+        for name in sorted(set(found) | set(listed)):
+            if name not in listed:
+                faults.append(f"{level}: spare list lacks {name} of the netlist")
+            elif name not in found:
+                faults.append(f"{level}: spare list names {name}, which the netlist lacks")
+            elif listed[name] != found[name]:
+                faults.append(f"{level}: spare list gives {name} as {listed[name]}, the netlist as {found[name]}")
+        say(f"{level}: {len(listed)} listed spare cells read against {len(found)} in the netlist")
+    return faults
+
+
 def check(args):
     """Every expected item is listed and present with its checksum, and each level's run signed this layout."""
     path = os.path.join(args.package, MANIFEST)
@@ -250,8 +339,9 @@ def check(args):
             if signed != listed[f"{found.group(1)}/{found.group(2)}"]:
                 faults.append(f"{level}: sign-off read another {source} than the package's")
 
-    # Each level's scan order follows the chains of its netlist
+    # Each level's scan order follows the chains of its netlist, and its spare list names the netlist's spares
     faults.extend(order_faults(args.package))
+    faults.extend(spare_faults(args.package))
 
     for fault in faults:
         say(f"FAIL {fault}")
