@@ -479,21 +479,123 @@ and the hand-off package carries it.
      - Measured
    * - Slice
      - 990
-     - 918 (7,344 flops over eight chains)
+     - 920 (7,344 flops and 16 spare flops over eight chains)
    * - Batch unit
      - 560
-     - 372 (2,975 flops over eight chains)
+     - 373 to 374 (2,975 flops and 11 spare flops over eight chains)
    * - Top's own
      - 190
-     - 118 (947 flops over eight chains)
+     - 119 to 120 (947 flops and 6 spare flops over eight chains)
    * - Top chain, all segments
      - 4,710
-     - 4,162
+     - 4,172 to 4,174
 
 At 10 ns a chain of 4,710 flops (the estimate) loads in about 47 us, and the
-4,162 flops of the built chain in about 41.6 us. Links between partitions are short and
+4,174 flops of the longest built chain in about 41.7 us. Links between partitions are short and
 have no lockup latch, so their hold is met with buffers in the channels at the
 fast corner.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a later change of function can be
+made in the metal layers alone, without moving a placed cell. They make up
+about 1% of each level's placed cells and stand in clusters of 16 cells of the
+kit's regular threshold (``_ASAP7_75t_R``). Thirteen cells of a cluster are
+logic gates, which is enough for a small patch in one place. An OR or AND
+function is built from a NOR2 or NAND2 and an inverter.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - tied high
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - tied high
+   * - ``XOR2x1``, ``BUFx2``
+     - 1 each
+     - tied low
+   * - ``XNOR2x1``
+     - 1
+     - A tied low, B tied high
+   * - ``SDFHx1``
+     - 1
+     - D tied low, SE on ``scan_en``, SI in a scan chain, CLK on the root
+       clock net
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - They drive every tied input of the cluster.
+
+Each input is tied so that the gate's output rests low, and every gate
+output is left open. The spare flop's QN feeds the next flop's scan input
+and nothing else. It is clocked from the level's root clock net, never behind
+a clock gate, so that a patch that uses it changes no clock net. It stays in
+the scan chains, so the level keeps full scan.
+
+The clusters stand on a grid over the core, whose first point lies half a
+pitch in from the core's lower left corner. A point takes a cluster only where
+the cluster's two rows and a 1 um margin around them lie on free rows, clear
+of macros, partitions, placement blockages and the keep-out. More clusters
+stand around the control logic, where a functional fix is most likely. The
+layout flow finds those registers by name, takes their mean position, and
+puts the clusters on the free points of an 8 um grid around it, nearest
+first. The top's four clusters around the descriptor decoder hold 52 logic
+gates, against the 15 to 20 gates that a patch of the decoder is expected to
+need. Each lies within 9 um of the mean position of the decoder registers and
+within 5 um of the nearest one.
+
+.. list-table:: Spare clusters by level
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch (um)
+     - On the grid
+     - Around control logic
+     - Spare cells
+   * - ``sge_slice``
+     - 30 x 30
+     - 11
+     - 5 at the work queue and credit registers (``u_credit.*``)
+     - 256, 0.98% of 26,248 placed
+   * - ``sge_batch``
+     - 34 x 23
+     - 7
+     - 2 at the grant registers (``u_grant.*``) and 2 at the offset table
+       logic (``u_offset.*``)
+     - 176, 1.05% of 16,787 placed
+   * - ``sge_top``
+     - 80 x 80
+     - 1, in the top logic
+     - 4 at the descriptor decoder (``u_decode.*``) and 1 at the completion
+       logic (``u_complete.*``)
+     - 96, 1.06% of 9,070 placed
+
+The flow creates the clusters after the last global placement, before it
+writes the placed netlist, and detailed placement legalizes them. They are
+then fixed, so that no later stage moves them. The spare gates, the tie cells
+and the tie nets are marked don't-touch, so timing repair neither sizes,
+removes nor rewires them. The spare flops are not, because the stitch by
+clock leaf after the clock tree rewires their scan pins, and the layout
+database refuses to disconnect a pin of a don't-touch cell. The don't-use
+list bars every ``SDF`` cell, so repair cannot size them either. The cell
+counts fail where a spare cell's master or place differs between the legal
+placement and the final layout.
+
+Each spare flop is hung in the chain behind the nearest scan flop when the
+cluster is created. The stitch by clock leaf after the clock tree then takes
+it in with the other flops, so the chains stay within one flop of each other.
+
+A spare cell is named ``spare_CLUSTER_TYPE_N``, for example
+``spare_03_nand2_1``. The clusters on the grid are numbered first, from the
+south-west corner row by row, and those around the control logic follow in
+the order that the level's settings list them. The names stay the same from
+run to run while the floorplan does. The hand-off package lists each level's
+spare cells with their cell, place and orientation.
 
 Floorplan
 ---------

@@ -132,9 +132,9 @@ and GNU make run the rest.
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
-| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, scan chain order, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
+| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, scan chain order, spare cell list, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
 | `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
-| `make cell-counts` | Counts each level's cells after synthesis, placement and routing, and its hold buffers by the end of their chains |
+| `make cell-counts` | Counts each level's cells after synthesis, placement and routing, its hold buffers by the end of their chains, and its spare cells by type |
 | `make hold-measure` | Runs the clock tree and global route stages again to just before their hold repair, splits every endpoint below the flow's margin by class and cause, compares the flow's hold slack with sign-off's, and groups sign-off's power (`build/checks/hold_measure/`) |
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
