@@ -745,6 +745,60 @@ tracks are not counted. Area is the die.
      - +5.5 sign-off
      - as run 78
      - as run 78
+   * - 82
+     - slice
+     - Spare cells, 16 clusters (256 cells); 1,364 hold cells
+     - GDS, sign-off ``slack``, ``electrical`` and ``logic`` only
+     - +46.8 sign-off
+     - 0
+     - +6.6 sign-off
+     - not read
+     - 0 in the router, 138.5 x 115.8
+   * - 83
+     - batch
+     - As run 82, 11 clusters (176 cells); 655 hold cells
+     - GDS, sign-off ``slack``, ``electrical`` and ``logic`` only
+     - +36.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - not read
+     - 0 in the router, 204.9 x 48.1
+   * - 84
+     - top
+     - As run 82, 6 clusters (96 cells), with the views of runs 82 and 83; 180 hold cells
+     - GDS, sign-off ``slack``, ``electrical`` and ``logic`` only
+     - +57.4 sign-off, +48.7 flat
+     - 0
+     - +5.0 sign-off, +6.0 flat
+     - not read
+     - 0 in the router, 327.2 x 320.1; every flat budget met, one more minimum pending
+   * - 85
+     - batch
+     - Release 1.1 without spare cells, on four cores
+     - GDS
+     - +35.0 flow
+     - 0
+     - +9.0 flow
+     - not read
+     - the final DEF of run 77
+   * - 86
+     - batch
+     - As run 83, clusters kept off the middle of their registers
+     - GDS
+     - +20.3 flow
+     - 0
+     - +2.2 flow
+     - not read
+     - not kept
+   * - 87
+     - slice
+     - As run 82, spare flops marked don't-touch
+     - clock tree, stopped at the scan stitch
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -828,6 +882,14 @@ to 78 are ``make signoff`` of commit ec6beca from a clean build, release 1.1,
 and runs 79 to 81 its release runs (`record <release_1.1.rst>`__). Its
 layouts are those of run 75. The routed engine holds 6,024 hold cells where
 release 1.0 held 26,582, with the verdicts of runs 47 to 49.
+
+Runs 82 to 84 add spare cell clusters to every level for metal-only changes
+(`record <spare_cells.rst>`__). They ran the layout flow and three groups of
+the sign-off command, so they are not signed off. Run 85 rebuilt the batch
+unit of release 1.1 on four cores and gave its final DEF exactly, run 86 moved
+the clusters off the middle of their registers, which cost the batch unit
+10 ps of setup and 6 ps of hold in the flow's figures, and run 87 showed that the scan stitch after the clock tree
+stops on a don't-touch spare flop.
 
 The sign-off excerpts of runs 76, 77 and 78 are in ``excerpts/``, flat
 timing of run 78 is in ``sge_top_flat_timing.txt``, and the hand-off
