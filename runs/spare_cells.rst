@@ -66,7 +66,17 @@ final DEF to the decoder's registers (``u_decode.*``, 646 flops).
      - 292
 
 The four hold 52 logic gates. The grid cluster ``spare_00`` at (40.2, 280.9)
-also lies 0.9 um from a decoder register, 25 um from their mean.
+also lies 0.9 um from a decoder register, 25 um from their mean. The edit
+script of the descriptor error 7 ECO (``eco/descriptor_error_7.py``), run on
+the final top of run 84, found 60 free spare gates and took its 13 gates from
+clusters 04, 05 and 01, each 0.3 to 20.7 um from the pins that it joins:
+
+.. code-block:: text
+
+   eco: 60 free spares: 12 nand2, 12 nor2, 12 inv, 6 aoi21, 6 aoi22, 6 oai22, 6 xor2
+   eco: gate term: nor2 on spare_04_nor2_0 (NOR2x1_ASAP7_75t_R), 0.3 um from its pins
+   eco: gate code2: xor2 on spare_01_xor2_0 (XOR2x1_ASAP7_75t_R), 20.7 um from its pins
+   eco: PASS 13 spares connected, 4 nets' loads moved, edits in eco_edits.tcl
 
 Results
 -------
