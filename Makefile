@@ -118,14 +118,24 @@ cell-counts:
 	    $(call layout_results,$(level))/3_5_place_dp.def $(BUILD)/$(level)/final/$(level).def)
 
 # Give the batch unit's first hold cell a master that no LEF has, which the counts must refuse
-.PHONY: case-cell-counts
-CHECK_CASES += case-cell-counts
+.PHONY: case-cell-counts case-cell-counts-spares
+CHECK_CASES += case-cell-counts case-cell-counts-spares
 case-cell-counts:
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E '0,/^( *- hold[^ ]+ [^ ]+)/s//\1_UNKNOWN/' $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def
 	$(call expect_failure,case-cell-counts,master [^ ]*_UNKNOWN is in no LEF,python3 scripts/cell_counts.py $(addprefix --lef ,$(COUNT_LEFS)) \
 	  --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
 	  $(CHECK_CASE_BUILD)/sge_batch_hold_unknown.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
+
+# Move the batch unit's first spare cell one site after legal placement, which the counts must refuse
+case-cell-counts-spares:
+	mkdir -p $(CHECK_CASE_BUILD)
+	awk '!moved && $$2 ~ /^spare_/ && match($$0, /\( [0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
+	  $(BUILD)/sge_batch/final/sge_batch.def > $(CHECK_CASE_BUILD)/sge_batch_spare_moved.def
+	$(call expect_failure,case-cell-counts-spares,spare cells changed after legal placement.* moved from,python3 scripts/cell_counts.py \
+	  $(addprefix --lef ,$(COUNT_LEFS)) --level sge_batch $(call synth_netlist,sge_batch) $(call layout_results,sge_batch)/3_5_place_dp.def \
+	  $(CHECK_CASE_BUILD)/sge_batch_spare_moved.def --out $(CHECK_CASE_BUILD)/cell_counts.txt)
 
 # Nets across the staging files' span of the batch unit, by class, on its legal placement
 CUT_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def
@@ -184,7 +194,7 @@ case-hold-measure:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-.PHONY: handoff handoff-inputs case-handoff case-handoff-order
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -200,7 +210,7 @@ handoff: handoff-inputs
 	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
@@ -235,3 +245,14 @@ case-handoff-order:
 	  sum=$$(sha256sum sge_batch/sge_batch_scan_order.txt | cut -d ' ' -f 1) && \
 	  sed -i "s|^item\t[0-9a-f]*\tsge_batch/sge_batch_scan_order.txt\t|item\t$$sum\tsge_batch/sge_batch_scan_order.txt\t|" MANIFEST.txt
 	$(call expect_failure,case-handoff-order,scan order differs from the netlist in chain 0,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_order)
+
+# A package whose top spare list has lost its first cell and whose checksum was made good, which the spare check must refuse
+case-handoff-spares:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_spares
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff_spares
+	cd $(CHECK_CASE_BUILD)/handoff_spares && \
+	  sed 2d sge_top/sge_top_spares.txt > shortened.txt && mv shortened.txt sge_top/sge_top_spares.txt && \
+	  sum=$$(sha256sum sge_top/sge_top_spares.txt | cut -d ' ' -f 1) && \
+	  sed -i "s|^item\t[0-9a-f]*\tsge_top/sge_top_spares.txt\t|item\t$$sum\tsge_top/sge_top_spares.txt\t|" MANIFEST.txt
+	$(call expect_failure,case-handoff-spares,spare list lacks spare_,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_spares)
