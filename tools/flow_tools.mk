@@ -9,3 +9,7 @@ LAYOUT_TOOL := $(shell command -v laypnr)
 LAYOUT_HOLD_REPAIR_ARGS = -hold_missed_only -hold_beyond 0
 
 LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) HOLD_REPAIR_ARGS="$(LAYOUT_HOLD_REPAIR_ARGS)"
+
+# Metal-only ECO: the router cures antennas on the touched nets with metal alone, since a diode would
+# be an added cell, and the wiring check runs before the database is written
+LAYOUT_ECO_ARGS = ECO_ROUTE_ARGS="-bridge_antennas" ECO_CHECK_TCL=$(LAYOUT_ROOT)/tools/eco_checks.tcl
