@@ -278,3 +278,6 @@ layout-placement-picture:
 	  > $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log 2>&1 \
 	  || { tail -5 $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log; exit 1; }
 	grep "^picture:" $(LAYOUT_PICTURE_LOG)/$(PLACEMENT_PICTURE_NAME).log
+
+# Metal-only ECO of the top
+include $(LAYOUT_FLOW)/eco.mk
