@@ -40,10 +40,13 @@ proc check_placement_kept {block record when} {
 
 set base_placement [placement_record $block]
 
-# Apply the edits, which name the nets they touch
+# Apply the edits, which name the nets they touch, in a scope of their own
+proc apply_edits {path} {
+  source $path
+}
 set ::eco_touched_nets {}
 puts "eco: sourcing $::env(ECO_EDITS)"
-source $::env(ECO_EDITS)
+apply_edits $::env(ECO_EDITS)
 set touched [lsort -unique $::eco_touched_nets]
 if {![llength $touched]} {
   error "eco: the edit file named no touched net in ::eco_touched_nets"
