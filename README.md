@@ -139,6 +139,7 @@ and GNU make run the rest.
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay and each input's earliest arrival against its minimum delay, clock slew, setup slack through the hold cells, SLVT share, channels, keep-out, floorplan of every level) |
+| `make layout-sge_top-eco` | Applies the edit file `ECO_EDITS` to the top's routed database as a metal-only ECO, routes the touched nets on M1 to M4 with every other wire held, and writes the ECO'd database, DEF, netlist, GDS and a wiring report against the base to `build/sge_top_eco/final/` (metal-only ECO guide) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
 | `make layout-placement-picture` | Draws the batch unit's legal placement with its merge output and write registers marked (`PLACEMENT_PICTURE_DEF`, `PLACEMENT_PICTURE_NAME`) |
 | `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
@@ -153,9 +154,9 @@ checkout rebuilds everything.
 | `model/` | Python reference model and the case generator |
 | `tb/`, `tests/` | Self-checking testbench, case files, own-check benches |
 | `constraints/` | SDC by level and mode, and the port budgets |
-| `flow/` | Floorplan, pin plan, power grid, scan, clock-tree and routing scripts |
+| `flow/` | Floorplan, pin plan, power grid, scan, clock-tree, routing and metal-only ECO scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and limits by level, and the pending list |
-| `doc/` | Design specification, interface specification, design review, integration guide, testbench guide, release notes |
+| `doc/` | Design specification, interface specification, design review, integration guide, metal-only ECO guide, testbench guide, release notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
