@@ -745,6 +745,18 @@ tracks are not counted. Area is the die.
      - +5.5 sign-off
      - as run 78
      - as run 78
+   * - 82
+     - top
+     - Metal-only ECO trial on run 78's layout: 17 pins of the descriptor
+       decoder moved between 10 nets, routed on M1 to M4 with every other
+       wire held (record: `Top: metal-only ECO trial on release 1.1
+       <sge_top_eco_trial.rst>`_)
+     - GDS; frozen, routing, drc and lvs pass
+     - +38.0 flow, as run 78
+     - 0
+     - +6.6 flow, as run 78
+     - none, global route not run
+     - 0 on 218 of 1,089 windows, 327.2 x 320.1; 0 other nets rerouted, V4 to Pad unchanged
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
