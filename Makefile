@@ -76,6 +76,9 @@ signoff: clean
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) --no-print-directory cell-counts || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration, every step run and every failure counted
@@ -92,7 +95,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sge_top_eco eco) $(BUILD)/signoff
 
 # Testbench case files from the reference model, and the model's self-test
 .PHONY: cases

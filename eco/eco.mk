@@ -5,7 +5,13 @@ ECO_BUILD = $(BUILD)/eco
 ECO_TREE = $(ECO_BUILD)/tree
 ECO_LEVEL_LINKS = sge_slice sge_batch sge_top sge_top_eco
 
-.PHONY: eco-tree eco-bench
+.PHONY: eco eco-tree eco-bench
+
+# The whole ECO on the base top's routed database: patched synthesis, edits, the metal-only stage and its proof
+eco: eco-synth
+	$(MAKE) --no-print-directory eco-edits
+	$(MAKE) --no-print-directory layout-sge_top-eco
+	$(MAKE) --no-print-directory eco-prove
 
 # Copy the tracked files, apply the patch, and give the copy the main build's levels and a sign-off folder of its own
 eco-tree:
@@ -55,6 +61,7 @@ ECO_LEVELS = sge_slice sge_batch sge_top_eco
 eco-signoff:
 	status=0; \
 	for level in $(ECO_LEVELS); do (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS)) || status=1; done; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv;) \
 	exit $$status
 
 # The project's own checks on the ECO'd top, with the partitions' final views, in the patched copy

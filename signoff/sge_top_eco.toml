@@ -11,7 +11,7 @@ gds = "build/sge_top_eco/final/sge_top.gds"
 [frozen]
 start = "build/sge_top/final/sge_top.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the change is made in the masks of M1 to M4 and their vias on the signed-off base"
 
 [[goal]]
