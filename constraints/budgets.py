@@ -69,10 +69,10 @@ SHIFT_PORT_DELAY = 3000
 # Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
 # instances, SS and FF, and both modes, from flat timing of release 1.0 (runs 47 to 49) with the hold buffers' own
 # delay taken out, because the next layouts need not put theirs on the same paths. FF gives every least figure but
-# those of rr_* and wr_ready, which the die's ports reach from the top's minimum port delay of 0; that delay counts
-# from the top's mean clock arrival with the early derate. The slices' scan inputs come from the other partitions'
-# scan outputs in the present chain order. Both sign-off modes hold scan_en constant, so it has no arrival.
-EARLIEST = {("sge_slice", "rr_valid"): -15.7, ("sge_slice", "wq_valid"): 30.9, ("sge_slice", "ol_grant"): 95.6,
+# that of wr_ready, which the die's port reaches from the top's minimum port delay of 0. The slices' scan inputs come
+# from the other partitions' scan outputs in the present chain order. Both sign-off modes hold scan_en constant, so it
+# has no arrival. The slice's rr_* take theirs from PORT_EARLIEST below.
+EARLIEST = {("sge_slice", "wq_valid"): 30.9, ("sge_slice", "ol_grant"): 95.6,
             ("sge_slice", "rst_n"): 45.3, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 77.2,
             ("sge_batch", "olN_valid"): 53.5, ("sge_batch", "wr_ready"): -3.0, ("sge_batch", "bc_valid"): 31.1,
             ("sge_batch", "cp_ready"): 57.8, ("sge_batch", "rst_n"): 54.0, ("sge_batch", "scan_en"): None,
@@ -89,6 +89,18 @@ HOLD_MARGIN = 20
 # lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
 # though the minimums took its hold cells from 1,120 to 548.
 ZERO_MINIMUM_LEVELS = ("sge_batch",)
+
+# The die's ports reach rr_* through the top's port buffers from the top's minimum port delay of 0, which counts
+# from the top's mean clock arrival with the early derate, so the return streams change before the slice's mean
+# arrival. Their minimum goes below 0, so that the slice repairs these paths in its own layout, in every position,
+# and the top does not pad about a thousand return-stream bits of the lower slices. The figure is the least in flat
+# timing of release 1.1 (run 78) without hold buffers, at u_slice0 at SS.
+PORT_EARLIEST = {("sge_slice", "rr_valid"): -15.6}
+
+# Margin under the die ports' arrivals, in ps. Only the top's layout moves them, because the top also balances the
+# partitions' clock insertion against its own, and its share of these routes moves by about 10 ps from one top run to
+# the next. Releases 1.0 and 1.1 put them within 1 ps of each other.
+PORT_HOLD_MARGIN = 10
 
 # No partition output has a hold buffer on its earliest path in flat timing of release 1.0, so a minimum output
 # delay above 0 would remove none, and every output keeps 0.
@@ -212,12 +224,15 @@ def split(launch, top, capture):
 
 
 def minimum_delay(level, ports, way):
-    """Minimum port delay: the earliest arrival less the margin, rounded down and never below 0."""
+    """Minimum port delay: the earliest arrival less the margin, rounded down, and never below 0 but at a die port."""
     if way == "output":
         return OUTPUT_MINIMUM
+    first = ports.split()[0]
+    if (level, first) in PORT_EARLIEST:
+        return math.floor(PORT_EARLIEST[(level, first)] - PORT_HOLD_MARGIN)
     if level in ZERO_MINIMUM_LEVELS:
         return 0
-    earliest = EARLIEST[(level, ports.split()[0])]
+    earliest = EARLIEST[(level, first)]
     if earliest is None:
         return 0
     return max(0, math.floor(earliest - HOLD_MARGIN))
@@ -233,7 +248,7 @@ def shift_delay(launch, top, capture):
 SDC_LINE = re.compile(r"^(set_(input|output)_delay .*-max \[sge_budget )(\d+)(?: (\d+))?(\] \[get_ports \{?([^}\]]+)\}?\].*)$")
 
 
-MIN_LINE = re.compile(r"^(set_(input|output)_delay \{\*\}\$sge_outside -min )(\d+)"
+MIN_LINE = re.compile(r"^(set_(input|output)_delay \{\*\}\$sge_outside -min )(-?\d+)"
                       r"( (?:\[get_ports \{?([^{}]+?)\}?\]|\[all_outputs\]))$")
 
 
@@ -283,7 +298,7 @@ def sdc_rows(folder, level, table):
 
 
 TOML_BLOCK = re.compile(r'(\[\[timing\.port\]\]\nname = "([^"]+)"\nmodes = \["(func|shift)"\]\n)'
-                        r'((?:(?:input|output)_ns = \[[0-9.]+, [0-9.]+\]\n)+)')
+                        r'((?:(?:input|output)_ns = \[-?[0-9.]+, [0-9.]+\]\n)+)')
 
 
 def nanoseconds(value):
@@ -310,7 +325,7 @@ def toml_rows(folder, level, table):
             if mode == "func":
                 value = f"{way}_ns = [{least}, {min(int(row[11]) for row in found) / 1000:.3f}]"
             else:
-                value = re.sub(r"\[[0-9.]+,", f"[{least},", line)
+                value = re.sub(r"\[-?[0-9.]+,", f"[{least},", line)
             if value != line:
                 changed.append(f"{path.name}: {pattern} {line} -> {value}")
             lines.append(value)
@@ -344,7 +359,7 @@ def write_csv(path, rows):
     """Each boundary's launching side, top share and capturing side, and their sum against the period."""
     lines = ["# Generated by constraints/budgets.py from the floorplan; times in ps at the slow corner",
              "# port_delay is the partition SDC's input or output delay: the part of the boundary outside the partition",
-             "# min_port_delay is its minimum delay, from the earliest arrivals in flat timing of release 1.0",
+             "# min_port_delay is its minimum delay, from the earliest arrivals in flat timing of releases 1.0 and 1.1",
              "level,ports,direction,launch_from,route,route_um,capture_in,launch_ps,top_ps,capture_ps,sum_ps,"
              "available_ps,port_delay_ps,shift_port_delay_ps,min_port_delay_ps"]
     for level, ports, way, launch, route, length, wire, clock, capture, first, last, delay, shift, least in rows:
@@ -389,7 +404,7 @@ def main():
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(f"shift: {SHIFT_PORT_DELAY} ps at a die port, plus the top's share where a partition port faces one")
     print(f"min: the earliest arrival in flat timing less {HOLD_MARGIN} ps, rounded down and never below 0, "
-          f"and {OUTPUT_MINIMUM} ps at every output")
+          f"at a die port's input less {PORT_HOLD_MARGIN} ps, and {OUTPUT_MINIMUM} ps at every output")
 
     if args.rst:
         print_rst(wires, rows)

@@ -51,8 +51,10 @@ proc sge_budget {budget {shift 3000}} {
 }
 
 # Return stream, south edge
+# The minimum is below 0 because the die ports' data reaches the lower slices before their mean clock
+# arrival, and the one slice abstract must hold in every position.
 set_input_delay {*}$sge_outside -max [sge_budget 531 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_input_delay {*}$sge_outside -min 0 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -min -26 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget 576 3220] [get_ports rr_credit]
 
 # Work items from the top, west edge

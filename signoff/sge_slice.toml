@@ -44,7 +44,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [0.0, 0.531]
+input_ns = [-0.026, 0.531]
 output_ns = [0.0, 0.576]
 
 [[timing.port]]
