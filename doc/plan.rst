@@ -1022,7 +1022,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - slice 331
      - 531
      - 3220
-     - 0
+     - -26
    * - Slice ``rr_credit`` out
      - slice 286
      - 220
@@ -1212,12 +1212,25 @@ next layouts need not put their hold buffers on the same paths. One abstract
 serves all four slices, so a slice input takes the least over the four
 positions.
 
+The return streams are the exception. The die's ports reach ``rr_*`` from the
+top's own minimum port delay of 0, which counts from the top's mean clock
+arrival with the early derate, so the data reaches the lower slices before
+their mean arrival. Their minimum is the least arrival in flat timing of
+release 1.1 (run 78), -15.6 ps at ``u_slice0`` at SS, less 10 ps, which gives
+-26 ps. A negative minimum is legal SDC and tells the slice that its data may
+change before the mean clock edge. The slice then pads these paths in its own
+layout, in every position, and the top no longer pads about a thousand
+return-stream bits of the lower slices. The 10 ps cover the top's share of
+these routes, which moves by about 10 ps from one top run to the next. The
+top balances the partitions' clock insertion against its own, so no partition
+layout moves these arrivals.
+
 The 20 ps cover two changes from one top run to the next. Flat timing put the
 levels' mean clock arrivals 8 to 13 ps apart from run 29 to run 49, so one
 level's mean can move by about 10 ps against another's, and the top's share of
 a route moves by about 10 ps as its wires and buffers change.
 
-.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, release 1.0)
+.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, release 1.0, and release 1.1 for ``rr_*``)
    :header-rows: 1
 
    * - Partition ports
@@ -1226,10 +1239,10 @@ a route moves by about 10 ps as its wires and buffers change.
      - Where
      - Minimum
    * - Slice ``rr_*`` in
-     - 3.3
-     - -15.7
+     - -14.9
+     - -15.6
      - ``u_slice0`` at SS
-     - 0
+     - -26
    * - Slice ``wq_*`` in
      - 30.9
      - 30.9
@@ -1297,13 +1310,12 @@ timing-driven placement and clock tree came out otherwise: the grant registers
 were clocked 42 ps before the mean arrival, and the slices' lines into them
 kept 2.3 ps of setup slack at sign-off (run 67).
 
-The die's ports reach ``rr_*`` and ``wr_ready`` from the top's own minimum
-port delay of 0, which counts from the top's mean clock arrival with the early
-derate on the top's clock path, so these arrive at about the partition's mean
-and keep 0. ``scan_en`` is held constant in both sign-off modes and has no
-arrival to measure, so it keeps 0 as well. The slices' ``scan_in`` come from
-the other partitions' ``scan_out`` in the present chain order. A new chain
-order that feeds a slice from a die port would need that minimum lowered.
+The die's port reaches the batch unit's ``wr_ready`` in the same way as the
+return streams, and it keeps the unit's minimum of 0. ``scan_en`` is held
+constant in both sign-off modes and has no arrival to measure, so it keeps 0
+as well. The slices' ``scan_in`` come from the other partitions' ``scan_out``
+in the present chain order. A new chain order that feeds a slice from a die
+port would need that minimum lowered.
 
 Every output keeps a minimum of 0. No partition output has a hold buffer on
 its earliest path, so a larger minimum would remove none. Note that the
@@ -1314,10 +1326,13 @@ They are met by the unit's own earliest arrival there (90 ps at SS, 41 ps and
 
 The flat timing run lists each boundary's earliest arrival, as timed and
 without hold buffers, against the partition's minimum delay, and fails where an
-input's falls below it. The batch unit's ``wr_ready`` arrives 3 ps before its
-mean clock arrival at SS in release 1.0, under its minimum of 0, and the
-pending list names it, since no partition minimum can go lower. Its flat hold
-slack is 70 ps at SS and 38 ps at FF.
+input's falls below it. The batch unit's ``wr_ready`` arrives 1.5 ps before
+its mean clock arrival at SS (run 85), under its minimum of 0, and the pending
+list names it. The unit's release layout already meets the -12 ps that the rule
+for ``rr_*`` gives, with 22 ps of hold slack at FF. Laid out again with that
+minimum, the unit came out otherwise and missed setup by 19.6 ps at sign-off,
+from ``cp_ready`` into the offset table (run 83), so ``wr_ready`` keeps 0 for
+now.
 
 First synthesis
 ---------------
