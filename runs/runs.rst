@@ -745,6 +745,60 @@ tracks are not counted. Area is the die.
      - +5.5 sign-off
      - as run 78
      - as run 78
+   * - 82
+     - slice
+     - As run 76, with the return streams' minimum input delay at -26 ps (`record <return_stream_minimum.rst>`__); 1,647 hold cells, 1,044 of them on ``rr_*``
+     - GDS; slack of sign-off
+     - +38.0 sign-off
+     - 0
+     - +7.0 sign-off
+     - not read
+     - not read
+   * - 83
+     - batch
+     - As run 77, with the minimum of ``wr_ready`` at -12 ps; 809 hold cells, none on ``wr_ready``
+     - GDS; slack of sign-off
+     - -19.6 sign-off, ``cp_ready`` to the offset table
+     - -90.0
+     - +7.9 sign-off
+     - not read
+     - not read
+   * - 84
+     - batch
+     - As run 83, with the clock tree's skew bound at 20 ps
+     - GDS; slack of sign-off
+     - +33.6 sign-off
+     - 0
+     - -2.7 sign-off, ``ol0_data[244]`` at FF
+     - not read
+     - not read
+   * - 85
+     - top
+     - As run 78, with the views of run 82 and of the batch unit rebuilt as run 77 (the same DEF); 158 hold cells (engine 7,509)
+     - GDS; slack of sign-off, every project check
+     - +32.8 sign-off, +24.8 flat
+     - 0
+     - +7.7 sign-off, +6.6 flat
+     - not read
+     - not read; ``u_batch`` ``scan_in`` 5 ps over its flat budget, ``wr_ready`` minimum pending
+   * - 86
+     - slice, top
+     - As runs 82 and 85, with the return streams' minimum at -36 ps; slice 1,696 hold cells
+     - slice GDS; top stopped in global routing (``GRT-0116``)
+     - slice +33.5 flow
+     - 0
+     - slice +6.5 flow
+     - top 2,008 tracks
+     - not read
+   * - 87
+     - batch
+     - As run 77, with 15 ps more on the north edge's route to the unit (scan budgets 501 and 546 ps)
+     - GDS
+     - +14.3 flow
+     - 0
+     - not read
+     - not read
+     - not read
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -828,6 +882,16 @@ to 78 are ``make signoff`` of commit ec6beca from a clean build, release 1.1,
 and runs 79 to 81 its release runs (`record <release_1.1.rst>`__). Its
 layouts are those of run 75. The routed engine holds 6,024 hold cells where
 release 1.0 held 26,582, with the verdicts of runs 47 to 49.
+
+Runs 82 to 87 give the slice's return streams a minimum input delay below 0,
+-26 ps, so that the slice pads them in its own layout and the top no longer
+pads the lower slices' bits (`record <return_stream_minimum.rst>`__). Runs 82
+to 85 ran the layout flow and the sign-off command's ``slack`` and
+``parasitics`` checks, and run 85 every project check. The slice gains 521
+hold cells and the top loses 599, the return streams meet their minimum in
+flat timing, and the batch unit's ``wr_ready`` keeps 0, because the unit laid
+out with -12 ps missed setup (runs 83 and 84). Flat timing of run 85 fails on
+one budget, ``u_batch`` ``scan_in``, 5 ps over.
 
 The sign-off excerpts of runs 76, 77 and 78 are in ``excerpts/``, flat
 timing of run 78 is in ``sge_top_flat_timing.txt``, and the hand-off
