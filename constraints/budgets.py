@@ -87,7 +87,9 @@ HOLD_MARGIN = 20
 # The batch unit's inputs keep a minimum of 0. With the minimums above, its timing-driven placement and clock tree
 # came out otherwise (run 67): the grant registers were clocked 42 ps before the mean arrival, and the slices'
 # lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
-# though the minimums took its hold cells from 1,120 to 548.
+# though the minimums took its hold cells from 1,120 to 548. Its wr_ready, which the die's port reaches 1.5 ps early,
+# keeps 0 as well: the unit's released layout meets the -12 ps that PORT_EARLIEST's rule gives, but laid out again
+# with it the unit missed setup by 19.6 ps at sign-off, from cp_ready into the offset table (run 83).
 ZERO_MINIMUM_LEVELS = ("sge_batch",)
 
 # The die's ports reach rr_* through the top's port buffers from the top's minimum port delay of 0, which counts
