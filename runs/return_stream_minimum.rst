@@ -154,8 +154,12 @@ Open
   against 486 ps), with 160 ps of setup slack. The new top's slew buffer and
   port buffer on ``scan_in[5]`` take 48 and 42 ps. Giving the north edge's route
   to the batch unit 15 ps more (run 87) moves the unit's scan budgets to 501
-  and 546 ps, and the unit then came out otherwise again at +14.3 ps of setup
-  in the flow. That run was not carried further.
+  and 546 ps. The unit then came out otherwise again, at +16.1 ps of setup and
+  +4.7 ps of hold at sign-off, and the top on its views stopped in global
+  routing with 1,911 tracks of overflow.
+- The top's global routing is near its limit: two of the three top runs after
+  the change (runs 86 and 87) stopped there with 2,008 and 1,911 tracks of
+  overflow, about as much as runs 78 and 85 finished with (1,937 and 1,902).
 - The return streams keep only 3.6 ps above their minimum at ``u_slice0``.
 - ``wr_ready`` stays pending, as above.
 - Not run: the whole sign-off of any level, the typical corner, IR drop, DRC,

@@ -791,13 +791,13 @@ tracks are not counted. Area is the die.
      - top 2,008 tracks
      - not read
    * - 87
-     - batch
-     - As run 77, with 15 ps more on the north edge's route to the unit (scan budgets 501 and 546 ps)
-     - GDS
-     - +14.3 flow
+     - batch, top
+     - As runs 77 and 85, with 15 ps more on the north edge's route to the batch unit (its scan budgets 501 and 546 ps)
+     - batch GDS, slack of sign-off; top stopped in global routing (``GRT-0116``)
+     - batch +16.1 sign-off
      - 0
-     - not read
-     - not read
+     - batch +4.7 sign-off
+     - top 1,911 tracks
      - not read
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
