@@ -43,9 +43,9 @@ counts from a reference register at the mean, which launches on its early
 arrival, while the ``rr_*`` registers capture on their late arrival. At FF the
 two are 19.4 ps apart, about 13 ps of it from the 5% derates on some 130 ps of
 insertion delay. The hold uncertainty adds 8 ps and the register's hold time
-5.6 ps, and the port buffer takes back 12.7 ps. That is
-20 ps at a minimum of 0 and 46 ps at -26 ps, and the flow's 9 ps hold margin
-makes it 55 ps, more than the largest hold cell gives (41 ps at FF).
+5.6 ps, and the port buffer takes back 12.7 ps. That is 20 ps at a minimum of
+0 and 46 ps at -26 ps, and the flow's 9 ps hold margin makes it 55 ps, more
+than the largest hold cell gives (41 ps at FF).
 
 .. code-block:: text
 
@@ -83,15 +83,24 @@ by 6.8 ps from run 78, largely because the new top clocks ``u_slice0``
    flat_timing: miss: func SS: u_batch scan_in over its budget -5 ps
    flat_timing: miss: shift SS: u_batch scan_in over its budget -5 ps
 
-.. list-table:: Before and after (sign-off parasitics; slack in ps)
+.. list-table:: Before and after (slack in ps)
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (runs 76 to 78)
      - Runs 82 and 85
+   * - Slice setup, hold in the flow's final report
+     - +40.3, +7.5
+     - +39.3, +7.8
    * - Slice setup, hold at sign-off
      - +40.5, +6.7
      - +38.0, +7.0
+   * - Batch unit setup, hold at sign-off (the same layout)
+     - +41.0, +5.8
+     - +41.0, +5.8
+   * - Top setup, hold in the flow's final report
+     - +38.0, +6.6
+     - +29.9, +7.7
    * - Top setup, hold at sign-off
      - +43.1, +5.5
      - +32.8, +7.7
@@ -145,7 +154,7 @@ The 20 ps that the other minimums keep would give -36 ps. The slice then
 holds 1,696 hold cells, 1,098 of them on ``rr_*``, at +33.5 ps of setup in the
 flow, and the top on its views stopped in global routing with 2,008 tracks of
 overflow (``GRT-0116``), where run 85 passed with about 1,900. The 10 ps margin
-stays.
+is kept, since the arrival moved by 6.8 ps in run 85.
 
 Open
 ----
