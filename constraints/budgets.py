@@ -89,7 +89,7 @@ HOLD_MARGIN = 20
 # lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
 # though the minimums took its hold cells from 1,120 to 548. Its wr_ready, which the die's port reaches 1.5 ps early,
 # keeps 0 as well: the unit's released layout meets the -12 ps that PORT_EARLIEST's rule gives, but laid out again
-# with it the unit missed setup by 19.6 ps at sign-off, from cp_ready into the offset table (run 83).
+# with it the unit missed setup by 19.6 ps at sign-off, from cp_ready into the offset table (run 90).
 ZERO_MINIMUM_LEVELS = ("sge_batch",)
 
 # The die's ports reach rr_* through the top's port buffers from the top's minimum port delay of 0, which counts

@@ -1327,11 +1327,11 @@ They are met by the unit's own earliest arrival there (90 ps at SS, 41 ps and
 The flat timing run lists each boundary's earliest arrival, as timed and
 without hold buffers, against the partition's minimum delay, and fails where an
 input's falls below it. The batch unit's ``wr_ready`` arrives 1.5 ps before
-its mean clock arrival at SS (run 85), under its minimum of 0, and the pending
+its mean clock arrival at SS (run 92), under its minimum of 0, and the pending
 list names it. The unit's release layout already meets the -12 ps that the rule
 for ``rr_*`` gives, with 22 ps of hold slack at FF. Laid out again with that
 minimum, the unit came out otherwise and missed setup by 19.6 ps at sign-off,
-from ``cp_ready`` into the offset table (run 83), so ``wr_ready`` keeps 0 for
+from ``cp_ready`` into the offset table (run 90), so ``wr_ready`` keeps 0 for
 now.
 
 First synthesis

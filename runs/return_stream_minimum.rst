@@ -11,9 +11,9 @@ unit's ``wr_ready`` had the same fault, 1.3 ps early under its 0.
 
 The return streams now take the least flat arrival of release 1.1 less 10 ps,
 -26 ps, and the minimum may go below 0 (design specification, Minimum delays).
-Run 82 laid out the slice with it, and run 85 the top on the new slice views.
-Runs 82 to 85 took the layout flow and the sign-off command's ``slack`` and
-``parasitics`` checks, and run 85 every project check on sign-off's
+Run 89 laid out the slice with it, and run 92 the top on the new slice views.
+Runs 89 to 92 took the layout flow and the sign-off command's ``slack`` and
+``parasitics`` checks, and run 92 every project check on sign-off's
 parasitics.
 
 Cost in the slice
@@ -27,7 +27,7 @@ cells, mostly two ``HB3xp67``. The other hold cells stay at 603.
 
    * - Chains from
      - Run 76 (release 1.1)
-     - Run 82
+     - Run 89
    * - ``rr_*`` port buffers
      - 523 (53.2 um2)
      - 1,044 (92.3 um2)
@@ -49,7 +49,7 @@ than the largest hold cell gives (41 ps at FF).
 
 .. code-block:: text
 
-   run 82, sign-off parasitics, FF, the slice alone
+   run 89, sign-off parasitics, FF, the slice alone
       0.48  121.26 ^ u_output.side[3][4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
     -26.00   95.26 v input external delay
       0.59   95.85 v rr_data[200] (in)
@@ -88,7 +88,7 @@ by 6.8 ps from run 78, largely because the new top clocks ``u_slice0``
 
    * - Figure
      - Release 1.1 (runs 76 to 78)
-     - Runs 82 and 85
+     - Runs 89 and 92
    * - Slice setup, hold in the flow's final report
      - +40.3, +7.5
      - +39.3, +7.8
@@ -123,12 +123,12 @@ by 6.8 ps from run 78, largely because the new top clocks ``u_slice0``
      - 460
      - 491
 
-The batch unit's ``wr_ready`` (runs 83 and 84)
+The batch unit's ``wr_ready`` (runs 90 and 91)
 ----------------------------------------------
 
 The same rule gives ``wr_ready`` -12 ps. No hold cell lies on ``wr_ready`` in
 either layout, and the release layout of the unit already meets -12 ps with
-22 ps of hold slack at FF. Laid out again with it (run 83), the unit came out
+22 ps of hold slack at FF. Laid out again with it (run 90), the unit came out
 otherwise. Before the clock tree, the floorplan stage's repair added 2 hold
 buffers where it had added 1, and placement went elsewhere from there. The
 tree grew by 31 ps at SS and clocked the offset table 28 ps after the unit's
@@ -137,24 +137,24 @@ the path from ``cp_ready``.
 
 .. code-block:: text
 
-   run 83
+   run 90
    fail setup/func/SS: -0.019576 ns (at least 0), cp_ready to u_offset.u_table.u_macro/wd_in[36]; 7 of 6721 endpoints miss, by 0.08996 ns in all
 
-Run 84 bound the unit's clock skew to 20 ps in place of 30 ps: setup passed
+Run 91 bound the unit's clock skew to 20 ps in place of 30 ps: setup passed
 at +33.6 ps, but hold missed by 2.7 ps at FF (``ol0_data[244]``). A run with
-the hold margin of the setup pass set below 0 gave run 83's layout unchanged.
+the hold margin of the setup pass set below 0 gave run 90's layout unchanged.
 With ``wr_ready`` back at 0 the flow rebuilt run 77's layout exactly (the same
 DEF), so ``wr_ready`` keeps 0 and stays pending. Its flat hold slack is 69 ps
 at SS and 37 ps at FF.
 
-A 20 ps margin (run 86)
+A 20 ps margin (run 93)
 -----------------------
 
 The 20 ps that the other minimums keep would give -36 ps. The slice then
 holds 1,696 hold cells, 1,098 of them on ``rr_*``, at +33.5 ps of setup in the
 flow, and the top on its views stopped in global routing with 2,008 tracks of
-overflow (``GRT-0116``), where run 85 passed with about 1,900. The 10 ps margin
-is kept, since the arrival moved by 6.8 ps in run 85.
+overflow (``GRT-0116``), where run 92 passed with about 1,900. The 10 ps margin
+is kept, since the arrival moved by 6.8 ps in run 92.
 
 Open
 ----
@@ -162,12 +162,12 @@ Open
 - ``u_batch`` ``scan_in`` is 5 ps over its budget at SS in both modes (491
   against 486 ps), with 160 ps of setup slack. The new top's slew buffer and
   port buffer on ``scan_in[5]`` take 48 and 42 ps. Giving the north edge's route
-  to the batch unit 15 ps more (run 87) moves the unit's scan budgets to 501
+  to the batch unit 15 ps more (run 94) moves the unit's scan budgets to 501
   and 546 ps. The unit then came out otherwise again, at +16.1 ps of setup and
   +4.7 ps of hold at sign-off, and the top on its views stopped in global
   routing with 1,911 tracks of overflow.
 - The top's global routing is near its limit: two of the three top runs after
-  the change (runs 86 and 87) stopped there with 2,008 and 1,911 tracks of
+  the change (runs 93 and 94) stopped there with 2,008 and 1,911 tracks of
   overflow, about as much as runs 78 and 85 finished with (1,937 and 1,902).
 - The return streams keep only 3.6 ps above their minimum at ``u_slice0``.
 - ``wr_ready`` stays pending, as above.

@@ -765,7 +765,7 @@ tracks are not counted. Area is the die.
      - not read
    * - 84
      - batch
-     - As run 83, with the clock tree's skew bound at 20 ps
+     - As run 90, with the clock tree's skew bound at 20 ps
      - GDS; slack of sign-off
      - +33.6 sign-off
      - 0
@@ -774,7 +774,7 @@ tracks are not counted. Area is the die.
      - not read
    * - 85
      - top
-     - As run 78, with the views of run 82 and of the batch unit rebuilt as run 77 (the same DEF); 158 hold cells (engine 7,509)
+     - As run 78, with the views of run 89 and of the batch unit rebuilt as run 77 (the same DEF); 158 hold cells (engine 7,509)
      - GDS; slack of sign-off, every project check
      - +32.8 sign-off, +24.8 flat
      - 0
@@ -783,7 +783,7 @@ tracks are not counted. Area is the die.
      - not read; ``u_batch`` ``scan_in`` 5 ps over its flat budget, ``wr_ready`` minimum pending
    * - 86
      - slice, top
-     - As runs 82 and 85, with the return streams' minimum at -36 ps; slice 1,696 hold cells
+     - As runs 89 and 92, with the return streams' minimum at -36 ps; slice 1,696 hold cells
      - slice GDS; top stopped in global routing (``GRT-0116``)
      - slice +33.5 flow
      - 0
@@ -883,14 +883,14 @@ and runs 79 to 81 its release runs (`record <release_1.1.rst>`__). Its
 layouts are those of run 75. The routed engine holds 6,024 hold cells where
 release 1.0 held 26,582, with the verdicts of runs 47 to 49.
 
-Runs 82 to 87 give the slice's return streams a minimum input delay below 0,
+Runs 89 to 94 give the slice's return streams a minimum input delay below 0,
 -26 ps, so that the slice pads them in its own layout and the top no longer
-pads the lower slices' bits (`record <return_stream_minimum.rst>`__). Runs 82
+pads the lower slices' bits (`record <return_stream_minimum.rst>`__). Runs 89
 to 85 ran the layout flow and the sign-off command's ``slack`` and
-``parasitics`` checks, and run 85 every project check. The slice gains 521
+``parasitics`` checks, and run 92 every project check. The slice gains 521
 hold cells and the top loses 599, the return streams meet their minimum in
 flat timing, and the batch unit's ``wr_ready`` keeps 0, because the unit laid
-out with -12 ps missed setup (runs 83 and 84). Flat timing of run 85 fails on
+out with -12 ps missed setup (runs 90 and 91). Flat timing of run 92 fails on
 one budget, ``u_batch`` ``scan_in``, 5 ps over.
 
 The sign-off excerpts of runs 76, 77 and 78 are in ``excerpts/``, flat
