@@ -158,3 +158,49 @@ rules. The V4 blockage covers only the window around the touched nets, so a
 net that the router led beyond it could climb to M5, which the wiring report
 would then fail. The stage adds no fill, as the top has none beyond its
 filler cells.
+
+Descriptor error 7
+------------------
+
+Release 1.2 makes one change in this way: a fill or gather whose slice has a
+slice error set is refused with error code 7 (Dammam-SGE interface
+specification, Error codes). The RTL, model, case and testbench changes are a
+patch, ``eco/descriptor_error_7.patch``, that ``make eco-tree`` applies to a
+copy of the project in ``build/eco/tree``. The frozen design's files stay as
+they are, so ``make flow`` still builds the base.
+
+The netlist patch builds only the difference. In the RTL the new term (a fill
+or gather, its slice's error state, and no earlier code) is ORed into the
+error code and the error flag. The error flag feeds the accept logic, and
+through it the queue pointers, ``dsc_ready``, the clock-gate enables and the
+work-queue pushes, so the loads of the flag move to the new flag and every
+one of those follows. ``eco/descriptor_error_7.py`` writes the edit file from
+the base top's routed netlist and DEF:
+
+#. It finds the code bits at the D pins of the error queue's entry registers,
+   and the error flag as the nets that equal the OR of the code bits on 4,096
+   random vectors of every register and input. The flag's root is the one
+   whose driver reads no net of the same function. The fill-or-gather decode
+   and the slice bits are found the same way, and the slice errors are the
+   outputs of ``u_complete.status_q``.
+#. It builds the change from 13 gates: four NAND2 give each slice's error,
+   two AOI22 and one OAI22 select the descriptor's slice, an AOI21 forms the
+   complement of the new flag, a NOR2 the new term, and three XOR2 add the
+   term to the code bits (the term and the old code are never both set). An
+   inverted root of the flag needs one inverter, a true one an inverter on
+   the new flag.
+#. It checks the patch against the same function written from the registers
+   on the random vectors, and stops on any difference.
+#. It takes for each gate the nearest free spare of its type (every input on
+   a tie net, the output unloaded) and writes the moves of the old nets' loads
+   and the spares' connections.
+
+The gates that the old flag and code bits drove keep their place and now read
+the new nets. Nothing is removed, so the decoder's old flag logic stays in the
+layout. ``make eco`` runs the whole change: it synthesizes the patched top
+(the sign-off reference of the ECO'd top), writes the edits, runs the stage
+above, and proves the ECO'd netlist equal to the patched RTL with scan held
+off. ``make eco-signoff`` signs off the slice and the batch unit again in the
+patched copy, whose bench files they read, and then the ECO'd top under
+``signoff/sge_top_eco.toml``, whose frozen table holds V4 to Pad against the
+base top. ``make eco-checks`` runs the project's own checks on the ECO'd top.
