@@ -2,6 +2,7 @@
 """Netlist patch of descriptor error 7 on spare cells"""
 
 import argparse
+import itertools
 import math
 import os
 import re
@@ -49,8 +50,8 @@ def positive_net(design, target, label):
 
 def main():
     args = arguments()
-    design, places, gates, moves = plan(args)
-    place_and_write(args, design, places, gates, moves)
+    design, places, gates, moves, pushes = plan(args)
+    place_and_write(args, design, places, gates, moves, pushes)
 
 
 def arguments():
@@ -143,10 +144,33 @@ def plan(args):
     for bit in range(CODE_BITS):
         gates.append((f"code{bit}", "xor2", [code_nets[bit], "term"]))
 
-    # Loads that move: every load of the error root and of each code bit
+    # Nets that change: each takes its new gate as driver, and the old driver moves to a net that the patch reads.
+    # A code bit wired above M4 keeps its net and driver, and the term joins the driver at an input that forces its
+    # output high, so that no wiring on M5 and above changes.
     moves = {error_root: "error" if root_true else "error_n"}
+    upper = wired_above(args.def_path, [error_root] + code_nets)
+    if error_root in upper:
+        fail(f"the error flag root {error_root} is wired above M4")
+    pushes = {}
     for bit in range(CODE_BITS):
-        moves[code_nets[bit]] = f"code{bit}"
+        if code_nets[bit] not in upper:
+            moves[code_nets[bit]] = f"code{bit}"
+            continue
+        gates = [gate for gate in gates if gate[0] != f"code{bit}"]
+        driver, pins = forcing_inputs(design, code_nets[bit])
+        for pin in pins:
+            source = design.instances[driver].pins[pin][0]
+            if source in wired_above(args.def_path, [source]):
+                fail(f"code bit {bit}: {source} into {driver}/{pin} is wired above M4")
+            name = f"code{bit}_{pin.lower()}"
+            if design.value(source) & term:
+                gates.append((f"{name}_n", "nor2", [source, "term"]))
+                gates.append((name, "inv", [f"{name}_n"]))
+            else:
+                gates.append((name, "xor2", [source, "term"]))
+            pushes[name] = (driver, pin, code_nets[bit])
+        say(f"code bit {bit}: {code_nets[bit]} is wired above M4, so the term joins its driver {driver} "
+            f"at {', '.join(pins)}")
 
     # Check the patch on the same vectors
     values = {}
@@ -158,16 +182,69 @@ def plan(args):
         values[name] = functions[kind_name](*operands) & mask
     checks = [("selected slice failed", values["selected"], selected), ("term", values["term"], term),
               ("error flag", ~values["error_n"] & mask, error | term)]
-    checks += [(f"code bit {bit}", values[f"code{bit}"], code[bit] | term) for bit in range(CODE_BITS)]
+    for bit in range(CODE_BITS):
+        if f"code{bit}" in values:
+            got = values[f"code{bit}"]
+        else:
+            joined = [(driver, pin, name) for name, (driver, pin, net) in pushes.items() if net == code_nets[bit]]
+            got = evaluate_with(design, joined[0][0], {pin: values[name] for _, pin, name in joined})
+        checks.append((f"code bit {bit}", got, code[bit] | term))
     for label, got, expected in checks:
         if got != expected:
             fail(f"the patch's {label} differs from the reference")
     say(f"patch of {len(gates)} gates agrees with the reference on {design.width} random vectors "
         f"({bin(term).count('1')} with the new term)")
-    return design, places, gates, moves
+    return design, places, gates, moves, pushes
 
 
-def place_and_write(args, design, places, gates, moves):
+def wired_above(def_path, nets):
+    """The nets among these whose routed wiring has shapes on V4 or above."""
+    wanted = set(nets)
+    found = set()
+    current = None
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "")
+            if current in wanted and re.search(r"\b(V[4-9]|M[5-9]|Pad)\b", line):
+                found.add(current)
+    return found
+
+
+def forcing_inputs(design, net):
+    """The driver of a net and the fewest inputs of it that force its output high together, on every vector."""
+    driver, _ = design.driver[net]
+    instance = design.instances[driver]
+    pins = sorted(set(re.findall(r"[A-Za-z_]\w*", design.gates[net][2] or "")))
+    for size in range(1, len(pins) + 1):
+        for chosen in itertools.combinations(pins, size):
+            if evaluate_with(design, driver, {pin: design.mask for pin in chosen}) == design.mask:
+                return driver, list(chosen)
+    fail(f"no inputs of {driver} ({instance.master}) force {net} high")
+
+
+def evaluate_with(design, driver, overrides):
+    """A gate's output with some inputs given other values."""
+    instance = design.instances[driver]
+    output = [net for net, gate in design.gates.items() if gate[0] is instance][0]
+    function = design.gates[output][2]
+    environment = {}
+    for name in re.findall(r"[A-Za-z_]\w*", function):
+        environment[name] = overrides[name] if name in overrides else design.value(instance.pins[name][0])
+    expression = re.sub(r"!\s*", "~", function).replace("*", "&").replace("+", "|")
+    return eval(expression, {"__builtins__": {}}, environment) & design.mask
+
+
+def place_and_write(args, design, places, gates, moves, pushes):
     """Take the nearest free spare of each kind and write the database edits."""
     # Take the nearest free spare of each kind, gates in order, near the pins that each one joins
     spares = free_spares(design, places, args.spare_prefix)
@@ -185,6 +262,8 @@ def place_and_write(args, design, places, gates, moves):
         if name in moves.values():
             old = [net for net, new in moves.items() if new == name][0]
             points.extend(places[load][1:] for load, _ in design.loads.get(old, []) if load in places)
+        if name in pushes and pushes[name][0] in places:
+            points.append(places[pushes[name][0]][1:])
         if not points:
             fail(f"gate {name} has no placed neighbour")
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -197,8 +276,9 @@ def place_and_write(args, design, places, gates, moves):
         say(f"gate {name}: {kind_name} on {best} ({places[best][0]}), {math.dist(places[best][1:], centre):.1f} um "
             f"from its pins")
 
-    write_edits(args.out, design, gates, moves, chosen)
-    say(f"PASS {len(gates)} spares connected, {len(moves)} nets' loads moved, edits in {shown(args.out)}")
+    write_edits(args.out, design, gates, moves, pushes, chosen)
+    say(f"PASS {len(gates)} spares connected, {len(moves)} nets given a new driver, {len(pushes)} driver inputs "
+        f"moved, edits in {shown(args.out)}")
 
 
 def free_spares(design, places, prefix):
@@ -240,40 +320,58 @@ def net_points(design, places, net):
     return points
 
 
-def write_edits(path, design, gates, moves, chosen):
-    """Database edits: new nets, moved loads, then the spares' pins."""
+def write_edits(path, design, gates, moves, pushes, chosen):
+    """Database edits: new nets, moved drivers, then the spares' pins."""
     with open(path, "w") as out:
         out.write("# Descriptor error 7 on spare cells\n")
         out.write("# Generated by eco/descriptor_error_7.py from the base top's routed netlist\n\n")
         out.write("set block [ord::get_db_block]\n")
         out.write("set ::eco_touched_nets {}\n\n")
+        out.write("# Spares and their tie nets are don't-touch, so lift it for the edit and put it back\n")
         out.write("proc eco_connect {block instance pin net_name} {\n")
-        out.write("  set iterm [[$block findInst $instance] findITerm $pin]\n")
+        out.write("  set inst [$block findInst $instance]\n")
+        out.write("  set iterm [$inst findITerm $pin]\n")
+        out.write("  set held [$inst isDoNotTouch]\n")
+        out.write("  $inst setDoNotTouch 0\n")
         out.write("  set old [$iterm getNet]\n")
         out.write("  if {$old ne \"NULL\"} {\n")
         out.write("    lappend ::eco_touched_nets [$old getName]\n")
+        out.write("    set old_held [$old isDoNotTouch]\n")
+        out.write("    $old setDoNotTouch 0\n")
         out.write("    $iterm disconnect\n")
+        out.write("    $old setDoNotTouch $old_held\n")
         out.write("  }\n")
         out.write("  $iterm connect [$block findNet $net_name]\n")
+        out.write("  $inst setDoNotTouch $held\n")
         out.write("  lappend ::eco_touched_nets $net_name\n")
         out.write("}\n\n")
+        # A changed net keeps its wiring to its loads and takes the new gate as its driver, so that wiring on
+        # M5 and above that leads to the loads stays; its old driver moves to a new net that the patch reads
+        taken = {old: f"eco_{new}_base" for old, new in moves.items()}
+        outputs = {new: old for old, new in moves.items()}
         out.write("# Create the patch's nets\n")
         for name, _, _ in gates:
-            out.write(f"odb::dbNet_create $block eco_{name}\n")
-        out.write("\n# Move every load of the old error flag and code bits to the new nets\n")
-        for old, new in moves.items():
+            if name not in outputs:
+                out.write(f"odb::dbNet_create $block eco_{name}\n")
+        for net in taken.values():
+            out.write(f"odb::dbNet_create $block {net}\n")
+        out.write("\n# Move the drivers of the old error flag and code bits to their new nets\n")
+        for old, base in taken.items():
             out.write(f"foreach iterm [[$block findNet {old}] getITerms] {{\n")
-            out.write("  if {[$iterm isInputSignal]} {\n")
-            out.write(f"    eco_connect $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] eco_{new}\n")
+            out.write("  if {[$iterm isOutputSignal]} {\n")
+            out.write(f"    eco_connect $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] {base}\n")
             out.write("  }\n}\n")
+        for name, (driver, pin, _) in pushes.items():
+            out.write(f"eco_connect $block {driver} {pin} eco_{name}\n")
         out.write("\n# Connect the spares\n")
         for name, kind_name, inputs in gates:
             spare = chosen[name]
             for pin, item in zip(PINS[kind_name], inputs):
-                net = f"eco_{item}" if item in chosen else item
+                net = f"eco_{item}" if item in chosen else taken.get(item, item)
+                if item in outputs:
+                    net = outputs[item]
                 out.write(f"eco_connect $block {spare} {pin} {net}\n")
-            output = "Y"
-            out.write(f"eco_connect $block {spare} {output} eco_{name}\n")
+            out.write(f"eco_connect $block {spare} Y {outputs.get(name, f'eco_{name}')}\n")
         out.write("\nset ::eco_touched_nets [lsort -unique $::eco_touched_nets]\n")
 
 
