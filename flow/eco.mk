@@ -47,3 +47,8 @@ layout-sge_top-eco:
 	python3 $(LAYOUT_FLOW)/gds_dates.py $(LAYOUT_ECO_OUT)/sge_top.gds
 	cp $(layout_eco_results)/6_final.v $(LAYOUT_ECO_OUT)/sge_top.v
 	cp $(layout_eco_results)/6_final.odb $(LAYOUT_ECO_OUT)/sge_top.odb
+	# Views of the ECO'd top for the hand-off, one session a corner
+	for corner in $(LAYOUT_VIEW_CORNERS); do \
+	  $(layout_eco_make) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(LAYOUT_ECO_OUT) || exit 1; \
+	done
