@@ -197,6 +197,13 @@ case-hold-measure:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
+# The release is the ECO'd top on the base partitions: its views, and every level's sign-off and the flat timing
+# from the patched copy
+HANDOFF_FLAT = $(BUILD)/eco/checks/flat
+HANDOFF_SOURCES = --final sge_top=$(BUILD)/sge_top_eco/final --flat $(HANDOFF_FLAT) \
+  --signoff sge_slice=$(BUILD)/eco/signoff/sge_slice --signoff sge_batch=$(BUILD)/eco/signoff/sge_batch \
+  --signoff sge_top=$(BUILD)/eco/signoff/sge_top_eco
+
 .PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
@@ -207,11 +214,11 @@ handoff: handoff-inputs
 	  --plan $(BUILD)/sge_top/flow/plan/plan.json \
 	  --slice-out $(HANDOFF)/slice_pin_plan.csv --die-out $(HANDOFF)/die_pin_plan.csv
 	mkdir -p $(HANDOFF)/flat
-	cp $(BUILD)/checks/flat/listing.txt $(HANDOFF)/flat/listing.txt
+	cp $(HANDOFF_FLAT)/listing.txt $(HANDOFF)/flat/listing.txt
 	cp $(BUILD)/checks/cell_counts.txt $(HANDOFF)/cell_counts.txt
 	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF)
 	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
-	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)' $(HANDOFF_SOURCES)
 	python3 scripts/handoff.py check $(HANDOFF)
 	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
 
@@ -226,6 +233,9 @@ handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
 	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
 	[ -f $(BUILD)/checks/flat/listing.txt ] || $(MAKE) --no-print-directory check-flat
+	[ -f $(BUILD)/sge_top_eco/final/sge_top.def ] || $(MAKE) --no-print-directory eco
+	[ -f $(BUILD)/eco/signoff/sge_top_eco/report.json ] || $(MAKE) --no-print-directory eco-signoff
+	[ -f $(HANDOFF_FLAT)/listing.txt ] || $(MAKE) -k --no-print-directory eco-checks
 	$(MAKE) --no-print-directory cell-counts
 
 # A package with one view removed, which the manifest check must refuse

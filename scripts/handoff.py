@@ -22,7 +22,7 @@ FLAT_RUNS = tuple(f"{mode}_{corner}" for mode in MODES for corner in ("SS", "FF"
 MANIFEST = "MANIFEST.txt"
 CHAINS = 8
 SPARE = re.compile(r"spare_\d+_[a-z0-9]+_\d+$")
-SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orientation"]
+SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orientation", "state"]
 
 
 def say(text):
@@ -37,11 +37,15 @@ def digest(path):
     return hashed.hexdigest()
 
 
-def copied_items(build):
-    """Package path, role and source of every item copied from the build."""
+def copied_items(build, sources=None):
+    """Package path, role and source of every item copied from the build. Sources may place a level's final views,
+    sign-off run and the flat timing elsewhere, as after an ECO: {"final": {level: folder}, "signoff": {level: folder},
+    "flat": folder}."""
+    sources = sources or {}
     items = []
     for level in LEVELS:
-        final = f"{build}/{level}/final"
+        final = sources.get("final", {}).get(level, f"{build}/{level}/final")
+        signoff = sources.get("signoff", {}).get(level, f"{build}/signoff/{level}")
         items.append((f"{level}/{level}.gds", "layout, GDS" + (" with the partitions merged" if level == "sge_top" else ""),
                       f"{final}/{level}.gds"))
         items.append((f"{level}/{level}.lef", "abstract, LEF", f"{final}/{level}.lef"))
@@ -55,12 +59,13 @@ def copied_items(build):
                       f"{build}/{level}/flow/reports/asap7/{level}/base/scan_order.txt"))
         for corner in EXTRACTION_CORNERS:
             items.append((f"{level}/{level}_{corner}.spef", f"parasitics extracted by sign-off for {corner}",
-                          f"{build}/signoff/{level}/parasitics/{corner}.spef"))
-        items.append((f"{level}/{level}_signoff.json", "sign-off report", f"{build}/signoff/{level}/report.json"))
+                          f"{signoff}/parasitics/{corner}.spef"))
+        items.append((f"{level}/{level}_signoff.json", "sign-off report", f"{signoff}/report.json"))
+    flat = sources.get("flat", f"{build}/checks/flat")
     for run in FLAT_RUNS:
         for side in ("setup", "hold"):
             items.append((f"flat/{run}_{side}.rpt", f"flat timing, worst {side} paths in {run.replace('_', ' at ')}",
-                          f"{build}/checks/flat/{run}/{side}.rpt"))
+                          f"{flat}/{run}/{side}.rpt"))
     return items
 
 
@@ -89,9 +94,40 @@ def def_components(path):
     return int(units.group(1)), [statement.split() for statement in section.group(1).split(";") if statement.strip()]
 
 
+def spare_states(path, masters):
+    """Whether each spare cell of a DEF is free or used: a logic spare is used once its output drives a net, a spare
+    flop once its D input leaves its tie net, and tie cells are listed as ties."""
+    text = open(path).read()
+    section = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    pins = {}
+    for statement in section.group(1).split(";"):
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        tied = any(masters.get(name.replace("\\", ""), "").startswith("TIE") for name, _ in members)
+        for name, pin in members:
+            name = name.replace("\\", "")
+            if SPARE.match(name):
+                pins.setdefault(name, {})[pin] = tied
+    states = {}
+    for name, master in masters.items():
+        if not SPARE.match(name):
+            continue
+        on = pins.get(name, {})
+        if master.startswith("TIE"):
+            states[name] = "tie"
+        elif master.startswith("SDF"):
+            states[name] = "used" if "D" in on and not on["D"] else "free"
+        else:
+            states[name] = "used" if any(pin in on for pin in ("Y", "Q", "QN")) else "free"
+    return states
+
+
 def write_spares(def_path, target):
-    """List the spare cells of a final DEF, each with its cell, place in um and orientation."""
+    """List the spare cells of a final DEF, each with its cell, place in um, orientation and state."""
     units, components = def_components(def_path)
+    masters = {words[1].replace("\\", ""): words[2] for words in components if len(words) >= 3}
+    states = spare_states(def_path, masters)
     rows = []
     for words in components:
         if len(words) < 3 or not SPARE.match(words[1]):
@@ -100,14 +136,30 @@ def write_spares(def_path, target):
         if at is None or len(words) < at + 6 or words[at + 1] != "(" or words[at + 4] != ")":
             raise ValueError(f"{def_path}: spare cell {words[1]} is not placed")
         rows.append([words[1], words[2], f"{int(words[at + 2]) / units:.3f}", f"{int(words[at + 3]) / units:.3f}",
-                     words[at + 5]])
+                     words[at + 5], states[words[1]]])
     if not rows:
         raise ValueError(f"{def_path} holds no spare cells")
     with open(target, "w") as handle:
         handle.write("\t".join(SPARE_HEADER) + "\n")
         for row in sorted(rows):
             handle.write("\t".join(row) + "\n")
-    return len(rows)
+    used = sum(1 for row in rows if row[-1] == "used")
+    return len(rows), used
+
+
+def source_folders(args):
+    """Folders that the command line gives in place of the build's own."""
+    sources = {"final": {}, "signoff": {}}
+    for key in ("final", "signoff"):
+        for entry in getattr(args, key):
+            level, _, folder = entry.partition("=")
+            if level not in LEVELS or not folder:
+                say(f"FAIL --{key} {entry} names no level and folder")
+                sys.exit(1)
+            sources[key][level] = folder
+    if args.flat:
+        sources["flat"] = args.flat
+    return sources
 
 
 def level_of(path):
@@ -118,7 +170,8 @@ def level_of(path):
 def assemble(args):
     """Copy the views into the package and write its manifest."""
     missing = []
-    for target, _, source in copied_items(args.build):
+    sources = source_folders(args)
+    for target, _, source in copied_items(args.build, sources):
         if not os.path.isfile(source):
             missing.append(source)
             continue
@@ -132,11 +185,12 @@ def assemble(args):
     # List each level's spare cells from its final layout
     for level in LEVELS:
         try:
-            count = write_spares(f"{args.build}/{level}/final/{level}.def", os.path.join(args.out, level, f"{level}_spares.txt"))
+            final = sources.get("final", {}).get(level, f"{args.build}/{level}/final")
+            count, used = write_spares(f"{final}/{level}.def", os.path.join(args.out, level, f"{level}_spares.txt"))
         except (OSError, ValueError) as error:
             say(f"FAIL {error}")
             sys.exit(1)
-        say(f"{level}: {count} spare cells listed")
+        say(f"{level}: {count} spare cells listed, {used} of them used")
 
     commit_file = os.path.join(args.build, "signoff", "commit")
     commit = open(commit_file).read().strip() if os.path.isfile(commit_file) else "unknown"
@@ -147,7 +201,7 @@ def assemble(args):
         report = json.load(open(os.path.join(args.out, level, f"{level}_signoff.json")))
         lines.append(f"signoff\t{level}\t{report.get('verdict')}\tversion {report.get('version')}\t"
                      f"run {runs.get(level, 'not recorded')}")
-    roles = {target: role for target, role, _ in copied_items(args.build)}
+    roles = {target: role for target, role, _ in copied_items(args.build, sources)}
     for pattern, role in generated_items():
         found = sorted(path for path in package_files(args.out) if re.fullmatch(pattern.replace(".", r"\.")
                                                                               .replace("*", ".*"), path))
@@ -356,6 +410,9 @@ def main():
     collect.add_argument("--build", required=True)
     collect.add_argument("--out", required=True)
     collect.add_argument("--runs", default="", help="LEVEL=RUN pairs of the sign-off runs, for the manifest")
+    collect.add_argument("--final", action="append", default=[], help="LEVEL=FOLDER of a level's final views")
+    collect.add_argument("--signoff", action="append", default=[], help="LEVEL=FOLDER of a level's sign-off run")
+    collect.add_argument("--flat", help="folder of the flat timing reports")
     verify = commands.add_parser("check")
     verify.add_argument("package")
     args = parser.parse_args()
