@@ -865,6 +865,42 @@ tracks are not counted. Area is the die.
      - batch +4.7 sign-off
      - top 1,911 tracks
      - not read
+   * - 95
+     - slice, batch, top
+     - Integration of runs 82 to 84 and 89: spare cells in every level and the return streams' minimum at -26 ps
+     - GDS; sign-off ``slack`` and ``electrical``, flat timing on the flow's parasitics
+     - slice +53.4, batch +36.1, top +26.8 sign-off
+     - 0
+     - slice +6.2, batch +8.0, top +6.8 sign-off
+     - none
+     - 0 in the router; flat: ``u_slice1`` ``wq_ready`` 14 ps over its budget at SS, ``wr_ready`` minimum missed by 5 ps (listed)
+   * - 96
+     - batch
+     - As run 95, with the minimum of ``wr_ready`` at -12 ps
+     - GDS
+     - +10.9 flow (+30.5 in run 95)
+     - 0
+     - not read
+     - none
+     - 0 in the router; not kept
+   * - 97
+     - top
+     - As run 95, with the top's setup repair margin at 50 ps to speed up ``u_slice1`` ``wq_ready``
+     - stopped in global routing (``GRT-0116``)
+     - not read
+     - not read
+     - not read
+     - over capacity
+     - not kept
+   * - 98
+     - top
+     - Descriptor error 7 as a metal-only ECO on run 95's top: 15 spare gates, 2 nets given a new driver and 3 driver inputs moved (record: `Release 1.2 <release_1.2.rst>`__)
+     - GDS; the ECO'd netlist proved equal to the patched RTL
+     - not read
+     - not read
+     - not read
+     - none, global route not run
+     - 0 in the router; V4 to Pad unchanged shape for shape
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
