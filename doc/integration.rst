@@ -634,9 +634,13 @@ Hand-off package
 
 ``make handoff`` collects the views of every level in ``build/handoff/``,
 one folder for each level (``LEVEL`` stands for ``sge_slice``, ``sge_batch``
-or ``sge_top``). It builds the layouts and runs sign-off first where the
-build has none, and it fails when the package misses an item or differs from
-its manifest. Check every file against ``MANIFEST.txt`` before use. The
+or ``sge_top``). The top is the ECO'd top of release 1.2, which carries the
+descriptor error 7 change on the base top's placement and upper metal, and the
+partitions are the base's, whose layouts the ECO leaves alone. Every level's
+sign-off report is that of the patched copy, and the flat timing is that of
+the ECO'd top (Dammam-SGE metal-only ECO guide). The package builds the
+layouts, the ECO and the sign-off runs first where the build has none, and it
+fails when the package misses an item or differs from its manifest. Check every file against ``MANIFEST.txt`` before use. The
 manifest gives the SHA-256 sum of each file, the commit that the layouts were
 built from, and each level's sign-off verdict and run.
 
@@ -669,9 +673,12 @@ built from, and each level's sign-off verdict and run.
        netlists.
    * - ``LEVEL/LEVEL_spares.txt``
      - Spare cells of the final layout: instance, cell, place of the cell's
-       origin in um and orientation, as the final DEF gives them
-     - Metal-only changes. The package check holds the names and cells to the
-       final netlists.
+       origin in um, orientation and state, as the final DEF gives them. A
+       logic spare is ``used`` once its output drives a net, a spare flop once
+       its D input leaves its tie net, and tie cells are listed as ``tie``
+     - Metal-only changes. The top's list marks the spares that the
+       descriptor error 7 ECO took. The package check holds the names and
+       cells to the final netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics that sign-off extracted from the final layout
      - Flat timing with the final layout.

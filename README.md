@@ -137,7 +137,10 @@ and GNU make run the rest.
 | `make cell-counts` | Counts each level's cells after synthesis, placement and routing, its hold buffers by the end of their chains, and its spare cells by type |
 | `make hold-measure` | Runs the clock tree and global route stages again to just before their hold repair, splits every endpoint below the flow's margin by class and cause, compares the flow's hold slack with sign-off's, and groups sign-off's power (`build/checks/hold_measure/`) |
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
-| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's own checks |
+| `make signoff` | Rebuilds every level from a clean checkout, runs the sign-off command and the project's own checks, then the ECO and its sign-off |
+| `make eco` | Makes the descriptor error 7 change as a metal-only ECO of the built top: patched copy, its synthesis, the spare-cell edits, the ECO stage and the proof against the patched RTL (`doc/eco.rst`) |
+| `make eco-signoff`, `make eco-checks` | Sign-off of the slice, the batch unit and the ECO'd top in the patched copy, and the project's checks on the ECO'd top |
+| `make eco-bench` | The ECO's design and bench checks in the patched copy (part of CI) |
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay and each input's earliest arrival against its minimum delay, clock slew, setup slack through the hold cells, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-sge_top-eco` | Applies the edit file `ECO_EDITS` to the top's routed database as a metal-only ECO, routes the touched nets on M1 to M4 with every other wire held, and writes the ECO'd database, DEF, netlist, GDS and a wiring report against the base to `build/sge_top_eco/final/` (metal-only ECO guide) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
@@ -156,7 +159,8 @@ checkout rebuilds everything.
 | `constraints/` | SDC by level and mode, and the port budgets |
 | `flow/` | Floorplan, pin plan, power grid, scan, clock-tree, routing and metal-only ECO scripts |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration and limits by level, and the pending list |
+| `signoff/` | Sign-off configuration and limits by level, the ECO'd top's configuration, and the pending list |
+| `eco/` | The late change as a patch of the RTL, model, cases and testbench, and the script that writes its netlist edits |
 | `doc/` | Design specification, interface specification, design review, integration guide, metal-only ECO guide, testbench guide, release notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
