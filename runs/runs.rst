@@ -901,6 +901,51 @@ tracks are not counted. Area is the die.
      - not read
      - none, global route not run
      - 0 in the router; V4 to Pad unchanged shape for shape
+   * - 99
+     - slice
+     - ``make signoff`` of commit 2fe763c, from a clean build: the layouts of run 95
+     - GDS, whole sign-off
+     - +53.4 sign-off
+     - 0
+     - +6.2 sign-off
+     - none
+     - 0, 138.5 x 115.8; ``SIGNOFF PASS``
+   * - 100
+     - batch
+     - As run 99
+     - GDS, whole sign-off
+     - +36.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - none
+     - 0, 204.9 x 48.1; ``SIGNOFF OPEN`` on the outline goal
+   * - 101
+     - top
+     - As run 99
+     - GDS, whole sign-off, project checks
+     - +26.8 sign-off
+     - 0
+     - +6.8 sign-off
+     - none
+     - 0, 327.2 x 320.1; ``SIGNOFF OPEN`` on levels; flat: ``u_slice1`` ``wq_ready`` 20 ps over its budget at SS
+   * - 102
+     - top
+     - Descriptor error 7 ECO of run 101's top, within the same ``make signoff``
+     - GDS; the ECO'd netlist proved equal to the patched RTL; sign-off in the patched copy stopped by hand during the slice's run
+     - not read
+     - not read
+     - not read
+     - none, global route not run
+     - 0 in the router; V4 to Pad unchanged
+   * - 103
+     - top
+     - As run 101, with the repeaters of each slice's ``wq_ready`` sized to BUFx12f after global routing
+     - GDS; sign-off ``slack`` and ``electrical``, flat timing on the flow's parasitics
+     - +26.8 sign-off
+     - 0
+     - +6.1 sign-off
+     - none
+     - 0 in the router; flat: ``u_slice1`` ``wq_ready`` 19 ps within its budget (14 ps over in run 95 on the same parasitics)
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
