@@ -261,6 +261,23 @@ layout-pictures:
 	$(call layout_picture,sge_top,sge_top_layout,$(LAYOUT_PICTURE_WIDTH),$(layout_picture_wires_sge_top))
 	$(call layout_picture,sge_top,sge_top_layout_small,$(LAYOUT_PICTURE_SMALL_WIDTH))
 
+# Picture of the ECO'd top around the descriptor decoder, with the spare cells that the ECO took marked
+LAYOUT_ECO_PICTURE_AREA ?= 45 262 95 312
+LAYOUT_ECO_PICTURE_EDITS ?= $(LAYOUT_BUILD)/sge_top_eco/edits.tcl
+
+.PHONY: layout-eco-picture
+layout-eco-picture:
+	mkdir -p $(LAYOUT_PICTURE_LOG)
+	mark=$$(grep -o 'spare_[0-9]*_[a-z0-9]*_[0-9]*' $(LAYOUT_ECO_PICTURE_EDITS) | sort -u | paste -sd'|'); \
+	[ -n "$$mark" ] || { echo "picture: no spare cell in $(LAYOUT_ECO_PICTURE_EDITS)"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen PLATFORM_LEF_DIR=$(LAYOUT_KIT_LEF) PICTURE_LEFS="$(layout_picture_lefs_sge_top)" \
+	  PICTURE_DEF=$(LAYOUT_BUILD)/sge_top_eco/final/sge_top.def PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
+	  PICTURE_WIRE_LAYERS="M2 M3 M4" PICTURE_CHANNELS="" PICTURE_AREA="$(LAYOUT_ECO_PICTURE_AREA)" PICTURE_MARK="^($$mark)$$" \
+	  PICTURE_PNG=$(LAYOUT_PICTURE_OUT)/sge_top_eco_spares.png \
+	  $(LAYOUT_PICTURE_TOOL) -gui -no_splash -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_PICTURE_LOG)/sge_top_eco_spares.log 2>&1 \
+	  || { tail -5 $(LAYOUT_PICTURE_LOG)/sge_top_eco_spares.log; exit 1; }; \
+	grep "^picture:" $(LAYOUT_PICTURE_LOG)/sge_top_eco_spares.log
+
 # Picture of the batch unit's legal placement for a run record, with the merge output and write
 # registers marked, which the floorplan's register regions hold
 PLACEMENT_PICTURE_DEF ?= $(call layout_results,sge_batch)/3_5_place_dp.def

@@ -14,7 +14,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set microns_per_pixel [expr {max($die_width, $die_height) / $::env(PICTURE_WIDTH)}]
+set area [list 0 0 $die_width $die_height]
+if { [info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne "" } {
+  set area $::env(PICTURE_AREA)
+}
+lassign $area area_x1 area_y1 area_x2 area_y2
+set microns_per_pixel [expr {max($area_x2 - $area_x1, $area_y2 - $area_y1) / double($::env(PICTURE_WIDTH))}]
 puts "picture: $::env(PICTURE_PNG) at $microns_per_pixel um per pixel"
 
 # Leave out wires, supply straps, fill, taps and the metal of macros and partitions
@@ -133,6 +138,6 @@ if { $::env(PICTURE_CHANNELS) ne "" } {
   }
 }
 
-# Save the whole die
-save_image -area [list 0 0 $die_width $die_height] -resolution $microns_per_pixel $::env(PICTURE_PNG)
+# Save the die, or the area asked for
+save_image -area $area -resolution $microns_per_pixel $::env(PICTURE_PNG)
 exit
