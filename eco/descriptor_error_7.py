@@ -20,6 +20,12 @@ CODE_LOW = 36
 CODE_BITS = 3
 STATUS_BITS = 8
 
+# Loads beyond which a design net is too slow a source for the patch's late input
+LOADED = 4
+
+# Gates on the late path from the slice bits to the error flag, which take the nearest spares first
+LATE = ["error_n", "error", "error_old", "selected", "low_n", "high_n", "slice0", "slice1", "term"]
+
 # Spare masters by the function that the patch asks of them
 KINDS = {"nand2": "NAND2", "nor2": "NOR2", "inv": "INV", "aoi21": "AOI21", "aoi22": "AOI22",
          "oai22": "OAI22", "xor2": "XOR2"}
@@ -104,10 +110,27 @@ def plan(args):
         return value
     fill_or_gather = kind_is(3) | kind_is(4)
     fill_or_gather_net = positive_net(design, fill_or_gather, "fill or gather")
+    # Take each slice bit from its least loaded copy, since the flop's own output and its inverter already drive
+    # six loads each and the select is the patch's late input. Where the design's true copy is that loaded, a spare
+    # inverter beside the patch makes one.
     slice_registers = [design.register(f"u_decode.decode_q[{SLICE_LOW + bit}]$") for bit in range(2)]
-    slice_inverted = [design.output_net(register, "QN") for register in slice_registers]
     slice_value = [true_value(design, register) for register in slice_registers]
-    slice_true = [positive_net(design, value, f"slice bit {bit}") for bit, value in enumerate(slice_value)]
+    slice_inverted = []
+    slice_true = []
+    local_inverters = []
+    for bit, register in enumerate(slice_registers):
+        copies = [design.output_net(register, "QN")]
+        copies += [net for net, polarity in design.matches(slice_value[bit]) if not polarity]
+        slice_inverted.append(min(copies, key=lambda net: len(design.loads.get(net, []))))
+        true_copies = [net for net, polarity in design.matches(slice_value[bit]) if polarity]
+        lightest = min(true_copies, key=lambda net: len(design.loads.get(net, []))) if true_copies else None
+        if lightest is None or len(design.loads.get(lightest, [])) > LOADED:
+            local_inverters.append((f"slice{bit}", "inv", [slice_inverted[bit]]))
+            slice_true.append(f"slice{bit}")
+        else:
+            slice_true.append(lightest)
+        say(f"slice bit {bit}: inverted copy {slice_inverted[bit]}, true copy "
+            f"{slice_true[bit] if slice_true[bit] != f'slice{bit}' else 'a spare inverter'}")
     status_registers = [design.register(f"u_complete.status_q[{bit}]$") for bit in range(STATUS_BITS)]
     status_inverted = [design.output_net(register, "QN") for register in status_registers]
     status = [true_value(design, register) for register in status_registers]
@@ -121,7 +144,7 @@ def plan(args):
     term = fill_or_gather & selected & ~error & mask
 
     # Gates of the patch: name, kind, inputs (nets or earlier gates)
-    gates = []
+    gates = list(local_inverters)
     for n in range(4):
         gates.append((f"failed{n}", "nand2", [status_inverted[n], status_inverted[n + 4]]))
     gates.append(("low_n", "aoi22", ["failed0", slice_inverted[0], "failed1", slice_true[0]]))
@@ -252,13 +275,17 @@ def place_and_write(args, design, places, gates, moves, pushes):
         + ", ".join(f"{len(spares[kind_name])} {kind_name}" for kind_name in KINDS))
     chosen = {}
     lines = []
-    for name, kind_name, inputs in gates:
+    for name, kind_name, inputs in sorted(gates, key=lambda gate: LATE.index(gate[0]) if gate[0] in LATE else len(LATE)):
+        # Stand near the design's own cells that the gate joins, whose nets carry its late inputs and loads,
+        # and near the patch's other gates only where it joins none
         points = []
         for item in inputs:
-            if item in chosen:
-                points.append(places[chosen[item]][1:])
-            else:
+            if item not in chosen:
                 points.extend(net_points(design, places, item))
+        if not points:
+            points = [places[chosen[item]][1:] for item in inputs if item in chosen]
+        if not points and name not in moves.values() and name not in pushes:
+            fail(f"gate {name} has no placed neighbour yet")
         if name in moves.values():
             old = [net for net, new in moves.items() if new == name][0]
             points.extend(places[load][1:] for load, _ in design.loads.get(old, []) if load in places)
