@@ -276,14 +276,15 @@ def place_and_write(args, design, places, gates, moves, pushes):
     chosen = {}
     lines = []
     for name, kind_name, inputs in sorted(gates, key=lambda gate: LATE.index(gate[0]) if gate[0] in LATE else len(LATE)):
-        # Stand near the design's own cells that the gate joins, whose nets carry its late inputs and loads,
-        # and near the patch's other gates only where it joins none
+        # Stand near the design's own cells that the gate joins, and near the patch's gates that it feeds or reads
+        # once they have their spares
         points = []
         for item in inputs:
-            if item not in chosen:
+            if item in chosen:
+                points.append(places[chosen[item]][1:])
+            elif item not in [gate[0] for gate in gates]:
                 points.extend(net_points(design, places, item))
-        if not points:
-            points = [places[chosen[item]][1:] for item in inputs if item in chosen]
+        points.extend(places[chosen[gate[0]]][1:] for gate in gates if name in gate[2] and gate[0] in chosen)
         if not points and name not in moves.values() and name not in pushes:
             fail(f"gate {name} has no placed neighbour yet")
         if name in moves.values():
