@@ -154,23 +154,14 @@ def plan(args):
         fail(f"the patch expects one error flag root, found {len(error_roots)}")
     error_root, root_true = error_roots[0]
 
-    # Raise the error flag for the new term. Where a true root drives one gate whose output is the flag's complement,
-    # that complement takes the AOI21 as its driver, in place of the gate, so the old flag's path gains no stage.
-    # Else a true root's loads take the new flag through an inverter, and an inverted root's its complement.
-    complement = None
-    if root_true and len(design.loads.get(error_root, [])) == 1:
-        load = design.loads[error_root][0][0]
-        outputs = [net for net, gate in design.gates.items() if gate[0] is design.instances[load]]
-        inverted = {net for net, polarity in error_roots_all(design, error) if not polarity}
-        if len(outputs) == 1 and outputs[0] in inverted and outputs[0] not in wired_above(args.def_path, outputs):
-            complement = outputs[0]
+    # Raise the error flag for the new term: a true root's loads take the new flag, an inverted root's its complement
     if root_true:
         error_true = error_root
     else:
         gates.append(("error_old", "inv", [error_root]))
         error_true = "error_old"
     gates.append(("error_n", "aoi21", [fill_or_gather_net, "selected", error_true]))
-    if root_true and complement is None:
+    if root_true:
         gates.append(("error", "inv", ["error_n"]))
     gates.append(("term", "nor2", [error_true, "error_n"]))
     for bit in range(CODE_BITS):
@@ -179,11 +170,7 @@ def plan(args):
     # Nets that change: each takes its new gate as driver, and the old driver moves to a net that the patch reads.
     # A code bit wired above M4 keeps its net and driver, and the term joins the driver at an input that forces its
     # output high, so that no wiring on M5 and above changes.
-    if complement:
-        moves = {complement: "error_n"}
-        say(f"error flag: its complement {complement} takes the new flag's complement, {error_root} stays as it is")
-    else:
-        moves = {error_root: "error" if root_true else "error_n"}
+    moves = {error_root: "error" if root_true else "error_n"}
     upper = wired_above(args.def_path, [error_root] + code_nets)
     if error_root in upper:
         fail(f"the error flag root {error_root} is wired above M4")
@@ -231,11 +218,6 @@ def plan(args):
     say(f"patch of {len(gates)} gates agrees with the reference on {design.width} random vectors "
         f"({bin(term).count('1')} with the new term)")
     return design, places, gates, moves, pushes
-
-
-def error_roots_all(design, error):
-    """Every net of the error flag or its complement."""
-    return design.matches(error)
 
 
 def wired_above(def_path, nets):
