@@ -163,7 +163,9 @@ def plan(args):
     gates.append(("error_n", "aoi21", [fill_or_gather_net, "selected", error_true]))
     if root_true:
         gates.append(("error", "inv", ["error_n"]))
-    gates.append(("term", "nor2", [error_true, "error_n"]))
+    # Form the term from its own NAND2, so that the new flag's AOI21 drives only the flag on its late path
+    gates.append(("selected_n", "nand2", [fill_or_gather_net, "selected"]))
+    gates.append(("term", "nor2", [error_true, "selected_n"]))
     for bit in range(CODE_BITS):
         gates.append((f"code{bit}", "xor2", [code_nets[bit], "term"]))
 
