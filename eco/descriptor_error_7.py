@@ -286,7 +286,9 @@ def place_and_write(args, design, places, gates, moves, pushes):
                 points.append(places[chosen[item]][1:])
             elif item not in [gate[0] for gate in gates]:
                 points.extend(net_points(design, places, item))
-        points.extend(places[chosen[gate[0]]][1:] for gate in gates if name in gate[2] and gate[0] in chosen)
+        # A gate that reads only the design's nets stays by them, which keeps the stubs on those nets short
+        if any(item in [gate[0] for gate in gates] for item in inputs) or not points:
+            points.extend(places[chosen[gate[0]]][1:] for gate in gates if name in gate[2] and gate[0] in chosen)
         if not points and name not in moves.values() and name not in pushes:
             fail(f"gate {name} has no placed neighbour yet")
         if name in moves.values():
