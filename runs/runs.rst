@@ -946,6 +946,105 @@ tracks are not counted. Area is the die.
      - +6.1 sign-off
      - none
      - 0 in the router; flat: ``u_slice1`` ``wq_ready`` 19 ps within its budget (14 ps over in run 95 on the same parasitics)
+   * - 104
+     - slice
+     - ``make signoff`` of commit 3bdba3b, from a clean build: the layouts of run 95 (record: `Release 1.2 <release_1.2.rst>`__)
+     - GDS, whole sign-off
+     - +53.4 sign-off
+     - 0
+     - +6.2 sign-off
+     - none
+     - 0, 138.5 x 115.8; ``SIGNOFF PASS``
+   * - 105
+     - batch
+     - As run 104
+     - GDS, whole sign-off
+     - +36.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - none
+     - 0, 204.9 x 48.1; ``SIGNOFF OPEN`` on the outline goal
+   * - 106
+     - top
+     - As run 104: run 103's layout
+     - GDS, whole sign-off, project checks
+     - +26.8 sign-off, +26.5 flat
+     - 0
+     - +6.1 sign-off, +6.2 flat
+     - none
+     - 0, 327.2 x 320.1; ``SIGNOFF OPEN`` on levels; every project check passed, every flat budget met
+   * - 107
+     - slice
+     - Patched copy within run 104's ``make signoff``: the layout of run 104 on the patched RTL and bench
+     - whole sign-off
+     - +53.4 sign-off
+     - 0
+     - +6.2 sign-off
+     - none
+     - ``SIGNOFF PASS``
+   * - 108
+     - batch
+     - As run 107
+     - whole sign-off
+     - +36.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - none
+     - ``SIGNOFF OPEN`` on the outline goal
+   * - 109
+     - top
+     - ECO of run 106's top with the edits of run 102 (15 spares), signed off under ``signoff/sge_top_eco.toml``
+     - GDS, whole sign-off, project checks
+     - -30.5 sign-off
+     - -72
+     - +6.0 sign-off
+     - none
+     - 0; ``SIGNOFF FAIL`` on slack (``decode_q[64]`` to the work-queue gates), frozen passed with 38 nets rerouted
+   * - 110
+     - top
+     - As run 109, slice bits from their least loaded copies with spare inverters, late gates first
+     - GDS; sign-off ``slack``; proof
+     - -12.9 sign-off
+     - -25
+     - +6.7 sign-off
+     - none
+     - not kept
+   * - 111
+     - top
+     - As run 110, each gate placed near the patch's gates that it feeds or reads
+     - GDS; sign-off ``slack``; proof
+     - -1.3 sign-off
+     - -1
+     - +6.8 sign-off
+     - none
+     - not kept
+   * - 112
+     - top
+     - As run 111, the flag's complement driven by the AOI21 in place of its inverter
+     - GDS; the proof found the netlists not equivalent
+     - +2.4 sign-off
+     - 0
+     - +6.1 sign-off
+     - none
+     - not kept: the old complement gate read a net beside the flag
+   * - 113
+     - top
+     - As run 111, the term from a NAND2 of its own
+     - GDS; sign-off ``slack``; proof
+     - +2.5 sign-off
+     - 0
+     - +6.8 sign-off
+     - none
+     - not kept: a slice error's register output now drove a long stub
+   * - 114
+     - top
+     - As run 113, a gate that reads only the design's nets placed by them (18 spares)
+     - GDS; sign-off ``slack``; proof
+     - +8.1 sign-off
+     - 0
+     - +6.8 sign-off
+     - none
+     - the edits of runs 115 to 117
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
