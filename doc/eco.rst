@@ -173,7 +173,7 @@ The netlist patch builds only the difference. In the RTL the new term (a fill
 or gather, its slice's error state, and no earlier code) is ORed into the
 error code and the error flag. The error flag feeds the accept logic, and
 through it the queue pointers, ``dsc_ready``, the clock-gate enables and the
-work-queue pushes, so the loads of the flag move to the new flag and every
+work-queue pushes, so the new flag drives the old flag's loads and every
 one of those follows. ``eco/descriptor_error_7.py`` writes the edit file from
 the base top's routed netlist and DEF:
 
@@ -183,17 +183,30 @@ the base top's routed netlist and DEF:
    whose driver reads no net of the same function. The fill-or-gather decode
    and the slice bits are found the same way, and the slice errors are the
    outputs of ``u_complete.status_q``.
-#. It builds the change from 13 gates: four NAND2 give each slice's error,
+#. It builds the change from 18 gates. Four NAND2 give each slice's error,
    two AOI22 and one OAI22 select the descriptor's slice, an AOI21 forms the
-   complement of the new flag, a NOR2 the new term, and three XOR2 add the
-   term to the code bits (the term and the old code are never both set). An
-   inverted root of the flag needs one inverter, a true one an inverter on
-   the new flag.
+   complement of the new flag and an inverter the flag, and a NAND2 and a
+   NOR2 form the new term (the term and the old code are never both set).
+   The slice bits come from their least loaded copies, a buffer of each
+   flop's output, and two spare inverters give their true polarity, since
+   the flop's output and the design's own inverter already drive six loads
+   each and the select is the patch's late input.
+#. A changed net keeps its wiring to its loads and takes its new gate as
+   driver, and its old driver moves to a new net that the patch reads. This
+   is how the error flag and code bit 0 change. A code bit whose wiring
+   climbs to M5 keeps its net and its driver, and the term joins the driver
+   at the inputs that together force its output high: code bit 1's AO21 at
+   B through an XOR2, and code bit 2's OA21 at A1 through an XOR2 and at B
+   through a NOR2 and an inverter, since B and the term can both be high.
+   No wire on M5 or above then changes.
 #. It checks the patch against the same function written from the registers
    on the random vectors, and stops on any difference.
 #. It takes for each gate the nearest free spare of its type (every input on
-   a tie net, the output unloaded) and writes the moves of the old nets' loads
-   and the spares' connections.
+   a tie net, the output unloaded), the gates of the late path from the slice
+   bits to the error flag first. A gate stands near the design's cells that
+   it joins and near the patch's gates that it feeds or reads, but a gate
+   that reads only the design's nets stays by them, which keeps the stubs on
+   those nets short. It writes the moves and the spares' connections.
 
 The gates that the old flag and code bits drove keep their place and now read
 the new nets. Nothing is removed, so the decoder's old flag logic stays in the
