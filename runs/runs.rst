@@ -1045,6 +1045,33 @@ tracks are not counted. Area is the die.
      - +6.8 sign-off
      - none
      - the edits of runs 115 to 117
+   * - 115
+     - slice
+     - Patched copy of commit 09402ba on the build of runs 104 to 106 (``make eco-signoff``)
+     - whole sign-off
+     - +53.4 sign-off
+     - 0
+     - +6.2 sign-off
+     - none
+     - ``SIGNOFF PASS``
+   * - 116
+     - batch
+     - As run 115
+     - whole sign-off
+     - +36.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - none
+     - ``SIGNOFF OPEN`` on the outline goal
+   * - 117
+     - top
+     - ECO of run 106's top with the edits of run 114 (18 spares, ``make eco``), signed off under ``signoff/sge_top_eco.toml`` (record: `Release 1.2 <release_1.2.rst>`__)
+     - GDS, whole sign-off, project checks
+     - +8.1 sign-off, +0.9 flat
+     - 0
+     - +6.8 sign-off, +6.2 flat
+     - none, global route not run
+     - 0 on 218 of 1,089 windows; ``SIGNOFF OPEN`` on levels; frozen passed, 40 nets rerouted, V4 to Pad unchanged; every project check passed
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
