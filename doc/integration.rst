@@ -16,10 +16,12 @@ in the Dammam-SGE interface specification. The floorplan and the budgets are
 derived in the Dammam-SGE design specification. This guide gives what you need
 beside the views to place, clock, reset, feed and test the block.
 
-The figures come from runs 76, 77 and 78 (slice, batch unit and top), the
-``make signoff`` of commit ec6beca in the table of runs, and the layout
-figures from the top's final DEF of run 78. A later sign-off replaces them run
-by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
+The figures of release 1.2 come from runs 104, 105 and 106 (slice, batch unit
+and the base top, the ``make signoff`` of commit 3bdba3b in the table of runs)
+and run 117 (the ECO'd top that the package carries). The floorplan, pins, clock
+structure and supply are those of release 1.1, so the layout figures of the
+top's final DEF of run 78 still hold and keep that run's name. A later sign-off
+replaces them run by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
 power views (their timing carries a 10% derate at every corner), on a
 partition's abstract, or on the assumed bump map.
 
@@ -570,7 +572,7 @@ functional use.
 Sign-off figures
 ----------------
 
-.. list-table:: Figures of runs 76 to 78
+.. list-table:: Figures of runs 104 to 106 and 117
    :header-rows: 1
 
    * - Figure
@@ -579,51 +581,51 @@ Sign-off figures
      - Basis
    * - Die
      - 327.168 x 320.064 um (104,715 um2)
-     - 78
+     - 117
      - layout
-   * - Setup slack, ``func`` at SS, top
-     - +43.1 ps
-     - 78
+   * - Setup slack, ``func`` at SS, ECO'd top
+     - +8.1 ps
+     - 117
      - partitions as their abstracts, SRAMs from typical views (estimate)
-   * - Hold slack at SS and FF, top
-     - +5.5 ps
-     - 78
+   * - Hold slack at SS and FF, ECO'd top
+     - +6.8 ps
+     - 117
      - as above (estimate)
    * - Setup slack, ``func`` at SS, flat
-     - +37.3 ps
-     - flat timing of 78
+     - +0.9 ps
+     - flat timing of 117
      - every level's netlist and sign-off parasitics, SRAMs from typical
        views (estimate)
    * - Hold slack at FF, flat
-     - +6.5 ps
-     - flat timing of 78
-     - as above (estimate)
-   * - Least margin on a partition boundary that faces a die port, flat at SS
-     - 9 ps (``u_batch`` ``wr_ready``), 25 ps (``u_slice2`` ``rr_*``), 26 ps
-       (``u_slice3`` ``rr_*`` and ``u_batch`` ``scan_in``)
-     - flat timing of 78
+     - +6.2 ps
+     - flat timing of 117
      - as above (estimate)
    * - Power in the testbench's workload run, engine
-     - 130.6 mW
-     - 78
+     - 130.4 mW
+     - 117
      - each partition at the fixed power of its earlier runs with every SRAM
        at 2.0 mW (estimate)
    * - Power in the workload run, one slice and the batch unit
-     - 31.5 mW and 87.1 mW
-     - 76 and 77
+     - 31.7 mW and 87.2 mW
+     - 104 and 105
      - SRAMs at their typical Liberty power (estimate)
    * - Static IR drop
-     - see `Supply`_
-     - 76 to 78
-     - estimate
+     - slice 0.46%, batch unit 0.63%, top 2.02%
+     - 104, 105, 117
+     - estimate, see `Supply`_
    * - DRC
      - 0 on 218 of the 1,089 windows
-     - 78
+     - 117
      - sampled windows, and the SRAMs have no layout inside
    * - Channels between partitions
      - 10.122 to 10.152 um (limit 12 um)
-     - 78
+     - 106
      - layout
+   * - Spare cells
+     - 256 a slice, 176 in the batch unit, 96 in the top, 18 of the top's
+       taken by the descriptor error 7 ECO
+     - 104 to 106, 117
+     - ``LEVEL/LEVEL_spares.txt`` in the package
 
 The PDK gives the 21 SRAM macros as abstracts only, so the GDS has no layout
 inside them, and neither DRC nor LVS sees inside them. Their timing views are

@@ -1,41 +1,52 @@
-Dammam-SGE release 1.1
+Dammam-SGE release 1.2
 ======================
 
-Release 1.1 is Dammam-SGE as built by ``make signoff`` from a clean checkout
-of commit ec6beca: the top level ``sge_top`` with four select slices
-(``sge_slice``) and one batch unit (``sge_batch``) as hardened partitions and
-21 SRAM macros, in ASAP7 at 1.125 GHz. The sign-off runs of that build are
-runs 76 (``sge_slice``), 77 (``sge_batch``) and 78 (``sge_top``) in the table
-of runs, and runs 79 to 81 are ``signoff run signoff/NAME.toml --release`` on
-the same layouts. You build the hand-off package with ``make handoff``, and
+Release 1.2 is Dammam-SGE with the late change of descriptor error 7, made as
+a metal-only ECO of the top on a base that carries spare cells. It is built by
+``make signoff`` from a clean checkout of commit 3bdba3b. The base's sign-off
+runs are runs 104 (``sge_slice``), 105 (``sge_batch``) and 106 (``sge_top``)
+in the table of runs. The same ``make signoff`` then makes the ECO and signs
+off the slice, the batch unit and the ECO'd top again in the patched copy of
+the project (runs 107, 108 and 109, the last under
+``signoff/sge_top_eco.toml``). The ECO's first edits missed setup in run 109;
+the edits that the release holds were made and signed off again on the same
+base (runs 115, 116 and 117, from ``make eco``, ``make eco-signoff`` and
+``make eco-checks`` at commit 09402ba, whose base files equal 3bdba3b's). You build the hand-off package
+with ``make handoff``. It carries the ECO'd top on the base partitions, and
 the integration guide tells you how to use it.
 
-Release 1.1 spends far less on hold repair than release 1.0 (commit 7ca79f3,
-runs 47 to 49), which stays buildable from its commit. The RTL, the
-testbench, the die outline, every partition outline, the floorplans, the pins
-and the power grid are those of 1.0. What changed is the layout flow and the
-slice's constraints:
+Releases 1.1 (commit ec6beca) and 1.0 (commit 7ca79f3) stay buildable from
+their commits.
 
-* Hold repair runs as a pass of its own after the setup pass and may use the
-  kit's hold cells ``HB1xp67`` to ``HB4xp67`` (RVT), which setup repair and
-  sizing may not. It pads only the ends that miss its margin, estimates wires
-  from the extraction rules, and keeps off paths with less setup slack than
-  the setup uncertainty (36 ps in the slice).
-* Each level's hold margin is the largest gap between the flow's hold slack
-  after global routing and sign-off's, measured on the 1.0 layouts (run 61),
-  plus 3 ps: 9 ps in the slice, 11 ps in the batch unit and 8 ps in the top.
-* The scan chains are stitched again after the clock tree, with the flops of
-  one clock leaf together, still eight chains per level of the 1.0 lengths.
-  The hand-off package carries each level's chain order.
-* The slice's inputs from the other partitions and the top have minimum
-  delays from their earliest arrivals in flat timing, and flat timing checks
-  them. The batch unit keeps 0 (run 67).
-* The top retunes its partition clock branches before its hold repair after
-  global routing, and the slice's setup repair aims at 30 ps.
+What changed
+------------
 
-The records ``runs/hold_measurement.rst``, ``runs/hold_recovery.rst``,
-``runs/scan_leaf_order.rst`` and ``runs/minimum_delays_flat.rst`` give the
-measurement and each change with its runs.
+The base keeps release 1.1's RTL, testbench, outlines, floorplans, pins and
+power grid. Its layouts change in three ways:
+
+* Every level carries spare cells, about 1% of its placed cells, in clusters
+  of 16 (NAND2, NOR2 and inverters two each, AOI21, OAI21, AOI22, OAI22, XOR2,
+  XNOR2, a buffer, a scan flop on the root clock, and a tie-high and tie-low
+  cell), on a grid and denser at the control logic: 256 in each slice, 176 in
+  the batch unit and 96 in the top, four of the top's six clusters at the
+  descriptor decoder (Dammam-SGE design specification, Spare cells).
+* The slice's return streams have a minimum input delay of -26 ps, their
+  earliest flat arrival over the four positions without hold cells less
+  10 ps, so the slice repairs their hold in its own layout and the top no
+  longer pads the lower slices' streams. Each slice now holds 1,601 hold
+  cells (1,126 in 1.1) and the top 159 (757).
+* The top sizes the repeaters that carry each slice's ``wq_ready`` to the
+  decoder after global routing, since the top's share of that boundary must
+  stay within its budget (run 101 missed it by 20 ps).
+
+The late change refuses a fill or gather whose slice has failed with error
+code 7 (Dammam-SGE interface specification, Error codes). Its RTL, model,
+case and testbench changes are the patch ``eco/descriptor_error_7.patch``,
+which ``make`` applies to a copy of the project, so the frozen files stay as
+they are. The netlist patch takes 18 spare gates of the top's decoder and
+completion clusters, gives two nets a new driver and moves three driver
+inputs, and connects spares and tie cells only (Dammam-SGE metal-only ECO
+guide).
 
 Verdicts
 --------
@@ -44,131 +55,160 @@ Verdicts
    :header-rows: 1
 
    * - Level
-     - make signoff
-     - Release run
+     - Base (make signoff)
+     - Patched copy (make signoff)
      - Open items
    * - ``sge_slice``
-     - ``SIGNOFF PASS`` (run 76)
-     - ``SIGNOFF PASS`` (run 79)
+     - ``SIGNOFF PASS`` (run 104)
+     - ``SIGNOFF PASS`` (run 115)
      - none
    * - ``sge_batch``
-     - ``SIGNOFF OPEN`` (run 77)
-     - ``SIGNOFF FAIL`` (run 80)
+     - ``SIGNOFF OPEN`` (run 105)
+     - ``SIGNOFF OPEN`` (run 116)
      - ``goals:die_area_um2``, 9,846 um2 against 9,130
    * - ``sge_top``
-     - ``SIGNOFF OPEN`` (run 78)
-     - ``SIGNOFF FAIL`` (run 81)
+     - ``SIGNOFF OPEN`` (run 106)
+     - ``SIGNOFF OPEN`` (run 117, ECO'd top)
      - ``levels:sge_batch``, the batch unit's run is OPEN
 
-The verdicts are those of release 1.0. The release runs apply the release
-bars, under which a listed item fails instead of leaving the run open: the
-batch unit failed on its outline goal alone and the top on its levels item
-alone, and every other check passed in all three, with the figures of runs 76
-to 78. The slice is signed off. The batch
-unit and the top are not, and the design is not signed off against every
-target, because of the batch unit's starting utilization (see Open).
+The slice is signed off, on the base and again on the patched copy, whose
+bench files it reads. The batch unit and the top stay open on the batch unit's
+outline goal alone, as in 1.1, and the ECO'd top on the same levels item: every
+other check of runs 115 to 117 passed, frozen included. Its goals of no added,
+moved, removed or resized cell are met. The lock check is not applicable in the
+patched copy, which stands outside the checkout; it passed in runs 104 to 106
+on the same limits files. The design is not signed off against every target,
+because of the batch unit's starting utilization (see Open).
 
-Targets of release 1.1
-----------------------
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Patch
+     - ``eco/descriptor_error_7.patch``: RTL (decoder and completion logic), reference model, case generator, case files and testbench
+   * - Spare gates taken
+     - 18 of the top's 60 free logic spares: 4 NAND2, 2 AOI22, an OAI22, an AOI21 and an inverter for the flag, a NAND2 and a NOR2 for the term, 2 inverters for the slice bits, and 3 XOR2, a NOR2 and an inverter for the code bits
+   * - Other edits
+     - two nets given a new driver (the error flag and code bit 0, whose old drivers moved to new nets), three driver inputs moved (code bits 1 and 2, wired on M5, keep their nets)
+   * - Cells added, moved, removed, resized
+     - 0, 0, 0, 0 (sign-off's frozen check, goals of 0)
+   * - Nets rerouted
+     - 40 (the touched nets; every other net keeps its wiring shape for shape)
+   * - Masks changed
+     - V1, M2, V2, M3, V3 and M4; M1 and V4 to Pad are unchanged shape for shape
+   * - Equivalence
+     - the ECO'd netlist proved equal to the patched RTL (``make eco-prove``), and sign-off's ``equiv`` and ``rtl`` checks passed against the patched synthesis and RTL
+   * - Bench
+     - the patched testbench passed on RTL and netlist, coverage 100% of lines and branches, mutants 86.7% of all and 100% of control, as the top in 1.1
+   * - Timing
+     - setup +8.1 ps at SS, hold +6.8 ps at FF; flat +0.9 and +6.2 ps, every boundary within its budget
+
+Targets
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Release 1.0 (runs 47 to 49)
      - Release 1.1 (runs 76 to 78)
-   * - Hold cells in the routed engine, at most half of 1.0's
-     - 26,582 (2,133 um2)
-     - 6,024 (490 um2): slice 1,126, batch unit 763, top 757
-   * - Routed cells with the clock tree (``placed_cells``), lower at every
-       level
-     - slice 31,774, batch unit 21,651, top 11,805, engine 160,552
-     - slice 27,727, batch unit 18,745, top 10,511, engine 140,164
-   * - Cell area (``cell_area_um2``), lower at every level
-     - slice 4,860.5, batch unit 2,810.3, top 1,404.1 um2
-     - slice 4,547.0, batch unit 2,539.8, top 1,259.3 um2
-   * - Power in the workload run (``power_mw``), no higher at any level, lower
-       for the engine (estimate)
-     - slice 32.44, batch unit 88.03, top 131.40 mW; engine 223.50 mW
-     - slice 31.47, batch unit 87.05, top 130.64 mW; engine 217.89 mW
-   * - Setup at SS, 5% OCV, 27 ps uncertainty, within 5 ps of 1.0's or better
-     - slice +40.6, batch unit +20.9, top +24.0, flat +22.4 ps
+     - Release 1.2 base (runs 104 to 106)
+     - ECO'd top (run 109)
+   * - Setup at SS, 5% OCV, 27 ps uncertainty
      - slice +40.5, batch unit +41.0, top +43.1, flat +37.3 ps
+     - slice +53.4, batch unit +36.1, top +26.8, flat +26.5 ps
+     - +8.1 ps, flat +0.9 ps
    * - Hold at SS and FF, both modes
-     - slice +7.6, batch unit +18.1, top +11.9, flat +9.9 ps
      - slice +6.7, batch unit +5.8, top +5.5, flat +6.5 ps
+     - slice +6.2, batch unit +8.0, top +6.1, flat +6.2 ps
+     - +6.8 ps, flat +6.2 ps
    * - Boundary budgets, flat
-     - every boundary within its budget
-     - every boundary within its budget, but the minimum delays of the lower
-       slices' ``rr_*`` and the batch unit's ``wr_ready`` (pending)
+     - every boundary within its budget, two minimum delays pending
+     - every boundary within its budget, the batch unit's ``wr_ready`` minimum pending
+     - as the base
+   * - Spare cells
+     - none
+     - 1,296: 256 a slice, 176 in the batch unit, 96 in the top
+     - 18 of the top's taken
+   * - Hold cells in the routed engine
+     - 6,024 (490 um2)
+     - 7,218 (602 um2): 1,601 a slice, 655 in the batch unit, 159 in the top
+     - as the base
+   * - Routed cells with the clock tree and spares (``placed_cells``)
+     - slice 27,727, batch unit 18,745, top 10,511
+     - slice 28,502, batch unit 18,759, top 9,932
+     - 9,932
+   * - Cell area (``cell_area_um2``)
+     - slice 4,547.0, batch unit 2,539.8, top 1,259.3 um2
+     - slice 4,626.8, batch unit 2,546.0, top 1,210.9 um2
+     - 1,210.9 um2
+   * - Power in the workload run (estimate)
+     - slice 31.47, batch unit 87.05, top 130.64 mW
+     - slice 31.74, batch unit 87.16, top 130.45 mW
+     - 130.45 mW
    * - SLVT share, at most 25% per level
-     - slice 0.8%, batch unit 17.3%, top 1.3%
      - slice 1.6%, batch unit 21.8%, top 1.4%
+     - slice 3.5%, batch unit 17.9%, top 1.2%
+     - 1.2%
    * - Static IR drop, 0.8% per partition and 2.2% at the top (estimate)
-     - slice 0.37%, batch unit 0.66%, top 2.02% VDD and 1.87% VSS
      - slice 0.32%, batch unit 0.77%, top 2.02% VDD and 1.87% VSS
-   * - DRC, channels, keep-out, coverage, mutants
+     - slice 0.46%, batch unit 0.63%, top 2.02% VDD and 1.87% VSS
+     - 2.02%
+   * - DRC, LVS, channels, keep-out, coverage, mutants
      - all met
-     - all met, with the figures of 1.0
+     - all met
+     - all met
 
 The engine's power counts four slices, the batch unit and the top's own
-cells. The top's ``power_mw`` holds the partitions as fixed figures of earlier
-runs (22.7 mW a slice and 34.9 mW for the batch unit) and its own cells at
-this run's activity, 4.94 mW against 5.70 mW in 1.0. The workload run's
-activity drives every figure (the testbench's sustained workload, 442.7 to
-1,554.0 ns, at the typical corner). The power split by group before and after
-is in ``runs/hold_recovery.rst``.
-
-Hold cells are every cell that the hold repair inserted, in chains of the
-kit's hold cells and a few buffers. The repair also sized 458 of the batch
-unit's input port buffers and 5 of each slice's to hold cells instead of
-adding cells. ``make cell-counts`` gives these apart, and every count by level
-and class. ``make check-hold-cells`` found no hold cell on a path with less
-than 27 ps of setup slack at SS.
+cells, at the workload run's activity (442.7 to 1,554.0 ns, typical corner).
+The top's ``power_mw`` holds the partitions at fixed figures of earlier runs
+(22.7 mW a slice and 34.9 mW for the batch unit), as in 1.1.
 
 Closed
 ------
 
-Every check of the sign-off command passed at every level in runs 76 to 78,
-apart from the two open items above, and every project check of ``make
-signoff`` passed (budgets, scan shift through every chain at 100 MHz,
-four-state reset, flat timing, clock slew, hold cells against setup, SLVT
-share, channels, keep-out and the floorplan of every level). Equivalence of
-every level's final netlist with the RTL, the testbench on RTL and netlists,
-coverage and mutants are sign-off checks and passed. Throughput is 4.000 lines
-a cycle and latency 11 cycles, as in 1.0.
+Every check of the sign-off command passed at every level in runs 104 to
+106 and 115 to 117, apart from the open items above, and every project check
+passed on the base and on the ECO'd top (budgets, scan shift through every
+chain, four-state reset, flat timing, clock slew, hold cells against setup,
+SLVT share, channels, keep-out and the floorplan of every level). The spare
+cells keep their masters and places from the legal placement to the final
+layout at every level (``make cell-counts``). The return streams' minimum-delay
+row of release 1.1 is closed: flat timing checks the -26 ps minimum and every
+lower slice meets it. Throughput is 4.000 lines a cycle and latency 11
+cycles, as in 1.1.
 
 Open
 ----
 
 The batch unit starts at 48.9% utilization against the requirements' 53%,
 so its outline (204.876 x 48.060 um, 9,846 um2) misses the 9,130 um2 goal of
-the locked limits, and the top's levels item reads the batch unit's OPEN run.
-Six attempts at 53% failed (runs 6 to 8, 39, 43 and 53 to 57), in global
-routing over the staging files, in pin access with the files turned, and in
-detailed routing at the released height. A count of the nets across the
-files (run 53) put about 1,085 nets on a cut where the router counts 866
-tracks. The records are in ``runs/``, and ``signoff/pending`` lists the miss
-with its cause. Release 1.1 did not take the item up again.
+the locked limits, and the top's levels item, and the ECO'd top's, read the
+batch unit's OPEN run. Six attempts at 53% failed (runs 6 to 8, 39, 43 and 53
+to 57). Release 1.2 did not take the item up again.
 
-Flat timing lists two minimum delays as pending, both at inputs that the
-die's ports reach through the top. The lower slices' return streams reach the
-slice up to 15 ps before its mean clock arrival at SS (14 ps at FF), and the
-batch unit's ``wr_ready`` 1.3 ps before, where both minimums are 0. The die
-ports' minimum delay of 0 counts from the top's mean arrival, and the top now
-pads these paths only as far as the partitions' views ask. Their flat hold
-slack is 11 ps or more at FF.
+The batch unit's ``wr_ready`` minimum delay stays at 0 and its flat row stays
+pending: the die's ``wr_ready`` reaches the unit 5 ps before its mean clock
+arrival at SS and 2 ps at FF, with 32 ps of flat hold slack at FF (run 117). The -12 ps
+that the return streams' rule gives lets the floorplan stage's repair add a
+hold buffer on ``wr_ready``, after which every later stage of the batch unit
+lands elsewhere. Three such layouts missed setup (runs 90 and 96) or hold
+(run 91).
 
 Not run
 -------
 
+- The release runs of the sign-off command (``--release``) on runs 104 to
+  106 and 115 to 117.
 - DRC outside the windows that the sign-off command draws (36 of 168 in the
-  slice, 36 of 105 in the batch unit, 218 of 1,089 in the top). Unlike 1.0,
-  no further draws were run on these layouts.
-- DRC and LVS inside the SRAM macros, which the kit gives as abstracts only.
+  slice, 36 of 105 in the batch unit, 218 of 1,089 in the top), and inside
+  the SRAM macros, which the kit gives as abstracts only.
 - Timing at the typical corner in flat timing.
-- A scan order that puts leaves in order of their clock arrival, and hold
-  repair after the routed layout.
+- A second ECO on the remaining spares. The top keeps 60 free logic spares,
+  47 of them in the five clusters at the decoder and the completion logic.
 
 Known weaknesses
 ----------------
@@ -178,34 +218,31 @@ Known weaknesses
 
    * - Weakness
      - Run
-   * - The batch unit's IR drop is 0.77% against its 0.8% share (0.66% in
-       1.0), and the top's leaves 0.18% of margin on the assumed bump map.
-       The batch unit's SLVT share rose from 17.3% to 21.8% of its cells
-       against the 25% limit, with its setup slack from +20.9 to +41.0 ps.
-     - 77, 78
-   * - Hold slack is smaller than in 1.0 at every level (+5.5 to +6.7 ps at
-       FF), since the margins now follow the measured gap to sign-off.
-     - 76 to 78
-   * - The top's own registers see 28.5 ps of skew at SS (15.5 ps in 1.0),
-       and the slices' registers sit up to 13 ps after the top's at FF, more
-       than the 10 ps that the port budgets allow for the levels' means.
-       Flat timing meets every budget.
-     - flat timing of 78
-   * - The setup slack of a level moves by up to 9 ps between layouts with
-       the same flow estimate (slice runs 47, 68, 74 and 75). The slice's
-       setup repair aims at 30 ps for that reason.
-     - 68 to 75
+   * - The ECO'd top keeps +8.1 ps of setup slack at SS, and flat timing
+       +0.9 ps, on paths from the stored descriptor through the spare gates
+       into the work-queue clock gates, against +26.8 and +26.5 ps in the
+       base.
+     - 117
+   * - The first edits of the ``make signoff`` missed setup (run 109), and the
+       edits of the release were made again on the same base by ``make eco``,
+       not by a second clean ``make signoff``.
+     - 109 to 117
+   * - The edits find the error flag and the fill-or-gather decode by their
+       function on 4,096 random vectors of every register and input. A match
+       there is not a proof; the proof of the ECO'd netlist against the
+       patched RTL is, and run 112 shows it catching a wrong match.
+     - 112
+   * - The slice's return-stream minimum costs 475 hold cells in each slice
+       (1,601 against 1,126), while the top holds 159 against 757: the engine
+       holds 7,218 hold cells against 6,024 in 1.1.
+     - 104 to 106
+   * - The batch unit's setup slack fell from +41.0 to +36.1 ps with the spare
+       cells, since their clusters moved its placement.
+     - 105
    * - Every timing and power figure uses the SRAMs' typical-only views with
        a 10% derate (estimates), and the top's power and IR hold the
        partitions at fixed figures of earlier runs.
-     - 76 to 78
-   * - The setup pass of the timing repair inserts hold buffers of its own
-       (532 of the top's 757 hold cells, after global routing), without the
-       kit's hold cells or the hold pass's options.
-     - 78
-   * - Seven mutants survive the default draws (slice 3, top 4), as in 1.0
+     - 104 to 117
+   * - Seven mutants survive the default draws (slice 3, top 4), as in 1.1
        (testbench guide, Mutant survivors).
-     - 76, 78
-   * - The resolved SDCs are checked in a plain timer with the kit's
-       sequential Liberty mended at the clock gates, as in 1.0.
-     - ``make handoff``
+     - 104, 106, 117

@@ -10,114 +10,119 @@ hardened partitions, and 21 SRAM macros.
 
 ![Top-level floorplan: the four slices, the batch unit, the top's own cells in green and the keep-out](runs/sge_top_layout_small.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of commit ec6beca by `make signoff` from a clean
-checkout (runs 76 to 78 in `runs/runs.rst`), with the release runs of the
-sign-off command on the same layouts (runs 79 to 81). Every figure below
-comes from those runs. It is release 1.0 (commit 7ca79f3, runs 47 to 49) with
-a layout flow that spends far less on hold repair: 6,024 hold cells in the
-routed engine against 26,582, and 140,164 routed cells against 160,552. The
-RTL, the testbench, the outlines, floorplans, pins and power grid are those of
-1.0. Hold repair now has a pass of its own with the kit's hold cells, margins
-from the measured gap to sign-off and wire estimates from the extraction
-rules, the scan chains are stitched again by clock leaf after the clock tree,
-and the slice's inputs have minimum delays from flat timing
-(`runs/hold_recovery.rst`). `doc/release.rst` lists what changed, what is
-closed and open, what was not run and the known weaknesses, each with its
-run, and `make handoff` builds the package for chip integration that
-`doc/integration.rst` describes.
+Release 1.2 adds a late change, descriptor error 7, to the engine as a
+metal-only ECO of the top on a base that carries spare cells in every level.
+The base is the build of commit 3bdba3b by `make signoff` from a clean
+checkout (runs 104 to 106 in `runs/runs.rst`): release 1.1's RTL with about
+1% spare cells in each level, the slice's return streams at a minimum input
+delay of -26 ps taken from flat arrivals, and sized repeaters on each slice's
+`wq_ready` in the top. The ECO refuses a fill or gather whose slice has
+failed with error code 7. Its RTL, model, case and testbench changes are a
+patch in `eco/` that `make` applies to a copy of the project, and its netlist
+patch connects 18 spare gates of the top in the masks of M1 to M4 only
+(`doc/eco.rst`). The ECO'd top and the partitions, signed off again on the
+patched copy, are runs 115 to 117 (`make eco`, `make eco-signoff` and
+`make eco-checks` at commit 09402ba on the same base). The first edits of
+that `make signoff` missed setup by 30.5 ps (run 109) and were mended by
+placing and sourcing the spare gates better (runs 110 to 114,
+`runs/release_1.2.rst`). `doc/release.rst` lists what changed, what is
+closed and open, what was not run and the known weaknesses, and `make
+handoff` builds the package for chip integration that `doc/integration.rst`
+describes. Releases 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from their
+commits.
 
-| Level | Verdict | Open item |
-|---|---|---|
-| `sge_slice` | `SIGNOFF PASS` (run 76): signed off | none |
-| `sge_batch` | `SIGNOFF OPEN` (run 77): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
-| `sge_top` | `SIGNOFF OPEN` (run 78): not signed off | its levels check reads the batch unit's OPEN run |
+| Level | Base | ECO, patched copy | Open item |
+|---|---|---|---|
+| `sge_slice` | `SIGNOFF PASS` (run 104): signed off | `SIGNOFF PASS`: signed off (run 115) | none |
+| `sge_batch` | `SIGNOFF OPEN` (run 105): not signed off | `SIGNOFF OPEN`: not signed off (run 116) | outline 9,846 um2 against the 9,130 um2 goal |
+| `sge_top` | `SIGNOFF OPEN` (run 106): not signed off | `SIGNOFF OPEN`: not signed off (run 117, ECO'd top) | its levels check reads the batch unit's OPEN run |
 
-The design is therefore **not signed off**. Its one missed target is the
-batch unit's starting utilization, 48.9% against 53%, which sets the
-outline goal that the locked limits hold. Six attempts at 53% failed (runs 6
-to 8, 39, 43 and 53 to 57): one slice column's lines and the line itself
-cross the standing staging files in any arrangement, about 1,085 nets where
-the router counts 866 tracks (run 53). Every other check of all three levels
-passed, and so did every project check (port budgets, scan shift, four-state
-reset, flat timing with every boundary in its budget but the two minimum
-delays below, hold cells against setup, clock slew, SLVT, channels, keep-out and the floorplan of every level).
-The release runs (`signoff run ... --release`, on which an open item fails)
-gave `SIGNOFF PASS` for the slice (run 79) and `SIGNOFF FAIL` for the batch
-unit (run 80, its outline goal) and the top (run 81, its levels item), with
-the same figures and nothing else failed.
+The design is therefore **not signed off**. Its one missed target is still
+the batch unit's starting utilization, 48.9% against 53%, which sets the
+outline goal that the locked limits hold (six attempts failed, runs 6 to 8,
+39, 43 and 53 to 57). Every other check of all three levels passed,
+on the base and on the patched copy, and so did every project check on both (port budgets, scan shift,
+four-state reset, flat timing with every boundary in its budget but the
+batch unit's `wr_ready` minimum below, hold cells against setup, clock slew,
+SLVT, channels, keep-out and the floorplan of every level). The ECO'd top
+passed the frozen check with no cell added, moved, removed or resized and
+V4 to Pad unchanged, its equivalence and RTL checks against the patched
+design, and the patched testbench; it keeps +8.1 ps of setup and +6.8 ps
+of hold slack, and flat timing +0.9 and +6.2 ps.
 
 Open, unchecked or weak, with the details in `doc/release.rst`:
 
-- The batch unit's starting utilization and outline, as above.
-- Flat timing lists two minimum delays as pending: the lower slices'
-  return streams reach the slice up to 15 ps before its mean clock arrival,
-  and the batch unit's `wr_ready` 1.3 ps before, under minimums of 0. Their
-  flat hold slack is 11 ps or more at FF.
-- DRC ran on a sample of windows, as the sign-off command draws them (36 of
-  168 in the slice, 36 of 105 in the batch unit and 218 of 1,089 in the top).
-  The windows outside the draws were not checked.
-- The top's IR figure rests on the bump map that the specification assumes,
-  and the SRAM power and timing on typical-only views (estimates). The
-  batch unit's IR drop is 0.77% against its 0.8% share, and the top's margin
-  is 0.18%. The batch unit's SLVT share is 21.8% against 25%.
-- Hold slack is +5.5 to +6.7 ps at FF at every level, against +7.6 to +18.1
-  ps in 1.0, since the margins now follow the measured gap to sign-off.
-- The top's own registers see 28.5 ps of skew at SS (15.5 ps in 1.0).
-- The setup pass of the timing repair inserts hold buffers of its own, 532
-  of the top's 757 hold cells, without the kit's hold cells.
-- Seven mutants survive the sign-off command's default draws; none can be
-  shown at the engine's ports by inputs that the specification allows
+- The batch unit's outline, as above.
+- The batch unit's `wr_ready` reaches it 5 ps before its mean clock arrival
+  under a minimum delay of 0, listed as pending: the -12 ps that the return
+  streams' rule gives moves the whole layout of the batch unit, which then
+  missed setup or hold (runs 90, 91 and 96). Its flat hold slack is 32 ps at FF.
+- DRC ran on the sign-off command's sampled windows (36 of 168 in the slice,
+  36 of 105 in the batch unit and 218 of 1,089 in the top).
+- The top's IR figure rests on the assumed bump map, and the SRAM power and
+  timing on typical-only views (estimates).
+- The ECO'd top keeps +8.1 ps of setup slack at SS, and flat timing +0.9 ps,
+  on paths from the stored descriptor through the spare gates into the
+  work-queue clock gates.
+- The slice's return-stream minimum costs 475 more hold cells in each slice
+  (1,601 against 1,126), while the top holds 159 against 757.
+- The release runs of the sign-off command (`--release`) were not run on
+  release 1.2.
+- Seven mutants survive the sign-off command's default draws, as in 1.1
   (testbench guide, Mutant survivors).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +40.5 ps, batch +41.0 ps, top +43.1 ps, flat +37.3 ps | sign-off, runs 76, 77, 78; flat timing of run 78 |
-| Hold at SS and FF | slack >= 0 | slice +6.7 ps, batch +5.8 ps, top +5.5 ps, flat +6.5 ps | sign-off, runs 76, 77, 78; flat timing of run 78 |
-| Boundary budgets, flat | each path within its budget | every boundary met, least margin 9 ps (`u_batch` `wr_ready`); two minimum delays pending; listing in `runs/sge_top_flat_timing.txt` | flat timing of run 78 |
+| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +53.4 ps, batch +36.1 ps, top +26.8 ps, ECO'd top +8.1 ps, flat with the ECO'd top +0.9 ps | sign-off, runs 104, 105, 106, 117; flat timing of run 117 |
+| Hold at SS and FF | slack >= 0 | slice +6.2 ps, batch +8.0 ps, top +6.1 ps, ECO'd top +6.8 ps, flat +6.2 ps | sign-off, runs 104, 105, 106, 117; flat timing of run 117 |
+| Boundary budgets, flat | each path within its budget | every boundary met; the batch unit's `wr_ready` minimum pending; listing in `runs/sge_top_flat_timing.txt` | flat timing of run 117 |
+| Metal-only ECO | no cell added, moved, removed or resized; M5 and above unchanged | 0, 0, 0, 0; V4 to Pad unchanged; 40 nets rerouted; 18 spare gates used | sign-off's frozen check, run 117 |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
 | Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
-| Cells as placed, slice (estimate) | ~23,000 | 24,969 synthesized (`OPEN_BATCHES` = 2), 26,248 placed, 27,727 routed with 329 clock-tree cells | cell counts, run 76 |
-| Cells as placed, batch unit (estimate) | ~18,000 | 11,775 synthesized, 16,783 placed, 18,745 routed with 205 clock-tree cells | cell counts, run 77 |
-| Cells as placed, top's own (estimate) | ~12,000 | 2,673 synthesized, 9,038 placed, 10,511 routed with 135 clock-tree cells | cell counts, run 78 |
-| Cells as placed, engine (estimate) | ~122,000 | 114,324 synthesized, 130,813 placed, 140,164 routed with the clock tree | cell counts, runs 76 to 78 |
+| Cells as placed, slice (estimate) | ~23,000 | 24,969 synthesized (`OPEN_BATCHES` = 2), 26,248 placed, 28,502 routed with 321 clock-tree cells and 256 spares | cell counts, run 104 |
+| Cells as placed, batch unit (estimate) | ~18,000 | 11,775 synthesized, 16,787 placed, 18,759 routed with 217 clock-tree cells and 176 spares | cell counts, run 105 |
+| Cells as placed, top's own (estimate) | ~12,000 | 2,673 synthesized (2,740 with the ECO's RTL), 9,039 placed, 9,932 routed with 126 clock-tree cells and 96 spares | cell counts, run 106 |
+| Cells as placed, engine (estimate) | ~122,000 | 114,324 synthesized, 130,818 placed, 142,699 routed with the clock tree and 1,296 spares | cell counts, runs 104 to 106 |
 | SRAM macros | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 52.8% placed; batch 48.9% planned (miss) | floorplan check, runs 76 and 77 |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 78 |
-| SLVT share | <= 25% per level | slice 1.6%, batch 21.8%, top 1.4% | own target check, runs 76 to 78 |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.32%, batch 0.77%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off, runs 76 to 78 |
-| Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check, run 78 |
-| DRC | none | slice 0, batch 0, top 0 (218 of 1,089 windows) | sign-off, runs 76 to 78 |
-| Coverage, lines and branches | >= 90% | 100%, 100% at every level | sign-off, runs 76 to 78 |
-| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | sign-off, runs 76 to 78 |
-| Power in the workload run (estimate) | none | slice 31.5 mW, batch 87.1 mW, top 130.6 mW with its partitions at fixed figures | sign-off, runs 76 to 78 |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 53.0% placed; batch 48.9% planned (miss) | floorplan check, runs 104 and 105 |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 106 |
+| SLVT share | <= 25% per level | slice 3.5%, batch 17.9%, top 1.2% | own target check, runs 104 to 106 and 117 |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.46%, batch 0.63%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off, runs 104 to 106 and 117 |
+| Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check, run 106 |
+| DRC | none | slice 0, batch 0, top 0, ECO'd top 0 (218 of 1,089 windows) | sign-off, runs 104 to 106 and 117 |
+| Coverage, lines and branches | >= 90% | 100%, 100% at every level, base and patched | sign-off, runs 104 to 106 and 115 to 117 |
+| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100% (base and ECO'd), slice 93.3% / 95%, batch 100% / 100% | sign-off, runs 104 to 106 and 115 to 117 |
+| Power in the workload run (estimate) | none | slice 31.7 mW, batch 87.2 mW, top 130.4 mW, ECO'd top 130.4 mW with its partitions at fixed figures | sign-off, runs 104 to 106 and 117 |
 
 Cell counts leave out taps (16,399 in the engine) and fill and decap
-(289,887). *Placed* is the legal placement before the clock tree, with the
-port and repair buffers. *Routed* adds the clock tree and the hold cells
-(1,126 in each slice, 763 in the batch unit, 757 in the top), and equals the
-sign-off command's `placed_cells`. Synthesis leaves the batch unit and the
-top's own logic below their estimates with the function complete: the batch
-unit keeps its staging data in the eight register files and its addresses are
-made as lines leave, so it holds 2,975 flops where the estimate assumed about
-4,500, and the top decodes descriptors and builds completions in 947 flops.
-Placement adds the port buffers of the wide buses (2,751 in the batch unit),
-and the top's bus repeaters and port buffers, which bring the placed top to
-9,038. `make cell-counts` writes the table.
+(287,371). *Placed* is the legal placement before the clock tree, with the
+port and repair buffers. *Routed* adds the clock tree, the hold cells (1,601
+in each slice, 655 in the batch unit, 159 in the top) and the spare cells
+(256, 176 and 96), and equals the sign-off command's `placed_cells`. Synthesis
+leaves the batch unit and the top's own logic below their estimates with the
+function complete: the batch unit keeps its staging data in the eight
+register files and its addresses are made as lines leave, so it holds 2,975
+flops where the estimate assumed about 4,500, and the top decodes descriptors
+and builds completions in 947 flops. Placement adds the port buffers of the
+wide buses (2,751 in the batch unit), and the top's bus repeaters and port
+buffers, which bring the placed top to 9,039. `make cell-counts` writes the
+table, with the spare cells by level and type.
 
 The same file gives the hold cells by the pins that their chains end at. A
 chain starts at a hold cell that no other hold cell drives, and takes the
 class of the first pins past it (past a port buffer, where the chain runs
 into one): scan input, register D, port, SRAM pin, partition pin or other
-logic, or mixed where these differ. Of the engine's 6,024 hold cells (490
-um2, against 26,582 and 2,133 um2 in 1.0) 2,578 end at register D pins, 2,134
-at SRAM pins, 579 at partition pins in the top and 348 at scan inputs. The
-file also counts the 458 input port buffers of the batch unit, and 5 in each
-slice, that the hold repair sized to hold cells.
+logic, or mixed where these differ. Of the engine's 7,218 hold cells (602
+um2, against 6,024 and 490 um2 in 1.1) 4,613 end at register D pins, most of
+them the slices' return-stream registers, 1,880 at SRAM pins, 432 at other
+logic and 293 at scan inputs; none now end at the top's partition pins (579
+in 1.1). The file also counts the 579 input port buffers of the batch unit,
+and 8 in each slice, that the hold repair sized to hold cells.
 
 ## Using the repository
 
