@@ -133,7 +133,7 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, the early sign-off of every level, and the design and bench checks of the descriptor error 7 ECO on its patched copy); 8 minutes in a clean clone |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, the early sign-off of every level, and the design and bench checks of the descriptor error 7 ECO on its patched copy); 9 minutes in a clean clone |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
@@ -149,6 +149,7 @@ and GNU make run the rest.
 | `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay and each input's earliest arrival against its minimum delay, clock slew, setup slack through the hold cells, SLVT share, channels, keep-out, floorplan of every level) |
 | `make layout-sge_top-eco` | Applies the edit file `ECO_EDITS` to the top's routed database as a metal-only ECO, routes the touched nets on M1 to M4 with every other wire held, and writes the ECO'd database, DEF, netlist, GDS and a wiring report against the base to `build/sge_top_eco/final/` (metal-only ECO guide) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
+| `make layout-eco-picture` | Draws the ECO'd top around the descriptor decoder with the spare cells that the ECO took marked |
 | `make layout-placement-picture` | Draws the batch unit's legal placement with its merge output and write registers marked (`PLACEMENT_PICTURE_DEF`, `PLACEMENT_PICTURE_NAME`) |
 | `make cases` | Regenerates the testbench's case files from the reference model and runs its self-test |
 
