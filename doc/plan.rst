@@ -1091,7 +1091,11 @@ return streams 10 ps over their budget and ``wq_ready``, ``wr_ready`` and the
 batch unit's scan inputs 1 to 2 ps inside theirs. That extraction puts up to
 24 ps more on the return streams' M7 runs than the layout flow's, and the top's
 share moves by about 10 ps from one top run to the next. The routes carry
-these measured differences (``ROUTE_EXTRA``).
+these measured differences (``ROUTE_EXTRA``). The top's timing repair sizes a
+path only while the whole path misses, so after global routing the top sizes
+the repeaters that carry each slice's ``wq_ready`` to the decoder to BUFx12f,
+which keeps the top's share of that boundary within its budget (``u_slice1``'s
+far route took 20 ps over it with the repair's own sizes, run 101).
 
 Each end first gets what it needs: 110 ps to launch (clock to output and an
 output buffer), and 60 ps to capture into a plain register, 110 ps after some
