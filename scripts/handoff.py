@@ -383,14 +383,15 @@ def check(args):
         report_path = os.path.join(args.package, level, f"{level}_signoff.json")
         if not os.path.isfile(report_path):
             continue
+        # A level's final views may come from another build folder, as the ECO'd top's do; the file names the level
         inputs = json.load(open(report_path)).get("inputs", {})
-        if f"build/{level}/final/{level}.gds" not in inputs:
+        if not any(re.fullmatch(rf"build/\w+/final/{level}\.gds", source) for source in inputs):
             faults.append(f"{level}: the sign-off report names no GDS of the level")
         for source, signed in sorted(inputs.items()):
-            found = re.fullmatch(r"build/(\w+)/final/([^/]+)", source)
-            if not found or f"{found.group(1)}/{found.group(2)}" not in listed:
+            found = re.fullmatch(r"build/\w+/final/((sge_slice|sge_batch|sge_top)[^/]*)", source)
+            if not found or f"{found.group(2)}/{found.group(1)}" not in listed:
                 continue
-            if signed != listed[f"{found.group(1)}/{found.group(2)}"]:
+            if signed != listed[f"{found.group(2)}/{found.group(1)}"]:
                 faults.append(f"{level}: sign-off read another {source} than the package's")
 
     # Each level's scan order follows the chains of its netlist, and its spare list names the netlist's spares
