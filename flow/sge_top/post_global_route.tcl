@@ -7,7 +7,7 @@ global_connect
 
 # Size up the repeaters that carry each slice's wq_ready to the decoder. The repair leaves them small
 # because the whole path keeps setup slack, but the top's share of that boundary must stay within its
-# floorplan budget, which u_slice1's far route missed by 20 ps with them (run 99).
+# floorplan budget, which u_slice1's far route missed by 20 ps with them (run 101).
 foreach ready [get_pins u_slice*/wq_ready] {
   set net [get_nets -of_objects $ready]
   while { $net ne "" } {
