@@ -208,6 +208,19 @@ own run and +0.9 ps flat, where the base had +26.8 and +26.5 ps. The flat
 figure is lower because flat timing gives the top's paths the partitions'
 clock arrivals; every boundary stays within its budget.
 
+Hand-off
+--------
+
+``make handoff`` built the package from this build with the ECO'd top, the
+partitions of runs 104 and 105, every level's sign-off report of runs 115 to
+117 and the flat timing of run 117, in 5 min 52 s. Its check first failed on
+one item: it looked for the top's GDS under ``build/sge_top/final`` in the
+ECO'd top's report, which reads ``build/sge_top_eco/final``. The check now
+matches a report's views to the package by file name (commit bbb7f44), and on
+the same package it passed its 71 items, with the four bad-input cases
+failing as they must (``runs/handoff_manifest.txt``). A report with its GDS
+renamed was seen to fail it.
+
 Not run
 -------
 
