@@ -1192,3 +1192,12 @@ the budgets with sign-off parasitics and the bus runs <sge_top_bus_runs.rst>`_
 <sge_top_clock_spread.rst>`_ (runs 40 to 42), `the partitions' minimum
 delays from flat timing <minimum_delays_flat.rst>`_ (runs 47 to 49) and `the
 scan chains by clock leaf <scan_leaf_order.rst>`_ (runs 69 to 73).
+
+Runs 104 to 117 are release 1.2 (`record <release_1.2.rst>`__). Runs 104 to
+109 were built by ``make signoff`` from a clean build of commit 3bdba3b, and
+its layouts equal those of runs 99 to 103 where their inputs agree. Runs 115
+to 117 are ``make eco``, ``make eco-signoff`` and ``make eco-checks`` of
+commit 09402ba on that build. The layout pictures of ``runs/`` now come from
+runs 104 to 106, and ``sge_top_eco_spares.png`` shows the ECO'd top of run
+117 around the decoder, with the 18 spare cells that the ECO took marked
+(``make layout-eco-picture``).
