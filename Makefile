@@ -17,7 +17,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff_sdc.mk
-include eco/eco.mk
 
 # Files of a level, as its design description lists them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -76,9 +75,6 @@ signoff: clean
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) --no-print-directory cell-counts || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration, every step run and every failure counted
@@ -90,12 +86,11 @@ ci:
 	step $(MAKE) layout-ci; \
 	step $(MAKE) equivalence-$(MAIN_PARTITION); \
 	for level in $(LEVELS); do step $(MAKE) early-$$level; done; \
-	step $(MAKE) --no-print-directory eco-bench; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sge_top_eco eco) $(BUILD)/signoff
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sge_top_eco) $(BUILD)/signoff
 
 # Testbench case files from the reference model, and the model's self-test
 .PHONY: cases
@@ -197,12 +192,8 @@ case-hold-measure:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-# The release is the ECO'd top on the base partitions: its views, and every level's sign-off and the flat timing
-# from the patched copy
-HANDOFF_FLAT = $(BUILD)/eco/checks/flat
-HANDOFF_SOURCES = --final sge_top=$(BUILD)/sge_top_eco/final --flat $(HANDOFF_FLAT) \
-  --signoff sge_slice=$(BUILD)/eco/signoff/sge_slice --signoff sge_batch=$(BUILD)/eco/signoff/sge_batch \
-  --signoff sge_top=$(BUILD)/eco/signoff/sge_top_eco
+HANDOFF_FLAT = $(BUILD)/checks/flat
+HANDOFF_SOURCES =
 
 .PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
 handoff: handoff-inputs
@@ -233,9 +224,6 @@ handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
 	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
 	[ -f $(BUILD)/checks/flat/listing.txt ] || $(MAKE) --no-print-directory check-flat
-	[ -f $(BUILD)/sge_top_eco/final/sge_top.def ] || $(MAKE) --no-print-directory eco
-	[ -f $(BUILD)/eco/signoff/sge_top_eco/report.json ] || $(MAKE) --no-print-directory eco-signoff
-	[ -f $(HANDOFF_FLAT)/listing.txt ] || $(MAKE) -k --no-print-directory eco-checks
 	$(MAKE) --no-print-directory cell-counts
 
 # A package with one view removed, which the manifest check must refuse

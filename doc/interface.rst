@@ -284,8 +284,8 @@ stream. A batch is *open* while a slot holds it open, and
      - fill or gather for a slice whose slice error is set (wrong tag or
        line without a credit)
 
-Code 7 holds from the metal-only ECO of release 1.2 on. Earlier engines
-never send it. Once a slice has seen a wrong tag or a line without a credit,
+Code 7 is in the RTL from release 2.0 on, and was added to release 1.2 by a
+metal-only ECO of the top. Earlier engines never send it. Once a slice has seen a wrong tag or a line without a credit,
 its stream is out of step with its work and nothing that it packs after that
 can be trusted, so the controller sees every later fill or gather for it
 refused. The slice error and the descriptor meet inside the engine, at a time

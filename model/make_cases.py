@@ -10,8 +10,9 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.sge_model import (
-    BASE_SET, CLOSE, ELEMENTS, FILL, FILL_MASKS, GATHER, MASKS, OPEN, OPEN_BATCHES, SLICES,
-    Descriptor, Engine, Line, ModelError, data_elements, pack_elements, pack_masks)
+    BASE_SET, CLOSE, ELEMENTS, ERROR_FIELD, ERROR_SLICE_FAILED, ERROR_SLOT_NOT_OPEN, FILL, FILL_MASKS, GATHER, MASKS,
+    OPEN, OPEN_BATCHES, RECORD_DESCRIPTOR_ERROR, SLICES, Descriptor, Engine, Line, ModelError, data_elements,
+    pack_elements, pack_masks)
 
 WORDS_MAGIC = 0x5347455F43415345
 LINES_MAGIC = 0x5347455F4C494E45
@@ -99,6 +100,9 @@ class Case:
         self.errors = []
         self.epoch = 0
         self.engine = Engine()
+        self.optional = set()
+        self.settled = set()
+        self.last = None
         self.measured = False
         self.next_region = 0x240000000
         self.ended = False
@@ -113,7 +117,17 @@ class Case:
 
     # Descriptors
 
-    def descriptor(self, d, gap=0, wrong=()):
+    def descriptor(self, d, gap=0, wrong=(), window=False):
+        # The bench sees a slice fail only by its record, so a later fill or gather waits for every record sent
+        # so far, unless either outcome leaves the same writes
+        failed = self.engine.check(d) == ERROR_SLICE_FAILED and d.slice not in self.settled
+        if failed and not window:
+            self.barrier()
+        if window and not failed:
+            raise ModelError(f"case {self.name}: a descriptor sent before its slice's record must find the slice failed")
+        if window:
+            self.check_window(d, wrong)
+
         lines = []
         for offset, tag in enumerate(d.line_tags()):
             sent_tag = tag ^ 0x155 if offset in wrong else tag
@@ -127,9 +141,33 @@ class Case:
                 self.streams[d.slice].append((ENTRY_DATA, sent_tag, 0, self.measured))
             lines.append(Line(sent_tag, value))
         self.engine.offer_lines(d.slice, lines)
+        first = len(self.engine.error_records)
         code = self.engine.take(d)
+        if window:
+            self.optional.add(first)
         self.program.append((OP_DESCRIPTOR, gap, d.encode()))
+        self.last = d
         return code
+
+    def check_window(self, d, wrong):
+        """A gather that the engine may take before its slice's record must select no element either way."""
+        if d.kind != GATHER:
+            raise ModelError(f"case {self.name}: only a gather may go before its slice's record")
+        masks = self.engine.masks[d.slice]
+        for offset, tag in enumerate(d.line_tags()):
+            if offset not in wrong and masks[tag] != 0:
+                raise ModelError(f"case {self.name}: gather on slice {d.slice} before its record selects "
+                                 f"elements at tag {tag}")
+
+    def again(self, d, masks=None):
+        """Send a descriptor once more, a fill with the masks given."""
+        if d.kind == FILL:
+            self.fill_value = pack_masks(masks)
+        return self.descriptor(d)
+
+    def expect(self, code, expected, what):
+        if code != expected:
+            raise ModelError(f"case {self.name}: {what} gives code {code}, expected {expected}")
 
     def noise(self):
         return self.rng.getrandbits(58)
@@ -153,11 +191,11 @@ class Case:
                                           noise=self.noise()),
                                wrong=(0,) if wrong else ())
 
-    def gather(self, slice_index, slot, tag, count, wrong=()):
+    def gather(self, slice_index, slot, tag, count, wrong=(), window=False):
         return self.descriptor(Descriptor(GATHER, slice=slice_index, slot=slot, tag=tag, count=count,
                                           batch=self.rng.randrange(256), base=self.rng.getrandbits(34),
                                           noise=self.noise()),
-                               wrong=wrong)
+                               wrong=wrong, window=window)
 
     def run(self, slice_index, slot, tag, count):
         """Gather of dense lines as one stream entry, for batches too long to list line by line."""
@@ -186,8 +224,14 @@ class Case:
 
     # Bench control
 
+    @property
+    def record_count(self):
+        """Records that the bench must receive so far in the epoch."""
+        return self.engine.record_count - len(self.optional)
+
     def barrier(self, idle=0):
-        self.program.append((OP_BARRIER, (idle << 32) | self.engine.record_count, 0))
+        self.program.append((OP_BARRIER, (idle << 32) | self.record_count, 0))
+        self.settled = set(self.engine.failed)
 
     def inject(self, slice_index, idle=0):
         index = len(self.streams[slice_index])
@@ -212,11 +256,13 @@ class Case:
         self.program.append((OP_RESET, word, 0))
         self.epoch += 1
         self.engine = Engine()
+        self.optional = set()
+        self.settled = set()
 
     def end(self):
         if any(self.engine.slots):
             raise ModelError(f"case {self.name} ends with a batch open, so its lines go unchecked")
-        self.program.append((OP_END, self.engine.record_count, 0))
+        self.program.append((OP_END, self.record_count, 0))
         self.finish_epoch()
         self.ended = True
 
@@ -238,7 +284,12 @@ class Case:
                 self.lines.extend(pack_elements(line) for line in session.full_lines[index])
                 residual = session.residual[index]
                 self.lines.append(pack_elements(residual + [0] * (ELEMENTS - len(residual))))
-        self.errors.extend((self.epoch, record) for record in self.engine.error_records)
+        records = self.engine.error_records
+        for index in self.optional:
+            same = [record for record in records if record == records[index]]
+            if len(same) > 1 or records[index] >> 60 != RECORD_DESCRIPTOR_ERROR:
+                raise ModelError(f"case {self.name}: optional record {records[index]:016x} is not one of a kind")
+        self.errors.extend((self.epoch, record, index in self.optional) for index, record in enumerate(records))
 
     # Files
 
@@ -272,8 +323,8 @@ class Case:
                 body.append((session.line_index[index] << 32)
                             | (session.slice_full(index) << 8) | len(session.residual[index]))
         section(13, self.errors)
-        for epoch, record in self.errors:
-            body.extend([epoch << 48, record])
+        for epoch, record, optional in self.errors:
+            body.extend([(epoch << 48) | (int(optional) << 47), record])
         header[15] = self.figure
         header[16] = self.reset_cycles
         header[17] = self.cycle_limit
@@ -685,9 +736,11 @@ def errors():
     case.close(1)
     case.raw(GATHER, slice=3, slot=1, tag=3, count=2)
 
-    # Wrong-tag fill keeps the old masks; slice 1's second wrong tag sends nothing
+    # Wrong-tag fill keeps the old masks; slice 1's second wrong tag sends nothing. The gather on slice 3 may be
+    # taken before the fill's line fails the slice, so it is refused or not, and the old masks select nothing.
+    case.fill(3, 64, [0] * FILL_MASKS)
     case.fill(3, 64, random_masks(rng), wrong=True)
-    case.gather(3, 0, 64, 20)
+    case.gather(3, 0, 64, 20, window=True)
     case.gather(1, 0, 90, 5, wrong=(0, 5))
 
     # Gathers whose every line has a wrong tag, more lines than a slice reserves for its output
@@ -700,7 +753,20 @@ def errors():
     case.inject(2, idle=4)
     case.inject(0, idle=4)
 
-    # Traffic goes on in slot 0 and the last slot
+    # Every slice has failed on a wrong tag, so its fills and gathers are refused, after codes 2 and 4
+    case.barrier()
+    refuse_failed(case, 96, free_slot=last)
+
+    # Close batch 1, then reset to clear the failures, so that traffic goes on in slot 0 and the last slot
+    case.close(0)
+    case.barrier()
+    case.reset()
+    for index in range(SLICES):
+        for group in range(2):
+            case.fill(index, group * FILL_MASKS, random_masks(rng))
+    case.base(1)
+    case.base(3)
+    case.open(0, 1)
     case.open(last, 3)
     for index in range(SLICES):
         case.gather(index, 0, 30, 20)
@@ -709,6 +775,23 @@ def errors():
     case.close(last)
     case.end()
     return case
+
+
+def refuse_failed(case, tag, free_slot):
+    """Fills and gathers on every failed slice, with slot 0 open and free_slot free."""
+    sent = []
+    for index in range(SLICES):
+        masks = random_masks(case.rng, 1, 7)
+        case.expect(case.fill(index, tag, masks), ERROR_SLICE_FAILED, f"fill on failed slice {index}")
+        sent.append((case.last, masks))
+        case.expect(case.gather(index, 0, tag, 3), ERROR_SLICE_FAILED, f"gather on failed slice {index}")
+        sent.append((case.last, None))
+        case.expect(case.raw(FILL, slice=index, tag=tag + 1), ERROR_FIELD, "fill tag off a group")
+        case.expect(case.raw(GATHER, slice=index, slot=OPEN_BATCHES, tag=tag, count=1), ERROR_FIELD,
+                    "gather slot past the last")
+        case.expect(case.raw(GATHER, slice=index, slot=free_slot, tag=tag, count=1), ERROR_SLOT_NOT_OPEN,
+                    "gather on a free slot")
+    return sent
 
 
 def refill():
@@ -799,6 +882,25 @@ def reset():
         case.close(slot)
     case.barrier()
     case.inject(1, idle=4)
+    case.barrier(idle=20)
+
+    # Fail the other slices with lines without credit. Open, base set and close still pass on any slice field.
+    case.inject(0, idle=2)
+    case.inject(2, idle=2)
+    case.expect(case.base(78, slice_index=1), 0, "base set naming a failed slice")
+    case.expect(case.open(0, 78), 0, "open naming a failed slice")
+    case.barrier()
+    sent = refuse_failed(case, 96, free_slot=1)
+    case.expect(case.close(0), 0, "close naming a failed slice")
+    case.barrier()
+
+    # Reset clears the failures, so the same fills and gathers are taken
+    case.reset()
+    case.base(78)
+    case.open(0, 78)
+    for d, masks in sent:
+        case.expect(case.again(d, masks), 0, f"descriptor on slice {d.slice} after reset")
+    case.close(0)
     case.barrier(idle=20)
 
     # Reset while idle, then work at once
@@ -895,13 +997,29 @@ def random_run():
         room = (group + run) * FILL_MASKS - tag
         return tag % MASKS, rng.randrange(min(room, rng.choice((4, 16, 64))))
 
-    def epoch(steps):
+    def pick_slice():
+        """Slice of a fill or gather: mostly one that has not failed, at times any, so that some are refused."""
+        healthy = [index for index in range(SLICES) if index not in case.engine.failed]
+        if healthy and rng.random() < 0.9:
+            return rng.choice(healthy)
+        return rng.randrange(SLICES)
+
+    def fill_groups():
         filled = [set() for _ in range(SLICES)]
         for index in range(SLICES):
             for group in rng.sample(range(32), 6):
                 case.fill(index, group * FILL_MASKS, random_masks(rng, 0, rng.choice((4, 8, 16))))
                 filled[index].add(group)
+        return filled
+
+    def epoch(steps):
+        filled = fill_groups()
         for _ in range(steps):
+            # Reset once every slice has failed, as the controller must, after every record has arrived
+            if len(case.engine.failed) == SLICES:
+                case.barrier()
+                case.reset()
+                filled = fill_groups()
             action = rng.random()
             slots = open_slots()
             if action < 0.10:
@@ -914,7 +1032,7 @@ def random_run():
                 if free and choices:
                     case.open(rng.choice(free), rng.choice(sorted(choices)))
             elif action < 0.30:
-                index = rng.randrange(SLICES)
+                index = pick_slice()
                 group = rng.randrange(32)
                 wrong = rng.random() < 0.03
                 case.fill(index, group * FILL_MASKS, random_masks(rng, 0, rng.choice((4, 8, 16))), wrong=wrong)
@@ -922,7 +1040,7 @@ def random_run():
                     filled[index].add(group)
             elif action < 0.75:
                 if slots:
-                    index = rng.randrange(SLICES)
+                    index = pick_slice()
                     tag, count = gather_range(index, filled[index])
                     wrong = (rng.randrange(count + 1),) if rng.random() < 0.02 else ()
                     case.gather(index, rng.choice(sorted(slots)), tag, count, wrong=wrong)
@@ -947,9 +1065,9 @@ def random_run():
             elif action < 0.92:
                 case.inject(rng.randrange(SLICES), idle=2)
 
-    epoch(240)
+    epoch(400)
     case.reset(trigger=TRIGGER_WRITE, count=40, offset=3)
-    epoch(240)
+    epoch(400)
     for slot in sorted(open_slots()):
         case.close(slot)
     case.end()

@@ -12,6 +12,7 @@ from model.sge_model import (
     BASE_SET, CLOSE, FILL, GATHER, OPEN, OPEN_BATCHES, RUN_FLAG, Descriptor, Engine, Line, ModelError,
     check_session, close_record, data_elements, descriptor_error_record, element, pack_elements,
     pack_masks, package_open_batches, run_index, slice_error_record)
+from model.make_cases import OP_BARRIER, OP_DESCRIPTOR, Case
 
 results = []
 
@@ -127,6 +128,98 @@ def discard_and_tags():
     engine.offer_lines(3, [Line(0, 0, credited=False)])
     engine.line_without_credit(3)
     expect("line without credit reported", engine.error_records[-1] == slice_error_record(2, 3))
+
+
+def slice_failed():
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=1, base=0))
+    run(engine, Descriptor(OPEN, slot=0, batch=1))
+    for slice_index in range(4):
+        run(engine, Descriptor(FILL, slice=slice_index, tag=0), [fill_line(0, [0xFFFF] * 32)])
+
+    # Fail slice 1 by a wrong tag and slice 2 by a line without credit
+    run(engine, Descriptor(GATHER, slice=1, slot=0, tag=0, count=1), [data_line(1, 0, 0), data_line(1, 1, 9)])
+    engine.offer_lines(2, [Line(0, 0, credited=False)])
+    engine.line_without_credit(2)
+    expect("failed slices", engine.failed == {1, 2})
+
+    # Fills and gathers on a failed slice are refused and still take their lines
+    fill = Descriptor(FILL, slice=1, tag=32)
+    gather = Descriptor(GATHER, slice=2, slot=0, tag=0, count=2)
+    codes = [run(engine, fill, [fill_line(32, [0x0001] * 32)]),
+             run(engine, gather, [data_line(2, n, n) for n in range(3)])]
+    expect("fill and gather on failed slices refused with code 7", codes == [7, 7])
+    expect("code 7 record fields", engine.error_records[-1] == descriptor_error_record(7, gather))
+    expect("refused fill keeps the masks", engine.masks[1][32] is None)
+    expect("refused items are discards with their lines taken",
+           engine.items[1][-1] == ("discard", 32, 0) and engine.items[2][-1] == ("discard", 0, 2)
+           and not engine.streams[1] and not engine.streams[2])
+
+    # Codes 2 and 4 come first, and open, close and base set pass whatever slice they name
+    codes = [run(engine, Descriptor(FILL, slice=1, tag=33), [fill_line(33, [0] * 32)]),
+             run(engine, Descriptor(GATHER, slice=2, slot=OPEN_BATCHES, tag=0, count=0), [data_line(2, 3, 0)]),
+             run(engine, Descriptor(GATHER, slice=1, slot=1, tag=0, count=0), [data_line(1, 2, 0)]),
+             run(engine, Descriptor(BASE_SET, slice=1, batch=2, base=0x40)),
+             run(engine, Descriptor(OPEN, slice=2, slot=1, batch=2)),
+             run(engine, Descriptor(CLOSE, slice=1, slot=1))]
+    expect("codes 2 and 4 before 7, other kinds unchanged", codes == [2, 2, 4, 0, 0, 0])
+
+    # Other slices go on
+    run(engine, Descriptor(GATHER, slice=3, slot=0, tag=0, count=0), [data_line(3, 0, 0)])
+    run(engine, Descriptor(CLOSE, slot=0))
+    expect("healthy slices still pack",
+           engine.sessions[-1].full_lines[3] == [data_elements(3, 0)] and engine.sessions[-1].residual[2] == [])
+
+    # Reset clears the failure
+    engine = Engine()
+    run(engine, Descriptor(BASE_SET, batch=1, base=0))
+    run(engine, Descriptor(OPEN, slot=0, batch=1))
+    codes = [run(engine, Descriptor(FILL, slice=1, tag=32), [fill_line(32, [0x0001] * 32)]),
+             run(engine, Descriptor(GATHER, slice=1, slot=0, tag=32, count=0), [data_line(1, 0, 32)])]
+    expect("reset clears the slice error", codes == [0, 0] and not engine.failed)
+
+
+def case_rules():
+    # A gather on a slice failed since the last barrier waits for every record sent so far
+    case = Case("rules", seed=1)
+    case.base(1)
+    case.open(0, 1)
+    case.fill(1, 0, [0] * 32)
+    case.gather(1, 0, 0, 1, wrong=(1,))
+    steps = len(case.program)
+    case.gather(1, 0, 0, 0)
+    ops = [op for op, _, _ in case.program[steps:]]
+    expect("follow-up on a failed slice sent after a barrier",
+           ops == [OP_BARRIER, OP_DESCRIPTOR] and case.program[steps][1] == case.engine.record_count - 1)
+    steps = len(case.program)
+    case.fill(1, 32, [0] * 32)
+    expect("no second barrier once the slice's record has arrived", len(case.program) == steps + 1)
+
+    # A gather that may come before its slice's record is optional, and must select nothing either way
+    case.fill(2, 0, [0] * 32)
+    case.fill(3, 0, [0xFFFF] * 32)
+    case.fill(2, 0, [0xFFFF] * 32, wrong=True)
+    case.gather(2, 0, 0, 3, window=True)
+    expect("gather before its record is optional", case.record_count == case.engine.record_count - 1)
+    refused = []
+    for slice_index, window in ((3, True), (0, True)):
+        if slice_index == 3:
+            case.fill(3, 32, [0] * 32, wrong=True)
+        try:
+            case.gather(slice_index, 0, 0, 0, window=window)
+            refused.append(False)
+        except ModelError:
+            refused.append(True)
+    expect("gather before its record refused if it selects elements or its slice has not failed", all(refused))
+
+    # The bench reads the optional flag from bit 47 of the record's first word
+    case.close(0)
+    case.end()
+    words = case.words()
+    errors = words[words[13]:words[13] + 2 * words[14]]
+    flags = [(errors[2 * n] >> 47) & 1 for n in range(words[14])]
+    expect("optional record flagged in the case file", flags.count(1) == 1
+           and errors[2 * flags.index(1) + 1] >> 56 == 0x87)
 
 
 def checker():
@@ -261,6 +354,8 @@ def main():
     hand_worked(arguments.wrong)
     errors()
     discard_and_tags()
+    slice_failed()
+    case_rules()
     checker()
     runs()
     descriptors()

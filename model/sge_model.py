@@ -49,6 +49,7 @@ ERROR_SLOT_BUSY = 3
 ERROR_SLOT_NOT_OPEN = 4
 ERROR_BATCH_NOT_SET = 5
 ERROR_BATCH_OPEN = 6
+ERROR_SLICE_FAILED = 7
 
 WRONG_TAG = 1
 NO_CREDIT = 2
@@ -281,6 +282,7 @@ class Engine:
         self.sessions = []
         self.error_records = []
         self.sticky = set()
+        self.failed = set()
         self.items = [[] for _ in range(SLICES)]
 
     @property
@@ -306,6 +308,8 @@ class Engine:
             return ERROR_BATCH_NOT_SET
         if d.kind in (OPEN, BASE_SET) and self.batch_is_open(d.batch):
             return ERROR_BATCH_OPEN
+        if d.kind in (FILL, GATHER) and d.slice in self.failed:
+            return ERROR_SLICE_FAILED
         return 0
 
     def batch_is_open(self, batch):
@@ -360,6 +364,7 @@ class Engine:
         return False
 
     def slice_error(self, slice_index, code):
+        self.failed.add(slice_index)
         if (slice_index, code) not in self.sticky:
             self.sticky.add((slice_index, code))
             self.error_records.append(slice_error_record(code, slice_index))

@@ -80,6 +80,7 @@ module sge_top
   logic [TAG_BITS-1:0]                 error_tag;
   logic [WQ_COUNT_BITS-1:0]            error_count;
   logic                                error_room;
+  logic [3:0]                          slice_failed;
 
   logic [SCAN_CHAINS-1:0]              top_scan_out;
   logic [4:0][SCAN_CHAINS-1:0]         partition_scan_in;
@@ -306,7 +307,8 @@ module sge_top
     .error_slot  (error_slot),
     .error_batch (error_batch),
     .error_tag   (error_tag),
-    .error_count (error_count)
+    .error_count (error_count),
+    .slice_failed (slice_failed)
   );
 
   // Merge completions
@@ -332,6 +334,7 @@ module sge_top
     .error_room   (error_room),
     .tag_error    (st_tag_error),
     .credit_error (st_credit_error),
+    .slice_failed (slice_failed),
     .cpl_valid    (cpl_valid),
     .cpl_ready    (cpl_ready),
     .cpl_data     (cpl_data)

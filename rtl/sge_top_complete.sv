@@ -24,6 +24,7 @@ module sge_top_complete
   output logic                          error_room,
   input  logic [3:0]                    tag_error,
   input  logic [3:0]                    credit_error,
+  output logic [3:0]                    slice_failed,
   output logic                          cpl_valid,
   input  logic                          cpl_ready,
   output logic [63:0]                   cpl_data
@@ -152,6 +153,7 @@ module sge_top_complete
   end
 
   assign pending = status_q & ~sent_q;
+  assign slice_failed = status_q[3:0] | status_q[7:4];
 
   always_comb begin
     pending_index = 3'd0;

@@ -31,7 +31,8 @@ module sge_top_decode
   output logic [SLOT_BITS-1:0]          error_slot,
   output logic [BATCH_BITS-1:0]         error_batch,
   output logic [TAG_BITS-1:0]           error_tag,
-  output logic [WQ_COUNT_BITS-1:0]      error_count
+  output logic [WQ_COUNT_BITS-1:0]      error_count,
+  input  logic [3:0]                    slice_failed
 );
 
   // Stored descriptor: kind, slice, slot, batch, base, tag, count
@@ -243,6 +244,9 @@ module sge_top_decode
     end
     else if ((is_open | is_base) & batch_open) begin
       code = 4'd6;
+    end
+    else if ((is_fill | is_gather) & slice_failed[slice]) begin
+      code = 4'd7;
     end
     else begin
       code = 4'd0;
