@@ -36,6 +36,8 @@ synth-%: $$(call synth_netlist,$$*)
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $$(wildcard $$(call design_files,$$*)) designs/%.json constraints/%.sdc tools/synth.tcl layout-always
 	$(layout_stamp_recipe)
 
+# Synthesis times the constraints at the layout's period
+$(foreach level,$(LEVELS),$(call synth_netlist,$(level))): export SGE_PERIOD = $(LAYOUT_PERIOD)
 $(foreach level,$(LEVELS),$(call synth_netlist,$(level))): $(BUILD)/%.v: $$(dir $$@)inputs.sum
 	$(call synthesize,$(notdir $*),$(@D),$(call design_files,$(notdir $*)))
 

@@ -14,11 +14,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOORPLAN = ROOT / "flow" / "floorplan.py"
 
-# Clock
-PERIOD = 889
+# Clock: the speed grade's period, at which the layout is closed, and the requirements' own. The period is the
+# only figure that differs between the two budget sets, and each partition has a sign-off setting for each.
+PERIODS = (833, 889)
+SETTINGS = {833: "{level}_1200.toml", 889: "{level}.toml"}
 SETUP_UNCERTAINTY = 27
 DERATE = 1.05
-AVAILABLE = PERIOD - SETUP_UNCERTAINTY
 
 # Wires, in kilohm and fF per um: M7 over the partitions, M4 to M6 in channels
 M7 = (0.0125, 0.147)
@@ -212,17 +213,17 @@ BOUNDARIES = [
 ]
 
 
-def split(launch, top, capture):
+def split(launch, top, capture, available):
     """Launch and capture budgets: a port's end keeps its own, and two blocks share the spare time equally."""
-    spare = AVAILABLE - launch[1] - top - capture[1]
+    spare = available - launch[1] - top - capture[1]
     if spare < 0:
-        raise SystemExit(f"budgets: {-spare:.0f} ps short")
+        raise SystemExit(f"budgets: {-spare:.0f} ps short at {available + SETUP_UNCERTAINTY} ps")
     if launch[0] == "port":
-        return launch[1], AVAILABLE - launch[1] - top
+        return launch[1], available - launch[1] - top
     if capture[0] == "port":
-        return AVAILABLE - capture[1] - top, capture[1]
+        return available - capture[1] - top, capture[1]
     first = launch[1] + spare // 2
-    return first, AVAILABLE - top - first
+    return first, available - top - first
 
 
 def minimum_delay(level, ports, way):
@@ -247,15 +248,16 @@ def shift_delay(launch, top, capture):
     return SHIFT_PORT_DELAY
 
 
-SDC_LINE = re.compile(r"^(set_(input|output)_delay .*-max \[sge_budget )(\d+)(?: (\d+))?(\] \[get_ports \{?([^}\]]+)\}?\].*)$")
+SDC_LINE = re.compile(r"^(set_(input|output)_delay .*-max \[sge_budget )\{([\d ]+)\}(?: (\d+))?(\] \[get_ports \{?([^}\]]+)\}?\].*)$")
 
 
 MIN_LINE = re.compile(r"^(set_(input|output)_delay \{\*\}\$sge_outside -min )(-?\d+)"
                       r"( (?:\[get_ports \{?([^{}]+?)\}?\]|\[all_outputs\]))$")
 
 
-def sdc_rows(folder, level, table):
-    """Rewrite a partition SDC's budget lines from the table; return its text and the lines that changed."""
+def sdc_rows(folder, level, tables):
+    """Rewrite a partition SDC's budget lines from the table of each period; return its text and the lines that changed."""
+    table = tables[PERIODS[0]]
     path = Path(folder) / f"{level}.sdc"
     lines = path.read_text().splitlines()
     changed = []
@@ -284,10 +286,14 @@ def sdc_rows(folder, level, table):
             continue
         way = match.group(2)
         first = match.group(6).split()[0].split("[")[0].replace("?", "N")
-        found = [row for row in table if row[0] == level and row[2] == way and first in row[1].split()]
-        if len(found) != 1:
-            raise SystemExit(f"budgets: {path.name} line {index + 1} matches {len(found)} budget rows")
-        delay, shift = found[0][11], found[0][12]
+        delays = []
+        for period in PERIODS:
+            found = [row for row in tables[period] if row[0] == level and row[2] == way and first in row[1].split()]
+            if len(found) != 1:
+                raise SystemExit(f"budgets: {path.name} line {index + 1} matches {len(found)} budget rows")
+            delays.append(f"{period} {found[0][11]}")
+            shift = found[0][12]
+        delay = "{" + " ".join(sorted(delays, reverse=True)) + "}"
         numbers = delay if shift == str(SHIFT_PORT_DELAY) else f"{delay} {shift}"
         text = f"{match.group(1)}{numbers}{match.group(5)}"
         if text != line:
@@ -307,9 +313,9 @@ def nanoseconds(value):
     return "0.0" if value == 0 else f"{value / 1000:.3f}"
 
 
-def toml_rows(folder, level, table):
-    """Rewrite a partition's sign-off port budgets from the table; return its text and the entries that changed."""
-    path = Path(folder) / f"{level}.toml"
+def toml_rows(folder, level, table, period):
+    """Rewrite a partition's sign-off port budgets at one period from its table; return its text and the changes."""
+    path = Path(folder) / SETTINGS[period].format(level=level)
     text = path.read_text()
     changed = []
 
@@ -336,14 +342,20 @@ def toml_rows(folder, level, table):
     return path, TOML_BLOCK.sub(replace, text), changed
 
 
-def print_rst(wires, rows):
+def print_rst(wires, tables):
     """The routes and budgets as reStructuredText list tables."""
     print("\n.. list-table:: Routes (longest instance, estimate)\n   :header-rows: 1\n")
     print("   * - Route\n     - Length (um)\n     - Wire delay (ps)")
     for route, (length, wire) in wires.items():
         extra = f", with {ROUTE_EXTRA[route]} ps measured flat" if route in ROUTE_EXTRA else ""
         print(f"   * - {route[0].upper()}{route[1:]}{extra}\n     - {length:.0f}\n     - {wire:.0f}")
-    print("\n.. list-table:: Boundary budgets (ps, estimate)\n   :header-rows: 1\n")
+    for period, rows in tables.items():
+        print_rst_budgets(period, rows)
+
+
+def print_rst_budgets(period, rows):
+    """One period's budgets as a reStructuredText list table."""
+    print(f"\n.. list-table:: Boundary budgets at {period} ps (ps, estimate)\n   :header-rows: 1\n")
     print("   * - Partition ports\n     - Launch\n     - Top\n     - Capture\n     - Partition delay\n     - Shift"
           "\n     - Minimum")
     for row in rows:
@@ -357,22 +369,24 @@ def print_rst(wires, rows):
         print(f"     - {delay}\n     - {shift}\n     - {least}")
 
 
-def write_csv(path, rows):
-    """Each boundary's launching side, top share and capturing side, and their sum against the period."""
+def write_csv(path, tables):
+    """Each boundary's launching side, top share and capturing side, and their sum against each period."""
     lines = ["# Generated by constraints/budgets.py from the floorplan; times in ps at the slow corner",
              "# port_delay is the partition SDC's input or output delay: the part of the boundary outside the partition",
              "# min_port_delay is its minimum delay, from the earliest arrivals in flat timing of releases 1.0 and 1.1",
-             "level,ports,direction,launch_from,route,route_um,capture_in,launch_ps,top_ps,capture_ps,sum_ps,"
+             "period_ps,level,ports,direction,launch_from,route,route_um,capture_in,launch_ps,top_ps,capture_ps,sum_ps,"
              "available_ps,port_delay_ps,shift_port_delay_ps,min_port_delay_ps"]
-    for level, ports, way, launch, route, length, wire, clock, capture, first, last, delay, shift, least in rows:
-        top = int(delay) - int(first) if way == "input" else int(delay) - int(last)
-        total = int(first) + top + int(last)
-        if total > AVAILABLE:
-            raise SystemExit(f"budgets: {level} {ports} sums to {total} ps, over {AVAILABLE}")
-        lines.append(",".join((level, ports, way, launch, route, length, capture, first, str(top), last, str(total),
-                               str(AVAILABLE), delay, shift, least)))
+    for period, rows in tables.items():
+        available = period - SETUP_UNCERTAINTY
+        for level, ports, way, launch, route, length, wire, clock, capture, first, last, delay, shift, least in rows:
+            top = int(delay) - int(first) if way == "input" else int(delay) - int(last)
+            total = int(first) + top + int(last)
+            if total > available:
+                raise SystemExit(f"budgets: {level} {ports} sums to {total} ps at {period} ps, over {available}")
+            lines.append(",".join((str(period), level, ports, way, launch, route, length, capture, first, str(top), last,
+                                   str(total), str(available), delay, shift, least)))
     Path(path).write_text("\n".join(lines) + "\n")
-    print(f"budgets: wrote {len(rows)} boundaries to {path}")
+    print(f"budgets: wrote {sum(len(rows) for rows in tables.values())} boundaries to {path}")
 
 
 def main():
@@ -388,36 +402,41 @@ def main():
     plans = read_floorplan()
     wires = routes(plans)
     die = plans["sge_top"]["die"]
-    print(f"die {die[2]:.1f} x {die[3]:.1f} um, {AVAILABLE} ps for launch, top and capture")
+    print(f"die {die[2]:.1f} x {die[3]:.1f} um")
     print(f"clock allowance {BLOCK_TO_BLOCK:.0f} ps block to block, {TOP_TO_BLOCK:.0f} ps top to block")
     header = ("level", "ports", "dir", "from", "route", "um", "wire", "clock", "to", "launch", "capture", "delay",
               "shift", "min")
-    rows = []
-    for level, ports, way, launch, route, clock, capture in BOUNDARIES:
-        length, wire = wires[route]
-        top = math.ceil(wire + clock)
-        first, last = split(launch, top, capture)
-        delay = first + top if way == "input" else top + last
-        rows.append((level, ports, way, launch[0], route, f"{length:.0f}", f"{wire:.0f}", f"{clock:.0f}",
-                     capture[0], str(first), str(last), str(delay), str(shift_delay(launch, top, capture)),
-                     str(minimum_delay(level, ports, way))))
-    widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
-    for row in [header, *rows]:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    tables = {}
+    for period in PERIODS:
+        available = period - SETUP_UNCERTAINTY
+        rows = tables[period] = []
+        for level, ports, way, launch, route, clock, capture in BOUNDARIES:
+            length, wire = wires[route]
+            top = math.ceil(wire + clock)
+            first, last = split(launch, top, capture, available)
+            delay = first + top if way == "input" else top + last
+            rows.append((level, ports, way, launch[0], route, f"{length:.0f}", f"{wire:.0f}", f"{clock:.0f}",
+                         capture[0], str(first), str(last), str(delay), str(shift_delay(launch, top, capture)),
+                         str(minimum_delay(level, ports, way))))
+        print(f"period {period} ps: {available} ps for launch, top and capture")
+        widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
+        for row in [header, *rows]:
+            print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(f"shift: {SHIFT_PORT_DELAY} ps at a die port, plus the top's share where a partition port faces one")
     print(f"min: the earliest arrival in flat timing less {HOLD_MARGIN} ps, rounded down and never below 0, "
           f"at a die port's input less {PORT_HOLD_MARGIN} ps, and {OUTPUT_MINIMUM} ps at every output")
 
     if args.rst:
-        print_rst(wires, rows)
+        print_rst(wires, tables)
     if args.csv:
-        write_csv(args.csv, rows)
+        write_csv(args.csv, tables)
 
     # Hold the partition SDCs to the table
     stale = []
     for level in ("sge_slice", "sge_batch"):
-        for path, text, changed in (sdc_rows(args.constraints, level, rows),
-                                    toml_rows(args.signoff, level, rows)):
+        edits = [sdc_rows(args.constraints, level, tables)]
+        edits += [toml_rows(args.signoff, level, tables[period], period) for period in PERIODS]
+        for path, text, changed in edits:
             stale += changed
             if args.update and changed:
                 path.write_text(text)

@@ -9,7 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+# One layout serves the speed grade's 833 ps and the requirements' 889 ps, so every synthesis, flow
+# and sign-off session names its functional period in SGE_PERIOD.
+if {![info exists ::env(SGE_PERIOD)]} {
+  error "SGE_PERIOD is not set: give the functional period in ps"
+}
+set sge_func_period $::env(SGE_PERIOD)
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : $sge_func_period}]
 create_clock -name clk -period $sge_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -41,41 +47,44 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
-# Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+# Take each port's floorplan budget at the period, or in shift 3 ns and the top's share where it faces a die port
 # Minimum delays, the same in every mode, are the top's earliest arrivals in flat timing less a margin
-proc sge_budget {budget {shift 3000}} {
+proc sge_budget {budgets {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
     return $shift
   }
-  return $budget
+  if {![dict exists $budgets $::sge_func_period]} {
+    error "no port budget at a period of $::sge_func_period ps"
+  }
+  return [dict get $budgets $::sge_func_period]
 }
 
 # Output lines of the slices, south edge
-set_input_delay {*}$sge_outside -max [sge_budget 454] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 454 833 426}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
-set_output_delay {*}$sge_outside -max [sge_budget 557] [get_ports {ol?_grant}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 557 833 529}] [get_ports {ol?_grant}]
 
 # Write port, east edge
-set_output_delay {*}$sge_outside -max [sge_budget 464 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget 399 3088] [get_ports wr_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 464 833 464} 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 399 833 399} 3088] [get_ports wr_ready]
 set_input_delay {*}$sge_outside -min 0 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 477] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports bc_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports bc_ready]
 
 # Completions to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget 477] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget 382] [get_ports cp_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 382 833 354}] [get_ports cp_ready]
 set_input_delay {*}$sge_outside -min 0 [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 502] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget {889 502 833 474}] [get_ports rst_n]
 set_input_delay {*}$sge_outside -min 0 [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 486 3175] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 486 833 486} 3175] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 
@@ -86,7 +95,7 @@ set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 291 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget 531 3175] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 531 833 531} 3175] [get_ports {scan_out[*]}]
 
 # Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

@@ -9,7 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+# One layout serves the speed grade's 833 ps and the requirements' 889 ps, so every synthesis, flow
+# and sign-off session names its functional period in SGE_PERIOD.
+if {![info exists ::env(SGE_PERIOD)]} {
+  error "SGE_PERIOD is not set: give the functional period in ps"
+}
+set sge_func_period $::env(SGE_PERIOD)
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : $sge_func_period}]
 create_clock -name clk -period $sge_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -41,41 +47,44 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sge_outside [at_mean_arrival clk]
 
-# Take each port's floorplan budget, or in shift 3 ns and the top's share where it faces a die port
+# Take each port's floorplan budget at the period, or in shift 3 ns and the top's share where it faces a die port
 # Minimum delays, the same in every mode, are the top's earliest arrivals in flat timing less a margin
-proc sge_budget {budget {shift 3000}} {
+proc sge_budget {budgets {shift 3000}} {
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
     return $shift
   }
-  return $budget
+  if {![dict exists $budgets $::sge_func_period]} {
+    error "no port budget at a period of $::sge_func_period ps"
+  }
+  return [dict get $budgets $::sge_func_period]
 }
 
 # Return stream, south edge
 # The minimum is below 0 because the die ports' data reaches the lower slices before their mean clock
 # arrival, and the one slice abstract must hold in every position.
-set_input_delay {*}$sge_outside -max [sge_budget 531 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 531 833 531} 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_input_delay {*}$sge_outside -min -26 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 576 3220] [get_ports rr_credit]
+set_output_delay {*}$sge_outside -max [sge_budget {889 576 833 576} 3220] [get_ports rr_credit]
 
 # Work items from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 569] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 569 833 541}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
 set_input_delay {*}$sge_outside -min 10 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget 665] [get_ports wq_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 665 833 637}] [get_ports wq_ready]
 
 # Status to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget 570] [get_ports {st_tag_error st_credit_error}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
-set_output_delay {*}$sge_outside -max [sge_budget 545] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
-set_input_delay {*}$sge_outside -max [sge_budget 442] [get_ports ol_grant]
+set_output_delay {*}$sge_outside -max [sge_budget {889 545 833 517}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 442 833 414}] [get_ports ol_grant]
 set_input_delay {*}$sge_outside -min 75 [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 594] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget {889 594 833 566}] [get_ports rst_n]
 set_input_delay {*}$sge_outside -min 25 [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget 566 3255] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 566 833 566} 3255] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 57 [get_ports {scan_in[*]}]
 
@@ -86,7 +95,7 @@ set_input_delay {*}$sge_outside -min 57 [get_ports {scan_in[*]}]
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 390 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget 611 3255] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 611 833 611} 3255] [get_ports {scan_out[*]}]
 
 # Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

@@ -9,7 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-set sge_period [expr {$sge_mode eq "shift" ? 10000 : 889}]
+# One layout serves the speed grade's 833 ps and the requirements' 889 ps, so every synthesis, flow
+# and sign-off session names its functional period in SGE_PERIOD.
+if {![info exists ::env(SGE_PERIOD)]} {
+  error "SGE_PERIOD is not set: give the functional period in ps"
+}
+set sge_func_period $::env(SGE_PERIOD)
+set sge_period [expr {$sge_mode eq "shift" ? 10000 : $sge_func_period}]
 create_clock -name clk -period $sge_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -73,5 +79,5 @@ set_output_delay {*}$sge_outside -min 0 [all_outputs]
 
 # Bound the asynchronous reset into its synchronizer by one period, and leave its hold
 # unchecked, because the first stage is allowed to resolve in either cycle
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $sge_func_period
 set_false_path -hold -from [get_ports rst_n]

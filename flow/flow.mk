@@ -10,6 +10,9 @@ LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) sge_top
 LAYOUT_CORES ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Functional period of the layout, in ps: the speed grade's clock, at which every level is closed
+LAYOUT_PERIOD ?= 833
+
 # Netlists and constraints as synthesis leaves them
 LAYOUT_NETLIST_sge_slice ?= $(LAYOUT_BUILD)/sge_slice/synth/sge_slice.v
 LAYOUT_NETLIST_sge_batch ?= $(LAYOUT_BUILD)/sge_batch/synth/sge_batch.v
@@ -44,6 +47,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYOUT_VIEWS=$(LAYOUT_BUILD) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST_$(1)) \
   LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
+  SGE_PERIOD=$(LAYOUT_PERIOD) \
   NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   $(LAYOUT_TOOL_ARGS) \

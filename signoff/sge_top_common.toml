@@ -1,28 +1,4 @@
-# Engine top sign-off settings of the base and the ECO
-design = "designs/sge_top.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sge_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sge_top.sdc"]
-
-# Select slices, hardened
-[[macro]]
-name = "sge_slice"
-lef = "build/sge_slice/final/sge_slice.lef"
-gds = "build/sge_slice/final/sge_slice.gds"
-lib = { slow = "build/sge_slice/final/sge_slice_slow.lib", typical = "build/sge_slice/final/sge_slice_typical.lib", fast = "build/sge_slice/final/sge_slice_fast.lib" }
-
-# Batch unit, hardened
-[[macro]]
-name = "sge_batch"
-lef = "build/sge_batch/final/sge_batch.lef"
-gds = "build/sge_batch/final/sge_batch.gds"
-lib = { slow = "build/sge_batch/final/sge_batch_slow.lib", typical = "build/sge_batch/final/sge_batch_typical.lib", fast = "build/sge_batch/final/sge_batch_fast.lib" }
-
+# Engine top sign-off settings of both clocks
 # SRAMs inside the partitions
 [[macro]]
 name = "fakeram_256x64"
@@ -86,12 +62,6 @@ max = 320.065
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-
-# The partitions' power from their own whole runs (runs/signoff.csv, power_mw less macro_power_mw),
-# with every SRAM at the 2.0 mW that the requirements fix for the IR analysis in place of its Liberty
-# figure: the slice's three (32.2 - 15.5 + 6.0) and the batch unit's nine (87.5 - 70.6 + 18.0)
-macro_mw.sge_slice = 22.7
-macro_mw.sge_batch = 34.9
 
 # Feed points on the M9 straps under each pad of the bump map that the design specification assumes
 # (columns 50 um apart with VDD and VSS alternating every 25 um, one column through the batch unit's

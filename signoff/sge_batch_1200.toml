@@ -1,0 +1,60 @@
+# Batch unit sign-off at the speed grade's 833 ps
+include = ["signoff/sge_batch_1200.limits.toml", "signoff/sge_batch_common.toml"]
+design = "designs/sge_batch_1200.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_batch.sdc"]
+vars = { SGE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_batch.sdc"]
+vars = { SGE_PERIOD = "833" }
+
+# Port budgets from the floorplan, by constraints/budgets.py
+[[timing.port]]
+name = "ol*"
+modes = ["func"]
+input_ns = [0.0, 0.426]
+output_ns = [0.0, 0.529]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 0.399]
+output_ns = [0.0, 0.464]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.449]
+output_ns = [0.0, 0.449]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["func"]
+input_ns = [0.0, 0.354]
+output_ns = [0.0, 0.449]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.474]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.486]
+output_ns = [0.0, 0.531]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

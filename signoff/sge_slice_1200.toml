@@ -1,0 +1,59 @@
+# Select slice sign-off at the speed grade's 833 ps
+include = ["signoff/sge_slice_1200.limits.toml", "signoff/sge_slice_common.toml"]
+design = "designs/sge_slice_1200.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_slice.sdc"]
+vars = { SGE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_slice.sdc"]
+vars = { SGE_PERIOD = "833" }
+
+# Port budgets from the floorplan, by constraints/budgets.py
+[[timing.port]]
+name = "rr_*"
+modes = ["func"]
+input_ns = [-0.026, 0.531]
+output_ns = [0.0, 0.576]
+
+[[timing.port]]
+name = "wq_*"
+modes = ["func"]
+input_ns = [0.010, 0.541]
+output_ns = [0.0, 0.637]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.542]
+
+[[timing.port]]
+name = "ol_*"
+modes = ["func"]
+input_ns = [0.075, 0.414]
+output_ns = [0.0, 0.517]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.025, 0.566]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.057, 0.566]
+output_ns = [0.0, 0.611]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.075, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
