@@ -221,6 +221,130 @@ the same package it passed its 71 items, with the four bad-input cases
 failing as they must (``runs/handoff_manifest.txt``). A report with its GDS
 renamed was seen to fail it.
 
+Missed targets
+--------------
+
+Release 1.2 missed four of the targets that it was built to. None of them is
+a limit of the sign-off command, so the verdicts above stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Run
+   * - Base top's setup slack at SS within 5 ps of release 1.1's +43.1 ps
+     - +26.8 ps, and +26.5 ps flat against +37.3 ps
+     - 106
+   * - Hold cells in the routed engine within 2% of release 1.1's 6,024
+     - 7,218, which is 19.8% more
+     - 104 to 106
+   * - ECO'd top's setup slack at SS within 5 ps of the base top's +26.8 ps
+     - +8.1 ps, and +0.9 ps flat
+     - 117
+   * - The release built by one clean ``make signoff``
+     - edits made by ``make eco`` at commit 09402ba on the build of 3bdba3b,
+       and no ``--release`` run
+     - 115 to 117
+
+Base top's setup slack
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base top's worst setup path, in its own run and in flat timing, lies in
+the top's completion logic. It starts at ``u_complete.sent_q[4]`` and ends at
+the data input of ``u_complete.cpl_data_q[59]``, and no partition pin is on
+it. Release 1.1 had +260.0 ps on the same pair. Release 1.1's own worst path,
+from ``dsc_valid`` to the enable of ``u_decode.u_tail_gate``, has +41.1 ps in
+run 106.
+
+The time went on the net of the OR2 ``_05202_``, which feeds the next value of
+the completion data registers. In release 1.1 the OA331 in front of
+``cpl_data_q[59]`` read that net straight from an OR2x6. In run 106 it reads it
+through three BUFx3 in series, and an AND2 (``_05192_``) that release 1.1's
+layout took out after placement is still on the path:
+
+.. code-block:: text
+
+   flat timing of run 106, func SS (fF, ps)
+     3    1.7   16.8   40.4  855.9 v _05191_/Y (AND2x2_ASAP7_75t_R)
+     1    0.6   11.5   31.4  887.3 v _05192_/Y (AND2x2_ASAP7_75t_R)
+     3    2.6   34.2   56.6  944.0 v _05195_/Y (AO332x1_ASAP7_75t_L)
+     3    1.7   18.9   46.1  990.1 v _05200_/Y (OR2x2_ASAP7_75t_R)
+    12    7.2   35.1   36.2 1026.3 v _05202_/Y (OR2x2_ASAP7_75t_SL)
+    16    9.6   41.9   53.4 1079.7 v load_slew4301/Y (BUFx3_ASAP7_75t_R)
+     8    8.2   30.2   44.0 1123.7 v rebuffer3081/Y (BUFx3_ASAP7_75t_L)
+    12   12.5   51.1   56.9 1180.6 v load_slew4303/Y (BUFx3_ASAP7_75t_R)
+     1    0.6   22.7   64.2 1244.8 v _05366_/Y (OA331x1_ASAP7_75t_R)
+                             26.5   slack (MET)
+
+The three buffers take 154 ps and the AND2 31 ps of the 233 ps that the pair
+lost in the top's own run. The rest lies in the path's gates, several of which are smaller or at a
+slower threshold than in release 1.1 (both AO332 are of drive 1 at the regular
+and low thresholds, against drive 2 at the super-low one). Release 1.1's path
+was not reported stage by stage, so that part is not split further.
+
+The two buffers named ``load_slew`` came in after global routing. At the end
+of the clock tree stage the flow reports the path from ``sent_q[4]`` into
+``cpl_data_q[20]`` with ``rebuffer3081`` alone behind the OR2, at +63.2 ps on
+placement parasitics. After global routing the repair of slew and load put
+the two buffers on either side of it, and the setup repair that follows
+changed no cell. On its own estimate its worst endpoint was ``u_slice2``'s
+``rr_data[250]`` at +16.4 ps, its sizing pass took that to -51.9 ps, and the
+pass was taken back. In release 1.1 the same step started from one endpoint at
+-18.6 ps and kept 252 cells resized, 118 of them larger and 130 at another
+threshold.
+
+The return-stream pins are where the slice's new views meet the top. The
+slice now pads each ``rr_*`` bit with two hold cells, and its slow view asks
+42 to 73 ps more setup time at the 512 ``rr_data`` pins, taking the later edge
+at 20 ps of clock and data slew (+18.2 against -43.0 ps at ``rr_data[250]``).
+Sign-off gives ``u_slice2`` ``rr_data[250]`` +145.8 ps, so only the repair's
+estimate puts it first. Neither change alone put the completion path last.
+With the spare cells alone (run 84) the pair kept +204.4 ps, with the OA331 on
+the OR2 itself, and with the new slice views alone (run 92) +166.2 ps, with one
+buffer between. The new views alone still took the top's worst slack down by
+10 ps, to +32.8 ps in run 92, on the path from ``cpl_ready`` into
+``u_complete.error_count_q[1]``, which had +46.0 ps in release 1.1. Both
+changes together first gave +26.8 ps in run 95. This account
+rests on the flow's logs and reports and the final netlists of these runs. No
+run isolated the cause further, and none tried to win the slack back.
+
+Hold cells
+~~~~~~~~~~
+
+The routed engine holds 7,218 hold cells against 6,024 in release 1.1. The
+return streams' minimum input delay of -26 ps moves their padding into the
+slice, which now holds 1,601 hold cells against 1,126, and most of each bit's
+padding comes from the early and late clock arrivals at FF rather than from
+the port (run record "Return-stream minimum delay", Cost in the slice). The
+four slices' 1,900 more outweigh the top's 598 fewer (159 against 757) and the
+batch unit's 108 fewer (655 against 763, since the spare cells moved its
+placement).
+
+ECO'd top's setup slack
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO'd top's worst path runs from the stored descriptor bit
+``u_decode.decode_q[68]`` through the decode into the spare AOI21 and inverter
+that form the new error flag (``spare_04_aoi21_0`` and ``spare_04_inv_1``),
+then through the accept logic to the enable of
+``u_decode.g_queue[2].u_item_gate``, where the base had +72.9 ps. The two spare
+gates take 55 ps, and a metal-only change can neither size them nor move them
+nearer. The five changes to the edits of runs 110 to 114 raised the first
+edits' -30.5 ps to +8.1 ps and no further. Flat timing ends on the same enable
+at +0.9 ps.
+
+Release build
+~~~~~~~~~~~~~
+
+Release 1.2 is not the result of one clean ``make signoff``. The ``make
+signoff`` of commit 3bdba3b built the base and made the ECO with the first
+edits, which missed setup (run 109). The edits that the release holds were
+made afterwards by ``make eco``, ``make eco-signoff`` and ``make eco-checks``
+at commit 09402ba on that build (runs 115 to 117), and no clean ``make
+signoff`` of 09402ba followed. The sign-off command's release runs
+(``--release``) were made on no level.
+
 Not run
 -------
 
