@@ -116,7 +116,7 @@ Targets
    * - Target
      - Release 1.1 (runs 76 to 78)
      - Release 1.2 base (runs 104 to 106)
-     - ECO'd top (run 109)
+     - ECO'd top (run 117)
    * - Setup at SS, 5% OCV, 27 ps uncertainty
      - slice +40.5, batch unit +41.0, top +43.1, flat +37.3 ps
      - slice +53.4, batch unit +36.1, top +26.8, flat +26.5 ps
@@ -166,6 +166,36 @@ The engine's power counts four slices, the batch unit and the top's own
 cells, at the workload run's activity (442.7 to 1,554.0 ns, typical corner).
 The top's ``power_mw`` holds the partitions at fixed figures of earlier runs
 (22.7 mW a slice and 34.9 mW for the batch unit), as in 1.1.
+
+Missed targets
+--------------
+
+Release 1.2 missed four of its targets. The release run record gives each
+cause in full (Release 1.2 build, ECO and release runs, Missed targets).
+
+* The base top keeps +26.8 ps of setup slack at SS, and +26.5 ps flat, against
+  +43.1 and +37.3 ps in release 1.1, where the target was to stay within 5 ps
+  (run 106). Its worst path lies in the completion logic, from
+  ``u_complete.sent_q[4]`` to ``u_complete.cpl_data_q[59]``, which had
+  +260.0 ps in release 1.1. The term that the path carries now reaches its
+  last gate through three buffers in series (154 ps), two of them added by the
+  repair of slew and load after global routing. The setup repair that follows
+  changed no cell, because on its estimate the paths into the slices'
+  ``rr_data`` would have failed, and the slice's new views ask 42 to 73 ps
+  more setup time there.
+* The routed engine holds 7,218 hold cells against 6,024 in release 1.1,
+  19.8% more where the target allowed 2% (runs 104 to 106). Each slice now
+  pads its own return streams (1,601 hold cells against 1,126), which the top
+  (159 against 757) and the batch unit (655 against 763) do not make up.
+* The ECO'd top keeps +8.1 ps of setup slack at SS against the base's
+  +26.8 ps, where the target was to stay within 5 ps, and +0.9 ps flat (run
+  117). The patch's spare AOI21 and inverter put two stages (55 ps) between
+  the stored descriptor and the work-queue clock-gate enables, and a
+  metal-only change can neither size nor move them.
+* The release is not one clean ``make signoff``. The edits that it holds were
+  made by ``make eco`` at commit 09402ba on the build of commit 3bdba3b (runs
+  115 to 117), and no release run (``--release``) of the sign-off command was
+  made.
 
 Closed
 ------
