@@ -224,5 +224,7 @@ ranges. Their registers' figures agree with flat timing's own sessions within
 0.2 ps. A register is gated when the walk from its clock pin back through the
 tree's buffers meets a clock gate before the partition's clock pin. A register
 is at a partition's pins when it is an endpoint of the fan-out of an input pin
-or a startpoint of the fan-in of an output pin. The sessions' scripts are not
-kept in the repository. Shift mode and the typical corner were not split.
+or a startpoint of the fan-in of an output pin. The sessions' scripts were
+never committed and cannot be recovered, so the figures of this record cannot
+be rebuilt from the repository. Shift mode and the typical corner were not
+split.
