@@ -15,9 +15,9 @@ Running the stage
 -----------------
 
 You run the stage with ``make layout-sge_top-eco``. By default it starts from
-the top's own build in ``build/sge_top/flow`` and reads the edit file that
-the late change's rules write to ``build/sge_top_eco/edits.tcl``. The
-variables below point it elsewhere.
+the top's own build in ``build/sge_top/flow`` and reads the edit file
+``build/sge_top_eco/edits.tcl``, where a change's edit script is expected to
+write it. The variables below point it elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -159,61 +159,66 @@ net that the router led beyond it could climb to M5, which the wiring report
 would then fail. The stage adds no fill, as the top has none beyond its
 filler cells.
 
-Descriptor error 7
-------------------
+Example: descriptor error 7 in release 1.2
+------------------------------------------
 
-Release 1.2 makes one change in this way: a fill or gather whose slice has a
-slice error set is refused with error code 7 (Dammam-SGE interface
-specification, Error codes). The RTL, model, case and testbench changes are a
-patch, ``eco/descriptor_error_7.patch``, that ``make eco-tree`` applies to a
-copy of the project in ``build/eco/tree``. The frozen design's files stay as
-they are, so ``make flow`` still builds the base.
+Release 1.2 made one late change in this way: a fill or gather whose slice
+has a slice error set is refused with error code 7 (Dammam-SGE interface
+specification, Error codes). From release 2.0 the change is in the RTL, the
+model, the cases and the testbench, and the top is laid out with it, so no
+metal-only change carries it. The release 1.2 files of the ECO are kept at
+commit ddc8434 and are not in the current tree:
 
-The netlist patch builds only the difference. In the RTL the new term (a fill
-or gather, its slice's error state, and no earlier code) is ORed into the
-error code and the error flag. The error flag feeds the accept logic, and
-through it the queue pointers, ``dsc_ready``, the clock-gate enables and the
-work-queue pushes, so the new flag drives the old flag's loads and every
-one of those follows. ``eco/descriptor_error_7.py`` writes the edit file from
-the base top's routed netlist and DEF:
+.. list-table::
+   :header-rows: 1
 
-#. It finds the code bits at the D pins of the error queue's entry registers,
-   and the error flag as the nets that equal the OR of the code bits on 4,096
-   random vectors of every register and input. The flag's root is the one
-   whose driver reads no net of the same function. The fill-or-gather decode
-   and the slice bits are found the same way, and the slice errors are the
-   outputs of ``u_complete.status_q``.
-#. It builds the change from 18 gates. Four NAND2 give each slice's error,
-   two AOI22 and one OAI22 select the descriptor's slice, an AOI21 forms the
-   complement of the new flag and an inverter the flag, and a NAND2 and a
-   NOR2 form the new term (the term and the old code are never both set).
-   The slice bits come from their least loaded copies, a buffer of each
-   flop's output, and two spare inverters give their true polarity, since
-   the flop's output and the design's own inverter already drive six loads
-   each and the select is the patch's late input.
-#. A changed net keeps its wiring to its loads and takes its new gate as
-   driver, and its old driver moves to a new net that the patch reads. This
-   is how the error flag and code bit 0 change. A code bit whose wiring
-   climbs to M5 keeps its net and its driver, and the term joins the driver
-   at the inputs that together force its output high: code bit 1's AO21 at
-   B through an XOR2, and code bit 2's OA21 at A1 through an XOR2 and at B
-   through a NOR2 and an inverter, since B and the term can both be high.
-   No wire on M5 or above then changes.
-#. It checks the patch against the same function written from the registers
-   on the random vectors, and stops on any difference.
-#. It takes for each gate the nearest free spare of its type (every input on
-   a tie net, the output unloaded), the gates of the late path from the slice
-   bits to the error flag first. A gate stands near the design's cells that
-   it joins and near the patch's gates that it feeds or reads, but a gate
-   that reads only the design's nets stays by them, which keeps the stubs on
-   those nets short. It writes the moves and the spares' connections.
+   * - File at ddc8434
+     - Contents
+   * - ``eco/descriptor_error_7.patch``
+     - RTL, model, case generator, case files and testbench changes
+   * - ``eco/descriptor_error_7.py``, ``scripts/eco_logic.py``
+     - Edit script, and the gate-level netlist functions that it uses
+   * - ``eco/eco.mk``
+     - ``make eco``, ``eco-tree``, ``eco-synth``, ``eco-edits``,
+       ``eco-prove``, ``eco-bench``, ``eco-signoff`` and ``eco-checks``
+   * - ``signoff/sge_top_eco.toml``
+     - Sign-off settings of the ECO'd top, with its frozen table and goals
 
-The gates that the old flag and code bits drove keep their place and now read
-the new nets. Nothing is removed, so the decoder's old flag logic stays in the
-layout. ``make eco`` runs the whole change: it synthesizes the patched top
-(the sign-off reference of the ECO'd top), writes the edits, runs the stage
-above, and proves the ECO'd netlist equal to the patched RTL with scan held
-off. ``make eco-signoff`` signs off the slice and the batch unit again in the
-patched copy, whose bench files they read, and then the ECO'd top under
-``signoff/sge_top_eco.toml``, whose frozen table holds V4 to Pad against the
-base top. ``make eco-checks`` runs the project's own checks on the ECO'd top.
+The frozen design's files had to stay as they were, so the patch was applied
+to a copy of the project in ``build/eco/tree``. ``make eco`` synthesized the
+patched top as the reference, wrote the edit file from the base top's routed
+netlist and DEF, ran the stage above and proved the ECO'd netlist equal to the
+patched RTL with scan held off. ``make eco-signoff`` signed off the slice and
+the batch unit again in the patched copy, whose bench files they read, and
+then the ECO'd top, whose frozen table held V4 to Pad against the base top.
+``make eco-checks`` ran the project's own checks on the ECO'd top.
+
+In the RTL the new term (a fill or gather, its slice's error state, and no
+earlier code) is ORed into the error code and the error flag. The error flag
+feeds the accept logic, so the new flag had to drive every load of the old
+one. The edit script built only that difference:
+
+#. It found the code bits at the D pins of the error queue's entry registers,
+   and the error flag, the fill-or-gather decode and the slice bits by their
+   function on 4,096 random vectors of every register and input.
+#. It built the change from 18 gates and checked it against the same function
+   written from the registers.
+#. A changed net kept its wiring to its loads and took its new gate as
+   driver, and its old driver moved to a new net that the patch reads (the
+   error flag and code bit 0).
+#. A code bit whose wiring climbs to M5 kept its net and driver, and the term
+   joined the driver at the inputs that force its output high (code bits 1
+   and 2). No wire on M5 or above then changed.
+#. Each gate took the nearest free spare of its type, the late path's gates
+   first. A gate stood near the cells and the patch's gates that it joins,
+   but a gate that reads only the design's nets stayed by them, which keeps
+   the stubs on those nets short.
+
+Nothing was removed, so the decoder's old flag logic stays in the layout of
+release 1.2. The first edits missed setup by 30.5 ps, because they tapped the
+slice bits at outputs that already drove six loads each and the select gates
+stood 21 um apart. Taking each slice bit from its least loaded copy and
+placing the gates by each other and by the nets that they read brought the
+ECO'd top to +8.1 ps (run record "Release 1.2 build, ECO and release runs",
+Timing of the patch). A later change needs its own patch, edit script and
+sign-off settings, for which the files at ddc8434 are a model.
