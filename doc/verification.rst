@@ -204,18 +204,13 @@ folder and run the ``.cmd`` file beside the mutant's log:
    signoff run signoff/sge_batch.toml --only bench,mutants --out build/signoff/batch-mutants
    sh build/signoff/batch-mutants/mutants/runs/107.log.cmd
 
-Descriptor error 7 (release 1.2 ECO)
-------------------------------------
+Descriptor error 7
+------------------
 
-Release 1.2 adds error code 7 (slice failed) by a metal-only ECO of the top.
-The frozen design's RTL, model, case files and bench stay as they are in the
-repository. The RTL change and the model, case generator, self-test, case
-files and bench that test it are kept together as one patch,
-``eco/descriptor_error_7.patch``. ``make eco-bench`` copies the tracked files
-to ``build/eco/tree``, applies the patch there and runs the design and bench
-checks of the top on that copy, and CI runs it as one of its steps. To change
-the ECO's cases, you work in a copy with the patch applied, run ``make cases``
-there, and write the patch again with ``git diff`` from that copy.
+Error code 7 (slice failed) is tested in the errors and reset runs like every
+other code, and their case files come from the case generator with the rest.
+Release 1.2 carried the code as a metal-only ECO of the top, and from release
+2.0 it is in the RTL.
 
 The model refuses a fill or gather as soon as an earlier line of its slice has
 failed, because it takes a descriptor's lines at once. The engine must refuse
@@ -294,19 +289,19 @@ first of them.
        gathers taken.
 
 The case generator's own figures for the four runs, in release 1.1 and with
-the patch applied:
+code 7:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Epochs, 1.1
-     - Epochs, ECO
+     - Epochs, code 7
      - Error records, 1.1
-     - Error records, ECO
+     - Error records, code 7
      - Code 7 records
      - Gathers taken, 1.1
-     - Gathers taken, ECO
+     - Gathers taken, code 7
    * - ``test=errors``
      - 1
      - 2
@@ -342,11 +337,12 @@ the patch applied:
 
 The code 7 count of the errors run includes the record that may or may not be
 sent. The four gathers that the errors run no longer takes are those on slices
-1 and 3 after their wrong tags. The twelve runs of the patched bench still take
-about 3.3 s of simulation together. The random run grew most, from 1,577 to
+1 and 3 after their wrong tags. The twelve runs still take about 3.3 s of
+simulation together. The random run grew most, from 1,577 to
 3,419 cycles (seed 1).
 
-On the patched copy the top's mutants check caught 26 of 30 (86.7%), and 20 of
-20 in control logic. Coverage reached 100% of the lines (795) and branches
-(350). These are the percentages of release 1.1. No mutant of the default draw
+With code 7 in the RTL and the bench, the top's mutants check caught 26 of 30
+(86.7%), and 20 of 20 in control logic, and coverage reached 100% of the
+lines (795) and branches (350), the percentages of release 1.1. These figures
+come from release 1.2's sign-off of the same RTL and bench (run 117). No mutant of the default draw
 falls in the code 7 logic, which is why the hand-made changes above were run.
