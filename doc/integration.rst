@@ -18,10 +18,11 @@ beside the views to place, clock, reset, feed and test the block.
 
 The figures of release 1.2 come from runs 104, 105 and 106 (slice, batch unit
 and the base top, the ``make signoff`` of commit 3bdba3b in the table of runs)
-and run 117 (the ECO'd top that the package carries). The floorplan, pins, clock
-structure and supply are those of release 1.1, so the layout figures of the
-top's final DEF of run 78 still hold and keep that run's name. A later sign-off
-replaces them run by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
+and run 117 (the ECO'd top that release 1.2's package carried). From release
+2.0 descriptor error 7 is in the RTL, and the package's top comes from the
+base layout. The floorplan, pins, clock structure and supply are those of
+release 1.1, so the layout figures of the top's final DEF of run 78 still hold
+and keep that run's name. A later sign-off replaces them run by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
 power views (their timing carries a 10% derate at every corner), on a
 partition's abstract, or on the assumed bump map.
 
@@ -636,13 +637,11 @@ Hand-off package
 
 ``make handoff`` collects the views of every level in ``build/handoff/``,
 one folder for each level (``LEVEL`` stands for ``sge_slice``, ``sge_batch``
-or ``sge_top``). The top is the ECO'd top of release 1.2, which carries the
-descriptor error 7 change on the base top's placement and upper metal, and the
-partitions are the base's, whose layouts the ECO leaves alone. Every level's
-sign-off report is that of the patched copy, and the flat timing is that of
-the ECO'd top (Dammam-SGE metal-only ECO guide). The package builds the
-layouts, the ECO and the sign-off runs first where the build has none, and it
-fails when the package misses an item or differs from its manifest. Check every file against ``MANIFEST.txt`` before use. The
+or ``sge_top``). Every level, the top included, comes from the base layout of
+the build, with that level's own sign-off report and the flat timing of the
+same build. The package builds the layouts and the sign-off runs first where
+the build has none, and it fails when the package misses an item or differs
+from its manifest. Check every file against ``MANIFEST.txt`` before use. The
 manifest gives the SHA-256 sum of each file, the commit that the layouts were
 built from, and each level's sign-off verdict and run.
 
@@ -678,9 +677,9 @@ built from, and each level's sign-off verdict and run.
        origin in um, orientation and state, as the final DEF gives them. A
        logic spare is ``used`` once its output drives a net, a spare flop once
        its D input leaves its tie net, and tie cells are listed as ``tie``
-     - Metal-only changes. The top's list marks the spares that the
-       descriptor error 7 ECO took. The package check holds the names and
-       cells to the final netlists.
+     - Metal-only changes. A list marks any spares that such a change has
+       taken. The package check holds the names and cells to the final
+       netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics that sign-off extracted from the final layout
      - Flat timing with the final layout.
