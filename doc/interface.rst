@@ -284,16 +284,16 @@ stream. A batch is *open* while a slot holds it open, and
      - fill or gather for a slice whose slice error is set (wrong tag or
        line without a credit)
 
-Code 7 is in the RTL from release 2.0 on, and was added to release 1.2 by a
-metal-only ECO of the top. Earlier engines never send it. Once a slice has seen a wrong tag or a line without a credit,
-its stream is out of step with its work and nothing that it packs after that
-can be trusted, so the controller sees every later fill or gather for it
-refused. The slice error and the descriptor meet inside the engine, at a time
-that the ports do not show. A fill or gather that is taken after the slice's
-error record (kind 9) has been taken at the completion port is discarded with
-code 7, unless an earlier code applies. One taken before that may be
-discarded with code 7 or carried out. The state is cleared by reset, together
-with the slice error.
+Release 1.2 added code 7 by a metal-only ECO of the top, and from release 2.0
+it is in the RTL. Releases 1.0 and 1.1 never send it. Once a slice has seen a
+wrong tag or a line without a credit, its stream is out of step with its work
+and nothing that it packs after that can be trusted, so the controller sees
+every later fill or gather for it refused. The slice error and the descriptor
+meet inside the engine, at a time that the ports do not show. A fill or gather
+that is taken after the slice's error record (kind 9) has been taken at the
+completion port is discarded with code 7, unless an earlier code applies. One
+taken before that may be discarded with code 7 or carried out. The state is
+cleared by reset, together with the slice error.
 
 Both waits end without further descriptors, because the close that ends each
 is already in the slices' work queues.
