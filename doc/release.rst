@@ -180,9 +180,9 @@ cause in full (Release 1.2 build, ECO and release runs, Missed targets).
   +260.0 ps in release 1.1. The term that the path carries now reaches its
   last gate through three buffers in series (154 ps), two of them added by the
   repair of slew and load after global routing. The setup repair that follows
-  changed no cell, because on its estimate the paths into the slices'
-  ``rr_data`` would have failed, and the slice's new views ask 42 to 73 ps
-  more setup time there.
+  changed no cell, because on its own estimate its sizing would have made the
+  paths into the slices' ``rr_data`` fail, where the slice's new views ask 42
+  to 73 ps more setup time.
 * The routed engine holds 7,218 hold cells against 6,024 in release 1.1,
   19.8% more where the target allowed 2% (runs 104 to 106). Each slice now
   pads its own return streams (1,601 hold cells against 1,126), which the top
