@@ -1072,6 +1072,42 @@ tracks are not counted. Area is the die.
      - +6.8 sign-off, +6.2 flat
      - none, global route not run
      - 0 on 218 of 1,089 windows; ``SIGNOFF OPEN`` on levels; frozen passed, 40 nets rerouted, V4 to Pad unchanged; every project check passed
+   * - 118
+     - slice
+     - Commit 612790d at 833 ps: release 1.2's floorplan and settings, error 7 in the RTL (record: `measurement at 833 ps <speed_grade_measurement.rst>`__)
+     - GDS, sign-off slack
+     - -2.3 sign-off
+     - -2.3
+     - +0.2 sign-off
+     - none
+     - 0
+   * - 119
+     - batch
+     - As run 118
+     - GDS, sign-off slack
+     - -44.5 sign-off
+     - -611.9
+     - +8.7 sign-off
+     - none
+     - 0
+   * - 120
+     - top
+     - As run 118
+     - global route, stopped (``GRT-0116``)
+     - -3.5 flow after the tree
+     - 
+     - 
+     - 2 edges without a free track; 2,039 tracks over derated capacity
+     - 
+   * - 121
+     - top
+     - Run 120 with congestion allowed, for timing only
+     - GDS, sign-off slack, flat timing
+     - -0.6 sign-off, -2.9 flat
+     - -0.6
+     - +7.8 sign-off
+     - as run 120
+     - 0 after detailed routing; four boundaries over their 833 ps budgets
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
