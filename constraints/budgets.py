@@ -44,19 +44,22 @@ BALANCE = 10
 # the batch unit's scan inputs 1 to 2 ps inside theirs. Sign-off's extraction put up to 24 ps more on the
 # return streams' M7 runs than the layout flow's, and the top's share moves by about 10 ps from one top run to
 # the next, so those routes carry 25, 30 (split with the slice), 15 and 15 ps more.
-ROUTE_EXTRA = {"south edge to upper slice": 75, "north edge to batch": 65, "write port to east edge": 35,
+# At 833 ps flat timing of run 121 put the batch unit's scan inputs 2 ps over a budget with 65 ps here.
+ROUTE_EXTRA = {"south edge to upper slice": 75, "north edge to batch": 70, "write port to east edge": 35,
                "batch to east edge": 15, "top logic to far slice": 30}
 
 # Needs of each end, in ps
 LAUNCH = 110
 CAPTURE_PLAIN = 60
 CAPTURE_LOGIC = 110
-# The batch unit's 4:1 input mux, whose four inputs enter on the south edge up to 100 um apart
-CAPTURE_MUX = 200
+# The batch unit's 4:1 input mux, whose four inputs enter on the south edge up to 100 um apart. At 833 ps its
+# grant pointer and input register needed 217 ps from the port (run 119, flat timing of run 121), against 200.
+CAPTURE_MUX = 250
 CAPTURE_FANOUT = 225
 CAPTURE_SCAN_ENABLE = 200
 # A clock-gate enable in the top, whose gate is clocked about 110 ps ahead of the registers and is reached
 # after about a dozen logic levels; flat timing of runs 21 and 23 put the top's side at up to 628 ps
+# bc_ready takes the same path, through the decoder's accept into the work-queue clock gates (run 121).
 CAPTURE_GATE = 300
 # An SRAM input: the offset table's setup, and about 50 ps of hold buffering that its pins need at every corner
 CAPTURE_SRAM = 300
@@ -88,17 +91,19 @@ HOLD_MARGIN = 20
 # The batch unit's inputs keep a minimum of 0. With the minimums above, its timing-driven placement and clock tree
 # came out otherwise (run 67): the grant registers were clocked 42 ps before the mean arrival, and the slices'
 # lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
-# though the minimums took its hold cells from 1,120 to 548. Its wr_ready, which the die's port reaches 1.5 ps early,
-# keeps 0 as well: the unit's released layout meets the -12 ps that PORT_EARLIEST's rule gives, but laid out again
-# with it the unit missed setup by 19.6 ps at sign-off, from cp_ready into the offset table (run 90).
+# though the minimums took its hold cells from 1,120 to 548. Its wr_ready comes from a die port and follows
+# PORT_EARLIEST's rule instead.
 ZERO_MINIMUM_LEVELS = ("sge_batch",)
 
 # The die's ports reach rr_* through the top's port buffers from the top's minimum port delay of 0, which counts
 # from the top's mean clock arrival with the early derate, so the return streams change before the slice's mean
 # arrival. Their minimum goes below 0, so that the slice repairs these paths in its own layout, in every position,
-# and the top does not pad about a thousand return-stream bits of the lower slices. The figure is the least in flat
-# timing of release 1.1 (run 78) without hold buffers, at u_slice0 at SS.
-PORT_EARLIEST = {("sge_slice", "rr_valid"): -15.6}
+# and the top does not pad about a thousand return-stream bits of the lower slices. The return streams' figure is
+# the least in flat timing of release 1.1 (run 78) without hold buffers, at u_slice0 at SS; the first layout at
+# 833 ps gave -15.1 (run 121, u_slice1 at FF). The east edge's wr_ready reaches the batch unit the same way, 12.9 ps
+# before its mean clock arrival at SS in run 121, so a minimum of 0 held the unit's own hold repair to a later
+# arrival than the die gives.
+PORT_EARLIEST = {("sge_slice", "rr_valid"): -15.6, ("sge_batch", "wr_ready"): -12.9}
 
 # Margin under the die ports' arrivals, in ps. Only the top's layout moves them, because the top also balances the
 # partitions' clock insertion against its own, and its share of these routes moves by about 10 ps from one top run to
@@ -203,7 +208,7 @@ BOUNDARIES = [
     ("sge_batch", "wr_valid wr_data wr_addr", "output", ("batch", LAUNCH), "write port to east edge", TOP_TO_BLOCK, ("port", PORT_OUTPUT)),
     ("sge_batch", "wr_ready", "input", ("port", PORT_INPUT), "batch to east edge", TOP_TO_BLOCK, ("batch", CAPTURE_FANOUT)),
     ("sge_batch", "bc_valid bc_kind bc_batch bc_slot bc_base", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_LOGIC)),
-    ("sge_batch", "bc_ready", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
+    ("sge_batch", "bc_ready", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_GATE)),
     ("sge_batch", "cp_valid cp_slot cp_batch cp_pad cp_lines cp_elements", "output", ("batch", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("top", CAPTURE_LOGIC)),
     ("sge_batch", "cp_ready", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_SRAM)),
     ("sge_batch", "rst_n", "input", ("top", LAUNCH), "top logic to batch", TOP_TO_BLOCK, ("batch", CAPTURE_PLAIN)),

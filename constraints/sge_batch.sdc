@@ -60,19 +60,19 @@ proc sge_budget {budgets {shift 3000}} {
 }
 
 # Output lines of the slices, south edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 454 833 426}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 429 833 401}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 557 833 529}] [get_ports {ol?_grant}]
 
 # Write port, east edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 464 833 464} 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget {889 399 833 399} 3088] [get_ports wr_ready]
-set_input_delay {*}$sge_outside -min 0 [get_ports wr_ready]
+set_input_delay {*}$sge_outside -min -23 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports bc_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 572 833 544}] [get_ports bc_ready]
 
 # Completions to the top, west edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
@@ -84,7 +84,7 @@ set_input_delay {*}$sge_outside -max [sge_budget {889 502 833 474}] [get_ports r
 set_input_delay {*}$sge_outside -min 0 [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 486 833 486} 3175] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 491 833 491} 3180] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 
@@ -95,7 +95,7 @@ set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 291 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget {889 531 833 531} 3175] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 536 833 536} 3180] [get_ports {scan_out[*]}]
 
 # Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

@@ -16,20 +16,20 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.454]
+input_ns = [0.0, 0.429]
 output_ns = [0.0, 0.557]
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.399]
+input_ns = [-0.023, 0.399]
 output_ns = [0.0, 0.464]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
 input_ns = [0.0, 0.477]
-output_ns = [0.0, 0.477]
+output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name = "cp_*"
@@ -45,8 +45,8 @@ input_ns = [0.0, 0.502]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.486]
-output_ns = [0.0, 0.531]
+input_ns = [0.0, 0.491]
+output_ns = [0.0, 0.536]
 
 [[timing.port]]
 name = "*"

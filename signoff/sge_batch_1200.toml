@@ -16,20 +16,20 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.426]
+input_ns = [0.0, 0.401]
 output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.399]
+input_ns = [-0.023, 0.399]
 output_ns = [0.0, 0.464]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
 input_ns = [0.0, 0.449]
-output_ns = [0.0, 0.449]
+output_ns = [0.0, 0.544]
 
 [[timing.port]]
 name = "cp_*"
@@ -45,8 +45,8 @@ input_ns = [0.0, 0.474]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.486]
-output_ns = [0.0, 0.531]
+input_ns = [0.0, 0.491]
+output_ns = [0.0, 0.536]
 
 [[timing.port]]
 name = "*"
