@@ -53,7 +53,8 @@ Top-level ports
      - in
      - 1
      - north
-     - Core clock, 1.125 GHz (889 ps)
+     - Core clock, 1.2 GHz (833 ps) in the speed grade of release 2.0, 1.125 GHz
+       (889 ps) otherwise
    * - ``rst_n``
      - in
      - 1
@@ -383,7 +384,8 @@ Credits
    take. The controller sends a line only against a credit that it has not
    used. A slice grants credits in the order of its work items, one item at
    a time, and only for dispatched items. It has at most 64 credits
-   outstanding.
+   outstanding, which cover a credit-to-line delay of the controller of up
+   to 57 cycles at one line a cycle: 47.5 ns at 833 ps, 51 ns at 889 ps.
 
 Tags
    The slice expects the lines of each item in order: a fill's one line

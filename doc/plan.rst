@@ -189,9 +189,10 @@ Each credit is busy for the controller's credit-to-line delay *D* plus about 7
 cycles in the slice (the trip to Pack and the credit register). One line a
 cycle on a stream therefore needs *D* + 7 + *F* <= 64, where *F* is the number
 of full lines that wait for the batch unit. With an empty FIFO, *D* may be up
-to 57 cycles (51 ns). At the DRAM rate of 51.2 GB/s a stream, 0.71 lines a
-cycle, 64 credits cover a loop of 90 cycles, and *D* may be up to about 80
-cycles (71 ns). These figures are estimates until the slice's pipeline is
+to 57 cycles (51 ns at 889 ps, 47.5 ns at the speed grade's 833 ps). At the
+DRAM rate of 51.2 GB/s a stream, 0.71 lines a cycle, 64 credits cover a loop of
+90 cycles, and *D* may be up to about 80 cycles (71 ns at 889 ps, 67 ns at
+833 ps). These figures are estimates until the slice's pipeline is
 measured in the testbench.
 
 Batch unit
