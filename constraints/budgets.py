@@ -52,9 +52,10 @@ ROUTE_EXTRA = {"south edge to upper slice": 75, "north edge to batch": 70, "writ
 LAUNCH = 110
 CAPTURE_PLAIN = 60
 CAPTURE_LOGIC = 110
-# The batch unit's 4:1 input mux, whose four inputs enter on the south edge up to 100 um apart. At 833 ps its
-# grant pointer and input register needed 217 ps from the port (run 119, flat timing of run 121), against 200.
-CAPTURE_MUX = 250
+# The batch unit's 4:1 input mux and round-robin grant, whose four inputs enter on the south edge up to 100 um
+# apart. At 833 ps its grant pointer needed 217 ps from the port in run 119 and 228 ps from ol3_last in run 122,
+# against the 200 ps planned, while the slices' output registers used under half of their share.
+CAPTURE_MUX = 280
 CAPTURE_FANOUT = 225
 CAPTURE_SCAN_ENABLE = 200
 # A clock-gate enable in the top, whose gate is clocked about 110 ps ahead of the registers and is reached

@@ -60,7 +60,7 @@ proc sge_budget {budgets {shift 3000}} {
 }
 
 # Output lines of the slices, south edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 429 833 401}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 414 833 386}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 557 833 529}] [get_ports {ol?_grant}]
 

@@ -75,7 +75,7 @@ set_output_delay {*}$sge_outside -max [sge_budget {889 665 833 637}] [get_ports 
 set_output_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 585 833 557}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
 set_input_delay {*}$sge_outside -max [sge_budget {889 442 833 414}] [get_ports ol_grant]
 set_input_delay {*}$sge_outside -min 75 [get_ports ol_grant]
 

@@ -16,7 +16,7 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.429]
+input_ns = [0.0, 0.414]
 output_ns = [0.0, 0.557]
 
 [[timing.port]]

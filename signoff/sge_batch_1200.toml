@@ -16,7 +16,7 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.401]
+input_ns = [0.0, 0.386]
 output_ns = [0.0, 0.529]
 
 [[timing.port]]

@@ -34,7 +34,7 @@ output_ns = [0.0, 0.570]
 name = "ol_*"
 modes = ["func"]
 input_ns = [0.075, 0.442]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = "rst_n"

@@ -34,7 +34,7 @@ output_ns = [0.0, 0.542]
 name = "ol_*"
 modes = ["func"]
 input_ns = [0.075, 0.414]
-output_ns = [0.0, 0.542]
+output_ns = [0.0, 0.557]
 
 [[timing.port]]
 name = "rst_n"
