@@ -89,7 +89,7 @@ layout_inputs_3_3_place_gp = $(LAYOUT_FLOW)/checks.tcl $(LAYOUT_FLOW)/spares.tcl
 layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
 layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl $(LAYOUT_FLOW)/spares.tcl
 layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
-  $(LAYOUT_FLOW)/scan.tcl \
+  $(LAYOUT_FLOW)/scan.tcl $(if $(filter $(LAYOUT_PARTITIONS),$(1)),$(LAYOUT_FLOW)/partition.mk $(LAYOUT_ROOT)/tools/clock_tree.mk) \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
 layout_inputs_5_1_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
   $(LAYOUT_ROOT)/tools/layout_estimates.tcl \

@@ -12,5 +12,13 @@ export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_partition.tcl
 # every buffer, the ones that the hook put at the ports too
 export DONT_BUFFER_PORTS = 0
 
+# Clock tree of SLVT buffers from BUFx12 up, 64 registers a leaf at a 50 ps slew, skew bound to 20 ps.
+# Left to itself the builder takes the first threshold in ASAP7_USE_VT, and its RVT trees
+# reached the registers 264 to 273 ps (slice) and 295 to 317 ps (batch unit) after the clock pin.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+include $(PROJECT_FLOW_DIR)/../tools/clock_tree.mk
+export CTS_ARGS = $(call clock_tree_args,20)
+
 # Typical corner, for the top's clock-slew and power views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -15,11 +15,6 @@ export GDS_ALLOW_EMPTY = fake.*
 # logic a third of the free area and crowd its wires into the strip below the files.
 export MACRO_PLACE_HALO = 2 2
 
-# Bound the clock tree's skew to 30 ps. Unbounded, the tree spent 138 ps of skew on the long unit and
-# left the input register 60 ps before the mean arrival that the port budgets count from.
-include $(PROJECT_FLOW_DIR)/../tools/partition_layout.mk
-export CTS_ARGS = $(call partition_cts_args,30)
-
 # Hold the nets between the ports and their buffers, which timing repair otherwise hangs loads on
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sge_batch/post_global_place.tcl
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
