@@ -552,11 +552,15 @@ proc retune_block_clocks { } {
   set top [clock_top_means 1]
   puts "Clock: on the global routes the top registers are at [clock_format $top] ps"
 
+  # List the partitions first, since taking out a delay buffer below destroys an instance of the block's list
+  set partitions {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { ![$master isBlock] } {
-      continue
+    if { [[$inst getMaster] isBlock] } {
+      lappend partitions $inst
     }
+  }
+  foreach inst $partitions {
+    set master [$inst getMaster]
     set name [$inst getName]
     set pin ""
     foreach iterm [$inst getITerms] {
