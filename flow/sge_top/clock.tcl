@@ -445,6 +445,7 @@ proc balance_block_clocks { } {
     $iterm connect $net
     lappend branches [list $name $pin $index [[$inst getMaster] getName]]
   }
+  clock_widen_branches
   estimate_parasitics -placement
 
   # Aim the top's own registers at the latest that any branch reaches its partition's registers, corner by corner
@@ -489,6 +490,23 @@ proc balance_block_clocks { } {
     puts $text
   }
   puts "Clock: [clock_hold_branches] branch and delay buffers held"
+}
+
+# Route the root and branch stages at double width and spacing, which halves their resistance per micron
+proc clock_widen_branches { } {
+  set block [ord::get_db_block]
+  set rule $::env(CLOCK_BRANCH_RULE)
+  if { [$block findNonDefaultRule $rule] eq "NULL" } {
+    create_ndr -name $rule -width *2 -spacing *2
+  }
+  set widened 0
+  foreach net [$block getNets] {
+    if { [regexp {^clock_(root|u_[a-z]+\d*_\d+)_net$} [$net getName]] } {
+      assign_ndr -ndr $rule -net [$net getName]
+      incr widened
+    }
+  }
+  puts "Clock: $widened root and branch nets take the rule $rule"
 }
 
 proc clock_format { values } {

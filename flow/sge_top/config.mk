@@ -9,7 +9,7 @@ export HOLD_SLACK_MARGIN = 8
 
 # Signals on M2 to M7, the supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_top.tcl
 export SUPPLY_CENTRE_INSTANCE = u_batch
@@ -37,12 +37,20 @@ export BUS_LAND_CELL = BUFx4_ASAP7_75t_L
 # Scan: the partitions' chains stay on the scan inputs as synthesis linked them, and the top's flops follow
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_place_skip_io.tcl
 
-# Clock tree on the top's own registers, and a branch to each partition that meets its insertion delay
+# Clock tree on the top's own registers, of the partitions' cells and skew bound
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+include $(PROJECT_FLOW_DIR)/../tools/clock_tree.mk
+export CTS_ARGS = $(call clock_tree_args,20)
+
+# A branch to each partition that meets its insertion delay, its stages on M6 and M7 at double width
+# and spacing. Trunk nets that reach no register go to those layers too.
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_route.tcl
-export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_BRANCH_RULE = CLOCK_2W2S
 export CLOCK_BRANCH_STRIDE = 160
 export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
 export CLOCK_BALANCE_TOLERANCE = 4
