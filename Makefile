@@ -8,6 +8,12 @@ SIGNOFF = signoff
 SIGNOFF_FLAGS =
 CI_CHECKS = lock,design,bench,mutants,coverage
 
+# One layout, signed off at the speed grade's 833 ps and at the requirements' 889 ps, partitions before their top
+SIGNOFF_CONFIGS = sge_slice_1200 sge_batch_1200 sge_slice sge_batch sge_top_1200 sge_top
+SIGNOFF_SUFFIX_833 = _1200
+SIGNOFF_SUFFIX_889 =
+signoff_name = $(1)$(SIGNOFF_SUFFIX_$(2))
+
 .PHONY: all synth place flow early equivalence bench signoff ci clean
 .SECONDEXPANSION:
 
@@ -69,12 +75,12 @@ early-%: $$(call synth_netlist,$$*)
 bench:
 	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench -j $(THREADS)
 
-# Sign-off of every level from a clean build, partitions first, then the project's own checks
+# Sign-off of every level at both clocks from a clean build, one run at a time, then the project's own checks
 signoff: clean
 	$(record_commit)
 	$(MAKE) flow
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) --no-print-directory cell-counts || status=1; \
 	exit $$status
