@@ -158,7 +158,7 @@ cut-classes:
 	  --flows scripts/batch_cut_flows.txt --out $(CUT_OUT)
 
 # Hold repair on the released layouts: violators before each repair by class and cause, the flow's hold
-# timing against sign-off's at the fast corner, and sign-off's power by group
+# timing against sign-off's at the fast corner, and sign-off's power by group, all at the layout's clock
 HOLD_MEASURE_OUT = $(BUILD)/checks/hold_measure
 HOLD_VIEW_CORNERS = SS=slow FF=fast
 hold_liberty = --liberty $(1) $(foreach vt,R L SL,$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -167,7 +167,7 @@ hold_liberty = --liberty $(1) $(foreach vt,R L SL,$(addprefix $(KIT_LIB)/asap7sc
 hold_views = $(foreach pair,$(HOLD_VIEW_CORNERS),--views sge_top $(firstword $(subst =, ,$(pair))) \
   $(foreach partition,$(LAYOUT_PARTITIONS),$(BUILD)/$(partition)/final/$(partition)_$(lastword $(subst =, ,$(pair))).lib))
 hold_snapshots = $(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),$(call layout_snapshot,$(1),$(stage)))
-$(foreach level,$(LEVELS),$(eval HOLD_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(level)))
+$(foreach level,$(LEVELS),$(eval HOLD_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD))))
 $(foreach level,$(LEVELS),$(eval HOLD_SDC_$(level) ?= constraints/$(level).sdc))
 
 .PHONY: hold-measure
@@ -175,12 +175,13 @@ hold-measure: $(foreach level,$(LEVELS),$(call hold_snapshots,$(level)))
 	python3 scripts/hold_measure.py $(addprefix --level ,$(LEVELS)) \
 	  $(foreach level,$(LEVELS),--layout $(level)=$(call layout_results,$(level)) --sdc $(level)=$(HOLD_SDC_$(level)) \
 	    --config $(level)=flow/$(level)/config.mk --signoff $(level)=$(HOLD_SIGNOFF_$(level)) \
-	    --signoff-config $(level)=signoff/$(level).toml --def $(level)=$(BUILD)/$(level)/final/$(level).def \
+	    --signoff-config $(level)=signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD)).toml \
+	    --def $(level)=$(BUILD)/$(level)/final/$(level).def \
 	    $(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),--snapshot $(level):$(stage)=$(dir $(call layout_snapshot,$(level),$(stage))))) \
 	  --common-config flow/common.mk $(call hold_liberty,SS) $(call hold_liberty,FF) $(hold_views) $(addprefix --scene ,$(HOLD_VIEW_CORNERS)) \
 	  --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --estimate-rules tools/layout_estimates.tcl \
-	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(HOLD_MEASURE_OUT) --time '$(CHECK_TIME)' \
-	  --jobs $(CHECK_TIMER_JOBS)
+	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --period $(LAYOUT_PERIOD) --work $(HOLD_MEASURE_OUT) \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Sign-off's slice folder with one hold slack line cut short, which the measurement must refuse
 .PHONY: case-hold-measure

@@ -47,7 +47,7 @@ def package(design, level, mode, corner, sdc, folder):
     os.symlink(os.path.abspath(design.netlists[level]), os.path.join(folder, netlist))
     os.symlink(os.path.abspath(design.spef(level, corner)), os.path.join(folder, spef))
     shutil.copy(sdc, folder)
-    lines = [f"# {level} in {mode} mode at {corner}, from the hand-off alone"]
+    lines = [f"# {level} in {mode} mode at {corner} and {design.period} ps, from the hand-off alone"]
     lines += [f"read_liberty {name}" for name in names]
     lines += [f"read_verilog {netlist}", f"link_design {level}", f"read_spef {spef}", f"read_sdc {os.path.basename(sdc)}",
               'puts "handoff: environment [lsort [array names ::env]]"', ""]
@@ -150,7 +150,7 @@ def text(value, digits=3):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     handoff_sdc.add_arguments(parser)
-    parser.add_argument("--handoff", required=True, help="folder with LEVEL/LEVEL_MODE[_CORNER].sdc")
+    parser.add_argument("--handoff", required=True, help="folder with LEVEL/LEVEL_PERIOD_MODE[_CORNER].sdc")
     parser.add_argument("--plain", required=True, help="command of the bare session, with {script}")
     parser.add_argument("--table", required=True, help="file that gets the table of slacks")
     parser.add_argument("--signoff-report", help="sign-off's report of a level, with {level}, for a column of its figures")
@@ -172,7 +172,7 @@ def main():
     for level in design.levels:
         for mode in design.modes:
             try:
-                files = handoff_sdc.resolved_files(args.handoff, level, mode, design.corners)
+                files = handoff_sdc.resolved_files(args.handoff, level, design.period, mode, design.corners)
             except ValueError as error:
                 failures.append(str(error))
                 continue
@@ -270,8 +270,8 @@ def main():
     table.insert(1, "-+-".join("-" * width for width in widths))
     os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
     with open(args.table, "w") as out:
-        out.write("Worst slack in ps, with the project's SDC and with the resolved one; port paths are those from inputs\n")
-        out.write("and to outputs, setup and hold\n\n")
+        out.write(f"Worst slack in ps at a functional period of {design.period} ps, with the project's SDC and with the\n")
+        out.write("resolved one; port paths are those from inputs and to outputs, setup and hold\n\n")
         out.write("\n".join(table) + "\n")
     for line in table:
         say(line)
@@ -281,7 +281,8 @@ def main():
         for failure in failures:
             say(f"miss: {failure}")
         finish(False, f"{len(failures)} misses")
-    finish(True, f"{len(rows)} resolved SDCs read alone and timed within {args.tolerance:g} ps of the project's SDC")
+    finish(True, f"{len(rows)} resolved SDCs at {design.period} ps read alone and timed within {args.tolerance:g} ps "
+                 f"of the project's SDC")
 
 
 if __name__ == "__main__":

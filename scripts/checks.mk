@@ -10,6 +10,9 @@ CHECK_LEVELS = $(CHECK_PARTITIONS) $(CHECK_TOP)
 CHECK_MODES = func shift
 CHECK_CORNERS = SS FF
 
+# Functional periods that the clock-dependent checks run at, each against the sign-off runs of its own configurations
+CHECK_PERIODS = 833 889
+
 # Kit views: every threshold flavour at each corner, and the SRAMs' typical views
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
@@ -23,18 +26,19 @@ CHECK_CELL_MODELS = $(CHECK_BUILD)/models/cells.v
 CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),sim/$(macro).sv)
 
 # Views of each level, which a run can point elsewhere
-# Parasitics come from sign-off's extraction after a whole run, else from the flow's.
 define check_views
 CHECK_NETLIST_$(1) ?= $(BUILD)/$(1)/final/$(1).v
 CHECK_SYNTH_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 CHECK_SDC_$(1) ?= constraints/$(1).sdc
-CHECK_SPEF_$(1) ?= $(BUILD)/signoff/$(1)/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
 CHECK_LEF_$(1) ?= $(BUILD)/$(1)/final/$(1).lef
 CHECK_DEF_$(1) ?= $(BUILD)/$(1)/final/$(1).def
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 CHECK_PENDING ?= signoff/pending
+
+# Parasitics of a level for a period: sign-off's extraction after a whole run at that period, else the flow's
+check_spef = $(BUILD)/signoff/$(call signoff_name,$(1),$(2))/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
   check-floorplan-partitions
@@ -87,32 +91,38 @@ check-reset-netlist: $(CHECK_CELL_MODELS)
 	  --files $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(foreach level,$(CHECK_LEVELS),$(CHECK_SYNTH_$(level))) \
 	  --bench tests/reset_x_tb.sv --work $(CHECK_RUN)/reset/netlist --simulate '$(CHECK_SIMULATE)'
 
-# Flat timing of every mode at both corners, with the boundaries against their budgets; a boundary's
+# Run a clock-dependent check at every period, each to its end
+check-flat check-clock-slew check-hold-cells:
+	@status=0; \
+	for period in $(CHECK_PERIODS); do $(MAKE) --no-print-directory $@-$$period || status=1; done; \
+	exit $$status
+
+# Flat timing of every mode at both corners, with the boundaries against the period's budgets; a boundary's
 # minimum-delay miss that signoff/pending lists is reported and does not fail
-check-flat:
-	python3 scripts/flat_timing.py --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
+check-flat-%:
+	python3 scripts/flat_timing.py --period $* --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
 	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
-	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(CHECK_SPEF_$(level))' --sdc $(level)=$(CHECK_SDC_$(level))) \
-	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat \
+	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(call check_spef,$(level),$*)' --sdc $(level)=$(CHECK_SDC_$(level))) \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat_$* \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING)
 
 # Clock slew on the final layout wherever an SDC limits it
-check-clock-slew:
-	python3 scripts/clock_slew.py --top $(CHECK_TOP) --constraints constraints \
+check-clock-slew-%:
+	python3 scripts/clock_slew.py --period $* --top $(CHECK_TOP) --constraints constraints \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_$(level)) --sdc $(level)=$(CHECK_SDC_$(level)) \
-	    --spef '$(level)=$(CHECK_SPEF_$(level))') \
-	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew \
+	    --spef '$(level)=$(call check_spef,$(level),$*)') \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew_$* \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Setup slack through the kit's hold cells, which hold repair alone may use, at the slow corner. A path
 # with less slack than the 27 ps setup uncertainty counts as setup-critical, and no hold cell may lie on one.
 CHECK_HOLD_CELLS = ^HB[1-4]xp67_ASAP7_75t_
 CHECK_HOLD_SETUP_PS ?= 27
-check-hold-cells:
-	python3 scripts/hold_cells_setup.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(CHECK_NETLIST_$(level)) \
-	    --sdc $(level)=$(CHECK_SDC_$(level)) --spef '$(level)=$(CHECK_SPEF_$(level))') \
+check-hold-cells-%:
+	python3 scripts/hold_cells_setup.py --period $* $(foreach level,$(CHECK_LEVELS),--level $(level)=$(CHECK_NETLIST_$(level)) \
+	    --sdc $(level)=$(CHECK_SDC_$(level)) --spef '$(level)=$(call check_spef,$(level),$*)') \
 	  --liberty SS $(call check_liberty,SS) --cells '$(CHECK_HOLD_CELLS)' --least-ps $(CHECK_HOLD_SETUP_PS) \
-	  --work $(CHECK_RUN)/hold_cells --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+	  --work $(CHECK_RUN)/hold_cells_$* --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Threshold share at each level, channels and the keep-out under the partitions
 check-targets:
@@ -216,3 +226,4 @@ case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
 	$(call expect_failure,case-targets,FAIL keep-out under the partitions,$(MAKE) --no-print-directory check-targets CHECK_DEF_$(CHECK_TOP)=$(CHECK_CASE_BUILD)/sge_top_slice_moved.def)
+

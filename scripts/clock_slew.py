@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--spef", action="append", default=[], help="LEVEL=FILE[,FILE]; {corner} stands for the corner")
     parser.add_argument("--liberty", action="append", nargs="+", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    timer_session.add_period(parser)
     parser.add_argument("--work", required=True)
     parser.add_argument("--time", required=True, help="timer command, with {script}")
     parser.add_argument("--jobs", type=int, default=4)
@@ -64,15 +65,16 @@ def main():
             finish(False, f"missing {shown(path)}")
         for mode in args.modes:
             try:
-                limits = clock_limits(read_sdc(path, mode))
+                limits = clock_limits(read_sdc(path, mode, args.period))
             except ValueError as error:
                 finish(False, f"cannot read {shown(path)} in {mode}: {error}")
-            say(f"{shown(path)} in {mode}: {len(limits)} clock slew limits")
+            say(f"{shown(path)} in {mode} at {args.period} ps: {len(limits)} clock slew limits")
             if limits:
                 limited[(path, mode)] = limits
     if not limited:
         finish(True, f"no SDC sets set_max_transition -clock_path ({len(files)} files read in "
-                     f"{' and '.join(args.modes)}), so there is no clock slew limit of the project's own to measure")
+                     f"{' and '.join(args.modes)} at {args.period} ps), so there is no clock slew limit of the "
+                     f"project's own to measure")
 
     # Measure each limited level at every corner of its mode
     level_of = {os.path.abspath(path): level for level, path in sdcs.items()}
@@ -104,7 +106,7 @@ def main():
             settings = timer_session.design_settings(
                 libraries[corner], [netlists[name] for name in reversed(levels)], level,
                 [("", parasitics[(level, corner)])] + [(name, parasitics[(master, corner)]) for name, master in inner],
-                mode, corner, path, [])
+                mode, args.period, corner, path, [])
             settings["slew_results"] = os.path.join(work, "slews.tsv")
             if os.path.exists(settings["slew_results"]):
                 os.remove(settings["slew_results"])
@@ -157,7 +159,8 @@ def main():
         for failure in failures:
             say(f"miss: {failure}")
         finish(False, f"{len(failures)} misses")
-    finish(True, f"every clock pin meets its slew limit in every limited mode at {', '.join(libraries)}")
+    finish(True, f"every clock pin meets its slew limit in every limited mode at {', '.join(libraries)} and "
+                 f"{args.period} ps")
 
 
 if __name__ == "__main__":

@@ -82,21 +82,24 @@ class Contract:
         return any(match.fullmatch(port) for match in self.constant)
 
 
-def load_budgets():
-    """The floorplan budgets, as constraints/budgets.py derives them."""
+def load_budgets(period):
+    """The floorplan budgets at the period, as constraints/budgets.py derives them."""
     spec = importlib.util.spec_from_file_location("budgets", os.path.join(ROOT, "constraints", "budgets.py"))
     budgets = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(budgets)
+    if period not in budgets.PERIODS:
+        raise ValueError(f"no floorplan budgets at {period} ps, only at {' and '.join(map(str, budgets.PERIODS))} ps")
+    available = period - budgets.SETUP_UNCERTAINTY
     wires = budgets.routes(budgets.read_floorplan())
     rows = []
     for level, ports, way, launch, route, clock, capture in budgets.BOUNDARIES:
         length, wire = wires[route]
         top = math.ceil(wire + clock)
-        first, last = budgets.split(launch, top, capture)
+        first, last = budgets.split(launch, top, capture, available)
         delay = first + top if way == "input" else top + last
         rows.append({"level": level, "ports": ports.split(), "direction": way, "delay": delay,
                      "launch": launch[0], "capture": capture[0], "top": top})
-    return rows, budgets.AVAILABLE
+    return rows, available
 
 
 def boundary_groups(rows, instances):
@@ -272,6 +275,7 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], help="LEVEL=SDC")
     parser.add_argument("--liberty", action="append", nargs="+", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    timer_session.add_period(parser)
     parser.add_argument("--work", required=True)
     parser.add_argument("--time", required=True, help="timer command, with {script}")
     parser.add_argument("--jobs", type=int, default=4)
@@ -316,11 +320,12 @@ def main():
 
     # Read the budgets and the partitions' constraints
     try:
-        rows, available = load_budgets()
-        contracts = {(level, mode): Contract(read_sdc(sdcs[level], mode))
+        rows, available = load_budgets(args.period)
+        contracts = {(level, mode): Contract(read_sdc(sdcs[level], mode, args.period))
                      for level in partition_modules for mode in args.modes}
     except (ValueError, KeyError, OSError, SystemExit) as error:
         finish(False, f"cannot read the budgets: {error}")
+    say(f"period {args.period} ps: {available} ps for launch, top and capture, budgets from the floorplan at this period")
     groups = boundary_groups(rows, instances)
     pending = pending_rows(args.pending)
     failures = []
@@ -330,6 +335,9 @@ def main():
         for port in module.ports:
             if port != "clk" and port not in listed:
                 failures.append(f"port {port} of {level} has no budget row")
+        if "func" in args.modes and contracts[(level, "func")].period != args.period:
+            failures.append(f"{level}'s SDC gives a functional period of {contracts[(level, 'func')].period:g} ps, "
+                            f"not {args.period} ps")
 
     # Time every mode at every corner, one session each
     sessions = {}
@@ -344,7 +352,7 @@ def main():
                 settings = timer_session.design_settings(
                     libraries[corner], [netlists[level] for level in [*partition_modules, top_level]], top_level,
                     [("", parasitics[(top_level, corner)])] + [(name, parasitics[(master, corner)]) for name, master in instances],
-                    mode, corner, sdcs[top_level], derates)
+                    mode, args.period, corner, sdcs[top_level], derates)
                 settings["flat_instances"] = " ".join(name for name, _ in instances)
                 settings["flat_results"] = os.path.abspath(os.path.join(work, "results.tsv"))
                 settings["flat_reports"] = os.path.abspath(work)
@@ -512,9 +520,10 @@ def main():
             say(f"miss: {miss}")
         if len(misses) > 40:
             say(f"miss: {len(misses) - 40} more in {shown(os.path.join(args.work, 'misses.txt'))}")
-        finish(False, f"{len(failures)} faults of the inputs, {len(misses)} timing misses")
+        finish(False, f"{len(failures)} faults of the inputs, {len(misses)} timing misses at {args.period} ps")
     listed = sum(len(found) for found in pending.values())
-    finish(True, f"every mode at {', '.join(corners)} meets setup and hold flat, and every boundary its budget"
+    finish(True, f"every mode at {', '.join(corners)} meets setup and hold flat at {args.period} ps, and every "
+           f"boundary its budget"
            + (f" but {listed} listed as pending" if listed else ""))
 
 

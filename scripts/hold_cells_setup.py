@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, metavar=("CORNER", "FILE"))
     parser.add_argument("--cells", required=True, help="regular expression of the hold cells' masters")
     parser.add_argument("--least-ps", type=float, required=True, help="least setup slack through a hold cell")
+    timer_session.add_period(parser)
     parser.add_argument("--work", required=True)
     parser.add_argument("--time", required=True, help="timer command, with {script}")
     parser.add_argument("--jobs", type=int, default=4)
@@ -68,7 +69,7 @@ def main():
         settings = timer_session.design_settings(
             libraries, [netlists[name] for name in reversed(levels)], level,
             [("", parasitics[(level, corner)])] + [(name, parasitics[(master, corner)]) for name, master in inner],
-            "func", corner, sdcs[level], [])
+            "func", args.period, corner, sdcs[level], [])
         settings["hold_results"] = os.path.join(work, "hold_cells.tsv")
         settings["hold_cell_pattern"] = args.cells
         if os.path.exists(settings["hold_results"]):
@@ -78,7 +79,7 @@ def main():
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = []
         for level, work, settings in jobs:
-            say(f"timing {level} func at {corner}, log in {shown(os.path.join(work, 'timer.log'))}")
+            say(f"timing {level} func at {corner} and {args.period} ps, log in {shown(os.path.join(work, 'timer.log'))}")
             futures.append(pool.submit(timer_session.run, args.time, work, settings, "hold_cells_setup.tcl"))
         outcomes = [future.result() for future in futures]
 
@@ -105,12 +106,13 @@ def main():
             f"({worst[2]}), {len(under)} under {args.least_ps:.0f} ps")
         if under:
             failures.append(f"{level}: {len(under)} hold cells on paths with less than {args.least_ps:.0f} ps of setup "
-                            f"slack at {corner}, worst {worst[0]:.1f} ps at {worst[1]}")
+                            f"slack at {corner} and {args.period} ps, worst {worst[0]:.1f} ps at {worst[1]}")
     if failures:
         for failure in failures:
             say(f"miss: {failure}")
         finish(False, f"{len(failures)} misses")
-    finish(True, f"no hold cell lies on a path with less than {args.least_ps:.0f} ps of setup slack at {corner}")
+    finish(True, f"no hold cell lies on a path with less than {args.least_ps:.0f} ps of setup slack at {corner} "
+                 f"and {args.period} ps")
 
 
 if __name__ == "__main__":

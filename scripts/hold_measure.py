@@ -303,6 +303,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "flow"])
     parser.add_argument("--compare-modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--compare-corner", default="FF")
+    timer_session.add_period(parser)
     parser.add_argument("--worst", type=int, default=200)
     parser.add_argument("--work", required=True)
     parser.add_argument("--time", required=True, help="timer command, with {script}")
@@ -422,6 +423,7 @@ def measure(args):
             "hold_rcx_rules": os.path.abspath(need(args.rcx_rules)),
             "hold_sdc": os.path.abspath(item["sdc"]),
             "hold_mode": item["mode"],
+            "hold_period": args.period,
             "hold_corner": item["corner"],
             "hold_split": item["threshold"],
             "hold_results": results,
@@ -447,7 +449,7 @@ def measure(args):
     for level in args.level:
         for mode in args.modes:
             try:
-                records = read_sdc(sdcs[level], mode)
+                records = read_sdc(sdcs[level], mode, args.period)
             except ValueError as error:
                 raise Failure(f"cannot read {shown(sdcs[level])} in {mode}: {error}")
             found = {record[1]: float(record[3]) for record in records

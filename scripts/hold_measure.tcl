@@ -56,11 +56,12 @@ proc object_name {object} {
   return $name
 }
 
-# Read the constraints for the mode, on the built clock tree; the flow's own mode names none
+# Read the constraints for the mode and period, on the built clock tree; the flow's own mode names none
 unset -nocomplain ::env(SIGNOFF_MODE)
 if {$hold_mode ne "flow"} {
   set ::env(SIGNOFF_MODE) $hold_mode
 }
+set ::env(SGE_PERIOD) $hold_period
 set ::clock_tree_built 1
 read_sdc $hold_sdc
 set_propagated_clock [all_clocks]

@@ -18,8 +18,9 @@ foreach {instance file} $check_parasitics {
   }
 }
 
-# Read the constraints for the mode, on the built clock tree
+# Read the constraints for the mode and period, on the built clock tree
 set ::env(SIGNOFF_MODE) $check_mode
+set ::env(SGE_PERIOD) $check_period
 set ::clock_tree_built 1
 read_sdc $check_sdc
 set_propagated_clock [all_clocks]

@@ -10,10 +10,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 
 
-def read_sdc(path, mode):
-    """Records of an SDC as the reader prints them, for one mode."""
+def add_period(parser):
+    parser.add_argument("--period", type=int, required=True,
+                        help="functional period in ps, which every SDC reads from SGE_PERIOD")
+
+
+def read_sdc(path, mode, period):
+    """Records of an SDC as the reader prints them, for one mode at one functional period."""
     result = subprocess.run(["tclsh", os.path.join(SCRIPTS, "sdc_reader.tcl"), path, mode],
-                            capture_output=True, text=True, cwd=ROOT)
+                            capture_output=True, text=True, cwd=ROOT, env=dict(os.environ, SGE_PERIOD=str(period)))
     if result.returncode != 0:
         raise ValueError(result.stderr.strip() or f"cannot read {path}")
     return [line.split("\t") for line in result.stdout.splitlines() if line]
@@ -63,7 +68,7 @@ def run(command, work, settings, script, loader="load_design.tcl"):
     return status, log
 
 
-def design_settings(libraries, netlists, top, parasitics, mode, corner, sdc, derates):
+def design_settings(libraries, netlists, top, parasitics, mode, period, corner, sdc, derates):
     """Tcl variables that load_design.tcl reads; parasitics is a list of (instance, file), the top's with ''."""
     return {
         "check_libraries": tcl_list(os.path.abspath(path) for path in libraries),
@@ -71,6 +76,7 @@ def design_settings(libraries, netlists, top, parasitics, mode, corner, sdc, der
         "check_top": top,
         "check_parasitics": tcl_list(item for instance, path in parasitics for item in (instance, os.path.abspath(path))),
         "check_mode": mode,
+        "check_period": period,
         "check_corner": corner,
         "check_sdc": os.path.abspath(sdc),
         "check_cell_derates": tcl_list(item for side, value, patterns in derates for item in (side, value, " ".join(patterns))),
