@@ -207,11 +207,11 @@ case-hold-cells:
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
-# Cut the slice's return-stream budget to 400 ps, away from the floorplan's
+# Cut the slice's return-stream budget at 889 ps to 400 ps, away from the floorplan's
 case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
-	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
+	sed -E 's/(-max \[sge_budget \{889 )[0-9]+(.*\[get_ports \{rr_valid)/\1400\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 # Raise the slice's minimum input delay on ol_grant above the one derived from flat timing
