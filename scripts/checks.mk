@@ -41,12 +41,13 @@ CHECK_PENDING ?= signoff/pending
 check_spef = $(BUILD)/signoff/$(call signoff_name,$(1),$(2))/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
-  check-floorplan-partitions
+  check-floorplan-partitions check-partition-power
 CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending \
-  case-clock-slew case-hold-cells case-targets case-floorplan
+  case-clock-slew case-hold-cells case-targets case-floorplan case-partition-power
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
 .PHONY: check-hold-cells case-hold-cells check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
+.PHONY: check-partition-power
 
 # Run every check, each to its end
 checks:
@@ -145,6 +146,14 @@ check-floorplan-partitions:
 	done; \
 	exit $$status
 
+# Partition power in each top setting against the partitions' own runs at its clock. The top's analysis counts every
+# SRAM at the requirements' 2.0 mW in place of its Liberty figure: three in a slice and nine in the batch unit.
+CHECK_POWER_SETTINGS ?= $(foreach period,$(CHECK_PERIODS),signoff/$(call signoff_name,$(CHECK_TOP),$(period)).toml)
+CHECK_SRAMS = sge_slice=3 sge_batch=9
+check-partition-power:
+	python3 scripts/partition_power.py $(addprefix --setting ,$(CHECK_POWER_SETTINGS)) $(addprefix --srams ,$(CHECK_SRAMS)) \
+	  --sram-mw 2.0 --tolerance-mw 0.5
+
 # Bad inputs, each built from a good one, which each check must catch for the planted fault
 check-cases:
 	@status=0; \
@@ -227,3 +236,10 @@ case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
 	$(call expect_failure,case-targets,FAIL keep-out under the partitions,$(MAKE) --no-print-directory check-targets CHECK_DEF_$(CHECK_TOP)=$(CHECK_CASE_BUILD)/sge_top_slice_moved.def)
 
+# Give the slice 3 mW more in the grade's top setting than its own run measures
+case-partition-power:
+	mkdir -p $(CHECK_CASE_BUILD)
+	awk '/^sge_slice = / { $$3 += 3 } { print }' signoff/$(call signoff_name,$(CHECK_TOP),833).toml \
+	  > $(CHECK_CASE_BUILD)/$(CHECK_TOP)_slice_power.toml
+	$(call expect_failure,case-partition-power,sge_slice at [0-9.]* mW. measured [0-9.]* mW in .* apart,$(MAKE) --no-print-directory \
+	  check-partition-power CHECK_POWER_SETTINGS=$(CHECK_CASE_BUILD)/$(CHECK_TOP)_slice_power.toml)
