@@ -196,29 +196,32 @@ case-hold-measure:
 	$(call expect_failure,case-hold-measure,unparsed slack line,$(MAKE) --no-print-directory hold-measure \
 	  HOLD_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/hold_signoff HOLD_MEASURE_OUT=$(CHECK_CASE_BUILD)/hold_measure)
 
-# Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest.
-# Sign-off reports and flat timing come from make signoff; a level without a report gets a run here.
+# Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest, with the sign-off
+# reports, flat timing and resolved SDCs of both clocks. Sign-off reports and flat timing come from make signoff; a
+# configuration without a report gets a run here.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
-
-HANDOFF_FLAT = $(BUILD)/checks/flat
-HANDOFF_SOURCES =
 
 .PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF)
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_PERIOD=$$period || exit 1; \
+	done
 	python3 constraints/budgets.py --csv $(HANDOFF)/budgets.csv
 	python3 scripts/pin_plan.py --lef $(BUILD)/sge_slice/final/sge_slice.lef --def $(BUILD)/sge_top/final/sge_top.def \
 	  --plan $(BUILD)/sge_top/flow/plan/plan.json \
 	  --slice-out $(HANDOFF)/slice_pin_plan.csv --die-out $(HANDOFF)/die_pin_plan.csv
-	mkdir -p $(HANDOFF)/flat
-	cp $(HANDOFF_FLAT)/listing.txt $(HANDOFF)/flat/listing.txt
+	for period in $(CHECK_PERIODS); do \
+	  mkdir -p $(HANDOFF)/flat/$$period && cp $(BUILD)/checks/flat_$$period/listing.txt $(HANDOFF)/flat/$$period/ || exit 1; \
+	done
 	cp $(BUILD)/checks/cell_counts.txt $(HANDOFF)/cell_counts.txt
-	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF)
-	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
-	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)' $(HANDOFF_SOURCES)
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_PERIOD=$$period || exit 1; \
+	  cp $(CHECK_RUN)/handoff/slack_$$period.txt $(HANDOFF)/sdc_check_$$period.txt; \
+	done
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
 	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
 
@@ -229,10 +232,12 @@ $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_fina
 handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
   $(foreach level,$(LEVELS),$(call layout_reports,$(level))/scan_order.txt)
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
-	for level in $(LEVELS); do \
-	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ -f $(BUILD)/signoff/$$config/report.json ] || $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || exit 1; \
 	done
-	[ -f $(BUILD)/checks/flat/listing.txt ] || $(MAKE) --no-print-directory check-flat
+	for period in $(CHECK_PERIODS); do \
+	  [ -f $(BUILD)/checks/flat_$$period/listing.txt ] || $(MAKE) --no-print-directory check-flat-$$period || exit 1; \
+	done
 	$(MAKE) --no-print-directory cell-counts
 
 # A package with one view removed, which the manifest check must refuse

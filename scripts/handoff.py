@@ -19,6 +19,9 @@ VIEW_CORNERS = ("slow", "typical", "fast")
 EXTRACTION_CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 FLAT_RUNS = tuple(f"{mode}_{corner}" for mode in MODES for corner in ("SS", "FF"))
+# Functional periods in ps with each level's sign-off configuration; the layout is closed at the first
+PERIODS = {833: "{level}_1200", 889: "{level}"}
+LAYOUT_PERIOD = 833
 MANIFEST = "MANIFEST.txt"
 CHAINS = 8
 SPARE = re.compile(r"spare_\d+_[a-z0-9]+_\d+$")
@@ -37,15 +40,17 @@ def digest(path):
     return hashed.hexdigest()
 
 
-def copied_items(build, sources=None):
-    """Package path, role and source of every item copied from the build. Sources may place a level's final views,
-    sign-off run and the flat timing elsewhere, as after an ECO: {"final": {level: folder}, "signoff": {level: folder},
-    "flat": folder}."""
-    sources = sources or {}
+def configurations():
+    """Each level's sign-off configuration at each period."""
+    return [(level, period, name.format(level=level)) for level in LEVELS for period, name in PERIODS.items()]
+
+
+def copied_items(build):
+    """Package path, role and source of every item copied from the build."""
     items = []
     for level in LEVELS:
-        final = sources.get("final", {}).get(level, f"{build}/{level}/final")
-        signoff = sources.get("signoff", {}).get(level, f"{build}/signoff/{level}")
+        final = f"{build}/{level}/final"
+        signoff = f"{build}/signoff/{PERIODS[LAYOUT_PERIOD].format(level=level)}"
         items.append((f"{level}/{level}.gds", "layout, GDS" + (" with the partitions merged" if level == "sge_top" else ""),
                       f"{final}/{level}.gds"))
         items.append((f"{level}/{level}.lef", "abstract, LEF", f"{final}/{level}.lef"))
@@ -60,26 +65,33 @@ def copied_items(build, sources=None):
         for corner in EXTRACTION_CORNERS:
             items.append((f"{level}/{level}_{corner}.spef", f"parasitics extracted by sign-off for {corner}",
                           f"{signoff}/parasitics/{corner}.spef"))
-        items.append((f"{level}/{level}_signoff.json", "sign-off report", f"{signoff}/report.json"))
-    flat = sources.get("flat", f"{build}/checks/flat")
-    for run in FLAT_RUNS:
-        for side in ("setup", "hold"):
-            items.append((f"flat/{run}_{side}.rpt", f"flat timing, worst {side} paths in {run.replace('_', ' at ')}",
-                          f"{flat}/{run}/{side}.rpt"))
+    for level, period, name in configurations():
+        items.append((f"{level}/{level}_{period}_signoff.json", f"sign-off report at {period} ps ({name})",
+                      f"{build}/signoff/{name}/report.json"))
+    for period in PERIODS:
+        for run in FLAT_RUNS:
+            for side in ("setup", "hold"):
+                items.append((f"flat/{period}/{run}_{side}.rpt",
+                              f"flat timing at {period} ps, worst {side} paths in {run.replace('_', ' at ')}",
+                              f"{build}/checks/flat_{period}/{run}/{side}.rpt"))
     return items
 
 
 def generated_items():
     """Package path and role of every item that the make recipe writes into the package."""
-    items = [("budgets.csv", "port budgets of every boundary, both sides and their sum"),
+    items = [("budgets.csv", "port budgets of every boundary at each period, both sides and their sum"),
              ("slice_pin_plan.csv", "slice pin plan, one abstract in all four positions"),
              ("die_pin_plan.csv", "die pin plan with the keep-out"),
-             ("flat/listing.txt", "flat timing listing of every mode and corner, boundaries against budgets"),
-             ("cell_counts.txt", "cell counts of each level, synthesized and as placed"),
-             ("sdc_check.txt", "worst slacks of a bare timer session with each resolved SDC against the project's")]
+             ("cell_counts.txt", "cell counts of each level, synthesized and as placed")]
+    for period in PERIODS:
+        items.append((f"flat/{period}/listing.txt",
+                      f"flat timing listing of every mode and corner at {period} ps, boundaries against budgets"))
+        items.append((f"sdc_check_{period}.txt", f"worst slacks at {period} ps of a bare timer session with each "
+                                                 f"resolved SDC against the project's"))
     for level in LEVELS:
-        for mode in MODES:
-            items.append((f"{level}/{level}_{mode}*.sdc", f"constraints for {mode}, resolved"))
+        for period in PERIODS:
+            for mode in MODES:
+                items.append((f"{level}/{level}_{period}_{mode}*.sdc", f"constraints for {mode} at {period} ps, resolved"))
         items.append((f"{level}/{level}_spares.txt", "spare cells of the final layout with cell, place and orientation"))
     return items
 
@@ -147,31 +159,10 @@ def write_spares(def_path, target):
     return len(rows), used
 
 
-def source_folders(args):
-    """Folders that the command line gives in place of the build's own."""
-    sources = {"final": {}, "signoff": {}}
-    for key in ("final", "signoff"):
-        for entry in getattr(args, key):
-            level, _, folder = entry.partition("=")
-            if level not in LEVELS or not folder:
-                say(f"FAIL --{key} {entry} names no level and folder")
-                sys.exit(1)
-            sources[key][level] = folder
-    if args.flat:
-        sources["flat"] = args.flat
-    return sources
-
-
-def level_of(path):
-    top = path.split("/")[0]
-    return top if top in LEVELS else ""
-
-
 def assemble(args):
     """Copy the views into the package and write its manifest."""
     missing = []
-    sources = source_folders(args)
-    for target, _, source in copied_items(args.build, sources):
+    for target, _, source in copied_items(args.build):
         if not os.path.isfile(source):
             missing.append(source)
             continue
@@ -185,8 +176,8 @@ def assemble(args):
     # List each level's spare cells from its final layout
     for level in LEVELS:
         try:
-            final = sources.get("final", {}).get(level, f"{args.build}/{level}/final")
-            count, used = write_spares(f"{final}/{level}.def", os.path.join(args.out, level, f"{level}_spares.txt"))
+            count, used = write_spares(f"{args.build}/{level}/final/{level}.def",
+                                       os.path.join(args.out, level, f"{level}_spares.txt"))
         except (OSError, ValueError) as error:
             say(f"FAIL {error}")
             sys.exit(1)
@@ -197,11 +188,11 @@ def assemble(args):
     runs = dict(entry.split("=", 1) for entry in args.runs.split()) if args.runs else {}
     lines = [f"# Hand-off package of Dammam-SGE, generated by scripts/handoff.py",
              f"commit\t{commit}"]
-    for level in LEVELS:
-        report = json.load(open(os.path.join(args.out, level, f"{level}_signoff.json")))
-        lines.append(f"signoff\t{level}\t{report.get('verdict')}\tversion {report.get('version')}\t"
-                     f"run {runs.get(level, 'not recorded')}")
-    roles = {target: role for target, role, _ in copied_items(args.build, sources)}
+    for level, period, name in configurations():
+        report = json.load(open(os.path.join(args.out, level, f"{level}_{period}_signoff.json")))
+        lines.append(f"signoff\t{name}\t{report.get('verdict')}\tversion {report.get('version')}\t"
+                     f"run {runs.get(name, 'not recorded')}")
+    roles = {target: role for target, role, _ in copied_items(args.build)}
     for pattern, role in generated_items():
         found = sorted(path for path in package_files(args.out) if re.fullmatch(pattern.replace(".", r"\.")
                                                                               .replace("*", ".*"), path))
@@ -357,9 +348,9 @@ def check(args):
             faults.append(f"{MANIFEST} line {number} is not understood")
     if not commit or not re.fullmatch(r"[0-9a-f]{40}", commit):
         faults.append(f"the package names no clean commit ({commit})")
-    for level in LEVELS:
-        if verdicts.get(level) not in ("PASS", "OPEN"):
-            faults.append(f"{level}: sign-off verdict {verdicts.get(level)}, not PASS or OPEN")
+    for _, _, name in configurations():
+        if verdicts.get(name) not in ("PASS", "OPEN"):
+            faults.append(f"{name}: sign-off verdict {verdicts.get(name)}, not PASS or OPEN")
 
     # Every expected item, by name or pattern
     expected = [target for target, _, _ in copied_items("build")] + [pattern for pattern, _ in generated_items()]
@@ -378,21 +369,20 @@ def check(args):
     for name in sorted(set(package_files(args.package)) - set(listed)):
         faults.append(f"{name} is in the package but not in the manifest")
 
-    # Each level's sign-off report read the layout that the package holds, and the top read these partition views
-    for level in LEVELS:
-        report_path = os.path.join(args.package, level, f"{level}_signoff.json")
+    # Each sign-off report read the layout that the package holds, and the top's read these partition views
+    for level, period, name in configurations():
+        report_path = os.path.join(args.package, level, f"{level}_{period}_signoff.json")
         if not os.path.isfile(report_path):
             continue
-        # A level's final views may come from another build folder, as the ECO'd top's do; the file names the level
         inputs = json.load(open(report_path)).get("inputs", {})
-        if not any(re.fullmatch(rf"build/\w+/final/{level}\.gds", source) for source in inputs):
-            faults.append(f"{level}: the sign-off report names no GDS of the level")
+        if f"build/{level}/final/{level}.gds" not in inputs:
+            faults.append(f"{name}: the sign-off report names no GDS of the level")
         for source, signed in sorted(inputs.items()):
-            found = re.fullmatch(r"build/\w+/final/((sge_slice|sge_batch|sge_top)[^/]*)", source)
-            if not found or f"{found.group(2)}/{found.group(1)}" not in listed:
+            found = re.fullmatch(r"build/(sge_slice|sge_batch|sge_top)/final/([^/]+)", source)
+            if not found or f"{found.group(1)}/{found.group(2)}" not in listed:
                 continue
-            if signed != listed[f"{found.group(2)}/{found.group(1)}"]:
-                faults.append(f"{level}: sign-off read another {source} than the package's")
+            if signed != listed[f"{found.group(1)}/{found.group(2)}"]:
+                faults.append(f"{name}: sign-off read another {source} than the package's")
 
     # Each level's scan order follows the chains of its netlist, and its spare list names the netlist's spares
     faults.extend(order_faults(args.package))
@@ -410,10 +400,7 @@ def main():
     collect = commands.add_parser("assemble")
     collect.add_argument("--build", required=True)
     collect.add_argument("--out", required=True)
-    collect.add_argument("--runs", default="", help="LEVEL=RUN pairs of the sign-off runs, for the manifest")
-    collect.add_argument("--final", action="append", default=[], help="LEVEL=FOLDER of a level's final views")
-    collect.add_argument("--signoff", action="append", default=[], help="LEVEL=FOLDER of a level's sign-off run")
-    collect.add_argument("--flat", help="folder of the flat timing reports")
+    collect.add_argument("--runs", default="", help="CONFIGURATION=RUN pairs of the sign-off runs, for the manifest")
     verify = commands.add_parser("check")
     verify.add_argument("package")
     args = parser.parse_args()
