@@ -7,6 +7,7 @@ THREADS = 8
 SIGNOFF = signoff
 SIGNOFF_FLAGS =
 CI_CHECKS = lock,design,bench,mutants,coverage
+CI_GRADE_CHECKS = lock,design,bench
 
 # One layout, signed off at the speed grade's 833 ps and at the requirements' 889 ps, partitions before their top
 SIGNOFF_CONFIGS = sge_slice_1200 sge_batch_1200 sge_slice sge_batch sge_top_1200 sge_top
@@ -64,12 +65,12 @@ equivalence: equivalence-$(MAIN_PARTITION)
 equivalence-%: $$(if $$(NETLIST),,place-$$*) $$(call synth_netlist,$$*)
 	$(call prove,$*,$(or $(NETLIST),$(call placed_netlist,$*)),$(BUILD)/$*/synth/stages,$(call design_files,$*),$(realpath $(BUILD))/$*/equivalence)
 
-# Constraints and taps on the placed design where there is one, else on the synthesized netlist
+# Constraints and taps on the placed design where there is one, else on the synthesized netlist, at the layout's clock
 early: $(addprefix early-,$(LEVELS))
 
 early-%: $$(call synth_netlist,$$*)
 	input=$(call placed_def,$*); [ -f $$input ] || input=$<; \
-	$(SIGNOFF) run signoff/$*.toml --early $$input -j $(THREADS)
+	$(SIGNOFF) run signoff/$(call signoff_name,$*,$(LAYOUT_PERIOD)).toml --early $$input -j $(THREADS)
 
 # Testbench on the RTL
 bench:
@@ -85,11 +86,14 @@ signoff: clean
 	$(MAKE) --no-print-directory cell-counts || status=1; \
 	exit $$status
 
-# Continuous integration, every step run and every failure counted
+# Continuous integration, every step run and every failure counted. Mutants and coverage run on the requirements'
+# configurations alone, to keep CI short, and the speed grade's get their design and bench checks.
 ci:
 	passed=0; failed=0; \
 	step() { echo "ci: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$*"; fi; }; \
 	for level in $(LEVELS); do step $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); done; \
+	for config in $(foreach level,$(LEVELS),$(call signoff_name,$(level),833)); do \
+	  step $(SIGNOFF) run signoff/$$config.toml --only $(CI_GRADE_CHECKS) -j $(THREADS); done; \
 	step $(MAKE) --no-print-directory check-budgets; \
 	step $(MAKE) layout-ci; \
 	step $(MAKE) equivalence-$(MAIN_PARTITION); \
