@@ -133,20 +133,20 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, the early sign-off of every level, and the design and bench checks of the descriptor error 7 ECO on its patched copy); 9 minutes in a clean clone |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 11 minutes as `make ci THREADS=4` from a clean build |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
-| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF and resolved SDCs, scan chain order, spare cell list, the budgets, pin plans, flat timing and cell counts, with a checked manifest |
+| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain order and spare cell list, its sign-off reports and resolved SDCs at 833 and 889 ps, the budgets, pin plans and flat timing of both periods, and cell counts, with a checked manifest |
 | `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
 | `make cell-counts` | Counts each level's cells after synthesis, placement and routing, its hold buffers by the end of their chains, and its spare cells by type |
 | `make hold-measure` | Runs the clock tree and global route stages again to just before their hold repair, splits every endpoint below the flow's margin by class and cause, compares the flow's hold slack with sign-off's, and groups sign-off's power (`build/checks/hold_measure/`) |
 | `make cut-classes` | Counts the nets across the batch unit's staging files by class, on its legal placement (`CUT_DEF`, `CUT_OUT`) |
-| `make signoff` | Rebuilds every level from a clean checkout, runs the sign-off command and the project's own checks, then the ECO and its sign-off |
+| `make signoff` | Rebuilds every level from a clean checkout, signs it off at 833 ps (`sge_*_1200`) and at 889 ps, partitions before their top, and runs the project's own checks |
 | `make eco` | Makes the descriptor error 7 change as a metal-only ECO of the built top: patched copy, its synthesis, the spare-cell edits, the ECO stage and the proof against the patched RTL (`doc/eco.rst`) |
 | `make eco-signoff`, `make eco-checks` | Sign-off of the slice, the batch unit and the ECO'd top in the patched copy, and the project's checks on the ECO'd top |
 | `make eco-bench` | The ECO's design and bench checks in the patched copy (part of CI) |
-| `make checks` | The project's own checks (port budgets, scan shift, four-state reset, flat timing with each level's clock skew and insertion delay and each input's earliest arrival against its minimum delay, clock slew, setup slack through the hold cells, SLVT share, channels, keep-out, floorplan of every level) |
+| `make checks` | Runs the project's own checks: port budgets, scan shift, four-state reset, SLVT share, channels, keep-out and the floorplan of every level once, then flat timing with every boundary against the period's budgets, clock slew and setup slack through the hold cells at 833 and 889 ps each (`build/checks/flat_833` and so on), and the partitions' power in each top setting against their own runs |
 | `make layout-sge_top-eco` | Applies the edit file `ECO_EDITS` to the top's routed database as a metal-only ECO, routes the touched nets on M1 to M4 with every other wire held, and writes the ECO'd database, DEF, netlist, GDS and a wiring report against the base to `build/sge_top_eco/final/` (metal-only ECO guide) |
 | `make layout-pictures` | Draws the layout pictures of `runs/` from the finished levels |
 | `make layout-eco-picture` | Draws the ECO'd top around the descriptor decoder with the spare cells that the ECO took marked |
