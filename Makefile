@@ -206,7 +206,7 @@ case-hold-measure:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares case-handoff-period
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -227,7 +227,7 @@ handoff: handoff-inputs
 	done
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-period case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
@@ -275,3 +275,14 @@ case-handoff-spares:
 	  sum=$$(sha256sum sge_top/sge_top_spares.txt | cut -d ' ' -f 1) && \
 	  sed -i "s|^item\t[0-9a-f]*\tsge_top/sge_top_spares.txt\t|item\t$$sum\tsge_top/sge_top_spares.txt\t|" MANIFEST.txt
 	$(call expect_failure,case-handoff-spares,spare list lacks spare_,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_spares)
+
+# A package whose slice report at 833 ps is the run at 889 ps, its checksum made good, which the report check must refuse
+case-handoff-period:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_period
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff_period
+	cd $(CHECK_CASE_BUILD)/handoff_period && \
+	  cp sge_slice/sge_slice_889_signoff.json swapped.json && mv swapped.json sge_slice/sge_slice_833_signoff.json && \
+	  sum=$$(sha256sum sge_slice/sge_slice_833_signoff.json | cut -d ' ' -f 1) && \
+	  sed -i "s|^item\t[0-9a-f]*\tsge_slice/sge_slice_833_signoff.json\t|item\t$$sum\tsge_slice/sge_slice_833_signoff.json\t|" MANIFEST.txt
+	$(call expect_failure,case-handoff-period,sge_slice_833_signoff.json is the report of sge_slice at,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_period)

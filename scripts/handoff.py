@@ -369,12 +369,18 @@ def check(args):
     for name in sorted(set(package_files(args.package)) - set(listed)):
         faults.append(f"{name} is in the package but not in the manifest")
 
-    # Each sign-off report read the layout that the package holds, and the top's read these partition views
+    # Each sign-off report is its configuration's run at its period, read the layout that the package holds, and the
+    # top's read these partition views
     for level, period, name in configurations():
         report_path = os.path.join(args.package, level, f"{level}_{period}_signoff.json")
         if not os.path.isfile(report_path):
             continue
-        inputs = json.load(open(report_path)).get("inputs", {})
+        report = json.load(open(report_path))
+        clock = report.get("figures", {}).get("period_ns")
+        if report.get("name") != name or clock is None or abs(clock * 1000 - period) > 0.5:
+            faults.append(f"{level}_{period}_signoff.json is the report of {report.get('name')} at {clock} ns, "
+                          f"not of {name} at {period / 1000:.3f} ns")
+        inputs = report.get("inputs", {})
         if f"build/{level}/final/{level}.gds" not in inputs:
             faults.append(f"{name}: the sign-off report names no GDS of the level")
         for source, signed in sorted(inputs.items()):
