@@ -7,6 +7,13 @@ THREADS = 8
 SIGNOFF = signoff
 SIGNOFF_FLAGS =
 CI_CHECKS = lock,design,bench,mutants,coverage
+CI_GRADE_CHECKS = lock,design,bench
+
+# One layout, signed off at the speed grade's 833 ps and at the requirements' 889 ps, partitions before their top
+SIGNOFF_CONFIGS = sge_slice_1200 sge_batch_1200 sge_slice sge_batch sge_top_1200 sge_top
+SIGNOFF_SUFFIX_833 = _1200
+SIGNOFF_SUFFIX_889 =
+signoff_name = $(1)$(SIGNOFF_SUFFIX_$(2))
 
 .PHONY: all synth place flow early equivalence bench signoff ci clean
 .SECONDEXPANSION:
@@ -58,32 +65,35 @@ equivalence: equivalence-$(MAIN_PARTITION)
 equivalence-%: $$(if $$(NETLIST),,place-$$*) $$(call synth_netlist,$$*)
 	$(call prove,$*,$(or $(NETLIST),$(call placed_netlist,$*)),$(BUILD)/$*/synth/stages,$(call design_files,$*),$(realpath $(BUILD))/$*/equivalence)
 
-# Constraints and taps on the placed design where there is one, else on the synthesized netlist
+# Constraints and taps on the placed design where there is one, else on the synthesized netlist, at the layout's clock
 early: $(addprefix early-,$(LEVELS))
 
 early-%: $$(call synth_netlist,$$*)
 	input=$(call placed_def,$*); [ -f $$input ] || input=$<; \
-	$(SIGNOFF) run signoff/$*.toml --early $$input -j $(THREADS)
+	$(SIGNOFF) run signoff/$(call signoff_name,$*,$(LAYOUT_PERIOD)).toml --early $$input -j $(THREADS)
 
 # Testbench on the RTL
 bench:
 	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench -j $(THREADS)
 
-# Sign-off of every level from a clean build, partitions first, then the project's own checks
+# Sign-off of every level at both clocks from a clean build, one run at a time, then the project's own checks
 signoff: clean
 	$(record_commit)
 	$(MAKE) flow
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) --no-print-directory cell-counts || status=1; \
 	exit $$status
 
-# Continuous integration, every step run and every failure counted
+# Continuous integration, every step run and every failure counted. Mutants and coverage run on the requirements'
+# configurations alone, to keep CI short, and the speed grade's get their design and bench checks.
 ci:
 	passed=0; failed=0; \
 	step() { echo "ci: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$*"; fi; }; \
 	for level in $(LEVELS); do step $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); done; \
+	for config in $(foreach level,$(LEVELS),$(call signoff_name,$(level),833)); do \
+	  step $(SIGNOFF) run signoff/$$config.toml --only $(CI_GRADE_CHECKS) -j $(THREADS); done; \
 	step $(MAKE) --no-print-directory check-budgets; \
 	step $(MAKE) layout-ci; \
 	step $(MAKE) equivalence-$(MAIN_PARTITION); \
@@ -152,7 +162,7 @@ cut-classes:
 	  --flows scripts/batch_cut_flows.txt --out $(CUT_OUT)
 
 # Hold repair on the released layouts: violators before each repair by class and cause, the flow's hold
-# timing against sign-off's at the fast corner, and sign-off's power by group
+# timing against sign-off's at the fast corner, and sign-off's power by group, all at the layout's clock
 HOLD_MEASURE_OUT = $(BUILD)/checks/hold_measure
 HOLD_VIEW_CORNERS = SS=slow FF=fast
 hold_liberty = --liberty $(1) $(foreach vt,R L SL,$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -161,7 +171,7 @@ hold_liberty = --liberty $(1) $(foreach vt,R L SL,$(addprefix $(KIT_LIB)/asap7sc
 hold_views = $(foreach pair,$(HOLD_VIEW_CORNERS),--views sge_top $(firstword $(subst =, ,$(pair))) \
   $(foreach partition,$(LAYOUT_PARTITIONS),$(BUILD)/$(partition)/final/$(partition)_$(lastword $(subst =, ,$(pair))).lib))
 hold_snapshots = $(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),$(call layout_snapshot,$(1),$(stage)))
-$(foreach level,$(LEVELS),$(eval HOLD_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(level)))
+$(foreach level,$(LEVELS),$(eval HOLD_SIGNOFF_$(level) ?= $(BUILD)/signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD))))
 $(foreach level,$(LEVELS),$(eval HOLD_SDC_$(level) ?= constraints/$(level).sdc))
 
 .PHONY: hold-measure
@@ -169,12 +179,13 @@ hold-measure: $(foreach level,$(LEVELS),$(call hold_snapshots,$(level)))
 	python3 scripts/hold_measure.py $(addprefix --level ,$(LEVELS)) \
 	  $(foreach level,$(LEVELS),--layout $(level)=$(call layout_results,$(level)) --sdc $(level)=$(HOLD_SDC_$(level)) \
 	    --config $(level)=flow/$(level)/config.mk --signoff $(level)=$(HOLD_SIGNOFF_$(level)) \
-	    --signoff-config $(level)=signoff/$(level).toml --def $(level)=$(BUILD)/$(level)/final/$(level).def \
+	    --signoff-config $(level)=signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD)).toml \
+	    --def $(level)=$(BUILD)/$(level)/final/$(level).def \
 	    $(foreach stage,$(LAYOUT_SNAPSHOT_STAGES),--snapshot $(level):$(stage)=$(dir $(call layout_snapshot,$(level),$(stage))))) \
 	  --common-config flow/common.mk $(call hold_liberty,SS) $(call hold_liberty,FF) $(hold_views) $(addprefix --scene ,$(HOLD_VIEW_CORNERS)) \
 	  --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --estimate-rules tools/layout_estimates.tcl \
-	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(HOLD_MEASURE_OUT) --time '$(CHECK_TIME)' \
-	  --jobs $(CHECK_TIMER_JOBS)
+	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --period $(LAYOUT_PERIOD) --work $(HOLD_MEASURE_OUT) \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Sign-off's slice folder with one hold slack line cut short, which the measurement must refuse
 .PHONY: case-hold-measure
@@ -189,31 +200,34 @@ case-hold-measure:
 	$(call expect_failure,case-hold-measure,unparsed slack line,$(MAKE) --no-print-directory hold-measure \
 	  HOLD_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/hold_signoff HOLD_MEASURE_OUT=$(CHECK_CASE_BUILD)/hold_measure)
 
-# Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest.
-# Sign-off reports and flat timing come from make signoff; a level without a report gets a run here.
+# Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest, with the sign-off
+# reports, flat timing and resolved SDCs of both clocks. Sign-off reports and flat timing come from make signoff; a
+# configuration without a report gets a run here.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
-HANDOFF_FLAT = $(BUILD)/checks/flat
-HANDOFF_SOURCES =
-
-.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares case-handoff-period
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF)
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_PERIOD=$$period || exit 1; \
+	done
 	python3 constraints/budgets.py --csv $(HANDOFF)/budgets.csv
 	python3 scripts/pin_plan.py --lef $(BUILD)/sge_slice/final/sge_slice.lef --def $(BUILD)/sge_top/final/sge_top.def \
 	  --plan $(BUILD)/sge_top/flow/plan/plan.json \
 	  --slice-out $(HANDOFF)/slice_pin_plan.csv --die-out $(HANDOFF)/die_pin_plan.csv
-	mkdir -p $(HANDOFF)/flat
-	cp $(HANDOFF_FLAT)/listing.txt $(HANDOFF)/flat/listing.txt
+	for period in $(CHECK_PERIODS); do \
+	  mkdir -p $(HANDOFF)/flat/$$period && cp $(BUILD)/checks/flat_$$period/listing.txt $(HANDOFF)/flat/$$period/ || exit 1; \
+	done
 	cp $(BUILD)/checks/cell_counts.txt $(HANDOFF)/cell_counts.txt
-	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF)
-	cp $(CHECK_RUN)/handoff/slack.txt $(HANDOFF)/sdc_check.txt
-	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)' $(HANDOFF_SOURCES)
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_PERIOD=$$period || exit 1; \
+	  cp $(CHECK_RUN)/handoff/slack_$$period.txt $(HANDOFF)/sdc_check_$$period.txt; \
+	done
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-period case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
@@ -222,10 +236,12 @@ $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_fina
 handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
   $(foreach level,$(LEVELS),$(call layout_reports,$(level))/scan_order.txt)
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
-	for level in $(LEVELS); do \
-	  [ -f $(BUILD)/signoff/$$level/report.json ] || $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ -f $(BUILD)/signoff/$$config/report.json ] || $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || exit 1; \
 	done
-	[ -f $(BUILD)/checks/flat/listing.txt ] || $(MAKE) --no-print-directory check-flat
+	for period in $(CHECK_PERIODS); do \
+	  [ -f $(BUILD)/checks/flat_$$period/listing.txt ] || $(MAKE) --no-print-directory check-flat-$$period || exit 1; \
+	done
 	$(MAKE) --no-print-directory cell-counts
 
 # A package with one view removed, which the manifest check must refuse
@@ -259,3 +275,14 @@ case-handoff-spares:
 	  sum=$$(sha256sum sge_top/sge_top_spares.txt | cut -d ' ' -f 1) && \
 	  sed -i "s|^item\t[0-9a-f]*\tsge_top/sge_top_spares.txt\t|item\t$$sum\tsge_top/sge_top_spares.txt\t|" MANIFEST.txt
 	$(call expect_failure,case-handoff-spares,spare list lacks spare_,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_spares)
+
+# A package whose slice report at 833 ps is the run at 889 ps, its checksum made good, which the report check must refuse
+case-handoff-period:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_period
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp -rl $(HANDOFF) $(CHECK_CASE_BUILD)/handoff_period
+	cd $(CHECK_CASE_BUILD)/handoff_period && \
+	  cp sge_slice/sge_slice_889_signoff.json swapped.json && mv swapped.json sge_slice/sge_slice_833_signoff.json && \
+	  sum=$$(sha256sum sge_slice/sge_slice_833_signoff.json | cut -d ' ' -f 1) && \
+	  sed -i "s|^item\t[0-9a-f]*\tsge_slice/sge_slice_833_signoff.json\t|item\t$$sum\tsge_slice/sge_slice_833_signoff.json\t|" MANIFEST.txt
+	$(call expect_failure,case-handoff-period,sge_slice_833_signoff.json is the report of sge_slice at,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_period)

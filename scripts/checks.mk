@@ -10,6 +10,9 @@ CHECK_LEVELS = $(CHECK_PARTITIONS) $(CHECK_TOP)
 CHECK_MODES = func shift
 CHECK_CORNERS = SS FF
 
+# Functional periods that the clock-dependent checks run at, each against the sign-off runs of its own configurations
+CHECK_PERIODS = 833 889
+
 # Kit views: every threshold flavour at each corner, and the SRAMs' typical views
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
@@ -23,12 +26,10 @@ CHECK_CELL_MODELS = $(CHECK_BUILD)/models/cells.v
 CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),sim/$(macro).sv)
 
 # Views of each level, which a run can point elsewhere
-# Parasitics come from sign-off's extraction after a whole run, else from the flow's.
 define check_views
 CHECK_NETLIST_$(1) ?= $(BUILD)/$(1)/final/$(1).v
 CHECK_SYNTH_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 CHECK_SDC_$(1) ?= constraints/$(1).sdc
-CHECK_SPEF_$(1) ?= $(BUILD)/signoff/$(1)/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
 CHECK_LEF_$(1) ?= $(BUILD)/$(1)/final/$(1).lef
 CHECK_DEF_$(1) ?= $(BUILD)/$(1)/final/$(1).def
 endef
@@ -36,13 +37,17 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 CHECK_PENDING ?= signoff/pending
 
+# Parasitics of a level for a period: sign-off's extraction after a whole run at that period, else the flow's
+check_spef = $(BUILD)/signoff/$(call signoff_name,$(1),$(2))/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
+
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
-  check-floorplan-partitions
+  check-floorplan-partitions check-partition-power
 CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending \
-  case-clock-slew case-hold-cells case-targets case-floorplan
+  case-clock-slew case-hold-cells case-targets case-floorplan case-partition-power
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
 .PHONY: check-hold-cells case-hold-cells check-budgets check-targets check-floorplan-top check-cases $(CHECK_CASES)
+.PHONY: check-partition-power
 
 # Run every check, each to its end
 checks:
@@ -87,32 +92,38 @@ check-reset-netlist: $(CHECK_CELL_MODELS)
 	  --files $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(foreach level,$(CHECK_LEVELS),$(CHECK_SYNTH_$(level))) \
 	  --bench tests/reset_x_tb.sv --work $(CHECK_RUN)/reset/netlist --simulate '$(CHECK_SIMULATE)'
 
-# Flat timing of every mode at both corners, with the boundaries against their budgets; a boundary's
+# Run a clock-dependent check at every period, each to its end
+check-flat check-clock-slew check-hold-cells:
+	@status=0; \
+	for period in $(CHECK_PERIODS); do $(MAKE) --no-print-directory $@-$$period || status=1; done; \
+	exit $$status
+
+# Flat timing of every mode at both corners, with the boundaries against the period's budgets; a boundary's
 # minimum-delay miss that signoff/pending lists is reported and does not fail
-check-flat:
-	python3 scripts/flat_timing.py --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
+check-flat-%:
+	python3 scripts/flat_timing.py --period $* --top $(CHECK_TOP)=$(CHECK_NETLIST_$(CHECK_TOP)) \
 	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
-	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(CHECK_SPEF_$(level))' --sdc $(level)=$(CHECK_SDC_$(level))) \
-	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat \
+	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(call check_spef,$(level),$*)' --sdc $(level)=$(CHECK_SDC_$(level))) \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat_$* \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING)
 
 # Clock slew on the final layout wherever an SDC limits it
-check-clock-slew:
-	python3 scripts/clock_slew.py --top $(CHECK_TOP) --constraints constraints \
+check-clock-slew-%:
+	python3 scripts/clock_slew.py --period $* --top $(CHECK_TOP) --constraints constraints \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_$(level)) --sdc $(level)=$(CHECK_SDC_$(level)) \
-	    --spef '$(level)=$(CHECK_SPEF_$(level))') \
-	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew \
+	    --spef '$(level)=$(call check_spef,$(level),$*)') \
+	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/clock_slew_$* \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Setup slack through the kit's hold cells, which hold repair alone may use, at the slow corner. A path
 # with less slack than the 27 ps setup uncertainty counts as setup-critical, and no hold cell may lie on one.
 CHECK_HOLD_CELLS = ^HB[1-4]xp67_ASAP7_75t_
 CHECK_HOLD_SETUP_PS ?= 27
-check-hold-cells:
-	python3 scripts/hold_cells_setup.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(CHECK_NETLIST_$(level)) \
-	    --sdc $(level)=$(CHECK_SDC_$(level)) --spef '$(level)=$(CHECK_SPEF_$(level))') \
+check-hold-cells-%:
+	python3 scripts/hold_cells_setup.py --period $* $(foreach level,$(CHECK_LEVELS),--level $(level)=$(CHECK_NETLIST_$(level)) \
+	    --sdc $(level)=$(CHECK_SDC_$(level)) --spef '$(level)=$(call check_spef,$(level),$*)') \
 	  --liberty SS $(call check_liberty,SS) --cells '$(CHECK_HOLD_CELLS)' --least-ps $(CHECK_HOLD_SETUP_PS) \
-	  --work $(CHECK_RUN)/hold_cells --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+	  --work $(CHECK_RUN)/hold_cells_$* --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Threshold share at each level, channels and the keep-out under the partitions
 check-targets:
@@ -134,6 +145,14 @@ check-floorplan-partitions:
 	    --config flow/$$partition/config.mk --pending signoff/pending || status=1; \
 	done; \
 	exit $$status
+
+# Partition power in each top setting against the partitions' own runs at its clock. The top's analysis counts every
+# SRAM at the requirements' 2.0 mW in place of its Liberty figure: three in a slice and nine in the batch unit.
+CHECK_POWER_SETTINGS ?= $(foreach period,$(CHECK_PERIODS),signoff/$(call signoff_name,$(CHECK_TOP),$(period)).toml)
+CHECK_SRAMS = sge_slice=3 sge_batch=9
+check-partition-power:
+	python3 scripts/partition_power.py $(addprefix --setting ,$(CHECK_POWER_SETTINGS)) $(addprefix --srams ,$(CHECK_SRAMS)) \
+	  --sram-mw 2.0 --tolerance-mw 0.5
 
 # Bad inputs, each built from a good one, which each check must catch for the planted fault
 check-cases:
@@ -197,11 +216,11 @@ case-hold-cells:
 case-clock-slew: tests/cases/clock_slew_limit.sdc
 	$(call expect_failure,case-clock-slew,over their slew limit,$(MAKE) --no-print-directory check-clock-slew CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_slice=tests/cases/clock_slew_limit.sdc)
 
-# Cut the slice's return-stream budget to 400 ps, away from the floorplan's
+# Cut the slice's return-stream budget at 889 ps to 400 ps, away from the floorplan's
 case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
 	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
-	sed -E 's/(-max \[sge_budget )[0-9]+( [0-9]+)?(\] \[get_ports \{rr_valid)/\1400\3/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
+	sed -E 's/(-max \[sge_budget \{889 )[0-9]+(.*\[get_ports \{rr_valid)/\1400\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 # Raise the slice's minimum input delay on ol_grant above the one derived from flat timing
@@ -216,3 +235,11 @@ case-targets: $(CHECK_DEF_$(CHECK_TOP))
 	mkdir -p $(CHECK_CASE_BUILD)
 	sed -E 's/^( *- u_slice0 sge_slice \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\10 0 /' $< > $(CHECK_CASE_BUILD)/sge_top_slice_moved.def
 	$(call expect_failure,case-targets,FAIL keep-out under the partitions,$(MAKE) --no-print-directory check-targets CHECK_DEF_$(CHECK_TOP)=$(CHECK_CASE_BUILD)/sge_top_slice_moved.def)
+
+# Give the slice 3 mW more in the grade's top setting than its own run measures
+case-partition-power:
+	mkdir -p $(CHECK_CASE_BUILD)
+	awk '/^sge_slice = / { $$3 += 3 } { print }' signoff/$(call signoff_name,$(CHECK_TOP),833).toml \
+	  > $(CHECK_CASE_BUILD)/$(CHECK_TOP)_slice_power.toml
+	$(call expect_failure,case-partition-power,sge_slice at [0-9.]* mW. measured [0-9.]* mW in .* apart,$(MAKE) --no-print-directory \
+	  check-partition-power CHECK_POWER_SETTINGS=$(CHECK_CASE_BUILD)/$(CHECK_TOP)_slice_power.toml)
