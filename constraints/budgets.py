@@ -72,16 +72,16 @@ PORT_OUTPUT = 356
 SHIFT_PORT_DELAY = 3000
 
 # Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
-# instances, SS and FF, and both modes, from flat timing of release 1.0 (runs 47 to 49) with the hold buffers' own
-# delay taken out, because the next layouts need not put theirs on the same paths. FF gives every least figure but
-# that of wr_ready, which the die's port reaches from the top's minimum port delay of 0. The slices' scan inputs come
-# from the other partitions' scan outputs in the present chain order. Both sign-off modes hold scan_en constant, so it
-# has no arrival. The slice's rr_* take theirs from PORT_EARLIEST below.
-EARLIEST = {("sge_slice", "wq_valid"): 30.9, ("sge_slice", "ol_grant"): 95.6,
-            ("sge_slice", "rst_n"): 45.3, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 77.2,
-            ("sge_batch", "olN_valid"): 53.5, ("sge_batch", "wr_ready"): -3.0, ("sge_batch", "bc_valid"): 31.1,
-            ("sge_batch", "cp_ready"): 57.8, ("sge_batch", "rst_n"): 54.0, ("sge_batch", "scan_en"): None,
-            ("sge_batch", "scan_in"): 12.2}
+# instances, SS and FF, both modes and the two flat timings of the speed grade's layouts (runs 121 and 125, before
+# and after the clock distribution of release 2.0), with the hold buffers' own delay taken out, because the next
+# layouts need not put theirs on the same paths. The slices' scan inputs come from the other partitions' scan
+# outputs in the present chain order. Both sign-off modes hold scan_en constant, so it has no arrival. The slice's
+# rr_* and the batch unit's wr_ready take theirs from PORT_EARLIEST below.
+EARLIEST = {("sge_slice", "wq_valid"): 14.0, ("sge_slice", "ol_grant"): 79.0,
+            ("sge_slice", "rst_n"): 47.0, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 78.0,
+            ("sge_batch", "olN_valid"): 53.0, ("sge_batch", "bc_valid"): 14.0,
+            ("sge_batch", "cp_ready"): 47.0, ("sge_batch", "rst_n"): 32.0, ("sge_batch", "scan_en"): None,
+            ("sge_batch", "scan_in"): 13.0}
 
 # Hold margin under the earliest arrivals, in ps. Flat timing put the levels' mean clock arrivals 8 to 13 ps apart
 # from run 29 to run 49, so a level's mean can move by about 10 ps against another's from one top run to the next,
@@ -89,22 +89,21 @@ EARLIEST = {("sge_slice", "wq_valid"): 30.9, ("sge_slice", "ol_grant"): 95.6,
 # launching partition now carry are out of the figures above, so the margin need not cover them.
 HOLD_MARGIN = 20
 
-# The batch unit's inputs keep a minimum of 0. With the minimums above, its timing-driven placement and clock tree
-# came out otherwise (run 67): the grant registers were clocked 42 ps before the mean arrival, and the slices'
-# lines into them kept 2.3 ps of setup slack against the 15.9 ps that the release's 20.9 ps less 5 ps asks for,
-# though the minimums took its hold cells from 1,120 to 548. Its wr_ready comes from a die port and follows
-# PORT_EARLIEST's rule instead.
-ZERO_MINIMUM_LEVELS = ("sge_batch",)
+# Every level now follows the rule. Release 1.1 kept the batch unit's inputs at 0, because with minimums its layout
+# at 889 ps traded hold cells for setup on the grant (run 67). At 833 ps the trade runs the other way: with a
+# minimum of 0 the unit's hold repair padded cp_ready's and wr_ready's paths into the offset table and the staging
+# files on their setup paths, which then missed by 18.5 and 44.5 ps (runs 119 and 123).
+ZERO_MINIMUM_LEVELS = ()
 
 # The die's ports reach rr_* through the top's port buffers from the top's minimum port delay of 0, which counts
 # from the top's mean clock arrival with the early derate, so the return streams change before the slice's mean
 # arrival. Their minimum goes below 0, so that the slice repairs these paths in its own layout, in every position,
 # and the top does not pad about a thousand return-stream bits of the lower slices. The return streams' figure is
-# the least in flat timing of release 1.1 (run 78) without hold buffers, at u_slice0 at SS; the first layout at
-# 833 ps gave -15.1 (run 121, u_slice1 at FF). The east edge's wr_ready reaches the batch unit the same way, 12.9 ps
-# before its mean clock arrival at SS in run 121, so a minimum of 0 held the unit's own hold repair to a later
-# arrival than the die gives.
-PORT_EARLIEST = {("sge_slice", "rr_valid"): -15.6, ("sge_batch", "wr_ready"): -12.9}
+# the least in flat timing of the speed grade's layouts without hold buffers (run 121, u_slice1 at FF; -13.0 in run
+# 125). The east edge's wr_ready reaches the batch unit the same way, 12.9 ps
+# before its mean clock arrival at SS in run 121 (12 ps after it in run 125), so a minimum of 0 held the unit's own
+# hold repair to a later arrival than the die gives.
+PORT_EARLIEST = {("sge_slice", "rr_valid"): -15.1, ("sge_batch", "wr_ready"): -12.9}
 
 # Margin under the die ports' arrivals, in ps. Only the top's layout moves them, because the top also balances the
 # partitions' clock insertion against its own, and its share of these routes moves by about 10 ps from one top run to

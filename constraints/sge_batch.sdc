@@ -61,7 +61,7 @@ proc sge_budget {budgets {shift 3000}} {
 
 # Output lines of the slices, south edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 414 833 386}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
-set_input_delay {*}$sge_outside -min 0 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -min 33 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 557 833 529}] [get_ports {ol?_grant}]
 
 # Write port, east edge
@@ -77,11 +77,11 @@ set_output_delay {*}$sge_outside -max [sge_budget {889 572 833 544}] [get_ports 
 # Completions to the top, west edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget {889 382 833 354}] [get_ports cp_ready]
-set_input_delay {*}$sge_outside -min 0 [get_ports cp_ready]
+set_input_delay {*}$sge_outside -min 27 [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 502 833 474}] [get_ports rst_n]
-set_input_delay {*}$sge_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$sge_outside -min 12 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 491 833 491} 3180] [get_ports {scan_en scan_in[*]}]

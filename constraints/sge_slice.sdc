@@ -68,7 +68,7 @@ set_output_delay {*}$sge_outside -max [sge_budget {889 576 833 576} 3220] [get_p
 
 # Work items from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 569 833 541}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_input_delay {*}$sge_outside -min 10 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_input_delay {*}$sge_outside -min 0 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 665 833 637}] [get_ports wq_ready]
 
 # Status to the top, west edge
@@ -77,16 +77,16 @@ set_output_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports 
 # Output lines and grant, north edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 585 833 557}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
 set_input_delay {*}$sge_outside -max [sge_budget {889 442 833 414}] [get_ports ol_grant]
-set_input_delay {*}$sge_outside -min 75 [get_ports ol_grant]
+set_input_delay {*}$sge_outside -min 59 [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 594 833 566}] [get_ports rst_n]
-set_input_delay {*}$sge_outside -min 25 [get_ports rst_n]
+set_input_delay {*}$sge_outside -min 27 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 566 833 566} 3255] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$sge_outside -min 57 [get_ports {scan_in[*]}]
+set_input_delay {*}$sge_outside -min 58 [get_ports {scan_in[*]}]
 
 # Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,

@@ -16,7 +16,7 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.0, 0.414]
+input_ns = [0.033, 0.414]
 output_ns = [0.0, 0.557]
 
 [[timing.port]]
@@ -34,13 +34,13 @@ output_ns = [0.0, 0.572]
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [0.0, 0.382]
+input_ns = [0.027, 0.382]
 output_ns = [0.0, 0.477]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.502]
+input_ns = [0.012, 0.502]
 
 [[timing.port]]
 name = "scan_*"
@@ -51,7 +51,7 @@ output_ns = [0.0, 0.536]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.033, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

@@ -22,7 +22,7 @@ output_ns = [0.0, 0.576]
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.010, 0.569]
+input_ns = [0.0, 0.569]
 output_ns = [0.0, 0.665]
 
 [[timing.port]]
@@ -33,24 +33,24 @@ output_ns = [0.0, 0.570]
 [[timing.port]]
 name = "ol_*"
 modes = ["func"]
-input_ns = [0.075, 0.442]
+input_ns = [0.059, 0.442]
 output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.025, 0.594]
+input_ns = [0.027, 0.594]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.057, 0.566]
+input_ns = [0.058, 0.566]
 output_ns = [0.0, 0.611]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.075, 3.0]
+input_ns = [0.059, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
