@@ -294,11 +294,13 @@ proc clock_remove { inst } {
   odb::dbNet_destroy $output
 }
 
-# Largest miss of a measure against its aim over the corners, in ps; both are dicts by corner
+# Largest miss of a measure against its aim over the corners, in ps, a miss at FF weighed by CLOCK_FAST_WEIGHT;
+# both are dicts by corner
 proc clock_miss { values aim } {
   set worst 0.0
   dict for {corner value} $values {
-    set worst [expr { max($worst, abs($value - [dict get $aim $corner])) }]
+    set weight [expr { $corner eq "fast" ? $::env(CLOCK_FAST_WEIGHT) : 1.0 }]
+    set worst [expr { max($worst, $weight * abs($value - [dict get $aim $corner])) }]
   }
   return $worst
 }

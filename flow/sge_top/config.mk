@@ -41,7 +41,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_global_p
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 include $(PROJECT_FLOW_DIR)/../tools/clock_tree.mk
-export CTS_ARGS = $(call clock_tree_args,20)
+export CTS_ARGS = $(call clock_tree_args,15)
 
 # A branch to each partition that meets its insertion delay, its stages on M6 and M7 at double width
 # and spacing. Trunk nets that reach no register go to those layers too.
@@ -54,6 +54,11 @@ export CLOCK_BRANCH_RULE = CLOCK_2W2S
 export CLOCK_BRANCH_STRIDE = 160
 export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
 export CLOCK_BALANCE_TOLERANCE = 4
+
+# Count a miss at FF at a third. A branch that is mostly wire slows less from FF to SS than delay buffers do,
+# so the long and the short branches cannot meet 4 ps at both corners, and the aims are set at SS. Held to
+# both, the top's registers stayed 10 ps after u_slice1's at SS.
+export CLOCK_FAST_WEIGHT = 0.33
 export CLOCK_VIEW_LATE_DERATE = 1.05
 
 # Keep rows and taps clear of the partitions by the channel halo
