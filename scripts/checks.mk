@@ -36,13 +36,14 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_views,$(level))))
 CHECK_PLAN_$(CHECK_TOP) ?= $(BUILD)/$(CHECK_TOP)/flow/plan/plan.json
 CHECK_PENDING ?= signoff/pending
+CHECK_CLASSES ?= scripts/flat_path_classes.txt
 
 # Parasitics of a level for a period: sign-off's extraction after a whole run at that period, else the flow's
 check_spef = $(BUILD)/signoff/$(call signoff_name,$(1),$(2))/parasitics/{corner}.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef
 
 CHECKS = check-budgets check-scan check-reset check-flat check-clock-slew check-hold-cells check-targets check-floorplan-top \
   check-floorplan-partitions check-partition-power
-CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending \
+CHECK_CASES = case-budgets case-budgets-minimum case-scan case-reset case-flat case-flat-minimum case-flat-pending case-flat-classes \
   case-clock-slew case-hold-cells case-targets case-floorplan case-partition-power
 
 .PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-flat check-clock-slew check-floorplan-partitions case-floorplan
@@ -105,7 +106,7 @@ check-flat-%:
 	  $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)=$(CHECK_NETLIST_$(partition))) \
 	  $(foreach level,$(CHECK_LEVELS),--spef '$(level)=$(call check_spef,$(level),$*)' --sdc $(level)=$(CHECK_SDC_$(level))) \
 	  $(CHECK_LIBERTY) --modes $(CHECK_MODES) --work $(CHECK_RUN)/flat_$* \
-	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING)
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS) --pending $(CHECK_PENDING) --classes $(CHECK_CLASSES)
 
 # Clock slew on the final layout wherever an SDC limits it
 check-clock-slew-%:
@@ -202,6 +203,14 @@ case-flat-minimum: $(CHECK_SDC_sge_batch)
 	$(call expect_failure,case-flat-minimum,ol[0-3]_valid and 5 more earliest arrival [0-9]* ps under its minimum input delay,$(MAKE) --no-print-directory check-flat CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_SDC_sge_batch=$(CHECK_CASE_BUILD)/sge_batch_raised_minimum.sdc)
 
 # List a boundary that meets its minimum as pending, which the pending list must not keep
+# Add a path class whose pins no level has, which flat timing must refuse
+case-flat-classes:
+	mkdir -p $(CHECK_CASE_BUILD)
+	cp $(CHECK_CLASSES) $(CHECK_CASE_BUILD)/classes_unmatched.txt
+	printf 'missing class\t-to [get_pins u_slice*/u_missing.*/D]\n' >> $(CHECK_CASE_BUILD)/classes_unmatched.txt
+	$(call expect_failure,case-flat-classes,path class .missing class. matches no path,$(MAKE) --no-print-directory check-flat-$(LAYOUT_PERIOD) \
+	  CHECK_RUN=$(CHECK_CASE_BUILD) CHECK_CLASSES=$(CHECK_CASE_BUILD)/classes_unmatched.txt)
+
 case-flat-pending:
 	mkdir -p $(CHECK_CASE_BUILD)
 	cp $(CHECK_PENDING) $(CHECK_CASE_BUILD)/pending_stale

@@ -133,10 +133,13 @@ def number(text):
 
 def read_results(path):
     summary, reference, pins, bare = {}, {}, {}, {}
+    classes = []
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "summary":
             summary[fields[1]] = (fields[2], float(fields[3]), int(fields[4]))
+        elif fields[0] == "class":
+            classes.append((fields[1], fields[2], fields[3], fields[4]))
         elif fields[0] == "reference":
             reference[fields[1]] = float(fields[2])
         elif fields[0] == "clock":
@@ -149,6 +152,7 @@ def read_results(path):
             bare[(fields[1], fields[2])] = tuple(map(number, fields[3:5]))
         elif fields[0] == "buffers":
             reference[("buffers", fields[1])] = int(fields[2])
+    reference[("classes",)] = classes
     return summary, reference, pins, bare
 
 
@@ -280,6 +284,8 @@ def main():
     parser.add_argument("--time", required=True, help="timer command, with {script}")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--pending", help="pending list, whose flat_timing rows name accepted minimum-delay misses")
+    parser.add_argument("--classes", help="path classes, a name and find_timing_paths options per line, whose worst "
+                        "setup path is listed; a class that no path matches fails")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
 
@@ -356,6 +362,7 @@ def main():
                 settings["flat_instances"] = " ".join(name for name, _ in instances)
                 settings["flat_results"] = os.path.abspath(os.path.join(work, "results.tsv"))
                 settings["flat_reports"] = os.path.abspath(work)
+                settings["flat_classes"] = os.path.abspath(args.classes) if args.classes else ""
                 say(f"timing {mode} at {corner}, log in {shown(os.path.join(work, 'timer.log'))}")
                 sessions[(mode, corner)] = (pool.submit(timer_session.run, args.time, work, settings, "flat_timing.tcl"), work)
         outcomes = {key: (future.result(), work) for key, (future, work) in sessions.items()}
@@ -397,6 +404,16 @@ def main():
             say(f"{mode} {corner} clock: across the hierarchy from {early:.1f} to {late:.1f} ps, early to late "
                 f"{late - early:.1f} ps, late arrivals from {first:.1f} ps, skew {late - first:.1f} ps, "
                 f"levels' means {min(means):.1f} to {max(means):.1f} ps apart by {max(means) - min(means):.1f} ps")
+        # List the worst setup path of each class
+        if args.classes and mode == "func":
+            table = [["class", "slack", "from", "to"]]
+            for name, worst, start, end in reference[("classes",)]:
+                if worst == "none":
+                    failures.append(f"{mode} {corner}: path class '{name}' matches no path")
+                    continue
+                table.append([name, f"{float(worst):.1f}", start, end])
+            say(f"{mode} {corner}: worst setup path of each class in ps")
+            print_table(table)
         for side in ("setup", "hold"):
             worst, total, count = summary[side]
             if worst == "none":

@@ -21,6 +21,34 @@ foreach {side name} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $flat_reports/$name.rpt
 }
 
+# Report the worst setup path of each path class
+if {$flat_classes ne ""} {
+  set handle [open $flat_classes]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name spec
+    set worst none
+    set from ""
+    set to ""
+    # A pattern that matches no pin leaves the class without a path, which fails it
+    if {[catch {eval find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 $spec} ends]} {
+      set ends {}
+    }
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+      }
+    }
+    puts $out "class\t$name\t$worst\t$from\t$to"
+  }
+  close $handle
+}
+
 # Find each partition's mean clock arrival at its registers, as its own port budgets count from it
 # The earliest early and latest late arrivals differ by the derates and the libraries' early and late pin
 # capacitances as well as by skew, so the late arrivals' own range is kept apart.

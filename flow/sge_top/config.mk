@@ -9,7 +9,9 @@ export HOLD_SLACK_MARGIN = 8
 
 # Signals on M2 to M7, the supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M6
+# Clock nets may use M4 and up. Held to M6 and M7, the top's own leaf nets took the channels' M6 tracks, and
+# global routing ended with two gcell edges without a free track (runs 124 and 125); from M4 it ended without.
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn_top.tcl
 export SUPPLY_CENTRE_INSTANCE = u_batch
