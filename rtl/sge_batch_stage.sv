@@ -76,7 +76,7 @@ module sge_batch_stage
   logic              wr_valid_q;
   logic [511:0]      wr_data_q;
   logic [ADDR_BITS-1:0] wr_addr_q;
-  logic              output_clk;
+  logic              address_clk;
 
   // Pick the head line
   // An empty buffer passes the merge output straight on, so an idle engine reads no register file.
@@ -190,16 +190,34 @@ module sge_batch_stage
   end
 
   // Drive the write port
-  sge_clock_gate u_output_gate (
+  // Each lane of the output register and the address have a gate of their own. A single gate for all 546
+  // flops was clocked near the root of the tree, about 210 ps ahead of the registers, and wr_ready could
+  // not reach its enable in time.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_output
+    logic lane_clk;
+
+    sge_clock_gate u_output_gate (
+      .clk     (clk),
+      .en      (output_load),
+      .rst_n   (reset_n),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      wr_data_q[64*lane +: 64] <= head_data[64*lane +: 64];
+    end
+  end
+
+  sge_clock_gate u_address_gate (
     .clk     (clk),
     .en      (output_load),
     .rst_n   (reset_n),
     .scan_en (scan_en),
-    .gclk    (output_clk)
+    .gclk    (address_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    wr_data_q <= head_data;
+  always_ff @(posedge address_clk) begin
     wr_addr_q <= head_address;
   end
 
