@@ -29,10 +29,13 @@ CHANNEL_LAYERS = (0.0155, 0.174)
 PORT_BUFFER = (30.0, 1.25, 0.53)
 REPEATER = (27.0, 0.69, 0.82)
 
-# Clock insertion estimates, in ps
-BLOCK_TREE = 260
-TOP_BRANCH = 120
-TOP_TREE = 180
+# Clock insertion below the clock root at SS, in ps, from the speed grade's layouts: a partition's own tree (its
+# views' tree path, 218 to 237 ps, runs 124 and 127), the top's branch to a partition pin, and the top's own tree,
+# which the distribution delays to the partitions' registers (flat means of about 320 ps, with the port and root
+# buffer, about 20 ps, shared by every level)
+BLOCK_TREE = 225
+TOP_BRANCH = 75
+TOP_TREE = 300
 BALANCE = 10
 
 # Measured corrections to the wire estimates, in ps. Flat timing of the routed top (runs table, top runs

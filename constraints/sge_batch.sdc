@@ -60,31 +60,31 @@ proc sge_budget {budgets {shift 3000}} {
 }
 
 # Output lines of the slices, south edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 414 833 386}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 410 833 382}] [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
 set_input_delay {*}$sge_outside -min 33 [get_ports {ol?_valid ol?_more ol?_data[*] ol?_slot[*] ol?_count[*] ol?_last}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 557 833 529}] [get_ports {ol?_grant}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 553 833 525}] [get_ports {ol?_grant}]
 
 # Write port, east edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 464 833 464} 3108] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget {889 399 833 399} 3088] [get_ports wr_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 466 833 466} 3110] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 401 833 401} 3090] [get_ports wr_ready]
 set_input_delay {*}$sge_outside -min -23 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 478 833 450}] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 572 833 544}] [get_ports bc_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 573 833 545}] [get_ports bc_ready]
 
 # Completions to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 477 833 449}] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
-set_input_delay {*}$sge_outside -max [sge_budget {889 382 833 354}] [get_ports cp_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 478 833 450}] [get_ports {cp_valid cp_slot[*] cp_batch[*] cp_pad[*] cp_lines[*] cp_elements[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 383 833 355}] [get_ports cp_ready]
 set_input_delay {*}$sge_outside -min 27 [get_ports cp_ready]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 502 833 474}] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget {889 503 833 475}] [get_ports rst_n]
 set_input_delay {*}$sge_outside -min 12 [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 491 833 491} 3180] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 493 833 493} 3182] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 
@@ -95,7 +95,7 @@ set_input_delay {*}$sge_outside -min 0 [get_ports {scan_in[*]}]
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 291 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget {889 536 833 536} 3180] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 538 833 538} 3182] [get_ports {scan_out[*]}]
 
 # Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

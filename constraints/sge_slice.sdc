@@ -62,29 +62,29 @@ proc sge_budget {budgets {shift 3000}} {
 # Return stream, south edge
 # The minimum is below 0 because the die ports' data reaches the lower slices before their mean clock
 # arrival, and the one slice abstract must hold in every position.
-set_input_delay {*}$sge_outside -max [sge_budget {889 531 833 531} 3220] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 533 833 533} 3222] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_input_delay {*}$sge_outside -min -26 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 576 833 576} 3220] [get_ports rr_credit]
+set_output_delay {*}$sge_outside -max [sge_budget {889 578 833 578} 3222] [get_ports rr_credit]
 
 # Work items from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 569 833 541}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 665 833 637}] [get_ports wq_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 666 833 638}] [get_ports wq_ready]
 
 # Status to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {st_tag_error st_credit_error}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 571 833 543}] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 585 833 557}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
-set_input_delay {*}$sge_outside -max [sge_budget {889 442 833 414}] [get_ports ol_grant]
+set_output_delay {*}$sge_outside -max [sge_budget {889 581 833 553}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 438 833 410}] [get_ports ol_grant]
 set_input_delay {*}$sge_outside -min 59 [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 594 833 566}] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget {889 595 833 567}] [get_ports rst_n]
 set_input_delay {*}$sge_outside -min 27 [get_ports rst_n]
 
 # Scan, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 566 833 566} 3255] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 568 833 568} 3257] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 58 [get_ports {scan_in[*]}]
 
@@ -95,7 +95,7 @@ set_input_delay {*}$sge_outside -min 58 [get_ports {scan_in[*]}]
 if {$sge_mode eq "flow"} {
   set_input_delay {*}$sge_outside -max 390 [get_ports scan_en]
 }
-set_output_delay {*}$sge_outside -max [sge_budget {889 611 833 611} 3255] [get_ports {scan_out[*]}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 613 833 613} 3257] [get_ports {scan_out[*]}]
 
 # Let every output change from the clock edge
 set_output_delay {*}$sge_outside -min 0 [all_outputs]

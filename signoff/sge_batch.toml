@@ -16,37 +16,37 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.033, 0.414]
-output_ns = [0.0, 0.557]
+input_ns = [0.033, 0.410]
+output_ns = [0.0, 0.553]
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [-0.023, 0.399]
-output_ns = [0.0, 0.464]
+input_ns = [-0.023, 0.401]
+output_ns = [0.0, 0.466]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.477]
-output_ns = [0.0, 0.572]
+input_ns = [0.0, 0.478]
+output_ns = [0.0, 0.573]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [0.027, 0.382]
-output_ns = [0.0, 0.477]
+input_ns = [0.027, 0.383]
+output_ns = [0.0, 0.478]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.012, 0.502]
+input_ns = [0.012, 0.503]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.491]
-output_ns = [0.0, 0.536]
+input_ns = [0.0, 0.493]
+output_ns = [0.0, 0.538]
 
 [[timing.port]]
 name = "*"

@@ -16,37 +16,37 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "ol*"
 modes = ["func"]
-input_ns = [0.033, 0.386]
-output_ns = [0.0, 0.529]
+input_ns = [0.033, 0.382]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [-0.023, 0.399]
-output_ns = [0.0, 0.464]
+input_ns = [-0.023, 0.401]
+output_ns = [0.0, 0.466]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.449]
-output_ns = [0.0, 0.544]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [0.027, 0.354]
-output_ns = [0.0, 0.449]
+input_ns = [0.027, 0.355]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.012, 0.474]
+input_ns = [0.012, 0.475]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.491]
-output_ns = [0.0, 0.536]
+input_ns = [0.0, 0.493]
+output_ns = [0.0, 0.538]
 
 [[timing.port]]
 name = "*"

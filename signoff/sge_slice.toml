@@ -16,36 +16,36 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [-0.026, 0.531]
-output_ns = [0.0, 0.576]
+input_ns = [-0.026, 0.533]
+output_ns = [0.0, 0.578]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.569]
-output_ns = [0.0, 0.665]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.666]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.571]
 
 [[timing.port]]
 name = "ol_*"
 modes = ["func"]
-input_ns = [0.059, 0.442]
-output_ns = [0.0, 0.585]
+input_ns = [0.059, 0.438]
+output_ns = [0.0, 0.581]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.027, 0.594]
+input_ns = [0.027, 0.595]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.058, 0.566]
-output_ns = [0.0, 0.611]
+input_ns = [0.058, 0.568]
+output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "*"

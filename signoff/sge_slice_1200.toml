@@ -16,36 +16,36 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [-0.026, 0.531]
-output_ns = [0.0, 0.576]
+input_ns = [-0.026, 0.533]
+output_ns = [0.0, 0.578]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.541]
-output_ns = [0.0, 0.637]
+input_ns = [0.0, 0.542]
+output_ns = [0.0, 0.638]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.542]
+output_ns = [0.0, 0.543]
 
 [[timing.port]]
 name = "ol_*"
 modes = ["func"]
-input_ns = [0.059, 0.414]
-output_ns = [0.0, 0.557]
+input_ns = [0.059, 0.410]
+output_ns = [0.0, 0.553]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.027, 0.566]
+input_ns = [0.027, 0.567]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.058, 0.566]
-output_ns = [0.0, 0.611]
+input_ns = [0.058, 0.568]
+output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "*"
