@@ -40,14 +40,19 @@ module sge_top_decode
   localparam int BATCH_LOW = ADDR_BITS + TAG_BITS + WQ_COUNT_BITS;
 
   logic [FIELD_BITS-1:0]      capture;
+  logic                       port_valid_q;
+  logic [FIELD_BITS-1:0]      port_q;
   logic [FIELD_BITS-1:0]      head_q;
+  logic [FIELD_BITS-1:0]      middle_q;
   logic [FIELD_BITS-1:0]      tail_q;
   logic                       head_clk;
+  logic                       middle_clk;
   logic                       tail_clk;
   logic [1:0]                 fifo_count_q;
   logic [1:0]                 fifo_count_next;
   logic [1:0]                 fifo_left;
   logic                       head_load;
+  logic                       middle_load;
   logic                       tail_load;
   logic                       dsc_ready_q;
   logic                       push;
@@ -108,17 +113,33 @@ module sge_top_decode
   // Keep the fields that some kind uses
   assign capture = {dsc_data[127:112], dsc_data[111:78], dsc_data[73:64], dsc_data[9:0]};
 
-  // Take descriptors into a two-entry queue
-  // dsc_ready is a register, so the queue must hold the descriptor taken in the cycle that lowers it.
+  // Register the port
+  // Only this stage sees dsc_valid and dsc_data, and it has no clock gate. A gate enable at the port missed
+  // setup, since the gated clock comes early and the port delay counts from the registers' clock.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid_q <= 1'b0;
+    end
+    else begin
+      port_valid_q <= dsc_valid & dsc_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_q <= capture;
+  end
+
+  // Move the port stage into a three-entry queue
+  // The port stage cannot hold its entry, so the queue must always have room for it.
   // The oldest entry always sits in the head register, which keeps the batch lookup below free of a read mux.
-  assign push = dsc_valid & dsc_ready_q;
+  assign push = port_valid_q;
   assign pop = (fifo_count_q != 2'd0) & (~decode_valid_q | accept);
   assign fifo_count_next = fifo_count_q + {1'b0, push} - {1'b0, pop};
   assign fifo_left = fifo_count_q - {1'b0, pop};
-  assign head_load = (pop & (fifo_count_q == 2'd2)) | (push & (fifo_left == 2'd0));
-  assign tail_load = push & (fifo_left == 2'd1);
+  assign head_load = (pop & (fifo_count_q >= 2'd2)) | (push & (fifo_left == 2'd0));
+  assign middle_load = (pop & (fifo_count_q == 2'd3)) | (push & (fifo_left == 2'd1));
+  assign tail_load = push & (fifo_left == 2'd2);
 
-  // A full queue takes no descriptor, so the head then loads only from the tail
   sge_clock_gate u_head_gate (
     .clk     (clk),
     .en      (head_load),
@@ -128,11 +149,28 @@ module sge_top_decode
   );
 
   always_ff @(posedge head_clk) begin
-    if (fifo_count_q == 2'd2) begin
-      head_q <= tail_q;
+    if (fifo_count_q >= 2'd2) begin
+      head_q <= middle_q;
     end
     else begin
-      head_q <= capture;
+      head_q <= port_q;
+    end
+  end
+
+  sge_clock_gate u_middle_gate (
+    .clk     (clk),
+    .en      (middle_load),
+    .rst_n   (reset_n),
+    .scan_en (scan_en),
+    .gclk    (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    if (fifo_count_q == 2'd3) begin
+      middle_q <= tail_q;
+    end
+    else begin
+      middle_q <= port_q;
     end
   end
 
@@ -145,9 +183,12 @@ module sge_top_decode
   );
 
   always_ff @(posedge tail_clk) begin
-    tail_q <= capture;
+    tail_q <= port_q;
   end
 
+  // Count the entries and set dsc_ready
+  // dsc_ready does not see dsc_valid, so after this edge the queue must keep room for a descriptor taken now
+  // and for one more in the next cycle. Three entries keep one descriptor a cycle flowing, and two would not.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fifo_count_q <= 2'd0;
@@ -155,7 +196,7 @@ module sge_top_decode
     end
     else begin
       fifo_count_q <= fifo_count_next;
-      dsc_ready_q <= fifo_count_next != 2'd2;
+      dsc_ready_q <= (fifo_count_next < 2'd2) | ((fifo_count_next == 2'd2) & ~dsc_ready_q);
     end
   end
 
@@ -451,13 +492,14 @@ module sge_top_decode
     reset_seen = 1'b0;
   end
 
-  // Check the slot states
+  // Check the queue and the slot states
   always @(posedge clk) begin
     reset_history <= {reset_history[2:0], !reset_n};
     if (&reset_history) begin
       reset_seen <= 1'b1;
     end
     if (reset_n && reset_seen) begin
+      assert (!(push && fifo_left == 2'd3));
       assert ((slot_open_q & slot_closing_q) == '0);
       assert (!(free_valid && !slot_closing_q[free_slot]));
     end
