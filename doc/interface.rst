@@ -227,7 +227,7 @@ Checks, waits and errors
 
 The engine takes descriptors in order, at most one a cycle, into a short
 queue. The descriptor at its head first waits while a wait rule below
-applies; the engine then takes at most two more descriptors behind it and
+applies; the engine then takes at most three more descriptors behind it and
 lowers ``dsc_ready``. After
 that the first error that applies, in the order of the table, discards it,
 and the engine sends an error completion. A discarded fill or gather is still

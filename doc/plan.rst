@@ -274,6 +274,25 @@ to the batch unit on ``bc_``. The top keeps the slot states, a set bit for each
 of the 256 batches (cleared by reset, set by a base set), and the batch held by
 each closing slot, which the wait rules need.
 
+A descriptor is first registered at the port in a stage that loads in every
+cycle, has no clock gate and feeds nothing but the queue. The queue's gated
+registers load from it one cycle later, so no path from ``dsc_valid`` or
+``dsc_data`` ends at a clock-gate enable. With the enables at the port, the
+path from ``dsc_valid`` through three gates to the enable of
+``u_decode.u_head_gate`` missed setup at 833 ps by 0.6 ps in the top's
+sign-off and by 3.1 ps in flat timing (runs 121 and 125). The clock tree
+places the gated branch's insertion delay below the gate, so the gate is
+clocked about 120 ps before the registers' mean arrival, from which the
+489 ps input delay counts, and its setup time is 66 ps. The stage adds one
+cycle of descriptor latency, which lies outside the 15-cycle line latency.
+
+Because ``dsc_ready`` is a register that does not see ``dsc_valid``, the
+queue behind the port stage holds three entries (head, middle and tail).
+Behind a stalled decoder they must hold the head, the descriptor in the port
+stage and the one taken in the cycle in which ``dsc_ready`` falls, and while
+the decoder accepts in every cycle, one descriptor a cycle still flows in.
+With two entries, ``dsc_ready`` would be low in one cycle of three.
+
 The completion side merges close records from ``cp_``, descriptor errors and
 the first occurrence of each slice error into one queue that drives
 ``cpl_valid`` and ``cpl_data``. A descriptor that needs an error record waits
