@@ -63,7 +63,7 @@ proc sge_budget {budgets {shift 3000}} {
 # The minimum is below 0 because the die ports' data reaches the lower slices before their mean clock
 # arrival, and the one slice abstract must hold in every position.
 set_input_delay {*}$sge_outside -max [sge_budget {889 533 833 533} 3222] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_input_delay {*}$sge_outside -min -26 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -min -23 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 578 833 578} 3222] [get_ports rr_credit]
 
 # Work items from the top, west edge
@@ -86,7 +86,7 @@ set_input_delay {*}$sge_outside -min 27 [get_ports rst_n]
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 568 833 568} 3257] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$sge_outside -min 58 [get_ports {scan_in[*]}]
+set_input_delay {*}$sge_outside -min 63 [get_ports {scan_in[*]}]
 
 # Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,

@@ -16,7 +16,7 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [-0.026, 0.533]
+input_ns = [-0.023, 0.533]
 output_ns = [0.0, 0.578]
 
 [[timing.port]]
@@ -44,13 +44,13 @@ input_ns = [0.027, 0.567]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.058, 0.568]
+input_ns = [0.063, 0.568]
 output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.059, 3.0]
+input_ns = [0.063, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

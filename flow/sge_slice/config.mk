@@ -13,9 +13,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SPARE_GRID = 30 30
 export SPARE_NEAR = u_credit.* 5
 
-# Repair hold to 9 ps. On the release layout, sign-off's hold slack at FF fell at most 5.6 ps below the
-# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
-export HOLD_SLACK_MARGIN = 9
+# Repair hold to 12 ps. At 889 ps sign-off's hold slack at FF fell at most 5.6 ps below the flow's estimate
+# after global routing (run 61); on the speed grade's layouts the return streams' inputs fell up to 10.1 ps
+# below it and missed by 0.2 and 1.1 ps (runs 124 and 129).
+export HOLD_SLACK_MARGIN = 12
 
 # Keep hold repair off paths with less than 36 ps of setup slack, the release's 40.6 ps less 5 ps. At the 27 ps
 # of the other levels, two hold cells on the work-queue inputs left 32.8 ps at sign-off (run 67).
