@@ -387,17 +387,70 @@ models in ``sim/`` are used. Each macro counts as 2.0 mW in the IR analysis.
 Clock and reset
 ---------------
 
-``clk`` enters at the north edge beside the top logic. Each partition builds
-its own tree from its ``clk`` pin on its west edge, and the top balances its
-own registers and the partitions' clock pins against the partitions' insertion
-delay. The session that writes a partition's timing view at a corner also
-writes the mean clock arrival at its registers beside it (a file
-``NAME_CORNER.insertion``), and the top aims at that mean. The view's clock
-tree path alone lies 5 to 12 ps above the mean, which would clock the top's
-registers that much after the partitions', against the 10 ps that the port
-budgets allow. Clock gates are ICG cells behind ``sge_clock_gate``, with the test
-enable on ``scan_en``. They gate the partial lines, the pipeline registers,
-the output registers and the staging side flops.
+``clk`` enters at the north edge beside the top logic. A root buffer beside
+the port drives the top's own tree and one branch to each partition's ``clk``
+pin, and each partition builds its own tree from that pin. The top then delays
+its own tree and the shorter branches until the registers of every level see
+the clock at one mean time. Clock gates are ICG cells behind
+``sge_clock_gate``, with the test enable on ``scan_en``. They gate the partial
+lines, the pipeline registers, the output registers and the staging side
+flops.
+
+The flops stay RVT. Every clock buffer that the tree builder or the top adds
+is SLVT, the fastest threshold. The clock buffers are about 1% of a level's
+cells, far inside the 25% SLVT limit.
+
+.. list-table:: Clock distribution
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Wires
+     - Target
+   * - Partition trees and the top's own tree
+     - ``BUFx12``, ``BUFx16f`` and ``BUFx24`` (root), SLVT, at most 64
+       registers on a leaf
+     - M4 to M6 in a partition. At the top, nets that reach no register on M6
+       and M7
+     - 50 ps slew at SS, skew within 20 ps (15 ps at the top)
+   * - Root and branch stages
+     - ``BUFx24_ASAP7_75t_SL``, at most 160 um apart along the branch
+     - M6 and M7 at double width and spacing (rule ``CLOCK_2W2S``)
+     - Fastest way to each pin
+   * - Delay buffers
+     - ``BUFx2`` to ``BUFx4f`` in RVT, LVT and SLVT, ahead of a branch's last
+       stage and ahead of the top's tree
+     - Beside the stage they feed
+     - Each level's mean within 4 ps of the latest branch at SS, and within
+       12 ps at FF
+
+A partition's tree is built without the top's wire in view, so the session
+that writes a partition's timing view at a corner also writes the mean clock
+arrival at its registers beside it (a file ``NAME_CORNER.insertion``), and the
+top aims at that mean. The view's clock tree path alone lies 5 to 12 ps above
+the mean, which would clock the top's registers that much after the
+partitions', against the 10 ps that the port budgets allow.
+
+The branches follow the shortest way through the channels and the west
+column. Their lengths from the port are about 100 um to ``u_batch``, 130 um to
+``u_slice2``, 225 um to ``u_slice3``, 255 um to ``u_slice0`` and 350 um to
+``u_slice1``, whose branch of three stages sets the common insertion. The
+others are matched to it by delay buffers, which the top sizes again on the
+global routes. A shared trunk would save little, because no data path runs
+between two slices, and an H-tree centred between the slices would make every
+slice's branch about 400 um long.
+
+The slices' ``clk`` pin stays on the west edge, 76.5 um up the 115.8 um edge,
+and the batch unit's stays on its west edge. Moving a pin along the edge
+toward the port would only move wire from the top's wide branch into the
+partition's narrower tree.
+
+The targets are a mean insertion of at most 350 ps at SS at every level,
+measured flat from the port, late arrivals within 20 ps of each other in each
+level, and the levels' means within 10 ps of each other. Early and late
+arrivals at one register differ further by the 5% derates and the Liberty pin
+capacitance ranges on the part of the tree that two levels do not share, which
+the setup and hold checks pay at every boundary.
 
 ``rst_n`` is asynchronous at the port. A two-flop synchronizer and a
 distribution register in the top drive each partition's ``rst_n``, and each
