@@ -1,0 +1,235 @@
+Clock distribution for release 2.0
+==================================
+
+Release 2.0 closes every level at 833 ps. The clock of release 1.2 reached
+the registers about 445 ps after the port at SS, and the 5% derates on that
+insertion cost setup on every path that crosses a level. These runs rebuild the
+partitions' trees and the top's distribution for a lower insertion. Each
+attempt was judged at the clock-tree stage and after global routing, and then
+routed in detail for flat timing. All runs start from one synthesis of the
+main branch at 833 ps, and the top's global routing ran with congestion
+allowed (see the end of this record).
+
+Cause
+-----
+
+The stock runs, with the main branch's settings at 833 ps and the same
+netlists, show where the time goes.
+Each partition's tree was built by the tree builder from its first threshold,
+so every clock buffer was RVT, and the slice's tree reached its registers 264
+to 273 ps after the clock pin at the tree stage (295 to 317 ps in the batch
+unit). The top gave each partition a branch of ``BUFx16f_ASAP7_75t_R`` stages,
+and through the farthest, about 350 um from the port to ``u_slice1``'s pin,
+the clock reached that slice's registers 441 ps after the port. Every other
+branch and the top's own tree were delayed to meet it, so all levels landed
+near 446 ps after global routing.
+
+Fix
+---
+
+The partitions' trees and the top's own tree now use SLVT ``BUFx12``,
+``BUFx16f`` and ``BUFx24``, leaves of up to 64 registers at a 50 ps slew aim,
+and a skew bound (20 ps in the partitions, 15 ps at the top). The top's root
+and branch stages are ``BUFx24_ASAP7_75t_SL`` on M6 and M7 at double width
+and spacing. These lines of the top's log at the tree stage give the stock
+branches first and then those of T2:
+
+.. code-block:: text
+
+   Clock: u_slice1 branch of 3 stages reaches the registers at 440.7 (slow), 263.4 (fast) ps
+   Clock: 12 buffers delay the top's own tree to 450.1 (slow), 253.8 (fast) ps
+
+   Clock: u_slice1 branch of 3 stages reaches the registers at 327.6 (slow), 224.7 (fast) ps
+   Clock: 5 buffers delay the top's own tree to 328.2 (slow), 214.9 (fast) ps
+
+The balance weighs a miss at FF at a third, because a branch that is mostly
+wire slows less from FF to SS than the delay buffers do. Held to 4 ps at both
+corners, the top's registers came out 11 ps after ``u_slice1``'s at SS after
+global routing.
+
+Results
+-------
+
+Attempts P1 and P2 change only the partitions, T1 to T3 the top on P2's
+partitions, and T4 the partitions again under T2's top. The view's mean is the
+partition's own record of its registers' mean arrival at SS for a sharp edge
+at its clock pin. Flat timing is at SS in the functional mode, from the flow's
+parasitics. Insertion is the mean over a level's registers of the middle of
+early and late arrival, skew is the spread of late arrivals, and the range
+runs from the earliest early to the latest late arrival. Slack is the worst
+setup slack at SS and hold slack at FF.
+
+.. list-table:: Partition trees (tree stage latency from the clock pin, slack from the flow)
+   :header-rows: 1
+
+   * - Attempt
+     - Level
+     - Tree stage (ps)
+     - Mean at SS from the view (ps)
+     - Global route setup, hold (ps)
+     - Final setup, hold (ps)
+   * - Stock
+     - slice
+     - 263.7 to 272.9
+     - 217.9
+     - -3.0, +0.8
+     - -1.5, -1.0
+   * - Stock
+     - batch
+     - 295.2 to 316.6
+     - 262.2
+     - -51.8, +9.4
+     - -44.8, +8.0
+   * - P1: LVT ``BUFx12`` to ``BUFx24``, skew 20 ps
+     - slice
+     - 257.3 to 264.0
+     - 206.9
+     - +7.9, +3.0
+     - +9.0, +1.8
+   * - P1
+     - batch
+     - 235.3 to 249.6
+     - 201.9
+     - -49.3, +11.0
+     - -37.9, +7.5
+   * - P2: SLVT, 64 registers a leaf, 50 ps slew
+     - slice
+     - 217.5 to 226.6
+     - 180.3
+     - +19.6, +2.3
+     - +20.3, +3.8
+   * - P2
+     - batch
+     - 223.1 to 237.1
+     - 193.6
+     - -9.9, +6.3
+     - +22.0, +8.8
+
+Sign-off's ``slack`` and ``clocks`` checks on P2 passed at both levels. The
+slice read a clock latency of 200.6 ps, 15.1 ps of skew, setup +21.4 ps and
+hold +3.2 ps. The batch unit read 218.1 ps, 24.8 ps of skew, setup +23.2 ps
+and hold +5.5 ps. Release 1.2 read 244.4 and 284.2 ps of latency, and 13.5
+and 40.0 ps of skew, at 889 ps.
+
+.. list-table:: Flat timing of the engine at SS
+   :header-rows: 1
+
+   * - Attempt
+     - Mean insertion (ps)
+     - Means apart (ps)
+     - Late-arrival skew (ps)
+     - Early to late (ps)
+     - Setup, hold at FF (ps)
+   * - Stock
+     - 441.5 to 447.9
+     - 6.4
+     - top 27.3, batch 34.4, slices 20.8
+     - 86.3 to 102.7
+     - -4.7, +4.7
+   * - T1: SLVT branch stages on M6 and M7, top tree SLVT
+     - 331.7 to 341.7
+     - 10.0
+     - top 23.0, batch 20.5, slices 21.0
+     - 66.4 to 71.8
+     - +4.2, +0.2
+   * - T2: FF weighed at a third, top tree bound 15 ps
+     - 325.4 to 341.6
+     - 16.2
+     - top 13.8, batch 20.5, slices 21.0
+     - 57.9 to 71.3
+     - +24.1, +7.7
+   * - T3: T2 without the double-width rule
+     - 356.2 to 363.8
+     - 7.6
+     - top 13.7, batch 20.5, slices 21.0
+     - 61.9 to 73.8
+     - +17.0, +7.7
+   * - T4: T2 with the partitions' trees evened again on the global routes
+     - 318.8 to 337.4
+     - 18.6
+     - top 13.9, batch 21.6, slices 19.5
+     - 56.1 to 71.3
+     - -5.7, +7.2
+
+The flow's own slack of the top was -1.3 ps setup and +8.1 ps hold after
+global routing in the stock run, +13.3 and +8.1 in T1, +30.9 and +8.1 in T2,
+and +17.7 and +6.0 in T3. Sign-off's ``slack`` and ``clocks`` checks passed on
+T2's top, which they time from the partitions' views rather than flat: a
+clock latency of 326.2 ps, 11.6 ps of skew, setup +33.6 ps and hold +6.5 ps,
+against 449.7 ps, 17.4 ps, +26.8 ps and +6.1 ps for release 1.2 at 889 ps.
+
+T2 is the layout that the branch keeps. T3 took the double-width rule off the
+branch stages, because the routed DEF writes every segment of those nets as
+``TAPER``, and the branches had come 6 to 17 ps later in flat timing than the
+global-route estimates had balanced them to. Without the rule every level came
+about 25 ps later (356 to 364 ps, over the 350 ps aim), so the wider wire
+does carry the branches faster, though the estimates still take it to be
+faster than it is. On T2 the branches reached the partition pins at SS
+these many picoseconds later in the routed layout than in the estimate after
+global routing, on which the balance was last made:
+
+.. list-table:: Late arrival at the partition pins, T2 (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Global route estimate
+     - Routed
+     - Later by
+   * - ``u_batch/clk``
+     - 141.2
+     - 145.7
+     - 4.5
+   * - ``u_slice2/clk``
+     - 155.8
+     - 160.1
+     - 4.3
+   * - ``u_slice0/clk``
+     - 153.4
+     - 161.0
+     - 7.6
+   * - ``u_slice1/clk``
+     - 149.5
+     - 165.2
+     - 15.7
+   * - ``u_slice3/clk``
+     - 153.5
+     - 169.6
+     - 16.1
+
+T4 ran the tree builder's own tree repair on each partition after global
+routing, by skew alone with a 10 ps aim, between the setup and the hold pass.
+It took the slice's late arrivals from 21.0 to 19.5 ps apart, left the batch
+unit's at 21.6 ps, and cost setup: the batch unit's flow slack after global
+routing fell from -9.9 to -23.5 ps, and flat timing missed setup by 5.7 ps and
+the batch unit's ``bc_ready`` budget by 12 ps. It was not kept.
+
+Open
+----
+
+Every level's mean insertion is within 350 ps. The levels' means are 16.2 ps
+apart in T2, over the 10 ps aim: the top's own registers lie at 325.4 ps and
+the partitions' at 331.4 to 341.6 ps, the longest branches (``u_slice1`` and
+``u_slice3``, down the channel between the slice columns) latest, although the
+balance after global routing put every partition within 4.2 ps of the top.
+What limits it is most likely the global-route estimate of the wide branch
+wires, on which the balance relies. The late arrivals in each partition still
+spread 20.5 to 21.0 ps, over the 20 ps aim. The earliest late
+arrivals are on ungated leaves and the latest behind clock gates, about 20 ps
+apart after routing, although the tree stage saw 9.1 ps in the slice and
+14.0 ps in the batch unit, and a tighter skew bound built the same trees. The
+early-to-late range falls with the insertion, but the derates (0.95 early,
+1.05 late) on an unshared insertion of about 330 ps still make up about 33 ps
+of it, and the capacitance ranges add most of the rest.
+
+The project's flat timing script stops on main before it times anything
+(``budgets.split`` is called without the time available at the period). The
+figures above come from it with its budget loader replaced, in a driver kept
+outside the repository, that gives ``split`` the period less the setup
+uncertainty. Its one fault on T1, T2 and T3 is the pending list's
+``sge_batch wr_ready minimum`` row, which no longer misses.
+
+The top's global routing finished with congestion in the stock run and in T2,
+whose last incremental routes left 2 and 4 gcell edges with more wires than
+free tracks, and without it in T1 and T3. Detailed routing left no violation
+in any of them. No whole sign-off was run, and the 889 ps
+configurations were not run.
