@@ -447,7 +447,6 @@ proc balance_block_clocks { } {
     $iterm connect $net
     lappend branches [list $name $pin $index [[$inst getMaster] getName]]
   }
-  clock_widen_branches
   estimate_parasitics -placement
 
   # Aim the top's own registers at the latest that any branch reaches its partition's registers, corner by corner
@@ -491,24 +490,30 @@ proc balance_block_clocks { } {
     }
     puts $text
   }
+  clock_branch_rule 1
   puts "Clock: [clock_hold_branches] branch and delay buffers held"
 }
 
-# Route the root and branch stages at double width and spacing, which halves their resistance per micron
-proc clock_widen_branches { } {
+# Give the root and branch stages the rule of double width and spacing, or take it off again. The detailed router
+# writes them at the least width all the same, so the branches are balanced on estimates without the rule.
+proc clock_branch_rule { on } {
   set block [ord::get_db_block]
   set rule $::env(CLOCK_BRANCH_RULE)
-  if { [$block findNonDefaultRule $rule] eq "NULL" } {
+  if { $on && [$block findNonDefaultRule $rule] eq "NULL" } {
     create_ndr -name $rule -width *2 -spacing *2
   }
-  set widened 0
+  set count 0
   foreach net [$block getNets] {
     if { [regexp {^clock_(root|u_[a-z]+\d*_\d+)_net$} [$net getName]] } {
-      assign_ndr -ndr $rule -net [$net getName]
-      incr widened
+      if { $on } {
+        assign_ndr -ndr $rule -net [$net getName]
+      } else {
+        $net setNonDefaultRule NULL
+      }
+      incr count
     }
   }
-  puts "Clock: $widened root and branch nets take the rule $rule"
+  puts "Clock: $count root and branch nets [expr { $on ? "take" : "leave" }] the rule $rule"
 }
 
 proc clock_format { values } {
@@ -549,7 +554,7 @@ proc clock_block_means { pin master } {
 
 # Even out the partitions' branches again on the global routes: size the delay buffers afresh, and add or take
 # out buffers where sizes alone do not reach the top's registers
-proc retune_block_clocks { } {
+proc retune_block_clocks { { rebalance 0 } } {
   global clock_padded
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -568,7 +573,11 @@ proc retune_block_clocks { } {
       [[$inst findITerm Y] getNet] setDoNotTouch 0
     }
   }
+  clock_branch_rule 0
   clock_refresh
+  if { $rebalance } {
+    clock_rebalance_top
+  }
   set top [clock_top_means 1]
   puts "Clock: on the global routes the top registers are at [clock_format $top] ps"
 
@@ -630,5 +639,49 @@ proc retune_block_clocks { } {
     }
     puts $text
   }
+  clock_branch_rule 1
   puts "Clock: [clock_hold_branches] branch and delay buffers held"
+}
+
+# Take every delay buffer out of the branches and the top's own tree, and delay the top's tree again to the latest
+# branch on the global routes. The placement estimates at the tree stage put the farthest branch up to 15 ps late.
+proc clock_rebalance_top { } {
+  set block [ord::get_db_block]
+  set pads {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^clock_(u_[a-z]+\d*|tree)_delay_\d+$} [$inst getName]] } {
+      lappend pads $inst
+    }
+  }
+  foreach pad $pads {
+    clock_edit { clock_remove $pad }
+  }
+
+  # Aim at the latest partition, each reached now through its stages alone
+  set aim [clock_top_means 1]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [string match "clock_[$inst getName]_*" [$net getName]] } {
+        set reach [clock_block_means [$inst getName]/[[$iterm getMTerm] getName] [$master getName]]
+        dict for {corner value} $reach {
+          dict set aim $corner [expr { max([dict get $aim $corner], $value) }]
+        }
+      }
+    }
+  }
+  set tree_root [$block findInst clock_tree_root]
+  set input [$tree_root findITerm A]
+  lassign [clock_pad [$input getNet] [list $input] [clock_location $tree_root] $aim $::env(CLOCK_BALANCE_TOLERANCE) \
+    [list clock_top_means 20] clock_tree_delay $::env(CLOCK_DELAY_CELLS)] added
+  puts "Clock: [llength $pads] delay buffers taken out, $added delay the top's own tree toward [clock_format $aim] ps"
+
+  # Count the port budgets from the new mean arrival
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  clock_refresh
 }

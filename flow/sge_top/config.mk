@@ -43,8 +43,9 @@ export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 include $(PROJECT_FLOW_DIR)/../tools/clock_tree.mk
 export CTS_ARGS = $(call clock_tree_args,15)
 
-# A branch to each partition that meets its insertion delay, its stages on M6 and M7 at double width
-# and spacing. Trunk nets that reach no register go to those layers too.
+# A branch to each partition that meets its insertion delay, its stages on M6 and M7 under a rule of double
+# width and spacing, which the detailed router writes at the least width. Trunk nets that reach no register
+# go to those layers too.
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/sge_top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/sge_top/pre_global_route.tcl
