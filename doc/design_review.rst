@@ -247,3 +247,71 @@ reader who had no part in it.
      - The cases go into the existing errors and reset runs, within their
        40 s.
      - The ECO's design and bench checks in CI (``make eco-bench``)
+
+Speed grade of release 2.0
+--------------------------
+
+The plan of the speed grade (833 ps on the same die, descriptor error 7 folded
+into the RTL, and one layout signed off at 833 and at 889 ps) was reviewed in
+the same way before the work began, by one reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 833 ps every top path needs 56 ps more, the port paths too, since
+       the external delays stay in ps. A 50 ps setup margin at 889 ps already
+       stopped the top in global routing, the die has 5.3 um2 to spare, and
+       freeing M7 by moving the supply stacks raised the top's IR drop to
+       2.68%. A plan that puts RTL changes last stalls in global routing.
+     - high
+     - Measure every level at 833 ps first and split the failing paths by
+       class. Cut logic depth in the RTL where it is depth and not wire.
+     - The measurement at 833 ps (runs 118 to 121) and the top's global
+       route before each detailed route
+   * - S2
+     - Keeping the 889 ps budget set while the tree estimates and minimum
+       delays change for 833 ps leaves one layout with two sets of minimum
+       delays that disagree. The budget check then fails on the stale set,
+       and ``wr_ready`` at 0 in the old set cannot close its row.
+     - high
+     - The period is the budget script's only parameter. One set of tree
+       estimates and minimum delays, from the new layout's flat arrivals,
+       gives both sets, and the budget check checks both.
+     - The budget check, and flat timing at both periods
+   * - S3
+     - The testbench runs at the period that it is given (889 ps unless told),
+       the top's setting holds the partitions at release 1.1's power, and a
+       top's ``levels`` check finds the partitions' runs by macro name. The
+       speed grade's power, IR drop and levels verdict would then be the
+       889 ps ones.
+     - high
+     - The speed grade's design files pass 833 ps to every run within the
+       twelve-run limit. Each top setting takes the partitions' power from
+       that clock's runs, which a check compares, and its ``levels`` check
+       reads that clock's partition runs.
+     - The speed grade's whole sign-off runs, and the partition power check
+   * - S4
+     - The early-to-late range within a level is mostly the derates and the
+       Liberty pin-capacitance ranges on the unshared insertion, so 60 ps at
+       350 ps of insertion cannot be met, and timing credits the shared part
+       back.
+     - medium
+     - Aim at the insertion, the late-arrival skew in each level and the
+       levels' means, and only record the early-to-late range.
+     - Flat timing's clock listing
+   * - S5
+     - CI's ECO bench check, ``make signoff``'s ECO and the hand-off's sources
+       all read the error 7 patch and the ECO'd top. Removing the patch from
+       main breaks CI and the hand-off and leaves the ECO'd top's setting and
+       pending row behind.
+     - high
+     - Retire them with the patch, take the hand-off's top from the base
+       layout and each clock's sign-off, and keep the ECO stage and its guide.
+     - CI in a clean clone and ``make handoff`` of the release build
