@@ -102,7 +102,7 @@ ZERO_MINIMUM_LEVELS = ()
 # from the top's mean clock arrival with the early derate, so the return streams change before the slice's mean
 # arrival. Their minimum goes below 0, so that the slice repairs these paths in its own layout, in every position,
 # and the top does not pad about a thousand return-stream bits of the lower slices. The return streams' figure is
-# the least in flat timing of run 125 without hold buffers (u_slice1 at FF). The east edge's wr_ready reaches the
+# the least in flat timing of run 125 without hold buffers (u_slice0 at FF). The east edge's wr_ready reaches the
 # batch unit the same way and follows the same rule: 12 ps after its mean clock arrival in run 125, 12.9 ps before
 # it in run 121 under the clock tree before, where a minimum of 0 held the unit's hold repair to too late an arrival.
 PORT_EARLIEST = {("sge_slice", "rr_valid"): -13.0, ("sge_batch", "wr_ready"): 12.0}

@@ -1123,18 +1123,23 @@ Timing budgets
 Every signal that crosses a partition edge leaves a register and enters a
 register after little logic. Each boundary gets a budget, so that the
 launching side, the top's share and the capturing side sum to the period less
-the setup uncertainty, 889 - 27 = 862 ps. Port delays count from the mean clock
-arrival at the registers, as at sign-off. ``constraints/budgets.py`` computes
-the budgets from the floorplan script's outline, and the partitions' SDCs take
-their port delays from it, so the budgets follow the outline when it changes.
+the setup uncertainty: 833 - 27 = 806 ps at the speed grade's period, at which
+every level is laid out, and 889 - 27 = 862 ps at the requirements' own. Port
+delays count from the mean clock arrival at the registers, as at sign-off.
+``constraints/budgets.py`` computes both sets from the floorplan script's
+outline, with the period as its only parameter, and the partitions' SDCs hold
+one port delay for each period (``sge_budget {889 X 833 Y}``), which the
+environment variable ``SGE_PERIOD`` selects. The budgets follow the outline when
+it changes, and one set of clock estimates and minimum delays serves both.
 
 The top's share is the delay of its wire on the worst instance of the route,
 with the late 5% derate, plus a clock allowance. The allowance is 5% of the
 clock path below the common root on both sides, plus 10 ps left by balancing.
-With a partition tree of 260 ps, a top branch of 120 ps and a tree of 180 ps
-to the top's own registers (estimates), it is 0.05 x (380 + 380) + 10 = 48 ps
-between partitions and 0.05 x (180 + 380) + 10 = 38 ps between the top and a
-partition.
+The clock distribution of release 2.0 shares only the port and the root buffer
+(about 20 ps) between levels. With a partition tree of 225 ps, a top branch of
+75 ps and a tree of 300 ps to the top's own registers, which the distribution
+delays to the partitions' (runs 124 and 127), it is 0.05 x (300 + 300) + 10 =
+40 ps between partitions and between the top and a partition.
 
 .. list-table:: Routes (longest instance, estimate)
    :header-rows: 1
@@ -1157,9 +1162,9 @@ partition.
    * - Top logic to batch
      - 90
      - 53
-   * - North edge to batch, with 65 ps measured flat
+   * - North edge to batch, with 70 ps measured flat
      - 50
-     - 137
+     - 142
    * - Batch to east edge, with 15 ps measured flat
      - 8
      - 49
@@ -1188,10 +1193,12 @@ far route took 20 ps over it with the repair's own sizes, run 101).
 
 Each end first gets what it needs: 110 ps to launch (clock to output and an
 output buffer), and 60 ps to capture into a plain register, 110 ps after some
-logic, 200 ps through the batch unit's 4:1 input mux, whose inputs enter up to
-100 um apart, 200 ps for a scan enable, 300 ps for a clock-gate enable in the
-top (``wq_ready``), whose gate is clocked about 110 ps ahead of the registers
-and is reached after about a dozen logic levels,
+logic, 280 ps through the batch unit's 4:1 input mux and round-robin grant,
+whose inputs enter up to 100 um apart (at 833 ps the grant needed 217 to 228 ps
+from the port, runs 119 and 122), 200 ps for a scan enable, 300 ps for a
+clock-gate enable in the top (``wq_ready`` and ``bc_ready``, which reach the
+work-queue gates through the decoder's accept), whose gate is clocked about
+110 ps ahead of the registers and is reached after about a dozen logic levels,
 225 ps for a load enable of about a thousand flops (``ol_grant`` and
 ``wr_ready``) and 300 ps for the offset table's write port (``cp_ready``),
 whose pins need about 50 ps of hold buffering. At a die port the outside
@@ -1201,7 +1208,7 @@ Between two ends inside the engine the spare time is split equally.
 the minimum delays into the partitions' SDCs and sign-off settings, ``--check``
 fails where one differs, and ``--rst`` prints the two tables above.
 
-.. list-table:: Boundary budgets (ps, estimate)
+.. list-table:: Boundary budgets at 833 ps (ps, estimate)
    :header-rows: 1
 
    * - Partition ports
@@ -1213,167 +1220,339 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - Minimum
    * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
      - outside 311
-     - 220
-     - slice 331
-     - 531
-     - 3220
-     - -26
+     - 222
+     - slice 273
+     - 533
+     - 3222
+     - -23
    * - Slice ``rr_credit`` out
-     - slice 286
-     - 220
+     - slice 228
+     - 222
      - outside 356
-     - 576
-     - 3220
+     - 578
+     - 3222
      - 0
    * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
-     - top 292
-     - 277
-     - slice 293
-     - 569
+     - top 263
+     - 279
+     - slice 264
+     - 542
      - 3000
-     - 10
+     - 0
    * - Slice ``wq_ready`` out
-     - slice 197
-     - 277
-     - top 388
-     - 665
+     - slice 168
+     - 279
+     - top 359
+     - 638
      - 3000
      - 0
    * - Slice ``st_tag_error``, ``st_credit_error`` out
-     - slice 292
-     - 277
-     - top 293
-     - 570
+     - slice 263
+     - 279
+     - top 264
+     - 543
      - 3000
      - 0
    * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
-     - slice 317
-     - 137
-     - batch 408
-     - 545
+     - slice 253
+     - 129
+     - batch 424
+     - 553
      - 3000
      - 0
    * - Slice ``ol_grant`` in
-     - batch 305
-     - 137
-     - slice 420
-     - 442
+     - batch 281
+     - 129
+     - slice 396
+     - 410
      - 3000
-     - 75
+     - 59
    * - Slice ``rst_n`` in
-     - top 317
-     - 277
-     - slice 268
-     - 594
+     - top 288
+     - 279
+     - slice 239
+     - 567
      - 3000
-     - 25
+     - 27
    * - Slice ``scan_en`` in
      - outside 311
-     - 255
-     - slice 296
-     - 566
-     - 3255
+     - 257
+     - slice 238
+     - 568
+     - 3257
      - 0
    * - Slice ``scan_in`` in
      - outside 311
-     - 255
-     - slice 296
-     - 566
-     - 3255
-     - 57
+     - 257
+     - slice 238
+     - 568
+     - 3257
+     - 63
    * - Slice ``scan_out`` out
-     - slice 251
-     - 255
+     - slice 193
+     - 257
      - outside 356
-     - 611
-     - 3255
+     - 613
+     - 3257
      - 0
    * - Batch ``ol*_valid``, ``ol*_more``, ``ol*_data``, ``ol*_slot``, ``ol*_count``, ``ol*_last`` in
-     - slice 317
-     - 137
-     - batch 408
-     - 454
+     - slice 253
+     - 129
+     - batch 424
+     - 382
      - 3000
-     - 0
+     - 33
    * - Batch ``ol*_grant`` out
-     - batch 305
-     - 137
-     - slice 420
-     - 557
+     - batch 281
+     - 129
+     - slice 396
+     - 525
      - 3000
      - 0
    * - Batch ``wr_valid``, ``wr_data``, ``wr_addr`` out
-     - batch 398
-     - 108
+     - batch 340
+     - 110
      - outside 356
-     - 464
-     - 3108
+     - 466
+     - 3110
      - 0
    * - Batch ``wr_ready`` in
      - outside 311
-     - 88
-     - batch 463
-     - 399
-     - 3088
-     - 0
+     - 90
+     - batch 405
+     - 401
+     - 3090
+     - 2
    * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
-     - top 385
-     - 92
-     - batch 385
-     - 477
+     - top 356
+     - 94
+     - batch 356
+     - 450
      - 3000
      - 0
    * - Batch ``bc_ready`` out
-     - batch 385
-     - 92
-     - top 385
-     - 477
+     - batch 261
+     - 94
+     - top 451
+     - 545
      - 3000
      - 0
    * - Batch ``cp_valid``, ``cp_slot``, ``cp_batch``, ``cp_pad``, ``cp_lines``, ``cp_elements`` out
-     - batch 385
-     - 92
-     - top 385
-     - 477
+     - batch 356
+     - 94
+     - top 356
+     - 450
      - 3000
      - 0
    * - Batch ``cp_ready`` in
-     - top 290
-     - 92
-     - batch 480
-     - 382
+     - top 261
+     - 94
+     - batch 451
+     - 355
      - 3000
-     - 0
+     - 27
    * - Batch ``rst_n`` in
-     - top 410
-     - 92
-     - batch 360
-     - 502
+     - top 381
+     - 94
+     - batch 331
+     - 475
      - 3000
-     - 0
+     - 12
    * - Batch ``scan_en`` in
      - outside 311
-     - 175
-     - batch 376
-     - 486
-     - 3175
+     - 182
+     - batch 313
+     - 493
+     - 3182
      - 0
    * - Batch ``scan_in`` in
      - outside 311
-     - 175
-     - batch 376
-     - 486
-     - 3175
-     - 0
+     - 182
+     - batch 313
+     - 493
+     - 3182
+     - 4
    * - Batch ``scan_out`` out
-     - batch 331
-     - 175
+     - batch 268
+     - 182
      - outside 356
-     - 531
-     - 3175
+     - 538
+     - 3182
      - 0
 
-Every row sums to 862 ps. The partition delay is the port delay in that
+.. list-table:: Boundary budgets at 889 ps (ps, estimate)
+   :header-rows: 1
+
+   * - Partition ports
+     - Launch
+     - Top
+     - Capture
+     - Partition delay
+     - Shift
+     - Minimum
+   * - Slice ``rr_valid``, ``rr_data``, ``rr_tag`` in
+     - outside 311
+     - 222
+     - slice 329
+     - 533
+     - 3222
+     - -23
+   * - Slice ``rr_credit`` out
+     - slice 284
+     - 222
+     - outside 356
+     - 578
+     - 3222
+     - 0
+   * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
+     - top 291
+     - 279
+     - slice 292
+     - 570
+     - 3000
+     - 0
+   * - Slice ``wq_ready`` out
+     - slice 196
+     - 279
+     - top 387
+     - 666
+     - 3000
+     - 0
+   * - Slice ``st_tag_error``, ``st_credit_error`` out
+     - slice 291
+     - 279
+     - top 292
+     - 571
+     - 3000
+     - 0
+   * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
+     - slice 281
+     - 129
+     - batch 452
+     - 581
+     - 3000
+     - 0
+   * - Slice ``ol_grant`` in
+     - batch 309
+     - 129
+     - slice 424
+     - 438
+     - 3000
+     - 59
+   * - Slice ``rst_n`` in
+     - top 316
+     - 279
+     - slice 267
+     - 595
+     - 3000
+     - 27
+   * - Slice ``scan_en`` in
+     - outside 311
+     - 257
+     - slice 294
+     - 568
+     - 3257
+     - 0
+   * - Slice ``scan_in`` in
+     - outside 311
+     - 257
+     - slice 294
+     - 568
+     - 3257
+     - 63
+   * - Slice ``scan_out`` out
+     - slice 249
+     - 257
+     - outside 356
+     - 613
+     - 3257
+     - 0
+   * - Batch ``ol*_valid``, ``ol*_more``, ``ol*_data``, ``ol*_slot``, ``ol*_count``, ``ol*_last`` in
+     - slice 281
+     - 129
+     - batch 452
+     - 410
+     - 3000
+     - 33
+   * - Batch ``ol*_grant`` out
+     - batch 309
+     - 129
+     - slice 424
+     - 553
+     - 3000
+     - 0
+   * - Batch ``wr_valid``, ``wr_data``, ``wr_addr`` out
+     - batch 396
+     - 110
+     - outside 356
+     - 466
+     - 3110
+     - 0
+   * - Batch ``wr_ready`` in
+     - outside 311
+     - 90
+     - batch 461
+     - 401
+     - 3090
+     - 2
+   * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
+     - top 384
+     - 94
+     - batch 384
+     - 478
+     - 3000
+     - 0
+   * - Batch ``bc_ready`` out
+     - batch 289
+     - 94
+     - top 479
+     - 573
+     - 3000
+     - 0
+   * - Batch ``cp_valid``, ``cp_slot``, ``cp_batch``, ``cp_pad``, ``cp_lines``, ``cp_elements`` out
+     - batch 384
+     - 94
+     - top 384
+     - 478
+     - 3000
+     - 0
+   * - Batch ``cp_ready`` in
+     - top 289
+     - 94
+     - batch 479
+     - 383
+     - 3000
+     - 27
+   * - Batch ``rst_n`` in
+     - top 409
+     - 94
+     - batch 359
+     - 503
+     - 3000
+     - 12
+   * - Batch ``scan_en`` in
+     - outside 311
+     - 182
+     - batch 369
+     - 493
+     - 3182
+     - 0
+   * - Batch ``scan_in`` in
+     - outside 311
+     - 182
+     - batch 369
+     - 493
+     - 3182
+     - 4
+   * - Batch ``scan_out`` out
+     - batch 324
+     - 182
+     - outside 356
+     - 538
+     - 3182
+     - 0
+
+Every row sums to the period less 27 ps. The partition delay is the port delay in that
 partition's SDC, launch plus top for an input and top plus capture for an
 output, with 27 ps of uncertainty also set. Partition inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs loaded with 4 fF, because the top starts
@@ -1383,8 +1562,8 @@ and every other partition port 3.0 ns.
 
 The descriptor and completion ports end at registers in the top logic beside
 the north pins. ``dsc_valid``, ``dsc_data`` and ``cpl_ready`` leave the top
-862 - 489 = 373 ps, and ``dsc_ready``, ``cpl_valid`` and ``cpl_data``
-862 - 444 = 418 ps.
+806 - 489 = 317 ps at 833 ps (373 ps at 889 ps), and ``dsc_ready``,
+``cpl_valid`` and ``cpl_data`` 806 - 444 = 362 ps (418 ps).
 
 The paths to watch inside the partitions are the residual fanout in Pack, the
 SRAM read into the Prefix stage, the grant fanout in the slice and the 4:1
@@ -1396,36 +1575,37 @@ Minimum delays
 ~~~~~~~~~~~~~~
 
 The Minimum column above is the partition's minimum port delay, the same in
-every mode. It tells the partition how soon after its mean clock arrival the
-data at an input can change, so that its hold repair pads only what the top
-does not already delay. For an input it is the earliest arrival at the
-partition pin in flat timing of release 1.0 (runs 47 to 49), counted from the
-partition's mean clock arrival with the early derate, less 20 ps, rounded down
-and never below 0. The earliest arrival is the least over the instances, SS and
-FF and both modes, with the delay of every hold buffer set to 0, because the
-next layouts need not put their hold buffers on the same paths. One abstract
-serves all four slices, so a slice input takes the least over the four
-positions.
+every mode and at both periods. It tells the partition how soon after its mean
+clock arrival the data at an input can change, so that its hold repair pads
+only what the top does not already delay. For an input it is the earliest
+arrival at the partition pin in flat timing of run 125, the first layout with
+release 2.0's clock distribution, counted from the partition's mean clock
+arrival with the early derate, less 20 ps, rounded down and never below 0. The
+earliest arrival is the least over the instances, SS and FF and both modes,
+with the delay of every hold buffer set to 0, because the next layouts need not
+put their hold buffers on the same paths. One abstract serves all four slices,
+so a slice input takes the least over the four positions. The clock
+distribution moved these arrivals by up to 25 ps against the layout before it
+(run 121), so the figures of earlier releases no longer apply.
 
-The return streams are the exception. The die's ports reach ``rr_*`` from the
-top's own minimum port delay of 0, which counts from the top's mean clock
-arrival with the early derate, so the data reaches the lower slices before
-their mean arrival. Their minimum is the least arrival in flat timing of
-release 1.1 (run 78), -15.6 ps at ``u_slice0`` at SS, less 10 ps, which gives
--26 ps. A negative minimum is legal SDC and tells the slice that its data may
-change before the mean clock edge. The slice then pads these paths in its own
-layout, in every position, and the top no longer pads about a thousand
-return-stream bits of the lower slices. The 10 ps cover the top's share of
-these routes, which moves by about 10 ps from one top run to the next. The
-top balances the partitions' clock insertion against its own, so no partition
-layout moves these arrivals.
+The die's ports are the exception. They reach the slices' ``rr_*`` and the
+batch unit's ``wr_ready`` from the top's own minimum port delay of 0, which
+counts from the top's mean clock arrival with the early derate, so the data
+can reach a partition before its mean arrival. Their minimum is the least
+arrival less 10 ps, which may be negative: -23 ps for the return streams and
+2 ps for ``wr_ready``. A negative minimum is legal SDC and tells the slice
+that its data may change before the mean clock edge. The slice then pads these
+paths in its own layout, in every position, and the top does not pad about a
+thousand return-stream bits of the lower slices. The 10 ps cover the top's
+share of these routes, which moves by about 10 ps from one top run to the
+next. The top balances the partitions' clock insertion against its own, so no
+partition layout moves these arrivals.
 
-The 20 ps cover two changes from one top run to the next. Flat timing put the
-levels' mean clock arrivals 8 to 13 ps apart from run 29 to run 49, so one
-level's mean can move by about 10 ps against another's, and the top's share of
-a route moves by about 10 ps as its wires and buffers change.
+The 20 ps cover two changes from one top run to the next. One level's mean
+clock arrival can move by about 10 ps against another's, and the top's share
+of a route moves by about 10 ps as its wires and buffers change.
 
-.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, release 1.0, and release 1.1 for ``rr_*``)
+.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, run 125)
    :header-rows: 1
 
    * - Partition ports
@@ -1434,100 +1614,92 @@ a route moves by about 10 ps as its wires and buffers change.
      - Where
      - Minimum
    * - Slice ``rr_*`` in
-     - -14.9
-     - -15.6
-     - ``u_slice0`` at SS
-     - -26
+     - -13.0
+     - -13.0
+     - ``u_slice0`` at FF
+     - -23
    * - Slice ``wq_*`` in
-     - 30.9
-     - 30.9
+     - 14.0
+     - 14.0
      - ``u_slice3`` at FF
-     - 10
+     - 0
    * - Slice ``ol_grant`` in
-     - 95.6
-     - 95.6
+     - 79.0
+     - 79.0
      - ``u_slice2`` at FF
-     - 75
+     - 59
    * - Slice ``rst_n`` in
-     - 45.3
-     - 45.3
-     - ``u_slice2`` at FF
-     - 25
+     - 47.0
+     - 47.0
+     - ``u_slice0`` at FF
+     - 27
    * - Slice ``scan_en`` in
      - not timed
      - not timed
      - held constant
      - 0
    * - Slice ``scan_in`` in
-     - 77.2
-     - 77.2
+     - 83.0
+     - 83.0
      - ``u_slice1`` at FF
-     - 57
+     - 63
    * - Batch ``ol*_valid`` and the rest of the slices' lines in
-     - 53.5
-     - 53.5
+     - 53.0
+     - 53.0
      - ``ol2_*`` at FF
-     - 0
+     - 33
    * - Batch ``wr_ready`` in
-     - -3.0
-     - -3.0
-     - SS
-     - 0
+     - 12.0
+     - 12.0
+     - FF
+     - 2
    * - Batch ``bc_*`` in
-     - 31.1
-     - 31.1
+     - 14.0
+     - 14.0
      - FF
      - 0
    * - Batch ``cp_ready`` in
-     - 57.8
-     - 57.8
+     - 47.0
+     - 47.0
      - FF
-     - 0
+     - 27
    * - Batch ``rst_n`` in
-     - 54.0
-     - 54.0
+     - 32.0
+     - 32.0
      - FF
-     - 0
+     - 12
    * - Batch ``scan_en`` in
      - not timed
      - not timed
      - held constant
      - 0
    * - Batch ``scan_in`` in
-     - 12.2
-     - 12.2
+     - 24.0
+     - 24.0
      - FF
-     - 0
+     - 4
 
-The batch unit keeps 0 at every input. With the minimums that the rule gives
-(33, 11, 37 and 34 ps), its hold cells fell from 1,120 to 548, but its
-timing-driven placement and clock tree came out otherwise: the grant registers
-were clocked 42 ps before the mean arrival, and the slices' lines into them
-kept 2.3 ps of setup slack at sign-off (run 67).
+Every level follows the rule. Releases 1.1 and 1.2 kept the batch unit's
+inputs at 0, because with minimums its layout at 889 ps traded hold cells for
+setup on the grant (run 67). At 833 ps the trade runs the other way: with 0 at
+``cp_ready`` and ``wr_ready``, the unit's hold repair padded their paths into
+the offset table and the staging files on the setup side, which then missed by
+18.5 and 44.5 ps (runs 119 and 123).
 
-The die's port reaches the batch unit's ``wr_ready`` in the same way as the
-return streams, and it keeps the unit's minimum of 0. ``scan_en`` is held
-constant in both sign-off modes and has no arrival to measure, so it keeps 0
-as well. The slices' ``scan_in`` come from the other partitions' ``scan_out``
-in the present chain order. A new chain order that feeds a slice from a die
-port would need that minimum lowered.
+``scan_en`` is held constant in both sign-off modes and has no arrival to
+measure, so it keeps 0. The slices' ``scan_in`` come from the other
+partitions' ``scan_out`` in the present chain order. A new chain order that
+feeds a slice from a die port would need that minimum lowered.
 
 Every output keeps a minimum of 0. No partition output has a hold buffer on
-its earliest path, so a larger minimum would remove none. Note that the
-outside's hold checks at the batch unit's ``cp_*`` amount to a minimum output
-delay of -35 ps at SS and -13 ps at FF, and at its ``wr_*`` to -5 ps at FF.
-They are met by the unit's own earliest arrival there (90 ps at SS, 41 ps and
-48 ps at FF), not by its budget.
+its earliest path, so a larger minimum would remove none. Flat timing notes
+where the outside's own hold checks amount to a lower minimum output delay
+(the batch unit's ``wr_*`` and ``cp_*``), which the partition's own earliest
+arrival there then meets.
 
 The flat timing run lists each boundary's earliest arrival, as timed and
 without hold buffers, against the partition's minimum delay, and fails where an
-input's falls below it. The batch unit's ``wr_ready`` arrives 1.5 ps before
-its mean clock arrival at SS (run 92), under its minimum of 0, and the pending
-list names it. The unit's release layout already meets the -12 ps that the rule
-for ``rr_*`` gives, with 22 ps of hold slack at FF. Laid out again with that
-minimum, the unit came out otherwise and missed setup by 19.6 ps at sign-off,
-from ``cp_ready`` into the offset table (run 90), so ``wr_ready`` keeps 0 for
-now.
+input's falls below it.
 
 First synthesis
 ---------------
