@@ -415,7 +415,8 @@ cells, far inside the 25% SLVT limit.
      - 50 ps slew at SS, skew within 20 ps (15 ps at the top)
    * - Root and branch stages
      - ``BUFx24_ASAP7_75t_SL``, at most 160 um apart along the branch
-     - M6 and M7 at double width and spacing (rule ``CLOCK_2W2S``)
+     - M6 and M7 under a rule of double width and spacing
+       (``CLOCK_2W2S``), which the detailed router writes at the least width
      - Fastest way to each pin
    * - Delay buffers
      - ``BUFx2`` to ``BUFx4f`` in RVT, LVT and SLVT, ahead of a branch's last
@@ -435,8 +436,12 @@ The branches follow the shortest way through the channels and the west
 column. Their lengths from the port are about 100 um to ``u_batch``, 130 um to
 ``u_slice2``, 225 um to ``u_slice3``, 255 um to ``u_slice0`` and 350 um to
 ``u_slice1``, whose branch of three stages sets the common insertion. The
-others are matched to it by delay buffers, which the top sizes again on the
-global routes. A shared trunk would save little, because no data path runs
+others are matched to it by delay buffers. On the global routes the top
+takes every delay buffer out again, delays its own tree to the latest branch
+and pads the other branches to it, and then counts the port budgets from the
+new mean arrival. These estimates leave the wide rule out, since the routed
+wires keep the least width, and with it they put the partitions 4 to 16 ps
+earlier than the routed layout did. A shared trunk would save little, because no data path runs
 between two slices, and an H-tree centred between the slices would make every
 slice's branch about 400 um long.
 

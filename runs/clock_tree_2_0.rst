@@ -14,11 +14,10 @@ Cause
 -----
 
 The stock runs, with the main branch's settings at 833 ps and the same
-netlists, show where the time goes.
-Each partition's tree was built by the tree builder from its first threshold,
-so every clock buffer was RVT, and the slice's tree reached its registers 264
-to 273 ps after the clock pin at the tree stage (295 to 317 ps in the batch
-unit). The top gave each partition a branch of ``BUFx16f_ASAP7_75t_R`` stages,
+netlists, show where the time goes. Each partition's tree was built by the
+tree builder from its first threshold, so every clock buffer was RVT, and the
+slice's tree reached its registers 264 to 273 ps after the clock pin at the
+tree stage (295 to 317 ps in the batch unit). The top gave each partition a branch of ``BUFx16f_ASAP7_75t_R`` stages,
 and through the farthest, about 350 um from the port to ``u_slice1``'s pin,
 the clock reached that slice's registers 441 ps after the port. Every other
 branch and the top's own tree were delayed to meet it, so all levels landed
@@ -30,30 +29,33 @@ Fix
 The partitions' trees and the top's own tree now use SLVT ``BUFx12``,
 ``BUFx16f`` and ``BUFx24``, leaves of up to 64 registers at a 50 ps slew aim,
 and a skew bound (20 ps in the partitions, 15 ps at the top). The top's root
-and branch stages are ``BUFx24_ASAP7_75t_SL`` on M6 and M7 at double width
-and spacing. These lines of the top's log at the tree stage give the stock
-branches first and then those of T2:
+and branch stages are ``BUFx24_ASAP7_75t_SL`` on M6 and M7, under a rule of
+double width and spacing that the detailed router does not keep. These lines of the top's log give the stock branches at the
+tree stage first, and then the balance of T6 after global routing:
 
 .. code-block:: text
 
    Clock: u_slice1 branch of 3 stages reaches the registers at 440.7 (slow), 263.4 (fast) ps
    Clock: 12 buffers delay the top's own tree to 450.1 (slow), 253.8 (fast) ps
 
-   Clock: u_slice1 branch of 3 stages reaches the registers at 327.6 (slow), 224.7 (fast) ps
-   Clock: 5 buffers delay the top's own tree to 328.2 (slow), 214.9 (fast) ps
+   Clock: 21 delay buffers taken out, 6 delay the top's own tree toward 342.1 (slow), 237.9 (fast) ps
+   Clock: on the global routes the top registers are at 344.8 (slow), 224.6 (fast) ps
 
 The balance weighs a miss at FF at a third, because a branch that is mostly
 wire slows less from FF to SS than the delay buffers do. Held to 4 ps at both
 corners, the top's registers came out 11 ps after ``u_slice1``'s at SS after
-global routing.
+global routing. The placement estimates at the tree stage put ``u_slice1``
+late, so the top's own tree was delayed too far there, and the top now takes
+all delay buffers out on the global routes and balances once more from the
+start, on estimates without the branches' wide rule (T6).
 
 Results
 -------
 
 Attempts P1 and P2 change only the partitions, T1 to T3 the top on P2's
-partitions, and T4 the partitions again under T2's top. The view's mean is the
-partition's own record of its registers' mean arrival at SS for a sharp edge
-at its clock pin. Flat timing is at SS in the functional mode, from the flow's
+partitions, T4 the partitions again under T2's top, and T5 to T7 the top's
+balance. The view's mean is the partition's own record of its registers'
+mean arrival at SS for a sharp edge at its clock pin. Flat timing is at SS in the functional mode, from the flow's
 parasitics. Insertion is the mean over a level's registers of the middle of
 early and late arrival, skew is the spread of late arrivals, and the range
 runs from the earliest early to the latest late arrival. Slack is the worst
@@ -109,7 +111,11 @@ Sign-off's ``slack`` and ``clocks`` checks on P2 passed at both levels. The
 slice read a clock latency of 200.6 ps, 15.1 ps of skew, setup +21.4 ps and
 hold +3.2 ps. The batch unit read 218.1 ps, 24.8 ps of skew, setup +23.2 ps
 and hold +5.5 ps. Release 1.2 read 244.4 and 284.2 ps of latency, and 13.5
-and 40.0 ps of skew, at 889 ps.
+and 40.0 ps of skew, at 889 ps. The largest clock slew that the check read
+at TT was 30.9 ps in the slice and 37.0 ps in the batch unit, against the
+60 ps limit. SLVT cells make up 3.8% of the slice's cells and 19.5% of the
+batch unit's in P2's layouts, and 2.3% of the top's in T6 (2.1%, 16.0% and
+2.4% in the stock runs).
 
 .. list-table:: Flat timing of the engine at SS
    :header-rows: 1
@@ -150,23 +156,50 @@ and 40.0 ps of skew, at 889 ps.
      - top 13.9, batch 21.6, slices 19.5
      - 56.1 to 71.3
      - -5.7, +7.2
+   * - T5: T2 balanced on estimates without the wide rule
+     - 357.3 to 363.4
+     - 6.1
+     - top 14.1, batch 20.5, slices 21.0
+     - 62.0 to 73.8
+     - +20.7, +7.7
+   * - T6: T5 with the whole balance made again on the global routes
+     - 335.7 to 346.0
+     - 10.3
+     - top 14.1, batch 20.5, slices 21.0
+     - 60.3 to 72.8
+     - +28.4, +7.7
+   * - T7: T6 with a balance tolerance of 2 ps
+     - 338.8 to 350.7
+     - 11.9
+     - top 13.7, batch 20.5, slices 21.0
+     - 60.5 to 71.8
+     - +21.8, +7.7
 
 The flow's own slack of the top was -1.3 ps setup and +8.1 ps hold after
 global routing in the stock run, +13.3 and +8.1 in T1, +30.9 and +8.1 in T2,
-and +17.7 and +6.0 in T3. Sign-off's ``slack`` and ``clocks`` checks passed on
-T2's top, which they time from the partitions' views rather than flat: a
-clock latency of 326.2 ps, 11.6 ps of skew, setup +33.6 ps and hold +6.5 ps,
-against 449.7 ps, 17.4 ps, +26.8 ps and +6.1 ps for release 1.2 at 889 ps.
++17.7 and +6.0 in T3, +18.7 and +4.2 in T5, and +20.9 and +5.3 in T6 (+21.9
+and +7.6 at the end). Sign-off's ``slack`` and ``clocks`` checks passed on
+the tops of T2 and T6, which they time from the partitions' views rather than
+flat. T6's top read a clock latency of 347.4 ps, 12.2 ps of skew, setup
++24.8 ps, hold +7.6 ps and a largest clock slew of 30.5 ps at TT (T2: 326.2 ps,
+11.6 ps, +33.6 ps and +6.5 ps), against 449.7 ps, 17.4 ps, +26.8 ps and
++6.1 ps for release 1.2 at 889 ps.
 
-T2 is the layout that the branch keeps. T3 took the double-width rule off the
+T6 is the layout that the branch keeps. T3 took the double-width rule off the
 branch stages, because the routed DEF writes every segment of those nets as
-``TAPER``, and the branches had come 6 to 17 ps later in flat timing than the
-global-route estimates had balanced them to. Without the rule every level came
-about 25 ps later (356 to 364 ps, over the 350 ps aim), so the wider wire
-does carry the branches faster, though the estimates still take it to be
-faster than it is. On T2 the branches reached the partition pins at SS
-these many picoseconds later in the routed layout than in the estimate after
-global routing, on which the balance was last made:
+``TAPER``: the detailed router keeps the least width on M2 to M7, whose width
+tables lack the double width, and leaves the rule's spacing out too. The
+estimates with the rule had taken the branches to be faster than they are.
+Without the rule, and equally in T5, where the rule stays but the balance is
+made on estimates without it, the estimates matched the routed layout within
+7 ps, but every level came out at about 360 ps. The tree stage had put
+``u_slice1``'s branch at 358.7 ps against about 342 ps on the global routes, so the top's own tree and every other branch were delayed to meet a
+branch that was not that late. T6 balances once more on the global routes
+from the start, and lands every level within 346 ps.
+
+On T2 the branches reached the partition pins later at SS in the routed
+layout than in the estimate after global routing, on which the balance was
+last made:
 
 .. list-table:: Late arrival at the partition pins, T2 (ps)
    :header-rows: 1
@@ -206,30 +239,36 @@ the batch unit's ``bc_ready`` budget by 12 ps. It was not kept.
 Open
 ----
 
-Every level's mean insertion is within 350 ps. The levels' means are 16.2 ps
-apart in T2, over the 10 ps aim: the top's own registers lie at 325.4 ps and
-the partitions' at 331.4 to 341.6 ps, the longest branches (``u_slice1`` and
-``u_slice3``, down the channel between the slice columns) latest, although the
-balance after global routing put every partition within 4.2 ps of the top.
-What limits it is most likely the global-route estimate of the wide branch
-wires, on which the balance relies. The late arrivals in each partition still
-spread 20.5 to 21.0 ps, over the 20 ps aim. The earliest late
-arrivals are on ungated leaves and the latest behind clock gates, about 20 ps
-apart after routing, although the tree stage saw 9.1 ps in the slice and
-14.0 ps in the batch unit, and a tighter skew bound built the same trees. The
-early-to-late range falls with the insertion, but the derates (0.95 early,
-1.05 late) on an unshared insertion of about 330 ps still make up about 33 ps
-of it, and the capacitance ranges add most of the rest.
+Every level's mean insertion is within 350 ps in T6 (335.7 to 346.0 ps), and
+the top's own late arrivals lie 14.1 ps apart. The levels' means are 10.3 ps
+apart, 0.3 ps over the aim. The top's own registers are the latest, because
+its delay buffers come in steps of a few picoseconds and overshot the farthest
+branch (``u_slice1``, which has none) by 2.7 ps. The balance left every
+partition within 5.5 ps of the top at SS on the global routes, and the routed
+layout moved them a further 2 to 6 ps earlier, ``u_slice0`` most. A
+tolerance of 2 ps (T7) gave ``u_slice1`` a delay buffer as well, and the
+levels then spread 11.9 ps, up to 350.7 ps.
+
+The late arrivals in each partition still spread 20.5 to 21.0 ps, over the
+20 ps aim. The earliest late arrivals are on ungated leaves and the latest
+behind clock gates, about 20 ps apart after routing, although the tree stage
+saw 9.1 ps in the slice and 14.0 ps in the batch unit, and a tighter skew bound
+built the same trees. Evening the trees out again on the global routes (T4)
+cost more setup than it gained in skew.
+
+The early-to-late range falls with the insertion, but the derates (0.95
+early, 1.05 late) on an unshared insertion of about 340 ps still make up about
+34 ps of it, and the capacitance ranges add most of the rest.
 
 The project's flat timing script stops on main before it times anything
 (``budgets.split`` is called without the time available at the period). The
 figures above come from it with its budget loader replaced, in a driver kept
 outside the repository, that gives ``split`` the period less the setup
-uncertainty. Its one fault on T1, T2 and T3 is the pending list's
+uncertainty. Its one fault from T1 on is the pending list's
 ``sge_batch wr_ready minimum`` row, which no longer misses.
 
-The top's global routing finished with congestion in the stock run and in T2,
-whose last incremental routes left 2 and 4 gcell edges with more wires than
-free tracks, and without it in T1 and T3. Detailed routing left no violation
-in any of them. No whole sign-off was run, and the 889 ps
+The top's global routing finished with congestion in the stock run, T2, T5
+and T6, whose last incremental routes left 2 to 4 gcell edges with more wires
+than free tracks, and without it in T1, T3 and T4. Detailed routing left no
+violation in any of them. No whole sign-off was run, and the 889 ps
 configurations were not run.
