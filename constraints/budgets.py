@@ -47,9 +47,10 @@ BALANCE = 10
 # the batch unit's scan inputs 1 to 2 ps inside theirs. Sign-off's extraction put up to 24 ps more on the
 # return streams' M7 runs than the layout flow's, and the top's share moves by about 10 ps from one top run to
 # the next, so those routes carry 25, 30 (split with the slice), 15 and 15 ps more.
-# At 833 ps flat timing of run 121 put the batch unit's scan inputs 2 ps over a budget with 65 ps here.
+# At 833 ps flat timing of run 121 put the batch unit's scan inputs 2 ps over a budget with 65 ps here, and
+# that of run 133 u_slice0's wq_ready 9 ps over one with 30 ps.
 ROUTE_EXTRA = {"south edge to upper slice": 75, "north edge to batch": 70, "write port to east edge": 35,
-               "batch to east edge": 15, "top logic to far slice": 30}
+               "batch to east edge": 15, "top logic to far slice": 40}
 
 # Needs of each end, in ps
 LAUNCH = 110
@@ -75,16 +76,16 @@ PORT_OUTPUT = 356
 SHIFT_PORT_DELAY = 3000
 
 # Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
-# instances, SS and FF and both modes in flat timing of the first layout with release 2.0's clock distribution
-# (run 125), with the hold buffers' own delay taken out, because the next layouts need not put theirs on the same
+# instances, SS and FF and both modes in flat timing of the layouts with release 2.0's clock distribution (runs 125
+# and 133), with the hold buffers' own delay taken out, because the next layouts need not put theirs on the same
 # paths. The clock distribution moved these by up to 25 ps against the layout before it (run 121). The slices' scan inputs come from the other partitions' scan
 # outputs in the present chain order. Both sign-off modes hold scan_en constant, so it has no arrival. The slice's
 # rr_* and the batch unit's wr_ready take theirs from PORT_EARLIEST below.
 EARLIEST = {("sge_slice", "wq_valid"): 14.0, ("sge_slice", "ol_grant"): 79.0,
-            ("sge_slice", "rst_n"): 47.0, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 83.0,
+            ("sge_slice", "rst_n"): 47.0, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 73.0,
             ("sge_batch", "olN_valid"): 53.0, ("sge_batch", "bc_valid"): 14.0,
             ("sge_batch", "cp_ready"): 47.0, ("sge_batch", "rst_n"): 32.0, ("sge_batch", "scan_en"): None,
-            ("sge_batch", "scan_in"): 24.0}
+            ("sge_batch", "scan_in"): 21.0}
 
 # Hold margin under the earliest arrivals, in ps. Flat timing put the levels' mean clock arrivals 8 to 13 ps apart
 # from run 29 to run 49, so a level's mean can move by about 10 ps against another's from one top run to the next,
@@ -102,10 +103,11 @@ ZERO_MINIMUM_LEVELS = ()
 # from the top's mean clock arrival with the early derate, so the return streams change before the slice's mean
 # arrival. Their minimum goes below 0, so that the slice repairs these paths in its own layout, in every position,
 # and the top does not pad about a thousand return-stream bits of the lower slices. The return streams' figure is
-# the least in flat timing of run 125 without hold buffers (u_slice0 at FF). The east edge's wr_ready reaches the
-# batch unit the same way and follows the same rule: 12 ps after its mean clock arrival in run 125, 12.9 ps before
-# it in run 121 under the clock tree before, where a minimum of 0 held the unit's hold repair to too late an arrival.
-PORT_EARLIEST = {("sge_slice", "rr_valid"): -13.0, ("sge_batch", "wr_ready"): 12.0}
+# the least in flat timing of runs 125 and 133 without hold buffers (-17.0 ps, run 133). The east edge's wr_ready
+# reaches the batch unit the same way and follows the same rule: 3 ps before its mean clock arrival in run 133, 12 ps
+# after it in run 125, and 12.9 ps before it in run 121 under the clock tree before, where a minimum of 0 held the
+# unit's hold repair to too late an arrival.
+PORT_EARLIEST = {("sge_slice", "rr_valid"): -17.0, ("sge_batch", "wr_ready"): -3.0}
 
 # Margin under the die ports' arrivals, in ps. Only the top's layout moves them, because the top also balances the
 # partitions' clock insertion against its own, and its share of these routes moves by about 10 ps from one top run to

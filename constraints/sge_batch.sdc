@@ -67,7 +67,7 @@ set_output_delay {*}$sge_outside -max [sge_budget {889 553 833 525}] [get_ports 
 # Write port, east edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 466 833 466} 3110] [get_ports {wr_valid wr_data[*] wr_addr[*]}]
 set_input_delay {*}$sge_outside -max [sge_budget {889 401 833 401} 3090] [get_ports wr_ready]
-set_input_delay {*}$sge_outside -min 2 [get_ports wr_ready]
+set_input_delay {*}$sge_outside -min -13 [get_ports wr_ready]
 
 # Batch commands from the top, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 478 833 450}] [get_ports {bc_valid bc_kind bc_batch[*] bc_slot[*] bc_base[*]}]
@@ -86,7 +86,7 @@ set_input_delay {*}$sge_outside -min 12 [get_ports rst_n]
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 493 833 493} 3182] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$sge_outside -min 4 [get_ports {scan_in[*]}]
+set_input_delay {*}$sge_outside -min 1 [get_ports {scan_in[*]}]
 
 # Give scan_en 291 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,

@@ -63,16 +63,16 @@ proc sge_budget {budgets {shift 3000}} {
 # The minimum is below 0 because the die ports' data reaches the lower slices before their mean clock
 # arrival, and the one slice abstract must hold in every position.
 set_input_delay {*}$sge_outside -max [sge_budget {889 533 833 533} 3222] [get_ports {rr_valid rr_data[*] rr_tag[*]}]
-set_input_delay {*}$sge_outside -min -23 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
+set_input_delay {*}$sge_outside -min -27 [get_ports {rr_valid rr_data[*] rr_tag[*]}]
 set_output_delay {*}$sge_outside -max [sge_budget {889 578 833 578} 3222] [get_ports rr_credit]
 
 # Work items from the top, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 570 833 542}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
+set_input_delay {*}$sge_outside -max [sge_budget {889 575 833 547}] [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports {wq_valid wq_kind[*] wq_slot[*] wq_tag[*] wq_count[*]}]
-set_output_delay {*}$sge_outside -max [sge_budget {889 666 833 638}] [get_ports wq_ready]
+set_output_delay {*}$sge_outside -max [sge_budget {889 671 833 643}] [get_ports wq_ready]
 
 # Status to the top, west edge
-set_output_delay {*}$sge_outside -max [sge_budget {889 571 833 543}] [get_ports {st_tag_error st_credit_error}]
+set_output_delay {*}$sge_outside -max [sge_budget {889 576 833 548}] [get_ports {st_tag_error st_credit_error}]
 
 # Output lines and grant, north edge
 set_output_delay {*}$sge_outside -max [sge_budget {889 581 833 553}] [get_ports {ol_valid ol_more ol_data[*] ol_slot[*] ol_count[*] ol_last}]
@@ -80,13 +80,13 @@ set_input_delay {*}$sge_outside -max [sge_budget {889 438 833 410}] [get_ports o
 set_input_delay {*}$sge_outside -min 59 [get_ports ol_grant]
 
 # Reset from the top's distribution register, west edge
-set_input_delay {*}$sge_outside -max [sge_budget {889 595 833 567}] [get_ports rst_n]
+set_input_delay {*}$sge_outside -max [sge_budget {889 600 833 572}] [get_ports rst_n]
 set_input_delay {*}$sge_outside -min 27 [get_ports rst_n]
 
 # Scan, west edge
 set_input_delay {*}$sge_outside -max [sge_budget {889 568 833 568} 3257] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$sge_outside -min 63 [get_ports {scan_in[*]}]
+set_input_delay {*}$sge_outside -min 53 [get_ports {scan_in[*]}]
 
 # Give scan_en 390 ps in the flow alone, where it is left free for hold repair. Its budget counts
 # from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,

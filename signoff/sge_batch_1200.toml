@@ -22,7 +22,7 @@ output_ns = [0.0, 0.525]
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.002, 0.401]
+input_ns = [-0.013, 0.401]
 output_ns = [0.0, 0.466]
 
 [[timing.port]]
@@ -45,7 +45,7 @@ input_ns = [0.012, 0.475]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.004, 0.493]
+input_ns = [0.001, 0.493]
 output_ns = [0.0, 0.538]
 
 [[timing.port]]

@@ -16,19 +16,19 @@ vars = { SGE_PERIOD = "889" }
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [-0.023, 0.533]
+input_ns = [-0.027, 0.533]
 output_ns = [0.0, 0.578]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
-output_ns = [0.0, 0.666]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.671]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.571]
+output_ns = [0.0, 0.576]
 
 [[timing.port]]
 name = "ol_*"
@@ -39,18 +39,18 @@ output_ns = [0.0, 0.581]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.027, 0.595]
+input_ns = [0.027, 0.600]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.063, 0.568]
+input_ns = [0.053, 0.568]
 output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.063, 3.0]
+input_ns = [0.059, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

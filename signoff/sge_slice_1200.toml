@@ -16,19 +16,19 @@ vars = { SGE_PERIOD = "833" }
 [[timing.port]]
 name = "rr_*"
 modes = ["func"]
-input_ns = [-0.023, 0.533]
+input_ns = [-0.027, 0.533]
 output_ns = [0.0, 0.578]
 
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.542]
-output_ns = [0.0, 0.638]
+input_ns = [0.0, 0.547]
+output_ns = [0.0, 0.643]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.543]
+output_ns = [0.0, 0.548]
 
 [[timing.port]]
 name = "ol_*"
@@ -39,18 +39,18 @@ output_ns = [0.0, 0.553]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.027, 0.567]
+input_ns = [0.027, 0.572]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.063, 0.568]
+input_ns = [0.053, 0.568]
 output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.063, 3.0]
+input_ns = [0.059, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
