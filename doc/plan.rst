@@ -1158,9 +1158,9 @@ delays to the partitions' (runs 124 and 127), it is 0.05 x (300 + 300) + 10 =
    * - Lower slice to batch
      - 136
      - 88
-   * - Top logic to far slice, with 30 ps measured flat
+   * - Top logic to far slice, with 40 ps measured flat
      - 328
-     - 238
+     - 248
    * - North edge to far slice
      - 335
      - 217
@@ -1229,7 +1229,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - slice 273
      - 533
      - 3222
-     - -23
+     - -27
    * - Slice ``rr_credit`` out
      - slice 228
      - 222
@@ -1238,24 +1238,24 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - 3222
      - 0
    * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
-     - top 263
-     - 279
-     - slice 264
-     - 542
+     - top 258
+     - 289
+     - slice 259
+     - 547
      - 3000
      - 0
    * - Slice ``wq_ready`` out
-     - slice 168
-     - 279
-     - top 359
-     - 638
+     - slice 163
+     - 289
+     - top 354
+     - 643
      - 3000
      - 0
    * - Slice ``st_tag_error``, ``st_credit_error`` out
-     - slice 263
-     - 279
-     - top 264
-     - 543
+     - slice 258
+     - 289
+     - top 259
+     - 548
      - 3000
      - 0
    * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
@@ -1273,10 +1273,10 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - 3000
      - 59
    * - Slice ``rst_n`` in
-     - top 288
-     - 279
-     - slice 239
-     - 567
+     - top 283
+     - 289
+     - slice 234
+     - 572
      - 3000
      - 27
    * - Slice ``scan_en`` in
@@ -1292,7 +1292,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - slice 238
      - 568
      - 3257
-     - 63
+     - 53
    * - Slice ``scan_out`` out
      - slice 193
      - 257
@@ -1327,7 +1327,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 405
      - 401
      - 3090
-     - 2
+     - -13
    * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
      - top 356
      - 94
@@ -1376,7 +1376,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 313
      - 493
      - 3182
-     - 4
+     - 1
    * - Batch ``scan_out`` out
      - batch 268
      - 182
@@ -1401,7 +1401,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - slice 329
      - 533
      - 3222
-     - -23
+     - -27
    * - Slice ``rr_credit`` out
      - slice 284
      - 222
@@ -1410,24 +1410,24 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - 3222
      - 0
    * - Slice ``wq_valid``, ``wq_kind``, ``wq_slot``, ``wq_tag``, ``wq_count`` in
-     - top 291
-     - 279
-     - slice 292
-     - 570
+     - top 286
+     - 289
+     - slice 287
+     - 575
      - 3000
      - 0
    * - Slice ``wq_ready`` out
-     - slice 196
-     - 279
-     - top 387
-     - 666
+     - slice 191
+     - 289
+     - top 382
+     - 671
      - 3000
      - 0
    * - Slice ``st_tag_error``, ``st_credit_error`` out
-     - slice 291
-     - 279
-     - top 292
-     - 571
+     - slice 286
+     - 289
+     - top 287
+     - 576
      - 3000
      - 0
    * - Slice ``ol_valid``, ``ol_more``, ``ol_data``, ``ol_slot``, ``ol_count``, ``ol_last`` out
@@ -1445,10 +1445,10 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - 3000
      - 59
    * - Slice ``rst_n`` in
-     - top 316
-     - 279
-     - slice 267
-     - 595
+     - top 311
+     - 289
+     - slice 262
+     - 600
      - 3000
      - 27
    * - Slice ``scan_en`` in
@@ -1464,7 +1464,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - slice 294
      - 568
      - 3257
-     - 63
+     - 53
    * - Slice ``scan_out`` out
      - slice 249
      - 257
@@ -1499,7 +1499,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 461
      - 401
      - 3090
-     - 2
+     - -13
    * - Batch ``bc_valid``, ``bc_kind``, ``bc_batch``, ``bc_slot``, ``bc_base`` in
      - top 384
      - 94
@@ -1548,7 +1548,7 @@ fails where one differs, and ``--rst`` prints the two tables above.
      - batch 369
      - 493
      - 3182
-     - 4
+     - 1
    * - Batch ``scan_out`` out
      - batch 324
      - 182
@@ -1583,8 +1583,8 @@ The Minimum column above is the partition's minimum port delay, the same in
 every mode and at both periods. It tells the partition how soon after its mean
 clock arrival the data at an input can change, so that its hold repair pads
 only what the top does not already delay. For an input it is the earliest
-arrival at the partition pin in flat timing of run 125, the first layout with
-release 2.0's clock distribution, counted from the partition's mean clock
+arrival at the partition pin in flat timing of runs 125 and 133, the layouts
+with release 2.0's clock distribution, counted from the partition's mean clock
 arrival with the early derate, less 20 ps, rounded down and never below 0. The
 earliest arrival is the least over the instances, SS and FF and both modes,
 with the delay of every hold buffer set to 0, because the next layouts need not
@@ -1597,8 +1597,8 @@ The die's ports are the exception. They reach the slices' ``rr_*`` and the
 batch unit's ``wr_ready`` from the top's own minimum port delay of 0, which
 counts from the top's mean clock arrival with the early derate, so the data
 can reach a partition before its mean arrival. Their minimum is the least
-arrival less 10 ps, which may be negative: -23 ps for the return streams and
-2 ps for ``wr_ready``. A negative minimum is legal SDC and tells the slice
+arrival less 10 ps, which may be negative: -27 ps for the return streams and
+-13 ps for ``wr_ready``. A negative minimum is legal SDC and tells the slice
 that its data may change before the mean clock edge. The slice then pads these
 paths in its own layout, in every position, and the top does not pad about a
 thousand return-stream bits of the lower slices. The 10 ps cover the top's
@@ -1610,7 +1610,7 @@ The 20 ps cover two changes from one top run to the next. One level's mean
 clock arrival can move by about 10 ps against another's, and the top's share
 of a route moves by about 10 ps as its wires and buffers change.
 
-.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, run 125)
+.. list-table:: Earliest arrivals at the partition inputs (ps after the mean clock arrival, runs 125 and 133)
    :header-rows: 1
 
    * - Partition ports
@@ -1619,24 +1619,24 @@ of a route moves by about 10 ps as its wires and buffers change.
      - Where
      - Minimum
    * - Slice ``rr_*`` in
-     - -13.0
-     - -13.0
-     - ``u_slice0`` at FF
-     - -23
+     - -17.0
+     - -17.0
+     - ``u_slice0`` at FF, run 133
+     - -27
    * - Slice ``wq_*`` in
      - 14.0
      - 14.0
-     - ``u_slice3`` at FF
+     - ``u_slice3`` at FF, run 125
      - 0
    * - Slice ``ol_grant`` in
      - 79.0
      - 79.0
-     - ``u_slice2`` at FF
+     - ``u_slice2`` at FF, run 125
      - 59
    * - Slice ``rst_n`` in
      - 47.0
      - 47.0
-     - ``u_slice0`` at FF
+     - ``u_slice0`` at FF, run 125
      - 27
    * - Slice ``scan_en`` in
      - not timed
@@ -1644,34 +1644,34 @@ of a route moves by about 10 ps as its wires and buffers change.
      - held constant
      - 0
    * - Slice ``scan_in`` in
-     - 83.0
-     - 83.0
-     - ``u_slice1`` at FF
-     - 63
+     - 73.0
+     - 73.0
+     - ``u_slice1`` at FF, run 133
+     - 53
    * - Batch ``ol*_valid`` and the rest of the slices' lines in
      - 53.0
      - 53.0
-     - ``ol2_*`` at FF
+     - ``ol2_*`` at FF, run 125
      - 33
    * - Batch ``wr_ready`` in
-     - 12.0
-     - 12.0
-     - FF
-     - 2
+     - -3.0
+     - -3.0
+     - SS, run 133
+     - -13
    * - Batch ``bc_*`` in
      - 14.0
      - 14.0
-     - FF
+     - FF, run 125
      - 0
    * - Batch ``cp_ready`` in
      - 47.0
      - 47.0
-     - FF
+     - FF, run 125
      - 27
    * - Batch ``rst_n`` in
      - 32.0
      - 32.0
-     - FF
+     - FF, run 125
      - 12
    * - Batch ``scan_en`` in
      - not timed
@@ -1679,10 +1679,10 @@ of a route moves by about 10 ps as its wires and buffers change.
      - held constant
      - 0
    * - Batch ``scan_in`` in
-     - 24.0
-     - 24.0
-     - FF
-     - 4
+     - 21.0
+     - 21.0
+     - FF, run 133
+     - 1
 
 Every level follows the rule. Releases 1.1 and 1.2 kept the batch unit's
 inputs at 0, because with minimums its layout at 889 ps traded hold cells for
