@@ -245,22 +245,6 @@ lands in the free entry at the write pointer, which does not advance, so the
 next line overwrites it. This keeps ``wr_ready`` out of the write enables,
 which are clock-gate enables clocked about 130 ps ahead of the registers.
 
-``wr_ready`` reaches the unit 399 ps after the mean clock arrival at 833 ps,
-and the take decision, the files' read address and enable, the count, both
-pointers and the output register's gate enable depend on it. Each of these is
-worked out from registers for ``wr_ready`` high and for ``wr_ready`` low, and
-``wr_ready`` selects one of the two through a single gate. The two outcomes
-are kept nets, because synthesis otherwise folds ``wr_ready`` back into the
-take logic. The output register has a clock gate for each 64-bit lane and one
-for the address, since a single gate for its 546 flops was clocked 214 ps
-ahead of the mean arrival. Sign-off's slack check on the batch unit's 833 ps
-layout measured the change. Before it, ``wr_ready`` missed setup at SS by
-44.5 ps, through seven gates and three hold buffers to the read address. With
-the select last and a single output gate, the read address kept 28.4 ps and
-the gate enable missed by 22.4 ps. With the gates split, every gate enable
-kept 18.0 ps or more, and the read address of two files missed by 11.8 ps
-behind two hold buffers, on paths that keep 58 ps of hold slack at FF.
-
 The offset table (256x64) holds for each batch ID the next line address (34
 bits) and the element count (30 bits). An open reads the entry into the
 slot's working entry in flops, and each line then updates the working entry in

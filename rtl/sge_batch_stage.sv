@@ -42,41 +42,19 @@ module sge_batch_stage
   logic              head_has_data;
   logic              head_slot_ready;
   logic [ADDR_BITS-1:0] head_address;
-  logic              stage_take_ready;
-  logic              stage_take_held;
-  logic              stage_write_ready;
-  logic              stage_write_held;
-  logic              file_write;
-  logic [5:0]        read_pointer_step;
-  logic [6:0]        remaining_ready;
-  logic [6:0]        remaining_held;
+  logic              output_free;
   logic              output_load;
+  logic              stage_take;
+  logic              stage_write;
+  logic              file_write;
+  logic [6:0]        remaining;
   logic [5:0]        read_pointer_next;
-  logic [6:0]        count_next;
   logic              read_enable;
-  logic [5:0]        write_pointer_next;
-  logic              wr_valid_next;
-
-  // Keep both outcomes of every result that wr_ready selects
-  // Without them synthesis folds wr_ready back into the take logic, seven gates ahead of the file read address.
-  (* keep *) logic       take_if_free;
-  (* keep *) logic       take_held;
-  (* keep *) logic       load_if_free;
-  (* keep *) logic       load_held;
-  (* keep *) logic [5:0] read_pointer_ready;
-  (* keep *) logic [5:0] read_pointer_held;
-  (* keep *) logic [6:0] count_ready;
-  (* keep *) logic [6:0] count_held;
-  (* keep *) logic       read_enable_ready;
-  (* keep *) logic       read_enable_held;
-  (* keep *) logic [5:0] write_pointer_ready;
-  (* keep *) logic [5:0] write_pointer_held;
-  (* keep *) logic       wr_valid_held;
 
   logic              wr_valid_q;
   logic [511:0]      wr_data_q;
   logic [ADDR_BITS-1:0] wr_addr_q;
-  logic              address_clk;
+  logic              output_clk;
 
   // Pick the head line
   // An empty buffer passes the merge output straight on, so an idle engine reads no register file.
@@ -101,45 +79,22 @@ module sge_batch_stage
 
   // Decide whether the head leaves
   // A line waits for its slot's entry and for the output register, and a close waits for the one before it.
-  // Every result that depends on wr_ready is worked out from registers for both of its values, and wr_ready
-  // selects one at the end. It arrives late from the east edge.
-  assign take_if_free = head_valid & head_slot_ready & (~head_close | ~close_busy);
-  assign load_if_free = take_if_free & head_has_data;
-  assign take_held = take_if_free & (~head_has_data | ~wr_valid_q);
-  assign load_held = load_if_free & ~wr_valid_q;
-  assign stage_take_ready = take_if_free & ~stage_empty;
-  assign stage_take_held = take_held & ~stage_empty;
-  assign stage_write_ready = merge_valid & ~(stage_empty & take_if_free);
-  assign stage_write_held = merge_valid & ~(stage_empty & take_held);
+  assign output_free = ~wr_valid_q | wr_ready;
+  assign head_take = head_valid & head_slot_ready & (~head_close | ~close_busy) & (~head_has_data | output_free);
+  assign output_load = head_take & head_has_data;
+  assign stage_take = head_take & ~stage_empty;
+  assign stage_write = merge_valid & ~(stage_empty & head_take);
 
   // Write every merged line into the files and its side entry, even one that passes straight on
   // A line that passes an empty buffer lands in a free entry that the pointers skip. This keeps wr_ready
   // out of the write enables, which are clock-gate enables clocked well ahead of the registers.
   assign file_write = merge_valid;
 
-  // Step the pointers and count for both cases
+  // Read the next head
   // The read data lasts one cycle, so a head that cannot leave is read again in every cycle until it does.
-  assign read_pointer_step = read_pointer_q + 6'd1;
-  assign read_pointer_ready = stage_take_ready ? read_pointer_step : read_pointer_q;
-  assign read_pointer_held = stage_take_held ? read_pointer_step : read_pointer_q;
-  assign remaining_ready = count_q - {6'd0, stage_take_ready};
-  assign remaining_held = count_q - {6'd0, stage_take_held};
-  assign count_ready = remaining_ready + {6'd0, stage_write_ready};
-  assign count_held = remaining_held + {6'd0, stage_write_held};
-  assign read_enable_ready = remaining_ready != 7'd0;
-  assign read_enable_held = remaining_held != 7'd0;
-  assign write_pointer_ready = write_pointer_q + {5'd0, stage_write_ready};
-  assign write_pointer_held = write_pointer_q + {5'd0, stage_write_held};
-  assign wr_valid_held = load_held | wr_valid_q;
-
-  // Pick by wr_ready
-  assign head_take = wr_ready ? take_if_free : take_held;
-  assign output_load = wr_ready ? load_if_free : load_held;
-  assign read_pointer_next = wr_ready ? read_pointer_ready : read_pointer_held;
-  assign count_next = wr_ready ? count_ready : count_held;
-  assign read_enable = wr_ready ? read_enable_ready : read_enable_held;
-  assign write_pointer_next = wr_ready ? write_pointer_ready : write_pointer_held;
-  assign wr_valid_next = wr_ready ? load_if_free : wr_valid_held;
+  assign remaining = count_q - {6'd0, stage_take};
+  assign read_pointer_next = read_pointer_q + {5'd0, stage_take};
+  assign read_enable = remaining != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -149,9 +104,9 @@ module sge_batch_stage
       read_valid_q <= 1'b0;
     end
     else begin
-      write_pointer_q <= write_pointer_next;
+      write_pointer_q <= write_pointer_q + {5'd0, stage_write};
       read_pointer_q <= read_pointer_next;
-      count_q <= count_next;
+      count_q <= remaining + {6'd0, stage_write};
       read_valid_q <= read_enable;
     end
   end
@@ -190,34 +145,16 @@ module sge_batch_stage
   end
 
   // Drive the write port
-  // Each lane of the output register and the address have a gate of their own. A single gate for all 546
-  // flops was clocked near the root of the tree, about 210 ps ahead of the registers, and wr_ready could
-  // not reach its enable in time.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_output
-    logic lane_clk;
-
-    sge_clock_gate u_output_gate (
-      .clk     (clk),
-      .en      (output_load),
-      .rst_n   (reset_n),
-      .scan_en (scan_en),
-      .gclk    (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      wr_data_q[64*lane +: 64] <= head_data[64*lane +: 64];
-    end
-  end
-
-  sge_clock_gate u_address_gate (
+  sge_clock_gate u_output_gate (
     .clk     (clk),
     .en      (output_load),
     .rst_n   (reset_n),
     .scan_en (scan_en),
-    .gclk    (address_clk)
+    .gclk    (output_clk)
   );
 
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge output_clk) begin
+    wr_data_q <= head_data;
     wr_addr_q <= head_address;
   end
 
@@ -226,7 +163,7 @@ module sge_batch_stage
       wr_valid_q <= 1'b0;
     end
     else begin
-      wr_valid_q <= wr_valid_next;
+      wr_valid_q <= output_load | (wr_valid_q & ~wr_ready);
     end
   end
 
@@ -235,7 +172,7 @@ module sge_batch_stage
   assign wr_data = wr_data_q;
   assign wr_addr = wr_addr_q;
   assign write_accept = wr_valid_q & wr_ready;
-  assign write_held = wr_valid_q & ~wr_ready;
+  assign write_held = ~output_free;
   assign stage_count = count_q;
 
   // Judge the checks only after a reset
@@ -258,7 +195,7 @@ module sge_batch_stage
     end
     if (reset_n && reset_seen) begin
       assert (count_q <= 7'(STAGE_DEPTH));
-      assert (count_next <= 7'(STAGE_DEPTH));
+      assert (!(stage_write && !stage_take && count_q == 7'(STAGE_DEPTH)));
       assert (!(read_valid_q && stage_empty));
     end
   end
