@@ -58,10 +58,12 @@ export CLOCK_BRANCH_STRIDE = 160
 export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
 export CLOCK_BALANCE_TOLERANCE = 4
 
-# Count a miss at FF at a third. A branch that is mostly wire slows less from FF to SS than delay buffers do,
-# so the long and the short branches cannot meet 4 ps at both corners, and the aims are set at SS. Held to
-# both, the top's registers stayed 10 ps after u_slice1's at SS.
-export CLOCK_FAST_WEIGHT = 0.33
+# Count a miss at FF as fully as one at SS. A branch that is mostly wire slows less from FF to SS than delay
+# buffers do, so the long and the short branches cannot meet 4 ps at both corners. Counted at a third, FF
+# left u_slice1's registers 22 ps after the top's at FF, and the die ports' return streams missed hold into
+# it by 4.3 ps at the top's sign-off while flat timing missed hold at the completion port (runs 136 and 137).
+# Counted fully, u_slice1 comes out 15 ps early at SS and 11 ps late at FF, and both pass (run 139).
+export CLOCK_FAST_WEIGHT = 1.0
 export CLOCK_VIEW_LATE_DERATE = 1.05
 
 # Keep rows and taps clear of the partitions by the channel halo
