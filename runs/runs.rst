@@ -1108,6 +1108,168 @@ tracks are not counted. Area is the die.
      - +7.8 sign-off
      - as run 120
      - 0 after detailed routing; four boundaries over their 833 ps budgets
+   * - 122
+     - batch
+     - Commit 3d86111: input mux 250 ps, ``bc_ready`` as a clock-gate capture, ``wr_ready`` minimum -23 ps (record: `closing at 833 ps <speed_grade_closure.rst>`__)
+     - GDS, sign-off slack
+     - -5.6 sign-off
+     - 
+     - +6.8 sign-off
+     - none
+     - 0; worst ``ol3_last`` to the grant
+   * - 123
+     - slice, batch
+     - Commit 52b20a9: input mux 280 ps
+     - GDS, sign-off slack
+     - slice -2.6, batch -18.5 sign-off
+     - 
+     - slice -0.4, batch +4.2 sign-off
+     - none
+     - 0; batch worst ``cp_ready`` to the offset table through five hold cells
+   * - 124
+     - all
+     - Commit ff4f8d1: partition clock trees of release 2.0 (record: `clock distribution <clock_tree_2_0.rst>`__)
+     - partitions GDS, top global route (stopped)
+     - slice +29.2, batch -5.8 sign-off
+     - 
+     - slice -0.2, batch +2.2 sign-off
+     - top: 2 edges without a free track
+     - 0
+   * - 125
+     - top
+     - Run 124's top with congestion allowed, for timing only
+     - GDS, sign-off slack, flat timing
+     - +19.6 sign-off, -3.1 flat
+     - 
+     - -3.7 sign-off, -4.2 flat
+     - as run 124
+     - 0; levels' means 27.2 ps apart
+   * - 126
+     - top
+     - Run 124's top with clock nets on M4 to M7
+     - detailed route
+     - +25.3 flow at global route
+     - 
+     - 
+     - none
+     - 0
+   * - 127
+     - all
+     - Commit 1d9ca8a: every minimum delay by the rule, batch inputs too
+     - partitions GDS, top global route (stopped)
+     - slice +15.1, batch +20.7 sign-off
+     - 
+     - slice +1.4, batch +0.2 sign-off
+     - top: 2 edges without a free track
+     - 0
+   * - 128
+     - top
+     - Run 127's top with M7 held back 0% (commit d4e1369)
+     - GDS
+     - +13.9 flow
+     - 
+     - 
+     - none
+     - 0
+   * - 129
+     - slice, batch
+     - Commit 860476a: clock estimates, batch staging RTL restructured
+     - GDS, sign-off slack
+     - slice +39.2, batch -66.2 sign-off
+     - 
+     - slice -1.1, batch +6.1 sign-off
+     - 
+     - 0; batch worst ``wr_ready`` through three hold cells
+   * - 130
+     - batch
+     - Run 129 with release 1.2's staging RTL
+     - GDS, sign-off slack
+     - +12.6 sign-off
+     - 
+     - +7.2 sign-off
+     - 
+     - 0
+   * - 131
+     - batch
+     - Run 129 with a ``wr_ready`` minimum of 2 ps
+     - GDS, sign-off slack
+     - +19.3 sign-off
+     - 
+     - +4.4 sign-off
+     - 
+     - 0
+   * - 132
+     - all
+     - Commit b4c8023: minimums from run 125, slice hold margin 12 ps, descriptor port stage in the top
+     - partitions GDS, top global route (stopped)
+     - slice +38.5, batch +20.0 sign-off
+     - 
+     - slice +1.2, batch +4.1 sign-off
+     - top: 2 edges without a free track
+     - 0
+   * - 133
+     - top
+     - Run 132's top with 15% held back below M7 (commit 5370ace)
+     - GDS, sign-off slack, flat timing
+     - +27.0 sign-off, +16.3 flat
+     - 
+     - +0.9 sign-off, +4.1 flat
+     - none
+     - 0; ``u_slice0`` ``wq_ready`` 9 ps over its budget
+   * - 134
+     - slice, batch
+     - Commit b24096d: minimums from runs 125 and 133
+     - GDS, sign-off slack
+     - slice +23.7, batch +5.6 sign-off
+     - 
+     - slice +1.0, batch +8.4 sign-off
+     - 
+     - 0
+   * - 135
+     - batch
+     - Run 134 with release 1.2's staging RTL (commit cc16372)
+     - GDS, sign-off slack
+     - +18.4 sign-off
+     - 
+     - +5.8 sign-off
+     - 
+     - 0
+   * - 136
+     - top
+     - Commit cc16372
+     - GDS, sign-off slack
+     - +24.4 sign-off
+     - 
+     - -4.3 sign-off
+     - none
+     - 0; return streams into ``u_slice1`` at FF
+   * - 137
+     - flat
+     - Runs 134 to 136
+     - flat timing at both periods
+     - +9.3 flat
+     - 
+     - -2.7 flat
+     - 
+     - completion port at FF; levels' means 33 ps apart at FF
+   * - 138
+     - top
+     - Run 136 with a hold margin of 20 ps
+     - GDS, sign-off slack
+     - +6.3 sign-off
+     - 
+     - -6.9 sign-off
+     - none
+     - 0
+   * - 139
+     - top
+     - Run 136 balanced at FF as fully as at SS (commit 58c898b)
+     - GDS, sign-off slack, flat timing
+     - +26.5 sign-off, +31.7 flat
+     - 
+     - +6.0 sign-off, +5.9 flat
+     - none
+     - 0; every boundary within its 833 ps budget
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by

@@ -145,3 +145,38 @@ registers came out 18 ps later than the others, and ``wr_ready``, whose
 earliest arrival, 3 ps before the batch unit's mean clock arrival, fell under
 the 2 ps minimum taken from run 125. The route to the far slice got 10 ps more,
 and the minimum delays took the least of runs 125 and 133.
+
+The clock balance at FF
+-----------------------
+
+The top balances each partition's branch against its own registers. Counting
+a miss at FF at a third, as the distribution first did, left ``u_slice1``'s
+registers 22 ps after the top's at FF (run 136). The die ports' return streams
+into ``u_slice1`` then missed hold by 4.3 ps at the top's sign-off, and flat
+timing missed hold by 2.7 ps at the completion port, because the top's own
+registers came out 33 ps before the slices' at FF (run 137). A larger hold
+margin in the top added 107 hold cells, took setup to +6.3 ps and still missed
+hold by 6.9 ps (run 138). Counting FF as fully as SS leaves ``u_slice1`` 15 ps
+early at SS and 11 ps late at FF, and the top passes with +26.5 / +6.0 ps, flat
+timing with +31.7 / +5.9 ps and every boundary within its 833 ps budget (run
+139). The levels' means then lie 16.1 ps apart at SS and 12.1 ps at FF, over
+the 10 ps aim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - FF counted
+     - Top setup / hold (ps)
+     - Flat setup / hold (ps)
+     - ``u_slice1`` against the top, SS / FF (ps)
+   * - 136
+     - a third
+     - +24.4 / -4.3
+     - +9.3 / -2.7
+     - +3.9 / +22.2
+   * - 139
+     - fully
+     - +26.5 / +6.0
+     - +31.7 / +5.9
+     - -15.3 / +11.0
