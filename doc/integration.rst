@@ -2,29 +2,35 @@ Dammam-SGE integration guide
 ============================
 
 Dammam-SGE is delivered as one hard block, ``sge_top``, of 327.168 x
-320.064 um in ASAP7, which runs at 1.125 GHz (889 ps). It contains four select
-slices (``u_slice0`` to ``u_slice3``) and one batch unit (``u_batch``) as
-hardened partitions, the 21 SRAM macros inside them, and the top's own logic.
-You place it once on the buffer chip, with its south edge toward the DRAM
-controller's read-return streams, its east edge toward the controller's write
-port and its north edge toward the descriptor source and the completion sink.
-The block has no parameter to set, because ``OPEN_BATCHES`` is fixed at 2 and
-every view is built for that value.
+320.064 um in ASAP7. Release 2.0 is the speed grade of 1.2 GHz (833 ps) on
+the same die as release 1.2. Every level is laid out once at 833 ps, and that
+layout is signed off both at 833 ps and at the 1.125 GHz (889 ps) that the
+requirements set. The views therefore serve both clocks, and only the
+constraints, the sign-off reports and the flat timing come once for each
+clock. The block contains four select slices (``u_slice0`` to ``u_slice3``)
+and one batch unit (``u_batch``) as hardened partitions, the 21 SRAM macros
+inside them, and the top's own logic. You place it once on the buffer chip,
+with its south edge toward the DRAM controller's read-return streams, its
+east edge toward the controller's write port and its north edge toward the
+descriptor source and the completion sink. The block has no parameter to set,
+because ``OPEN_BATCHES`` is fixed at 2 and every view is built for that value.
 
 What the ports do, and the contract that the controller must keep, are given
 in the Dammam-SGE interface specification. The floorplan and the budgets are
 derived in the Dammam-SGE design specification. This guide gives what you need
-beside the views to place, clock, reset, feed and test the block.
+beside the views to place, clock, reset, feed and test the block at either
+clock.
 
-The figures of release 1.2 come from runs 104, 105 and 106 (slice, batch unit
-and the base top, the ``make signoff`` of commit 3bdba3b in the table of runs)
-and run 117 (the ECO'd top that release 1.2's package carried). From release
-2.0 descriptor error 7 is in the RTL, and the package's top comes from the
-base layout. The floorplan, pins, clock structure and supply are those of
-release 1.1, so the layout figures of the top's final DEF of run 78 still hold
-and keep that run's name. A later sign-off replaces them run by run. A figure marked *estimate* rests on the SRAMs' typical-only timing and
-power views (their timing carries a 10% derate at every corner), on a
-partition's abstract, or on the assumed bump map.
+The floorplan, pins and supply are those of release 1.1, which releases 1.2
+and 2.0 keep, so the layout figures of the top's final DEF of run 78 still
+hold and keep that run's name. The figures of release 2.0 at each clock
+(slack, clock arrival, power, IR drop and scan chain lengths) are given in the
+README, Targets and results, and in the release notes of release 2.0. Where
+this guide still gives a figure of the layout or of a sign-off run, its table
+or sentence is marked *release 1.2* and names its run, and the figure does not
+describe the package of release 2.0. A figure marked *estimate* rests on the
+SRAMs' typical-only timing and power views (their timing carries a 10% derate
+at every corner), on a partition's abstract, or on the assumed bump map.
 
 Floorplan
 ---------
@@ -157,24 +163,38 @@ positions, so that no bus needs to be reordered at the edge. Connect stream
 Clock
 -----
 
-``clk`` is the single clock, 889 ps in ``func`` and 10 ns (at most 100 MHz) in
-``shift``. It drives one ``BUFx16f_ASAP7_75t_R`` beside the pin
-(``clock_root``), from which the tree of the top's own registers and a branch
-to each partition start. The top balances its registers against the
-partitions' insertion delay, so every level sees the clock at about the same
-mean time. The constraints drive ``clk``, like every input, from a
+``clk`` is the single clock. Its period in ``func`` is 833 ps for the speed
+grade and 889 ps for the requirements' clock, and in ``shift`` it is 10 ns (at
+most 100 MHz). The pin drives a root buffer beside it (``clock_root``,
+``BUFx24_ASAP7_75t_SL``). From the root a branch of ``BUFx24_ASAP7_75t_SL``
+stages on M6 and M7 runs to each partition's ``clk`` pin, and a copy of the
+root buffer (``clock_tree_root``) drives the tree of the top's own registers.
+Each partition builds its own tree of SLVT buffers from its pin, with at most
+64 registers on a leaf and a skew bound of 20 ps, and the top's own tree is
+bounded to 15 ps. Delay buffers on the top's tree and on the shorter branches
+bring the registers of every level to one mean arrival, balanced at SS and FF
+alike. The constraints drive ``clk``, like every input, from a
 ``BUFx4_ASAP7_75t_L``.
 
 The port delays count from the mean clock arrival at the top's registers, not
 from the ``clk`` pin (see `Port budgets`_). Clock the registers of yours that
 face the engine's ports at that mean arrival. Your clock must therefore reach
-``clk`` earlier than those registers by the insertion delay in the table
-below, and any difference comes out of your side of the budget. The spread
-inside the engine is closed by its own timing and needs nothing from you. Your
-clock's jitter must fit in the uncertainty that the constraints set, 27 ps for
-setup and 8 ps for hold.
+``clk`` earlier than those registers by the engine's insertion delay, and any
+difference comes out of your side of the budget. The spread inside the engine
+is closed by its own timing and needs nothing from you. Your clock's jitter
+must fit in the uncertainty that the constraints set, 27 ps for setup and 8 ps
+for hold.
 
-.. list-table:: Clock arrival after the clk pin, flat timing of run 78 (ps)
+The clock arrivals are the same at both clocks, because the layout and its
+parasitics are. Each flat timing listing in the package
+(``flat/PERIOD/listing.txt``) gives, for every mode and corner, the earliest,
+latest and mean register arrival of every level after the ``clk`` pin, with
+the skew inside each level and the spread of the levels' means. Take the
+insertion delay of release 2.0 from there or from the release notes. Release
+1.2 had another distribution, so its figures below do not apply to the package
+of release 2.0.
+
+.. list-table:: Clock arrival after the clk pin, release 1.2, flat timing of run 78 (ps)
    :header-rows: 1
 
    * - Figure
@@ -203,16 +223,18 @@ setup and 8 ps for hold.
 The spread of early against late arrivals is mostly the 5% derates and the
 cells' input capacitance ranges, which the timer applies in opposite directions
 to the two arrivals, and not skew (run record "Clock spread inside the
-partitions"). The flat timing takes every level's sign-off parasitics. SS is 0.63 V and
-100 C, FF 0.77 V and 0 C. The SRAMs' clock pins load the partitions' trees
-with the capacitance of their typical views. The typical corner (0.70 V,
-25 C) was not timed flat.
+partitions"). The flat timing takes every level's sign-off parasitics. SS is
+0.63 V and 100 C, FF 0.77 V and 0 C. The SRAMs' clock pins load the
+partitions' trees with the capacitance of their typical views. The typical
+corner (0.70 V, 25 C) is not timed flat.
 
-Each partition's timing model carries its own insertion delay, which the
-package keeps beside it. It matters only if you time the engine from the
-partitions' views.
+Each partition's timing view gives its clock tree path at its corner, and the
+``.insertion`` file beside it gives the mean arrival at the partition's
+registers for the clock slew at the pin that the file records. The top
+balances its branches against both (see `Rebuilding the top`_). You need them
+only if you time the engine from the partitions' views or rebuild the top.
 
-.. list-table:: Mean clock arrival inside a partition, from its clk pin (ps, estimate)
+.. list-table:: Mean clock arrival inside a partition from its clk pin, release 1.2 (ps, estimate)
    :header-rows: 1
 
    * - Partition
@@ -231,9 +253,8 @@ partitions' views.
      - 174.02
      - 136.55
 
-These figures are for a clock edge of zero slew at the partition's pin, with
-the layout flow's parasitics. With the sign-off parasitics of run 78 the
-slices' registers sit up to 5 ps after the top's at SS and up to 13 ps at FF.
+Release 1.2's figures are for a clock edge of zero slew at the partition's
+pin, with the layout flow's parasitics.
 
 Port budgets
 ------------
@@ -244,6 +265,14 @@ to the pin, and an output delay what your side needs from the pin to the setup
 of your register. Setup is checked at SS, and hold at SS and FF, with extracted
 parasitics.
 
+Every SDC of the engine reads its functional period in ps from the environment
+variable ``SGE_PERIOD`` and stops with an error when it is not set. Set
+``SGE_PERIOD=833`` to time the speed grade and ``SGE_PERIOD=889`` to time the
+requirements' clock. The die's port delays below are the same at both periods,
+so your side keeps the same budget at either clock, and only the engine's own
+share is shorter at 833 ps. The resolved SDCs in the package need no variable,
+because each is written at one period, which its name carries.
+
 .. list-table:: Constraints by mode
    :header-rows: 1
 
@@ -251,7 +280,7 @@ parasitics.
      - ``func``
      - ``shift``
    * - ``clk`` period
-     - 889 ps
+     - 833 ps or 889 ps, from ``SGE_PERIOD``
      - 10 ns
    * - ``scan_en`` (case analysis)
      - 0
@@ -286,12 +315,73 @@ parasitics.
      - 4 fF
      - 4 fF
    * - ``rst_n`` to the first synchronizer stage
-     - at most 889 ps, no hold check
-     - at most 889 ps, no hold check
+     - at most one functional period, no hold check
+     - at most one functional period, no hold check
 
 The minimum delays of 0 mean that the engine's hold checks take your side to
 change nothing before the reference edge. ``scan_en`` is held constant in each
 mode and its path from the pin is not timed, so treat it as a static signal.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partitions' port budgets are internal to the engine, but you need them if
+you time the engine from the partitions' views or rebuild the top. Each
+boundary of a partition is split into the launching side, the top's share and
+the capturing side, which together must fit in the period less the 27 ps
+setup uncertainty (806 ps at 833 ps and 862 ps at 889 ps). The budget script
+derives both sets from the floorplan with the period as its only parameter, as
+the Dammam-SGE design specification, Timing budgets, describes. Each
+partition's SDC holds one port delay for each period
+(``sge_budget {889 X 833 Y}``), and ``SGE_PERIOD`` picks one of them. A
+partition's SDC refuses a functional period for which it holds no budget.
+
+``budgets.csv`` in the package holds both sets, one row for each boundary and
+period, with these columns:
+
+.. list-table:: Columns of budgets.csv
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``period_ps``
+     - Functional period of the row, 833 or 889
+   * - ``level``, ``ports``, ``direction``
+     - Partition, its ports at the boundary, and whether they are inputs or
+       outputs of the partition
+   * - ``launch_from``, ``capture_in``
+     - Launching and capturing end (``port``, ``top``, ``slice`` or
+       ``batch``)
+   * - ``route``, ``route_um``
+     - The top's route and its length on the worst instance
+   * - ``launch_ps``, ``top_ps``, ``capture_ps``, ``sum_ps``
+     - The three shares and their sum
+   * - ``available_ps``
+     - Period less the setup uncertainty, which the sum must not exceed
+   * - ``port_delay_ps``
+     - Input or output delay in the partition's SDC at that period
+   * - ``shift_port_delay_ps``
+     - Port delay in ``shift``
+   * - ``min_port_delay_ps``
+     - Minimum port delay, the same at both periods
+
+Minimum delays
+~~~~~~~~~~~~~~
+
+Each partition input has a minimum input delay, which tells the partition's
+hold repair how soon after its mean clock arrival the data can change. It is
+the earliest arrival at the partition pin in flat timing, with the delay of
+the hold buffers taken out, less 20 ps, rounded down and never below 0. The
+inputs that the die's ports reach through the top's port buffers (the slices'
+``rr_*`` and the batch unit's ``wr_ready``) take their earliest arrival less
+10 ps, which can be negative. Every partition output keeps 0. The minimums are
+the same in every mode and at both periods. From release 2.0 the batch unit's
+inputs follow the same rule, where release 1.2 kept them at 0. The figures are
+in ``budgets.csv`` and derived in the Dammam-SGE design specification, Minimum
+delays.
+
+The negative minimums count on the die's own minimum input delay of 0 above,
+because these paths are padded inside the partitions and not in the top.
 
 Reset
 -----
@@ -301,9 +391,9 @@ synchronizer flops and a distribution register in the top, then one register at
 each partition's edge (the top's own registers take one more register to
 match), and every register uses it as a synchronous reset. ``clk`` must
 therefore run while ``rst_n`` is low. Hold ``rst_n`` low for at least 5 cycles
-of ``clk`` (4.45 ns at 889 ps), the minimum that the Dammam-SGE interface
-specification, Reset, derives. Because the pin reaches only the synchronizer,
-you can drive it from any clock domain.
+of ``clk`` (4.17 ns at 833 ps, 4.45 ns at 889 ps), the minimum that the
+Dammam-SGE interface specification, Reset, derives. Because the pin reaches
+only the synchronizer, you can drive it from any clock domain.
 
 The handshake outputs go low from the fourth rising edge of ``clk`` after
 ``rst_n`` falls, and ``dsc_ready`` rises after the fifth rising edge after
@@ -440,9 +530,13 @@ until then.
 
 The static IR drop limit of 3% of each rail is split between the levels,
 because their drops add. Drop in the bumps, the package and anything above M9
-is outside it.
+is outside it. The top's analysis at each clock takes every partition at the
+power that the partition's own sign-off run measured at that clock, with every
+SRAM at 2.0 mW, and a project check holds the top's settings to those runs.
+The figures of release 2.0 are in the release notes. Release 1.2 took each
+partition at a fixed power, as the table below gives.
 
-.. list-table:: Static IR drop (estimate)
+.. list-table:: Static IR drop, release 1.2 (estimate)
    :header-rows: 1
 
    * - Level
@@ -497,12 +591,15 @@ top's own flops to its ``scan_out`` pin. The links between partitions have no
 lockup latch.
 
 Every scan flop (``SDFHx1``) has an inverted output only, so a chain inverts
-once for each flop, and a chain of odd length returns every bit inverted. A
-full load takes 4,163 cycles, 41.6 us at 10 ns. Each level's scan order file
-in the hand-off package lists every chain flop by flop from its ``scan_in``,
-with the clock net of each flop.
+once for each flop, and a chain of odd length returns every bit inverted. Each
+level's scan order file in the hand-off package lists every chain flop by flop
+from its ``scan_in``, with the clock net of each flop. The top of release 2.0
+holds more flops than the table below counts, because its descriptor port is
+registered and its descriptor queue has a third entry, so its chains are
+longer. Take the lengths from the scan order files or the release notes. In
+release 1.2 a full load took 4,163 cycles, 41.6 us at 10 ns.
 
-.. list-table:: Scan chains (final netlists of runs 76 to 78, scan shift check)
+.. list-table:: Scan chains, release 1.2 (final netlists of runs 76 to 78, scan shift check)
    :header-rows: 1
 
    * - Chain
@@ -570,63 +667,40 @@ registers, as for the functional ports, or you must put a lockup latch at that
 junction. After scan, reset the engine for at least the minimum length before
 functional use.
 
-Sign-off figures
-----------------
+Sign-off at two clocks
+----------------------
 
-.. list-table:: Figures of runs 104 to 106 and 117
+Each level has one sign-off configuration for each clock, and both read the
+same layout. A configuration's design file gives the clock period that the
+sign-off command and the testbench take, and its modes pass the same period to
+the SDCs in ``SGE_PERIOD``. The top's configuration at a clock reads the
+partitions' own runs at that clock, and its power analysis takes each
+partition at the power that its run measured at that clock, with every SRAM at
+2.0 mW.
+
+.. list-table:: Sign-off configurations
    :header-rows: 1
 
-   * - Figure
-     - Value
-     - Run
-     - Basis
-   * - Die
-     - 327.168 x 320.064 um (104,715 um2)
-     - 117
-     - layout
-   * - Setup slack, ``func`` at SS, ECO'd top
-     - +8.1 ps
-     - 117
-     - partitions as their abstracts, SRAMs from typical views (estimate)
-   * - Hold slack at SS and FF, ECO'd top
-     - +6.8 ps
-     - 117
-     - as above (estimate)
-   * - Setup slack, ``func`` at SS, flat
-     - +0.9 ps
-     - flat timing of 117
-     - every level's netlist and sign-off parasitics, SRAMs from typical
-       views (estimate)
-   * - Hold slack at FF, flat
-     - +6.2 ps
-     - flat timing of 117
-     - as above (estimate)
-   * - Power in the testbench's workload run, engine
-     - 130.4 mW
-     - 117
-     - each partition at the fixed power of its earlier runs with every SRAM
-       at 2.0 mW (estimate)
-   * - Power in the workload run, one slice and the batch unit
-     - 31.7 mW and 87.2 mW
-     - 104 and 105
-     - SRAMs at their typical Liberty power (estimate)
-   * - Static IR drop
-     - slice 0.46%, batch unit 0.63%, top 2.02%
-     - 104, 105, 117
-     - estimate, see `Supply`_
-   * - DRC
-     - 0 on 218 of the 1,089 windows
-     - 117
-     - sampled windows, and the SRAMs have no layout inside
-   * - Channels between partitions
-     - 10.122 to 10.152 um (limit 12 um)
-     - 106
-     - layout
-   * - Spare cells
-     - 256 a slice, 176 in the batch unit, 96 in the top, 18 of the top's
-       taken by the descriptor error 7 ECO
-     - 104 to 106, 117
-     - ``LEVEL/LEVEL_spares.txt`` in the package
+   * - Clock
+     - Configurations
+     - Period in the design files and SDCs
+     - Reports in the package
+   * - Speed grade, 1.2 GHz
+     - ``sge_slice_1200``, ``sge_batch_1200``, ``sge_top_1200``
+     - 0.833 ns, ``SGE_PERIOD=833``
+     - ``LEVEL/LEVEL_833_signoff.json``
+   * - Requirements, 1.125 GHz
+     - ``sge_slice``, ``sge_batch``, ``sge_top``
+     - 0.889 ns, ``SGE_PERIOD=889``
+     - ``LEVEL/LEVEL_889_signoff.json``
+
+``make signoff`` rebuilds every level from a clean checkout and runs the six
+configurations one at a time, each partition at both clocks before the top at
+each clock. It then runs the project's own checks, which time the engine flat
+at both periods. The verdicts and figures of release 2.0 are given in the
+README, Targets and results, and in the release notes of release 2.0. Release
+1.2's figures, of runs 104 to 106 and of the ECO'd top of run 117, stay in the
+guide of release 1.2 at commit ddc8434 and do not describe this package.
 
 The PDK gives the 21 SRAM macros as abstracts only, so the GDS has no layout
 inside them, and neither DRC nor LVS sees inside them. Their timing views are
@@ -635,15 +709,30 @@ typical only, and every timing view of the engine carries their 10% derate.
 Hand-off package
 ----------------
 
-``make handoff`` collects the views of every level in ``build/handoff/``,
-one folder for each level (``LEVEL`` stands for ``sge_slice``, ``sge_batch``
-or ``sge_top``). Every level, the top included, comes from the base layout of
-the build, with that level's own sign-off report and the flat timing of the
-same build. The package builds the layouts and the sign-off runs first where
-the build has none, and it fails when the package misses an item or differs
-from its manifest. Check every file against ``MANIFEST.txt`` before use. The
-manifest gives the SHA-256 sum of each file, the commit that the layouts were
-built from, and each level's sign-off verdict and run.
+``make handoff`` collects the package in ``build/handoff/``, with one folder
+for each level. ``LEVEL`` below stands for ``sge_slice``, ``sge_batch`` or
+``sge_top``, ``PERIOD`` for 833 or 889, and ``MODE`` for ``func`` or
+``shift``. Every level, the top included, comes from the one base layout of
+the build, laid out at 833 ps. Release 1.2's package carried a top that a
+metal-only ECO had changed for descriptor error 7. From release 2.0 that code
+is in the RTL, so the ECO'd top is no longer part of the package. The
+metal-only ECO stage stays for a later change (Dammam-SGE metal-only ECO
+guide).
+
+The views of a level (GDS, LEF, Liberty, netlist, parasitics, scan order and
+spare list) come once, because they serve both clocks. The parasitics are
+those that sign-off extracted in the runs at 833 ps, and they do not depend on
+the period. The sign-off reports, the resolved SDCs with their timing check,
+and the flat timing come once for each period.
+
+``make handoff`` first builds what the build lacks of the layouts, the six
+sign-off runs, the flat timing at each period and the cell counts. It then
+resolves the SDCs at both periods and times them, assembles the package,
+checks it, and shows on five damaged copies that its checks refuse each of
+them. Check every file against ``MANIFEST.txt`` before use. The manifest gives
+the SHA-256 sum of each file, the commit that the layouts were built from, and
+for each of the six configurations its verdict, the sign-off command's version
+and its run where the build recorded one.
 
 .. list-table:: What the package holds
    :header-rows: 1
@@ -661,8 +750,10 @@ built from, and each level's sign-off verdict and run.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib`` and
        ``LEVEL/LEVEL_CORNER.insertion``
      - Timing models at three corners, each written in a session of its own,
-       with the mean clock insertion beside each
-     - Timing of a level from its boundary (estimate).
+       with the mean clock insertion and the clock slew that it was taken at
+       beside each
+     - Timing of a level from its boundary at either clock (estimate), and
+       the clock balance of a rebuilt top.
    * - ``LEVEL/LEVEL.v``
      - Final netlist
      - Gate-level simulation, equivalence and flat timing, with scan.
@@ -681,32 +772,39 @@ built from, and each level's sign-off verdict and run.
        taken. The package check holds the names and cells to the final
        netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Parasitics that sign-off extracted from the final layout
-     - Flat timing with the final layout.
-   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
-     - Constraints for ``func`` and ``shift`` at SS and FF, resolved
-     - They read in a plain timer without the project's environment. Each
-       names the netlist, parasitics and Liberty that it pairs with.
-   * - ``sdc_check.txt``
-     - Worst setup and hold with each resolved SDC and with the project's own
-     - Shows that the resolved SDCs give the same slack, within 1 ps.
-   * - ``LEVEL/LEVEL_signoff.json``
-     - Sign-off report of the level
+     - Parasitics that sign-off extracted from the final layout in the run at
+       833 ps
+     - Flat timing with the final layout, at either period.
+   * - ``LEVEL/LEVEL_PERIOD_signoff.json``
+     - Sign-off report of the level at each period (see `Sign-off at two
+       clocks`_)
      - Verdict, figures and the checksums of what it read.
+   * - ``LEVEL/LEVEL_PERIOD_MODE_CORNER.sdc``, or
+       ``LEVEL/LEVEL_PERIOD_MODE.sdc`` where SS and FF resolve alike
+     - Constraints of every level, period and mode, resolved at SS and FF
+     - They read in a plain timer without ``SGE_PERIOD`` or the project's
+       environment. Each names the netlist, parasitics and Liberty that it
+       pairs with.
+   * - ``sdc_check_833.txt``, ``sdc_check_889.txt``
+     - Worst setup and hold at that period with each resolved SDC in a bare
+       timer session, with the project's own SDC, and from the sign-off
+       report at that period
+     - Shows that the resolved SDCs give the same slack, within 1 ps.
    * - ``budgets.csv``
-     - Port budgets of every boundary, launching side, top and capturing
-       side, and their sum against 862 ps, with the partition's minimum delay
-     - Each partition's share of every boundary.
+     - Port budgets of every boundary at both periods (see `Partition
+       budgets`_)
+     - Each partition's share of every boundary, and its minimum delay.
    * - ``slice_pin_plan.csv``, ``die_pin_plan.csv``
      - Every pin of the slice abstract with its edge, layer and position, in
        the abstract and in each of the four slices, and every die pin with its
        edge, layer and position and the keep-out
      - Pin positions, as in `Pins`_.
-   * - ``flat/listing.txt`` and ``flat/MODE_CORNER_setup.rpt``,
+   * - ``flat/PERIOD/listing.txt`` and ``flat/PERIOD/MODE_CORNER_setup.rpt``,
        ``_hold.rpt``
-     - Flat timing of every mode and corner
-     - Each boundary's worst path against its budget, its earliest arrival
-       against its minimum delay, and the worst paths.
+     - Flat timing of every mode and corner at each period
+     - Every level's clock arrivals, each boundary's worst path against its
+       budget at that period and its earliest arrival against its minimum
+       delay, the worst setup path of each path class, and the worst paths.
    * - ``cell_counts.txt``
      - Cells of each level after synthesis, placement and routing, the hold
        cells by the pins that their chains end at, with area and masters, and
@@ -715,3 +813,46 @@ built from, and each level's sign-off verdict and run.
    * - ``MANIFEST.txt``
      - Manifest
      - SHA-256 sum of every file, the commit and the sign-off runs.
+
+The package check fails when any of these holds:
+
+- An expected file is missing from the manifest, a listed file is missing or
+  differs from its checksum, or the package holds a file that is not listed.
+- The manifest names no clean commit, or a configuration's verdict is other
+  than ``PASS`` or ``OPEN``.
+- A sign-off report is not its own configuration's run at its period, by the
+  report's name and clock period, or it read another GDS or view of a level
+  than the package holds.
+- A scan order differs from the chains of its level's netlist, or a spare list
+  from the netlist's spare cells.
+
+A verdict of ``SIGNOFF OPEN`` means that every failed item of that run is on
+the project's pending list, which the release notes explain.
+
+Rebuilding the top
+------------------
+
+You can use the package as it is at either clock. If you rebuild the top, for
+example to change its own logic or to place it with partitions laid out again,
+you must keep two things that the partitions' layouts rely on.
+
+The first is the clock balance. The top delays its own tree and the branches
+to the partitions until the registers of every level see the clock at one mean
+time, at SS and at FF alike. It takes each partition's insertion from the
+views that it places. The ``.insertion`` file gives the mean arrival at the
+partition's registers for the recorded clock slew at its pin, and the clock
+tree path of the timing view gives only how that arrival moves when the slew
+at the pin differs. The path alone lies above the registers' mean, and a top
+balanced on it clocks its own registers late against the partitions'. Keep the
+root and branch stages of ``BUFx24_ASAP7_75t_SL`` on M6 and M7, and balance
+the top again whenever a branch or a partition's view changes. The port
+delays then count from the new mean arrival at the top's registers.
+
+The second is the partitions' minimum input delays. They were taken from flat
+timing of the present top, and a new top moves the arrivals at the partition
+pins. Time the rebuilt engine flat at both periods. Its listing gives each
+boundary's earliest arrival against the partition's minimum delay, and the
+run fails where an input's arrival falls below it. Such an input must then be
+delayed in the top, or the partition laid out again under a lower minimum. A
+new scan chain order that feeds a slice's ``scan_in`` from a die port needs
+that minimum lowered too.
