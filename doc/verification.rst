@@ -9,10 +9,18 @@ Python reference model writes (``model/make_cases.py``). Every run is
 self-checking and ends with ``BENCH PASS`` or a ``BENCH FAIL`` line that gives
 the cycle, the program step and the state of every stream.
 
-The same bench signs off all three levels. The sign-off command builds it
-once for each level and runs it with the partition under test in place
-(``u_slice0`` to ``u_slice3`` or ``u_batch``), so every level is judged at
-the engine's ports.
+The same bench signs off all three levels at both clocks. The sign-off
+command builds it once for each level and runs it with the partition under
+test in place (``u_slice0`` to ``u_slice3`` or ``u_batch``), so every level is
+judged at the engine's ports. Each level has a configuration at the
+requirements' 889 ps and one at the speed grade's 833 ps (``sge_slice_1200``,
+``sge_batch_1200`` and ``sge_top_1200``), and the design files of each give
+its clock period (0.889 or 0.833 ns). The sign-off command passes that period
+to every run as ``+period_ns``, and the bench clocks the engine at the period
+that it is given, 889 ps when none is given. The bench counts in cycles, so
+its checks and its figures (lines a cycle, latency in cycles) mean the same at
+either clock. Only the power window, which it prints in ns
+(``window_start_ns`` and ``window_end_ns``), scales with the period.
 
 Checks
 ------
@@ -46,18 +54,22 @@ line, credit, write or completion.
 Running the bench
 -----------------
 
-Run the bench through the sign-off command, one level at a time, for example:
+Run the bench through the sign-off command, one level and clock at a time,
+for example:
 
 .. code-block:: shell
 
    signoff run signoff/sge_top.toml --only bench
+   signoff run signoff/sge_top_1200.toml --only bench
    signoff run signoff/sge_slice.toml --only bench,coverage,mutants
 
-``make bench`` runs the first of these with the lock and design checks.
-The twelve runs take about 3.3 s of simulation together, 2.8 s of it in the
-reuse run, and the build takes about 15 s. The sign-off command accepts at
-most twelve runs and the bench uses all of them, so a new test must go into
-an existing run's case.
+``make bench`` runs the first of these with the lock and design checks. CI
+runs the lock, design, bench, mutants and coverage checks of every level at
+889 ps, and the lock, design and bench checks of every level at 833 ps. It
+keeps mutants and coverage to the 889 ps configurations, to stay short. In
+release 1.2 the twelve runs took about 3.3 s of simulation together, 2.8 s of
+it in the reuse run, and the build about 15 s. The sign-off command accepts at most twelve runs and
+the bench uses all of them, so a new test must go into an existing run's case.
 
 After you change ``model/make_cases.py`` or the model, regenerate the case
 files and run the model's self-test with ``make cases``. The self-test fails if
@@ -344,5 +356,54 @@ simulation together. The random run grew most, from 1,577 to
 With code 7 in the RTL and the bench, the top's mutants check caught 26 of 30
 (86.7%), and 20 of 20 in control logic, and coverage reached 100% of the
 lines (795) and branches (350), the percentages of release 1.1. These figures
-come from release 1.2's sign-off of the same RTL and bench (run 117). No mutant of the default draw
-falls in the code 7 logic, which is why the hand-made changes above were run.
+come from release 1.2's sign-off of the same bench (run 117), whose RTL
+differs from release 2.0's only in the top's descriptor port stage and its
+third queue entry. The figures of release 2.0 are given in its release notes.
+No mutant of the default draw falls in the code 7 logic, which is why the
+hand-made changes above were run.
+
+Project checks
+--------------
+
+Beside the bench, ``make checks`` runs the project's own checks. Among them,
+two simulate without cell delays, and three time the engine once at each
+period, each into its own folder (``build/checks/flat_833``, ``flat_889`` and
+so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Check
+     - Periods
+     - What it checks
+   * - Scan shift
+     - not timed
+     - A pattern shifted through every chain of every level's final netlist,
+       the top's through the partitions' netlists
+   * - Four-state reset
+     - not timed
+     - After a reset of the minimum length, from an unknown state, no
+       handshake output or ``scan_out`` of the top is unknown, on the RTL and
+       on the synthesized netlists
+   * - Flat timing
+     - 833 and 889 ps
+     - Every mode at SS and FF across the hierarchy, each boundary against
+       its budget at that period and its earliest arrival against its
+       minimum delay, and the worst setup path of each path class
+   * - Clock slew
+     - 833 and 889 ps
+     - Clock slew on the final layout wherever an SDC limits it
+   * - Hold cells against setup
+     - 833 and 889 ps
+     - No hold cell on a path with less setup slack at SS than the 27 ps
+       setup uncertainty
+
+The path classes divide the engine's paths into groups, from the return
+streams into the slices to the completion port, each given in
+``scripts/flat_path_classes.txt`` by a name and the timer's path options in
+flat names. In ``func`` at each corner the listing gives the worst setup path
+of every class with its slack, start and end. A class that matches no path
+fails the run, so a renamed register cannot drop a class from the listing
+unseen, and ``make case-flat-classes`` shows the failure with a class whose
+pins no level has.
