@@ -26,9 +26,10 @@ and 2.0 keep, so the layout figures of the top's final DEF of run 78 still
 hold and keep that run's name. The figures of release 2.0 at each clock
 (slack, clock arrival, power, IR drop and scan chain lengths) are given in the
 README, Targets and results, and in the release notes of release 2.0. Where
-this guide still gives a figure of the layout or of a sign-off run, its table
-or sentence is marked *release 1.2* and names its run, and the figure does not
-describe the package of release 2.0. A figure marked *estimate* rests on the
+this guide still gives a figure that release 2.0 does not keep, such as a
+clock arrival, an IR drop or a chain length, its table or sentence is marked
+*release 1.2* and names its run, and the figure does not describe the package
+of release 2.0. A figure marked *estimate* rests on the
 SRAMs' typical-only timing and power views (their timing carries a 10% derate
 at every corner), on a partition's abstract, or on the assumed bump map.
 
