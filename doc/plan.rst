@@ -430,20 +430,19 @@ cells, far inside the 25% SLVT limit.
    * - Partition trees and the top's own tree
      - ``BUFx12``, ``BUFx16f`` and ``BUFx24`` (root), SLVT, at most 64
        registers on a leaf
-     - M4 to M6 in a partition. At the top, nets that reach no register on M6
-       and M7
+     - M4 to M6 in a partition, M4 to M7 at the top
      - 50 ps slew at SS, skew within 20 ps (15 ps at the top)
    * - Root and branch stages
      - ``BUFx24_ASAP7_75t_SL``, at most 160 um apart along the branch
-     - M6 and M7 under a rule of double width and spacing
-       (``CLOCK_2W2S``), which the detailed router writes at the least width
+     - M4 to M7 under a rule of double width and spacing (``CLOCK_2W2S``),
+       which the detailed router writes at the least width
      - Fastest way to each pin
    * - Delay buffers
      - ``BUFx2`` to ``BUFx4f`` in RVT, LVT and SLVT, ahead of a branch's last
        stage and ahead of the top's tree
      - Beside the stage they feed
-     - Each level's mean within 4 ps of the latest branch at SS, and within
-       12 ps at FF
+     - Each level's mean within 4 ps of the latest branch, a miss at FF
+       counting as fully as one at SS
 
 A partition's tree is built without the top's wire in view, so the session
 that writes a partition's timing view at a corner also writes the mean clock
@@ -1080,6 +1079,14 @@ Layers, power and IR drop
 
 The keep-out (30 x 30 um at the south-west corner) holds no cell, pin or M1 to
 M7 wire. The M8 and M9 mesh may cross it.
+
+Global routing of the top holds back no M7 track beyond what the supply stacks
+take, because the buses over the partitions run straight, and 15% of the
+tracks below M7, where the bus cells' short hops to their partition pins run
+in the channels. With 10% held back on M7 and 25% below, the router moved two
+or three of those hops through a partition's edge, where the lower layers have
+no track, and stopped (runs 120, 124, 127 and 132). The top's detailed routing
+starts only from a global route with no gcell edge over capacity.
 
 The static IR drop limit of 3% per rail is split between the levels, because
 their drops add: 2.2% for the top, from the feed points to the partitions' M6

@@ -1,5 +1,167 @@
-Dammam-SGE release 1.2
-======================
+Dammam-SGE release notes
+========================
+
+Release 2.0
+-----------
+
+Release 2.0 is Dammam-SGE at the 1.2 GHz speed grade: every level is laid out
+once at 833 ps on release 1.2's die, with descriptor error 7 in the RTL, and
+that one layout is signed off under the speed grade's configurations
+(``signoff/sge_*_1200.toml``, 833 ps) and under the requirements' own
+(``signoff/sge_*.toml``, 889 ps). It is built by ``make signoff`` from a clean
+checkout of commit 7d22633, whose six sign-off runs are runs 140 to 145 in the
+table of runs, and the release 2.0 run record gives their figures. You build the
+hand-off package with ``make handoff``, and the integration guide tells you how
+to use it. Releases 1.2 (commit ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay
+buildable from their commits.
+
+What changed
+~~~~~~~~~~~~
+
+* Descriptor error 7 is in the RTL of the decoder and the completion logic,
+  with the model, case generator, cases and testbench of release 1.2's patch
+  (Dammam-SGE interface specification, Error codes). The patch, its edit
+  script, the ECO'd top and its sign-off setting left main, and commit ddc8434
+  keeps them. The metal-only ECO stage and its guide stay for the next late
+  change.
+* The functional period is a parameter. Every SDC reads it from
+  ``SGE_PERIOD``, the partition SDCs hold one port budget for each period, and
+  ``constraints/budgets.py`` derives both sets from the floorplan with one set
+  of clock estimates and minimum delays. The speed grade's design files pass
+  833 ps to every testbench run, and each top setting reads its partitions'
+  runs and power at its own clock.
+* The clock distribution is designed for a lower insertion: SLVT clock
+  buffers, partition trees with leaves of 64 registers and a 20 ps skew bound,
+  and root and branch stages of ``BUFx24`` in the top, balanced at SS and FF
+  alike (Dammam-SGE design specification, Clock and reset, and the clock
+  distribution record). Every level's registers now sit 332 to 350 ps after
+  the clock port at SS, against about 445 ps in release 1.2.
+* The top registers the descriptor port in a stage of its own before the
+  descriptor queue, which now holds three entries, so that no path from
+  ``dsc_valid`` or ``dsc_data`` reaches a clock-gate enable. This costs 141
+  flops and one cycle of descriptor latency, outside the 15-cycle line latency.
+* The budgets give the batch unit's input mux and grant 280 ps, capture
+  ``bc_ready`` in the top as a clock-gate enable, and take the top's measured
+  route delays and the new clock estimates (40 ps of clock allowance on every
+  boundary). Every partition input's minimum delay follows one rule from flat
+  timing of the new layouts, the batch unit's inputs too, and the ``wr_ready``
+  row left the pending list.
+* The top's global routing holds back no track on M7 and 15% below it, and
+  its clock nets may use M4 to M7, so global routing ends with no gcell edge
+  over capacity before detailed routing. The slice repairs hold to 12 ps.
+* Flat timing, clock slew and the hold-cell check run at both periods, flat
+  timing lists the worst path of each path class, a check compares each top
+  setting's partition power with the partitions' runs, and CI runs the design
+  and bench checks at both clocks.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 833 ps (speed grade)
+     - 889 ps (requirements)
+     - Setup / hold at SS / FF (ps), 833 and 889 ps
+   * - ``sge_slice``
+     - ``SIGNOFF PASS`` (run 140)
+     - ``SIGNOFF PASS`` (run 142)
+     - +23.7 / +1.0, +62.6 / +1.0
+   * - ``sge_batch``
+     - ``SIGNOFF OPEN`` (run 141), goals
+     - ``SIGNOFF OPEN`` (run 143), goals
+     - +18.4 / +5.8, +46.4 / +5.8
+   * - ``sge_top``
+     - ``SIGNOFF OPEN`` (run 144), levels
+     - ``SIGNOFF OPEN`` (run 145), levels
+     - +34.3 / +7.3, +90.3 / +7.3
+   * - Flat timing
+     - every boundary within budget
+     - every boundary within budget
+     - +35.6 / +5.9, +91.6 / +5.9
+
+The batch unit's only open item is its outline goal, the same at both clocks
+because the layout is the same, and the top's only open item is its levels
+check, which reads the batch unit's OPEN runs.
+
+Missed targets
+~~~~~~~~~~~~~~
+
+* The clock distribution's aims: every level's mean insertion at SS is at most
+  350 ps (332.0 to 349.6 ps), but the levels' means lie 17.6 ps apart against 10 ps,
+  and the late-arrival skew inside a partition is 29.6 to 29.9 ps in flat timing
+  against 20 ps. The balance counts FF as fully as SS, which keeps hold at the
+  top and flat, and leaves ``u_slice1`` early at SS (its branch is mostly wire
+  and slows less from FF to SS than the others' delay buffers). Inside a
+  partition, the registers behind clock gates arrive about 20 ps after the
+  others once routed.
+* Hold cells: 6,480 in the engine, under release 1.2's 7,218 but above
+  release 1.1's 6,024 that the plan aimed at. The slice repairs hold to 12 ps
+  (9 before), because its return-stream inputs fell up to 10 ps below the
+  flow's estimate at sign-off.
+* The project's hold-cell check at 833 ps: 18 of the slice's hold cells lie on
+  paths with less than 27 ps of setup slack (worst 24.1 ps). It passes at
+  889 ps.
+* The release runs (``--release``) were not made.
+* The batch unit's outline goal, as in every release.
+
+Closed
+~~~~~~
+
+Every check of the sign-off command passed in all six runs but the batch
+unit's outline goal and the top's levels check, which reads the batch unit's
+OPEN runs. Setup at 889 ps is above release 1.2's base at every level (slice
++62.6 against +53.4 ps, batch unit +46.4 against +36.1, top +90.3 against
++26.8, flat +91.6 against +26.5). The project's own checks passed at both
+periods: port budgets, scan shift through every chain, four-state reset, flat
+timing with every boundary within its budget (``wr_ready``'s minimum met, so
+its pending row is closed), SLVT share (slice 2.9%, batch unit 18.8%, top
+3.6%), channels, keep-out, the floorplan of every level (but the batch unit's
+listed utilization) and the partition power in each top setting; the hold-cell
+check missed at 833 ps alone (below). The top's global route ended with no edge
+over capacity. The top's IR drop is 2.11% at 833 ps against its 2.2% share
+(2.05% at 889 ps). Throughput is 4.000 lines a cycle and latency 11 cycles.
+CI passed in a clean clone with an empty HOME at commit 58c898b in 8 minutes.
+
+One project check missed at 833 ps: 18 of the slice's hold cells lie on paths
+with less than the 27 ps of setup slack that the check asks at SS, the worst
+at 24.1 ps, in a slice whose worst setup slack is 23.7 ps. The flow keeps hold
+repair off paths under 36 ps of its own estimate, which sign-off's parasitics
+put lower. The pending list names it.
+
+Open
+~~~~
+
+The batch unit starts at 48.9% utilization against the requirements' 53%, and
+its outline misses the locked goal of 9,130 um2 (9,846 um2). The pending list
+names this at both clocks, and the top's levels check at both clocks.
+
+Not run
+~~~~~~~
+
+* The release runs of the sign-off command (``--release``) of the six
+  configurations.
+* DRC on every window: the sign-off command ran its deck on sampled windows.
+* ``make hold-measure`` on the release layouts.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The batch unit's layout is sensitive: each change of its budgets or minimum
+  delays moved its failing class (runs 119 to 135), and its margins at 833 ps
+  are 18.4 ps of setup and 5.8 ps of hold.
+* The slice keeps 1.0 ps of hold slack at sign-off on its return-stream
+  inputs.
+* The top's IR figure rests on the assumed bump map, and the SRAMs' power and
+  timing on typical-only views (estimates).
+* The top's own cells grew by 13% for the descriptor port stage.
+
+History
+-------
+
+Release 1.2
+~~~~~~~~~~~
 
 Release 1.2 is Dammam-SGE with the late change of descriptor error 7, made as
 a metal-only ECO of the top on a base that carries spare cells. It is built by
@@ -19,7 +181,7 @@ Releases 1.1 (commit ec6beca) and 1.0 (commit 7ca79f3) stay buildable from
 their commits.
 
 What changed
-------------
+^^^^^^^^^^^^
 
 The base keeps release 1.1's RTL, testbench, outlines, floorplans, pins and
 power grid. Its layouts change in three ways:
@@ -49,7 +211,7 @@ inputs, and connects spares and tie cells only (Dammam-SGE metal-only ECO
 guide).
 
 Verdicts
---------
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +243,7 @@ on the same limits files. The design is not signed off against every target,
 because of the batch unit's starting utilization (see Open).
 
 The ECO
--------
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +270,7 @@ The ECO
      - setup +8.1 ps at SS, hold +6.8 ps at FF; flat +0.9 and +6.2 ps, every boundary within its budget
 
 Targets
--------
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +330,7 @@ The top's ``power_mw`` holds the partitions at fixed figures of earlier runs
 (22.7 mW a slice and 34.9 mW for the batch unit), as in 1.1.
 
 Missed targets
---------------
+^^^^^^^^^^^^^^
 
 Release 1.2 missed four of its targets. The release run record gives each
 cause in full (Release 1.2 build, ECO and release runs, Missed targets).
@@ -198,7 +360,7 @@ cause in full (Release 1.2 build, ECO and release runs, Missed targets).
   made.
 
 Closed
-------
+^^^^^^
 
 Every check of the sign-off command passed at every level in runs 104 to
 106 and 115 to 117, apart from the open items above, and every project check
@@ -212,7 +374,7 @@ lower slice meets it. Throughput is 4.000 lines a cycle and latency 11
 cycles, as in 1.1.
 
 Open
-----
+^^^^
 
 The batch unit starts at 48.9% utilization against the requirements' 53%,
 so its outline (204.876 x 48.060 um, 9,846 um2) misses the 9,130 um2 goal of
@@ -229,7 +391,7 @@ lands elsewhere. Three such layouts missed setup (runs 90 and 96) or hold
 (run 91).
 
 Not run
--------
+^^^^^^^
 
 - The release runs of the sign-off command (``--release``) on runs 104 to
   106 and 115 to 117.
@@ -241,7 +403,7 @@ Not run
   47 of them in the five clusters at the decoder and the completion logic.
 
 Known weaknesses
-----------------
+^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1

@@ -1270,6 +1270,60 @@ tracks are not counted. Area is the die.
      - +6.0 sign-off, +5.9 flat
      - none
      - 0; every boundary within its 833 ps budget
+   * - 140
+     - slice
+     - ``make signoff`` of commit 7d22633 from a clean build, at 833 ps (``sge_slice_1200``; record: `Release 2.0 <release_2.0.rst>`__)
+     - GDS, whole sign-off
+     - +23.7 sign-off
+     - 0
+     - +1.0 sign-off
+     - none
+     - 0 on 36 of 168 windows; ``SIGNOFF PASS``
+   * - 141
+     - batch
+     - As run 140 (``sge_batch_1200``)
+     - GDS, whole sign-off
+     - +18.4 sign-off
+     - 0
+     - +5.8 sign-off
+     - none
+     - 0 on 36 of 105 windows; ``SIGNOFF OPEN`` on the outline goal
+   * - 142
+     - slice
+     - Run 140's layout at 889 ps (``sge_slice``)
+     - whole sign-off
+     - +62.6 sign-off
+     - 0
+     - +1.0 sign-off
+     - none
+     - 0; ``SIGNOFF PASS``
+   * - 143
+     - batch
+     - Run 141's layout at 889 ps (``sge_batch``)
+     - whole sign-off
+     - +46.4 sign-off
+     - 0
+     - +5.8 sign-off
+     - none
+     - 0; ``SIGNOFF OPEN`` on the outline goal
+   * - 144
+     - top
+     - As run 140 (``sge_top_1200``)
+     - GDS, whole sign-off, project checks
+     - +34.3 sign-off, +35.6 flat
+     - 0
+     - +7.3 sign-off, +5.9 flat
+     - none, no edge over capacity
+     - 0; ``SIGNOFF OPEN`` on levels; every boundary within its 833 ps budget; hold-cell check missed (18 cells under 27 ps)
+   * - 145
+     - top
+     - Run 144's layout at 889 ps (``sge_top``)
+     - whole sign-off, project checks
+     - +90.3 sign-off, +91.6 flat
+     - 0
+     - +7.3 sign-off, +5.9 flat
+     - none
+     - 0; ``SIGNOFF OPEN`` on levels; every project check passed at 889 ps
 
 Runs 28 and 29 were not kept: they traded run 27's two flat budget misses of 2
 and 3 ps for misses of 12 and 3 ps elsewhere. Runs 33, 34 and 38 were built by
@@ -1399,3 +1453,15 @@ commit 09402ba on that build. The layout pictures of ``runs/`` now come from
 runs 104 to 106, and ``sge_top_eco_spares.png`` shows the ECO'd top of run
 117 around the decoder, with the 18 spare cells that the ECO took marked
 (``make layout-eco-picture``).
+
+Runs 118 to 145 are release 2.0: the measurement at 833 ps (runs 118 to 121,
+`record <speed_grade_measurement.rst>`__), the closure (runs 122 to 139,
+`record <speed_grade_closure.rst>`__, with the clock distribution's own
+attempts in `their record <clock_tree_2_0.rst>`__, which are not numbered),
+and the release runs 140 to 145, built by ``make signoff`` of commit 7d22633
+(`record <release_2.0.rst>`__). A first ``make signoff`` of commit 58c898b
+stopped in the top's run when the disk filled and is not numbered. The layout
+pictures of ``runs/`` now come from runs 140, 141 and 144, the sign-off
+excerpts in ``excerpts/`` from runs 140 to 145 (the ECO'd top's of release 1.2
+stays), and flat timing from the same ``make signoff``
+(``sge_top_flat_timing.txt`` at 833 ps, ``sge_top_flat_timing_889.txt``).

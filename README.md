@@ -4,125 +4,106 @@ Dammam-SGE is the sparse-vector gather-compaction engine of a DDR5 RDIMM
 buffer chip. It takes four streams of 64-byte lines from the DRAM
 controller, keeps the 32-bit elements that a per-line 16-bit mask selects,
 packs them into dense 64-byte lines and writes them back through one write
-port. It is built in ASAP7 at 1.125 GHz (889 ps) as a top level, `sge_top`,
-with four select slices (`sge_slice`) and one batch unit (`sge_batch`) as
-hardened partitions, and 21 SRAM macros.
+port. It is built in ASAP7 as a top level, `sge_top`, with four select slices
+(`sge_slice`) and one batch unit (`sge_batch`) as hardened partitions, and 21
+SRAM macros. Release 2.0 closes it at the 1.2 GHz speed grade (833 ps) and
+signs the same layout off at the requirements' 1.125 GHz (889 ps) too.
 
 ![Top-level floorplan: the four slices, the batch unit, the top's own cells in green and the keep-out](runs/sge_top_layout_small.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 adds a late change, descriptor error 7, to the engine as a
-metal-only ECO of the top on a base that carries spare cells in every level.
-The base is the build of commit 3bdba3b by `make signoff` from a clean
-checkout (runs 104 to 106 in `runs/runs.rst`): release 1.1's RTL with about
-1% spare cells in each level, the slice's return streams at a minimum input
-delay of -26 ps taken from flat arrivals, and sized repeaters on each slice's
-`wq_ready` in the top. The ECO refuses a fill or gather whose slice has
-failed with error code 7. Its RTL, model, case and testbench changes are a
-patch in `eco/` that `make` applies to a copy of the project, and its netlist
-patch connects 18 spare gates of the top in the masks of M1 to M4 only
-(`doc/eco.rst`). The ECO'd top and the partitions, signed off again on the
-patched copy, are runs 115 to 117 (`make eco`, `make eco-signoff` and
-`make eco-checks` at commit 09402ba on the same base). The first edits of
-that `make signoff` missed setup by 30.5 ps (run 109) and were mended by
-placing and sourcing the spare gates better (runs 110 to 114,
-`runs/release_1.2.rst`). `doc/release.rst` lists what changed, what is
-closed and open, what was not run and the known weaknesses, and `make
-handoff` builds the package for chip integration that `doc/integration.rst`
-describes. Releases 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from their
-commits.
+Release 2.0 is the engine at the 1.2 GHz speed grade on release 1.2's die:
+every level is laid out once at 833 ps, with descriptor error 7 in the RTL,
+and that layout is signed off under the speed grade's configurations
+(`signoff/sge_*_1200.toml`) and under the requirements' own
+(`signoff/sge_*.toml`, 889 ps). It is the build of commit 7d22633 by `make
+signoff` from a clean checkout, runs 140 to 145 in `runs/runs.rst`, with the
+project's checks at both periods. The clock distribution was designed for a
+lower insertion (registers about 345 ps after the clock port at SS, about 445
+ps in 1.2), the top registers its descriptor port before the queue, the
+budgets and minimum delays come from the new layouts with the period as the
+only parameter, and the top's global routing ends with no edge over capacity
+before detailed routing. `doc/release.rst` lists what changed, what is closed
+and open, and what was not run; `runs/release_2.0.rst` records the runs, and
+the measurement and closure records (`runs/speed_grade_measurement.rst`,
+`runs/speed_grade_closure.rst`, `runs/clock_tree_2_0.rst`) show how the
+layout got there. Release 1.2 (commit ddc8434), 1.1 (ec6beca) and 1.0
+(7ca79f3) stay buildable from their commits.
 
-| Level | Base | ECO, patched copy | Open item |
+| Level | 833 ps (speed grade) | 889 ps (requirements) | Open item |
 |---|---|---|---|
-| `sge_slice` | `SIGNOFF PASS` (run 104): signed off | `SIGNOFF PASS`: signed off (run 115) | none |
-| `sge_batch` | `SIGNOFF OPEN` (run 105): not signed off | `SIGNOFF OPEN`: not signed off (run 116) | outline 9,846 um2 against the 9,130 um2 goal |
-| `sge_top` | `SIGNOFF OPEN` (run 106): not signed off | `SIGNOFF OPEN`: not signed off (run 117, ECO'd top) | its levels check reads the batch unit's OPEN run |
+| `sge_slice` | `SIGNOFF PASS` (run 140): signed off | `SIGNOFF PASS` (run 142): signed off | none |
+| `sge_batch` | `SIGNOFF OPEN` (run 141): not signed off | `SIGNOFF OPEN` (run 143): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
+| `sge_top` | `SIGNOFF OPEN` (run 144): not signed off | `SIGNOFF OPEN` (run 145): not signed off | its levels check reads the batch unit's OPEN runs |
 
 The design is therefore **not signed off**. Its one missed target is still
 the batch unit's starting utilization, 48.9% against 53%, which sets the
 outline goal that the locked limits hold (six attempts failed, runs 6 to 8,
-39, 43 and 53 to 57). Every other check of all three levels passed,
-on the base and on the patched copy, and so did every project check on both (port budgets, scan shift,
-four-state reset, flat timing with every boundary in its budget but the
-batch unit's `wr_ready` minimum below, hold cells against setup, clock slew,
-SLVT, channels, keep-out and the floorplan of every level). The ECO'd top
-passed the frozen check with no cell added, moved, removed or resized and
-V4 to Pad unchanged, its equivalence and RTL checks against the patched
-design, and the patched testbench; it keeps +8.1 ps of setup and +6.8 ps
-of hold slack, and flat timing +0.9 and +6.2 ps.
+39, 43 and 53 to 57). Every other check of all six runs passed. Of the project's own checks, port
+budgets, scan shift through every chain, four-state reset, SLVT share,
+channels, keep-out, the floorplan of every level (but the batch unit's listed
+utilization), partition power and flat timing at both periods passed, with
+every boundary within its budget at 833 and at 889 ps and the batch unit's
+`wr_ready` minimum met, so its pending row is closed. One project check
+missed at 833 ps: 18 of the slice's hold cells lie on paths with 24.1 to 27 ps
+of setup slack, under the 27 ps that the check asks (it passes at 889 ps).
 
 Open, unchecked or weak, with the details in `doc/release.rst`:
 
 - The batch unit's outline, as above.
-- The batch unit's `wr_ready` reaches it 5 ps before its mean clock arrival
-  under a minimum delay of 0, listed as pending: the -12 ps that the return
-  streams' rule gives moves the whole layout of the batch unit, which then
-  missed setup or hold (runs 90, 91 and 96). Its flat hold slack is 32 ps at FF.
-- DRC ran on the sign-off command's sampled windows (36 of 168 in the slice,
-  36 of 105 in the batch unit and 218 of 1,089 in the top).
+- Two of the clock distribution's aims are missed: the levels' mean
+  insertions lie 17.6 ps apart at SS against 10 ps, and the late-arrival
+  skew inside a partition is 29.6 to 29.9 ps in flat timing against 20 ps.
+- The engine holds 6,480 hold cells, under release 1.2's 7,218 but above
+  release 1.1's 6,024 that the plan aimed at.
+- The top's own cells grew by 13% over release 1.2 (3,010 synthesized against
+  2,673), the stated cost of the descriptor port stage.
+- DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
-- The ECO'd top keeps +8.1 ps of setup slack at SS, and flat timing +0.9 ps,
-  on paths from the stored descriptor through the spare gates into the
-  work-queue clock gates.
-- The slice's return-stream minimum costs 475 more hold cells in each slice
-  (1,601 against 1,126), while the top holds 159 against 757.
 - The release runs of the sign-off command (`--release`) were not run on
-  release 1.2.
-- Seven mutants survive the sign-off command's default draws, as in 1.1
-  (testbench guide, Mutant survivors).
+  release 2.0.
+- Mutants that survive the sign-off command's default draws are listed in the
+  testbench guide (Mutant survivors).
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, setup at SS, 5% OCV | 889 ps, slack >= 0 | slice +53.4 ps, batch +36.1 ps, top +26.8 ps, ECO'd top +8.1 ps, flat with the ECO'd top +0.9 ps | sign-off, runs 104, 105, 106, 117; flat timing of run 117 |
-| Hold at SS and FF | slack >= 0 | slice +6.2 ps, batch +8.0 ps, top +6.1 ps, ECO'd top +6.8 ps, flat +6.2 ps | sign-off, runs 104, 105, 106, 117; flat timing of run 117 |
-| Boundary budgets, flat | each path within its budget | every boundary met; the batch unit's `wr_ready` minimum pending; listing in `runs/sge_top_flat_timing.txt` | flat timing of run 117 |
-| Metal-only ECO | no cell added, moved, removed or resized; M5 and above unchanged | 0, 0, 0, 0; V4 to Pad unchanged; 40 nets rerouted; 18 spare gates used | sign-off's frozen check, run 117 |
-| Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | testbench `+test=workload` |
-| Latency (`bench_latency_cycles`) | <= 15 | 11 | testbench `+test=latency` |
-| Uneven and clustered selection | recorded | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
-| Cells as placed, slice (estimate) | ~23,000 | 24,969 synthesized (`OPEN_BATCHES` = 2), 26,248 placed, 28,502 routed with 321 clock-tree cells and 256 spares | cell counts, run 104 |
-| Cells as placed, batch unit (estimate) | ~18,000 | 11,775 synthesized, 16,787 placed, 18,759 routed with 217 clock-tree cells and 176 spares | cell counts, run 105 |
-| Cells as placed, top's own (estimate) | ~12,000 | 2,673 synthesized (2,740 with the ECO's RTL), 9,039 placed, 9,932 routed with 126 clock-tree cells and 96 spares | cell counts, run 106 |
-| Cells as placed, engine (estimate) | ~122,000 | 114,324 synthesized, 130,818 placed, 142,699 routed with the clock tree and 1,296 spares | cell counts, runs 104 to 106 |
-| SRAM macros | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned, 53.0% placed; batch 48.9% planned (miss) | floorplan check, runs 104 and 105 |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | run 106 |
-| SLVT share | <= 25% per level | slice 3.5%, batch 17.9%, top 1.2% | own target check, runs 104 to 106 and 117 |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.46%, batch 0.63%, top 2.02% VDD, 1.87% VSS (estimate: assumed bump map, SRAMs at 2.0 mW) | sign-off, runs 104 to 106 and 117 |
-| Channels between partitions | <= 12 um | 10.12 to 10.15 um | own target check, run 106 |
-| DRC | none | slice 0, batch 0, top 0, ECO'd top 0 (218 of 1,089 windows) | sign-off, runs 104 to 106 and 117 |
-| Coverage, lines and branches | >= 90% | 100%, 100% at every level, base and patched | sign-off, runs 104 to 106 and 115 to 117 |
-| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100% (base and ECO'd), slice 93.3% / 95%, batch 100% / 100% | sign-off, runs 104 to 106 and 115 to 117 |
-| Power in the workload run (estimate) | none | slice 31.7 mW, batch 87.2 mW, top 130.4 mW, ECO'd top 130.4 mW with its partitions at fixed figures | sign-off, runs 104 to 106 and 117 |
+| Target | Limit | Measured at 833 ps | Measured at 889 ps | Source |
+|---|---|---|---|---|
+| Clock, setup at SS, 5% OCV | slack >= 0 | slice +23.7 ps, batch +18.4 ps, top +34.3 ps, flat +35.6 ps | slice +62.6 ps, batch +46.4 ps, top +90.3 ps, flat +91.6 ps | sign-off, runs 140 to 145; flat timing |
+| Hold at SS and FF | slack >= 0 | slice +1.0 ps, batch +5.8 ps, top +7.3 ps, flat +5.9 ps | the same | sign-off, runs 140 to 145; flat timing |
+| Boundary budgets, flat | each path within its budget | every boundary met, minimums too (`runs/sge_top_flat_timing.txt`) | every boundary met (`runs/sge_top_flat_timing_889.txt`) | flat timing of make signoff |
+| Top global route before detailed routing | no edge over capacity | 0 edges over capacity | same layout | layout flow, run 144 |
+| Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | 4.000 | testbench `+test=workload` |
+| Latency (`bench_latency_cycles`) | <= 15 | 11 | 11 | testbench `+test=latency` |
+| Uneven and clustered selection | recorded | 4.000 and 4.000 | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
+| Cells as placed, slice (estimate) | ~23,000 | 24,925 synthesized (`OPEN_BATCHES` = 2), 26,352 placed, 28,313 routed with 181 clock-tree cells and 256 spares | same layout | cell counts, run 140 |
+| Cells as placed, batch unit (estimate) | ~18,000 | 11,778 synthesized, 17,059 placed, 18,721 routed with 196 clock-tree cells and 176 spares | same layout | cell counts, run 141 |
+| Cells as placed, top's own (estimate) | ~12,000 | 3,010 synthesized, 9,482 placed, 10,452 routed with 92 clock-tree cells and 96 spares | same layout | cell counts, run 144 |
+| Cells as placed, engine (estimate) | ~122,000 | 114,488 synthesized, 131,949 placed, 141,129 routed with the clock tree, and 1,296 spares | same layout | cell counts |
+| Hold cells, engine | at most 7,218 (release 1.2), aim 6,024 | 6,480 (1,458 in each slice, 501 in the batch unit, 147 in the top) | same layout | cell counts |
+| SRAM macros | 21 | 21 | 21 | RTL |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned; batch 48.9% planned (miss) | same | floorplan check |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | same | run 144 |
+| SLVT share | <= 25% per level | slice 2.9%, batch 18.8%, top 3.6% | same | own target check |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.42%, batch 0.62%, top 2.11% (estimate: assumed bump map, SRAMs at 2.0 mW) | slice 0.39%, batch 0.58%, top 2.05% | sign-off, runs 140 to 145 |
+| Power in the workload run (estimate) | recorded | slice 32.9 mW, batch 92.6 mW, top 133.1 mW with its partitions at 22.8 and 36.5 mW | slice 31.3 mW, batch 88.0 mW, top 127.6 mW with its partitions at 21.8 and 35.4 mW | sign-off, runs 140 to 145 |
+| Clock insertion at SS, flat | aims: mean <= 350 ps, skew <= 20 ps, means within 10 ps | means 332.0 to 349.6 ps; late-arrival skew top 12.1, batch 29.6, slices 29.9 ps (miss); means 17.6 ps apart (miss); early to late 60.7 to 82.0 ps | same layout | flat timing |
+| Channels between partitions | <= 12 um | 10.12 to 10.15 um | same | own target check |
+| DRC | none | 0 at every level (sampled windows) | 0 | sign-off, runs 140 to 145 |
+| Coverage, lines and branches | >= 90% | 100%, 100% at every level | same | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | same | sign-off |
 
 Cell counts leave out taps (16,399 in the engine) and fill and decap
-(287,371). *Placed* is the legal placement before the clock tree, with the
-port and repair buffers. *Routed* adds the clock tree, the hold cells (1,601
-in each slice, 655 in the batch unit, 159 in the top) and the spare cells
-(256, 176 and 96), and equals the sign-off command's `placed_cells`. Synthesis
+(286,814). *Placed* is the legal placement before the clock tree, with the
+port and repair buffers. *Routed* adds the clock tree, the hold cells and the
+spare cells, and equals the sign-off command's `placed_cells`. Synthesis
 leaves the batch unit and the top's own logic below their estimates with the
-function complete: the batch unit keeps its staging data in the eight
-register files and its addresses are made as lines leave, so it holds 2,975
-flops where the estimate assumed about 4,500, and the top decodes descriptors
-and builds completions in 947 flops. Placement adds the port buffers of the
-wide buses (2,751 in the batch unit), and the top's bus repeaters and port
-buffers, which bring the placed top to 9,039. `make cell-counts` writes the
-table, with the spare cells by level and type.
-
-The same file gives the hold cells by the pins that their chains end at. A
-chain starts at a hold cell that no other hold cell drives, and takes the
-class of the first pins past it (past a port buffer, where the chain runs
-into one): scan input, register D, port, SRAM pin, partition pin or other
-logic, or mixed where these differ. Of the engine's 7,218 hold cells (602
-um2, against 6,024 and 490 um2 in 1.1) 4,613 end at register D pins, most of
-them the slices' return-stream registers, 1,880 at SRAM pins, 432 at other
-logic and 293 at scan inputs; none now end at the top's partition pins (579
-in 1.1). The file also counts the 579 input port buffers of the batch unit,
-and 8 in each slice, that the hold repair sized to hold cells.
+function complete, as in earlier releases (`doc/release.rst`). The engine's
+hold cells end mostly at register D pins (4,397, most of them the slices'
+return-stream registers) and SRAM pins; `make cell-counts` writes the table.
+Figures of one layout hold at both clocks where the table says "same".
 
 ## Using the repository
 
@@ -133,7 +114,7 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 11 minutes as `make ci THREADS=4` from a clean build |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 8 minutes in a clean clone with an empty HOME at commit 58c898b |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
@@ -162,8 +143,7 @@ checkout rebuilds everything.
 | `constraints/` | SDC by level and mode, and the port budgets |
 | `flow/` | Floorplan, pin plan, power grid, scan, clock-tree, routing and metal-only ECO scripts |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration and limits by level, the ECO'd top's configuration, and the pending list |
-| `eco/` | The late change as a patch of the RTL, model, cases and testbench, and the script that writes its netlist edits |
+| `signoff/` | Sign-off configuration and limits by level and clock (`sge_*_1200` at 833 ps), the settings that both clocks share, and the pending list |
 | `doc/` | Design specification, interface specification, design review, integration guide, metal-only ECO guide, testbench guide, release notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
