@@ -234,7 +234,7 @@ $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_fina
 	$(MAKE) -f flow/flow.mk layout-sge_top-abstract
 
 handoff-inputs: flow $(LAYOUT_VIEW_FILES) $(call layout_views,sge_top) \
-  $(foreach level,$(LEVELS),$(call layout_reports,$(level))/scan_order.txt)
+  $(foreach level,$(LEVELS),$(call layout_reports,$(level))/scan_order_final.txt)
 	[ -f $(BUILD)/signoff/commit ] || { $(record_commit); }
 	for config in $(SIGNOFF_CONFIGS); do \
 	  [ -f $(BUILD)/signoff/$$config/report.json ] || $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || exit 1; \

@@ -133,7 +133,7 @@ LAYOUT_INPUTS_$(1) := $(call layout_results,$(1))/1_2_yosys.v \
   $(foreach stage,$(LAYOUT_REDO_STAGES),$(call layout_results,$(1))/$(stage).odb)
 
 .PHONY: layout-$(1)-floorplan layout-$(1)-place-global layout-$(1)-place
-.PHONY: layout-$(1)-cts layout-$(1)-route layout-$(1)-final layout-$(1)-abstract layout-$(1)-check
+.PHONY: layout-$(1)-cts layout-$(1)-route layout-$(1)-final layout-$(1)-abstract layout-$(1)-check layout-$(1)-scan-order
 .PHONY: layout-$(1)-clean
 layout-$(1)-floorplan: $$(LAYOUT_INPUTS_$(1))
 	$(call layout_make,$(1)) $(call layout_results,$(1))/2_floorplan.odb
@@ -167,6 +167,16 @@ layout-$(1)-abstract: layout-$(1)-$(layout_abstract_stage)
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner \
 	    ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE) ABSTRACT_DIR=$(LAYOUT_BUILD)/$(1)/final || exit 1; \
 	done
+
+# Scan order of the final layout: the stitched order with each entry's clock net as routed
+layout-$(1)-scan-order: $(call layout_reports,$(1))/scan_order_final.txt
+
+$(call layout_reports,$(1))/scan_order_final.txt: $(call layout_results,$(1))/6_final.odb \
+  $(call layout_reports,$(1))/scan_order.txt $(LAYOUT_FLOW)/scan_order_final.tcl
+	SCAN_ORDER_ODB=$$< SCAN_ORDER_IN=$(call layout_reports,$(1))/scan_order.txt SCAN_ORDER_OUT=$$@ \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/scan_order_final.tcl > $$(@D)/scan_order_final.log 2>&1 \
+	  || { tail -5 $$(@D)/scan_order_final.log; exit 1; }
+	grep "^scan_order:" $$(@D)/scan_order_final.log
 
 # Hold the legal placement to the floorplan and scan targets
 layout-$(1)-check: layout-$(1)-place

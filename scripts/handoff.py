@@ -61,7 +61,7 @@ def copied_items(build):
                           f"{final}/{level}_{corner}.insertion"))
         items.append((f"{level}/{level}.v", "final netlist", f"{final}/{level}.v"))
         items.append((f"{level}/{level}_scan_order.txt", "scan chain order, each flop or partition with its clock net",
-                      f"{build}/{level}/flow/reports/asap7/{level}/base/scan_order.txt"))
+                      f"{build}/{level}/flow/reports/asap7/{level}/base/scan_order_final.txt"))
         for corner in EXTRACTION_CORNERS:
             items.append((f"{level}/{level}_{corner}.spef", f"parasitics extracted by sign-off for {corner}",
                           f"{signoff}/parasitics/{corner}.spef"))

@@ -37,7 +37,7 @@ layout got there. Release 1.2 (commit ddc8434), 1.1 (ec6beca) and 1.0
 | `sge_batch` | `SIGNOFF OPEN` (run 141): not signed off | `SIGNOFF OPEN` (run 143): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
 | `sge_top` | `SIGNOFF OPEN` (run 144): not signed off | `SIGNOFF OPEN` (run 145): not signed off | its levels check reads the batch unit's OPEN runs |
 
-The design is therefore **not signed off**. Its one missed target is still
+The design is therefore **not signed off**. What keeps it open is still
 the batch unit's starting utilization, 48.9% against 53%, which sets the
 outline goal that the locked limits hold (six attempts failed, runs 6 to 8,
 39, 43 and 53 to 57). Every other check of all six runs passed. Of the project's own checks, port
