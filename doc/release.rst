@@ -122,7 +122,13 @@ listed utilization) and the partition power in each top setting; the hold-cell
 check missed at 833 ps alone (below). The top's global route ended with no edge
 over capacity. The top's IR drop is 2.11% at 833 ps against its 2.2% share
 (2.05% at 889 ps). Throughput is 4.000 lines a cycle and latency 11 cycles.
-CI passed in a clean clone with an empty HOME at commit 58c898b in 8 minutes.
+CI passed in a clean clone with an empty HOME at commits 58c898b (8 minutes)
+and 10da0aa (10 minutes, with other runs beside it). ``make handoff`` built
+the package of both clocks, whose check passed on 96 items with its five
+bad-input cases, after commit a021f53 took the scan order's clock nets from
+the final layout: repair after the tree had moved 4 of the slice's flops to a
+neighbouring clock leaf after the chains were stitched, and the first package
+was refused on them. The layout is unchanged by that commit.
 
 One project check missed at 833 ps: 18 of the slice's hold cells lie on paths
 with less than the 27 ps of setup slack that the check asks at SS, the worst

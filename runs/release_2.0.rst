@@ -163,6 +163,20 @@ tree and 1,296 spare cells, and 6,480 hold cells (1,458 in each slice, 501 in
 the batch unit and 147 in the top), against release 1.2's 7,218 and release
 1.1's 6,024.
 
+Hand-off
+--------
+
+``make handoff`` on the release build first refused the package: the slice's
+scan order gave another clock net than the final netlist for 4 of its 7,344
+flops, one in each of chains 3, 5, 6 and 7 (for example ``reset_n`` on
+``clknet_leaf_18_clk`` against ``clknet_leaf_19_clk``). The order is written
+when the chains are stitched by clock leaf after the tree, and repair after
+that moved these flops to a neighbouring leaf. The chain orders matched. From
+commit a021f53 the hand-off takes a scan order that carries each entry's
+clock net from the final layout (4 moved in the slice, none in the batch unit
+or the top), and the package of 96 items passed its check and its five
+bad-input cases (``handoff_manifest.txt``, ``handoff_sdc_check.txt``).
+
 Not run
 -------
 

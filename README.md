@@ -59,6 +59,11 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
   release 1.1's 6,024 that the plan aimed at.
 - The top's own cells grew by 13% over release 1.2 (3,010 synthesized against
   2,673), the stated cost of the descriptor port stage.
+- The hand-off package of the release build passed its check (96 items) once
+  its scan order took each flop's clock net from the final layout (commit
+  a021f53): repair after the tree had moved 4 of the slice's flops to a
+  neighbouring clock leaf after the chains were stitched, and the first
+  package was refused.
 - DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
@@ -114,7 +119,7 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 8 minutes in a clean clone with an empty HOME at commit 58c898b |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 8 to 10 minutes in a clean clone with an empty HOME (commits 58c898b and 10da0aa) |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
