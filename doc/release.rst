@@ -85,6 +85,19 @@ The batch unit's only open item is its outline goal, the same at both clocks
 because the layout is the same, and the top's only open item is its levels
 check, which reads the batch unit's OPEN runs.
 
+Release runs
+~~~~~~~~~~~~
+
+After ``make signoff``, the release runs of the sign-off command
+(``--release``, each into a folder of its own) gave:
+
+* ``sge_slice_1200``: ``SIGNOFF PASS``.
+* ``sge_batch_1200``: ``SIGNOFF FAIL`` on the outline goal alone, which a release run does not accept as listed.
+* ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
+* ``sge_slice``: ``SIGNOFF PASS``.
+* ``sge_batch``: ``SIGNOFF FAIL`` on the outline goal alone.
+* ``sge_top``: not run, for lack of time before the landing.
+
 Missed targets
 ~~~~~~~~~~~~~~
 
@@ -103,7 +116,8 @@ Missed targets
 * The project's hold-cell check at 833 ps: 18 of the slice's hold cells lie on
   paths with less than 27 ps of setup slack (worst 24.1 ps). It passes at
   889 ps.
-* The release runs (``--release``) were not made.
+* The release runs (``--release``): the batch unit's fail on its outline goal
+  and the top's on its levels check, and the top's at 889 ps was not run.
 * The batch unit's outline goal, as in every release.
 
 Closed
@@ -146,8 +160,8 @@ names this at both clocks, and the top's levels check at both clocks.
 Not run
 ~~~~~~~
 
-* The release runs of the sign-off command (``--release``) of the six
-  configurations.
+* The release run of the sign-off command (``--release``) of ``sge_top`` at
+  889 ps.
 * DRC on every window: the sign-off command ran its deck on sampled windows.
 * ``make hold-measure`` on the release layouts.
 

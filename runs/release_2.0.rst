@@ -180,6 +180,14 @@ bad-input cases (``handoff_manifest.txt``, ``handoff_sdc_check.txt``).
 Not run
 -------
 
-The release runs of the sign-off command (``--release``) were not run on
-release 2.0, for lack of time after the second ``make signoff``. DRC ran on
-the command's sampled windows.
+The release runs of the sign-off command (``--release``) ran after ``make
+signoff`` on the same build, each into a folder of its own:
+
+* ``sge_slice_1200``: ``SIGNOFF PASS``.
+* ``sge_batch_1200``: ``SIGNOFF FAIL`` on the outline goal alone, which a release run does not accept as listed.
+* ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
+* ``sge_slice``: ``SIGNOFF PASS``.
+* ``sge_batch``: ``SIGNOFF FAIL`` on the outline goal alone.
+* ``sge_top``: not run, for lack of time before the landing.
+
+DRC ran on the command's sampled windows.

@@ -67,8 +67,9 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
 - DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
-- The release runs of the sign-off command (`--release`) were not run on
-  release 2.0.
+- The release runs of the sign-off command (`--release`) pass for the slice
+  at both clocks, fail for the batch unit on its outline goal and for the
+  top at 833 ps on its levels check, and were not run for the top at 889 ps.
 - Mutants that survive the sign-off command's default draws are listed in the
   testbench guide (Mutant survivors).
 
