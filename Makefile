@@ -204,9 +204,10 @@ case-hold-measure:
 # reports, flat timing and resolved SDCs of both clocks. Sign-off reports and flat timing come from make signoff; a
 # configuration without a report gets a run here.
 HANDOFF = $(BUILD)/handoff
+# Run number of each of the six sign-off configurations, as CONFIGURATION=RUN pairs, which the manifest names
 HANDOFF_RUNS ?=
 
-.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares case-handoff-period
+.PHONY: handoff handoff-inputs case-handoff case-handoff-order case-handoff-spares case-handoff-period case-handoff-runs
 handoff: handoff-inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -227,7 +228,8 @@ handoff: handoff-inputs
 	done
 	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --runs '$(HANDOFF_RUNS)'
 	python3 scripts/handoff.py check $(HANDOFF)
-	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-period case-handoff-sdc
+	$(MAKE) --no-print-directory case-handoff case-handoff-order case-handoff-spares case-handoff-period case-handoff-runs \
+	  case-handoff-sdc
 
 # The top's own views, written once from its final layout like the partitions'
 $(call layout_views,sge_top) &: $(wildcard $(call layout_results,sge_top)/6_final.odb)
@@ -286,3 +288,9 @@ case-handoff-period:
 	  sum=$$(sha256sum sge_slice/sge_slice_833_signoff.json | cut -d ' ' -f 1) && \
 	  sed -i "s|^item\t[0-9a-f]*\tsge_slice/sge_slice_833_signoff.json\t|item\t$$sum\tsge_slice/sge_slice_833_signoff.json\t|" MANIFEST.txt
 	$(call expect_failure,case-handoff-period,sge_slice_833_signoff.json is the report of sge_slice at,python3 scripts/handoff.py check $(CHECK_CASE_BUILD)/handoff_period)
+
+# The run list without the top's run at 889 ps, which assembly must refuse before it copies anything
+case-handoff-runs:
+	rm -rf $(CHECK_CASE_BUILD)/handoff_runs
+	$(call expect_failure,case-handoff-runs,no sign-off run is given for sge_top$$,python3 scripts/handoff.py assemble \
+	  --build $(BUILD) --out $(CHECK_CASE_BUILD)/handoff_runs --runs '$(filter-out sge_top=%,$(HANDOFF_RUNS))')

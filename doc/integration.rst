@@ -723,8 +723,10 @@ guide).
 The views of a level (GDS, LEF, Liberty, netlist, parasitics, scan order and
 spare list) come once, because they serve both clocks. The parasitics are
 those that sign-off extracted in the runs at 833 ps, and they do not depend on
-the period. The sign-off reports, the resolved SDCs with their timing check,
-and the flat timing come once for each period.
+the period. The kit has one set of RC rules, so a level's SS, TT and FF files
+are one extraction written three times, with one checksum in the manifest. The
+sign-off reports, the resolved SDCs with their timing check, and the flat timing
+come once for each period.
 
 ``make handoff`` first builds what the build lacks of the layouts, the six
 sign-off runs, the flat timing at each period and the cell counts. It then
@@ -733,7 +735,11 @@ checks it, and shows on five damaged copies that its checks refuse each of
 them. Check every file against ``MANIFEST.txt`` before use. The manifest gives
 the SHA-256 sum of each file, the commit that the layouts were built from, and
 for each of the six configurations its verdict, the sign-off command's version
-and its run where the build recorded one.
+and its run number in the table of runs. You give the six run numbers to
+``make handoff`` in ``HANDOFF_RUNS``, as pairs such as ``sge_top=145``.
+Assembly stops before it copies anything if a configuration has no run
+number, and a sixth case shows it refusing a list without ``sge_top``. The
+package check refuses a manifest whose sign-off lines name no run.
 
 .. list-table:: What the package holds
    :header-rows: 1
@@ -774,7 +780,7 @@ and its run where the build recorded one.
        netlists.
    * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics that sign-off extracted from the final layout in the run at
-       833 ps
+       833 ps, the same extraction in all three files
      - Flat timing with the final layout, at either period.
    * - ``LEVEL/LEVEL_PERIOD_signoff.json``
      - Sign-off report of the level at each period (see `Sign-off at two

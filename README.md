@@ -124,7 +124,7 @@ and GNU make run the rest.
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
-| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain order and spare cell list, its sign-off reports and resolved SDCs at 833 and 889 ps, the budgets, pin plans and flat timing of both periods, and cell counts, with a checked manifest |
+| `make handoff` | Builds the hand-off package in `build/handoff/`: every level's GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain order and spare cell list, its sign-off reports and resolved SDCs at 833 and 889 ps, the budgets, pin plans and flat timing of both periods, and cell counts, with a checked manifest that names the six sign-off runs given in `HANDOFF_RUNS` |
 | `make equivalence` | Proves the main partition's placed netlist equal to the RTL |
 | `make cell-counts` | Counts each level's cells after synthesis, placement and routing, its hold buffers by the end of their chains, and its spare cells by type |
 | `make hold-measure` | Runs the clock tree and global route stages again to just before their hold repair, splits every endpoint below the flow's margin by class and cause, compares the flow's hold slack with sign-off's, and groups sign-off's power (`build/checks/hold_measure/`) |
