@@ -61,6 +61,17 @@ early and late arrival, skew is the spread of late arrivals, and the range
 runs from the earliest early to the latest late arrival. Slack is the worst
 setup slack at SS and hold slack at FF.
 
+The figures are of two kinds. The tree stage latencies, the means from the
+views, the flow's slacks and the balance offsets come from the layout flow's
+logs, and the latencies, skews, slacks and slews of the ``slack`` and
+``clocks`` checks come from sign-off runs. The flat figures came from a driver
+kept outside the repository (see near the end of Open), and the attempt
+layouts that it timed (stock, P1, P2 and T1 to T7) were not kept. They are
+marked as not rebuildable, because neither the layout nor the driver exists to
+time again. That covers the table of flat timing below and every mean
+insertion, spread of means, late-arrival skew, early-to-late range, routed
+arrival and flat slack quoted from it.
+
 .. list-table:: Partition trees (tree stage latency from the clock pin, slack from the flow)
    :header-rows: 1
 
@@ -117,7 +128,7 @@ at TT was 30.9 ps in the slice and 37.0 ps in the batch unit, against the
 batch unit's in P2's layouts, and 2.3% of the top's in T6 (2.1%, 16.0% and
 2.4% in the stock runs).
 
-.. list-table:: Flat timing of the engine at SS
+.. list-table:: Flat timing of the engine at SS, flow's parasitics (not rebuildable)
    :header-rows: 1
 
    * - Attempt
@@ -192,16 +203,17 @@ tables lack the double width, and leaves the rule's spacing out too. The
 estimates with the rule had taken the branches to be faster than they are.
 Without the rule, and equally in T5, where the rule stays but the balance is
 made on estimates without it, the estimates matched the routed layout within
-7 ps, but every level came out at about 360 ps. The tree stage had put
-``u_slice1``'s branch at 358.7 ps against about 342 ps on the global routes, so the top's own tree and every other branch were delayed to meet a
+7 ps, but every level came out at about 360 ps (both not rebuildable). The
+tree stage had put ``u_slice1``'s branch at 358.7 ps against about 342 ps on the global routes, so the top's own tree and every other branch were delayed to meet a
 branch that was not that late. T6 balances once more on the global routes
-from the start, and lands every level within 346 ps.
+from the start, and lands every level within 346 ps (not rebuildable).
 
 On T2 the branches reached the partition pins later at SS in the routed
 layout than in the estimate after global routing, on which the balance was
-last made:
+last made. The routed arrivals came from the driver, and the estimates need
+T2's global-route layout, which was not kept either.
 
-.. list-table:: Late arrival at the partition pins, T2 (ps)
+.. list-table:: Late arrival at the partition pins, T2 (ps, not rebuildable)
    :header-rows: 1
 
    * - Pin
@@ -231,41 +243,81 @@ last made:
 
 T4 ran the tree builder's own tree repair on each partition after global
 routing, by skew alone with a 10 ps aim, between the setup and the hold pass.
-It took the slice's late arrivals from 21.0 to 19.5 ps apart, left the batch
-unit's at 21.6 ps, and cost setup: the batch unit's flow slack after global
-routing fell from -9.9 to -23.5 ps, and flat timing missed setup by 5.7 ps and
-the batch unit's ``bc_ready`` budget by 12 ps. It was not kept.
+It took the slice's late arrivals from 21.0 to 19.5 ps apart and left the
+batch unit's at 21.6 ps (not rebuildable). It cost setup. The batch unit's
+flow slack after global routing fell from -9.9 to -23.5 ps, and flat timing
+missed setup by 5.7 ps and the batch unit's ``bc_ready`` budget by 12 ps (not
+rebuildable). It was not kept.
 
 Open
 ----
 
-Every level's mean insertion is within 350 ps in T6 (335.7 to 346.0 ps), and
-the top's own late arrivals lie 14.1 ps apart. The levels' means are 10.3 ps
-apart, 0.3 ps over the aim. The top's own registers are the latest, because
-its delay buffers come in steps of a few picoseconds and overshot the farthest
-branch (``u_slice1``, which has none) by 2.7 ps. The balance left every
-partition within 5.5 ps of the top at SS on the global routes, and the routed
-layout moved them a further 2 to 6 ps earlier, ``u_slice0`` most. A
-tolerance of 2 ps (T7) gave ``u_slice1`` a delay buffer as well, and the
-levels then spread 11.9 ps, up to 350.7 ps.
+The release 2.0 layout (runs 140, 141 and 144) is not T6. It was laid out
+later from commit 7d22633, with that commit's RTL, budgets and top balance,
+and the project's flat timing times it with sign-off's parasitics
+(``make check-flat-833``, excerpt in ``runs/sge_top_flat_timing.txt``). That
+timing was run again on the release build at 833 and 889 ps and gave the same
+listings, so these figures can be rebuilt. Because the attempts were timed with
+the flow's parasitics, the two sets are not directly comparable.
 
-The late arrivals in each partition still spread 20.5 to 21.0 ps, over the
-20 ps aim. The earliest late arrivals are on ungated leaves and the latest
-behind clock gates, about 20 ps apart after routing, although the tree stage
-saw 9.1 ps in the slice and 14.0 ps in the batch unit, and a tighter skew bound
-built the same trees. Evening the trees out again on the global routes (T4)
-cost more setup than it gained in skew.
+.. list-table:: Flat timing of the release 2.0 layout at 833 ps, sign-off's parasitics
+   :header-rows: 1
 
-The early-to-late range falls with the insertion, but the derates (0.95
-early, 1.05 late) on an unshared insertion of about 340 ps still make up about
-34 ps of it, and the capacitance ranges add most of the rest.
+   * - Figure (ps)
+     - SS
+     - FF
+   * - Levels' mean insertion
+     - 332.0 to 349.6
+     - 225.2 to 236.1
+   * - Means apart
+     - 17.6
+     - 10.9
+   * - Late-arrival skew
+     - top 12.1, batch 29.6, slices 29.9
+     - top 15.3, batch 27.1, slices 15.8
+   * - Early to late
+     - top 60.7, batch 82.0, slices 73.3 to 77.8
+     - top 44.6, batch 59.3, slices 48.0 to 49.1
+   * - Worst setup, hold (functional mode)
+     - +35.6, +27.4
+     - +151.2, +5.9
 
-The project's flat timing script stops on main before it times anything
-(``budgets.split`` is called without the time available at the period). The
-figures above come from it with its budget loader replaced, in a driver kept
-outside the repository, that gives ``split`` the period less the setup
-uncertainty. Its one fault from T1 on is the pending list's
-``sge_batch wr_ready minimum`` row, which no longer misses.
+Every level's mean insertion is within 350 ps at SS, but the means lie
+17.6 ps apart, ``u_slice1`` earliest, against the 10 ps aim, and the late
+arrivals in each partition spread 29.6 to 29.9 ps against 20 ps.
+
+On T6 the driver had put every level's mean insertion within 350 ps (335.7 to
+346.0 ps), the top's own late arrivals 14.1 ps apart and the levels' means
+10.3 ps apart, 0.3 ps over the aim (all not rebuildable). The top's own
+registers were the latest, because its delay buffers come in steps of a few
+picoseconds and overshot the farthest branch (``u_slice1``, which has none) by
+2.7 ps. The balance left every partition within 5.5 ps of the top at SS on the
+global routes, and the routed layout moved them a further 2 to 6 ps earlier,
+``u_slice0`` most (not rebuildable). A tolerance of 2 ps (T7) gave
+``u_slice1`` a delay buffer as well, and the levels then spread 11.9 ps, up to
+350.7 ps (not rebuildable).
+
+On T6 the late arrivals in each partition spread 20.5 to 21.0 ps, over the
+20 ps aim (not rebuildable). The earliest late arrivals are on ungated leaves
+and the latest behind clock gates, about 20 ps apart after routing (not
+rebuildable), although the tree stage saw 9.1 ps in the slice and 14.0 ps in
+the batch unit, and a tighter skew bound built the same trees. Evening the
+trees out again on the global routes (T4) cost more setup than it gained in
+skew.
+
+In the attempts the early-to-late range fell with the insertion (not
+rebuildable). The derates (0.95 early, 1.05 late) on an unshared insertion of
+about 340 ps still make up about 34 ps of each level's range, and the
+capacitance ranges add most of the rest.
+
+The project's flat timing script then stopped on main before it timed anything
+(``budgets.split`` was called without the time available at the period). The
+attempts' flat figures came from it with its budget loader replaced, in a
+driver kept outside the repository, that gave ``split`` the period less the
+setup uncertainty, as the committed script has done since commit d90cc4a. The
+driver was not committed and the attempt layouts were not kept, so none of
+those figures can be rebuilt. The driver's one fault from T1 on was the
+pending list's ``sge_batch wr_ready minimum`` row, which no longer missed.
 
 The top's global routing finished with congestion in the stock run, T2, T5
 and T6, whose last incremental routes left 2 to 4 gcell edges with more wires
