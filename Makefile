@@ -200,6 +200,35 @@ case-hold-measure:
 	$(call expect_failure,case-hold-measure,unparsed slack line,$(MAKE) --no-print-directory hold-measure \
 	  HOLD_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/hold_signoff HOLD_MEASURE_OUT=$(CHECK_CASE_BUILD)/hold_measure)
 
+# Hold timing of the flow's last repair against sign-off's at the layout's clock, net by net, and the hold cells
+# by class and cause, on the build in MEASURE_BUILD
+MEASURE_BUILD ?= $(BUILD)
+MEASURE_OUT ?= $(BUILD)/checks/measure
+measure_views = $(foreach pair,$(HOLD_VIEW_CORNERS),--views sge_top $(firstword $(subst =, ,$(pair))) \
+  $(foreach partition,$(LAYOUT_PARTITIONS),$(MEASURE_BUILD)/$(partition)/final/$(partition)_$(lastword $(subst =, ,$(pair))).lib))
+measure_results = $(MEASURE_BUILD)/$(1)/flow/results/asap7/$(1)/base
+$(foreach level,$(LEVELS),$(eval MEASURE_SIGNOFF_$(level) ?= $(MEASURE_BUILD)/signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD))))
+
+.PHONY: hold-correlation case-hold-correlation
+hold-correlation:
+	python3 scripts/hold_correlation.py $(addprefix --level ,$(LEVELS)) \
+	  $(foreach level,$(LEVELS),--layout $(level)=$(call measure_results,$(level)) --sdc $(level)=$(HOLD_SDC_$(level)) \
+	    --config $(level)=flow/$(level)/config.mk --signoff $(level)=$(MEASURE_SIGNOFF_$(level)) \
+	    --def $(level)=$(MEASURE_BUILD)/$(level)/final/$(level).def) \
+	  --common-config flow/common.mk $(call hold_liberty,SS) $(call hold_liberty,FF) $(measure_views) \
+	  --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --estimate-rules tools/layout_estimates.tcl \
+	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --period $(LAYOUT_PERIOD) --work $(MEASURE_OUT) \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+
+# Sign-off's slice parasitics at FF cut short inside a net, which the measurement must refuse
+case-hold-correlation:
+	rm -rf $(CHECK_CASE_BUILD)/correlation_signoff
+	mkdir -p $(CHECK_CASE_BUILD)/correlation_signoff/parasitics
+	ln -s $(MEASURE_SIGNOFF_sge_slice)/parasitics/SS.spef $(CHECK_CASE_BUILD)/correlation_signoff/parasitics/SS.spef
+	head -c 20000000 $(MEASURE_SIGNOFF_sge_slice)/parasitics/FF.spef > $(CHECK_CASE_BUILD)/correlation_signoff/parasitics/FF.spef
+	$(call expect_failure,case-hold-correlation,FAIL .*FF.spef,$(MAKE) --no-print-directory hold-correlation \
+	  MEASURE_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/correlation_signoff MEASURE_OUT=$(CHECK_CASE_BUILD)/correlation)
+
 # Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest, with the sign-off
 # reports, flat timing and resolved SDCs of both clocks. Sign-off reports and flat timing come from make signoff; a
 # configuration without a report gets a run here.
