@@ -229,6 +229,27 @@ case-hold-correlation:
 	$(call expect_failure,case-hold-correlation,FAIL .*FF.spef,$(MAKE) --no-print-directory hold-correlation \
 	  MEASURE_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/correlation_signoff MEASURE_OUT=$(CHECK_CASE_BUILD)/correlation)
 
+# Sign-off's power of every level at both clocks, with the clock network apart, on the build in MEASURE_BUILD
+CLOCK_POWER_OUT ?= $(BUILD)/checks/measure/clock_power.tsv
+$(foreach level,$(LEVELS),$(foreach period,$(CHECK_PERIODS),\
+  $(eval CLOCK_POWER_SIGNOFF_$(level)_$(period) ?= $(MEASURE_BUILD)/signoff/$(call signoff_name,$(level),$(period)))))
+
+.PHONY: clock-power case-clock-power
+clock-power:
+	python3 scripts/clock_power.py $(addprefix --partition ,$(LAYOUT_PARTITIONS)) --out $(CLOCK_POWER_OUT) \
+	  $(foreach level,$(LEVELS),$(foreach period,$(CHECK_PERIODS),--run $(level) $(period) $(CLOCK_POWER_SIGNOFF_$(level)_$(period)) \
+	    signoff/$(call signoff_name,$(level),$(period)).toml $(MEASURE_BUILD)/$(level)/final/$(level).def))
+
+# The slice's instance power at 889 ps with one row cut short, which the grouping must refuse
+case-clock-power:
+	rm -rf $(CHECK_CASE_BUILD)/power_signoff
+	mkdir -p $(CHECK_CASE_BUILD)/power_signoff/power
+	ln -s $(CLOCK_POWER_SIGNOFF_sge_slice_889)/report.json $(CHECK_CASE_BUILD)/power_signoff/report.json
+	sed -e '0,/^\([^\t]*\t[^\t]*BUF[^\t]*\t[^\t]*\)\t.*/s//\1/' $(CLOCK_POWER_SIGNOFF_sge_slice_889)/power/instances.tsv \
+	  > $(CHECK_CASE_BUILD)/power_signoff/power/instances.tsv
+	$(call expect_failure,case-clock-power,FAIL .*unparsed row,$(MAKE) --no-print-directory clock-power \
+	  CLOCK_POWER_SIGNOFF_sge_slice_889=$(CHECK_CASE_BUILD)/power_signoff CLOCK_POWER_OUT=$(CHECK_CASE_BUILD)/clock_power.tsv)
+
 # Hand-off package: the views of every level, the budgets, pin plans and flat timing, and a manifest, with the sign-off
 # reports, flat timing and resolved SDCs of both clocks. Sign-off reports and flat timing come from make signoff; a
 # configuration without a report gets a run here.
