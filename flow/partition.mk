@@ -20,5 +20,10 @@ export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 include $(PROJECT_FLOW_DIR)/../tools/clock_tree.mk
 export CTS_ARGS = $(call clock_tree_args,20)
 
+# Clock gates of SLVT ICGx4 in place of the RTL's ICGx1, sized before the tree is built. With ICGx1 the slice's
+# gated registers arrived up to 20 ps after its ungated ones at SS, and its late arrivals spread 30.9 ps;
+# with ICGx4 they spread 17.4 ps and the mean insertion fell from 214 to 172 ps (release 2.1 trials).
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+
 # Typical corner, for the top's clock-slew and power views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
