@@ -31,6 +31,7 @@ export PDN_MACRO_M5_PITCH = 1.62
 # Repair setup with a margin for what routing adds to the long input and file paths
 export SETUP_SLACK_MARGIN = 30
 
-# Repair hold to 11 ps. On the release layout, sign-off's hold slack at FF fell at most 7.3 ps below the
-# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
-export HOLD_SLACK_MARGIN = 11
+# Repair hold to 19 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
+# global routing on release 2.0's layout, 12.3 ps over every endpoint inside the margin, plus 6.5 ps, the most
+# that this gap has grown from one layout to the next (7.3 to 13.8 ps in release 1.1)
+export HOLD_SLACK_MARGIN = 19

@@ -13,9 +13,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SPARE_GRID = 30 30
 export SPARE_NEAR = u_credit.* 5
 
-# Repair hold to 12 ps. At 889 ps sign-off's hold slack at FF fell at most 5.6 ps below the flow's estimate
-# after global routing (run 61); on the speed grade's layouts the return streams' inputs fell up to 10.1 ps
-# below it and missed by 0.2 and 1.1 ps (runs 124 and 129).
+# Repair hold to 12 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
+# global routing on release 2.0's layout, 5.9 ps over every endpoint inside the margin, plus 6 ps for its growth
+# from one layout to the next, which has been at most 4.5 ps here (5.6 ps in run 61, 10.1 ps in runs 124 and 129)
 export HOLD_SLACK_MARGIN = 12
 
 # Keep hold repair off paths with less than 36 ps of setup slack, the release's 40.6 ps less 5 ps. At the 27 ps

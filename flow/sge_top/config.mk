@@ -3,8 +3,9 @@
 export DESIGN_NAME = sge_top
 include $(PROJECT_FLOW_DIR)/common.mk
 
-# Repair hold to 8 ps. On the release layout, sign-off's hold slack at FF fell at most 4.8 ps below the
-# flow's estimate after global routing, on sign-off's 200 worst endpoints (run 61), and 3 ps guard the rest.
+# Repair hold to 8 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
+# global routing on release 2.0's layout, 1.1 ps over every endpoint inside the margin, plus at least 6 ps for
+# its growth from one layout to the next, which has been at most 3.9 ps here (4.8 to 8.7 ps in release 1.1)
 export HOLD_SLACK_MARGIN = 8
 
 # Signals on M2 to M7, the supply mesh on M8 and M9
