@@ -209,7 +209,7 @@ measure_views = $(foreach pair,$(HOLD_VIEW_CORNERS),--views sge_top $(firstword 
 measure_results = $(MEASURE_BUILD)/$(1)/flow/results/asap7/$(1)/base
 $(foreach level,$(LEVELS),$(eval MEASURE_SIGNOFF_$(level) ?= $(MEASURE_BUILD)/signoff/$(call signoff_name,$(level),$(LAYOUT_PERIOD))))
 
-.PHONY: hold-correlation case-hold-correlation
+.PHONY: hold-correlation case-hold-correlation case-hold-correlation-fit
 hold-correlation:
 	python3 scripts/hold_correlation.py $(addprefix --level ,$(LEVELS)) \
 	  $(foreach level,$(LEVELS),--layout $(level)=$(call measure_results,$(level)) --sdc $(level)=$(HOLD_SDC_$(level)) \
@@ -217,7 +217,8 @@ hold-correlation:
 	    --def $(level)=$(MEASURE_BUILD)/$(level)/final/$(level).def) \
 	  --common-config flow/common.mk $(call hold_liberty,SS) $(call hold_liberty,FF) $(measure_views) \
 	  --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --estimate-rules tools/layout_estimates.tcl \
-	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --period $(LAYOUT_PERIOD) --work $(MEASURE_OUT) \
+	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(if $(HOLD_FIT),--fit $(HOLD_FIT)) \
+	  --period $(LAYOUT_PERIOD) --work $(MEASURE_OUT) \
 	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
 
 # Sign-off's slice parasitics at FF cut short inside a net, which the measurement must refuse
@@ -228,6 +229,13 @@ case-hold-correlation:
 	head -c 20000000 $(MEASURE_SIGNOFF_sge_slice)/parasitics/FF.spef > $(CHECK_CASE_BUILD)/correlation_signoff/parasitics/FF.spef
 	$(call expect_failure,case-hold-correlation,FAIL .*FF.spef,$(MAKE) --no-print-directory hold-correlation \
 	  MEASURE_SIGNOFF_sge_slice=$(CHECK_CASE_BUILD)/correlation_signoff MEASURE_OUT=$(CHECK_CASE_BUILD)/correlation)
+
+# A capacitance fit that names a layer without rules, which the batch unit's estimate must refuse
+case-hold-correlation-fit:
+	mkdir -p $(CHECK_CASE_BUILD)
+	sed 's/^set fit_scales .*/set fit_scales {M2 0.83 M12 0.90}/' tools/estimate_fit.tcl > $(CHECK_CASE_BUILD)/estimate_fit.tcl
+	$(call expect_failure,case-hold-correlation-fit,no capacitance rows for M12,$(MAKE) --no-print-directory \
+	  hold-correlation LEVELS=sge_batch HOLD_FIT=$(CHECK_CASE_BUILD)/estimate_fit.tcl MEASURE_OUT=$(CHECK_CASE_BUILD)/correlation_fit)
 
 # Sign-off's power of every level at both clocks, with the clock network apart, on the build in MEASURE_BUILD
 CLOCK_POWER_OUT ?= $(BUILD)/checks/measure/clock_power.tsv

@@ -302,6 +302,9 @@ def main():
     parser.add_argument("--wire-rc", required=True)
     parser.add_argument("--estimate-rules", required=True)
     parser.add_argument("--rcx-rules", required=True)
+    parser.add_argument("--fit", help="Tcl file that adjusts the flow's estimate after the extraction rules")
+    parser.add_argument("--setup-corner", default="SS", help="corner at which setup slack is compared")
+    parser.add_argument("--setup-worst", type=int, default=100, help="worst setup endpoints of each view compared")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--window", type=float, default=30.0, help="ps above the margin that paths are kept in full")
     timer_session.add_period(parser)
@@ -356,7 +359,8 @@ def measure(args):
                 for view in VIEWS:
                     work = os.path.join(args.work, "sessions", view, level, f"{mode}_{corner}")
                     os.makedirs(work, exist_ok=True)
-                    for name in ("results.tsv", "paths.json", "cells.json", "estimate.spef"):
+                    for name in ("results.tsv", "setup.tsv", "paths.json", "cells.json", "estimate.spef",
+                                 "fitted.rules"):
                         if os.path.exists(os.path.join(work, name)):
                             os.remove(os.path.join(work, name))
                     flow = view == "flow"
@@ -370,11 +374,14 @@ def measure(args):
                         "hold_estimate_rules": os.path.abspath(need(args.estimate_rules)),
                         "hold_rcx_rules": os.path.abspath(need(args.rcx_rules)),
                         "hold_estimate_spef": os.path.join(work, "estimate.spef"),
+                        "hold_fit": os.path.abspath(need(args.fit)) if args.fit else "",
+                        "hold_fit_rules": os.path.join(work, "fitted.rules"),
                         "hold_sdc": os.path.abspath(need(sdcs[level])),
                         "hold_mode": mode,
                         "hold_period": args.period,
                         "hold_corner": corner,
                         "hold_results": os.path.join(work, "results.tsv"),
+                        "hold_setup_results": os.path.join(work, "setup.tsv") if corner == args.setup_corner else "",
                         "hold_threshold": margins[level] + args.window,
                         "hold_paths": os.path.join(work, "paths.json"),
                         "hold_cells": HOLD_CELL.pattern if not flow and mode == "func" else "",
@@ -512,6 +519,9 @@ def measure(args):
                                    "stage_gap_mean_ps": group["stage_gap_ps"] / group["nets"],
                                    "wire_gap_mean_ps": group["wire_gap_ps"] / group["nets"]})
     write_table(os.path.join(args.work, "gaps.tsv"), gap_rows, list(gap_rows[0]))
+    setup_rows = setup_gaps(args, sessions)
+    if setup_rows:
+        write_table(os.path.join(args.work, "setup_gaps.tsv"), setup_rows, list(setup_rows[0]))
     write_table(os.path.join(args.work, "gap_endpoints.tsv"), endpoint_rows, list(endpoint_rows[0]))
     write_table(os.path.join(args.work, "gap_split.tsv"), split_rows, list(split_rows[0]))
     write_table(os.path.join(args.work, "nets.tsv"), net_rows, list(net_rows[0]))
@@ -568,6 +578,34 @@ def measure(args):
             say(f"{level} at {corner}: {counted} hold cells by the worst path through each")
     write_table(os.path.join(args.work, "hold_cells.tsv"), cell_rows, list(cell_rows[0]))
     say(f"written to {shown(args.work)}")
+
+
+def setup_gaps(args, sessions):
+    """Setup slack of the worst endpoints of either view, sign-off's less the flow's, at the setup corner."""
+    rows = []
+    for level in args.level:
+        for mode in args.modes:
+            if (level, args.setup_corner, mode, "flow") not in sessions:
+                continue
+            slacks = {view: read_ends(os.path.join(sessions[(level, args.setup_corner, mode, view)]["work"],
+                                                   "setup.tsv")) for view in VIEWS}
+            worst = set()
+            for view in VIEWS:
+                worst |= set(sorted(slacks[view], key=slacks[view].get)[:args.setup_worst])
+            missing = [name for name in worst if name not in slacks["flow"] or name not in slacks["signoff"]]
+            if missing:
+                raise Failure(f"{level} {mode}: setup endpoint {missing[0]} is timed in one view only")
+            gaps = sorted(slacks["signoff"][name] - slacks["flow"][name] for name in worst)
+            optimistic = min(worst, key=lambda name: slacks["signoff"][name] - slacks["flow"][name])
+            rows.append({"level": level, "corner": args.setup_corner, "mode": mode, "endpoints": len(worst),
+                         "flow_worst": min(slacks["flow"].values()), "signoff_worst": min(slacks["signoff"].values()),
+                         "largest_optimism": -gaps[0], "at": optimistic, "p99_optimism": percentile(
+                             [-gap for gap in gaps], 0.99),
+                         "mean_gap": sum(gaps) / len(gaps), "flow_better": sum(1 for gap in gaps if gap < 0)})
+            say(f"{level} {mode} setup at {args.setup_corner}: worst {rows[-1]['flow_worst']:.1f} ps in the flow, "
+                f"{rows[-1]['signoff_worst']:.1f} ps in sign-off; over {len(worst)} endpoints the flow is above "
+                f"sign-off by up to {rows[-1]['largest_optimism']:.1f} ps, mean gap {rows[-1]['mean_gap']:.1f} ps")
+    return rows
 
 
 def mean(rows, key):
