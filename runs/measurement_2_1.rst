@@ -157,6 +157,174 @@ above and every resistance left as they are. The remaining gap after that
 correction was not computed, because no session timed the flow's view again
 with the scaled estimate.
 
+Fitted estimate
+---------------
+
+The extraction rules' estimate cannot be scaled by layer or by net class with
+per-layer or per-class wire values. While the rules are in force, the
+estimate after global routing ignored every such value. Marking layer values
+as fitted, crowding factors and clock wire values left a 115 um M6 net of the
+batch unit at 20.6 fF. Any layer value given without the fitted mark ends the
+rules for every net, and clock wire values are ignored by the global-route
+estimate with or without rules. The estimate does follow a scaled copy of the
+rules, so the fit is written as one. Halving the M6 capacitance rows in the
+copy took that net to 15.9 fF and its hold path from 14.8 to 12.1 ps. The
+nearest equivalent without rules, per-layer values in the model that ignores
+them, scaled linearly (20.9, 16.3 and 11.7 fF for the platform's M6 value,
+half and zero) but was not fitted or timed over the levels.
+
+Clock and signal nets share one scale per layer, because no estimate here
+separates them. M2 to M5 take the signal nets' ratio, which the clock nets
+match within 0.04, and M5 and M6 are held near the clock nets' ratio. The
+fit scales the coupling and fringe columns of the rules and keeps their
+resistance.
+
+.. list-table:: Capacitance scale of the fit, and sign-off over the estimate on the hold paths at FF (slice and batch unit)
+   :header-rows: 1
+
+   * - Layer
+     - Scale
+     - Signal nets, before and after
+     - Clock nets, before and after
+   * - M2
+     - 0.83
+     - 0.83, 0.97
+     - 0.84, 1.00
+   * - M3
+     - 0.85
+     - 0.84, 0.99
+     - 0.87, 1.02
+   * - M4
+     - 0.88
+     - 0.91, 1.01
+     - 0.86, 0.98
+   * - M5
+     - 0.92
+     - 0.90, 1.02
+     - 0.93, 1.01
+   * - M6
+     - 1.00
+     - 0.87, 0.94
+     - 1.03, 1.06
+
+The file is ``tools/estimate_fit.tcl``. It writes the scaled copy to the path
+in ``ESTIMATE_FIT_RULES`` and reads it as the rules. In the flow it would be
+sourced in the hold pass of ``flow/repair_passes.tcl``, right after the
+extraction rules are read and before ``estimate_parasitics``, with
+``ESTIMATE_FIT_RULES`` in the level's results folder. It is not wired in.
+
+The measurement was repeated with the fit, at the current flow margins (19 ps
+in the batch unit), which move the batch unit's figures away from the table
+above. No endpoint is inside its margin at SS in either view. Shift gave the
+same figures as func.
+
+.. list-table:: Hold slack gap at FF, func, before and after the fit
+   :header-rows: 1
+
+   * - Level
+     - Endpoints inside the margin
+     - Sign-off worse
+     - Largest shortfall (ps)
+     - 99th percentile (ps)
+     - Mean launch, capture, data gap (ps)
+   * - Slice, rules
+     - 574
+     - 521
+     - 5.9
+     - 4.3
+     - -0.21, +0.10, -0.77
+   * - Slice, fitted
+     - 593
+     - 522
+     - 4.0 at ``u_output.u_fifo_low.u_macro/wd_in[181]``
+     - 2.6
+     - +0.55, +1.38, -0.02
+   * - Batch unit, rules
+     - 170
+     - 149
+     - 13.1
+     - 13.0
+     - -0.90, +0.22, -2.13
+   * - Batch unit, fitted
+     - 174
+     - 118
+     - 7.9 at ``u_stage.g_lane[5].u_regfile.u_macro/raddr_in[2]``
+     - 7.8
+     - +0.66, +1.28, -0.45
+   * - Top, rules
+     - 1
+     - 1
+     - 1.1
+     - 1.1
+     - -0.90, -0.10, -0.20
+   * - Top, fitted
+     - 1
+     - 1
+     - 0.5
+     - 0.5
+     - -0.40, +0.40, +0.30
+
+The data path gap is nearly gone. What remains is in the clock paths, where
+sign-off's capture leaf arrives later than the fitted estimate's. Summed over
+the endpoints inside the margin, the clock class moves the slice from
+-140 to about -1,300 ps, offset by the input reference registers, so a
+per-class scale on the clock nets would be the next step.
+
+Setup was compared over the 100 worst endpoints of each view at SS. A
+positive optimism means that the flow's slack is above sign-off's.
+
+.. list-table:: Setup slack at SS, func, flow's estimate against sign-off (ps)
+   :header-rows: 1
+
+   * - Level
+     - Sign-off worst
+     - Flow worst, rules
+     - Flow worst, fitted
+     - Largest optimism, rules
+     - Largest optimism, fitted
+     - Mean gap, rules
+     - Mean gap, fitted
+   * - Slice
+     - 16.2
+     - 12.0
+     - 13.6
+     - 1.4
+     - 2.7
+     - +6.3
+     - +5.5
+   * - Batch unit
+     - 18.3
+     - -13.8
+     - -4.1
+     - 27.1
+     - 39.9
+     - +13.7
+     - +3.1
+   * - Top
+     - 34.3
+     - 32.3
+     - 34.6
+     - 48.7
+     - 49.7
+     - +1.2
+     - -3.4
+
+The fit makes the flow's setup view more optimistic at every level. The
+top's flow worst slack rises above sign-off's, and the batch unit's largest
+optimism grows by 12.8 ps, at ``u_merge.input_data_q[161]``. The fit must
+therefore go into hold repair's estimate only. Setup repair keeps the
+platform's wire values, which this comparison did not time.
+
+You can repeat the fitted run with::
+
+   make hold-correlation MEASURE_BUILD=/var/cache/sge-20-rel HOLD_FIT=tools/estimate_fit.tcl \
+     MEASURE_OUT=build/checks/measure_fit
+
+It ran 24 timer sessions, four at a time, in 50 s. ``make
+case-hold-correlation-fit MEASURE_BUILD=/var/cache/sge-20-rel`` gives the
+batch unit a fit that scales a layer M12, and the run stops with "no
+capacitance rows for M12" from the timer. It was seen to fail on that input.
+
 Hold cells by class and cause
 -----------------------------
 
@@ -385,8 +553,11 @@ clkbuf_0__07921_". Both were seen to fail on the bad input.
 Not measured
 ------------
 
-* The remaining gap after the proposed capacitance scale. The scaled estimate
-  was not timed.
+* The per-layer values of the model that ignores the rules were not fitted,
+  and the platform's wire values that setup repair uses were not timed
+  against sign-off.
+* The fit was not tried in a layout run, so its effect on hold cells and on
+  setup after repair is unknown.
 * The top's return-stream paths (``rr0_data`` to ``rr3_data`` into the
   slices) hold no hold cells of the top under the class rule above, and the
   141 port cells of the top were not traced to their ports.
