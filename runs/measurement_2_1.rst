@@ -266,9 +266,11 @@ same figures as func.
 
 The data path gap is nearly gone. What remains is in the clock paths, where
 sign-off's capture leaf arrives later than the fitted estimate's. Summed over
-the endpoints inside the margin, the clock class moves the slice from
--140 to about -1,300 ps, offset by the input reference registers, so a
-per-class scale on the clock nets would be the next step.
+the endpoints inside the margin, the slice's clock nets go from -140 to
+-797 ps and its register-to-register nets from -359 to -75 ps, with +276 ps
+from the input reference registers. In the batch unit the register-to-register
+nets give -122 ps and the clock nets -111 ps. A scale by net class on the
+clock nets would be the next step, and no estimate here can apply it.
 
 Setup was compared over the 100 worst endpoints of each view at SS. A
 positive optimism means that the flow's slack is above sign-off's.
