@@ -39,6 +39,9 @@ export SETUP_SLACK_MARGIN = 0
 # Wire estimates from the extraction rules, for the repairs after the tree and after global routing
 export ESTIMATE_RULES_TCL = $(PROJECT_FLOW_DIR)/../tools/layout_estimates.tcl
 
+# Hold repair's estimate with the rules' capacitance scaled by layer to sign-off's extraction on release 2.0's layout
+export ESTIMATE_FIT_TCL = $(PROJECT_FLOW_DIR)/../tools/estimate_fit.tcl
+
 # Spare cells: the cells of one cluster by name stem and count, at regular threshold
 export SPARE_MIX = NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 \
   BUFx2 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1

@@ -90,9 +90,10 @@ layout_inputs_3_4_place_resized = $(call layout_own,$(1),pre_resize.tcl)
 layout_inputs_3_5_place_dp = $(LAYOUT_FLOW)/hooks/post_detail_place.tcl $(LAYOUT_FLOW)/spares.tcl
 layout_inputs_4_1_cts = $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
   $(LAYOUT_FLOW)/scan.tcl $(if $(filter $(LAYOUT_PARTITIONS),$(1)),$(LAYOUT_FLOW)/partition.mk $(LAYOUT_ROOT)/tools/clock_tree.mk) \
-  $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
+  $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(LAYOUT_ROOT)/tools/estimate_fit.tcl \
+  $(call layout_own,$(1),pre_cts.tcl post_cts.tcl clock.tcl)
 layout_inputs_5_1_grt = $(LAYOUT_FLOW)/hooks/pre_global_route.tcl $(LAYOUT_FLOW)/repair_passes.tcl \
-  $(LAYOUT_ROOT)/tools/layout_estimates.tcl \
+  $(LAYOUT_ROOT)/tools/layout_estimates.tcl $(LAYOUT_ROOT)/tools/estimate_fit.tcl \
   $(call layout_own,$(1),pre_global_route.tcl post_global_route.tcl) \
   $(if $(filter sge_top,$(1)),$(LAYOUT_FLOW)/fastroute_top.tcl)
 layout_inputs_6_1_fill = $(LAYOUT_FLOW)/hooks/pre_final_report.tcl

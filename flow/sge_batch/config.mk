@@ -31,7 +31,7 @@ export PDN_MACRO_M5_PITCH = 1.62
 # Repair setup with a margin for what routing adds to the long input and file paths
 export SETUP_SLACK_MARGIN = 30
 
-# Repair hold to 19 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
-# global routing on release 2.0's layout, 12.3 ps over every endpoint inside the margin, plus 6.5 ps, the most
-# that this gap has grown from one layout to the next (7.3 to 13.8 ps in release 1.1)
-export HOLD_SLACK_MARGIN = 19
+# Repair hold to 15 ps: the largest shortfall of sign-off's hold slack at FF against the flow's fitted estimate
+# after global routing on release 2.0's layout, 7.9 ps over every endpoint inside the margin (13.1 ps unfitted),
+# plus 6.5 ps, the most that this gap has grown from one layout to the next (7.3 to 13.8 ps in release 1.1)
+export HOLD_SLACK_MARGIN = 15

@@ -13,10 +13,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SPARE_GRID = 30 30
 export SPARE_NEAR = u_credit.* 5
 
-# Repair hold to 12 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
-# global routing on release 2.0's layout, 5.9 ps over every endpoint inside the margin, plus 6 ps for its growth
-# from one layout to the next, which has been at most 4.5 ps here (5.6 ps in run 61, 10.1 ps in runs 124 and 129)
-export HOLD_SLACK_MARGIN = 12
+# Repair hold to 10 ps: the largest shortfall of sign-off's hold slack at FF against the flow's fitted estimate
+# after global routing on release 2.0's layout, 4.0 ps over every endpoint inside the margin (5.9 ps unfitted),
+# plus 6 ps for its growth from one layout to the next, which has been at most 4.5 ps here (runs 61, 124, 129)
+export HOLD_SLACK_MARGIN = 10
 
 # Keep hold repair off paths with less than 36 ps of setup slack, the release's 40.6 ps less 5 ps. At the 27 ps
 # of the other levels, two hold cells on the work-queue inputs left 32.8 ps at sign-off (run 67).

@@ -3,10 +3,10 @@
 export DESIGN_NAME = sge_top
 include $(PROJECT_FLOW_DIR)/common.mk
 
-# Repair hold to 8 ps: the largest shortfall of sign-off's hold slack at FF against the flow's estimate after
-# global routing on release 2.0's layout, 1.1 ps over every endpoint inside the margin, plus at least 6 ps for
-# its growth from one layout to the next, which has been at most 3.9 ps here (4.8 to 8.7 ps in release 1.1)
-export HOLD_SLACK_MARGIN = 8
+# Repair hold to 7 ps: the largest shortfall of sign-off's hold slack at FF against the flow's fitted estimate
+# after global routing on release 2.0's layout, 0.5 ps over every endpoint inside the margin (1.1 ps unfitted),
+# plus 6 ps for its growth from one layout to the next, which has been at most 3.9 ps here (release 1.1)
+export HOLD_SLACK_MARGIN = 7
 
 # Signals on M2 to M7, the supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
