@@ -471,8 +471,38 @@ proc balance_block_clocks { } {
     }
   }
   set tree_root [clock_insert $source $tree_loads $branch_master clock_tree_root [clock_location $root]]
+  set tree_input [$tree_root findITerm A]
+
+  # Feed the top's own tree through a branch built like the partitions': out to a turn point and back, in stages
+  # of the branch cell at most the stride apart, the last stage the tree's root
+  if { [info exists ::env(CLOCK_TOP_BRANCH_TURN)] && $::env(CLOCK_TOP_BRANCH_TURN) ne "" } {
+    lassign $::env(CLOCK_TOP_BRANCH_TURN) turn_x turn_y
+    set turn [list [ord::microns_to_dbu $turn_x] [ord::microns_to_dbu $turn_y]]
+    set target [clock_location [[lindex $tree_loads 0] getInst]]
+    set corners [concat [clock_route [clock_location $root] $turn] [lrange [clock_route $turn $target] 1 end]]
+    set stops [lrange [clock_stops $corners $stride] 0 end-1]
+    set net $source
+    set index 0
+    foreach stop $stops {
+      set buffer [odb::dbInst_create $block $branch_master "clock_tree_[incr index]"]
+      set out [odb::dbNet_create $block "clock_tree_${index}_net"]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      bus_place $buffer {*}$stop
+      set net $out
+    }
+    if { $index > 0 } {
+      $tree_input disconnect
+      $tree_input connect $net
+      $tree_root setPlacementStatus PLACED
+      bus_place $tree_root {*}$target
+      set tree_input [[$block findInst clock_tree_1] findITerm A]
+    }
+    puts "Clock: top's own branch of [expr { $index + 1 }] stages through the turn at $turn_x $turn_y um"
+  }
   estimate_parasitics -placement
-  lassign [clock_pad $source [list [$tree_root findITerm A]] [clock_location $root] $aim $tolerance \
+  lassign [clock_pad $source [list $tree_input] [clock_location $root] $aim $tolerance \
     [list clock_top_means 20] clock_tree_delay $sizes] added
   set top [clock_top_means 1]
   puts "Clock: $added buffers delay the top's own tree to [clock_format $top] ps"
@@ -504,7 +534,7 @@ proc clock_branch_rule { on } {
   }
   set count 0
   foreach net [$block getNets] {
-    if { [regexp {^clock_(root|u_[a-z]+\d*_\d+)_net$} [$net getName]] } {
+    if { [regexp {^clock_(root|tree_\d+|u_[a-z]+\d*_\d+)_net$} [$net getName]] } {
       if { $on } {
         assign_ndr -ndr $rule -net [$net getName]
       } else {

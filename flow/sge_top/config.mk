@@ -59,6 +59,10 @@ export CLOCK_BRANCH_STRIDE = 160
 export CLOCK_DELAY_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach vt,R L SL,$(size)_ASAP7_75t_$(vt)))
 export CLOCK_BALANCE_TOLERANCE = 4
 
+# The top's own registers lie beside the clock port. Their tree is fed through a branch out along the west strip
+# and back, so that it carries about as much wire in BUFx24 stages as the partitions' branches (70 to 430 um).
+export CLOCK_TOP_BRANCH_TURN = 20 160
+
 # Count a miss at FF as fully as one at SS. A branch that is mostly wire slows less from FF to SS than delay
 # buffers do, so the long and the short branches cannot meet 4 ps at both corners. Counted at a third, FF
 # left u_slice1's registers 22 ps after the top's at FF, and the die ports' return streams missed hold into
