@@ -315,3 +315,76 @@ the same way before the work began, by one reader who had no part in it.
      - Retire them with the patch, take the hand-off's top from the base
        layout and each clock's sign-off, and keep the ECO stage and its guide.
      - CI in a clean clone and ``make handoff`` of the release build
+
+Clock balance and hold recovery of release 2.1
+----------------------------------------------
+
+The plan of release 2.1 (the partitions' trees balanced through their clock
+gates, the top's branches built alike, the flow's parasitics fitted to
+sign-off's and fewer hold cells, on the same RTL, die and budgets) was reviewed
+in the same way before the work began, by one reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Re-deriving the minimum delays from layouts that were repaired to
+       2.0's minimums goes in a circle. ``u_slice1``'s ``scan_in`` arrives at
+       FF 8 ps above its 53 ps minimum, and 2.0's last clock change moved such
+       arrivals by up to 25 ps. A lowered minimum would sign the slice off
+       against an SDC that it was never repaired to.
+     - high
+     - 2.0's budgets, clock estimates and minimum delays stay the contract,
+       and flat timing checks the new arrivals against them. A minimum changes
+       only with a new layout of that partition, at most once.
+     - Flat timing's minimum-delay check at 833 and 889 ps
+   * - H2
+     - A hold margin set to the gap that remains after the fit, measured on
+       2.0's layouts, leaves FF hold exposed once 2.1 changes the nets that
+       the fit describes. After the same step in 1.1 the gaps grew (batch unit
+       7.3 to 13.8 ps, top 4.8 to 8.7 ps), and the slice keeps only +1.0 ps
+       at FF.
+     - high
+     - Margin = remaining gap plus the largest growth of that gap seen from
+       one layout to the next, at least 6 ps, confirmed on the new layout at
+       SS and FF, in both modes, over every endpoint inside the margin.
+     - The hold correlation on 2.0's layouts and again on 2.1's
+   * - H3
+     - Building only the five partition branches alike leaves the top's own
+       registers, which set every die-port budget and the return streams'
+       minimum, on delay buffers with no long wire. ``u_slice1``'s wire-heavy
+       branch swung 25 ps against the top from SS to FF, and at a third of FF
+       weight the top ran 33 ps early and hold failed.
+     - high
+     - The top's own registers are fed through a branch built like the
+       others, and the 10 ps aim spans all six levels at SS and at FF.
+     - Flat timing's clock listing at SS and FF
+   * - H4
+     - At their -27 ps minimum the return-stream inputs need about 47 ps plus
+       the margin at FF, more than the largest hold cell gives, so about two
+       cells a bit (about 4,200 in the engine) at any margin. 6,024, release
+       1.1's count, was taken while that boundary was still open.
+     - medium
+     - Hold cells are judged by class: at most 6,480 in all, the class outside
+       the return streams below 2.0's, and no hold cell on a path under 27 ps
+       of setup slack at either clock.
+     - ``make cell-counts`` by class and the hold-cell check at 833 and
+       889 ps
+   * - H5
+     - Both top settings hold the partitions at 2.0's power, and the partition
+       power check allows 0.5 mW, about what a new partition layout moves.
+       Sign-off reports no clock-network figure that the plan can compare
+       with 2.0's.
+     - medium
+     - Each top setting takes the partitions' figures from 2.1's partition
+       runs at its own clock. The clock network's power comes from the
+       project's grouping of sign-off's instance power, measured on 2.0's
+       layouts at both clocks first. That grouping equals the clock figure
+       that sign-off's report does carry.
+     - The partition power check, and ``make clock-power`` at both clocks

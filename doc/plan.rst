@@ -408,17 +408,22 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the north edge beside the top logic. A root buffer beside
-the port drives the top's own tree and one branch to each partition's ``clk``
-pin, and each partition builds its own tree from that pin. The top then delays
-its own tree and the shorter branches until the registers of every level see
-the clock at one mean time. Clock gates are ICG cells behind
-``sge_clock_gate``, with the test enable on ``scan_en``. They gate the partial
-lines, the pipeline registers, the output registers and the staging side
-flops.
+the port drives one branch to each partition's ``clk`` pin and one more to the
+root of the top's own tree, and each partition builds its own tree from its
+pin. Every branch is made of the same stages, so that the levels keep one mean
+arrival at SS and at FF alike. The top then pads the branches that arrive
+early with delay buffers until the registers of every level see the clock at
+one mean time. Clock gates are ICG cells behind ``sge_clock_gate``, with the
+test enable on ``scan_en``. They gate the partial lines, the pipeline
+registers, the output registers and the staging side flops.
 
 The flops stay RVT. Every clock buffer that the tree builder or the top adds
-is SLVT, the fastest threshold. The clock buffers are about 1% of a level's
-cells, far inside the 25% SLVT limit.
+is SLVT, the fastest threshold, and so is every partition clock gate: the RTL
+instantiates ``ICGx1_ASAP7_75t_R``, and the flow sizes each gate to
+``ICGx4_ASAP7_75t_SL`` before the tree is built. The RVT ``ICGx1`` drove its
+branch's first buffer with a 40 to 55 ps edge at SS, and the registers behind
+it arrived up to 20 ps after the ungated ones. The clock cells are about 1% of
+a level's cells, far inside the 25% SLVT limit.
 
 .. list-table:: Clock distribution
    :header-rows: 1
@@ -429,20 +434,60 @@ cells, far inside the 25% SLVT limit.
      - Target
    * - Partition trees and the top's own tree
      - ``BUFx12``, ``BUFx16f`` and ``BUFx24`` (root), SLVT, at most 64
-       registers on a leaf
+       registers on a leaf; partition clock gates ``ICGx4`` SLVT
      - M4 to M6 in a partition, M4 to M7 at the top
      - 50 ps slew at SS, skew within 20 ps (15 ps at the top)
-   * - Root and branch stages
-     - ``BUFx24_ASAP7_75t_SL``, at most 160 um apart along the branch
+   * - Branch stages, to every partition pin and to the top's own tree
+     - ``BUFx24_ASAP7_75t_SL``, evenly spaced and at most 160 um apart along
+       the branch
      - M4 to M7 under a rule of double width and spacing (``CLOCK_2W2S``),
        which the detailed router writes at the least width
-     - Fastest way to each pin
+     - Same stage cell, stride and layers on every branch
    * - Delay buffers
      - ``BUFx2`` to ``BUFx4f`` in RVT, LVT and SLVT, ahead of a branch's last
-       stage and ahead of the top's tree
+       stage
      - Beside the stage they feed
      - Each level's mean within 4 ps of the latest branch, a miss at FF
        counting as fully as one at SS
+
+.. list-table:: Branches
+   :header-rows: 1
+
+   * - Branch
+     - Way from the port
+     - Length (um)
+     - Stages
+   * - ``u_batch``
+     - East along the top logic to the batch unit's west edge
+     - about 100
+     - 1
+   * - ``u_slice2``
+     - Down the west column
+     - about 130
+     - 1
+   * - Top's own tree
+     - Down the west column to a turn at (20, 160) um and back to the tree's
+       root in the top logic
+     - about 370
+     - 3, the last the tree's root
+   * - ``u_slice3``
+     - Through the north channel and down the middle channel
+     - about 225
+     - 2
+   * - ``u_slice0``
+     - Down the west column
+     - about 255
+     - 2
+   * - ``u_slice1``
+     - Through the north channel and down the middle channel
+     - about 350
+     - 3
+
+The top's own registers lie beside the port. Fed straight from the root
+through delay buffers, as in release 2.0, their clock slowed from FF to SS by
+more than the partitions' wire-heavy branches did, so a balance at SS missed
+at FF (``u_slice1`` 17 ps early at SS and 12 ps late at FF). Their branch now
+carries as much wire in the same stages as the longer partition branches.
 
 A partition's tree is built without the top's wire in view, so the session
 that writes a partition's timing view at a corner also writes the mean clock
@@ -451,18 +496,15 @@ top aims at that mean. The view's clock tree path alone lies 5 to 12 ps above
 the mean, which would clock the top's registers that much after the
 partitions', against the 10 ps that the port budgets allow.
 
-The branches follow the shortest way through the channels and the west
-column. Their lengths from the port are about 100 um to ``u_batch``, 130 um to
-``u_slice2``, 225 um to ``u_slice3``, 255 um to ``u_slice0`` and 350 um to
-``u_slice1``, whose branch of three stages sets the common insertion. The
-others are matched to it by delay buffers. On the global routes the top
-takes every delay buffer out again, delays its own tree to the latest branch
-and pads the other branches to it, and then counts the port budgets from the
-new mean arrival. These estimates leave the wide rule out, since the routed
-wires keep the least width, and with it they put the partitions 4 to 16 ps
-earlier than the routed layout did. A shared trunk would save little, because no data path runs
-between two slices, and an H-tree centred between the slices would make every
-slice's branch about 400 um long.
+The partition branches follow the shortest way through the channels and the
+west column, and ``u_slice1``'s branch of three stages sets the common
+insertion. On the global routes the top takes every delay buffer out again,
+delays its own tree to the latest branch and pads the other branches to it,
+and then counts the port budgets from the new mean arrival. These estimates
+leave the wide rule out, since the routed wires keep the least width. A
+shared trunk would save little, because no data path runs between two slices,
+and an H-tree centred between the slices would make every slice's branch
+about 400 um long.
 
 The slices' ``clk`` pin stays on the west edge, 76.5 um up the 115.8 um edge,
 and the batch unit's stays on its west edge. Moving a pin along the edge
