@@ -237,6 +237,38 @@ case-hold-correlation-fit:
 	$(call expect_failure,case-hold-correlation-fit,no capacitance rows for M12,$(MAKE) --no-print-directory \
 	  hold-correlation LEVELS=sge_batch HOLD_FIT=$(CHECK_CASE_BUILD)/estimate_fit.tcl MEASURE_OUT=$(CHECK_CASE_BUILD)/correlation_fit)
 
+# Clock arrivals at SS by leaf and clock gate, at the tree stage, after global routing and on sign-off's extraction
+# at the layout's clock, on the build in MEASURE_BUILD
+CLOCK_LEAVES_OUT ?= $(BUILD)/checks/clock_leaves
+$(foreach level,$(LEVELS),$(eval CLOCK_LEAVES_LAYOUT_$(level) ?= $(call measure_results,$(level))))
+
+.PHONY: clock-leaves case-clock-leaves case-clock-leaves-stage
+clock-leaves:
+	python3 scripts/clock_leaves.py $(addprefix --level ,$(LEVELS)) \
+	  $(foreach level,$(LEVELS),--layout $(level)=$(CLOCK_LEAVES_LAYOUT_$(level)) --sdc $(level)=$(HOLD_SDC_$(level)) \
+	    --signoff $(level)=$(MEASURE_SIGNOFF_$(level)) --def $(level)=$(MEASURE_BUILD)/$(level)/final/$(level).def) \
+	  $(call hold_liberty,SS) --views sge_top $(foreach partition,$(LAYOUT_PARTITIONS),$(MEASURE_BUILD)/$(partition)/final/$(partition)_slow.lib) \
+	  --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --estimate-rules tools/layout_estimates.tcl \
+	  --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --period $(LAYOUT_PERIOD) --work $(CLOCK_LEAVES_OUT) \
+	  --time '$(CHECK_TIME)' --jobs $(CHECK_TIMER_JOBS)
+
+# Sign-off's batch unit parasitics at SS cut short inside a net, which the measurement must refuse
+case-clock-leaves:
+	rm -rf $(CHECK_CASE_BUILD)/leaves_signoff
+	mkdir -p $(CHECK_CASE_BUILD)/leaves_signoff/parasitics
+	head -c 20000000 $(MEASURE_SIGNOFF_sge_batch)/parasitics/SS.spef > $(CHECK_CASE_BUILD)/leaves_signoff/parasitics/SS.spef
+	$(call expect_failure,case-clock-leaves,FAIL .*SS.spef,$(MAKE) --no-print-directory clock-leaves \
+	  MEASURE_SIGNOFF_sge_batch=$(CHECK_CASE_BUILD)/leaves_signoff CLOCK_LEAVES_OUT=$(CHECK_CASE_BUILD)/clock_leaves)
+
+# The batch unit's tree-stage database in place of its global routes, which the measurement must refuse
+case-clock-leaves-stage:
+	rm -rf $(CHECK_CASE_BUILD)/leaves_layout
+	mkdir -p $(CHECK_CASE_BUILD)/leaves_layout
+	for stage in 4_1_cts 6_final; do ln -s $(call measure_results,sge_batch)/$$stage.odb $(CHECK_CASE_BUILD)/leaves_layout/$$stage.odb; done
+	ln -s $(call measure_results,sge_batch)/4_1_cts.odb $(CHECK_CASE_BUILD)/leaves_layout/5_1_grt.odb
+	$(call expect_failure,case-clock-leaves-stage,FAIL .*holds no global routes,$(MAKE) --no-print-directory clock-leaves \
+	  LEVELS=sge_batch CLOCK_LEAVES_LAYOUT_sge_batch=$(CHECK_CASE_BUILD)/leaves_layout CLOCK_LEAVES_OUT=$(CHECK_CASE_BUILD)/clock_leaves_stage)
+
 # Sign-off's power of every level at both clocks, with the clock network apart, on the build in MEASURE_BUILD
 CLOCK_POWER_OUT ?= $(BUILD)/checks/measure/clock_power.tsv
 $(foreach level,$(LEVELS),$(foreach period,$(CHECK_PERIODS),\
