@@ -16,7 +16,7 @@ from paths import shown  # noqa: E402
 NAME = "clock_leaves"
 UNGATED = "ungated"
 
-# Stage name, the flow's database, and the estimate taken on it; sign-off's stage reads its SPEF instead
+# Stages with the flow's database and the estimate taken on it, none where sign-off's SPEF is read
 STAGES = (("tree", "4_1_cts.odb", "placement"), ("route", "5_1_grt.odb", "global_routing"),
           ("signoff", "6_final.odb", None))
 
