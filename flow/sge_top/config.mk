@@ -8,6 +8,10 @@ include $(PROJECT_FLOW_DIR)/common.mk
 # plus 6 ps for its growth from one layout to the next, which has been at most 3.9 ps here (release 1.1)
 export HOLD_SLACK_MARGIN = 7
 
+# Repair setup to 40 ps, release 2.0's signed-off 34.3 ps plus 5 ps. Repaired to 0 ps, the flow left its worst
+# path at +30.2 ps, and sign-off read +32.8 ps on release 2.1's layout (cpl_ready into the completion logic).
+export SETUP_SLACK_MARGIN = 40
+
 # Signals on M2 to M7, the supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
 # Clock nets may use M4 and up. Held to M6 and M7, the top's own leaf nets took the channels' M6 tracks, and
