@@ -11,10 +11,10 @@ sge_batch,core_area_um2,9304.66
 sge_batch,die_area_um2,9846.34
 sge_batch,excepted_endpoints,0
 sge_batch,exceptions,2
-sge_batch,hold_slack_ns,0.005796
+sge_batch,hold_slack_ns,0.011786
 sge_batch,period_ns,0.889
 sge_batch,power_mw,87.9697
-sge_batch,setup_slack_ns,0.046408
+sge_batch,setup_slack_ns,0.070806
 sge_batch,synth_cells,11778
 sge_batch,timed_endpoints,14706
 sge_batch,wire_length_um,371627
@@ -30,10 +30,10 @@ sge_batch_1200,core_area_um2,9304.66
 sge_batch_1200,die_area_um2,9846.34
 sge_batch_1200,excepted_endpoints,0
 sge_batch_1200,exceptions,2
-sge_batch_1200,hold_slack_ns,0.005796
+sge_batch_1200,hold_slack_ns,0.011786
 sge_batch_1200,period_ns,0.833
 sge_batch_1200,power_mw,92.5502
-sge_batch_1200,setup_slack_ns,0.018408
+sge_batch_1200,setup_slack_ns,0.042806
 sge_batch_1200,synth_cells,11778
 sge_batch_1200,timed_endpoints,14706
 sge_batch_1200,wire_length_um,371627
@@ -87,11 +87,11 @@ sge_top,core_area_um2,103273
 sge_top,die_area_um2,104715
 sge_top,excepted_endpoints,4
 sge_top,exceptions,4
-sge_top,hold_slack_ns,0.007271
+sge_top,hold_slack_ns,0.004985
 sge_top,max_delays_ns,0.889
 sge_top,period_ns,0.889
 sge_top,power_mw,127.626
-sge_top,setup_slack_ns,0.090258
+sge_top,setup_slack_ns,0.113882
 sge_top,synth_cells,3010
 sge_top,timed_endpoints,14388
 sge_top,wire_length_um,410895
@@ -107,11 +107,11 @@ sge_top_1200,core_area_um2,103273
 sge_top_1200,die_area_um2,104715
 sge_top_1200,excepted_endpoints,4
 sge_top_1200,exceptions,4
-sge_top_1200,hold_slack_ns,0.007271
+sge_top_1200,hold_slack_ns,0.004985
 sge_top_1200,max_delays_ns,0.833
 sge_top_1200,period_ns,0.833
 sge_top_1200,power_mw,133.06
-sge_top_1200,setup_slack_ns,0.034258
+sge_top_1200,setup_slack_ns,0.057882
 sge_top_1200,synth_cells,3010
 sge_top_1200,timed_endpoints,14388
 sge_top_1200,wire_length_um,410895
