@@ -191,9 +191,10 @@ parasitics are. Each flat timing listing in the package
 (``flat/PERIOD/listing.txt``) gives, for every mode and corner, the earliest,
 latest and mean register arrival of every level after the ``clk`` pin, with
 the skew inside each level and the spread of the levels' means. Take the
-insertion delay of release 2.0 from there or from the release notes. Release
-1.2 had another distribution, so its figures below do not apply to the package
-of release 2.0.
+insertion delay of the release that you take from there or from the release
+notes (in release 2.1 the levels' means lie between 309.4 and 316.0 ps at SS).
+Release 1.2 had another distribution, so its figures below do not apply to the
+packages of releases 2.0 and 2.1.
 
 .. list-table:: Clock arrival after the clk pin, release 1.2, flat timing of run 78 (ps)
    :header-rows: 1
@@ -845,7 +846,9 @@ you must keep two things that the partitions' layouts rely on.
 
 The first is the clock balance. The top delays its own tree and the branches
 to the partitions until the registers of every level see the clock at one mean
-time, at SS and at FF alike. It takes each partition's insertion from the
+time, at SS and at FF alike, and from release 2.1 feeds its own registers'
+tree through a branch of the same stages as the partitions'. It takes each
+partition's insertion from the
 views that it places. The ``.insertion`` file gives the mean arrival at the
 partition's registers for the recorded clock slew at its pin, and the clock
 tree path of the timing view gives only how that arrival moves when the slew

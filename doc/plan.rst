@@ -1739,6 +1739,44 @@ The flat timing run lists each boundary's earliest arrival, as timed and
 without hold buffers, against the partition's minimum delay, and fails where an
 input's falls below it.
 
+Hold repair margins
+-------------------
+
+The flow repairs hold after the clock tree and again after global routing, on
+wire estimates from the extraction rules with their capacitance scaled by
+layer to sign-off's extraction (M2 0.83, M3 0.85, M4 0.88, M5 0.92, M6 1.00).
+Setup repair keeps the platform's heavier wire values, because the scaled
+estimate reads setup up to 40 ps better than sign-off does on single
+endpoints. Each level's margin is the largest shortfall of sign-off's hold
+slack at FF against that estimate, over every endpoint inside the margin, plus
+the largest growth of that shortfall seen from one layout to the next, at
+least 6 ps.
+
+.. list-table:: Hold repair margins
+   :header-rows: 1
+
+   * - Level
+     - Shortfall on release 2.0's layout (ps)
+     - Growth allowed (ps)
+     - Margin (ps)
+   * - slice
+     - 4.0
+     - 6
+     - 10
+   * - batch unit
+     - 7.9
+     - 6.5
+     - 15
+   * - top
+     - 0.5
+     - 6
+     - 7
+
+Hold repair never pads a path whose setup slack would fall below 27 ps, or the
+level's setup repair margin where that is larger (36 ps in the slice, 30 ps in
+the batch unit and 40 ps at the top), so that no hold cell sits on a
+setup-critical path.
+
 First synthesis
 ---------------
 

@@ -1,8 +1,204 @@
 Dammam-SGE release notes
 ========================
 
-Release 2.0
+Release 2.1
 -----------
+
+Release 2.1 is release 2.0's engine with its clock trees balanced again and
+its hold repair fitted to sign-off: the same RTL, die, outlines, macro places,
+pins, modes, limits and port budgets at both clocks, every level laid out again
+at 833 ps, and one layout signed off under the speed grade's configurations
+(``signoff/sge_*_1200.toml``) and the requirements' own (``signoff/sge_*.toml``,
+889 ps). It is built by ``make signoff`` from a clean checkout of commit
+1da19cc, whose six sign-off runs are runs 167 to 172 in the table of runs, and
+the release 2.1 run record gives their figures. You build the hand-off package
+with ``make handoff``. Releases 2.0 (commit 4cd2244, built from 7d22633), 1.2
+(ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from their commits.
+
+What changed
+~~~~~~~~~~~~
+
+* Every partition clock gate is sized to SLVT ``ICGx4`` before the tree is
+  built. The RTL's RVT ``ICGx1`` gave its branch a 40 to 55 ps edge, and the
+  slice's gated registers arrived up to 20 ps after its ungated ones. The
+  slice's late arrivals now spread 16.7 ps (29.9 ps in 2.0), and the
+  partitions' insertion fell by about 40 ps.
+* The top's own registers are fed through a branch of the same ``BUFx24``
+  stages as the partitions', out along the west strip and back, in place of
+  delay buffers at the port (Dammam-SGE design specification, Clock and
+  reset). The levels' means now lie 6.6 ps apart at SS (17.6 ps in 2.0).
+* Hold repair estimates with the extraction rules' capacitance scaled by
+  layer to sign-off's extraction, and each level's hold margin is the gap that
+  remains plus the largest growth of that gap between layouts: 10 ps in the
+  slice, 15 ps in the batch unit and 7 ps at the top (12, 11 and 8 before).
+  Setup repair keeps the platform's wire values, since the fit made them
+  optimistic.
+* The top repairs setup to 40 ps, release 2.0's 34.3 ps plus 5 ps. Repaired to
+  0 ps, the first ``make signoff`` of 2.1 read +32.8 ps at the top (run 165).
+* The top settings hold the partitions at 2.1's power (22.8 and 36.3 mW at
+  833 ps, 21.7 and 35.2 mW at 889 ps).
+* New measurement scripts run on any build: ``make hold-correlation`` (the
+  flow's hold estimate against sign-off's, by class and layer, with the
+  hold cells by class and cause), ``make clock-leaves`` (clock arrivals by
+  clock gate and leaf at the tree stage, after global routing and at
+  sign-off) and ``make clock-power`` (the clock network's share of sign-off's
+  power). The hand-off manifest names each sign-off run, and its SPEF items
+  say that the kit's one set of RC rules makes SS, TT and FF one extraction.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 833 ps (speed grade)
+     - 889 ps (requirements)
+     - Setup / hold at SS / FF (ps), 833 and 889 ps
+   * - ``sge_slice``
+     - ``SIGNOFF PASS`` (run 167)
+     - ``SIGNOFF PASS`` (run 169)
+     - +35.8 / +4.9, +68.8 / +4.9
+   * - ``sge_batch``
+     - ``SIGNOFF OPEN`` (run 168), goals
+     - ``SIGNOFF OPEN`` (run 170), goals
+     - +42.8 / +11.8, +70.8 / +11.8
+   * - ``sge_top``
+     - ``SIGNOFF OPEN`` (run 171), levels
+     - ``SIGNOFF OPEN`` (run 172), levels
+     - +57.9 / +5.0, +113.9 / +5.0
+   * - Flat timing
+     - every boundary within budget
+     - every boundary within budget
+     - +57.1 / +7.1, +113.1 / +7.1
+
+The verdicts are release 2.0's: the batch unit's only open item is its
+outline goal, and the top's only open item is its levels check, which reads
+the batch unit's OPEN runs. Setup is above release 2.0's at every level and
+flat at both clocks, and hold is met at SS and FF in both modes.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0
+     - Release 2.1
+   * - Late-arrival skew in each level, at most 20 ps (flat, SS)
+     - 12.1 (top) to 29.9 ps
+     - slices 16.7, top 18.9, batch unit 33.4 ps: missed in the batch unit
+   * - Levels' means within 10 ps, SS and FF
+     - 17.6 and 10.9 ps
+     - 6.6 and 10.7 ps: missed at FF by 0.7 ps
+   * - Mean insertion at most 350 ps (SS)
+     - 332.0 to 349.6 ps
+     - 309.4 to 316.0 ps
+   * - Early to late (recorded)
+     - 60.7 to 82.0 ps
+     - 58.8 to 78.1 ps
+   * - Hold cells at most 6,480; outside the return streams below 2.0's
+     - 6,480; 2,304
+     - 5,669; 1,513
+   * - No hold cell on a path under 27 ps of setup slack
+     - 18 at 833 ps
+     - none at either clock
+   * - Top power at most 2.0's
+     - 133.1 and 127.6 mW
+     - 132.9 and 127.1 mW
+   * - Clock network power (slice, batch unit, top), 833 ps
+     - 3.11, 2.39, 0.77 mW
+     - 3.08, 2.24, 0.85 mW
+   * - Clock network power, 889 ps
+     - 2.92, 2.24, 0.72 mW
+     - 2.89, 2.10, 0.80 mW
+   * - Top IR drop, 833 and 889 ps
+     - 2.11% and 2.05%
+     - 2.10% and 2.04%
+
+Latency (11 cycles), throughput (4.000 lines a cycle), the bench, coverage
+(100%), mutants (slice 93.3% / 95%, batch unit 100% / 100%, top 86.7% /
+100%), synthesized cells (24,925, 11,778 and 3,010), spares (1,296), DRC,
+LVS, channels and keep-out are as in release 2.0. The top's global route
+ended with no gcell edge over capacity before detailed routing. The engine's
+clock network takes 15.4 mW at 833 ps, against 15.6 mW in 2.0: the partitions'
+trees draw less, and the top's own branch adds about 0.08 mW.
+
+Hold margins on the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2.1's layouts, sign-off's hold slack at FF fell at most 3.2 ps below the
+flow's fitted estimate in the slice (191 endpoints inside its 10 ps margin),
+1.7 ps in the batch unit (4 inside 15 ps) and 3.2 ps at the top (13 inside
+7 ps), the same in func and shift. At SS no endpoint lies inside a margin.
+Every gap lies inside its margin. The top's grew from 0.5 ps on 2.0's layout
+to 3.2 ps, within the 6 ps that its margin allows for growth.
+
+Missed targets
+~~~~~~~~~~~~~~
+
+* The batch unit's late-arrival skew: 33.4 ps in flat timing against 20 ps
+  (29.7 ps in 2.0). Its two wide gated branches (546 registers over 198 um and
+  512 over 130 um) arrive 13 to 24 ps later at sign-off than the tree stage's
+  estimate, on which the tree builder balances them. Five attempts in the
+  batch unit (runs 147 and 152 to 156: the builder's own repair judged by slack
+  and by skew, the gates moved to their registers, a tighter bound, delay
+  buffers on the early leaves, copied gates) came out at 28.2 to 33.9 ps or
+  made no change, and the best trial reached 26.6 ps (run 146). The clock
+  balance record gives them.
+* The levels' means at FF: 10.7 ps apart against 10 ps. ``u_slice1``, the
+  farthest slice, whose branch carries the most wire, came out 7.5 ps after
+  the top's own registers at FF on the global routes (3.2 ps before them at
+  SS), and 10.7 ps after ``u_slice2`` in flat timing. At SS the means lie
+  6.6 ps apart. Branch stages 80 um apart in place of 160 um (run 150) and
+  delay buffers of one threshold (run 157) did not take the swing out, and
+  the top's own branch (kept) brought it from 30 to about 11 ps.
+* The batch unit's outline goal, as in every release.
+
+Closed
+~~~~~~
+
+Every check of the sign-off command passed in all six runs but the batch
+unit's outline goal and the top's levels check. The project's own checks
+passed at both periods: port budgets, scan shift through every chain,
+four-state reset, flat timing with every boundary within its budget and every
+input's earliest arrival above its minimum delay, the hold-cell check, SLVT
+share, channels, keep-out, the floorplan of every level (but the batch unit's
+listed utilization) and the partition power. The hold-cell check's pending
+row is closed. CI passed in a clean clone with an empty HOME at commit 1da19cc
+(12 steps in 11 minutes).
+
+Open
+~~~~
+
+The batch unit starts at 48.9% utilization against the requirements' 53%, and
+its outline misses the locked goal of 9,130 um2 (9,846 um2). The pending list
+names this at both clocks, and the top's levels check at both clocks.
+
+Not run
+~~~~~~~
+
+* DRC on every window: the sign-off command ran its deck on sampled windows.
+* The clock leaf measurement at FF and in shift mode (SS in func only).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The batch unit's tree depends on its placement: its spread moved between
+  26.6 and 33.9 ps over the trials with no change to its tree settings.
+* The top's power at 833 ps is 0.2 mW under 2.0's 133.1 mW, a narrow
+  margin for any later change.
+* The flow's estimate remains optimistic for setup in the batch unit (up to
+  36 ps on single endpoints), which its 30 ps setup repair margin covers.
+* The top's IR figure rests on the assumed bump map, and the SRAMs' power and
+  timing on typical-only views (estimates).
+
+History
+-------
+
+Release 2.0
+~~~~~~~~~~~
 
 Release 2.0 is Dammam-SGE at the 1.2 GHz speed grade: every level is laid out
 once at 833 ps on release 1.2's die, with descriptor error 7 in the RTL, and
@@ -16,7 +212,7 @@ to use it. Releases 1.2 (commit ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay
 buildable from their commits.
 
 What changed
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 * Descriptor error 7 is in the RTL of the decoder and the completion logic,
   with the model, case generator, cases and testbench of release 1.2's patch
@@ -55,7 +251,7 @@ What changed
   and bench checks at both clocks.
 
 Verdicts
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +282,7 @@ because the layout is the same, and the top's only open item is its levels
 check, which reads the batch unit's OPEN runs.
 
 Release runs
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 After ``make signoff``, the release runs of the sign-off command
 (``--release``, each into a folder of its own) gave:
@@ -99,7 +295,7 @@ After ``make signoff``, the release runs of the sign-off command
 * ``sge_top``: not run, for lack of time before the landing.
 
 Missed targets
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 * The clock distribution's aims: every level's mean insertion at SS is at most
   350 ps (332.0 to 349.6 ps), but the levels' means lie 17.6 ps apart against 10 ps,
@@ -121,7 +317,7 @@ Missed targets
 * The batch unit's outline goal, as in every release.
 
 Closed
-~~~~~~
+^^^^^^
 
 Every check of the sign-off command passed in all six runs but the batch
 unit's outline goal and the top's levels check, which reads the batch unit's
@@ -151,14 +347,14 @@ repair off paths under 36 ps of its own estimate, which sign-off's parasitics
 put lower. The pending list names it.
 
 Open
-~~~~
+^^^^
 
 The batch unit starts at 48.9% utilization against the requirements' 53%, and
 its outline misses the locked goal of 9,130 um2 (9,846 um2). The pending list
 names this at both clocks, and the top's levels check at both clocks.
 
 Not run
-~~~~~~~
+^^^^^^^
 
 * The release run of the sign-off command (``--release``) of ``sge_top`` at
   889 ps.
@@ -166,7 +362,7 @@ Not run
 * ``make hold-measure`` on the release layouts.
 
 Known weaknesses
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 * The batch unit's layout is sensitive: each change of its budgets or minimum
   delays moved its failing class (runs 119 to 135), and its margins at 833 ps
@@ -176,9 +372,6 @@ Known weaknesses
 * The top's IR figure rests on the assumed bump map, and the SRAMs' power and
   timing on typical-only views (estimates).
 * The top's own cells grew by 13% for the descriptor port stage.
-
-History
--------
 
 Release 1.2
 ~~~~~~~~~~~

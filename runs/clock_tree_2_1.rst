@@ -166,5 +166,18 @@ every partition input budget with flow-only ``set_max_delay`` constraints,
 but the router's timer adds the partition view's setup time and the capture
 clock latency to such a constraint, so the repair chased the wrong bound and
 flat setup fell to -9.5 ps (``cpl_ready`` into the completion logic). It was
-not kept, and the boundary stands as run 159 left it; the release runs'
-flat timing decides whether it misses.
+not kept. The release layouts (runs 167 to 172), whose top repairs setup to
+40 ps (run 166), met every boundary budget at both periods on sign-off's
+parasitics, and the work-queue inputs of ``u_slice1`` came within budget.
+
+Release layouts
+---------------
+
+On the layouts of ``make signoff`` of 1da19cc, flat timing on sign-off's
+parasitics put the late arrivals of the slices 16.7 ps apart, the top's own
+18.9 ps and the batch unit's 33.4 ps, the levels' means 6.6 ps apart at SS and
+10.7 ps at FF, and every mean between 309.4 and 316.0 ps at SS (release
+record). The batch unit's spread is wider than the best trial's 26.6 ps
+(run 146) with no change to its tree settings: it follows its placement. Of
+the aims, the batch unit's skew and the means at FF (by 0.7 ps) stay missed,
+with the cause and attempts above.

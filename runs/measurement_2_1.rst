@@ -817,8 +817,9 @@ Not measured
 * The per-layer values of the model that ignores the rules were not fitted,
   and the platform's wire values that setup repair uses were not timed
   against sign-off.
-* The fit was not tried in a layout run, so its effect on hold cells and on
-  setup after repair is unknown.
+* The fit was tried in layout runs after this record was written (clock
+  balance record, runs 159 to 172); the release record gives its hold cells
+  and the gaps on the new layouts.
 * The top's return-stream paths (``rr0_data`` to ``rr3_data`` into the
   slices) hold no hold cells of the top under the class rule above, and the
   141 port cells of the top were not traced to their ports.
@@ -830,9 +831,11 @@ Not measured
   the clock gates' ``when`` conditions. The comparison does not separate this.
 * Power was not split by the hold cells or the port buffers. The rest holds
   them.
-* Release 2.1's build (make signoff of a79cd05) had not finished its
-  sign-off when the clock arrivals were measured, so it is not in their
-  tables.
+* Release 2.1's arrivals by leaf are not in these tables. ``make clock-leaves
+  MEASURE_BUILD=...`` on the build of 1da19cc gave late-arrival spreads at the
+  tree stage, after global routing and at sign-off of 18.5, 19.1 and 16.7 ps
+  in the slice, 24.5, 33.9 and 33.3 ps in the batch unit, and 18.3, 17.9 and
+  19.0 ps at the top's own registers.
 * Clock arrivals were measured at SS in func mode only.
 * The arrival split puts the buffer below each gate, the tree's buffers and
   their nets together, and routed lengths come from the final DEF alone.
