@@ -77,6 +77,18 @@ outline goal, and the top's only open item is its levels check, which reads
 the batch unit's OPEN runs. Setup is above release 2.0's at every level and
 flat at both clocks, and hold is met at SS and FF in both modes.
 
+Release runs
+~~~~~~~~~~~~
+
+After ``make signoff``, the release runs of the sign-off command
+(``--release``, each into a folder of its own) on the same build gave:
+
+* ``sge_slice_1200``: ``SIGNOFF PASS``.
+* ``sge_slice``: ``SIGNOFF PASS``.
+* ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
+* ``sge_top``: running when this was written.
+* ``sge_batch_1200`` and ``sge_batch``: queued behind the top's run when this was written; the batch unit's outline goal fails any release run.
+
 Targets of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 

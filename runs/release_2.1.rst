@@ -186,3 +186,30 @@ Clock network power
 
 The project's grouping equals the ``clock_power_mw`` figure of each sign-off
 report.
+
+Release runs
+------------
+
+The release runs of the sign-off command (``--release``) ran after ``make
+signoff`` on the same build, one at a time, each into a folder of its own:
+
+* ``sge_slice_1200``: ``SIGNOFF PASS``.
+* ``sge_slice``: ``SIGNOFF PASS``.
+* ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
+* ``sge_top``: running when this was written.
+* ``sge_batch_1200`` and ``sge_batch``: queued behind it.
+
+Hand-off
+--------
+
+``make handoff`` on the release build, with the six runs named, assembled the
+package of both clocks: 96 items, whose check passed, with its six bad-input
+cases (``handoff_manifest.txt``, ``handoff_sdc_check.txt``). Every resolved
+SDC timed within 1 ps of the project's SDC at both periods.
+
+Not run
+-------
+
+DRC ran on the command's sampled windows, and the clock leaf measurement at
+SS in func alone.
+

@@ -58,8 +58,10 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
 - DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
-- The release runs of the sign-off command (`--release`) are listed in
-  `doc/release.rst`.
+- The release runs of the sign-off command (`--release`): the slice passes at
+  both clocks and the top fails on its levels check at 833 ps; the top's at
+  889 ps and the batch unit's were still running or queued at this commit
+  (`doc/release.rst`).
 - Mutants that survive the sign-off command's default draws are listed in the
   testbench guide (Mutant survivors).
 
