@@ -86,8 +86,12 @@ After ``make signoff``, the release runs of the sign-off command
 * ``sge_slice_1200``: ``SIGNOFF PASS``.
 * ``sge_slice``: ``SIGNOFF PASS``.
 * ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
-* ``sge_top``: running when this was written.
-* ``sge_batch_1200`` and ``sge_batch``: queued behind the top's run when this was written; the batch unit's outline goal fails any release run.
+* ``sge_top``: ``SIGNOFF FAIL`` on the levels check alone.
+* ``sge_batch_1200``: ``SIGNOFF FAIL`` on the outline goal alone, which a release run does not accept as listed.
+* ``sge_batch``: ``SIGNOFF FAIL`` on the outline goal alone.
+
+All six release runs were made, the top's at 889 ps among them, which release
+2.0 had not run.
 
 Targets of the release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,8 +182,8 @@ four-state reset, flat timing with every boundary within its budget and every
 input's earliest arrival above its minimum delay, the hold-cell check, SLVT
 share, channels, keep-out, the floorplan of every level (but the batch unit's
 listed utilization) and the partition power. The hold-cell check's pending
-row is closed. CI passed in a clean clone with an empty HOME at commit 1da19cc
-(12 steps in 11 minutes).
+row is closed. CI passed in a clean clone with an empty HOME at commits 1da19cc
+(12 steps in 11 minutes) and 598f243 (12 minutes, beside a release run).
 
 Open
 ~~~~

@@ -196,8 +196,9 @@ signoff`` on the same build, one at a time, each into a folder of its own:
 * ``sge_slice_1200``: ``SIGNOFF PASS``.
 * ``sge_slice``: ``SIGNOFF PASS``.
 * ``sge_top_1200``: ``SIGNOFF FAIL`` on the levels check alone, which reads the batch unit's OPEN run.
-* ``sge_top``: running when this was written.
-* ``sge_batch_1200`` and ``sge_batch``: queued behind it.
+* ``sge_top``: ``SIGNOFF FAIL`` on the levels check alone.
+* ``sge_batch_1200``: ``SIGNOFF FAIL`` on the outline goal alone, which a release run does not accept as listed.
+* ``sge_batch``: ``SIGNOFF FAIL`` on the outline goal alone.
 
 Hand-off
 --------

@@ -58,10 +58,9 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
 - DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
-- The release runs of the sign-off command (`--release`): the slice passes at
-  both clocks and the top fails on its levels check at 833 ps; the top's at
-  889 ps and the batch unit's were still running or queued at this commit
-  (`doc/release.rst`).
+- The release runs of the sign-off command (`--release`), all six made: the
+  slice passes at both clocks, the batch unit fails on its outline goal and
+  the top on its levels check at both clocks (`doc/release.rst`).
 - Mutants that survive the sign-off command's default draws are listed in the
   testbench guide (Mutant survivors).
 
@@ -112,7 +111,7 @@ and GNU make run the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 11 minutes in a clean clone with an empty HOME (commit 1da19cc) |
+| `bash .ci/run` | The test command: what CI runs on every landing (bench, mutants and coverage of every level at 889 ps, the design and bench checks of every level at 833 ps, the budget check, the slice flow through global placement with its floorplan check, the equivalence proof of that netlist, and the early sign-off of every level at 833 ps); 11 to 12 minutes in a clean clone with an empty HOME (commits 1da19cc and 598f243) |
 | `make synth` | Synthesizes every level |
 | `make place` | Runs every level through global placement |
 | `make flow` | Runs every level to GDS and writes the partition views |
