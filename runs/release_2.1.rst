@@ -17,7 +17,9 @@ unit's runs of that build failed the sign-off command's record check, since
 their setup had moved by more than 2% of the period from release 2.0's
 figure, so before the second ``make signoff`` the batch unit's and the top's
 setup and hold figures in ``runs/signoff.csv`` were renewed from sign-off's
-slack check on those same layouts (commit 1da19cc).
+slack check on those same layouts (commit 1da19cc). The file's other figures
+are release 2.0's, and the record check found every figure of all six runs
+of 1da19cc within 2% of it (2% of the period for a slack).
 
 Sign-off runs
 -------------
