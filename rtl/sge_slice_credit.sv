@@ -30,8 +30,8 @@ module sge_slice_credit
   output logic                     st_credit_error
 );
 
-  localparam int WORK_ITEMS = 8;
-  localparam int INDEX_BITS = 3;
+  localparam int WORK_ITEMS = 32;
+  localparam int INDEX_BITS = 5;
   localparam int CREDITS = 64;
   localparam int CREDIT_BITS = 7;
   localparam int RESERVE_BITS = 7;
@@ -67,7 +67,9 @@ module sge_slice_credit
   logic                     fill_waiting;
   logic [CREDIT_BITS-1:0]   outstanding;
   logic [CREDIT_BITS-1:0]   outstanding_next;
-  logic                     outstanding_any;
+  logic [CREDIT_BITS-1:0]   pulsed;
+  logic [CREDIT_BITS-1:0]   pulsed_next;
+  logic                     pulsed_any;
   logic [RESERVE_BITS-1:0]  reserved;
 
   logic                     arrival_busy;
@@ -194,7 +196,9 @@ module sge_slice_credit
   end
 
   // Check arriving lines
-  assign line_credited = line_valid && outstanding_any;
+  // A line is judged against the credits whose pulses have reached the port. A grant leaves through
+  // credit_q a cycle later, while the line has already passed the input register.
+  assign line_credited = line_valid && pulsed_any;
   assign tag_match = line_tag == arrival_tag;
   assign gather_line = line_credited && arrival_kind == WQ_GATHER;
   assign data_line = line_credited && arrival_kind == WQ_GATHER && tag_match;
@@ -235,16 +239,19 @@ module sge_slice_credit
 
   // Count credits and reservations
   assign outstanding_next = outstanding + CREDIT_BITS'(credit_grant) - CREDIT_BITS'(line_credited);
+  assign pulsed_next = pulsed + CREDIT_BITS'(credit_q) - CREDIT_BITS'(line_credited);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-      outstanding_any <= 1'b0;
+      pulsed <= '0;
+      pulsed_any <= 1'b0;
       fill_waiting <= 1'b0;
       reserved <= '0;
     end else begin
       outstanding <= outstanding_next;
-      outstanding_any <= outstanding_next != '0;
+      pulsed <= pulsed_next;
+      pulsed_any <= pulsed_next != '0;
       if (line_credited && arrival_kind == WQ_FILL) begin
         fill_waiting <= 1'b0;
       end
@@ -268,7 +275,7 @@ module sge_slice_credit
       if (line_credited && !tag_match) begin
         st_tag_error <= 1'b1;
       end
-      if (line_valid && !outstanding_any) begin
+      if (line_valid && !pulsed_any) begin
         st_credit_error <= 1'b1;
       end
     end
@@ -296,6 +303,7 @@ module sge_slice_credit
       assert (!item_valid || write_pointer - arrival_pointer < (INDEX_BITS + 1)'(WORK_ITEMS));
       assert (!line_credited || (arrival_busy && arrival_kind != WQ_CLOSE));
       assert (outstanding <= CREDIT_BITS'(CREDITS));
+      assert (pulsed <= outstanding);
       assert (reserved <= RESERVE_BITS'(OUTPUT_LINES));
       assert (reserved >= RESERVE_BITS'(pack_free) + RESERVE_BITS'(line_sent));
     end
