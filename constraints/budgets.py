@@ -75,11 +75,17 @@ PORT_OUTPUT = 356
 
 SHIFT_PORT_DELAY = 3000
 
+# The layout flow leaves scan_en free and times it at the functional clock, only to size its tree. The clock
+# gates that it reaches are clocked about this much ahead of a partition's mean clock arrival, near the root
+# of the tree, so a partition's flow delay is its scan_en budget less this lead. The top's flow delay leaves
+# its tree no more than its share of any partition's budget.
+SCAN_ENABLE_LEAD = {"sge_slice": 176, "sge_batch": 180}
+
 # Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
 # instances, SS and FF and both modes in flat timing of the layouts with release 2.0's clock distribution (runs 125
 # and 133), with the hold buffers' own delay taken out, because the next layouts need not put theirs on the same
 # paths. The clock distribution moved these by up to 25 ps against the layout before it (run 121). The slices' scan inputs come from the other partitions' scan
-# outputs in the present chain order. Both sign-off modes hold scan_en constant, so it has no arrival. The slice's
+# outputs in the present chain order. scan_en keeps a minimum of 0, since only shift times it. The slice's
 # rr_* and the batch unit's wr_ready take theirs from PORT_EARLIEST below.
 EARLIEST = {("sge_slice", "wq_valid"): 14.0, ("sge_slice", "ol_grant"): 79.0,
             ("sge_slice", "rst_n"): 47.0, ("sge_slice", "scan_en"): None, ("sge_slice", "scan_in"): 73.0,
@@ -314,6 +320,36 @@ def sdc_rows(folder, level, tables):
     return path, "\n".join(lines) + "\n", changed
 
 
+FLOW_LINE = re.compile(r"^(  set_input_delay \{\*\}\$sge_outside -max )(\d+)( \[get_ports scan_en\])$")
+
+
+def flow_scan_delays(table):
+    """The layout flow's scan_en delay of each level, from the budgets at the layout's period."""
+    delays = {}
+    for level, lead in SCAN_ENABLE_LEAD.items():
+        row = next(row for row in table if row[0] == level and row[1] == "scan_en")
+        delays[level] = (int(row[11]) - lead, int(row[11]) - PORT_INPUT)
+    top = min(flow - share for flow, share in delays.values())
+    return {"sge_top": top, **{level: flow for level, (flow, _) in delays.items()}}
+
+
+def flow_rows(folder, level, table):
+    """Rewrite the flow's scan_en delay in a level's SDC; return its text and the line that changed."""
+    path = Path(folder) / f"{level}.sdc"
+    lines = path.read_text().splitlines()
+    expected = flow_scan_delays(table)[level]
+    found = [index for index, line in enumerate(lines) if FLOW_LINE.match(line)]
+    if len(found) != 1:
+        raise SystemExit(f"budgets: {path.name} has {len(found)} flow scan_en delay lines, 1 expected")
+    index = found[0]
+    match = FLOW_LINE.match(lines[index])
+    changed = []
+    if int(match.group(2)) != expected:
+        changed.append(f"{path.name}:{index + 1}: flow scan_en delay {match.group(2)} -> {expected}")
+        lines[index] = f"{match.group(1)}{expected}{match.group(3)}"
+    return path, "\n".join(lines) + "\n", changed
+
+
 TOML_BLOCK = re.compile(r'(\[\[timing\.port\]\]\nname = "([^"]+)"\nmodes = \["(func|shift)"\]\n)'
                         r'((?:(?:input|output)_ns = \[-?[0-9.]+, [0-9.]+\]\n)+)')
 
@@ -450,6 +486,16 @@ def main():
             if args.update and changed:
                 path.write_text(text)
                 print(f"budgets: wrote {len(changed)} budgets into {path}")
+
+    # Hold the flow's scan_en delays to the budgets at the layout's period, the top's too
+    for level in ("sge_slice", "sge_batch", "sge_top"):
+        path, text, changed = flow_rows(args.constraints, level, tables[PERIODS[0]])
+        stale += changed
+        if args.update and changed:
+            path.write_text(text)
+            print(f"budgets: wrote the flow's scan_en delay into {path}")
+    print("flow scan_en delays at " + str(PERIODS[0]) + " ps: "
+          + ", ".join(f"{level} {delay}" for level, delay in flow_scan_delays(tables[PERIODS[0]]).items()))
     if args.check:
         for line in stale:
             print(f"budgets: stale {line}")

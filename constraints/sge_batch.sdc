@@ -29,14 +29,10 @@ set sge_srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $sge_srams
 set_timing_derate -late -cell_delay 1.10 $sge_srams
 
-# Hold scan_en low in functional sign-off, so that only the mission paths are timed
+# Hold scan_en low in functional sign-off, so that only the mission paths are timed. Shift leaves it
+# free, so that its paths into the scan flops and clock gates are timed at 10 ns against its shift budget.
 if {$sge_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-
-# Hold scan_en high in shift, so that the chains and open clock gates are timed
-if {$sge_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drive and load the ports
@@ -88,12 +84,12 @@ set_input_delay {*}$sge_outside -max [sge_budget {889 493 833 493} 3182] [get_po
 set_input_delay {*}$sge_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$sge_outside -min 1 [get_ports {scan_in[*]}]
 
-# Give scan_en 291 ps in the flow alone, where it is left free for hold repair. Its budget counts
-# from the registers' mean clock arrival, but its clock-gate loads are clocked about 180 ps earlier,
-# near the root of the tree, and 471 - 180 keeps the gates their share of the budget. No sign-off
-# mode times it at this clock: func holds it at 0, and shift runs at 10 ns.
+# Give scan_en its functional budget less 180 ps in the flow alone, where it is left free for hold repair.
+# The budget counts from the registers' mean clock arrival, but the clock gates that scan_en reaches are
+# clocked about 180 ps earlier, near the root of the tree. Sign-off holds scan_en at 0 in func and times it
+# only in shift.
 if {$sge_mode eq "flow"} {
-  set_input_delay {*}$sge_outside -max 291 [get_ports scan_en]
+  set_input_delay {*}$sge_outside -max 313 [get_ports scan_en]
 }
 set_output_delay {*}$sge_outside -max [sge_budget {889 538 833 538} 3182] [get_ports {scan_out[*]}]
 

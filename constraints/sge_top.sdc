@@ -24,20 +24,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold scan_en low in functional sign-off, so that only the mission paths are timed
+# Hold scan_en low in functional sign-off, so that only the mission paths are timed. Shift leaves it
+# free, so that its paths into the scan flops and clock gates are timed at 10 ns against its shift budget.
 if {$sge_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-
-# Hold scan_en high in shift, so that the chains and open clock gates are timed
-if {$sge_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
-
-# Leave the setup of scan_en's paths out of the flow, which frees scan_en only so that the shift paths get
-# their hold repair; sign-off holds it at 0 in func and times it at 10 ns in shift
-if {$sge_mode eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drive and load the ports
@@ -70,6 +60,14 @@ set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports wr_ready]
 
 # Scan, north edge
 set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports {scan_en scan_in[*]}]
+
+# Give scan_en 131 ps in the flow alone, so that its tree is built for the top's share of the partitions'
+# scan_en budgets. The flow times scan_en at the functional clock into the partitions' views, which were
+# made with their own flow delays (392 and 313 ps), and 131 ps leaves the top no more than its share of
+# either budget (257 and 182 ps). Sign-off holds scan_en at 0 in func and times it only in shift.
+if {$sge_mode eq "flow"} {
+  set_input_delay {*}$sge_outside -max 131 [get_ports scan_en]
+}
 set_output_delay {*}$sge_outside -max [sge_budget 356] [get_ports {scan_out[*]}]
 
 # Hold budgets, every port from the clock edge

@@ -166,6 +166,17 @@ def print_table(table):
         print("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip(), flush=True)
 
 
+def read_class_modes(path):
+    """The modes in which each path class is listed: a third column, else func alone."""
+    modes = {}
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        modes[fields[0]] = fields[2].split() if len(fields) > 2 else ["func"]
+    return modes
+
+
 def pending_rows(path):
     """Keys of the accepted misses that the pending list names in rows beginning with this check's name."""
     if not path:
@@ -334,6 +345,7 @@ def main():
     say(f"period {args.period} ps: {available} ps for launch, top and capture, budgets from the floorplan at this period")
     groups = boundary_groups(rows, instances)
     pending = pending_rows(args.pending)
+    class_modes = read_class_modes(args.classes) if args.classes else {}
     failures = []
     misses = []
     for level, module in partition_modules.items():
@@ -404,16 +416,19 @@ def main():
             say(f"{mode} {corner} clock: across the hierarchy from {early:.1f} to {late:.1f} ps, early to late "
                 f"{late - early:.1f} ps, late arrivals from {first:.1f} ps, skew {late - first:.1f} ps, "
                 f"levels' means {min(means):.1f} to {max(means):.1f} ps apart by {max(means) - min(means):.1f} ps")
-        # List the worst setup path of each class
-        if args.classes and mode == "func":
+        # List the worst setup path of each class that the mode times
+        if args.classes:
             table = [["class", "slack", "from", "to"]]
             for name, worst, start, end in reference[("classes",)]:
+                if mode not in class_modes.get(name, ["func"]):
+                    continue
                 if worst == "none":
                     failures.append(f"{mode} {corner}: path class '{name}' matches no path")
                     continue
                 table.append([name, f"{float(worst):.1f}", start, end])
-            say(f"{mode} {corner}: worst setup path of each class in ps")
-            print_table(table)
+            if len(table) > 1:
+                say(f"{mode} {corner}: worst setup path of each class in ps")
+                print_table(table)
         for side in ("setup", "hold"):
             worst, total, count = summary[side]
             if worst == "none":
