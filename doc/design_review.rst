@@ -215,10 +215,10 @@ reader who had no part in it.
        error in the reference model, which takes a descriptor's lines at once,
        while in the RTL it depends on queueing and credits.
      - medium
-     - The rule is stated at the ports: a fill or gather taken after the
-       slice's kind 9 record is refused with code 7, and one taken before it
-       may be refused or not. The cases send follow-ups after the record or
-       accept either outcome.
+     - The rule is stated at the ports: a fill or gather taken in or after
+       the cycle in which the slice's first kind 9 record is taken is refused
+       with code 7, and one taken before it may be refused or not. The cases
+       send follow-ups after the record or accept either outcome.
      - Patched ``+test=errors`` and ``+test=reset``
    * - E3
      - Re-implementing the changed registers' fan-in cones takes most of the

@@ -226,7 +226,8 @@ Checks, waits and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine takes descriptors in order, at most one a cycle, into a short
-queue. The descriptor at its head first waits while a wait rule below
+queue. A run of base sets and opens is taken at one every two cycles on
+average. The descriptor at its head first waits while a wait rule below
 applies; the engine then takes at most three more descriptors behind it and
 lowers ``dsc_ready``. After
 that the first error that applies, in the order of the table, discards it,
@@ -282,8 +283,8 @@ stream. A batch is *open* while a slot holds it open, and
      - open or base set of a batch that is open
    * - 7
      - slice failed
-     - fill or gather for a slice whose slice error is set (wrong tag or
-       line without a credit)
+     - fill or gather for a slice with a slice error set (wrong tag or line
+       without a credit)
 
 Release 1.2 added code 7 by a metal-only ECO of the top, and from release 2.0
 it is in the RTL. Releases 1.0 and 1.1 never send it. Once a slice has seen a
@@ -291,10 +292,10 @@ wrong tag or a line without a credit, its stream is out of step with its work
 and nothing that it packs after that can be trusted, so the controller sees
 every later fill or gather for it refused. The slice error and the descriptor
 meet inside the engine, at a time that the ports do not show. A fill or gather
-that is taken after the slice's error record (kind 9) has been taken at the
-completion port is discarded with code 7, unless an earlier code applies. One
-taken before that may be discarded with code 7 or carried out. The state is
-cleared by reset, together with the slice error.
+that is taken in the cycle in which the slice's first error record (kind 9) is
+taken at the completion port, or later, is discarded with code 7, unless an
+earlier code applies. One taken before that cycle may be discarded with code 7
+or carried out. The state is cleared by reset, together with the slice errors.
 
 Both waits end without further descriptors, because the close that ends each
 is already in the slices' work queues.
@@ -367,8 +368,8 @@ and count fields as they stand, whatever its kind.
    * - 49:0
      - 0
 
-A slice error is sticky. Its record is sent once, when the error is first
-seen after reset.
+A slice has two sticky errors, wrong tag and line without a credit. Each sends
+its record once, when it is first seen after reset.
 
 A close completion is sent only after the last line of its batch has been
 taken at the write port and the batch's entry has been stored, so a base set
@@ -386,6 +387,9 @@ Credits
    a time, and only for dispatched items. It has at most 64 credits
    outstanding, which cover a credit-to-line delay of the controller of up
    to 57 cycles at one line a cycle: 47.5 ns at 833 ps, 51 ns at 889 ps.
+   The delay counts cycles from the credit pulse to the line, so 1 is the
+   next cycle. A credit is outstanding from the cycle of its pulse until a
+   line uses it.
 
 Tags
    The slice expects the lines of each item in order: a fill's one line
@@ -409,8 +413,10 @@ Write port
 
 ``wr_valid``, ``wr_data`` and ``wr_addr`` come from registers and are held
 until ``wr_ready``. The lines of a batch go to consecutive line addresses,
-from the address that the open loaded. A full line packed in one slice holds
-elements of that slice only, in their arrival order. Lines of one batch from
+from the address that the open loaded. Line addresses wrap at 2\ :sup:`34`.
+A full line packed in one slice holds elements of that slice only, in their
+arrival order, and a slice's full lines of one batch take ascending addresses
+in the order in which they are packed. Lines of one batch from
 different slices are written in any order. After a close, the elements still
 held in the four slices are written as dense lines that follow every full
 line of that batch; each slice's elements stay together and in order, the
@@ -446,8 +452,8 @@ Ordering cases
    * - Close record and error record
      - Order free
    * - Slice error, then a fill or gather for that slice
-     - Error 7 once the slice error record has been taken; either outcome
-       before that
+     - Error 7 from the cycle in which the slice's first error record is
+       taken; either outcome before that
    * - Reset during traffic
      - See `Reset`_
 
@@ -486,11 +492,14 @@ cycle after the rise is never taken by logic that is about to be reset.
 A reset clears every slot, every batch's set bit, every work queue, credit,
 partial line, error bit and completion in flight, and the output FIFOs and
 staging buffer. It does not clear the bitmap banks or the offset table. Lines
-in flight are lost. While the engine is in reset ``rrN_credit``,
-``dsc_ready``, ``cpl_valid`` and ``wr_valid`` are low, and they stay low until
-the reset has left every register. The engine takes a descriptor in the first
-cycle after that. Because the controller is reset by the same ``rst_n`` and
-holds no credits, engine and controller leave reset in step.
+in flight are lost, and lines that arrive while the engine is in reset are
+ignored. While the engine is in reset ``rrN_credit``, ``dsc_ready``,
+``cpl_valid`` and ``wr_valid`` are low, and they stay low until the reset has
+left every register. The engine takes a descriptor in the first cycle after
+that. The engine leaves reset one cycle before ``dsc_ready`` rises, and a line
+in that cycle counts as a line without a credit. Because the controller is
+reset by the same ``rst_n`` and holds no credits, engine and controller leave
+reset in step.
 
 Throughput and latency
 ----------------------

@@ -167,6 +167,10 @@ the FIFO holds lines it passes at most one line every two cycles.
 Credits
 ~~~~~~~
 
+Each slice's work queue holds 32 work items of 24 bits (kind 2, slot 2, tag 10
+and count 10). ``wq_ready`` stays high while at most 29 items are held, the
+input register counted.
+
 A slice pulses ``rr_credit`` once for each line it can take, in work-item
 order, one item at a time, and only for dispatched items. A data line's credit
 reserves one FIFO entry. The entry is freed at Pack when the line makes no full
@@ -180,10 +184,12 @@ partial line with ``ol_last``, empty if the slot holds no element) in the
 cycle after the last line leaves Pack, which no line can occupy. A close costs
 one credit round trip.
 
-A credited line counts as arrived whatever its tag. It uses its credit and
-advances the expected tag, and when the tag is wrong only its contents are
-dropped and ``st_tag_error`` is set. A line that arrives without a credit
-changes nothing but ``st_credit_error``.
+Arriving lines are judged against the credits whose pulses have reached the
+port (the pulses sent less the lines that used one), while the limit of 64
+credits is kept on the grant side. A credited line counts as arrived whatever
+its tag. It uses its credit and advances the expected tag, and when the tag is
+wrong only its contents are dropped and ``st_tag_error`` is set. A line that
+arrives without a credit changes nothing but ``st_credit_error``.
 
 Each credit is busy for the controller's credit-to-line delay *D* plus about 7
 cycles in the slice (the trip to Pack and the credit register). One line a
@@ -294,9 +300,10 @@ the decoder accepts in every cycle, one descriptor a cycle still flows in.
 With two entries, ``dsc_ready`` would be low in one cycle of three.
 
 The completion side merges close records from ``cp_``, descriptor errors and
-the first occurrence of each slice error into one queue that drives
-``cpl_valid`` and ``cpl_data``. A descriptor that needs an error record waits
-until the queue has room.
+slice error records into one queue that drives ``cpl_valid`` and
+``cpl_data``. Each slice has two sticky errors (``st_tag_error`` and
+``st_credit_error``), and each sends one record, when it is first seen after
+reset. A descriptor that needs an error record waits until the queue has room.
 
 The top also holds the reset synchronizer, the clock root, the port buffers
 and the scan links, and carries the buses between the partitions. It adds no
@@ -790,10 +797,10 @@ count. Utilization here is standard cells and macros over the core area.
      - 1,042
    * - FIFO slot, count and last flags (64 x 8), pointers
      - 542
-   * - Work queue, credit and tag control, errors
-     - 292
+   * - Work queue (32 x 24), credit and tag control, errors
+     - 868
    * - Total
-     - about 7,900
+     - about 8,500
 
 .. list-table:: Batch unit registers (estimate)
    :header-rows: 1

@@ -225,18 +225,19 @@ Release 1.2 carried the code as a metal-only ECO of the top, and from release
 2.0 it is in the RTL.
 
 The model refuses a fill or gather as soon as an earlier line of its slice has
-failed, because it takes a descriptor's lines at once. The engine must refuse
-only those taken after the slice's error record, as the Dammam-SGE interface
-specification states under Checks, waits and errors. The case generator
-therefore puts a barrier (every record so far received) in front of the first
-fill or gather on a slice that has failed since the last barrier. One gather
-in the errors run is kept before the record on purpose: slice 3's gather right
-after its wrong-tag fill. Its code 7 record may or may not be sent, and the
-bench passes over it when a later descriptor error record arrives first. The
-masks that the gather reads were filled empty beforehand, so the writes are
-the same either way, and a gather that used the failed fill's masks would add
-elements and fail the close record. In every run so far the record was not
-sent, because the engine took the gather before the fill's line arrived.
+failed, because it takes a descriptor's lines at once. The engine is held to
+code 7 only for those taken in or after the cycle in which the slice's first
+error record is taken, as the Dammam-SGE interface specification states under
+Checks, waits and errors. The case generator therefore puts a barrier (every
+record so far received) in front of the first fill or gather on a slice that
+has failed since the last barrier. One gather in the errors run is kept before
+the record on purpose: slice 3's gather right after its wrong-tag fill. Its
+code 7 record may or may not be sent, and the bench passes over it when a
+later descriptor error record arrives first. The masks that the gather reads
+were filled empty beforehand, so the writes are the same either way, and a
+gather that used the failed fill's masks would add elements and fail the close
+record. In every run so far the record was not sent, because the engine took
+the gather before the fill's line arrived.
 
 Cases
 ~~~~~
