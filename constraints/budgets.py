@@ -77,8 +77,7 @@ SHIFT_PORT_DELAY = 3000
 
 # The layout flow leaves scan_en free and times it at the functional clock, only to size its tree. The clock
 # gates that it reaches are clocked about this much ahead of a partition's mean clock arrival, near the root
-# of the tree, so a partition's flow delay is its scan_en budget less this lead. The top's flow delay leaves
-# its tree no more than its share of any partition's budget.
+# of the tree, so a partition's flow delay is its scan_en budget less this lead.
 SCAN_ENABLE_LEAD = {"sge_slice": 176, "sge_batch": 180}
 
 # Earliest arrival at each partition input, in ps after the partition's mean clock arrival: the least over the
@@ -324,13 +323,12 @@ FLOW_LINE = re.compile(r"^(  set_input_delay \{\*\}\$sge_outside -max )(\d+)( \[
 
 
 def flow_scan_delays(table):
-    """The layout flow's scan_en delay of each level, from the budgets at the layout's period."""
+    """The layout flow's scan_en delay of each partition, from the budgets at the layout's period."""
     delays = {}
     for level, lead in SCAN_ENABLE_LEAD.items():
         row = next(row for row in table if row[0] == level and row[1] == "scan_en")
-        delays[level] = (int(row[11]) - lead, int(row[11]) - PORT_INPUT)
-    top = min(flow - share for flow, share in delays.values())
-    return {"sge_top": top, **{level: flow for level, (flow, _) in delays.items()}}
+        delays[level] = int(row[11]) - lead
+    return delays
 
 
 def flow_rows(folder, level, table):
@@ -487,8 +485,8 @@ def main():
                 path.write_text(text)
                 print(f"budgets: wrote {len(changed)} budgets into {path}")
 
-    # Hold the flow's scan_en delays to the budgets at the layout's period, the top's too
-    for level in ("sge_slice", "sge_batch", "sge_top"):
+    # Hold the partitions' flow scan_en delays to the budgets at the layout's period
+    for level in SCAN_ENABLE_LEAD:
         path, text, changed = flow_rows(args.constraints, level, tables[PERIODS[0]])
         stale += changed
         if args.update and changed:

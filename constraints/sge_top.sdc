@@ -61,12 +61,13 @@ set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports wr_ready]
 # Scan, north edge
 set_input_delay {*}$sge_outside -max [sge_budget 311] [get_ports {scan_en scan_in[*]}]
 
-# Give scan_en 131 ps in the flow alone, so that its tree is built for the top's share of the partitions'
-# scan_en budgets. The flow times scan_en at the functional clock into the partitions' views, which were
-# made with their own flow delays (392 and 313 ps), and 131 ps leaves the top no more than its share of
-# either budget (257 and 182 ps). Sign-off holds scan_en at 0 in func and times it only in shift.
+# Give scan_en 225 ps in the flow alone, so that its tree is built within the top's share of each partition's
+# scan_en budget (257 ps to a slice, 182 ps to the batch unit), which flat timing holds it to in shift. The flow
+# times scan_en at the functional clock into the partitions' views, whose own scan_en paths leave 70 to 185 ps
+# beyond their flow delays; at 131 ps, the partitions' delays less the shares, the flow spent that slack on a
+# hold buffer in the trunk. Sign-off holds scan_en at 0 in func and times it only in shift.
 if {$sge_mode eq "flow"} {
-  set_input_delay {*}$sge_outside -max 131 [get_ports scan_en]
+  set_input_delay {*}$sge_outside -max 225 [get_ports scan_en]
 }
 set_output_delay {*}$sge_outside -max [sge_budget 356] [get_ports {scan_out[*]}]
 

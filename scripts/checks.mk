@@ -228,21 +228,21 @@ case-clock-slew: tests/cases/clock_slew_limit.sdc
 # Cut the slice's return-stream budget at 889 ps to 400 ps, away from the floorplan's
 case-budgets:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
-	cp constraints/sge_batch.sdc constraints/sge_top.sdc $(CHECK_CASE_BUILD)/constraints/
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-max \[sge_budget \{889 )[0-9]+(.*\[get_ports \{rr_valid)/\1400\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets,FAIL 1 SDC and sign-off budgets differ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 # Raise the slice's minimum input delay on ol_grant above the one derived from flat timing
 case-budgets-minimum:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
-	cp constraints/sge_batch.sdc constraints/sge_top.sdc $(CHECK_CASE_BUILD)/constraints/
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/(-min )[0-9]+( \[get_ports ol_grant\])/\190\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets-minimum,stale sge_slice.sdc:[0-9]*: .*ol_grant.* -> -min,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
 # Put back the slice's flow-only scan_en delay of an earlier floorplan's budget
 case-budgets-flow:
 	mkdir -p $(CHECK_CASE_BUILD)/constraints
-	cp constraints/sge_batch.sdc constraints/sge_top.sdc $(CHECK_CASE_BUILD)/constraints/
+	cp constraints/sge_batch.sdc $(CHECK_CASE_BUILD)/constraints/
 	sed -E 's/^(  set_input_delay \{\*\}\$$sge_outside -max )[0-9]+( \[get_ports scan_en\])$$/\1390\2/' constraints/sge_slice.sdc > $(CHECK_CASE_BUILD)/constraints/sge_slice.sdc
 	$(call expect_failure,case-budgets-flow,stale sge_slice.sdc:[0-9]*: flow scan_en delay 390 -> ,$(MAKE) --no-print-directory check-budgets CHECK_CONSTRAINTS=$(CHECK_CASE_BUILD)/constraints)
 
