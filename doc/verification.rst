@@ -102,7 +102,11 @@ descriptor gaps), not the case.
        that is owed credits must get one within 64 cycles.
    * - ``test=clustered``
      - Every element of the first 32 lines in each 128 selected, with the
-       rate recorded.
+       rate recorded. Then 2,048 gathers of four lines go to the slices in
+       turn, one offered in every cycle, with every mask 0 and a batch open
+       in each slot. The controller sends each line 57 cycles after its
+       credit. All four streams must take a line in every cycle of a second
+       window, whose rate is printed as ``short_gather_lines_per_cycle``.
    * - ``test=reuse``
      - Closes while a slice still has most of its lines queued, a slot
        reused at once, a batch reopened in another slot, repeated closes
@@ -117,7 +121,15 @@ descriptor gaps), not the case.
    * - ``test=errors``
      - Every descriptor error code and their precedence, discarded fills
        and gathers, wrong tags in gathers and fills, and lines without a
-       credit, with traffic going on around them.
+       credit, with traffic going on around them. In the last epoch a line
+       without a credit arrives one cycle before the first credit pulse of a
+       four-line gather on an idle stream, with a wrong tag on slice 1 and
+       with the gather's first tag on slice 3, and three cycles before it on
+       slice 2. Each must give the line-without-credit record alone, and the
+       gather's lines are then sent against their own pulses and written.
+       The bench times the line from the same gather sent just before, and
+       fails the run if the pulse does not follow the line by the set number
+       of cycles.
    * - ``test=refill``
      - Refills of a group that the kept mask word or a running gather
        reads, restarts at tags 0 and 2, and tags that wrap past 1023.
@@ -348,7 +360,8 @@ code 7:
      - 195
 
 The code 7 count of the errors run includes the record that may or may not be
-sent. The four gathers that the errors run no longer takes are those on slices
+sent. The errors run's last epoch, with its three line-without-credit
+records, came later and is not counted here. The four gathers that the errors run no longer takes are those on slices
 1 and 3 after their wrong tags. The twelve runs still take about 3.3 s of
 simulation together. The random run grew most, from 1,577 to
 3,419 cycles (seed 1).

@@ -12,7 +12,8 @@ from model.sge_model import (
     BASE_SET, CLOSE, FILL, GATHER, OPEN, OPEN_BATCHES, RUN_FLAG, Descriptor, Engine, Line, ModelError,
     check_session, close_record, data_elements, descriptor_error_record, element, pack_elements,
     pack_masks, package_open_batches, run_index, slice_error_record)
-from model.make_cases import OP_BARRIER, OP_DESCRIPTOR, Case
+from model.make_cases import (
+    ENTRY_DATA, ENTRY_EARLY, ENTRY_FILL, FIGURE_SHORT_GATHER, OP_BARRIER, OP_DESCRIPTOR, SHORT_GATHERS, Case)
 
 results = []
 
@@ -222,6 +223,31 @@ def case_rules():
            and errors[2 * flags.index(1) + 1] >> 56 == 0x87)
 
 
+def early_lines():
+    # A line ahead of a gather's first pulse stands before the gather's lines, and the gather is carried out
+    case = Case("early", seed=1)
+    case.base(1)
+    case.open(0, 1)
+    case.fill(1, 0, [0xFFFF] * 32)
+    case.early_gather(1, 0, 0, 3, stray_tag=7, lead=1)
+    kinds = [entry[0] for entry in case.streams[1]]
+    expect("early line between the two gathers",
+           kinds == [ENTRY_FILL] + [ENTRY_DATA] * 4 + [ENTRY_EARLY] + [ENTRY_DATA] * 4
+           and case.streams[1][5][1:3] == (7, 1))
+    expect("early line's record follows the gather, whose lines are packed",
+           case.engine.error_records == [slice_error_record(2, 1)]
+           and len(case.engine.slots[0].elements[1]) == 8 * 16)
+
+    # The short-gather lines are flagged for the second window, and the case names its figure
+    words = make_cases.clustered().words()
+    flagged = 0
+    for index in range(4):
+        start = words[3 + 2 * index]
+        flagged += sum(1 for entry in words[start:start + words[4 + 2 * index]] if entry >> 57 & 1)
+    expect("short-gather lines flagged for the second window",
+           flagged == 4 * SHORT_GATHERS and words[21] == FIGURE_SHORT_GATHER)
+
+
 def checker():
     rng = random.Random(5)
     engine = Engine()
@@ -356,6 +382,7 @@ def main():
     discard_and_tags()
     slice_failed()
     case_rules()
+    early_lines()
     checker()
     runs()
     descriptors()
