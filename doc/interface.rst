@@ -386,7 +386,8 @@ Credits
    used. A slice grants credits in the order of its work items, one item at
    a time, and only for dispatched items. It has at most 64 credits
    outstanding, which cover a credit-to-line delay of the controller of up
-   to 57 cycles at one line a cycle: 47.5 ns at 833 ps, 51 ns at 889 ps.
+   to 57 cycles at one line a cycle while the stream's gathers are three
+   lines long or longer: 47.5 ns at 833 ps, 51 ns at 889 ps.
    The delay counts cycles from the credit pulse to the line, so 1 is the
    next cycle. A credit is outstanding from the cycle of its pulse until a
    line uses it.
@@ -513,7 +514,9 @@ Throughput
    because the required single-port SRAM pair moves one line a cycle in
    either direction. Selection that is clustered in time, or uneven across
    streams, is absorbed by the FIFOs up to their depth and then runs at the
-   rate that the testbench's clustered and uneven runs measure.
+   rate that the testbench's clustered and uneven runs measure. Because
+   the engine takes at most one descriptor a cycle, four lines a cycle need
+   gathers of four lines or more on average.
 
 Latency
    From the cycle in which a line is valid at an ``rrN`` port to the cycle

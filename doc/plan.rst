@@ -36,7 +36,7 @@ specification, and this document does not repeat them.
 
 The engine holds about 122,000 cells and 21 macros. There is one clock,
 ``clk``, and one reset, ``rst_n``. The modes are ``func`` (889 ps) and
-``shift`` (10 ns, ``scan_en`` high). The sizing parameter ``OPEN_BATCHES`` is
+``shift`` (10 ns, with ``scan_en`` timed into the scan flops and clock gates). The sizing parameter ``OPEN_BATCHES`` is
 set in ``rtl/sge_pkg.sv`` and is 2 in this release (3 is accepted). The
 first synthesis gave 27,399 slice cells with 3 and 24,801 with 2, so 2 comes
 nearest the estimate of 23,000.
@@ -200,6 +200,16 @@ DRAM rate of 51.2 GB/s a stream, 0.71 lines a cycle, 64 credits cover a loop of
 90 cycles, and *D* may be up to about 80 cycles (71 ns at 889 ps, 67 ns at
 833 ps). These figures are estimates until the slice's pipeline is
 measured in the testbench.
+
+Credits go only to items in the work queue, and an item leaves the queue when
+its last line has arrived, so every item with lines on credit holds an entry.
+With gathers of *L* lines, (*D* + 7) / *L* items are on credit at one line a
+cycle: 22 at *D* = 57 with three-line gathers, within the 29 that the queue
+holds before ``wq_ready`` falls. The clustered run's short-gather segment
+holds four-line gathers at *D* = 57 to four lines a cycle on the four streams.
+The same segment with one-line and two-line gathers on one stream gave 0.49
+and 0.92 lines a cycle, which the 32 items limit; those two figures are not a
+committed run.
 
 Batch unit
 ----------
@@ -1731,8 +1741,18 @@ setup on the grant (run 67). At 833 ps the trade runs the other way: with 0 at
 the offset table and the staging files on the setup side, which then missed by
 18.5 and 44.5 ps (runs 119 and 123).
 
-``scan_en`` is held constant in both sign-off modes and has no arrival to
-measure, so it keeps 0. The slices' ``scan_in`` come from the other
+``scan_en`` is held at 0 in ``func`` and timed only in ``shift``, where its
+earliest arrivals lie far above 0, so it keeps 0.
+
+The layout flow has one mode, with ``scan_en`` left free, and times
+``scan_en`` at the functional clock only to size its tree. Each partition
+gives it its functional budget less the lead of the clock gates that it
+reaches, which are clocked about 176 ps (slice) and 180 ps (batch unit) ahead
+of the registers' mean: 392 ps and 313 ps at 833 ps. The top gives it 225 ps,
+so that the top's tree stays within its share of each partition's budget
+(257 ps to a slice, 182 ps to the batch unit), which flat timing checks in
+``shift``. The partitions' views leave 70 to 185 ps of slack on their own
+``scan_en`` paths, which a smaller figure lets the top spend in its trunk. The slices' ``scan_in`` come from the other
 partitions' ``scan_out`` in the present chain order. A new chain order that
 feeds a slice from a die port would need that minimum lowered.
 
