@@ -35,7 +35,7 @@ report = "build/signoff/sge_batch/report.json"
 
 # The partitions' power from their own whole runs at this clock (runs/signoff.csv, power_mw less macro_power_mw),
 # with every SRAM at the 2.0 mW that the requirements fix for the IR analysis in place of its Liberty
-# figure: the slice's three (31.2 - 15.5 + 6.0) and the batch unit's nine (87.8 - 70.6 + 18.0)
+# figure: the slice's three (32.3 - 15.5 + 6.0) and the batch unit's nine (87.6 - 70.6 + 18.0)
 [power.macro_mw]
-sge_slice = 21.7
-sge_batch = 35.2
+sge_slice = 22.8
+sge_batch = 35.0

@@ -35,7 +35,7 @@ report = "build/signoff/sge_batch_1200/report.json"
 
 # The partitions' power from their own whole runs at this clock (runs/signoff.csv, power_mw less macro_power_mw),
 # with every SRAM at the 2.0 mW that the requirements fix for the IR analysis in place of its Liberty
-# figure: the slice's three (32.9 - 16.1 + 6.0) and the batch unit's nine (92.4 - 74.0 + 18.0)
+# figure: the slice's three (34.1 - 16.1 + 6.0) and the batch unit's nine (92.1 - 74.0 + 18.0)
 [power.macro_mw]
-sge_slice = 22.8
-sge_batch = 36.3
+sge_slice = 24.0
+sge_batch = 36.1
