@@ -46,6 +46,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset port reaches only the two-flop synchronizer"
 
+# Reset port in shift, whose search takes scan_en as 0 now that the mode leaves it free
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift too the asynchronous reset port reaches only the two-flop synchronizer"
+
 # Outline fixed at RTL freeze (design specification, RTL freeze)
 [[goal]]
 figure = "die_width_um"
