@@ -284,9 +284,9 @@ because each is written at one period, which its name carries.
    * - ``clk`` period
      - 833 ps or 889 ps, from ``SGE_PERIOD``
      - 10 ns
-   * - ``scan_en`` (case analysis)
-     - 0
-     - 1
+   * - ``scan_en``
+     - 0 (case analysis)
+     - timed, 3.0 ns input delay
    * - Setup and hold uncertainty
      - 27 ps and 8 ps
      - 27 ps and 8 ps
@@ -321,8 +321,18 @@ because each is written at one period, which its name carries.
      - at most one functional period, no hold check
 
 The minimum delays of 0 mean that the engine's hold checks take your side to
-change nothing before the reference edge. ``scan_en`` is held constant in each
-mode and its path from the pin is not timed, so treat it as a static signal.
+change nothing before the reference edge.
+
+``scan_en`` is held at 0 in ``func``. In ``shift`` it is timed from the pin
+into every scan flop and clock gate at 10 ns, flat across the levels: its
+worst path, into a clock gate of ``u_slice1``, leaves 6,448 ps of setup slack
+at SS against the 3.0 ns input delay, which counts from the registers' mean
+clock arrival (334 ps after the edge at the ``clk`` pin on that path). Make
+``scan_en`` settle at the pin at least 0.22 ns before the rising edge of
+``clk`` at the pin that shifts or captures with its new value (10 ns less
+0.334 ns, 3.0 ns and 6.448 ns), and change it no earlier than the minimum
+delay of 0 allows (flat timing of make signoff at commit 9ca26a6, runs 183 to
+188). The figure does not depend on the functional period.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

@@ -1870,6 +1870,13 @@ counts 866 tracks there. A 53% outline of the released height, 15.5 um
 narrower, keeps those tracks but leaves the logic west of the files too
 little room to route.
 
+Release 2.2 changes the slice's work queue and credit check after the freeze
+(Select slice, Credits), and the outlines stay as they are. The slice then
+synthesizes to 27,338 cells and 7,933 flops (24,925 and 7,344 frozen), its
+cell area at sign-off rises from 4,568 to 4,954 um2, and its cells and macros
+cover 56.9% of its core. The planned figures in the table below are the frozen
+RTL's.
+
 .. list-table:: Frozen outlines (um)
    :header-rows: 1
 

@@ -173,7 +173,7 @@ length is the one in the Dammam-SGE interface specification, Reset.
        which the mutant then writes. It shows only after a reset of 3 cycles
        or less, below the minimum of 5.
    * - ``sge_slice``
-     - 24 (all): rtl/sge_slice_output.sv:191: u_output.second_valid stuck at
+     - 25 (all): rtl/sge_slice_output.sv:191: u_output.second_valid stuck at
        1 in 'second_valid || incoming', in the logic of u_output.out_load
      - No test. The output registers reload when a grant takes the last line,
        so ``ol_data``, ``ol_slot``, ``ol_count`` and ``ol_last`` change while
