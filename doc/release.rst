@@ -1,8 +1,195 @@
 Dammam-SGE release notes
 ========================
 
-Release 2.1
+Release 2.2
 -----------
+
+Release 2.2 mends three faults of release 2.1 and is laid out and signed off
+again: a line that arrives in the cycle before its credit pulse took that
+credit, four-line gathers ran at 1.4 lines a cycle at the stated
+credit-to-line delay, and no sign-off mode timed ``scan_en``. The slice's RTL
+and every level's constraints changed, every level was laid out again at
+833 ps, and the one layout is signed off under the speed grade's
+configurations (``signoff/sge_*_1200.toml``) and the requirements' own
+(``signoff/sge_*.toml``, 889 ps). It is built by ``make signoff`` from a clean
+checkout of commit 9ca26a6, whose six sign-off runs are runs 183 to 188 in the
+table of runs, and the release 2.2 run record gives their figures and the
+faults' tests before and after. The die, outlines, pins, macro places, port
+budgets, minimum delays, clock distribution and limits are release 2.1's.
+Releases 2.1 (commit 5099635, built from 1da19cc), 2.0 (4cd2244), 1.2
+(ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from their commits.
+
+What changed
+~~~~~~~~~~~~
+
+* The slice judges an arriving line, and the line-without-credit error,
+  against the credits whose pulses have reached ``rr_credit`` (the pulses sent
+  less the lines that used one), so a line in the cycle before a pulse is a
+  line without a credit (Dammam-SGE interface specification, Return streams).
+  The 64-credit limit stays on the grants.
+* The slice's work queue holds 32 work items, not 8, so that 64 credits cover
+  a 57-cycle credit-to-line delay at one line a cycle on a stream whose
+  gathers are three lines long or longer. Four-line gathers on the four
+  streams now run at 4.000 lines a cycle at that delay (1.431 before). The
+  slice grows by 589 flops and 2,413 synthesized cells on its frozen outline.
+* The shift mode leaves ``scan_en`` free, so sign-off and flat timing time it
+  into every scan flop and clock gate at 10 ns against its shift budgets. The
+  integration guide gives the time that ``scan_en`` must settle before a
+  clock edge. The flow's own ``scan_en`` delays follow the current budgets
+  (392 ps in the slice, 313 ps in the batch unit), the budget check holds
+  them, and the top's flow times ``scan_en`` at 225 ps, so that its tree is
+  built within its share of each partition's budget.
+* The testbench's errors run sends lines one and three cycles ahead of a
+  credit pulse, and its clustered run measures four-line gathers at a 57-cycle
+  credit-to-line delay (``bench_short_gather_lines_per_cycle``, held to 4.0).
+  Both fail on release 2.1's RTL.
+* The interface specification states seven rules that a reader had to guess:
+  line addresses wrap at 2^34, one slice's full lines of a batch take
+  ascending addresses, each of the two slice errors sends one record, the
+  cycle from which code 7 applies, when a credit is outstanding, what a line
+  does at the end of a reset, and the rate of a run of base sets and opens.
+* The top's sign-off lists the reset port's crossing in shift as well, since
+  the shift mode's crossing search now covers the functional paths.
+* The top settings hold the partitions at 2.2's power (24.0 and 36.1 mW at
+  833 ps, 22.8 and 35.0 mW at 889 ps).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 833 ps (speed grade)
+     - 889 ps (requirements)
+     - Setup / hold at SS / FF (ps), 833 and 889 ps
+   * - ``sge_slice``
+     - ``SIGNOFF PASS`` (run 183)
+     - ``SIGNOFF PASS`` (run 185)
+     - +34.0 / +3.7, +69.0 / +3.7
+   * - ``sge_batch``
+     - ``SIGNOFF OPEN`` (run 184), goals
+     - ``SIGNOFF OPEN`` (run 186), goals
+     - +39.1 / +13.1, +67.1 / +13.1
+   * - ``sge_top``
+     - ``SIGNOFF OPEN`` (run 187), levels
+     - ``SIGNOFF OPEN`` (run 188), levels
+     - +18.2 / +6.2, +74.2 / +6.2
+   * - Flat timing
+     - every boundary within budget
+     - every boundary within budget
+     - +25.7 / +4.2, +81.7 / +4.2
+
+The verdicts are release 2.1's: the batch unit's only open item is its
+outline goal, and the top's only open item is its levels check, which reads
+the batch unit's OPEN runs. Hold is met at SS and FF in both modes. A first
+``make signoff`` of commit aaf6d68 gave the same partition verdicts and was
+stopped in the top's run at 833 ps, whose crossings check failed on the reset
+port in shift (runs 178 to 182).
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.1
+     - Release 2.2
+   * - A line one cycle ahead of its credit pulse gives code 2 (errors run)
+     - code 1 record, ``BENCH FAIL``
+     - code 2 record, ``BENCH PASS``
+   * - Four-line gathers at a 57-cycle delay, four lines a cycle
+     - 1.431 lines a cycle
+     - 4.000 lines a cycle
+   * - ``scan_en`` timed in shift against its budget, flat
+     - not timed in any mode
+     - every partition's ``scan_en`` within its budget, by 25 to 71 ps at SS
+   * - Setup at SS, 833 ps (slice, batch unit, top, flat)
+     - +35.8, +42.8, +57.9, +57.1 ps
+     - +34.0, +39.1, +18.2, +25.7 ps
+   * - Late-arrival skew in each level, at most 20 ps (flat, SS)
+     - slices 16.7, top 18.9, batch unit 33.4 ps
+     - slices 12.9, top 16.0, batch unit 20.7 ps
+   * - Levels' means within 10 ps, SS and FF
+     - 6.6 and 10.7 ps
+     - 13.7 and 9.6 ps
+   * - Hold cells in the engine
+     - 5,669
+     - 5,508
+   * - Top power, 833 and 889 ps
+     - 132.9 and 127.1 mW
+     - 137.7 and 131.5 mW
+   * - Top IR drop, 833 and 889 ps
+     - 2.10% and 2.04%
+     - 2.09% and 2.02%
+
+Latency (11 cycles), throughput (4.000 lines a cycle), coverage (100%),
+mutants (slice 93.3% / 95%, batch unit 100% / 100%, top 86.7% / 100%), DRC,
+LVS, channels and keep-out are as in release 2.1. The slice synthesizes to
+27,338 cells (24,925) and the engine to 124,042 (114,488). The top's global
+route ended with no gcell edge over capacity before detailed routing.
+
+Closed
+~~~~~~
+
+Every check of the sign-off command passed in all six runs but the batch
+unit's outline goal and the top's levels check. The project's own checks
+passed at both periods: port budgets (with the flow's ``scan_en`` delays),
+scan shift through every chain, four-state reset, flat timing with every
+boundary within its budget and every input's earliest arrival above its
+minimum delay, ``scan_en`` in shift among them, the hold-cell check, SLVT
+share, channels, keep-out, the floorplan of every level (but the batch unit's
+listed utilization) and the partition power.
+
+Open
+~~~~
+
+The batch unit starts at 48.9% utilization against the requirements' 53%, and
+its outline misses the locked goal of 9,130 um2 (9,846 um2). The pending list
+names this at both clocks, and the top's levels check at both clocks.
+
+Not run
+~~~~~~~
+
+* The release runs of the sign-off command (``--release``) on this build.
+* DRC on every window: the sign-off command ran its deck on sampled windows.
+* The hold correlation and clock measurements of release 2.1 (``make
+  hold-correlation``, ``make clock-leaves``, ``make clock-power``) on this
+  build.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at the top at 833 ps is +18.2 ps (+57.9 ps in 2.1; flat +25.7 ps),
+  on ``cpl_ready`` into the completion logic. The top's setup repair after
+  global routing stops at a return-stream path into ``u_slice2``, bound by
+  its M7 route, that its 40 ps margin cannot reach, and leaves the
+  completion port's paths where they are. A trial with the repair told to go
+  on past that end (run 177) came out 6 ps worse in the flow.
+* The levels' means lie 13.7 ps apart at SS (6.6 ps in 2.1; ``u_slice1`` at
+  303.0 ps, the top's own registers at 316.8 ps) and the batch unit's late
+  arrivals spread 20.7 ps, two clock aims of release 2.1. The top's branches
+  were not balanced again for the new slice.
+* The top's synthesis reads the partitions' timing views when they exist. A
+  build that lays out the partitions before it synthesizes the top (as the
+  trials of runs 175 to 177 did) gives a top of 3,000 cells, and ``make
+  signoff`` from a clean build one of 3,008, so a trial's top is not the
+  released one.
+* The hold-cell check finds hold cells by their master (the ``HB`` delay
+  cells), so the engine's 782 hold cells that are buffers (``BUFx2`` and
+  ``BUFx4``, 768 of them in the slices) are not held to its 27 ps rule.
+* The top's flow-only ``scan_en`` delay rests on the partitions' views of this
+  layout: a new partition layout whose own ``scan_en`` paths are slower leaves
+  the top's tree less room, which flat timing would show.
+* The top's IR figure rests on the assumed bump map, and the SRAMs' power and
+  timing on typical-only views (estimates).
+
+History
+-------
+
+Release 2.1
+~~~~~~~~~~~
 
 Release 2.1 is release 2.0's engine with its clock trees balanced again and
 its hold repair fitted to sign-off: the same RTL, die, outlines, macro places,
@@ -16,7 +203,7 @@ with ``make handoff``. Releases 2.0 (commit 4cd2244, built from 7d22633), 1.2
 (ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from their commits.
 
 What changed
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 * Every partition clock gate is sized to SLVT ``ICGx4`` before the tree is
   built. The RTL's RVT ``ICGx1`` gave its branch a 40 to 55 ps edge, and the
@@ -46,7 +233,7 @@ What changed
   say that the kit's one set of RC rules makes SS, TT and FF one extraction.
 
 Verdicts
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +265,7 @@ the batch unit's OPEN runs. Setup is above release 2.0's at every level and
 flat at both clocks, and hold is met at SS and FF in both modes.
 
 Release runs
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 After ``make signoff``, the release runs of the sign-off command
 (``--release``, each into a folder of its own) on the same build gave:
@@ -94,7 +281,7 @@ All six release runs were made, the top's at 889 ps among them, which release
 2.0 had not run.
 
 Targets of the release
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +329,7 @@ clock network takes 15.4 mW at 833 ps, against 15.6 mW in 2.0: the partitions'
 trees draw less, and the top's own branch adds about 0.08 mW.
 
 Hold margins on the new layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 On 2.1's layouts, sign-off's hold slack at FF fell at most 3.2 ps below the
 flow's fitted estimate in the slice (191 endpoints inside its 10 ps margin),
@@ -152,7 +339,7 @@ Every gap lies inside its margin. The top's grew from 0.5 ps on 2.0's layout
 to 3.2 ps, within the 6 ps that its margin allows for growth.
 
 Missed targets
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 * The batch unit's late-arrival skew: 33.4 ps in flat timing against 20 ps
   (29.7 ps in 2.0). Its two wide gated branches (546 registers over 198 um and
@@ -173,7 +360,7 @@ Missed targets
 * The batch unit's outline goal, as in every release.
 
 Closed
-~~~~~~
+^^^^^^
 
 Every check of the sign-off command passed in all six runs but the batch
 unit's outline goal and the top's levels check. The project's own checks
@@ -186,20 +373,20 @@ row is closed. CI passed in a clean clone with an empty HOME at commits 1da19cc
 (12 steps in 11 minutes) and 598f243 (12 minutes, beside a release run).
 
 Open
-~~~~
+^^^^
 
 The batch unit starts at 48.9% utilization against the requirements' 53%, and
 its outline misses the locked goal of 9,130 um2 (9,846 um2). The pending list
 names this at both clocks, and the top's levels check at both clocks.
 
 Not run
-~~~~~~~
+^^^^^^^
 
 * DRC on every window: the sign-off command ran its deck on sampled windows.
 * The clock leaf measurement at FF and in shift mode (SS in func only).
 
 Known weaknesses
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 * The batch unit's tree depends on its placement: its spread moved between
   26.6 and 33.9 ps over the trials with no change to its tree settings.
@@ -209,9 +396,6 @@ Known weaknesses
   36 ps on single endpoints), which its 30 ps setup repair margin covers.
 * The top's IR figure rests on the assumed bump map, and the SRAMs' power and
   timing on typical-only views (estimates).
-
-History
--------
 
 Release 2.0
 ~~~~~~~~~~~

@@ -11,30 +11,33 @@ layout is signed off at the requirements' 1.125 GHz (889 ps) too.
 
 ![Top-level floorplan: the four slices, the batch unit, the top's own cells in green and the keep-out](runs/sge_top_layout_small.png)
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0's engine with its clock trees balanced again and its
-hold repair fitted to sign-off, on the same RTL, die, pins, limits and port
-budgets: every level is laid out again at 833 ps and the one layout is signed
-off under the speed grade's configurations (`signoff/sge_*_1200.toml`) and
-the requirements' own (`signoff/sge_*.toml`, 889 ps). It is the build of
-commit 1da19cc by `make signoff` from a clean checkout, runs 167 to 172 in
-`runs/runs.rst`, with the project's checks at both periods. The partitions'
-clock gates are sized up before their trees are built, the top's own
-registers get a clock branch like the partitions', hold is repaired on
-estimates fitted to sign-off's extraction with margins derived from the
-remaining gap, and the top repairs setup to 40 ps. `doc/release.rst` lists
-what changed, what is closed and open, and what was not run;
-`runs/release_2.1.rst` records the runs, and `runs/measurement_2_1.rst` and
-`runs/clock_tree_2_1.rst` show how the fixes were chosen. Releases 2.0 (commit
-4cd2244), 1.2 (ddc8434), 1.1 (ec6beca) and 1.0 (7ca79f3) stay buildable from
-their commits.
+Release 2.2 mends three faults of release 2.1 and is laid out and signed off
+again on the same die, outlines, pins, port budgets and limits: the slice now
+judges an arriving line against the credits whose pulses have reached
+`rrN_credit` (a line in the cycle before its pulse took that credit), its work
+queue holds 32 items (four-line gathers ran at 1.4 lines a cycle at a 57-cycle
+credit-to-line delay), and the shift mode times `scan_en` (no mode did). The
+interface specification also states seven rules that a reader had to guess.
+Every level is laid out again at 833 ps and the one layout is signed off under
+the speed grade's configurations (`signoff/sge_*_1200.toml`) and the
+requirements' own (`signoff/sge_*.toml`, 889 ps). It is the build of commit
+9ca26a6 by `make signoff` from a clean checkout, runs 183 to 188 in
+`runs/runs.rst`, with the project's checks at both periods. `doc/release.rst`
+lists what changed, what is closed and open, and what was not run;
+`runs/release_2.2.rst` records the faults' tests before and after and the
+runs. Releases 2.1 (commit 5099635), 2.0 (4cd2244), 1.2 (ddc8434), 1.1
+(ec6beca) and 1.0 (7ca79f3) stay buildable from their commits. Release 2.2
+needs no ECO: the metal-only ECO stage (`make layout-sge_top-eco`) and its
+guide stay in the tree outside `make signoff` and CI, and the release 1.2 ECO
+that used it runs at commit ddc8434.
 
 | Level | 833 ps (speed grade) | 889 ps (requirements) | Open item |
 |---|---|---|---|
-| `sge_slice` | `SIGNOFF PASS` (run 167): signed off | `SIGNOFF PASS` (run 169): signed off | none |
-| `sge_batch` | `SIGNOFF OPEN` (run 168): not signed off | `SIGNOFF OPEN` (run 170): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
-| `sge_top` | `SIGNOFF OPEN` (run 171): not signed off | `SIGNOFF OPEN` (run 172): not signed off | its levels check reads the batch unit's OPEN runs |
+| `sge_slice` | `SIGNOFF PASS` (run 183): signed off | `SIGNOFF PASS` (run 185): signed off | none |
+| `sge_batch` | `SIGNOFF OPEN` (run 184): not signed off | `SIGNOFF OPEN` (run 186): not signed off | outline 9,846 um2 against the 9,130 um2 goal |
+| `sge_top` | `SIGNOFF OPEN` (run 187): not signed off | `SIGNOFF OPEN` (run 188): not signed off | its levels check reads the batch unit's OPEN runs |
 
 The design is therefore **not signed off**. What keeps it open is still the
 batch unit's starting utilization, 48.9% against 53%, which sets the outline
@@ -42,25 +45,24 @@ goal that the locked limits hold (six attempts failed, runs 6 to 8, 39, 43 and
 53 to 57). Every other check of all six runs passed, and every project check
 passed at both periods: port budgets, scan shift through every chain,
 four-state reset, SLVT share, channels, keep-out, the floorplan of every level
-(but the batch unit's listed utilization), partition power, flat timing with
-every boundary within its budget and minimum, and the hold-cell check, whose
-pending row is closed. Setup is above release 2.0's at every level and flat.
+(but the batch unit's listed utilization), partition power, the hold-cell
+check, and flat timing with every boundary, `scan_en` in shift among them,
+within its budget and minimum.
 
 Open, unchecked or weak, with the details in `doc/release.rst`:
 
 - The batch unit's outline, as above.
-- Two clock aims are missed: the batch unit's late arrivals spread 33.4 ps in
-  flat timing against 20 ps (the slices' 16.7 ps and the top's 18.9 ps meet
-  it), and the levels' means lie 10.7 ps apart at FF against 10 ps (6.6 ps at
-  SS). Five attempts on the batch unit's tree are recorded in
-  `runs/clock_tree_2_1.rst`.
-- The top's power at 833 ps is 132.9 mW, 0.2 mW under release 2.0's.
-- DRC ran on the sign-off command's sampled windows.
+- Setup at the top at 833 ps fell from +57.9 ps to +18.2 ps (flat +25.7 ps),
+  on `cpl_ready` into the completion logic; the top's setup repair stops at a
+  return-stream path into `u_slice2` that its margin cannot reach.
+- Clock aims: the levels' means lie 13.7 ps apart at SS against 10 ps (9.6 ps
+  at FF), and the batch unit's late arrivals spread 20.7 ps against 20 ps.
+- The slices' 32-item work queues raise the top's power at 833 ps to
+  137.7 mW (132.9 mW in 2.1).
+- The release runs of the sign-off command (`--release`) were not made on this
+  build, and DRC ran on the sign-off command's sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
-- The release runs of the sign-off command (`--release`), all six made: the
-  slice passes at both clocks, the batch unit fails on its outline goal and
-  the top on its levels check at both clocks (`doc/release.rst`).
 - Mutants that survive the sign-off command's default draws are listed in the
   testbench guide (Mutant survivors).
 
@@ -68,37 +70,38 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
 
 | Target | Limit | Measured at 833 ps | Measured at 889 ps | Source |
 |---|---|---|---|---|
-| Clock, setup at SS, 5% OCV | slack >= 0 | slice +35.8 ps, batch +42.8 ps, top +57.9 ps, flat +57.1 ps | slice +68.8 ps, batch +70.8 ps, top +113.9 ps, flat +113.1 ps | sign-off, runs 167 to 172; flat timing |
-| Hold at SS and FF | slack >= 0 | slice +4.9 ps, batch +11.8 ps, top +5.0 ps, flat +7.1 ps | the same | sign-off, runs 167 to 172; flat timing |
-| Boundary budgets, flat | each path within its budget | every boundary met, minimums too (`runs/sge_top_flat_timing.txt`) | every boundary met (`runs/sge_top_flat_timing_889.txt`) | flat timing of make signoff |
-| Top global route before detailed routing | no edge over capacity | 0 edges over capacity | same layout | layout flow, run 171 |
+| Clock, setup at SS, 5% OCV | slack >= 0 | slice +34.0 ps, batch +39.1 ps, top +18.2 ps, flat +25.7 ps | slice +69.0 ps, batch +67.1 ps, top +74.2 ps, flat +81.7 ps | sign-off, runs 183 to 188; flat timing |
+| Hold at SS and FF | slack >= 0 | slice +3.7 ps, batch +13.1 ps, top +6.2 ps, flat +4.2 ps | the same | sign-off, runs 183 to 188; flat timing |
+| Boundary budgets, flat | each path within its budget | every boundary met, minimums too, `scan_en` in shift by 25 ps or more (`runs/sge_top_flat_timing.txt`) | every boundary met (`runs/sge_top_flat_timing_889.txt`) | flat timing of make signoff |
+| Top global route before detailed routing | no edge over capacity | 0 edges over capacity | same layout | layout flow, run 187 |
 | Throughput (`bench_in_lines_per_cycle`) | >= 4.0 | 4.000 | 4.000 | testbench `+test=workload` |
 | Latency (`bench_latency_cycles`) | <= 15 | 11 | 11 | testbench `+test=latency` |
 | Uneven and clustered selection | recorded | 4.000 and 4.000 | 4.000 and 4.000 | testbench `+test=uneven`, `+test=clustered` |
-| Cells as placed, slice (estimate) | ~23,000 | 24,925 synthesized (`OPEN_BATCHES` = 2), 26,352 placed, 28,215 routed with 166 clock-tree cells and 256 spares | same layout | cell counts, run 167 |
-| Cells as placed, batch unit (estimate) | ~18,000 | 11,778 synthesized, 17,059 placed, 18,458 routed with 94 clock-tree cells and 176 spares | same layout | cell counts, run 168 |
-| Cells as placed, top's own (estimate) | ~12,000 | 3,010 synthesized, 9,496 placed, 10,336 routed with 91 clock-tree cells and 96 spares | same layout | cell counts, run 171 |
-| Cells as placed, engine (estimate) | ~122,000 | 114,488 synthesized, 131,963 placed, 140,358 routed with the clock tree, and 1,296 spares | same layout | cell counts |
-| Hold cells, engine | at most 6,480 (release 2.0), outside the return streams below 2,304 | 5,669 (1,316 in each slice, 304 in the batch unit, 101 in the top); 1,513 outside the return streams; none on a path under 27 ps of setup slack | same layout; none under 27 ps | cell counts; hold correlation; hold-cell check |
+| Four-line gathers at a 57-cycle credit-to-line delay (`bench_short_gather_lines_per_cycle`) | >= 4.0 | 4.000 | 4.000 | testbench `+test=clustered` |
+| Cells as placed, slice (estimate) | ~23,000 | 27,338 synthesized (`OPEN_BATCHES` = 2), 28,738 placed, 30,445 routed with 168 clock-tree cells and 256 spares | same layout | cell counts, run 183 |
+| Cells as placed, batch unit (estimate) | ~18,000 | 11,682 synthesized, 16,729 placed, 18,130 routed with 93 clock-tree cells and 176 spares | same layout | cell counts, run 184 |
+| Cells as placed, top's own (estimate) | ~12,000 | 3,008 synthesized, 9,382 placed, 10,233 routed with 102 clock-tree cells and 96 spares | same layout | cell counts, run 187 |
+| Cells as placed, engine (estimate) | ~122,000 | 124,042 synthesized, 141,063 placed, 150,143 routed with the clock tree and 1,296 spares | same layout | cell counts |
+| Hold cells, engine | at most 6,480 (release 2.0) | 5,508 (1,300 in each slice, 198 in the batch unit, 110 in the top); none on a path under 27 ps of setup slack | same layout; none under 27 ps | cell counts; hold-cell check |
 | SRAM macros | 21 | 21 | 21 | RTL |
-| Starting utilization | slice 52%, batch 53% | slice 51.9% planned; batch 48.9% planned (miss) | same | floorplan check |
-| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | same | run 171 |
-| SLVT share | <= 25% per level | slice 4.5%, batch 21.2%, top 2.2% | same | own target check |
-| Static IR drop | 0.8% per partition, 2.2% top | slice 0.42%, batch 0.61%, top 2.10% (estimate: assumed bump map, SRAMs at 2.0 mW) | slice 0.40%, batch 0.58%, top 2.04% | sign-off, runs 167 to 172 |
-| Power in the workload run (estimate) | top at most release 2.0's (133.1 and 127.6 mW) | slice 32.9 mW, batch 92.4 mW, top 132.9 mW with its partitions at 22.8 and 36.3 mW; clock network 3.08, 2.24 and 0.85 mW | slice 31.2 mW, batch 87.8 mW, top 127.1 mW with its partitions at 21.7 and 35.2 mW; clock network 2.89, 2.10 and 0.80 mW | sign-off, runs 167 to 172; `make clock-power` |
-| Clock insertion, flat | aims: mean <= 350 ps at SS, late-arrival skew <= 20 ps, means within 10 ps at SS and FF | means 309.4 to 316.0 ps at SS; late-arrival skew top 18.9, slices 16.7, batch 33.4 ps (miss); means 6.6 ps apart at SS and 10.7 ps at FF (miss); early to late 58.8 to 78.1 ps | same layout | flat timing |
+| Starting utilization | slice 52%, batch 53% | slice 51.9% planned (frozen RTL), 55.6% placed; batch 48.9% planned (miss) | same | floorplan check |
+| Outline | near-square, wider along the south edge | 327.2 x 320.1 um | same | run 187 |
+| SLVT share | <= 25% per level | slice 2.9%, batch 18.1%, top 2.8% | same | own target check |
+| Static IR drop | 0.8% per partition, 2.2% top | slice 0.47%, batch 0.65%, top 2.09% (estimate: assumed bump map, SRAMs at 2.0 mW) | slice 0.44%, batch 0.61%, top 2.02% | sign-off, runs 183 to 188 |
+| Power in the workload run (estimate) | recorded | slice 34.1 mW, batch 92.1 mW, top 137.7 mW with its partitions at 24.0 and 36.1 mW; clock network 3.40, 2.17 and 0.85 mW | slice 32.3 mW, batch 87.6 mW, top 131.5 mW with its partitions at 22.8 and 35.0 mW; clock network 3.19, 2.04 and 0.79 mW | sign-off, runs 183 to 188 |
+| Clock insertion, flat | aims: mean <= 350 ps at SS, late-arrival skew <= 20 ps, means within 10 ps at SS and FF | means 303.0 to 316.8 ps at SS; late-arrival skew top 16.0, slices 12.9, batch 20.7 ps (miss); means 13.7 ps apart at SS (miss) and 9.6 ps at FF; early to late 57.9 to 66.0 ps | same layout | flat timing |
 | Channels between partitions | <= 12 um | 10.12 to 10.15 um | same | own target check |
-| DRC | none | 0 at every level (sampled windows) | 0 | sign-off, runs 167 to 172 |
+| DRC | none | 0 at every level (sampled windows) | 0 | sign-off, runs 183 to 188 |
 | Coverage, lines and branches | >= 90% | 100%, 100% at every level | same | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | top 86.7% / 100%, slice 93.3% / 95%, batch 100% / 100% | same | sign-off |
 
 Cell counts leave out taps (16,399 in the engine) and fill and decap
-(291,185). *Placed* is the legal placement before the clock tree, with the
+(289,897). *Placed* is the legal placement before the clock tree, with the
 port and repair buffers. *Routed* adds the clock tree, the hold cells and the
 spare cells, and equals the sign-off command's `placed_cells`. Synthesis
 leaves the batch unit and the top's own logic below their estimates with the
 function complete, as in earlier releases (`doc/release.rst`). The engine's
-hold cells end mostly at register D pins (4,404, most of them the slices'
+hold cells end mostly at register D pins (4,414, most of them the slices'
 return-stream registers) and SRAM pins; `make cell-counts` writes the table.
 Figures of one layout hold at both clocks where the table says "same".
 
