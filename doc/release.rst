@@ -140,7 +140,10 @@ scan shift through every chain, four-state reset, flat timing with every
 boundary within its budget and every input's earliest arrival above its
 minimum delay, ``scan_en`` in shift among them, the hold-cell check, SLVT
 share, channels, keep-out, the floorplan of every level (but the batch unit's
-listed utilization) and the partition power.
+listed utilization) and the partition power. ``make handoff`` of the release
+build passed its check on 96 items with its six bad-input cases, and every
+resolved SDC timed within 1 ps of the project's. CI passed in a clean clone
+with an empty HOME at commit 9ca26a6 (12 steps in 9 minutes).
 
 Open
 ~~~~

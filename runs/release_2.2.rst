@@ -305,6 +305,16 @@ no hold cell of the ``HB`` masters on a path with less than 27 ps of setup
 slack at SS at either clock. The classes of release 2.1's hold correlation
 were not measured on this build.
 
+Hand-off and CI
+---------------
+
+``make handoff`` on the release build (``HANDOFF_RUNS`` naming runs 183 to 188)
+wrote the package and its manifest (``handoff_manifest.txt``), whose check
+passed on 96 items, and each of its six bad-input cases failed as planted. The
+resolved SDCs of both clocks timed within 1 ps of the project's
+(``handoff_sdc_check.txt``). CI passed in a clean clone of commit 9ca26a6 with
+an empty HOME: 12 steps, 0 failed, in 524 s.
+
 Not run
 -------
 
