@@ -87,6 +87,21 @@ the batch unit's OPEN runs. Hold is met at SS and FF in both modes. A first
 stopped in the top's run at 833 ps, whose crossings check failed on the reset
 port in shift (runs 178 to 182).
 
+Release runs
+~~~~~~~~~~~~
+
+After ``make signoff``, the release runs of the sign-off command
+(``--release``, each into a folder of its own) on the same build gave:
+
+* ``sge_slice_1200``: ``SIGNOFF PASS``.
+* ``sge_slice``: ``SIGNOFF PASS``.
+* ``sge_batch_1200``: ``SIGNOFF FAIL`` on the outline goal alone, which a
+  release run does not accept as listed.
+* ``sge_batch``: ``SIGNOFF FAIL`` on the outline goal alone.
+
+The top's two release runs were not made on this build. Their levels check
+reads the batch unit's OPEN runs, on which both failed in release 2.1.
+
 Targets of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -155,7 +170,7 @@ names this at both clocks, and the top's levels check at both clocks.
 Not run
 ~~~~~~~
 
-* The release runs of the sign-off command (``--release``) on this build.
+* The top's release runs (``--release``) on this build.
 * DRC on every window: the sign-off command ran its deck on sampled windows.
 * The hold correlation and clock measurements of release 2.1 (``make
   hold-correlation``, ``make clock-leaves``, ``make clock-power``) on this

@@ -315,9 +315,17 @@ resolved SDCs of both clocks timed within 1 ps of the project's
 (``handoff_sdc_check.txt``). CI passed in a clean clone of commit 9ca26a6 with
 an empty HOME: 12 steps, 0 failed, in 524 s.
 
+Release runs
+------------
+
+The release runs of the sign-off command (``--release``) ran after ``make
+signoff`` on the same build, one at a time, each into a folder of its own:
+``sge_slice_1200`` and ``sge_slice`` gave ``SIGNOFF PASS``, and
+``sge_batch_1200`` and ``sge_batch`` ``SIGNOFF FAIL`` on the outline goal
+alone (``die_area_um2``: 9846.3, at most 9130).
+
 Not run
 -------
 
-The release runs of the sign-off command (``--release``), ``make
-hold-correlation``, ``make clock-leaves`` and ``make clock-power`` on this
-build.
+The top's two release runs, ``make hold-correlation``, ``make clock-leaves``
+and ``make clock-power`` on this build.

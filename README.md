@@ -59,8 +59,10 @@ Open, unchecked or weak, with the details in `doc/release.rst`:
   at FF), and the batch unit's late arrivals spread 20.7 ps against 20 ps.
 - The slices' 32-item work queues raise the top's power at 833 ps to
   137.7 mW (132.9 mW in 2.1).
-- The release runs of the sign-off command (`--release`) were not made on this
-  build, and DRC ran on the sign-off command's sampled windows.
+- The release runs of the sign-off command (`--release`): the slice passes at
+  both clocks and the batch unit fails on its outline goal at both clocks; the
+  top's two were not made on this build. DRC ran on the sign-off command's
+  sampled windows.
 - The top's IR figure rests on the assumed bump map, and the SRAM power and
   timing on typical-only views (estimates).
 - Mutants that survive the sign-off command's default draws are listed in the
